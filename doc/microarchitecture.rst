@@ -1,0 +1,248 @@
+Microarchitecture
+=================
+
+This page fixes the modules and the signals between them, so that each unit can be built and
+tested on its own. The behaviour at the ports is in ``interface.rst``. Module names follow the
+specification's unit table. Every module is in ``rtl/`` under its own name, one module per file.
+
+Clock domains and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clock net
+     - reset
+     - modules
+   * - core
+     - ``core_clk`` (glitch-free mux output, then the test mux)
+     - ``core_rst_sync_n``
+     - adc_capture, gate_unit, slot_mapper, slip_arbiter, slot_tags, bank_rmw, sram_512x32,
+       window_dump, peak_fit, track_loop, result_path, config_shadow, core sides of the crossings
+   * - sys
+     - ``sys_clk_int`` (sys_clk, or scan_clk in scan_mode)
+     - ``sys_rst_sync_n`` for packet_port; ``sys_core_rst_sync_n`` (core_rst_n synchronized
+       to sys_clk_int) for config_regs and the sys sides of the crossings
+     - packet_port, config_regs
+   * - fr_fast, fr_slow
+     - the frame clocks
+     - core_rst_n directly
+     - the mux leg enable synchronizers inside clock_reset
+
+All core logic runs on the rising edge. No module but clock_reset and clock_gate touches a clock.
+
+Module list and owners of the interfaces
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - ``los_engine``
+     - top: ports, instances, no logic
+   * - ``clock_reset``
+     - glitch-free mux (``clock_mux``), test muxes for core and sys clocks, reset synchronizers
+       (``reset_sync``), mux status back to sys
+   * - ``clock_mux``, ``clock_gate``, ``bit_sync``, ``reset_sync``
+     - wrappers around kit cells or plain flops, named so that checks can find them
+   * - ``config_regs``
+     - sys side: register file, command ordering, switch controller, STATUS
+   * - ``cdc_handshake``
+     - four-phase request and acknowledge carrying one 40-bit word from sys to core
+   * - ``config_shadow``
+     - core side: pending and active copies, command decode into core events
+   * - ``async_fifo``
+     - result FIFO, 32 words of 34 bits, Gray pointers
+   * - ``packet_port``
+     - parser, formatter, read response arbitration
+   * - ``adc_capture``
+     - input registers for both buses
+   * - ``gate_unit``
+     - one per channel, two pulses per cycle, pipelined multiply, sum, shift, saturate
+   * - ``slot_mapper``
+     - run control (start, stop, drain), phase accumulator, frame and run counters
+   * - ``slip_arbiter``
+     - merge of equal slots, routing to macros, tag read and set, transport registers
+   * - ``slot_tags``
+     - 2,048 run-valid flags in four groups of 512
+   * - ``bank_rmw``
+     - one per macro: stages A, R, M, W with forwarding and saturating add
+   * - ``sram_512x32``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``: write on port 0, read on port 1
+   * - ``window_dump``
+     - read-back of one channel's window through the read ports
+   * - ``peak_fit``
+     - one per channel mirror, tracker and snapshot; shared fit sequencer and divider
+   * - ``seq_divider``
+     - signed restoring divider, one quotient bit per cycle
+   * - ``track_loop``
+     - PI loop, step selection and reload
+   * - ``result_path``
+     - record assembly, drop counting, FIFO write arbitration with window_dump
+
+Signals between units
+---------------------
+
+Names in the table are the port names on both sides. ``c`` is the channel (``tgt`` or ``ref``) and
+lane i (0 to 3) is the macro index, that is slot bits [1:0].
+
+config_shadow to the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``act_window_log2``, ``pend_window_log2``
+     - 4
+     - W of the active and pending copies
+   * - ``act_frames_m1``, ``pend_frames_m1``
+     - 8
+     - N-1
+   * - ``act_weight_c``, ``pend_weight_c``
+     - 24
+     - {w1, w0}, signed 12-bit each
+   * - ``act_shift_c``, ``pend_shift_c``
+     - 4
+     - shift
+   * - ``cfg_step_fast``, ``cfg_step_slow``
+     - 24
+     - configured steps (pending copies, read by track_loop at a run start)
+   * - ``cfg_step_dirty``
+     - 1
+     - the configured step of the mode in effect was written since the last run start
+   * - ``cfg_loop_enable``, ``cfg_kp``, ``cfg_ki``, ``cfg_setpoint``
+     - 1, 4, 4, 27
+     - loop settings, pending copy (used when a result arrives)
+   * - ``core_mode``
+     - 1
+     - mode in effect, written by the switch sequence
+   * - ``cmd_start``, ``cmd_stop``, ``cmd_drain``, ``cmd_dump``, ``cmd_dump_channel``
+     - 1 each
+     - one-cycle command pulses; drain abandons the run and empties the pipeline
+   * - ``run_load`` (input)
+     - 1
+     - from slot_mapper: the cycle in which the first pulse of a run is taken; pending becomes
+       active at the end of this cycle and ``cfg_step_dirty`` clears
+
+config_shadow acknowledges a command to the sys side when its effect is done: START and STOP when
+taken, DUMP when the dump has started, drain when ``core_idle`` is high. It refuses nothing; the sys
+side checks the state first using the synchronized ``core_running`` and ``core_dumping``.
+
+slot_mapper to gate_unit, slip_arbiter and others
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pulse_valid``
+     - 2
+     - pulse 0 and 1 of this cycle belong to acquisition
+   * - ``pulse_new_run``
+     - 2
+     - pulse belongs to the run that starts in this cycle (selects pending weights in gate_unit)
+   * - ``pulse_slot0``, ``pulse_slot1``
+     - 11 each
+     - slots
+   * - ``pulse_run``
+     - 2
+     - run parity bit of each pulse
+   * - ``pulse_final``
+     - 2
+     - pulse is in the run's last frame
+   * - ``pulse_last``
+     - 2
+     - pulse is the last of its run
+   * - ``pulse_first``
+     - 2
+     - pulse is the first of its run (its access sees every slot empty)
+   * - ``run_points``
+     - 20
+     - pulses in the run that ends with the pulse marked last
+   * - ``run_load``
+     - 1
+     - to config_shadow and track_loop
+   * - ``run_first_after_start``
+     - 1
+     - with run_load: this run is run 0 after START or a switch
+   * - ``step_next`` (input)
+     - 24
+     - from track_loop: step of the run that starts next
+   * - ``core_running``, ``core_idle``
+     - 1 each
+     - acquisition on; pipeline empty, no dump and not running
+
+The mapper's outputs are aligned with the gate unit's points at the input of slip_arbiter. The
+pipeline depth between the converter pins and the arbiter is the same for slots and points.
+
+slot pipeline to peak_fit (the write stream)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One entry per lane, driven in the cycle in which the W stage writes the macro. Both channels share
+the control fields, since their accesses are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``wr_valid[i]``
+     - 1
+     - lane i writes this cycle
+   * - ``wr_slot[i]``
+     - 11
+     - slot
+   * - ``wr_count[i]``
+     - 2
+     - points in this access (1 or 2)
+   * - ``wr_run[i]``, ``wr_final[i]``, ``wr_last[i]``, ``wr_first[i]``
+     - 1 each
+     - run parity, last frame, last access of the run, first access of the run
+   * - ``wr_sum_c[i]``
+     - 32
+     - new slot value written
+   * - ``wr_points_c[i]``
+     - 17
+     - signed sum of this access's points
+   * - ``wr_run_points``
+     - 20
+     - valid with the lane that carries wr_last
+   * - ``run_abandon``
+     - 1
+     - the run in progress was abandoned by drain; sent after the pipeline is empty
+
+The lanes of one cycle are in pulse order: an access of an older pulse is never in a later cycle
+than one of a younger pulse. Exactly one access per completed run carries wr_last.
+
+track_loop and peak_fit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+peak_fit gives ``fit_done`` (one cycle) with ``fit_pos_tgt``, ``fit_pos_ref`` (27 bits),
+``fit_lost_tgt``, ``fit_lost_ref``, ``fit_filled_tgt``, ``fit_filled_ref``, ``fit_run_points`` (20) and
+``fit_dropped`` (a snapshot arrived while the fit was busy, so that run has no result). track_loop
+gives ``step_next`` and, to result_path, ``step_of_run`` for the fitted run. track_loop also holds
+the run index.
+
+result_path and the FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+FIFO words are 34 bits: {first, last, data[31:0]}. result_path writes with ``fifo_wr_en`` and
+``fifo_wr_data`` and reads ``fifo_wr_free`` (6 bits, free entries, may be less than the truth).
+window_dump offers words with ``dump_valid``, ``dump_data``, ``dump_first``, ``dump_last`` and takes
+``dump_ready``. A record or dump packet is never interleaved with another.
+
+Scan
+----
+
+Scan flops replace the functional ones after the floorplan. The RTL declares ``scan_mode``,
+``scan_en``, ``scan_in`` and ``scan_out`` at the top and ties ``scan_out`` low. ``scan_mode`` reaches
+clock_reset (test muxes, reset bypass); ``scan_en`` reaches the test enable of every clock_gate, so
+that gated registers shift. The scan flops' own enables are connected by the flow.
