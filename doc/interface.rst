@@ -3,7 +3,7 @@ Interface
 
 This is what the engine shows at its ports and registers. A testbench can be written from it
 alone. Sizes and rules that verification needs are given here once. The clocking plan, the floorplan
-and the derivations are in the specification (``specification.rst``).
+and the derivations are in the Specification.
 
 Ports
 -----
@@ -275,8 +275,9 @@ With ``y[x] = a[m+x]`` for x from -h to h::
 with (K1, K2) = (1, 2), (21, 10), (9, 2) and (77, 10) for h = 1, 2, 3 and 4. These are the vertex of
 the least-squares parabola through the 2h+1 averages. The position is
 ``((c + m) mod L) * 65536 + d`` taken modulo ``L * 65536``. The filled flag is set when any of the
-2h+1 averages was filled. A lost result still reports the position computed as above (0 if no slot
-was hit).
+2h+1 averages was filled. A lost result still reports the position computed as above, with d = 0
+when ``|m| > h`` (the averages around m then lie partly outside the snapshot), and 0 if no slot was
+hit.
 
 Tracking loop
 ~~~~~~~~~~~~~

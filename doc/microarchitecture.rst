@@ -2,7 +2,7 @@ Microarchitecture
 =================
 
 This page fixes the modules and the signals between them, so that each unit can be built and
-tested on its own. The behaviour at the ports is in ``interface.rst``. Module names follow the
+tested on its own. The behaviour at the ports is in the Interface. Module names follow the
 specification's unit table. Every module is in ``rtl/`` under its own name, one module per file.
 
 Clock domains and resets

@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan of the engine was reviewed against the requirements before any design work, by working
+concrete cases through it and recomputing its budgets. Each row gives the failing case, its
+severity, the fix or the reason for none, and what covers it. Runs written as ``+test=NAME`` are
+runs of the top-level testbench. The models are the Murphi models in ``model/``. A row marked
+*first full layout pass* is covered by a run that needs the first routed database.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With one read-modify-write pipeline per bank, step 1.2 gives the pairs (0,1) (2,3) (4,6)
+       (7,8) (9,10), so the even bank gets six accesses in five cycles. At step 1 + 1/3333 a queue
+       grows by one every 3,333 cycles. Points are lost and the five-cycle bound fails.
+     - high
+     - One pipeline per macro, selected by slot bits [1:0]. The two distinct slots of a cycle
+       differ by 1 or 2 and never share a macro, so there is no queue. Address to write is a
+       fixed four cycles.
+     - * ``model/slot_pipeline.m`` over every step fraction and start phase
+       * ``+test=slip_low`` and ``+test=slip_high`` with slot sums against the reference model
+       * ``+test=workload``
+   * - 2
+     - The core_clk budget gave 0.5 ns to the pin and mux. At ss the Liberty gives about 1.0 ns for
+       the pin buffer, two NAND stages and the test mux, and the plan's own figures then add up to
+       4.1 ns against 3.8 ns.
+     - high
+     - Budget rebuilt from the Liberty: 1.0 ns pin and muxes, 1.9 ns for 4.5 mm of clkbuf_16 trunk
+       and branch on wide met4, 0.5 ns leaves, 3.4 ns in all. The NE macros turn their clock pins
+       toward the centre.
+     - * clock-target script on the routed database, fast and slow, every corner
+       * clock tree run record (first full layout pass)
+   * - 3
+     - The configuration copy taken by handshake at run start is usable 5 to 7 core cycles late.
+       The new run's first points then use the old weights, or acquisition waits and throughput
+       falls below two points per cycle.
+     - medium
+     - A pending copy is loaded during the run and moves to the active copy in the cycle of the new
+       run's first pulse.
+     - * ``+test=config`` (configuration written during a run)
+       * ``+test=slip_low`` (run boundary between the two pulses of a cycle)
+   * - 4
+     - The tracker and the fit snapshot close at run end while about six cycles of the final
+       frame's accesses are still in the pipeline, so a peak in the last slots of the window is
+       fitted from zeros.
+     - medium
+     - A run bit travels to W. Tracker and snapshot close when the run's last write leaves W, and
+       the write stream reaches the mirror through a short delay so the new centre is set first.
+     - * ``+test=fit`` (peak in the last slots of the window)
+       * ``+test=slip_high`` (one-frame runs)
+   * - 5
+     - Slot sums are not averages. At step 0.8 every fourth slot gets two points per frame, and the
+       vertex moves by up to 0.74 slot.
+     - medium
+     - The mirror keeps a point count per slot, and the fit works on sum over count.
+     - * ``+test=fit`` (doubled slots)
+       * ``+test=slip_low`` at step 0.8, results against the reference model
+   * - 6
+     - At step 1.024 over 2,048 slots about 48 slots are missed in every frame. In 16% of peak
+       positions one of them falls in the 7-slot fit window and moves the vertex by 0.24 slot.
+     - medium
+     - A count of zero marks a slot that was never hit. The fit fills it from the mean of its hit
+       neighbours and flags the result.
+     - * ``+test=fit`` (skipped slots)
+       * ``+test=slip_high`` at step 1.024
+   * - 7
+     - The plan said that a run boundary inside one cycle puts the two points on opposite banks. At
+       step 1.0003 with a 64-slot window the pair is (62, 0), both even.
+     - medium
+     - Statement corrected. With one pipeline per macro and a power-of-two window of at least 64,
+       the pair falls on different macros (lanes 2 and 0), and each access carries its run bit.
+     - * ``model/slot_pipeline.m``
+       * ``+test=slip_low`` (window 64, boundary between the two pulses)
+   * - 8
+     - The sign-off power setting is added to the macro's Liberty power, which is already 4.16 mW at
+       75 MHz, so 8 mW in the setting meant 12.16 mW per macro.
+     - medium
+     - The setting is 3.84 mW, for 8 mW in all. The SRAM clock pins are never gated, so the Liberty
+       part is always there.
+     - sign-off power and static IR drop (first full layout pass)
+   * - 9
+     - The size ceiling of 76,000 cells lets a synthesis of up to 114,000 cells pass, three times
+       the planned size.
+     - medium
+     - No change. The ceiling is twice the estimate, because synthesis settings alone move the
+       count by half. The planned 38,000 placed cells is held by the flow's own cell count and the
+       fit half-width, and the README's targets table shows it.
+     - placed-cell count in the flow through placement
+   * - 10
+     - Nothing binds insertion delay and skew. The sign-off clock check only keeps port registers
+       near the mean, so 4.4 ns insertion with 0.9 ns skew could pass.
+     - medium
+     - No limit added, because the command's skew counts registers only and mixes clocks. The
+       clock-target script measures latest arrival and spread over every flop and SRAM clock pin
+       per clock, mode and corner, and a miss stays on the pending list.
+     - clock-target script in the full sign-off build (first full layout pass)
+   * - 11
+     - The throughput goal is compared exactly, and points still queued at the end of the interval
+       would read 1.9999.
+     - medium
+     - With no queues, points taken in are points processed. The figure counts points entering the
+       slot pipeline per channel per core cycle, and the testbench checks that each one lands in
+       its slot.
+     - * ``+test=workload``
+       * ``+test=workload_slow``
+   * - 12
+     - With the sys test mux and reset synchronizer at the SW corner beside the core's, the sys_clk
+       path runs across the block and back (about 3.1 ns), over the 3.0 ns limit.
+     - medium
+     - Both sit by the north pins. scan_clk reaches that mux from the SW corner, which matters only
+       in shift mode.
+     - clock-target script, sys_clk in fast and slow (first full layout pass)
+   * - 13
+     - Forwarding covers only the W stage. With a window of 4 or 8 slots a slot comes back two or
+       three cycles later and loses a point.
+     - medium
+     - No change to forwarding. The window is at least 64 slots, so a slot recurs in the next cycle
+       or at least 25 cycles later, and the configuration refuses shorter windows.
+     - * ``model/slot_pipeline.m`` at the minimum window
+       * ``+test=config`` (WINDOW below 64 refused)
+       * ``+test=slip_low`` (window 64)
+
+Second review of the plan
+-------------------------
+
+The corrected plan was reviewed again in the same way. Six more cases were found, and each is
+fixed in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+   * - 1
+     - At h = 3 the peak moves nine slots between runs and leaves the 13-slot mirror, while a side
+       lobe inside it gives a clean parabola within h of the centre. A valid-looking range is
+       reported from the wrong peak and the loop steers on it. The first run after START has the
+       same fault with its arbitrary centre.
+     - high
+     - Fixed. The result is lost when the run's tracker slot lies outside the snapshot or when no
+       earlier run set the centre. The loop holds on a lost reference result.
+     - * ``+test=fit`` (peak moved across slots, lost and re-acquired)
+       * ``+test=loop``
+   * - 2
+     - At step 0.8 a tracker comparing running sums picks a doubled slot beside the peak with just
+       over half the peak's height, and the centre wanders by a slot or two.
+     - medium
+     - Fixed. The tracker compares access values (the point, or half of two merged points), not
+       sums.
+     - * ``+test=fit`` (doubled slots)
+       * ``+test=slip_low`` at step 0.8
+   * - 3
+     - A configured step written during run n is loaded at the next boundary, and then the loop's
+       correction, computed from a run with the old step, replaces it one run later. Which step a
+       run uses at that boundary was not defined.
+     - medium
+     - Fixed. The configured step is loaded on a write, START and a switch, with priority over the
+       loop. The integrator is cleared and a correction in progress is discarded.
+     - * ``+test=loop`` (configured step written mid-run, step reload after a switch)
+       * ``+test=switch``
+   * - 4
+     - With one mirror, a one-frame run's last writes are still in the pipeline when the snapshot
+       is taken, and when the boundary falls between the two pulses of a cycle the new run's first
+       write reaches the mirror in the same cycle.
+     - medium
+     - Fixed. Two mirror banks per channel are steered by the run bit, and the closed run's bank
+       becomes the snapshot after its last write. The stream into the mirrors is delayed so the new
+       centre is set first.
+     - * ``+test=fit`` (peak in the last slots)
+       * ``+test=slip_high`` (one-frame runs at L = 2048)
+       * ``+test=slip_low`` (boundary between the two pulses)
+   * - 5
+     - A host writes STEP_FAST and then START. The write crosses by the configuration handshake and
+       the command by a separate request and acknowledge, which is shorter, so START arrives first
+       and run 0 uses the old step.
+     - high
+     - Fixed. One ordered handshake carries writes and commands.
+     - * ``+test=config`` (START after writes)
+       * ``+test=reset_both`` (resets in each cycle of a crossing transfer)
+   * - 6
+     - The host stops reading, five records fill the 32-word FIFO, and the next record finds two
+       free words. A partial write sends a cut packet, and waiting stalls the fit, the loop and in
+       the end the slot pipeline.
+     - medium
+     - Fixed. A record is written only when all six words fit. Otherwise it is dropped whole and
+       counted. The fit and the loop never stall.
+     - ``+test=packets`` (result FIFO full, dropped records)
