@@ -23,3 +23,14 @@ vars = { MODE = "shift" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# SRAM pins whose own slew limit no cell meets
+[[timing.macro_pin]]
+name = ["*/addr0", "*/addr1", "*/wmask0"]
+reason = "the macro asks 0.04 ns on its address and mask pins, which no kit cell meets, so they are held to the design's 0.75 ns limit with a register or buffer beside each pin"
+
+# scan lockup latch where a chain passes from the sys flops to the core flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last sys flop's bit for half a scan clock so that the clock skew between the two trees cannot shift a bit twice"

@@ -1,0 +1,218 @@
+# Floorplan: outline, SRAM rows, taps, pins and scan flops
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_verilog $flow_dir/synth/$design.v
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# measured area
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $sram_master} {
+      lappend srams $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $srams] != 8} {
+  error "floorplan: expected 8 instances of $sram_master, found [llength $srams]"
+}
+set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
+
+# outline
+# The die is 3:2 and the core holds the synthesized cells, grown for scan, taps, the tree and
+# repair, plus the macros at the target utilization. The north row of four macros sets the
+# least core width.
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+set margin_x [snap $core_margin $site_width]
+set margin_y [snap $core_margin $row_height]
+set margin [expr {($margin_x + $margin_y) / 2}]
+set die_height [expr {(5 * $margin + sqrt(25 * $margin ** 2 - 6 * (4 * $margin ** 2 - $core_area))) / 3}]
+set core_width [expr {$aspect * $die_height - 2 * $margin_x}]
+set row_width [expr {4 * $sram_width + 3 * $channel + 2 * $channel}]
+if {$core_width < $row_width} {
+  puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the north row"
+  set core_width $row_width
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/make_tracks.tcl
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization at synthesis %.1f%%" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# SRAM channel and lane from the instance name
+proc sram_slot {inst} {
+  set name [$inst getName]
+  if {[regexp {(?i)(tgt|target)} $name]} {
+    set channel tgt
+  } elseif {[regexp {(?i)(ref|reference)} $name]} {
+    set channel ref
+  } else {
+    error "floorplan: no channel in the SRAM name $name"
+  }
+  set numbers [regexp -all -inline {\d+} $name]
+  if {![llength $numbers]} {
+    error "floorplan: no lane in the SRAM name $name"
+  }
+  return "$channel,[lindex $numbers end]"
+}
+
+# top edge just under a limit, on the SRAM routing grid
+proc sram_top {limit} {
+  global sram_grid sram_grid_offset
+  return [expr {floor(($limit - $sram_grid_offset) / $sram_grid) * $sram_grid + $sram_grid_offset}]
+}
+
+proc place_sram {inst left bottom orient} {
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  $inst setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($bottom * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+foreach inst $srams {
+  set slot([sram_slot $inst]) $inst
+}
+foreach channel_name {tgt ref} {
+  foreach lane {0 1 2 3} {
+    if {![info exists slot($channel_name,$lane)]} {
+      error "floorplan: no SRAM for $channel_name lane $lane"
+    }
+  }
+}
+
+# target channel, north row
+# Lanes run west to east in slot order. The macros are mirrored so that the read port (port 1)
+# faces south, toward the bank logic under the row, and the write port faces the top channel.
+set lane_pitch [expr {$sram_width + $channel}]
+set row_left [snap [expr {$core_right - $channel - 4 * $sram_width - 3 * $channel}] $site_width]
+set north_top [sram_top [expr {$core_top - $channel}]]
+set north_bottom [expr {$north_top - $sram_height}]
+foreach lane {0 1 2 3} {
+  set lane_left($lane) [expr {$row_left + $lane * $lane_pitch}]
+  place_sram $slot(tgt,$lane) $lane_left($lane) $north_bottom MX
+}
+
+# reference channel, two by two on the east side
+# The even bank (lanes 0 and 2) is the west column and the odd bank the east column, under the
+# target channel's lanes 2 and 3. Both rows face their read ports into the channel between
+# them, where the bank logic sits.
+set upper_top [sram_top [expr {$north_bottom - $bank_channel}]]
+set upper_bottom [expr {$upper_top - $sram_height}]
+set lower_top [sram_top [expr {$upper_bottom - $bank_channel}]]
+set lower_bottom [expr {$lower_top - $sram_height}]
+place_sram $slot(ref,0) $lane_left(2) $upper_bottom MX
+place_sram $slot(ref,1) $lane_left(3) $upper_bottom MX
+place_sram $slot(ref,2) $lane_left(2) $lower_bottom R0
+place_sram $slot(ref,3) $lane_left(3) $lower_bottom R0
+
+# soft blockages over the routing channels
+# The placer would fill the channels between macros, and the routes into the macro pins then
+# overflow at their mouths. Soft blockages keep global placement out while repair buffers can
+# still land there.
+proc soft_blockage {left bottom right top} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+set row_right [expr {$lane_left(3) + $sram_width}]
+soft_blockage $row_left $north_top $core_right $core_top
+soft_blockage $row_right $lower_bottom $core_right $north_top
+foreach lane {0 1 2} {
+  soft_blockage [expr {$lane_left($lane) + $sram_width}] $north_bottom $lane_left([expr {$lane + 1}]) $north_top
+}
+soft_blockage [expr {$lane_left(2) + $sram_width}] $lower_bottom $lane_left(3) $upper_top
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# The frame clocks, the core reset and the scan clock enter at the south-west corner, beside
+# the clock mux.
+set corner_pitch 10.0
+set corner_start [expr {$core_bottom + 20.0}]
+foreach port {fr_fast_clk fr_slow_clk core_rst_n} {
+  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $corner_start] -force_to_die_boundary
+  set corner_start [expr {$corner_start + $corner_pitch}]
+}
+set test_start [expr {$core_left + 20.0}]
+foreach port {scan_clk scan_mode scan_en} {
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $test_start 0] -force_to_die_boundary
+  set test_start [expr {$test_start + $corner_pitch}]
+}
+
+# Each scan chain's input and output pins sit together on the south edge, west to east in
+# chain order, where the chains' stripes begin and end.
+set stripe [expr {$core_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set middle [expr {$core_left + ($chain + 0.5) * $stripe}]
+  if {$middle < $test_start + 20.0} {
+    set middle [expr {$test_start + 20.0}]
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle - 5.0}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle + 5.0}] 0] -force_to_die_boundary
+}
+
+# converters on the west edge, south half, above the corner pins
+set_io_pin_constraint -pin_names [port_names {^adc_}] \
+  -region left:[expr {$corner_start + 20.0}]-[expr {$die_height / 2}]
+
+# packet port on the north edge, above the westmost channel
+set_io_pin_constraint -pin_names [concat [port_names {^pkt_}] sys_clk sys_rst_n] \
+  -region top:$core_left-[expr {$lane_left(0) + $channel}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# scan flops
+scan_replace
+
+write_db $flow_dir/floorplan/$design.odb
+write_def $flow_dir/floorplan/$design.def
