@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Scan shift through every chain of a stitched netlist
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+if [ -z "${SIM4:-}" ]; then
+  echo "FAIL scan_shift: SIM4 names no simulator" >&2
+  exit 1
+fi
+netlist=${NETLIST:-build/flow/final/los_engine.v}
+chains=${SCAN_CHAINS:-build/flow/place/scan_chains.txt}
+out=${OUT_DIR:-build/tests/scan_shift}
+models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+mkdir -p "$out"
+for input in "$netlist" "$chains"; do
+  if [ ! -r "$input" ]; then
+    echo "FAIL scan_shift: $input missing"
+    exit 1
+  fi
+done
+
+# chain lengths, one line per chain: chain INDEX length N FIRST_FLOP LAST_FLOP
+if ! awk '
+  $1 == "chain" && $3 == "length" && $2 ~ /^[0-7]$/ && $4 ~ /^[0-9]+$/ && $4 > 0 { length_of[$2] = $4; count++ }
+  END {
+    if (count != 8) exit 1
+    for (chain = 0; chain < 8; chain++) if (!(chain in length_of)) exit 1
+    printf "localparam int CHAIN_LENGTH [8] = %c{", 39
+    for (chain = 0; chain < 8; chain++) printf "%s%d", (chain ? ", " : ""), length_of[chain]
+    print "};"
+  }' "$chains" > "$out/scan_chains.svh"; then
+  echo "FAIL scan_shift: $chains does not list chains 0 to 7 once each"
+  exit 1
+fi
+
+{
+  echo "+define+FUNCTIONAL"
+  echo "+define+UNIT_DELAY=#1"
+  echo "+incdir+$out"
+  echo "-v $models/sky130_fd_sc_hd/verilog/primitives.v"
+  echo "-v $models/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+  echo "-v $models/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo "tests/scan_shift/scan_shift_tb.sv"
+  echo "$netlist"
+} > "$out/files.f"
+
+status=0
+$SIM4 -f "$out/files.f" > "$out/sim.log" 2>&1 || status=$?
+grep -iE "^chain|SCAN SHIFT|error" "$out/sim.log" | head -20 || true
+if [ "$status" -ne 0 ] || ! grep -q "SCAN SHIFT PASS" "$out/sim.log"; then
+  echo "FAIL scan_shift (exit $status, log $out/sim.log)"
+  exit 1
+fi
+echo "PASS scan_shift"

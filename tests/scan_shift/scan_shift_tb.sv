@@ -1,0 +1,108 @@
+`timescale 1ns / 1ps
+
+// Shift a random pattern through every scan chain of a stitched netlist
+module scan_shift_tb;
+
+  `include "scan_chains.svh"
+
+  localparam int CHAINS = 8;
+  localparam int EXTRA_BITS = 16;
+  localparam real SCAN_PERIOD = 40.0;
+
+  logic scan_clk = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic [31:0] pkt_in_data = '0;
+  logic [31:0] pkt_out_data;
+  logic pkt_in_ready;
+  logic pkt_out_last;
+  logic pkt_out_valid;
+
+  // Functional clocks are held and both resets released, because in scan mode the resets act directly.
+  los_engine dut (
+    .fr_fast_clk   (1'b0),
+    .fr_slow_clk   (1'b0),
+    .core_rst_n    (1'b1),
+    .adc_tgt_data  (48'd0),
+    .adc_ref_data  (48'd0),
+    .sys_clk       (1'b0),
+    .sys_rst_n     (1'b1),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_last   (1'b0),
+    .pkt_in_valid  (1'b0),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_last  (pkt_out_last),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (1'b0),
+    .scan_clk      (scan_clk),
+    .scan_mode     (1'b1),
+    .scan_en       (1'b1),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int longest;
+  int total_cycles;
+  bit pattern [CHAINS][$];
+  int mismatches [CHAINS];
+  int first_bad [CHAINS];
+  int failed_chains;
+
+  initial begin
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_LENGTH[chain] > longest) begin
+        longest = CHAIN_LENGTH[chain];
+      end
+      for (int bit_index = 0; bit_index < CHAIN_LENGTH[chain] + EXTRA_BITS; bit_index++) begin
+        pattern[chain].push_back(1'($urandom));
+      end
+      mismatches[chain] = 0;
+      first_bad[chain] = -1;
+    end
+    total_cycles = 2 * longest + EXTRA_BITS;
+
+    // Bit k goes in before rising edge k+1, so it must be at scan_out after edge k+N.
+    #(SCAN_PERIOD);
+    for (int cycle = 0; cycle < total_cycles; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int length;
+        int out_index;
+        length = CHAIN_LENGTH[chain];
+        out_index = cycle - length;
+        if (out_index >= 0 && out_index < length + EXTRA_BITS) begin
+          if (scan_out[chain] !== pattern[chain][out_index]) begin
+            mismatches[chain]++;
+            if (first_bad[chain] < 0) begin
+              first_bad[chain] = out_index;
+            end
+          end
+        end
+        scan_in[chain] = cycle < length + EXTRA_BITS ? pattern[chain][cycle] : 1'($urandom);
+      end
+      #(SCAN_PERIOD / 4.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+      #(SCAN_PERIOD / 4.0);
+    end
+
+    failed_chains = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (mismatches[chain] == 0) begin
+        $display("chain %0d length %0d: %0d bits out in order", chain, CHAIN_LENGTH[chain],
+                 CHAIN_LENGTH[chain] + EXTRA_BITS);
+      end else begin
+        failed_chains++;
+        $error("chain %0d length %0d: %0d bits wrong, first at bit %0d", chain, CHAIN_LENGTH[chain],
+               mismatches[chain], first_bad[chain]);
+      end
+    end
+    if (failed_chains == 0) begin
+      $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, total_cycles);
+    end else begin
+      $error("SCAN SHIFT FAIL: %0d chains wrong", failed_chains);
+    end
+    $finish;
+  end
+
+endmodule

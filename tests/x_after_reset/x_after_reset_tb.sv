@@ -1,0 +1,169 @@
+`timescale 1ns / 1ps
+
+// Both resets and a short acquisition, after which no control output may be X or Z
+module x_after_reset_tb;
+
+  localparam real FAST_PERIOD = 13.333;
+  localparam real SLOW_PERIOD = 20.0;
+  localparam real SYS_PERIOD = 16.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real RESET_LENGTH = 400.0;
+  localparam int SETTLE_CYCLES = 24;
+  localparam int RUN_CYCLES = 3000;
+  localparam int READY_TIMEOUT = 400;
+
+  logic fr_fast_clk = 1'b0;
+  logic fr_slow_clk = 1'b0;
+  logic sys_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic sys_rst_n = 1'b0;
+  logic [47:0] adc_tgt_data = '0;
+  logic [47:0] adc_ref_data = '0;
+  logic [31:0] pkt_in_data = '0;
+  logic pkt_in_last = 1'b0;
+  logic pkt_in_valid = 1'b0;
+  logic pkt_in_ready;
+  logic [31:0] pkt_out_data;
+  logic pkt_out_last;
+  logic pkt_out_valid;
+  logic pkt_out_ready = 1'b1;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  los_engine dut (
+    .fr_fast_clk   (fr_fast_clk),
+    .fr_slow_clk   (fr_slow_clk),
+    .core_rst_n    (core_rst_n),
+    .adc_tgt_data  (adc_tgt_data),
+    .adc_ref_data  (adc_ref_data),
+    .sys_clk       (sys_clk),
+    .sys_rst_n     (sys_rst_n),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_last   (pkt_in_last),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_last  (pkt_out_last),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  always #(FAST_PERIOD / 2.0) fr_fast_clk = ~fr_fast_clk;
+  always #(SLOW_PERIOD / 2.0) fr_slow_clk = ~fr_slow_clk;
+  always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
+  always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+
+  // converter samples, changed away from the capture edge
+  always @(negedge fr_fast_clk) begin
+    adc_tgt_data <= {$urandom, $urandom};
+    adc_ref_data <= {$urandom, $urandom};
+  end
+
+  // host that mostly takes result words
+  always @(negedge sys_clk) begin
+    pkt_out_ready <= ($urandom % 8) != 0;
+  end
+
+  // unknown control outputs, sampled mid-cycle once reset is over
+  logic checking = 1'b0;
+  int unknown_count = 0;
+  int words_out = 0;
+
+  always @(negedge sys_clk) begin
+    if (checking) begin
+      if ($isunknown({pkt_in_ready, pkt_out_valid, pkt_out_last, scan_out})) begin
+        unknown_count++;
+        if (unknown_count <= 10) begin
+          $error("unknown control output at %t: pkt_in_ready=%b pkt_out_valid=%b pkt_out_last=%b scan_out=%b",
+                 $time, pkt_in_ready, pkt_out_valid, pkt_out_last, scan_out);
+        end
+      end else if (pkt_out_valid && $isunknown(pkt_out_data)) begin
+        unknown_count++;
+        if (unknown_count <= 10) begin
+          $error("unknown pkt_out_data %h while valid at %t", pkt_out_data, $time);
+        end
+      end
+    end
+  end
+
+  always @(posedge sys_clk) begin
+    if (checking && pkt_out_valid === 1'b1 && pkt_out_ready) begin
+      words_out++;
+    end
+  end
+
+  // one packet word, held until taken
+  task automatic send_word(input logic [31:0] data, input logic last);
+    int waited;
+    @(negedge sys_clk);
+    pkt_in_data = data;
+    pkt_in_last = last;
+    pkt_in_valid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge sys_clk);
+      waited++;
+    end while (pkt_in_ready !== 1'b1 && waited < READY_TIMEOUT);
+    if (pkt_in_ready !== 1'b1) begin
+      $error("pkt_in_ready stayed %b for %0d cycles", pkt_in_ready, waited);
+    end
+    @(negedge sys_clk);
+    pkt_in_valid = 1'b0;
+    pkt_in_last = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    send_word({4'h1, 20'h0, address}, 1'b0);
+    send_word(value, 1'b1);
+  endtask
+
+  task automatic read_register(input logic [7:0] address);
+    send_word({4'h2, 20'h0, address}, 1'b1);
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+
+    // The design's own assertions see X until its flops are reset, so they are off until then.
+    $assertoff(0, dut);
+
+    // both resets, longer than their minimum
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+    #(SYS_PERIOD * 1.5);
+    sys_rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge sys_clk);
+    $asserton(0, dut);
+    checking = 1'b1;
+
+    // a read, then runs of 1,024 core cycles
+    read_register(8'h00);
+    write_register(8'h03, 32'd10);
+    write_register(8'h04, 32'd1);
+    write_register(8'h02, 32'd1);
+    repeat (RUN_CYCLES / 2) @(posedge sys_clk);
+    read_register(8'h01);
+    repeat (RUN_CYCLES / 2) @(posedge sys_clk);
+
+    // stop and let the last record out
+    write_register(8'h02, 32'd2);
+    repeat (200) @(posedge sys_clk);
+
+    if (unknown_count == 0) begin
+      $display("X AFTER RESET PASS: %0d result words, no unknown control output", words_out);
+    end else begin
+      $error("X AFTER RESET FAIL: %0d samples with an unknown output", unknown_count);
+    end
+    $finish;
+  end
+
+endmodule
