@@ -1,6 +1,7 @@
 {
   "top": "los_engine",
   "files": [
+    "rtl/config_pkg.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
@@ -19,10 +20,12 @@
     "rtl/sram_512x32.sv",
     "rtl/bank_rmw.sv",
     "rtl/window_dump.sv",
+    "rtl/slot_pipeline.sv",
     "rtl/seq_divider.sv",
     "rtl/peak_fit.sv",
     "rtl/track_loop.sv",
     "rtl/result_path.sv",
+    "rtl/fit_path.sv",
     "rtl/los_engine.sv"
   ],
   "inc": [],

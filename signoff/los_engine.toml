@@ -23,11 +23,12 @@ vars = { MODE = "shift" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # SRAM pins whose own slew limit no cell meets
 [[timing.macro_pin]]
 name = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "the macro asks 0.04 ns on its address and mask pins, which no kit cell meets, so they are held to the design's 0.75 ns limit with a register or buffer beside each pin"
+reason = "the macro asks 0.04 ns on its address and mask pins, which no kit cell meets, so they are held to the design's 1.5 ns limit, the cells' own, with a register beside each pin"
 
 # scan lockup latch where a chain passes from the sys flops to the core flops
 [[allow]]

@@ -1,0 +1,109 @@
+// Asynchronous FIFO with Gray-coded pointers, write side on one clock, read side on another.
+// The writer sees a free count taken from a synchronized, so older, read pointer, which can
+// only understate the room. The reader sees data at the head without a read latency.
+module async_fifo #(
+  parameter int WIDTH      = 34,
+  parameter int DEPTH_LOG2 = 5
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst_n,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_free,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  input  logic                  rd_en,
+  output logic                  rd_valid,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+
+  logic [WIDTH-1:0] memory_q [DEPTH];
+
+  logic [PW-1:0] wr_bin_q;
+  logic [PW-1:0] wr_gray_q;
+  logic [PW-1:0] wr_bin_next;
+  logic [PW-1:0] rd_gray_wr_sync;
+  logic [PW-1:0] rd_bin_wr_sync;
+  logic [PW-1:0] wr_used;
+  logic          wr_accept;
+
+  logic [PW-1:0] rd_bin_q;
+  logic [PW-1:0] rd_gray_q;
+  logic [PW-1:0] rd_bin_next;
+  logic [PW-1:0] wr_gray_rd_sync;
+  logic          rd_accept;
+
+  function automatic logic [PW-1:0] gray_to_bin(input logic [PW-1:0] gray);
+    logic [PW-1:0] bin;
+    bin[PW-1] = gray[PW-1];
+    for (int i = PW - 2; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    return bin;
+  endfunction
+
+  // write side
+  assign rd_bin_wr_sync = gray_to_bin(rd_gray_wr_sync);
+  assign wr_used        = wr_bin_q - rd_bin_wr_sync;
+  assign wr_free        = PW'(DEPTH) - wr_used;
+  assign wr_accept      = wr_en && (wr_free != '0);
+  assign wr_bin_next    = wr_bin_q + PW'(1);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin_q  <= '0;
+      wr_gray_q <= '0;
+    end else if (wr_accept) begin
+      wr_bin_q  <= wr_bin_next;
+      wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) begin
+      memory_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+  end
+
+  bit_sync #(
+    .WIDTH (PW)
+  ) u_rd_pointer_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray_q),
+    .q     (rd_gray_wr_sync)
+  );
+
+  // read side
+  assign rd_valid    = rd_gray_q != wr_gray_rd_sync;
+  assign rd_accept   = rd_en && rd_valid;
+  assign rd_bin_next = rd_bin_q + PW'(1);
+  assign rd_data     = memory_q[rd_bin_q[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin_q  <= '0;
+      rd_gray_q <= '0;
+    end else if (rd_accept) begin
+      rd_bin_q  <= rd_bin_next;
+      rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+  bit_sync #(
+    .WIDTH (PW)
+  ) u_wr_pointer_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray_q),
+    .q     (wr_gray_rd_sync)
+  );
+
+  assert property (@(posedge wr_clk) !(wr_en && wr_free == '0))
+    else $error("async_fifo: write while full");
+
+endmodule

@@ -1,0 +1,102 @@
+// Glitch-free core clock mux over the two frame clocks, then the scan test mux.
+// Each leg has its own enable synchronizer on its own frame clock: two rising-edge
+// stages, then a falling-edge stage that drives the gate. A leg asks to turn on only
+// while the other leg's enable is low, so the old clock stops after its falling edge
+// before the new one starts after two of its own rising edges and a falling edge.
+// The select must hold until the new leg is on: a request withdrawn while still in its
+// synchronizer can otherwise finish after the other leg started. The switch sequence
+// waits for the leg status before it can move the select again.
+module clock_mux (
+  input  logic fr_fast_clk,
+  input  logic fr_slow_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic core_rst_n,
+  input  logic select_slow,
+  output logic fast_enable,
+  output logic slow_enable,
+  output logic core_clk
+);
+
+  logic fast_request;
+  logic slow_request;
+  logic fast_request_sync;
+  logic slow_request_sync;
+  logic fast_enable_q;
+  logic slow_enable_q;
+  logic fast_leg_clk;
+  logic slow_leg_clk;
+  logic frame_clk;
+
+  // leg requests, interlocked
+  assign fast_request = ~select_slow & ~slow_enable_q;
+  assign slow_request = select_slow & ~fast_enable_q;
+
+  // fast leg enable
+  bit_sync u_fast_sync (
+    .clk   (fr_fast_clk),
+    .rst_n (core_rst_n),
+    .d     (fast_request),
+    .q     (fast_request_sync)
+  );
+
+  always_ff @(negedge fr_fast_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fast_enable_q <= 1'b0;
+    end else begin
+      fast_enable_q <= fast_request_sync;
+    end
+  end
+
+  // slow leg enable
+  bit_sync u_slow_sync (
+    .clk   (fr_slow_clk),
+    .rst_n (core_rst_n),
+    .d     (slow_request),
+    .q     (slow_request_sync)
+  );
+
+  always_ff @(negedge fr_slow_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slow_enable_q <= 1'b0;
+    end else begin
+      slow_enable_q <= slow_request_sync;
+    end
+  end
+
+  // gates and merge
+  sky130_fd_sc_hd__and2_4 u_fast_gate (
+    .A (fr_fast_clk),
+    .B (fast_enable_q),
+    .X (fast_leg_clk)
+  );
+
+  sky130_fd_sc_hd__and2_4 u_slow_gate (
+    .A (fr_slow_clk),
+    .B (slow_enable_q),
+    .X (slow_leg_clk)
+  );
+
+  sky130_fd_sc_hd__or2_4 u_leg_or (
+    .A (fast_leg_clk),
+    .B (slow_leg_clk),
+    .X (frame_clk)
+  );
+
+  // scan test mux
+  sky130_fd_sc_hd__mux2_4 u_test_mux (
+    .A0 (frame_clk),
+    .A1 (scan_clk),
+    .S  (scan_mode),
+    .X  (core_clk)
+  );
+
+  assign fast_enable = fast_enable_q;
+  assign slow_enable = slow_enable_q;
+
+  always_comb begin
+    assert (!(fast_enable_q && slow_enable_q))
+      else $error("clock_mux: both legs enabled");
+  end
+
+endmodule
