@@ -42,8 +42,10 @@
     "files": ["tb/los_model_pkg.sv", "tb/los_engine_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=switch", "+test=slip_low", "+test=slip_high", "+test=fit", "+test=loop",
+                 "+test=reset_core", "+test=reset_sys", "+test=reset_both", "+test=packets", "+test=config",
+                 "+test=workload_slow"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/los_model_pkg.sv",

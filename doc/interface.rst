@@ -235,8 +235,8 @@ numbers, the range is signed Q12.16.
 
 A record is written into the result FIFO only when the FIFO has room for all six words. Otherwise
 the record is dropped whole and counted in the next record's word 0. A record is also dropped and
-counted when its fit could not start because the fit of the run before was still busy; the minimum
-run length below avoids that. The slot pipeline, the fit and the loop never wait for the packet port.
+counted when its fit is abandoned because the next run closed first (see the minimum run length
+below). The slot pipeline, the fit and the loop never wait for the packet port.
 
 Peak fit
 ~~~~~~~~
@@ -302,9 +302,12 @@ over the loop.
 Minimum run length
 ~~~~~~~~~~~~~~~~~~
 
-The fit of a run must finish before the next run closes. A run of at least 1,024 core cycles
-(N*L >= 2560 slots at a step of 1.25) always leaves enough time. Shorter runs are allowed; their
-records can be dropped and are counted.
+The fit of a run must finish before the next run closes, because the mirror bank that holds its
+snapshot is taken by the run after next. When a run closes while the fit of the run before it is
+still busy, that earlier fit is abandoned and counted as one dropped record, and the run that just
+closed is fitted. So a run shorter than the fit time costs the record of the run before it, not its
+own. A run of at least 1,024 core cycles (N*L >= 2560 slots at a step of 1.25) always leaves enough
+time.
 
 Packets
 -------

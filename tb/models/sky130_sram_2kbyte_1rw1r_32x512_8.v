@@ -1,7 +1,7 @@
 // Behavioural model of the 512x32 dual-port SRAM macro for simulation, quiet on every access.
 // Inputs are taken on the rising edge, the array is read and written after the falling edge,
 // and read data is unknown from 1 ns after the rising edge until 3 ns after the falling edge,
-// as the macro's datasheet timing gives. A read of the row that port 0 writes in the same
+// as the kit's own model of the macro does. A read of the row that port 0 writes in the same
 // cycle returns unknown data, because the macro does not define it.
 
 module sky130_sram_2kbyte_1rw1r_32x512_8 (

@@ -1,0 +1,1505 @@
+`timescale 1ns/1ps
+// Top-level testbench of los_engine, checked against los_model_pkg
+module los_engine_tb;
+  import los_model_pkg::*;
+
+  logic        fr_fast_clk = 1'b0;
+  logic        fr_slow_clk = 1'b0;
+  logic        sys_clk = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        sys_rst_n = 1'b0;
+  logic [47:0] adc_tgt_data = '0;
+  logic [47:0] adc_ref_data = '0;
+  logic [31:0] pkt_in_data = '0;
+  logic        pkt_in_last = 1'b0;
+  logic        pkt_in_valid = 1'b0;
+  wire         pkt_in_ready;
+  wire  [31:0] pkt_out_data;
+  wire         pkt_out_last;
+  wire         pkt_out_valid;
+  logic        pkt_out_ready = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  los_engine dut (
+    .fr_fast_clk   (fr_fast_clk),
+    .fr_slow_clk   (fr_slow_clk),
+    .core_rst_n    (core_rst_n),
+    .adc_tgt_data  (adc_tgt_data),
+    .adc_ref_data  (adc_ref_data),
+    .sys_clk       (sys_clk),
+    .sys_rst_n     (sys_rst_n),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_last   (pkt_in_last),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_last  (pkt_out_last),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run control
+  string  test_name = "workload";
+  real    fast_period = 13.333;
+  real    slow_period = 20.0;
+  real    sys_period = 16.0;
+  real    scan_period = 40.0;
+  real    input_delay = 2.0;
+  longint seed = 1;
+  real    watchdog_ns = 3.0e6;
+  int     errors = 0;
+  bit     verbose = 1'b0;
+  bit     finished = 1'b0;
+
+  // own generator, so that the stimulus does not depend on the simulator's
+  longint unsigned rng = 64'h2545F4914F6CDD1D;
+
+  function automatic longint unsigned rand64();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng;
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    return lo + int'(rand64() % longint'(hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand64() % 100) < percent;
+  endfunction
+
+  // failure
+  function automatic void fail(string msg);
+    if (finished) return;
+    errors++;
+    $display("BENCH FAIL %s: %s at %0.3f ns", test_name, msg, $realtime);
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%0.1f ns] %s", $realtime, msg);
+  endfunction
+
+  // clocks
+  real fast_stretch = 0.0;
+  real slow_stretch = 0.0;
+
+  initial begin : fast_clock
+    forever begin
+      fr_fast_clk = 1'b1;
+      #(fast_period / 2.0);
+      fr_fast_clk = 1'b0;
+      #(fast_period / 2.0 + fast_stretch);
+      fast_stretch = 0.0;
+    end
+  end
+
+  initial begin : slow_clock
+    #(7.1);
+    forever begin
+      fr_slow_clk = 1'b1;
+      #(slow_period / 2.0);
+      fr_slow_clk = 1'b0;
+      #(slow_period / 2.0 + slow_stretch);
+      slow_stretch = 0.0;
+    end
+  end
+
+  initial begin : scan_clock
+    #(11.3);
+    forever begin
+      scan_clk = 1'b1;
+      #(scan_period / 2.0);
+      scan_clk = 1'b0;
+      #(scan_period / 2.0);
+    end
+  end
+
+  // model state
+  los_candidates cands = new;
+  los_candidates old_cands = null;
+  los_registers  regs = new;
+
+  // converter stimulus
+  typedef enum int {DATA_RANDOM, DATA_PEAK, DATA_TRUE} data_mode_t;
+
+  longint     core_cycle = 0;
+  int         drive_mode = 0;
+  bit         drive_on = 1'b1;
+  data_mode_t data_mode = DATA_RANDOM;
+  real        peak_tgt = 100.0;
+  real        peak_ref = 60.0;
+  real        peak_amp = 900.0;
+  int         peak_noise = 6;
+  longint     true_phase = 0;
+  longint     true_step = 64'h400000;
+  int         true_length = 256;
+  longint     records_seen = 0;
+  longint     dumps_seen = 0;
+
+  function automatic real circular(real slot, real centre, int length);
+    real d;
+    d = slot - centre;
+    while (d >= length / 2.0) d -= length;
+    while (d < -length / 2.0) d += length;
+    return d;
+  endfunction
+
+  function automatic int peak_sample(real slot, real centre, int length);
+    real d;
+    real v;
+    int  s;
+    d = circular(slot, centre, length);
+    v = peak_amp * (1.0 - d * d / 16.0);
+    if (v < 0.0) v = 0.0;
+    s = int'(v) + urange(-peak_noise, peak_noise);
+    if (s > 2047) s = 2047;
+    if (s < -2048) s = -2048;
+    return s;
+  endfunction
+
+  function automatic void make_data(output logic [47:0] tgt_bus, output logic [47:0] ref_bus);
+    case (data_mode)
+      DATA_RANDOM: begin
+        tgt_bus = 48'(rand64());
+        ref_bus = 48'(rand64());
+      end
+      default: begin
+        los_core_model c;
+        int length;
+        c = cands.cands[0];
+        for (int q = 0; q < 2; q++) begin
+          real slot;
+          if (data_mode == DATA_TRUE) begin
+            length = true_length;
+            slot = real'(true_phase % (longint'(length) << 22)) / 4194304.0;
+            true_phase += true_step;
+          end else begin
+            length = 1 << c.act.window_log2;
+            slot = (c.running && !c.waiting) ? real'(c.next_slot(q)) : 0.0;
+          end
+          for (int k = 0; k < 2; k++) begin
+            tgt_bus[24*q + 12*k +: 12] = 12'(peak_sample(slot, peak_tgt, length));
+            ref_bus[24*q + 12*k +: 12] = 12'(peak_sample(slot, peak_ref, length));
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // received packets waiting for the model
+  typedef struct {
+    record_t words;
+    bit      lenient;
+    longint  arrival;
+  } dut_record_t;
+
+  dut_record_t  dut_records[$];
+  bit           lenient_drop = 1'b0;
+  bit           drops_allowed = 1'b0;
+  int           max_dropped = 0;
+  longint       fig_points[$];
+  longint       fig_first[$];
+  longint       fig_epoch[$];
+  int           fig_index[$];
+
+  function automatic string record_text(record_t r);
+    return $sformatf("%h %h %h %h %h %h", r[0], r[1], r[2], r[3], r[4], r[5]);
+  endfunction
+
+  function automatic void resolve_records();
+    while (dut_records.size() > 0) begin
+      record_meta_t meta;
+      string        why;
+      match_t       m;
+      dut_record_t  d;
+      d = dut_records[0];
+      m = MATCH_NO;
+      if (old_cands != null && $realtime > abort_until) old_cands = null;
+      if (old_cands != null) begin
+        m = old_cands.match_record(d.words, d.lenient, 1'b1, meta, why);
+        if (m != MATCH_YES) m = MATCH_NO;
+      end
+      if (m != MATCH_YES) m = cands.match_record(d.words, d.lenient, drops_allowed || d.lenient, meta, why);
+      if (m == MATCH_LATER) begin
+        if (core_cycle - d.arrival > 40000) fail($sformatf("record %s never explained by the model", record_text(d.words)));
+        return;
+      end
+      if (m == MATCH_NO) begin
+        fail($sformatf("record %s: %s", record_text(d.words), why));
+        return;
+      end
+      void'(dut_records.pop_front());
+      records_seen++;
+      if (verbose) note($sformatf("record %s matched (%0d candidates, run 0 at %0d cycles after its command)",
+                                  record_text(d.words), cands.cands.size(), meta.start_offset));
+      if (verbose) note(cands.matched_detail);
+      if (verbose && cands.cands.size() == 2) begin
+        note(cands.cands[0].summary());
+        note(cands.cands[1].summary());
+      end
+      if (int'(d.words[0][23:16]) > max_dropped) max_dropped = d.words[0][23:16];
+      fig_points.push_back(d.words[5][19:0]);
+      fig_first.push_back(meta.first_pulse);
+      fig_epoch.push_back(meta.epoch);
+      fig_index.push_back(d.words[0][15:0]);
+      if (d.lenient) lenient_drop = 1'b0;
+    end
+  endfunction
+
+  // one core cycle: converter data and the model
+  function automatic void drive_cycle();
+    logic [47:0] tgt_bus;
+    logic [47:0] ref_bus;
+    core_cycle++;
+    make_data(tgt_bus, ref_bus);
+    adc_tgt_data = tgt_bus;
+    adc_ref_data = ref_bus;
+    if (!cands.cycle(core_cycle, tgt_bus, ref_bus))
+      fail($sformatf("model keeps %0d candidates, alignment is lost", cands.cands.size()));
+    resolve_records();
+    if (verbose && core_cycle % 2000 == 0) note($sformatf("cycle %0d: %0d candidates", core_cycle, cands.cands.size()));
+  endfunction
+
+  always @(posedge fr_fast_clk) begin
+    if (drive_on && drive_mode == 0) begin
+      #(input_delay);
+      drive_cycle();
+    end
+  end
+
+  always @(posedge fr_slow_clk) begin
+    if (drive_on && drive_mode == 1) begin
+      #(input_delay);
+      drive_cycle();
+    end
+  end
+
+  // packet host
+  typedef enum int {PK_WRITE, PK_READ, PK_COMMAND, PK_BAD, PK_RAW} packet_kind_t;
+
+  typedef struct {
+    packet_kind_t kind;
+    int           addr;
+    logic [31:0]  data;
+    bit           refused;
+    logic [31:0]  check_mask;
+    logic [31:0]  check_value;
+    bit           either;
+    logic [31:0]  other_value;
+  } tx_packet_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          last;
+    int          gap;
+  } tx_word_t;
+
+  typedef struct {
+    int          addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit          either;
+    logic [31:0] other_value;
+  } read_expect_t;
+
+  tx_word_t     tx_words[$];
+  tx_packet_t   tx_packets[$];
+  int           tx_words_sent = 0;
+  int           tx_gap_left = 0;
+  longint       tx_done = 0;
+  longint       tx_pushed = 0;
+  int           in_gap_percent = 0;
+  int           out_ready_percent = 100;
+  read_expect_t reads[$];
+  logic [31:0]  last_read = '0;
+  longint       reads_done = 0;
+  int           eff_mode = 0;
+  // windows, in core cycles after the command's last word, in which run 0 may take its first pulse
+  int           start_first = 0;
+  int           start_last = 80;
+  int           select_first = 16;
+  int           select_last = 100;
+  bit           host_ready = 1'b0;
+
+  logic [31:0]  rx_packet[$];
+  int           rx_length = 0;
+  realtime      abort_until = 0;
+  realtime      core_release = 0;
+  realtime      sys_release = 0;
+  realtime      core_assert = 0;
+  realtime      sys_assert = 0;
+  bit           core_ready_check = 1'b0;
+  int           aborts_seen = 0;
+  bit           rx_quiet = 1'b0;
+
+  function automatic logic [31:0] status_value(bit ready);
+    return {7'b0, regs.refused, 8'b0, 8'(regs.bad_packets), 3'b0, ready, 4'b0};
+  endfunction
+
+  // a packet whose last word was accepted
+  function automatic void packet_accepted(tx_packet_t p);
+    read_expect_t e;
+    case (p.kind)
+      PK_WRITE: begin
+        bit taken;
+        taken = regs.write(p.addr, p.data);
+        if (taken == p.refused) fail($sformatf("testbench expects write %h to %h refused=%0d", p.data, p.addr, p.refused));
+        if (taken) cands.write(p.addr, p.data & los_registers::field_mask(p.addr), core_cycle);
+      end
+      PK_COMMAND: begin
+        if (p.refused) regs.refused = 1'b1;
+        else begin
+          case (p.data)
+            CMD_START: cands.start(core_cycle, start_first, start_last);
+            CMD_STOP: cands.stop(core_cycle);
+            CMD_DUMP_TGT: cands.dump(0);
+            CMD_DUMP_REF: cands.dump(1);
+            CMD_SELECT_FAST, CMD_SELECT_SLOW: begin
+              int m;
+              m = p.data == CMD_SELECT_SLOW;
+              if (m != eff_mode) begin
+                if (verbose) note($sformatf("select %0d at cycle %0d with %0d candidates", m, core_cycle, cands.cands.size()));
+                cands.select(m, core_cycle, select_first, select_last);
+                eff_mode = m;
+                drive_mode = m;
+              end
+            end
+            default: fail("testbench sends an unknown command as accepted");
+          endcase
+        end
+      end
+      PK_READ: begin
+        e.addr = p.addr;
+        e.mask = '1;
+        e.either = p.either;
+        e.other_value = p.other_value;
+        if (p.addr == REG_STATUS) begin
+          e.value = status_value(1'b1) | (p.check_value & p.check_mask);
+          e.mask = 32'h0100FF10 | p.check_mask;
+          regs.refused = 1'b0;
+        end else begin
+          e.value = regs.read(p.addr);
+          if (p.check_mask != 0) e.mask = p.check_mask;
+        end
+        reads.push_back(e);
+      end
+      PK_BAD: regs.bad_packet();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void dump_received(logic [31:0] words[$]);
+    int     values[$];
+    string  why;
+    match_t m;
+    for (int i = 1; i < words.size(); i++) values.push_back(int'(words[i]));
+    m = MATCH_NO;
+    if (old_cands != null && $realtime > abort_until) old_cands = null;
+    if (old_cands != null) m = old_cands.match_dump(words[0][27], words[0][15:0], values, why);
+    if (m != MATCH_YES) m = cands.match_dump(words[0][27], words[0][15:0], values, why);
+    if (m != MATCH_YES) fail($sformatf("dump of channel %0d: %s", words[0][27], why));
+    dumps_seen++;
+  endfunction
+
+  function automatic void packet_received(logic [31:0] words[$]);
+    case (words[0][31:28])
+      PKT_RECORD: begin
+        dut_record_t d;
+        for (int i = 0; i < 6; i++) d.words[i] = words[i];
+        d.lenient = lenient_drop;
+        d.arrival = core_cycle;
+        dut_records.push_back(d);
+        resolve_records();
+      end
+      PKT_RESP: begin
+        read_expect_t e;
+        if (reads.size() == 0) begin
+          fail($sformatf("read response %h %h without a read", words[0], words[1]));
+          return;
+        end
+        e = reads.pop_front();
+        last_read = words[1];
+        reads_done++;
+        if (words[0][27:0] != 28'(e.addr))
+          fail($sformatf("read response for address %h, expected %h", words[0][27:0], e.addr));
+        else if ((words[1] & e.mask) != (e.value & e.mask) && !(e.either && words[1] == e.other_value))
+          fail($sformatf("read of %h gave %h, expected %h (mask %h)", e.addr, words[1], e.value, e.mask));
+      end
+      PKT_DUMP: dump_received(words);
+      default: fail($sformatf("unknown packet header %h", words[0]));
+    endcase
+  endfunction
+
+  function automatic void word_received(logic [31:0] data, bit last);
+    if (rx_quiet) begin
+      fail($sformatf("output word %h while the port should be quiet", data));
+      return;
+    end
+    if (data == ABORT_WORD && last) begin
+      if ($realtime > abort_until) fail("abort word without a core reset");
+      rx_packet.delete();
+      aborts_seen++;
+      return;
+    end
+    if (rx_packet.size() == 0) begin
+      case (data[31:28])
+        PKT_RECORD: rx_length = 6;
+        PKT_RESP: rx_length = 2;
+        PKT_DUMP: begin
+          rx_length = data[15:0] + 1;
+          if (!(data[15:0] inside {16'd64, 16'd128, 16'd256, 16'd512, 16'd1024, 16'd2048}) || data[26:16] != 0)
+            fail($sformatf("dump header %h", data));
+        end
+        default: begin
+          fail($sformatf("packet starts with %h", data));
+          return;
+        end
+      endcase
+    end
+    rx_packet.push_back(data);
+    if (rx_packet.size() == rx_length) begin
+      if (!last) fail($sformatf("packet %h has no last flag on word %0d", rx_packet[0], rx_length - 1));
+      packet_received(rx_packet);
+      rx_packet.delete();
+    end else if (last) begin
+      fail($sformatf("packet %h ends after %0d of %0d words", rx_packet[0], rx_packet.size(), rx_length));
+      rx_packet.delete();
+    end
+  endfunction
+
+  // just previous each sys_clk rising edge: what the design sees at that edge
+  function automatic void sys_sample();
+    realtime now;
+    now = $realtime;
+    if ((!core_rst_n && now - core_assert > 2.0) || (!sys_rst_n && now - sys_assert > 2.0)) begin
+      if (pkt_in_ready === 1'b1) fail("pkt_in_ready high during a reset");
+    end
+    if (sys_rst_n && now - sys_release < sys_period && now > sys_release && pkt_in_ready === 1'b1)
+      fail("pkt_in_ready high in the first cycle after sys_rst_n");
+    if (core_ready_check && core_rst_n && pkt_in_ready === 1'b1) begin
+      if (now - core_release < 7.0 * fast_period)
+        fail($sformatf("pkt_in_ready high %0.1f ns after core_rst_n, previous the core is ready", now - core_release));
+      core_ready_check = 1'b0;
+    end
+    if (!host_ready) return;
+    if (pkt_in_valid && pkt_in_ready === 1'b1 && sys_rst_n) begin
+      tx_word_t w;
+      w = tx_words.pop_front();
+      tx_words_sent++;
+      if (w.last) begin
+        tx_words_sent = 0;
+        packet_accepted(tx_packets.pop_front());
+        tx_done++;
+      end
+    end
+    if (pkt_out_valid === 1'b1 && pkt_out_ready && sys_rst_n) word_received(pkt_out_data, pkt_out_last);
+  endfunction
+
+  // just after each sys_clk rising edge: new inputs
+  bit tx_showing = 1'b0;
+
+  function automatic void sys_drive(bit accepted);
+    if (accepted || !tx_showing) begin
+      tx_showing = 1'b0;
+      pkt_in_valid = 1'b0;
+      if (tx_words.size() > 0) begin
+        if (tx_gap_left > 0) tx_gap_left--;
+        else begin
+          pkt_in_valid = 1'b1;
+          pkt_in_data = tx_words[0].data;
+          pkt_in_last = tx_words[0].last;
+          tx_showing = 1'b1;
+        end
+      end
+    end
+    if (!sys_rst_n) pkt_out_ready = 1'b0;
+    else pkt_out_ready = chance(out_ready_percent);
+  endfunction
+
+  bit accepted_flag = 1'b0;
+  bit garbage = 1'b0;
+
+  function automatic void sample_and_mark();
+    bit take;
+    take = host_ready && pkt_in_valid && pkt_in_ready === 1'b1 && sys_rst_n;
+    sys_sample();
+    if (take) begin
+      accepted_flag = 1'b1;
+      tx_gap_left = 0;
+      if (tx_words.size() > 0) tx_gap_left = chance(in_gap_percent) ? urange(1, 4) : tx_words[0].gap;
+    end
+  endfunction
+
+  initial begin : system_clock
+    #(3.3);
+    forever begin
+      sys_clk = 1'b1;
+      #(1.0);
+      if (garbage) begin
+        pkt_in_valid = chance(50);
+        pkt_in_last = chance(50);
+        pkt_in_data = 32'(rand64());
+        pkt_out_ready = chance(50);
+      end else begin
+        sys_drive(accepted_flag);
+      end
+      accepted_flag = 1'b0;
+      #(sys_period / 2.0 - 1.0);
+      sys_clk = 1'b0;
+      #(sys_period / 2.0 - 0.5);
+      sample_and_mark();
+      #(0.5);
+    end
+  end
+
+  // host commands
+  task automatic push_packet(tx_packet_t p, tx_word_t words[$]);
+    foreach (words[i]) tx_words.push_back(words[i]);
+    tx_packets.push_back(p);
+    tx_pushed++;
+  endtask
+
+  task automatic wait_sent();
+    int guard;
+    guard = 0;
+    while (tx_done < tx_pushed) begin
+      @(posedge sys_clk);
+      guard++;
+      if (guard > 200000) fail("input packet never accepted");
+    end
+  endtask
+
+  function automatic tx_packet_t packet(packet_kind_t kind, int addr, logic [31:0] data);
+    tx_packet_t p;
+    p.kind = kind;
+    p.addr = addr;
+    p.data = data;
+    p.refused = 1'b0;
+    p.check_mask = '0;
+    p.check_value = '0;
+    p.either = 1'b0;
+    p.other_value = '0;
+    return p;
+  endfunction
+
+  function automatic tx_word_t word(logic [31:0] data, bit last, int gap = 0);
+    tx_word_t w;
+    w.data = data;
+    w.last = last;
+    w.gap = gap;
+    return w;
+  endfunction
+
+  task automatic write_reg(int addr, logic [31:0] data, bit refused = 1'b0, bit wait_done = 1'b1);
+    tx_packet_t p;
+    tx_word_t   w[$];
+    p = packet(addr == REG_COMMAND ? PK_COMMAND : PK_WRITE, addr, data);
+    p.refused = refused;
+    w.push_back(word({PKT_WRITE, 20'h0, 8'(addr)}, 1'b0));
+    w.push_back(word(data, 1'b1));
+    push_packet(p, w);
+    if (wait_done) wait_sent();
+  endtask
+
+  task automatic command(int value, bit refused = 1'b0);
+    write_reg(REG_COMMAND, value, refused);
+  endtask
+
+  task automatic read_reg(int addr, logic [31:0] check_mask = '0, logic [31:0] check_value = '0);
+    tx_packet_t p;
+    tx_word_t   w[$];
+    p = packet(PK_READ, addr, 0);
+    p.check_mask = check_mask;
+    p.check_value = check_value;
+    w.push_back(word({PKT_READ, 20'h0, 8'(addr)}, 1'b1));
+    push_packet(p, w);
+    wait_sent();
+  endtask
+
+  task automatic read_either(int addr, logic [31:0] first, logic [31:0] second);
+    tx_packet_t p;
+    tx_word_t   w[$];
+    p = packet(PK_READ, addr, 0);
+    p.check_mask = '1;
+    p.either = 1'b1;
+    p.other_value = second;
+    w.push_back(word({PKT_READ, 20'h0, 8'(addr)}, 1'b1));
+    push_packet(p, w);
+    wait_sent();
+    reads[$].value = first;
+  endtask
+
+  task automatic bad_packet(logic [31:0] words[$], int gap = 0);
+    tx_packet_t p;
+    tx_word_t   w[$];
+    p = packet(PK_BAD, 0, 0);
+    foreach (words[i]) w.push_back(word(words[i], i == words.size() - 1, gap));
+    push_packet(p, w);
+    wait_sent();
+  endtask
+
+  task automatic wait_reads();
+    int guard;
+    guard = 0;
+    while (reads.size() > 0) begin
+      @(posedge sys_clk);
+      guard++;
+      if (guard > 100000) fail("read response never arrived");
+    end
+  endtask
+
+  task automatic wait_core(longint n);
+    longint goal;
+    goal = core_cycle + n;
+    while (core_cycle < goal) @(posedge sys_clk);
+  endtask
+
+  task automatic wait_sys(int n);
+    repeat (n) @(posedge sys_clk);
+  endtask
+
+  task automatic wait_records(longint n, longint limit = 60000);
+    longint goal;
+    longint start;
+    goal = records_seen + n;
+    start = core_cycle;
+    while (records_seen < goal) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > limit) fail($sformatf("waited %0d cycles for %0d records", limit, n));
+    end
+  endtask
+
+  task automatic wait_run_start(int n = 1);
+    longint goal;
+    longint start;
+    goal = cands.cands[0].run_serial + n;
+    start = core_cycle;
+    while (cands.cands[0].run_serial < goal) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > 60000) fail("no run start");
+    end
+  endtask
+
+  // STATUS: bit 0 running, 1 mode, 2 switch, 3 dump, 4 ready
+  task automatic poll_status(logic [31:0] mask, logic [31:0] value, int limit = 2000);
+    int tries;
+    tries = 0;
+    forever begin
+      read_reg(REG_STATUS);
+      wait_reads();
+      if ((last_read & mask) == (value & mask)) break;
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("STATUS stays %h, waiting for %h under %h", last_read, value, mask));
+        break;
+      end
+      wait_sys(20);
+    end
+  endtask
+
+  task automatic wait_stopped();
+    poll_status(32'h0000001F, {27'b0, 1'b1, 2'b0, 1'(eff_mode), 1'b0});
+  endtask
+
+  // every expected record has arrived
+  task automatic drain_records(int limit = 20000);
+    longint start;
+    string  why;
+    bit     done;
+    start = core_cycle;
+    forever begin
+      done = dut_records.size() == 0;
+      foreach (cands.cands[i]) if (cands.cands[i].records.size() > 0) done = 1'b0;
+      if (done || core_cycle - start > limit) break;
+      @(posedge sys_clk);
+    end
+    resolve_records();
+    if (!cands.settle(why)) fail(why);
+  endtask
+
+  task automatic wait_dumps(longint n);
+    longint goal;
+    longint start;
+    goal = dumps_seen + n;
+    start = core_cycle;
+    while (dumps_seen < goal) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > 200000) fail("dump never arrived");
+    end
+  endtask
+
+  task automatic stop_and_dump(bit tgt = 1'b1, bit refr = 1'b1);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    if (tgt) begin
+      command(CMD_DUMP_TGT);
+      wait_dumps(1);
+      wait_stopped();
+    end
+    if (refr) begin
+      command(CMD_DUMP_REF);
+      wait_dumps(1);
+      wait_stopped();
+    end
+  endtask
+
+  task automatic select_mode(int m);
+    command(m ? CMD_SELECT_SLOW : CMD_SELECT_FAST);
+    poll_status(32'h00000016, {27'b0, 1'b1, 1'b0, 1'b0, 1'(m), 1'b0});
+  endtask
+
+  // A mode switch while running must not land near a run boundary, and every completed run must
+  // have been matched first: otherwise each possible start of the new run multiplies the candidates.
+  task automatic wait_clear_of_boundary(int margin);
+    bit pending;
+    longint start;
+    start = core_cycle;
+    do begin
+      pending = 1'b0;
+      foreach (cands.cands[i]) begin
+        if (cands.cands[i].records.size() > 0) pending = 1'b1;
+        if (cands.cands.size() > 1 && cands.cands[i].run_index > 0 && core_cycle - start < 4000) pending = 1'b1;
+      end
+      if (pending || cands.cycles_to_boundary(margin + 1) <= margin) wait_core(8);
+    end while (pending || cands.cycles_to_boundary(margin + 1) <= margin);
+  endtask
+
+  task automatic configure(int window_log2, int frames, logic [23:0] step_fast, logic [23:0] step_slow);
+    write_reg(REG_WINDOW, window_log2);
+    write_reg(REG_FRAMES, frames - 1);
+    write_reg(REG_STEP_FAST, step_fast);
+    write_reg(REG_STEP_SLOW, step_slow);
+  endtask
+
+  function automatic logic [31:0] weights(int w0, int w1);
+    return {4'b0, 12'(w1), 4'b0, 12'(w0)};
+  endfunction
+
+  // resets
+  task automatic core_reset(real length, bit check_ready = 1'b1);
+    core_rst_n = 1'b0;
+    core_assert = $realtime;
+    abort_until = $realtime + length + 5000.0;
+    old_cands = cands;
+    cands = new;
+    regs.reset();
+    eff_mode = 0;
+    drive_mode = 0;
+    dut_records.delete();
+    #(length);
+    core_rst_n = 1'b1;
+    core_release = $realtime;
+    core_ready_check = check_ready;
+  endtask
+
+  task automatic sys_reset(real length);
+    sys_rst_n = 1'b0;
+    sys_assert = $realtime;
+    host_partial_drop();
+    rx_packet.delete();
+    reads.delete();
+    lenient_drop = 1'b1;
+    #(length);
+    sys_rst_n = 1'b1;
+    sys_release = $realtime;
+  endtask
+
+  // a packet cut by sys_rst_n is not continued
+  function automatic void host_partial_drop();
+    if (tx_words_sent > 0) begin
+      while (tx_words.size() > 0 && !tx_words[0].last) void'(tx_words.pop_front());
+      if (tx_words.size() > 0) void'(tx_words.pop_front());
+      void'(tx_packets.pop_front());
+      tx_done++;
+      tx_words_sent = 0;
+      tx_showing = 1'b0;
+      pkt_in_valid = 1'b0;
+    end
+  endfunction
+
+  task automatic wait_ready(int limit = 1000);
+    int guard;
+    guard = 0;
+    while (pkt_in_ready !== 1'b1) begin
+      @(posedge sys_clk);
+      guard++;
+      if (guard > limit) begin
+        fail("pkt_in_ready never rises");
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    core_assert = 0;
+    sys_assert = 0;
+    #(300.0);
+    core_rst_n = 1'b1;
+    core_release = $realtime;
+    #(5.0);
+    sys_rst_n = 1'b1;
+    sys_release = $realtime;
+    host_ready = 1'b1;
+    wait_ready();
+    read_reg(REG_ID);
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    wait_reads();
+  endtask
+
+  // throughput over consecutive complete runs of one epoch that start on a cycle boundary
+  function automatic void report_throughput(longint epoch);
+    int     first;
+    int     last;
+    longint points;
+    real    figure;
+    first = -1;
+    last = -1;
+    foreach (fig_epoch[i]) begin
+      if (fig_epoch[i] != epoch) continue;
+      if (first < 0 && fig_first[i] % 2 == 0) first = i;
+      if (first >= 0 && i + 1 < fig_epoch.size() && fig_epoch[i+1] == epoch && fig_index[i+1] == fig_index[i] + 1 &&
+          fig_first[i+1] % 2 == 0)
+        last = i;
+    end
+    if (first < 0 || last < first) begin
+      fail("no interval of complete runs for the throughput figure");
+      return;
+    end
+    points = 0;
+    for (int i = first; i <= last; i++) begin
+      if (i > first && fig_index[i] != fig_index[i-1] + 1) begin
+        fail("runs of the throughput interval are not consecutive");
+        return;
+      end
+      points += fig_points[i];
+    end
+    figure = real'(points) / (real'(fig_first[last+1] - fig_first[first]) / 2.0);
+    note($sformatf("throughput over runs %0d to %0d: %0d points in %0d cycles", fig_index[first], fig_index[last], points,
+                   (fig_first[last+1] - fig_first[first]) / 2));
+    $display("FIGURE points_per_cycle %0.3f", figure);
+    if (points != fig_first[last+1] - fig_first[first]) fail("points taken differ from the pulses of the interval");
+  endfunction
+
+  // model checks against hand-worked cases
+  function automatic void expect_int(string what, longint got, longint want);
+    if (got != want) fail($sformatf("model self-check %s: %0d, expected %0d", what, got, want));
+  endfunction
+
+  function automatic void model_selftest();
+    longint          sums[];
+    int              counts[];
+    fit_result_t     r;
+    los_core_model   m;
+    logic [47:0]     bus;
+
+    // point arithmetic
+    expect_int("positive saturation", gate_point(2047, 2047, {12'h7FF, 12'h7FF}, 0), 32767);
+    expect_int("largest product", gate_point(-2048, -2048, {12'h800, 12'h800}, 0), 32767);
+    expect_int("negative saturation", gate_point(-2048, -2048, {12'h7FF, 12'h7FF}, 0), -32768);
+    expect_int("shift 15", gate_point(2047, 2047, {12'h7FF, 12'h7FF}, 15), 255);
+    expect_int("shift rounds down", gate_point(-2048, -2048, {12'h7FF, 12'h7FF}, 15), -256);
+    expect_int("reset weights", gate_point(5, -3, {12'h100, 12'h100}, 8), 2);
+    expect_int("odd shift", gate_point(1, 0, {12'h000, 12'h003}, 1), 1);
+    expect_int("negative odd shift", gate_point(-1, 0, {12'h000, 12'h003}, 1), -2);
+    bus = 48'h0;
+    bus[23:12] = 12'h800;
+    bus[47:36] = 12'h7FF;
+    expect_int("sample 1", sample_of(bus, 1), -2048);
+    expect_int("sample 3", sample_of(bus, 3), 2047);
+    expect_int("sum saturation", sat32(64'sd2147483647 + 5), 2147483647);
+    expect_int("sum saturation low", sat32(-64'sd2147483648 - 1), -64'sd2147483648);
+
+    // vertex with h = 1: averages 160, 320, 240 give +1/6 slot
+    sums = new[5];
+    counts = new[5];
+    sums = '{0, 10, 20, 15, 0};
+    counts = '{0, 1, 1, 1, 0};
+    r = fit_snapshot(1, sums, counts);
+    expect_int("h1 maximum", r.m, 0);
+    expect_int("h1 vertex", r.d, 10922);
+    expect_int("h1 filled", r.filled, 0);
+
+    // h = 3 on an exact parabola with its vertex at +0.5 and a tie at 0 and +1
+    sums = new[13];
+    counts = new[13];
+    sums = '{0, 0, 0, 951, 975, 991, 999, 999, 991, 975, 0, 0, 0};
+    foreach (counts[i]) counts[i] = 16;
+    r = fit_snapshot(3, sums, counts);
+    expect_int("h3 tie", r.m, 0);
+    expect_int("h3 vertex", r.d, 32768);
+
+    // a never-hit slot takes its neighbours' mean
+    counts[5] = 0;
+    r = fit_snapshot(3, sums, counts);
+    expect_int("filled flag", r.filled, 1);
+    expect_int("filled vertex", r.d, 35195);
+    counts[6] = 0;
+    counts[5] = 16;
+    r = fit_snapshot(3, sums, counts);
+    expect_int("maximum moves", r.m, 1);
+
+    // a short run: 64 slots, one frame, step 1.25 takes 52 pulses
+    m = new;
+    config_write(m.pend, REG_WINDOW, 6);
+    config_write(m.pend, REG_FRAMES, 0);
+    config_write(m.pend, REG_STEP_FAST, 32'h500000);
+    m.accept_start(0, 0, 0);
+    m.start_run0();
+    repeat (60) m.take_cycle('0, '0);
+    expect_int("run length", m.records[0][5], 52);
+    expect_int("second run index", m.records[1][0][15:0], 1);
+    expect_int("second run start", m.metas[1].first_pulse, 52);
+    expect_int("range sign", m.records[0][3], 0);
+  endfunction
+
+  // tests
+  task automatic test_workload(bit slow);
+    longint epoch;
+    power_on();
+    if (slow) select_mode(1);
+    out_ready_percent = 80;
+    data_mode = DATA_RANDOM;
+    configure(8, 10, 24'h41EB85, 24'h41EB85);
+    write_reg(REG_WEIGHT_TGT, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    write_reg(REG_WEIGHT_REF, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    write_reg(REG_SHIFT, 32'h0000060B);
+    command(CMD_START);
+    wait_records(slow ? 6 : 9);
+    stop_and_dump();
+    epoch = fig_epoch[0];
+    report_throughput(epoch);
+
+    configure(11, 2, 24'h3E8F5C, 24'h3E8F5C);
+    command(CMD_START);
+    wait_records(2);
+    stop_and_dump();
+  endtask
+
+  task automatic test_switch();
+    power_on();
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    data_mode = DATA_PEAK;
+    peak_tgt = 20.4;
+    peak_ref = 45.1;
+    peak_noise = 200;
+    out_ready_percent = 90;
+    command(CMD_START);
+    for (int i = 0; i < 40; i++) begin
+      wait_core(chance(12) ? urange(1100, 1500) : urange(60, 500));
+      if (eff_mode == 0) slow_stretch = urange(0, 19) + 0.1 * urange(0, 9);
+      else fast_stretch = urange(0, 12) + 0.1 * urange(0, 9);
+      wait_clear_of_boundary(150);
+      command(eff_mode ? CMD_SELECT_FAST : CMD_SELECT_SLOW);
+    end
+    wait_records(3);
+    stop_and_dump();
+    read_reg(REG_STATUS, 32'h7, {29'b0, 1'(eff_mode), 1'b0});
+    wait_reads();
+  endtask
+
+  task automatic test_slip_low();
+    power_on();
+    configure(6, 256, 24'h3F03F0, 24'h400000);
+    data_mode = DATA_RANDOM;
+    command(CMD_START);
+    wait_core(300);
+    write_reg(REG_STEP_FAST, 24'h333333);
+    wait_run_start();
+    wait_core(300);
+    write_reg(REG_STEP_FAST, 24'h300000);
+    wait_run_start();
+    wait_core(300);
+    write_reg(REG_STEP_FAST, 24'h4004EA);
+    wait_run_start();
+    wait_core(300);
+    stop_and_dump();
+    if (cands.cands[0].odd_boundaries == 0) fail("no run boundary fell between the two pulses of a cycle");
+  endtask
+
+  task automatic test_slip_high();
+    logic [23:0] steps[3];
+    power_on();
+    drops_allowed = 1'b1;
+    steps = '{24'h418937, 24'h4CCCCD, 24'h500000};
+    configure(11, 1, steps[0], 24'h400000);
+    data_mode = DATA_RANDOM;
+    foreach (steps[i]) begin
+      write_reg(REG_STEP_FAST, steps[i]);
+      command(CMD_START);
+      wait_run_start(3);
+      stop_and_dump();
+    end
+  endtask
+
+  // a slot that no pulse of the next frame reaches, for a peak beside it
+  function automatic int skipped_slot(int lo, int hi);
+    los_core_model c;
+    bit hit[2048];
+    longint p;
+    int length;
+    c = cands.cands[0];
+    length = 1 << c.act.window_log2;
+    p = c.phase;
+    for (int i = 0; i < 2048; i++) hit[i] = 1'b0;
+    for (int i = 0; i < 3 * length; i++) begin
+      hit[int'((p >>> 22) % length)] = 1'b1;
+      p += c.step;
+    end
+    for (int s = lo; s <= hi; s++) if (!hit[s]) return s;
+    return -1;
+  endfunction
+
+  task automatic test_fit();
+    int gap;
+    power_on();
+    configure(8, 10, 24'h400000, 24'h400000);
+    data_mode = DATA_PEAK;
+    drops_allowed = $test$plusargs("drops");
+    peak_tgt = 100.3;
+    peak_ref = 60.7;
+    command(CMD_START);
+    for (int r = 0; r < 5; r++) begin
+      wait_run_start();
+      peak_tgt += 0.43;
+    end
+    peak_tgt = 180.2;
+    wait_run_start(3);
+
+    write_reg(REG_STEP_FAST, 24'h333333);
+    wait_run_start(3);
+
+    write_reg(REG_STEP_FAST, 24'h418937);
+    wait_run_start();
+    wait_core(100);
+    gap = skipped_slot(150, 230);
+    if (gap < 0) fail("no skipped slot at step 1.024");
+    peak_tgt = gap + 0.4;
+    peak_ref = gap - 90.2;
+    wait_run_start(3);
+
+    write_reg(REG_STEP_FAST, 24'h400000);
+    peak_tgt = 254.6;
+    peak_ref = 0.8;
+    wait_run_start(3);
+
+    write_reg(REG_WINDOW, 11);
+    write_reg(REG_FRAMES, 0);
+    wait_run_start();
+    peak_tgt = 2046.4;
+    peak_ref = 2047.6;
+    wait_run_start(4);
+    stop_and_dump();
+  endtask
+
+  task automatic test_loop();
+    power_on();
+    configure(8, 10, 24'h400000, 24'h3FFFC0);
+    write_reg(REG_LOOP, 32'h000C0901);
+    write_reg(REG_SETPOINT, 82 << 16);
+    data_mode = DATA_TRUE;
+    true_length = 256;
+    true_step = 64'h400060;
+    peak_ref = 80.0;
+    peak_tgt = 130.0;
+    command(CMD_START);
+    wait_records(8);
+    wait_clear_of_boundary(200);
+    write_reg(REG_STEP_FAST, 24'h3FF000);
+    wait_records(4);
+    wait_clear_of_boundary(150);
+    command(CMD_SELECT_SLOW);
+    wait_records(5);
+    stop_and_dump();
+  endtask
+
+  task automatic wait_output_mid_packet(int lo, int hi, logic [3:0] kind);
+    int guard;
+    guard = 0;
+    while (!(rx_packet.size() >= lo && rx_packet.size() <= hi && rx_packet[0][31:28] == kind)) begin
+      @(posedge sys_clk);
+      #(2.0);
+      guard++;
+      if (guard > 100000) begin
+        fail("output never stopped inside a packet");
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_config_back();
+    for (int a = REG_WINDOW; a <= REG_SETPOINT; a++) read_reg(a);
+    wait_reads();
+  endtask
+
+  task automatic test_reset_core();
+    int aborts;
+    power_on();
+    select_mode(1);
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    data_mode = DATA_RANDOM;
+    bad_packet('{32'h3000_0000});
+    write_reg(REG_ID, 0, 1'b1);
+    command(CMD_START);
+    wait_records(2);
+
+    // core reset in the middle of a record, a read waiting through it
+    out_ready_percent = 15;
+    wait_output_mid_packet(1, 4, PKT_RECORD);
+    aborts = aborts_seen;
+    fork
+      core_reset(200.0);
+      begin
+        #(50.0);
+        read_reg(REG_WINDOW);
+      end
+    join
+    wait_reads();
+    out_ready_percent = 100;
+    wait_sys(100);
+    if (aborts_seen == aborts) fail("record cut by the core reset was not closed with the abort word");
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    read_config_back();
+
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    command(CMD_START);
+    wait_records(2);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+
+    // core reset in the middle of a dump
+    out_ready_percent = 20;
+    command(CMD_DUMP_TGT);
+    wait_output_mid_packet(10, 40, PKT_DUMP);
+    aborts = aborts_seen;
+    core_reset(200.0);
+    wait_ready();
+    out_ready_percent = 100;
+    wait_sys(100);
+    if (aborts_seen == aborts) fail("dump cut by the core reset was not closed with the abort word");
+    read_reg(REG_ID);
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    wait_reads();
+
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    command(CMD_START);
+    wait_records(2);
+    stop_and_dump();
+  endtask
+
+  task automatic test_reset_sys();
+    power_on();
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    data_mode = DATA_RANDOM;
+    bad_packet('{32'h3000_0000});
+    write_reg(REG_ID, 0, 1'b1);
+    command(CMD_START);
+    wait_records(2);
+
+    // sys reset with a record going out and a write coming in
+    out_ready_percent = 15;
+    wait_output_mid_packet(1, 4, PKT_RECORD);
+    begin
+      tx_packet_t p;
+      tx_word_t   w[$];
+      p = packet(PK_WRITE, REG_SETPOINT, 32'h1234);
+      w.push_back(word({PKT_WRITE, 20'h0, 8'(REG_SETPOINT)}, 1'b0));
+      w.push_back(word(32'h1234, 1'b1, 40));
+      push_packet(p, w);
+    end
+    while (tx_words_sent == 0) @(posedge sys_clk);
+    #(3.0);
+    read_reg_nowait(REG_STATUS);
+    sys_reset(200.0);
+    wait_sent();
+    wait_reads();
+    read_config_back();
+    out_ready_percent = 100;
+    wait_records(2);
+
+    // sys reset in the middle of a dump
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    out_ready_percent = 20;
+    command(CMD_DUMP_TGT);
+    wait_output_mid_packet(10, 40, PKT_DUMP);
+    sys_reset(200.0);
+    cands.forget_dumps();
+    out_ready_percent = 100;
+    wait_ready();
+    wait_stopped();
+    command(CMD_DUMP_TGT);
+    wait_dumps(1);
+    command(CMD_DUMP_REF);
+    wait_dumps(1);
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    wait_reads();
+  endtask
+
+  task automatic read_reg_nowait(int addr);
+    tx_packet_t p;
+    tx_word_t   w[$];
+    p = packet(PK_READ, addr, 0);
+    w.push_back(word({PKT_READ, 20'h0, 8'(addr)}, 1'b1));
+    push_packet(p, w);
+  endtask
+
+  task automatic test_reset_both();
+    // from whatever state the simulator starts in
+    core_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    garbage = 1'b1;
+    data_mode = DATA_RANDOM;
+    wait_sys(urange(30, 120));
+    #(0.1 * urange(0, 150));
+    core_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    core_assert = $realtime;
+    sys_assert = $realtime;
+    garbage = 1'b0;
+    pkt_in_valid = 1'b0;
+    pkt_out_ready = 1'b0;
+    #(200.0);
+    core_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    core_release = $realtime;
+    sys_release = $realtime;
+    core_ready_check = 1'b1;
+    host_ready = 1'b1;
+    rx_quiet = 1'b1;
+    wait_sys(100);
+    rx_quiet = 1'b0;
+    wait_ready();
+    read_reg(REG_ID);
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    read_config_back();
+
+    // resets in each cycle of a configuration transfer
+    for (int k = 0; k < 10; k++) begin
+      for (int v = 0; v < 3; v++) begin
+        logic [31:0] value;
+        logic [31:0] previous;
+        previous = regs.value[REG_SETPOINT];
+        value = 32'(rand64()) & 32'h07FFFFFF;
+        write_reg(REG_SETPOINT, value);
+        if (k > 0) wait_sys(k);
+        #(0.1 * urange(0, 150));
+        case (v)
+          0: core_reset(200.0);
+          1: sys_reset(200.0);
+          default: fork
+            core_reset(200.0);
+            sys_reset(200.0);
+          join
+        endcase
+        wait_ready();
+        if (v == 1 && k < 2) begin
+          read_either(REG_SETPOINT, value, previous);
+          wait_reads();
+          write_reg(REG_SETPOINT, value);
+        end
+        read_reg(REG_SETPOINT);
+        read_reg(REG_FRAMES);
+        read_reg(REG_STATUS, 32'h1F, 32'h10);
+        wait_reads();
+      end
+    end
+
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    command(CMD_START);
+    wait_records(2);
+    stop_and_dump();
+  endtask
+
+  task automatic test_packets();
+    int dropped_before;
+    power_on();
+    configure(6, 32, 24'h400000, 24'h3F03F0);
+    data_mode = DATA_RANDOM;
+    in_gap_percent = 30;
+    out_ready_percent = 50;
+    command(CMD_START);
+    wait_core(50);
+    for (int a = 0; a < REG_COUNT; a++) read_reg(a, a == REG_STATUS ? 32'h1 : 32'h0, 32'h1);
+    read_reg('h0C);
+    read_reg('h55);
+    read_reg('hFF);
+    wait_reads();
+    wait_records(2);
+
+    // bad packets
+    bad_packet('{32'h3000_0005});
+    bad_packet('{32'h1000_1003, 32'h7});
+    bad_packet('{32'h1000_0004});
+    bad_packet('{32'h1000_0004, 32'h5, 32'h6});
+    bad_packet('{32'h2000_0003, 32'h0});
+    bad_packet('{32'h2100_0000});
+    bad_packet('{32'h0000_0000}, 2);
+    read_reg(REG_STATUS);
+    read_config_back();
+
+    // result FIFO full
+    drops_allowed = 1'b1;
+    dropped_before = max_dropped;
+    out_ready_percent = 0;
+    wait_core(10 * 1050);
+    out_ready_percent = 100;
+    wait_records(7);
+    if (max_dropped == 0) fail("no record was dropped with the result FIFO full");
+
+    // reads while records go out
+    out_ready_percent = 50;
+    for (int i = 0; i < 16; i++) begin
+      read_reg(urange(0, 12), 32'h0, 32'h0);
+      wait_sys(urange(0, 200));
+    end
+    wait_reads();
+
+    // packets during a switch
+    wait_clear_of_boundary(150);
+    command(CMD_SELECT_SLOW);
+    read_reg(REG_WINDOW);
+    write_reg(REG_SHIFT, 32'h0000_0709);
+    read_reg(REG_SHIFT);
+    read_reg(REG_STATUS, 32'h0, 32'h0);
+    wait_reads();
+    wait_records(2);
+
+    // bad packet count saturates
+    in_gap_percent = 0;
+    for (int i = 0; i < 256; i++) bad_packet('{32'h4000_0000});
+    read_reg(REG_STATUS);
+    wait_reads();
+    if (regs.bad_packets != 255) fail("testbench bad packet count");
+    stop_and_dump();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] writes[12];
+    logic [31:0] refusals[$][2];
+    power_on();
+    for (int a = 0; a < REG_COUNT; a++) read_reg(a, a == REG_STATUS ? 32'h1F : 32'h0, 32'h10);
+    read_reg('h0C);
+    read_reg('h40);
+    read_reg('hFF);
+    wait_reads();
+
+    // unlisted bits read as zero
+    write_reg(REG_WINDOW, 32'hFFFF_FFF7);
+    write_reg(REG_FRAMES, 32'hFFFF_FF13);
+    write_reg(REG_STEP_FAST, 32'hFF45_1EB8);
+    write_reg(REG_STEP_SLOW, 32'hAA3C_0000);
+    write_reg(REG_WEIGHT_TGT, 32'hF123_F456);
+    write_reg(REG_WEIGHT_REF, 32'h7FFF_8001);
+    write_reg(REG_SHIFT, 32'hFFFF_F9F7);
+    write_reg(REG_LOOP, 32'h1234_5678);
+    write_reg(REG_SETPOINT, 32'hFFFF_FFFF);
+    read_config_back();
+
+    // refused writes and commands
+    refusals = '{'{REG_ID, 32'h0}, '{REG_STATUS, 32'h1F}, '{'h0C, 32'h1}, '{'h80, 32'h1},
+                 '{REG_WINDOW, 32'd5}, '{REG_WINDOW, 32'd12}, '{REG_WINDOW, 32'd0},
+                 '{REG_STEP_FAST, 32'h2FFFFF}, '{REG_STEP_FAST, 32'h500001}, '{REG_STEP_SLOW, 32'hFFFFFF},
+                 '{REG_COMMAND, 32'd0}, '{REG_COMMAND, 32'd7}, '{REG_COMMAND, 32'hF}, '{REG_COMMAND, CMD_STOP}};
+    foreach (refusals[i]) begin
+      write_reg(refusals[i][0], refusals[i][1], 1'b1);
+      read_reg(REG_STATUS);
+      read_reg(REG_STATUS);
+      if (refusals[i][0] < REG_COUNT && refusals[i][0] != REG_COMMAND) read_reg(refusals[i][0]);
+      wait_reads();
+    end
+
+    // START right after the writes takes all of them
+    data_mode = DATA_RANDOM;
+    write_reg(REG_WINDOW, 7);
+    write_reg(REG_FRAMES, 19);
+    write_reg(REG_STEP_FAST, 24'h451EB8);
+    write_reg(REG_WEIGHT_TGT, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    write_reg(REG_WEIGHT_REF, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    write_reg(REG_SHIFT, 32'h0000_0A09);
+    command(CMD_START);
+    wait_core(100);
+    command(CMD_START, 1'b1);
+    command(CMD_DUMP_TGT, 1'b1);
+    read_reg(REG_STATUS, 32'h1, 32'h1);
+    wait_reads();
+
+    // written during a run: applies from the next run, or around the boundary either way
+    wait_run_start();
+    wait_core(200);
+    write_reg(REG_WEIGHT_TGT, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    write_reg(REG_SHIFT, 32'h0000_0B08);
+    write_reg(REG_WINDOW, 6);
+    write_reg(REG_FRAMES, 39);
+    wait_run_start();
+    wait_core(100);
+    while (cands.cycles_to_boundary(4000) > 45) wait_core(4);
+    write_reg(REG_WEIGHT_REF, weights(urange(-2048, 2047), urange(-2048, 2047)));
+    wait_run_start(2);
+    stop_and_dump();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":      test_workload(1'b0);
+      "workload_slow": test_workload(1'b1);
+      "switch":        test_switch();
+      "slip_low":      test_slip_low();
+      "slip_high":     test_slip_high();
+      "fit":           test_fit();
+      "loop":          test_loop();
+      "reset_core":    test_reset_core();
+      "reset_sys":     test_reset_sys();
+      "reset_both":    test_reset_both();
+      "packets":       test_packets();
+      "config":        test_config();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_reads();
+    resolve_records();
+    if (dut_records.size() > 0) fail("records left that the model cannot explain");
+    note($sformatf("%0d records and %0d dumps checked, %0d core cycles, at most %0d model candidates",
+                   records_seen, dumps_seen, core_cycle, cands.peak_count));
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  initial begin : watchdog
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+  initial begin : main
+    string s;
+    if ($value$plusargs("test=%s", s)) test_name = s;
+    if ($value$plusargs("period_ns=%f", fast_period)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($test$plusargs("verbose")) verbose = 1'b1;
+    if ($test$plusargs("trace")) model_trace = 1'b1;
+    rng = rng ^ (64'h9E3779B97F4A7C15 * (seed + 1));
+    model_selftest();
+    fork
+      run_test();
+    join_none
+  end
+
+endmodule
