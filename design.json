@@ -51,7 +51,7 @@
   "model": "tb/los_model_pkg.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/los_engine.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/los_engine.sdc"]},
   "goal": {"figure": "bench_points_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -54,7 +54,7 @@ Module list and owners of the interfaces
    * - ``config_shadow``
      - core side: pending and active copies, command decode into core events
    * - ``async_fifo``
-     - result FIFO, 32 words of 34 bits, Gray pointers
+     - result FIFO, 16 words of 34 bits, Gray pointers
    * - ``packet_port``
      - parser, formatter, read response arbitration
    * - ``adc_capture``
@@ -130,8 +130,10 @@ config_shadow to the core
        active at the end of this cycle and ``cfg_step_dirty`` clears
 
 config_shadow acknowledges a command to the sys side when its effect is done: START and STOP when
-taken, DUMP when the dump has started, drain when ``core_idle`` is high. It refuses nothing; the sys
-side checks the state first using the synchronized ``core_running`` and ``core_dumping``.
+taken, DUMP when the dump has started, drain when ``core_idle`` is high. A START is taken only while
+``core_idle`` is high, so a START that arrives while the slot pipeline still drains the last run waits,
+unacknowledged, until the drain ends. It refuses nothing; the sys side checks the state first using
+the synchronized ``core_running`` and ``core_dumping``.
 
 slot_mapper to gate_unit, slip_arbiter and others
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,14 +222,17 @@ the control fields, since their accesses are identical.
      - the run in progress was abandoned by drain; sent after the pipeline is empty
 
 The lanes of one cycle are in pulse order: an access of an older pulse is never in a later cycle
-than one of a younger pulse. Exactly one access per completed run carries wr_last.
+than one of a younger pulse. Exactly one access per completed run carries wr_last. fit_path
+registers every field of the stream, and ``run_abandon`` with it, before any logic reads it, because
+the bank pipelines lie across the block.
 
 track_loop and peak_fit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 peak_fit gives ``fit_done`` (one cycle) with ``fit_pos_tgt``, ``fit_pos_ref`` (27 bits),
 ``fit_lost_tgt``, ``fit_lost_ref``, ``fit_filled_tgt``, ``fit_filled_ref``, ``fit_run_points`` (20) and
-``fit_dropped`` (a snapshot arrived while the fit was busy, so that run has no result). track_loop
+``fit_dropped`` (a run closed while the fit of the run before was still busy, so that fit was
+abandoned and its run has no result; the run that closed is fitted). track_loop
 gives ``step_next`` and, to result_path, ``step_of_run`` for the fitted run. track_loop also holds
 the run index.
 
@@ -235,7 +240,7 @@ result_path and the FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 FIFO words are 34 bits: {first, last, data[31:0]}. result_path writes with ``fifo_wr_en`` and
-``fifo_wr_data`` and reads ``fifo_wr_free`` (6 bits, free entries, may be less than the truth).
+``fifo_wr_data`` and reads ``fifo_wr_free`` (5 bits, free entries, may be less than the truth).
 window_dump offers words with ``dump_valid``, ``dump_data``, ``dump_first``, ``dump_last`` and takes
 ``dump_ready``. A record or dump packet is never interleaved with another.
 

@@ -3,7 +3,7 @@
 // only understate the room. The reader sees data at the head without a read latency.
 module async_fifo #(
   parameter int WIDTH      = 34,
-  parameter int DEPTH_LOG2 = 5
+  parameter int DEPTH_LOG2 = 4
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -103,7 +103,27 @@ module async_fifo #(
     .q     (wr_gray_rd_sync)
   );
 
-  assert property (@(posedge wr_clk) !(wr_en && wr_free == '0))
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  write_room: assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+    check_armed |-> !(wr_en && wr_free == '0))
     else $error("async_fifo: write while full");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -143,13 +143,37 @@ module bank_rmw #(
     end
   end
 
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
   // Rows two and three cycles apart would need a second bypass, and three apart would meet
   // the macro's read and write of one row.
+  /* verilator lint_off SYNCASYNCNET */
   no_row_at_two: assert property (@(posedge clk) disable iff (!rst_n)
-    !(a_valid && m_valid && a_row == m_row));
+    check_armed |-> !(a_valid && m_valid && a_row == m_row));
   no_row_at_three: assert property (@(posedge clk) disable iff (!rst_n)
-    !(a_valid && wr_valid && a_row == wr_row));
+    check_armed |-> !(a_valid && wr_valid && a_row == wr_row));
   forward_on_row: assert property (@(posedge clk) disable iff (!rst_n)
-    m_valid && wr_valid && m_row == wr_row |-> m_forward);
+    check_armed && m_valid && wr_valid && m_row == wr_row |-> m_forward);
+
+  // The macro does not define a read of the row it writes in the same cycle, so the pipeline
+  // must never issue one.
+  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    check_armed && wr_valid && a_read |-> wr_row != a_row);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -66,7 +66,27 @@ module cdc_handshake #(
   assign recv_valid = request_sync & ~ack_q;
   assign recv_word  = word_q;
 
-  assert property (@(posedge sys_clk) !(send_valid && !send_idle))
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  send_when_idle: assert property (@(posedge sys_clk) disable iff (!sys_rst_n)
+    check_armed |-> !(send_valid && !send_idle))
     else $error("cdc_handshake: send while busy");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

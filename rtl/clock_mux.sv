@@ -94,9 +94,45 @@ module clock_mux (
   assign fast_enable = fast_enable_q;
   assign slow_enable = slow_enable_q;
 
-  always_comb begin
-    assert (!(fast_enable_q && slow_enable_q))
-      else $error("clock_mux: both legs enabled");
+  // Checks start at the first edge of each frame clock after a reset that was seen at two of its
+  // rising edges, which passes over a zero-length pulse at time 0 while the select is still
+  // unknown. The flops are read by nothing else, so synthesis drops them, and the start values
+  // keep a simulation from a random state quiet until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic fast_check_reset_low  = 1'b0;
+  logic fast_check_reset_seen = 1'b0;
+  logic fast_check_armed      = 1'b0;
+  logic slow_check_reset_low  = 1'b0;
+  logic slow_check_reset_seen = 1'b0;
+  logic slow_check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge fr_fast_clk) begin
+    fast_check_reset_low <= !core_rst_n;
+    if (fast_check_reset_low && !core_rst_n) begin
+      fast_check_reset_seen <= 1'b1;
+    end
+    fast_check_armed <= fast_check_reset_seen && core_rst_n;
   end
+
+  always_ff @(posedge fr_slow_clk) begin
+    slow_check_reset_low <= !core_rst_n;
+    if (slow_check_reset_low && !core_rst_n) begin
+      slow_check_reset_seen <= 1'b1;
+    end
+    slow_check_armed <= slow_check_reset_seen && core_rst_n;
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // the enables change at falling edges, so each rising edge sees them settled
+  /* verilator lint_off SYNCASYNCNET */
+  legs_apart_fast: assert property (@(posedge fr_fast_clk) disable iff (!core_rst_n)
+    fast_check_armed |-> !(fast_enable_q && slow_enable_q))
+    else $error("clock_mux: both legs enabled");
+  legs_apart_slow: assert property (@(posedge fr_slow_clk) disable iff (!core_rst_n)
+    slow_check_armed |-> !(fast_enable_q && slow_enable_q))
+    else $error("clock_mux: both legs enabled");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

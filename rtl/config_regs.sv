@@ -304,7 +304,27 @@ module config_regs
     endcase
   end
 
-  assert property (@(posedge clk) !(reg_wr_en && !reg_wr_ready))
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  write_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    check_armed |-> !(reg_wr_en && !reg_wr_ready))
     else $error("config_regs: write while busy");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -66,8 +66,10 @@ module config_shadow
   assign address = {4'h0, recv_word[35:32]};
   assign data    = recv_word[31:0];
 
+  // START waits until the slot pipeline has drained the last run, so no access of that run is
+  // in flight when the tags are cleared for run 0
   assign write = recv_valid && kind == KIND_WRITE;
-  assign issue = recv_valid && !waiting_q;
+  assign issue = recv_valid && !waiting_q && (kind != KIND_START || core_idle);
 
   // acknowledge
   always_comb begin

@@ -50,7 +50,7 @@ module fit_path #(
   // result FIFO write side
   output logic                  fifo_wr_en,
   output logic [33:0]           fifo_wr_data,
-  input  logic [5:0]            fifo_wr_free
+  input  logic [4:0]            fifo_wr_free
 );
 
   logic          fit_done;
@@ -64,28 +64,69 @@ module fit_path #(
   logic [23:0]   fit_step;
   logic [7:0]    fit_frames_m1;
   logic [19:0]   fit_run_points;
-  logic [1:0]    fit_dropped;
+  logic          fit_dropped;
   logic [15:0]   load_index;
   logic [23:0]   load_step;
+
+  // The bank pipelines sit across the block, so the write stream is registered here before any
+  // logic reads it. The abandon flag moves with it to keep its place behind the last access.
+  logic [3:0]         wr_valid_q;
+  logic [3:0][10:0]   wr_slot_q;
+  logic [3:0][1:0]    wr_count_q;
+  logic [3:0]         wr_run_q;
+  logic [3:0]         wr_final_q;
+  logic [3:0]         wr_last_q;
+  logic [3:0]         wr_first_q;
+  logic [3:0][31:0]   wr_sum_tgt_q;
+  logic [3:0][31:0]   wr_sum_ref_q;
+  logic [3:0][16:0]   wr_points_tgt_q;
+  logic [3:0][16:0]   wr_points_ref_q;
+  logic [19:0]        wr_run_points_q;
+  logic               run_abandon_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid_q    <= '0;
+      run_abandon_q <= 1'b0;
+    end else begin
+      wr_valid_q    <= wr_valid;
+      run_abandon_q <= run_abandon;
+    end
+  end
+
+  // data of the stream, used only where its valid bit is set
+  always_ff @(posedge clk) begin
+    wr_slot_q       <= wr_slot;
+    wr_count_q      <= wr_count;
+    wr_run_q        <= wr_run;
+    wr_final_q      <= wr_final;
+    wr_last_q       <= wr_last;
+    wr_first_q      <= wr_first;
+    wr_sum_tgt_q    <= wr_sum_tgt;
+    wr_sum_ref_q    <= wr_sum_ref;
+    wr_points_tgt_q <= wr_points_tgt;
+    wr_points_ref_q <= wr_points_ref;
+    wr_run_points_q <= wr_run_points;
+  end
 
   peak_fit #(
     .FIT_HALF_WIDTH (FIT_HALF_WIDTH)
   ) u_peak_fit (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .wr_valid              (wr_valid),
-    .wr_slot               (wr_slot),
-    .wr_count              (wr_count),
-    .wr_run                (wr_run),
-    .wr_final              (wr_final),
-    .wr_last               (wr_last),
-    .wr_first              (wr_first),
-    .wr_sum_tgt            (wr_sum_tgt),
-    .wr_sum_ref            (wr_sum_ref),
-    .wr_points_tgt         (wr_points_tgt),
-    .wr_points_ref         (wr_points_ref),
-    .wr_run_points         (wr_run_points),
-    .run_abandon           (run_abandon),
+    .wr_valid              (wr_valid_q),
+    .wr_slot               (wr_slot_q),
+    .wr_count              (wr_count_q),
+    .wr_run                (wr_run_q),
+    .wr_final              (wr_final_q),
+    .wr_last               (wr_last_q),
+    .wr_first              (wr_first_q),
+    .wr_sum_tgt            (wr_sum_tgt_q),
+    .wr_sum_ref            (wr_sum_ref_q),
+    .wr_points_tgt         (wr_points_tgt_q),
+    .wr_points_ref         (wr_points_ref_q),
+    .wr_run_points         (wr_run_points_q),
+    .run_abandon           (run_abandon_q),
     .run_load              (run_load),
     .run_first_after_start (run_first_after_start),
     .act_window_log2       (act_window_log2),

@@ -1,5 +1,8 @@
 // Montilla-LOS dual-comb linear optical sampling ranging engine, top level
-module los_engine (
+module los_engine #(
+  // fit half-width h, the sizing parameter of the peak fit (1 to 4)
+  parameter int FIT_HALF_WIDTH = 3
+) (
   input  logic        fr_fast_clk,
   input  logic        fr_slow_clk,
   input  logic        core_rst_n,
@@ -114,7 +117,7 @@ module los_engine (
   logic        dump_ready;
   logic        fifo_wr_en;
   logic [33:0] fifo_wr_data;
-  logic [5:0]  fifo_wr_free;
+  logic [4:0]  fifo_wr_free;
   logic        fifo_rd_en;
   logic        fifo_rd_valid;
   logic [33:0] fifo_rd_data;
@@ -243,7 +246,7 @@ module los_engine (
 
   async_fifo #(
     .WIDTH      (34),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (4)
   ) u_result_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_sync_n),
@@ -308,7 +311,9 @@ module los_engine (
     .dump_ready            (dump_ready)
   );
 
-  fit_path u_fit_path (
+  fit_path #(
+    .FIT_HALF_WIDTH (FIT_HALF_WIDTH)
+  ) u_fit_path (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .wr_valid              (wr_valid),

@@ -41,7 +41,7 @@ module peak_fit #(
   output logic [23:0]           fit_step,
   output logic [7:0]            fit_frames_m1,
   output logic [19:0]           fit_run_points,
-  output logic [1:0]            fit_dropped
+  output logic                  fit_dropped
 );
 
   // sizes
@@ -97,13 +97,19 @@ module peak_fit #(
   localparam int DVD_W    = (NUM_W + 16 > SUM_W + 4) ? NUM_W + 16 : SUM_W + 4;
   localparam int DVS_W    = (DEN_W > COUNT_W + 1) ? DEN_W : COUNT_W + 1;
 
-  // sequencer timing: a divide takes QUOT_W + 2 cycles, then capture, fill and accumulate
-  localparam int TICKS    = QUOT_W + 5;
-  localparam int TICK_W   = $clog2(TICKS);
+  // largest parabola weight |3x^2 - h(h+1)|, taken one bit per cycle in the window sums
+  localparam int WEIGHT_MAX = (2 * H * H - H > H * (H + 1)) ? 2 * H * H - H : H * (H + 1);
+  localparam int ACC_BITS   = $clog2(WEIGHT_MAX + 1);
+
+  // sequencer timing: a divide takes QUOT_W + 2 cycles, then capture, fill and accumulate; the
+  // vertex waits for the last window sum
+  localparam int TICKS     = QUOT_W + 5;
   localparam int T_CAPTURE = QUOT_W + 2;
   localparam int T_FILL    = QUOT_W + 3;
   localparam int T_ACCUM   = QUOT_W + 4;
-  localparam int T_VERTEX  = QUOT_W + 3;
+  localparam int T_LOAD    = ACC_BITS;
+  localparam int T_VERTEX  = T_LOAD + QUOT_W + 3;
+  localparam int TICK_W    = $clog2((TICKS > T_VERTEX + 1) ? TICKS : T_VERTEX + 1);
 
   typedef struct packed {
     logic        no_history;
@@ -121,6 +127,23 @@ module peak_fit #(
   assign sum_in[1]    = wr_sum_ref;
   assign points_in[0] = wr_points_tgt;
   assign points_in[1] = wr_points_ref;
+
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------------
   // run information queue, pushed after a run load and popped when the run's first write lands
@@ -185,7 +208,45 @@ module peak_fit #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // bank assignment at the stream input
+  // pack stage: the two accesses of a cycle in pulse order, and their banks
+
+  logic [1:0]  lane_a;
+  logic [1:0]  lane_b;
+  logic        any_valid;
+  logic        two_valid;
+  logic [10:0] slot_a;
+  logic [10:0] slot_b;
+  logic [10:0] slot_distance;
+  logic        a_precedes;
+  logic [1:0]  lane_pick [2];
+  logic [1:0]  pick_valid;
+
+  // At most two lanes carry an access in one cycle. Their pulse order follows the slots, unless
+  // the frame wrapped between them, which shows as a distance above two.
+  always_comb begin
+    lane_a = 2'd0;
+    lane_b = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (wr_valid[i]) begin
+        lane_a = 2'(i);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (wr_valid[i]) begin
+        lane_b = 2'(i);
+      end
+    end
+  end
+
+  assign any_valid     = |wr_valid;
+  assign two_valid     = any_valid && (lane_a != lane_b);
+  assign slot_a        = wr_slot[lane_a];
+  assign slot_b        = wr_slot[lane_b];
+  assign slot_distance = (slot_a < slot_b) ? slot_b - slot_a : slot_a - slot_b;
+  assign a_precedes    = (slot_a < slot_b) ^ (slot_distance > 11'd2);
+  assign lane_pick[0]  = a_precedes ? lane_a : lane_b;
+  assign lane_pick[1]  = a_precedes ? lane_b : lane_a;
+  assign pick_valid    = {two_valid, any_valid};
 
   logic       first_any;
   logic       first_parity;
@@ -194,7 +255,7 @@ module peak_fit #(
   logic [1:0] bank_of_parity;
   logic       run_open;
   logic       reuse_bank;
-  logic [3:0] lane_bank;
+  logic [1:0] pick_bank;
   logic       last_of_new;
   logic       last_of_current;
 
@@ -207,16 +268,16 @@ module peak_fit #(
   always_comb begin
     last_of_new     = 1'b0;
     last_of_current = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (first_any && (wr_run[i] == first_parity)) begin
-        lane_bank[i] = new_bank;
+    for (int j = 0; j < 2; j++) begin
+      if (first_any && (wr_run[lane_pick[j]] == first_parity)) begin
+        pick_bank[j] = new_bank;
       end else begin
-        lane_bank[i] = bank_of_parity[wr_run[i]];
+        pick_bank[j] = bank_of_parity[wr_run[lane_pick[j]]];
       end
-      if (wr_valid[i] && wr_last[i] && (wr_run[i] == first_parity)) begin
+      if (pick_valid[j] && wr_last[lane_pick[j]] && (wr_run[lane_pick[j]] == first_parity)) begin
         last_of_new = 1'b1;
       end
-      if (wr_valid[i] && wr_last[i] && (lane_bank[i] == current_bank)) begin
+      if (pick_valid[j] && wr_last[lane_pick[j]] && (pick_bank[j] == current_bank)) begin
         last_of_current = 1'b1;
       end
     end
@@ -243,100 +304,97 @@ module peak_fit #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // maximum tracker, one per channel and bank, on the undelayed stream
+  // packed pair, first entry the earlier pulse
+  logic [1:0]                         pair_valid;
+  logic [1:0]                         pair_bank;
+  logic [1:0][10:0]                   pair_slot;
+  logic [1:0][1:0]                    pair_count;
+  logic [1:0]                         pair_final;
+  logic [1:0][1:0][SUM_W-1:0]         pair_sum;
+  logic [1:0][1:0][VALUE_W-1:0]       pair_value;
+  logic [1:0]                         pair_restart;
+  logic                               pair_close;
+  logic                               pair_close_bank;
 
-  logic [1:0]  lane_a;
-  logic [1:0]  lane_b;
-  logic        any_valid;
-  logic        two_valid;
-  logic [10:0] slot_a;
-  logic [10:0] slot_b;
-  logic [10:0] slot_distance;
-  logic        a_precedes;
-
-  // At most two lanes carry an access in one cycle. Their pulse order follows the slots, unless
-  // the frame wrapped between them, which shows as a distance above two.
-  always_comb begin
-    lane_a = 2'd0;
-    lane_b = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (wr_valid[i]) begin
-        lane_a = 2'(i);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid      <= '0;
+      pair_restart    <= '0;
+      pair_close      <= 1'b0;
+      pair_close_bank <= 1'b0;
+    end else begin
+      pair_valid      <= pick_valid;
+      pair_restart[0] <= first_any && (new_bank == 1'b0);
+      pair_restart[1] <= first_any && (new_bank == 1'b1);
+      pair_close      <= |(wr_valid & wr_last);
+      pair_close_bank <= |({pick_valid[1] && wr_last[lane_pick[1]], pick_valid[0] && wr_last[lane_pick[0]]}
+                           & pick_bank);
     end
-    for (int i = 0; i < 4; i++) begin
-      if (wr_valid[i]) begin
-        lane_b = 2'(i);
+  end
+
+  // data of the pair, used only where its valid bit is set
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      pair_bank[j]  <= pick_bank[j];
+      pair_slot[j]  <= wr_slot[lane_pick[j]];
+      pair_count[j] <= wr_count[lane_pick[j]];
+      pair_final[j] <= wr_final[lane_pick[j]];
+      for (int ch = 0; ch < 2; ch++) begin
+        pair_sum[ch][j]   <= sum_in[ch][lane_pick[j]][SUM_W-1:0];
+        // access value: the point, or for two merged points their sum halved
+        pair_value[ch][j] <= (wr_count[lane_pick[j]] == 2'd2) ? VALUE_W'($signed(points_in[ch][lane_pick[j]]) >>> 1)
+                                                              : points_in[ch][lane_pick[j]];
       end
     end
   end
 
-  assign any_valid     = |wr_valid;
-  assign two_valid     = any_valid && (lane_a != lane_b);
-  assign slot_a        = wr_slot[lane_a];
-  assign slot_b        = wr_slot[lane_b];
-  assign slot_distance = (slot_a < slot_b) ? slot_b - slot_a : slot_a - slot_b;
-  assign a_precedes    = (slot_a < slot_b) ^ (slot_distance > 11'd2);
+  // ---------------------------------------------------------------------------------------------
+  // maximum tracker, one per channel and bank, on the pair
 
   logic [1:0][1:0][10:0]               track_slot;
   logic [1:0][1:0][VALUE_W-1:0]        track_value;
   logic [1:0][1:0]                     track_valid;
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_track_ch
-    logic [3:0][VALUE_W-1:0] access_value;
-
-    for (genvar i = 0; i < 4; i++) begin : g_value
-      assign access_value[i] = (wr_count[i] == 2'd2) ? $signed(points_in[ch][i]) >>> 1
-                                                      : $signed(points_in[ch][i]);
-    end
-
     for (genvar b = 0; b < 2; b++) begin : g_track_bank
-      logic                      take_a;
-      logic                      take_b;
-      logic [1:0]                lane_first;
-      logic [1:0]                lane_second;
-      logic [1:0]                lane_win;
+      logic                      take_first;
+      logic                      take_second;
+      logic                      second_above_first;
+      logic                      first_above_track;
+      logic                      second_above_track;
+      logic                      win_second;
       logic                      any_take;
-      logic                      restart;
+      logic                      win_above_track;
+      logic [10:0]               slot_win;
       logic signed [VALUE_W-1:0] value_win;
 
-      assign take_a      = any_valid && wr_final[lane_a] && (lane_bank[lane_a] == 1'(b));
-      assign take_b      = two_valid && wr_final[lane_b] && (lane_bank[lane_b] == 1'(b));
-      assign lane_first  = a_precedes ? lane_a : lane_b;
-      assign lane_second = a_precedes ? lane_b : lane_a;
-      assign any_take    = take_a || take_b;
-      assign restart     = first_any && (new_bank == 1'(b));
+      assign take_first  = pair_valid[0] && pair_final[0] && (pair_bank[0] == 1'(b));
+      assign take_second = pair_valid[1] && pair_final[1] && (pair_bank[1] == 1'(b));
+      assign any_take    = take_first || take_second;
+
+      // the three comparisons side by side, so the update waits for one comparator only
+      assign second_above_first = $signed(pair_value[ch][1]) > $signed(pair_value[ch][0]);
+      assign first_above_track  = $signed(pair_value[ch][0]) > $signed(track_value[ch][b]);
+      assign second_above_track = $signed(pair_value[ch][1]) > $signed(track_value[ch][b]);
 
       // ties keep the earlier pulse
-      always_comb begin
-        if (take_a && take_b) begin
-          if ($signed(access_value[lane_second]) > $signed(access_value[lane_first])) begin
-            lane_win = lane_second;
-          end else begin
-            lane_win = lane_first;
-          end
-        end else if (take_a) begin
-          lane_win = lane_a;
-        end else begin
-          lane_win = lane_b;
-        end
-      end
-
-      assign value_win = $signed(access_value[lane_win]);
+      assign win_second      = take_second && (!take_first || second_above_first);
+      assign win_above_track = win_second ? second_above_track : first_above_track;
+      assign slot_win        = win_second ? pair_slot[1] : pair_slot[0];
+      assign value_win       = win_second ? $signed(pair_value[ch][1]) : $signed(pair_value[ch][0]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           track_slot[ch][b]  <= '0;
           track_value[ch][b] <= '0;
           track_valid[ch][b] <= 1'b0;
-        end else if (restart) begin
+        end else if (pair_restart[b]) begin
           track_valid[ch][b] <= any_take;
-          track_slot[ch][b]  <= any_take ? wr_slot[lane_win] : 11'd0;
+          track_slot[ch][b]  <= any_take ? slot_win : 11'd0;
           track_value[ch][b] <= any_take ? value_win : '0;
-        end else if (any_take && (!track_valid[ch][b] || (value_win > $signed(track_value[ch][b])))) begin
+        end else if (any_take && (!track_valid[ch][b] || win_above_track)) begin
           track_valid[ch][b] <= 1'b1;
-          track_slot[ch][b]  <= wr_slot[lane_win];
+          track_slot[ch][b]  <= slot_win;
           track_value[ch][b] <= value_win;
         end
       end
@@ -344,47 +402,37 @@ module peak_fit #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // one-cycle delay of the stream into the mirror
+  // one-cycle delay of the pair into the mirror, so that a new bank is centred on the tracker slot
+  // of the run that closed in the same cycle
 
-  logic [3:0]                  d_valid;
-  logic [3:0]                  d_bank;
-  logic [3:0][10:0]            d_slot;
-  logic [3:0][1:0]             d_count;
-  logic [1:0][3:0][SUM_W-1:0]  d_sum;
+  logic [1:0]                  d_valid;
+  logic [1:0]                  d_bank;
+  logic [1:0][10:0]            d_slot;
+  logic [1:0][1:0]             d_count;
+  logic [1:0][1:0][SUM_W-1:0]  d_sum;
   logic [1:0]                  d_recentre;
   logic                        d_close;
   logic                        d_close_bank;
-  logic [19:0]                 d_run_points;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid      <= '0;
-      d_bank       <= '0;
       d_recentre   <= '0;
       d_close      <= 1'b0;
       d_close_bank <= 1'b0;
     end else begin
-      d_valid       <= wr_valid;
-      d_bank        <= lane_bank;
-      d_recentre[0] <= first_any && (new_bank == 1'b0);
-      d_recentre[1] <= first_any && (new_bank == 1'b1);
-      d_close       <= |(wr_valid & wr_last);
-      d_close_bank  <= |(wr_valid & wr_last & lane_bank);
+      d_valid      <= pair_valid;
+      d_recentre   <= pair_restart;
+      d_close      <= pair_close;
+      d_close_bank <= pair_close_bank;
     end
   end
 
-  // data of the stream, used only where d_valid or d_close is set
   always_ff @(posedge clk) begin
-    d_slot  <= wr_slot;
-    d_count <= wr_count;
-    if (|(wr_valid & wr_last)) begin
-      d_run_points <= wr_run_points;
-    end
-    for (int ch = 0; ch < 2; ch++) begin
-      for (int i = 0; i < 4; i++) begin
-        d_sum[ch][i] <= sum_in[ch][i][SUM_W-1:0];
-      end
-    end
+    d_bank  <= pair_bank;
+    d_slot  <= pair_slot;
+    d_count <= pair_count;
+    d_sum   <= pair_sum;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -435,20 +483,21 @@ module peak_fit #(
       if (d_recentre[b]) begin
         bank_info[b] <= queue_head;
       end
+      // the mapper holds the count until the next run ends, at least 25 cycles later
       if (d_close && (d_close_bank == 1'(b))) begin
-        bank_points[b] <= d_run_points;
+        bank_points[b] <= wr_run_points;
       end
     end
   end
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_mirror_ch
-    logic [3:0][10:0]         lane_offset;
-    logic [3:0]               lane_hit;
+    logic [1:0][10:0]         access_offset;
+    logic [1:0]               access_hit;
 
-    // offset of each lane's slot from its bank centre, moved up by 2h so that it indexes the entry
-    for (genvar i = 0; i < 4; i++) begin : g_offset
-      assign lane_offset[i] = (d_slot[i] - centre_now[ch][d_bank[i]] + 11'(SPAN)) & mask_now[d_bank[i]];
-      assign lane_hit[i]    = d_valid[i] && (lane_offset[i] <= 11'(4 * H));
+    // offset of each access's slot from its bank centre, moved up by 2h so that it indexes the entry
+    for (genvar j = 0; j < 2; j++) begin : g_offset
+      assign access_offset[j] = (d_slot[j] - centre_now[ch][d_bank[j]] + 11'(SPAN)) & mask_now[d_bank[j]];
+      assign access_hit[j]    = d_valid[j] && (access_offset[j] <= 11'(4 * H));
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_mirror_bank
@@ -456,21 +505,25 @@ module peak_fit #(
       logic [3:0][INDEX_W-1:0]       rot_index;
       logic [3:0][SUM_W-1:0]         rot_sum;
       logic [3:0][1:0]               rot_count;
-
       logic [3:0][COUNT_W-1:0]       rot_total;
 
-      // Entry e holds slot c-2h+e, and slot bits [1:0] name the lane, so entry e is only ever
-      // written from lane (c-2h+e) mod 4. Rotating the lanes once per bank saves a lane
-      // multiplexer per entry, and each rotated lane owns one count adder for its entries.
+      // Entry e holds slot c-2h+e, so it is only ever written by an access whose slot bits [1:0]
+      // equal (c-2h+e) mod 4. Sorting the two accesses by those bits once per bank saves a
+      // multiplexer per entry, and each residue owns one count adder for its entries.
       for (genvar k = 0; k < 4; k++) begin : g_rotate
-        logic [1:0]          lane;
+        logic [1:0]          residue;
+        logic [1:0]          match;
+        logic                source;
         logic [COUNT_W-1:0]  count_old;
 
-        assign lane          = centre_now[ch][b][1:0] + 2'(k) - 2'(SPAN);
-        assign rot_enable[k] = lane_hit[lane] && (d_bank[lane] == 1'(b));
-        assign rot_index[k]  = lane_offset[lane][INDEX_W-1:0];
-        assign rot_sum[k]    = d_sum[ch][lane];
-        assign rot_count[k]  = d_count[lane];
+        assign residue       = centre_now[ch][b][1:0] + 2'(k) - 2'(SPAN);
+        assign match[0]      = access_hit[0] && (d_bank[0] == 1'(b)) && (d_slot[0][1:0] == residue);
+        assign match[1]      = access_hit[1] && (d_bank[1] == 1'(b)) && (d_slot[1][1:0] == residue);
+        assign source        = match[1];
+        assign rot_enable[k] = |match;
+        assign rot_index[k]  = access_offset[source][INDEX_W-1:0];
+        assign rot_sum[k]    = d_sum[ch][source];
+        assign rot_count[k]  = d_count[source];
 
         always_comb begin
           count_old = '0;
@@ -517,18 +570,18 @@ module peak_fit #(
   logic [TICK_W-1:0]   tick;
   logic [INDEX_W:0]    step_index;
   logic                fit_busy;
-  logic                fit_abort;
+  logic                fit_abandon;
   logic                fit_start;
   logic                last_step;
 
-  assign fit_busy  = (fit_state == F_SCAN) || (fit_state == F_WINDOW) || (fit_state == F_VERTEX);
-  assign fit_abort = d_close && fit_busy;
-  assign fit_start = d_close && !fit_busy;
-  assign last_step = (fit_state == F_SCAN) ? (step_index == (INDEX_W + 1)'(ENTRIES - 1))
-                                           : (step_index == (INDEX_W + 1)'(2 * H + 2));
-
-  // a run that closes during a fit is not fitted, and the fit in progress loses its snapshot too
-  assign fit_dropped = fit_abort ? 2'd2 : 2'd0;
+  // The bank of a fit still busy when the next run closes is reused by the run after that, so we
+  // abandon that fit, count its record as dropped, and fit the run that just closed.
+  assign fit_busy    = (fit_state == F_SCAN) || (fit_state == F_WINDOW) || (fit_state == F_VERTEX);
+  assign fit_start   = d_close;
+  assign fit_abandon = d_close && fit_busy;
+  assign fit_dropped = fit_abandon;
+  assign last_step   = (fit_state == F_SCAN) ? (step_index == (INDEX_W + 1)'(ENTRIES - 1))
+                                             : (step_index == (INDEX_W + 1)'(2 * H + 2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,8 +589,6 @@ module peak_fit #(
       fit_bank   <= 1'b0;
       tick       <= '0;
       step_index <= '0;
-    end else if (fit_abort) begin
-      fit_state <= F_IDLE;
     end else if (fit_start) begin
       fit_state  <= F_SCAN;
       fit_bank   <= d_close_bank;
@@ -582,11 +633,39 @@ module peak_fit #(
   logic               divide_start;
   logic               vertex_load;
   logic               vertex_finish;
+  logic               accum_load;
 
   assign divide_start  = ((fit_state == F_SCAN) || (fit_state == F_WINDOW)) && (tick == '0)
-                      || (fit_state == F_VERTEX) && (tick == TICK_W'(1));
-  assign vertex_load   = (fit_state == F_VERTEX) && (tick == '0);
+                      || (fit_state == F_VERTEX) && (tick == TICK_W'(T_LOAD + 1));
+  assign vertex_load   = (fit_state == F_VERTEX) && (tick == TICK_W'(T_LOAD));
   assign vertex_finish = (fit_state == F_VERTEX) && (tick == TICK_W'(T_VERTEX));
+  assign accum_load    = (fit_state == F_WINDOW) && (tick == TICK_W'(T_ACCUM)) && (step_index >= 2);
+
+  // S1 and S2 take x*y and w*y by shift and add, one bit of |x| and |w| per cycle after the load
+  logic [2:0]           accum_x_bits;
+  logic                 accum_x_negative;
+  logic [ACC_BITS-1:0]  accum_w_bits;
+  logic                 accum_w_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accum_x_bits     <= '0;
+      accum_x_negative <= 1'b0;
+      accum_w_bits     <= '0;
+      accum_w_negative <= 1'b0;
+    end else if (fit_start) begin
+      accum_x_bits <= '0;
+      accum_w_bits <= '0;
+    end else if (accum_load) begin
+      accum_x_bits     <= 3'(window_x[4] ? -window_x : window_x);
+      accum_x_negative <= window_x[4];
+      accum_w_bits     <= ACC_BITS'(window_weight[7] ? -window_weight : window_weight);
+      accum_w_negative <= window_weight[7];
+    end else begin
+      accum_x_bits <= accum_x_bits >> 1;
+      accum_w_bits <= accum_w_bits >> 1;
+    end
+  end
 
   logic [1:0][26:0]   pos_result;
   logic [1:0]         lost_result;
@@ -613,6 +692,9 @@ module peak_fit #(
     logic signed [AVG_W-1:0]      fill_value;
     logic signed [S1_W-1:0]       s1;
     logic signed [S2_W-1:0]       s2;
+    logic [S2_W-1:0]              accum_shift;
+    logic [S1_W-1:0]              s1_term;
+    logic [S2_W-1:0]              s2_term;
     logic signed [DEN_W-1:0]      s2_wide;
     logic signed [NUM_W-1:0]      vertex_num;
     logic signed [DEN_W-1:0]      vertex_den;
@@ -658,6 +740,8 @@ module peak_fit #(
     );
 
     assign average = AVG_W'(divider_quotient);
+    assign s1_term = S1_W'(accum_shift) ^ {S1_W{accum_x_negative}};
+    assign s2_term = accum_shift ^ {S2_W{accum_w_negative}};
     assign s2_wide = DEN_W'(s2);
 
     // fill of an empty slot from the mean of its hit neighbours, rounded toward zero
@@ -708,8 +792,9 @@ module peak_fit #(
         if ((fit_state == F_WINDOW) && (tick == TICK_W'(T_CAPTURE))) begin
           window_nonempty <= {step_nonempty, window_nonempty[2], window_nonempty[1]};
         end
+        // with no slot hit there is no window around a maximum, so nothing counts as filled
         if ((fit_state == F_WINDOW) && (tick == TICK_W'(T_FILL)) && (step_index >= 2)
-            && !window_nonempty[1]) begin
+            && !window_nonempty[1] && max_valid) begin
           filled_result[ch] <= 1'b1;
         end
 
@@ -744,9 +829,16 @@ module peak_fit #(
       if ((fit_state == F_WINDOW) && (tick == TICK_W'(T_FILL)) && (step_index >= 2)) begin
         y_value <= window_nonempty[1] ? window_avg[1] : fill_value;
       end
-      if ((fit_state == F_WINDOW) && (tick == TICK_W'(T_ACCUM)) && (step_index >= 2)) begin
-        s1 <= s1 + window_x * y_value;
-        s2 <= s2 + window_weight * y_value;
+      if (accum_load) begin
+        accum_shift <= S2_W'(y_value);
+      end else begin
+        accum_shift <= accum_shift << 1;
+      end
+      if (!fit_start && accum_x_bits[0]) begin
+        s1 <= s1 + $signed(s1_term) + $signed(S1_W'(accum_x_negative));
+      end
+      if (!fit_start && accum_w_bits[0]) begin
+        s2 <= s2 + $signed(s2_term) + $signed(S2_W'(accum_w_negative));
       end
 
       // vertex: d = trunc(-K1*S1*65536 / (K2*S2)) for S2 < 0
@@ -761,7 +853,7 @@ module peak_fit #(
     /* verilator lint_off SYNCASYNCNET */
     property p_average_fits;
       @(posedge clk) disable iff (!rst_n)
-        (divider_done && (fit_state != F_VERTEX) && step_nonempty) |-> !divider_overflow;
+        (check_armed && divider_done && (fit_state != F_VERTEX) && step_nonempty) |-> !divider_overflow;
     endproperty
     assert property (p_average_fits);
     /* verilator lint_on SYNCASYNCNET */
@@ -803,7 +895,7 @@ module peak_fit #(
     if (!rst_n) begin
       fit_done <= 1'b0;
     end else begin
-      fit_done <= vertex_finish && !fit_abort;
+      fit_done <= vertex_finish && !fit_abandon;
     end
   end
 
@@ -821,21 +913,21 @@ module peak_fit #(
   // checks
   /* verilator lint_off SYNCASYNCNET */
   property p_two_lanes;
-    @(posedge clk) disable iff (!rst_n) $countones(wr_valid) <= 2;
+    @(posedge clk) disable iff (!rst_n) check_armed |-> $countones(wr_valid) <= 2;
   endproperty
   assert property (p_two_lanes);
   /* verilator lint_on SYNCASYNCNET */
 
   /* verilator lint_off SYNCASYNCNET */
   property p_queue_room;
-    @(posedge clk) disable iff (!rst_n) load_delayed && !queue_pop |-> queue_count != 2'd2;
+    @(posedge clk) disable iff (!rst_n) check_armed && load_delayed && !queue_pop |-> queue_count != 2'd2;
   endproperty
   assert property (p_queue_room);
   /* verilator lint_on SYNCASYNCNET */
 
   /* verilator lint_off SYNCASYNCNET */
   property p_queue_filled;
-    @(posedge clk) disable iff (!rst_n) queue_pop |-> (queue_count != 2'd0) || load_delayed;
+    @(posedge clk) disable iff (!rst_n) check_armed && queue_pop |-> (queue_count != 2'd0) || load_delayed;
   endproperty
   assert property (p_queue_filled);
   /* verilator lint_on SYNCASYNCNET */

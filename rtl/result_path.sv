@@ -16,7 +16,7 @@ module result_path (
   input  logic [23:0]        fit_step,
   input  logic [7:0]         fit_frames_m1,
   input  logic [19:0]        fit_run_points,
-  input  logic [1:0]         fit_dropped,
+  input  logic               fit_dropped,
 
   input  logic               dump_valid,
   input  logic [31:0]        dump_data,
@@ -26,7 +26,7 @@ module result_path (
 
   output logic               fifo_wr_en,
   output logic [33:0]        fifo_wr_data,
-  input  logic [5:0]         fifo_wr_free
+  input  logic [4:0]         fifo_wr_free
 );
 
   typedef enum logic [1:0] {P_IDLE, P_RECORD, P_DUMP} port_state_t;
@@ -57,7 +57,7 @@ module result_path (
   logic [3:0]    drop_add;
   logic [8:0]    drop_sum;
 
-  assign record_room     = (fifo_wr_free >= 6'd6);
+  assign record_room     = (fifo_wr_free >= 5'd6);
   assign record_begin    = (port_state == P_IDLE) && held && record_room;
   assign record_refused  = (port_state == P_IDLE) && held && !record_room;
   assign record_end      = (port_state == P_RECORD) && (word_index == 3'd5);
@@ -65,7 +65,7 @@ module result_path (
   assign record_collides = fit_done && held && !record_refused && !record_end;
 
   // the dump takes the port when no record is waiting at a boundary
-  assign dump_ready = (fifo_wr_free != 6'd0)
+  assign dump_ready = (fifo_wr_free != 5'd0)
                    && (((port_state == P_IDLE) && !held) || (port_state == P_DUMP));
   assign dump_take  = dump_valid && dump_ready;
 
@@ -162,10 +162,28 @@ module result_path (
     end
   end
 
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
   // a packet is never cut: the FIFO had room for the whole record when it began
   /* verilator lint_off SYNCASYNCNET */
   property p_record_room;
-    @(posedge clk) disable iff (!rst_n) (port_state == P_RECORD) |-> (fifo_wr_free != 6'd0);
+    @(posedge clk) disable iff (!rst_n)
+      check_armed && (port_state == P_RECORD) |-> (fifo_wr_free != '0);
   endproperty
   assert property (p_record_room);
   /* verilator lint_on SYNCASYNCNET */

@@ -49,10 +49,12 @@ module seq_divider #(
     if (!rst_n) begin
       state     <= IDLE;
       bits_left <= '0;
+    end else if (start) begin
+      state <= CHECK;
     end else begin
       case (state)
         IDLE, DONE: begin
-          state <= start ? CHECK : IDLE;
+          state <= IDLE;
         end
 
         CHECK: begin
@@ -72,9 +74,9 @@ module seq_divider #(
     end
   end
 
-  // operands and quotient, loaded by every start
+  // operands and quotient, loaded by every start; a start during a divide abandons it
   always_ff @(posedge clk) begin
-    if (((state == IDLE) || (state == DONE)) && start) begin
+    if (start) begin
       remainder   <= REM_WIDTH'(dividend_mag >> QUOTIENT_WIDTH);
       shifter     <= dividend_mag[QUOTIENT_WIDTH-1:0];
       divisor_mag <= divisor_in_mag;
@@ -84,7 +86,7 @@ module seq_divider #(
       // the high part must be below the divisor, or the quotient does not fit
       overflow <= ~check_difference[REM_WIDTH];
     end
-    if (state == ITERATE) begin
+    if (!start && (state == ITERATE)) begin
       remainder <= difference[REM_WIDTH] ? trial : difference[REM_WIDTH-1:0];
       shifter   <= {shifter[QUOTIENT_WIDTH-2:0], ~difference[REM_WIDTH]};
     end

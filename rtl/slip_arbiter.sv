@@ -101,9 +101,29 @@ module slip_arbiter (
 
   end
 
+  // Checks start at the first clock edge after a reset. Their two flops are read by nothing else,
+  // so synthesis drops them, and the start values keep a simulation from a random state quiet
+  // until a reset has acted.
+  /* verilator lint_off PROCASSINIT */
+  logic check_reset_seen = 1'b0;
+  logic check_armed      = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_reset_seen <= 1'b1;
+      check_armed      <= 1'b0;
+    end else begin
+      check_armed <= check_reset_seen;
+    end
+  end
+
   // lane and merge invariants
-  lanes_apart: assert property (@(posedge clk) disable iff (!rst_n) !(|(take0 & take1)));
+  /* verilator lint_off SYNCASYNCNET */
+  lanes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    check_armed |-> !(|(take0 & take1)));
   merge_same_run: assert property (@(posedge clk) disable iff (!rst_n)
-    merge |-> pulse_run[0] == pulse_run[1]);
+    check_armed && merge |-> pulse_run[0] == pulse_run[1]);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

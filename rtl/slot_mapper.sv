@@ -85,10 +85,13 @@ module slot_mapper #(
   logic         new_run1;
   logic         run0;
   logic         run1;
+  // only the integer bits of some sums are read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0]  phase_a;
   logic [33:0]  phase_b;
   logic [33:0]  phase_c;
   logic [32:0]  phase_first;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [32:0]  phase_restart;
   logic [32:0]  phase_mix;
   logic [10:0]  slot1_phase;

@@ -96,7 +96,6 @@ module slot_pipeline (
   logic              read_valid;
   logic              read_channel;
   logic [10:0]       read_slot;
-  logic              read_tag;
   logic [3:0][31:0]  read_data_tgt;
   logic [3:0][31:0]  read_data_ref;
 
@@ -198,8 +197,7 @@ module slot_pipeline (
     .read_row  (tag_row),
     .read_tag  (tag_value),
     .dump_read (read_valid),
-    .dump_slot (read_slot),
-    .dump_tag  (read_tag),
+    .dump_row  (read_slot[10:2]),
     .set       (tag_set),
     .clear     (tag_clear)
   );
@@ -208,10 +206,13 @@ module slot_pipeline (
   for (genvar g = 0; g < 4; g++) begin : lane
 
     logic [8:0] tgt_row;
-    logic [8:0] ref_row;
     logic [5:0] tgt_side;
+    // the reference lane repeats the target lane's control fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [8:0] ref_row;
     logic       ref_side;
     logic       ref_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic       dump_read_tgt;
     logic       dump_read_ref;
 
@@ -282,7 +283,7 @@ module slot_pipeline (
     .read_valid       (read_valid),
     .read_channel     (read_channel),
     .read_slot        (read_slot),
-    .read_tag         (read_tag),
+    .read_tags        (tag_value),
     .read_data_tgt    (read_data_tgt),
     .read_data_ref    (read_data_ref),
     .dumping          (core_dumping),

@@ -10,8 +10,7 @@ module slot_tags (
   output logic [3:0]      read_tag,
 
   input  logic            dump_read,
-  input  logic [10:0]     dump_slot,
-  output logic            dump_tag,
+  input  logic [8:0]      dump_row,
 
   input  logic [3:0]      set,
   input  logic            clear
@@ -23,7 +22,7 @@ module slot_tags (
   for (genvar g = 0; g < 4; g++) begin : group
 
     // The window read-back borrows the arbiter's read port, which is idle while stopped.
-    assign row[g]      = dump_read ? dump_slot[10:2] : read_row[g];
+    assign row[g]      = dump_read ? dump_row : read_row[g];
     assign read_tag[g] = flags[g][row[g]];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -35,7 +34,5 @@ module slot_tags (
     end
 
   end
-
-  assign dump_tag = read_tag[dump_slot[1:0]];
 
 endmodule

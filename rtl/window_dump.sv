@@ -15,7 +15,7 @@ module window_dump (
   output logic             read_valid,
   output logic             read_channel,
   output logic [10:0]      read_slot,
-  input  logic             read_tag,
+  input  logic [3:0]       read_tags,
   input  logic [3:0][31:0] read_data_tgt,
   input  logic [3:0][31:0] read_data_ref,
 
@@ -38,7 +38,8 @@ module window_dump (
   logic [11:0] next_slot;
   logic [11:0] length;
   logic [2:0]  in_flight;
-  logic [2:0]  flight_tag;
+  logic [3:0]  group_tags;
+  logic [2:1]  flight_tag;
   logic [1:0]  flight_lane [3];
   logic [2:0]  flight_final;
   logic        arrive;
@@ -61,7 +62,8 @@ module window_dump (
       read_channel <= 1'b0;
       next_slot    <= 12'd0;
       in_flight    <= 3'b000;
-      flight_tag   <= 3'b000;
+      group_tags   <= 4'b0000;
+      flight_tag   <= 2'b00;
       flight_final <= 3'b000;
       flight_lane  <= '{default: 2'd0};
       dumping      <= 1'b0;
@@ -71,7 +73,11 @@ module window_dump (
       dump_last    <= 1'b0;
     end else begin
       in_flight      <= {in_flight[1:0], read_valid};
-      flight_tag     <= {flight_tag[1:0], read_tag};
+      // The tag groups are registered before the lane is picked, to keep the tag read path, which
+      // starts at the mapper, as short as the arbiter's own.
+      group_tags     <= read_tags;
+      flight_tag[1]  <= group_tags[flight_lane[0]];
+      flight_tag[2]  <= flight_tag[1];
       flight_final   <= {flight_final[1:0], next_slot == length - 12'd1};
       flight_lane[0] <= next_slot[1:0];
       flight_lane[1] <= flight_lane[0];

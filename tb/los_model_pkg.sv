@@ -962,8 +962,8 @@ package los_model_pkg;
         return MATCH_NO;
       end
       skipped = found;
-      // a run shorter than 1,024 cycles can lose its record to the fit of the run before
-      for (int k = 0; k < found; k++) if (c.records[k][5] >= 2048) short_only = 0;
+      // a record is dropped only when the run after it is shorter than 1,024 cycles
+      for (int k = 0; k < found; k++) if (c.records[k + 1][5] >= 2048) short_only = 0;
       if (!drops_allowed && !short_only) begin
         why = $sformatf("records dropped: field %0d, skipped %0d", got[0][23:16], skipped);
         for (int k = 0; k < found; k++)
