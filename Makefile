@@ -12,10 +12,11 @@ SDC := constraints/$(DESIGN).sdc
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(FLOW_DIR)/lib/$(SRAM).lib
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SRAM_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
+SETTINGS := flow/settings.tcl flow/libraries.tcl flow/report.tcl
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan pdn place cts route final early FORCE
+.PHONY: synth floorplan pdn place cts route eco final views early FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
@@ -33,6 +34,12 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# SRAM abstract for the flow with a gate area on each input pin, so that antenna repair
+# protects the wires into the macro
+$(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
 # synthesis
 $(eval $(call inputs_stamp,synth,$(DESIGN_JSON) $(RTL) $(SDC) tools/synth.tcl $(SRAM_LIB)))
 $(FLOW_DIR)/synth/$(DESIGN).v: $(FLOW_DIR)/synth/inputs.sha256
@@ -43,7 +50,7 @@ synth: $(FLOW_DIR)/synth/$(DESIGN).v
 # layout stages, each from the one before
 # $(call layout_stage,STAGE,PREVIOUS_RESULT,EXTRA_INPUTS)
 define layout_stage
-$(eval $(call inputs_stamp,$(1),$(2) flow/$(1).tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(3)))
+$(eval $(call inputs_stamp,$(1),$(2) flow/$(1).tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(3)))
 $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha256
 	@mkdir -p $(LOGS)
 	$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log)
@@ -54,14 +61,34 @@ $(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn/$(DESIGN).odb,flow/scan.tcl))
 
-# later stages join once their scripts exist
-LATER := cts route final
-PREVIOUS_cts := place
-PREVIOUS_route := cts
-PREVIOUS_final := route
-$(foreach stage,$(LATER),$(if $(wildcard flow/$(stage).tcl), \
-  $(eval $(call layout_stage,$(stage),$(FLOW_DIR)/$(PREVIOUS_$(stage))/$(DESIGN).odb)), \
-  $(eval $(stage): ; @echo "flow/$(stage).tcl is not written yet" && false)))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(DESIGN).odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb))
+$(eval $(call layout_stage,final,$(FLOW_DIR)/eco/$(DESIGN).odb))
+
+# GDS: the final DEF with the cells' and macros' layouts merged in
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+$(GDS): $(FLOW_DIR)/final/$(DESIGN).odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/final/$(DESIGN).def $@ $(PLATFORM_DIR)/sky130hd.lyt \
+	  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) -- \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds > $(LOGS)/stream.log 2>&1
+final: $(GDS)
+
+# hand-off views: GDS, abstract, netlist, SPEF and Liberty per corner, constraints per mode
+VIEWS := $(FLOW_DIR)/views
+$(VIEWS)/$(DESIGN)_no_driver.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+views: final $(VIEWS)/$(DESIGN)_no_driver.sdc flow/views.tcl
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner MODE=fast $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log) || exit 1; \
+	done
+	for mode in slow shift; do \
+	  VIEW_CORNER=typ MODE=$$mode $(call layout,flow/views.tcl,$(LOGS)/views_$$mode.log) || exit 1; \
+	done
+	cp $(GDS) $(FLOW_DIR)/final/$(DESIGN).lef $(FLOW_DIR)/final/$(DESIGN).v $(VIEWS)/
 
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/place/$(DESIGN).odb

@@ -119,8 +119,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # slew limit
 # The SRAM asks for a 0.04 ns slew on its address and mask pins, which no cell meets. Those
-# pins are held to this design limit instead, with a register or buffer beside each of them.
-set_max_transition 0.75 [current_design]
+# pins are held to the cells' own 1.5 ns limit instead, with a register beside each of them.
+set_max_transition 1.5 [current_design]
 
 # block edge
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

@@ -117,29 +117,35 @@ foreach channel_name {tgt ref} {
 }
 
 # target channel, north row
-# Lanes run west to east in slot order. The macros are mirrored so that the read port (port 1)
-# faces south, toward the bank logic under the row, and the write port faces the top channel.
-set lane_pitch [expr {$sram_width + $channel}]
+# Positions run west to east, even bank first (lanes 0 and 2, then 1 and 3). The read port
+# (port 1) faces south, toward the bank logic under the row, and its address pins sit at the
+# west end of that edge. The write port faces the top channel.
+set position_pitch [expr {$sram_width + $channel}]
 set row_left [snap [expr {$core_right - $channel - 4 * $sram_width - 3 * $channel}] $site_width]
 set north_top [sram_top [expr {$core_top - $channel}]]
 set north_bottom [expr {$north_top - $sram_height}]
-foreach lane {0 1 2 3} {
-  set lane_left($lane) [expr {$row_left + $lane * $lane_pitch}]
-  place_sram $slot(tgt,$lane) $lane_left($lane) $north_bottom MX
+for {set position 0} {$position < 4} {incr position} {
+  set position_left($position) [expr {$row_left + $position * $position_pitch}]
+  place_sram $slot(tgt,[lindex $north_lane_order $position]) $position_left($position) $north_bottom $north_orient
 }
+set row_right [expr {$position_left(3) + $sram_width}]
 
 # reference channel, two by two on the east side
 # The even bank (lanes 0 and 2) is the west column and the odd bank the east column, under the
-# target channel's lanes 2 and 3. Both rows face their read ports into the channel between
-# them, where the bank logic sits.
-set upper_top [sram_top [expr {$north_bottom - $bank_channel}]]
+# last two positions of the north row. Each row faces its read port south, into a channel that
+# opens west to the logic, and its write port north. The channels are sized for the pins and
+# the wires that leave them westward, so no channel carries two rows of read pins.
+set upper_top [sram_top [expr {$north_bottom - $reference_channel_above}]]
 set upper_bottom [expr {$upper_top - $sram_height}]
-set lower_top [sram_top [expr {$upper_bottom - $bank_channel}]]
+set lower_top [sram_top [expr {$upper_bottom - $reference_channel_between}]]
 set lower_bottom [expr {$lower_top - $sram_height}]
-place_sram $slot(ref,0) $lane_left(2) $upper_bottom MX
-place_sram $slot(ref,1) $lane_left(3) $upper_bottom MX
-place_sram $slot(ref,2) $lane_left(2) $lower_bottom R0
-place_sram $slot(ref,3) $lane_left(3) $lower_bottom R0
+if {$lower_bottom - $core_bottom < $channel} {
+  error "floorplan: the reference block leaves [format %.1f [expr {$lower_bottom - $core_bottom}]] um below it"
+}
+place_sram $slot(ref,0) $position_left(2) $upper_bottom $reference_orient
+place_sram $slot(ref,1) $position_left(3) $upper_bottom $reference_orient
+place_sram $slot(ref,2) $position_left(2) $lower_bottom $reference_orient
+place_sram $slot(ref,3) $position_left(3) $lower_bottom $reference_orient
 
 # soft blockages over the routing channels
 # The placer would fill the channels between macros, and the routes into the macro pins then
@@ -152,13 +158,17 @@ proc soft_blockage {left bottom right top} {
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
 }
-set row_right [expr {$lane_left(3) + $sram_width}]
 soft_blockage $row_left $north_top $core_right $core_top
-soft_blockage $row_right $lower_bottom $core_right $north_top
-foreach lane {0 1 2} {
-  soft_blockage [expr {$lane_left($lane) + $sram_width}] $north_bottom $lane_left([expr {$lane + 1}]) $north_top
+soft_blockage $row_right $core_bottom $core_right $north_top
+for {set position 0} {$position < 3} {incr position} {
+  soft_blockage [expr {$position_left($position) + $sram_width}] $north_bottom $position_left([expr {$position + 1}]) $north_top
 }
-soft_blockage [expr {$lane_left(2) + $sram_width}] $lower_bottom $lane_left(3) $upper_top
+soft_blockage [expr {$position_left(2) + $sram_width}] $core_bottom $position_left(3) $north_bottom
+if {$reference_logic_west} {
+  soft_blockage $position_left(2) $core_bottom $row_right $lower_bottom
+  soft_blockage $position_left(2) $upper_top $row_right $north_bottom
+  soft_blockage $position_left(2) $lower_top $row_right $upper_bottom
+}
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
@@ -205,14 +215,48 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set_io_pin_constraint -pin_names [port_names {^adc_}] \
   -region left:[expr {$corner_start + 20.0}]-[expr {$die_height / 2}]
 
-# packet port on the north edge, above the westmost channel
-set_io_pin_constraint -pin_names [concat [port_names {^pkt_}] sys_clk sys_rst_n] \
-  -region top:$core_left-[expr {$lane_left(0) + $channel}]
+# packet port on the north edge, above the westmost channel, its clock and reset first
+set sys_start [expr {$core_left + 20.0}]
+foreach port {sys_clk sys_rst_n} {
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $sys_start $die_height] -force_to_die_boundary
+  set sys_start [expr {$sys_start + $corner_pitch}]
+}
+set_io_pin_constraint -pin_names [port_names {^pkt_}] \
+  -region top:[expr {$sys_start + 10.0}]-[expr {$position_left(0) + $channel}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # scan flops
 scan_replace
+
+# clock fences
+# The core clock mux and the core reset synchronizer stay at the south-west corner beside
+# their pins, and the sys clock mux and reset synchronizers under the sys_clk pin, so that
+# both trees start at their pins. Fences are set after the scan swap, which makes new flops.
+proc fence {name pattern left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cell for the fence $name"
+  }
+  puts "floorplan: $members cells in the fence $name"
+}
+fence core_clock {^u_clock_reset\.(u_clock_mux|u_core_reset_sync)\.} \
+  $core_left $core_bottom [expr {$core_left + $fence_width}] [expr {$core_bottom + $fence_height}]
+fence sys_clock {^u_clock_reset\.(u_sys_clock_mux$|u_sys_reset_sync\.|u_sys_core_reset_sync\.)} \
+  $core_left [expr {$core_top - $fence_height}] [expr {$core_left + $fence_width}] $core_top
 
 write_db $flow_dir/floorplan/$design.odb
 write_def $flow_dir/floorplan/$design.def

@@ -121,8 +121,10 @@ proc scan_order {insts stripes} {
   return $order
 }
 
-# eight chains by location, sys flops first and behind a lockup latch where a chain changes domain
-proc scan_stitch {chains} {
+# eight chains by location, sys flops first and behind a lockup latch where a chain changes
+# domain; the chain list (index, length, first and last flop) goes to a file for the scan
+# simulation
+proc scan_stitch {chains list_file} {
   global scan_lockup_master scan_first_stage
   set block [ord::get_db_block]
   set domains [scan_domains]
@@ -142,6 +144,7 @@ proc scan_stitch {chains} {
   set lockup [[ord::get_db] findMaster $scan_lockup_master]
   set lengths {}
   set latches 0
+  set listing [open $list_file w]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
@@ -207,7 +210,9 @@ proc scan_stitch {chains} {
     }
     $bterm connect $previous
     lappend lengths [llength $members]
+    puts $listing "chain $chain length [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   }
+  close $listing
 
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

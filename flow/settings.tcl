@@ -9,12 +9,13 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-# run-time copy of the typical view without the 0.04 ns pin slew limit
+# run-time copies of the typical view without the 0.04 ns pin slew limit, and of the abstract
+# with a gate area on each input pin
 set sram_lib $flow_dir/lib/$sram_master.lib
+set sram_lef $flow_dir/lib/$sram_master.lef
 set site unithd
 set row_height 2.72
 set site_width 0.46
@@ -32,11 +33,21 @@ set aspect 1.5
 set cell_growth 1.42
 set core_margin 20.0
 set channel 55.0
-set bank_channel 80.0
+set north_lane_order {0 2 1 3}
+set north_orient R180
+set reference_orient R180
+set reference_channel_above 200.0
+set reference_channel_between 250.0
+# bank logic of the reference block placed west of it, its channels left to the wires
+set reference_logic_west 1
 set macro_halo 4.0
 set tap_distance 14
 set sram_grid 6.9
 set sram_grid_offset 0.8
+
+# clock fences at the clock pins
+set fence_width 40.0
+set fence_height [expr {10 * 2.72}]
 
 # pins
 set pin_layer_horizontal met3
@@ -52,5 +63,41 @@ set ring_spacing 2.0
 # placement
 set signal_layers met1-met4
 set clock_layers met3-met4
-set place_density 0.60
+set place_density 0.50
+# placed setup target with ideal clocks, -0.67 ns, less 0.1 ns kept in hand
+set placed_setup_margin -0.57
 set scan_chains 8
+
+# clock tree
+# The core clock trunk runs from the mux at the south-west corner to a central tap in an even
+# number of strong inverter stages, and branches from there to taps over the register groups
+# and the macros. Branches are balanced within the skew aim.
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_spacing 1200.0
+set clock_trunk_width 3
+set clock_logic_columns 4
+set clock_logic_rows 4
+set clock_cluster_size 40
+set clock_cluster_diameter 200
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_skew_aim 0.2
+set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set hold_margin 0.10
+set setup_margin 0.0
+
+# routing
+# Capacity held back on the lower layers, where the cells' pins and rails crowd the tracks, so
+# that the global routes leave the detailed router room.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# finishing
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# hand-off views, one session a corner
+set view_libraries [dict create slow $slow_lib typ $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib fast $fast_lib]
+set view_rules [dict create slow max typ nom fast min]

@@ -21,8 +21,10 @@ name = "shift"
 sdc = ["constraints/los_engine.sdc"]
 vars = { MODE = "shift" }
 
+# the flow's copy of the abstract, with a gate area on each input pin for antenna checks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # SRAM pins whose own slew limit no cell meets

@@ -16,11 +16,11 @@ set macro_count 8
 set target_macro_pattern {(?i)(tgt|target)}
 set reference_macro_pattern {(?i)(ref|reference)}
 
-# Orientation is chosen in the floorplan script, not in the settings, so it is restated here:
-# the north row and the upper reference row are mirrored to face their read ports south.
+# Orientation is restated here from the flow settings: every macro is turned by 180 degrees,
+# so that its read port faces south with its address pins at the west end.
 set macro_orientations {
-  tgt,0 MX tgt,1 MX tgt,2 MX tgt,3 MX
-  ref,0 MX ref,1 MX ref,2 R0 ref,3 R0
+  tgt,0 R180 tgt,1 R180 tgt,2 R180 tgt,3 R180
+  ref,0 R180 ref,1 R180 ref,2 R180 ref,3 R180
 }
 
 # pin sides and the corner pins

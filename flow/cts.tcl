@@ -1,0 +1,314 @@
+# Clock trees: the core clock's placed trunk and branches, the stock builder below the taps,
+# then timing repair with the clocks propagated
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/report.tcl
+
+read_db $flow_dir/place/$design.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc find_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "cts: expected one instance matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# one clock buffer at a place, driven from a net; returns its output net
+# The net's name differs from the cell's, because a SPEF node such as clock_trunk_0:12 on a net
+# named like a cell is read as that cell's pin, and the net's parasitics are then dropped.
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $output
+}
+
+# core clock root and sinks
+set core_mux [find_inst {u_clock_mux\.u_test_mux$}]
+set core_root [[$core_mux findITerm X] getNet]
+set flop_pins {}
+set macro_pins {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } else {
+    lappend flop_pins $iterm
+  }
+}
+puts "cts: core clock [$core_root getName] with [llength $flop_pins] register and [llength $macro_pins] SRAM clock pins"
+
+# central tap
+# The tap sits at the centre of the registers, in the middle of the box that holds all but the
+# outermost 2% of them on each side. The SRAM branches are few and fast, so the registers' trees
+# set the latency.
+set xs {}
+set ys {}
+foreach iterm $flop_pins {
+  lassign [pin_location $iterm] x y
+  lappend xs $x
+  lappend ys $y
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {int(0.02 * [llength $xs])}]
+set high [expr {int(0.98 * [llength $xs])}]
+set tap_x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}]
+set tap_y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]
+lassign [pin_location [$core_mux findITerm X]] root_x root_y
+
+# trunk
+# Strong inverters at equal steps along the path east along the south edge, then north to the
+# tap, in an even number. The first stands beside the mux, and the last one's net reaches the
+# tap, where it feeds the branch drivers. An inverter of the same drive has half the delay of a
+# buffer on these loads.
+set trunk_length [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
+set stages [expr {2 * max(1, round($trunk_length / $clock_trunk_spacing / 2))}]
+set trunk_nets {}
+set net $core_root
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set along [expr {$stage * $trunk_length / $stages}]
+  set east [expr {abs($tap_x - $root_x)}]
+  if {$along <= $east} {
+    set x [expr {$root_x + ($tap_x > $root_x ? $along : -$along)}]
+    set y $root_y
+  } else {
+    set x $tap_x
+    set y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * ($along - $east)}]
+  }
+  set net [clock_buffer clock_trunk_$stage $clock_trunk_cell $net $x $y]
+  lappend trunk_nets $net
+}
+set hub $net
+puts [format "cts: trunk of %d stages over %.0f um to the tap at (%.0f, %.0f)" $stages $trunk_length $tap_x $tap_y]
+
+# branch groups
+# SRAM clock pins are grouped by macro, each macro named by its lower left corner, with the
+# centre of its two pins as a fixed group centre. Registers are gathered into compact groups by
+# position: an equal-count grid of columns and rows gives the first centres, and a few rounds
+# of nearest-centre assignment tighten them. The macros' centres stay among the centres, so that
+# the few registers beside a macro form a small group of their own and stretch no other.
+set groups [dict create]
+foreach iterm $macro_pins {
+  set box [[$iterm getInst] getBBox]
+  dict lappend groups sram_[expr {round([$box xMin] / $dbu)}]_[expr {round([$box yMin] / $dbu)}] $iterm
+}
+set fixed_centres [dict create]
+dict for {group iterms} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set fixed_centres $group [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc centre_of {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / max(1, [llength $items])}] [expr {$sum_y / max(1, [llength $items])}]]
+}
+
+set points [lmap iterm $flop_pins { list $iterm {*}[pin_location $iterm] }]
+set by_x [lsort -real -index 1 $points]
+set per_column [expr {int(ceil(double([llength $by_x]) / $clock_logic_columns))}]
+set centres {}
+for {set column 0} {$column < $clock_logic_columns} {incr column} {
+  set by_y [lsort -real -index 2 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+  set per_row [expr {int(ceil(double([llength $by_y]) / $clock_logic_rows))}]
+  for {set row 0} {$row < $clock_logic_rows} {incr row} {
+    lappend centres [centre_of [lrange $by_y [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+  }
+}
+set logic_count [llength $centres]
+set centres [concat $centres [dict values $fixed_centres]]
+for {set round 0} {$round < 10} {incr round} {
+  set members [lrepeat [llength $centres] {}]
+  foreach item $points {
+    lassign $item iterm x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset members $best [concat [lindex $members $best] [list $item]]
+  }
+  for {set index 0} {$index < $logic_count} {incr index} {
+    lset centres $index [centre_of [lindex $members $index]]
+  }
+}
+set index 0
+foreach part $members {
+  if {[llength $part]} {
+    dict set groups logic_$index [lmap item $part { lindex $item 0 }]
+  }
+  incr index
+}
+
+# branches
+# Each group gets a driver at the central tap and a buffer at its own centre, and its sinks
+# move onto that buffer's net, so that the stock builder covers only the group's own area.
+set taps [dict create]
+foreach group [dict keys $groups] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [dict get $groups $group] {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength [dict get $groups $group]]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set branch_net [clock_buffer clock_branch_$group $clock_branch_cell $hub $tap_x $tap_y]
+  set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net $centre_x $centre_y]
+  foreach iterm [dict get $groups $group] {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  dict set taps $group $tap_net
+  lappend trunk_nets $branch_net
+  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f)" $group $count $centre_x $centre_y]
+}
+
+# The trunk is wired wide and the hand-placed cells stay where they are put.
+create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# stock trees below the taps, and the sys clock's from its mux at the north pins
+set sys_mux [find_inst {u_sys_clock_mux$}]
+set sys_root [[$sys_mux findITerm X] getNet]
+set tap_names [lmap group [dict keys $taps] { [dict get $taps $group] getName }]
+clock_tree_synthesis -clk_nets [concat $tap_names [list [$sys_root getName]]] -buf_list $clock_tree_cells \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# scan clock to the sys clock mux at the north edge
+# The mux is about 2 mm from the scan_clk pin, so the wire gets buffers at a third and at two
+# thirds of the way.
+set scan_load [$sys_mux findITerm A1]
+lassign [pin_location $scan_load] load_x load_y
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2.0 / $dbu}]
+foreach share {0.667 0.333} {
+  insert_buffer -buffer_cell $clock_repeater_cell \
+    -load_pins [get_pins "[[$scan_load getInst] getName]/[[$scan_load getMTerm] getName]"] \
+    -location [list [expr {$pin_x + $share * ($load_x - $pin_x)}] [expr {$pin_y + $share * ($load_y - $pin_y)}]] \
+    -buffer_name scan_clock_ -net_name scan_clock_net_
+  set scan_load [[[[$scan_load getNet] getFirstOutput] getInst] findITerm A]
+}
+
+# balance
+# A branch whose latest sink comes more than the aim before the latest branch's gets a small
+# buffer ahead of its tap, one a round, until all are within the aim.
+proc latest_arrival {iterms} {
+  set latest 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 12} {incr round} {
+  set latest [dict create]
+  dict for {group iterms} $groups {
+    dict set latest $group [latest_arrival $iterms]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set padded 0
+  dict for {group arrival} $latest {
+    if {$arrival < $target - $clock_skew_aim} {
+      set tap [$block findInst clock_tap_$group]
+      set location [$tap getLocation]
+      insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_tap_$group/A] \
+        -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+        -buffer_name clock_balance_${group}_ -net_name clock_balance_net_${group}_
+      incr padded
+    }
+  }
+  puts [format "cts: balance round %d, latest %.3f ns, earliest branch %.3f ns, %d branches padded" \
+    $round $target [tcl::mathfunc::min {*}[dict values $latest]] $padded]
+  if {$padded == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|branch|tap|balance)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|branch|balance)_} [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# timing with the tree built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_latency
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage cts
+
+write_db $flow_dir/cts/$design.odb
+write_def $flow_dir/cts/$design.def

@@ -1,0 +1,156 @@
+# Timing ECO on the routed design: repair on extracted parasitics, then incremental routing
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/report.tcl
+
+read_db $flow_dir/route/$design.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $flow_dir/eco
+
+# parasitics
+# Those of the last sign-off run on this layout are read where they exist, else the routed
+# wires are extracted here.
+set signoff_parasitics build/signoff/$design/parasitics
+set slow_spef [glob -nocomplain -directory $signoff_parasitics *ss_*.spef]
+set fast_spef [glob -nocomplain -directory $signoff_parasitics *ff_*.spef]
+if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1 \
+    && [file mtime [lindex $slow_spef 0]] > [file mtime $flow_dir/route/$design.odb]} {
+  read_spef -corner slow [lindex $slow_spef 0]
+  read_spef -corner fast [lindex $fast_spef 0]
+  puts "eco: parasitics of the sign-off run"
+} else {
+  extract_corners $flow_dir/eco
+  puts "eco: parasitics extracted from the routed design"
+}
+report_stage eco_start
+
+# cells as routed
+set routed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# clock balance on extracted wires
+# The tree was balanced on estimated wires, which price the long SRAM branches higher than
+# extraction does. Each branch whose latest sink comes more than the aim before the latest
+# branch's gets more small buffers ahead of its tap, as many as its lag holds of the delay that
+# the existing ones show.
+proc tap_sinks {tap} {
+  set sinks {}
+  set waiting [list [[$tap findITerm X] getNet]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend waiting [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set delays {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_balance_} [$inst getName]]} {
+    set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set output [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    lappend delays [expr {$output - $input}]
+  }
+}
+set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 [expr {[::tcl::mathop::+ {*}$delays] / [llength $delays]}]] : 0.2}]
+set latest [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_(.*)$} [$inst getName]]} {
+    set arrivals [lmap pin [tap_sinks $inst] { get_property $pin arrival_max_rise }]
+    dict set latest $inst [tcl::mathfunc::max {*}$arrivals]
+  }
+}
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set added 0
+dict for {tap arrival} $latest {
+  set count [expr {int(round(($target - $arrival - $clock_skew_aim / 2) / $unit))}]
+  if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
+  set location [$tap getLocation]
+  unset_dont_touch [get_cells [$tap getName]]
+  for {set step 0} {$step < $count} {incr step} {
+    unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
+    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
+      -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
+      -buffer_name clock_balance_eco_ -net_name clock_balance_net_eco_
+    incr added
+  }
+}
+puts [format "eco: clock branches up to %.3f ns, %d balance buffers of %.3f ns added" $target $added $unit]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(tap|balance)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|branch|balance)_} [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# repair
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Nets on new, resized or moved cells lose their wires and are routed again.
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+if {[dict size $touched] > 0} {
+  repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+  detailed_route -output_drc $flow_dir/eco/drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+}
+check_antennas -report_file $flow_dir/eco/antenna.rpt
+
+extract_corners $flow_dir/eco
+report_stage eco
+
+write_db $flow_dir/eco/$design.odb
+write_def $flow_dir/eco/$design.def

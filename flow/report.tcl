@@ -1,0 +1,37 @@
+# Stage summary: standard cells, area and slack
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {tapvpwrvgnd|decap|fill} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "stage %s: %d standard cells, %.0f um2, without taps, fill and decap" $stage $cells $area]
+  puts "stage $stage: setup, all corners"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  puts "stage $stage: hold, all corners"
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach corner {slow fast} {
+    puts "stage $stage: worst setup and hold endpoints at the $corner corner"
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+  }
+}
+
+# extracted parasitics of the routed wires at both corners, maximum rules for the slow corner
+# and minimum for the fast, also written as SPEF
+proc extract_corners {spef_dir} {
+  global extraction_rules_dir design
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $spef_dir/${design}_$corner.spef
+    read_spef -corner $corner $spef_dir/${design}_$corner.spef
+  }
+}
