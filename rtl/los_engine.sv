@@ -1,7 +1,7 @@
 // Montilla-LOS dual-comb linear optical sampling ranging engine, top level
 module los_engine #(
   // fit half-width h, the sizing parameter of the peak fit (1 to 4)
-  parameter int FIT_HALF_WIDTH = 3
+  parameter int FIT_HALF_WIDTH = 1
 ) (
   input  logic        fr_fast_clk,
   input  logic        fr_slow_clk,

@@ -1,7 +1,7 @@
 // Reference model of the LOS engine for the top-level testbench
 package los_model_pkg;
 
-  parameter int FIT_HALF_WIDTH = 3;
+  parameter int FIT_HALF_WIDTH = 1;
 
   // register map
   localparam int REG_ID         = 'h00;

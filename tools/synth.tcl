@@ -47,6 +47,9 @@ foreach dir $include_dirs {
 read_rtl -top $top $sources
 link_design $top
 
+# the clock-switch check probes the core clock net by name
+set_dont_touch [get_nets core_clk]
+
 # constraints of the fast mode, the tightest one
 set MODE fast
 read_sdc -read_dir /opt/signoff constraints/los_engine.sdc
