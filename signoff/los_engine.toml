@@ -37,3 +37,47 @@ reason = "the macro asks 0.04 ns on its address and mask pins, which no kit cell
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last sys flop's bit for half a scan clock so that the clock skew between the two trees cannot shift a bit twice"
+
+# scan chains are stitched after the first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, so the chains exist only in the layout"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.ack_q", "u_config_cdc.request_q", "u_result_fifo.rd_gray_q", "u_result_fifo.wr_gray_q"]
+reason = "four-phase handshake levels of the configuration crossing, and the result FIFO's Gray-coded pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slot_pipeline.dump.dumping", "u_slot_pipeline.mapper.core_running"]
+reason = "core state levels read by the register file to refuse commands; they change at most once per command"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.select_slow"]
+reason = "clock mux select, taken by each frame-clock leg through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n"]
+to = ["u_clock_reset.u_sys_reset_sync.stage1_q", "u_clock_reset.u_sys_reset_sync.stage2_q"]
+reason = "packet port reset pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_clock_reset.core_ready_q"]
+reason = "core reset pin, released through a synchronizer in each domain it resets; core ready follows the synchronized release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.memory_q"]
+reason = "result FIFO words, read only at addresses that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.word_q"]
+reason = "configuration word held stable from the request until the acknowledge, taken when the synchronized request arrives"
