@@ -192,10 +192,67 @@ fixed in the design.
      - * ``+test=config`` (START after writes)
        * ``+test=reset_both`` (resets in each cycle of a crossing transfer)
    * - 6
-     - The host stops reading, five records fill the 32-word FIFO, and the next record finds two
+     - The host stops reading, two records fill the 16-word FIFO, and the next record finds four
        free words. A partial write sends a cut packet, and waiting stalls the fit, the loop and in
        the end the slot pipeline.
      - medium
      - Fixed. A record is written only when all six words fit. Otherwise it is dropped whole and
        counted. The fit and the loop never stall.
      - ``+test=packets`` (result FIFO full, dropped records)
+
+Found during design
+-------------------
+
+These faults were found by the models, the testbench and the first layouts, after the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - STOP and then START as soon as the port allows: START reaches the core while the last run's
+       accesses are still in the slot pipeline, because the sys side sees acquisition stop before
+       the pipeline is empty.
+     - medium
+     - Fixed. The core takes START only once the pipeline is idle.
+     - * ``model/mode_switch.m``
+       * ``+test=config``
+   * - 2
+     - A run shorter than the fit time follows a normal run. The fit of the normal run is still
+       busy when the short run closes, and both records were dropped, although the interface
+       promised a result for every run followed by a long enough one.
+     - medium
+     - Fixed, and the rule written down: the earlier fit is abandoned, because its mirror bank is
+       taken by the run after next, and the run that just closed is fitted.
+     - ``+test=fit``
+   * - 3
+     - A snapshot in which no slot was hit set the filled flag, which the interface does not allow.
+     - low
+     - Fixed.
+     - ``+test=fit``
+   * - 4
+     - The tracker read the write stream straight from the bank pipelines, about 50 cell stages
+       from the W-stage registers, and failed setup at placement.
+     - medium
+     - Fixed. The stream is registered at the fit path and packed into two accesses.
+     - flow report at placement (run 1 and later)
+   * - 5
+     - A design-wide 0.75 ns transition limit, set for the SRAM pins, added 11,500 buffers to the
+       sparse die, and the reference block's 80 um channel carried two rows of read pins.
+     - medium
+     - Fixed. The SRAM pins are listed as macro-pin exceptions under the cells' own 1.5 ns, the
+       macros face their logic, and the block's channels are 200 and 250 um wide.
+     - runs 1 and 2
+   * - 6
+     - A core reset asserted during a core_clk high phase stops both mux legs at once and can cut
+       that phase short.
+     - low
+     - No change. The core is in reset then, and a row that the short phase may corrupt in an
+       SRAM is never read as data, because the reset clears every tag and a clear tag reads as
+       zero. A DUMP after a core reset returns zeros for the same reason.
+     - ``model/mode_switch.m`` (resets exempt from the phase rule), ``+test=reset_core``

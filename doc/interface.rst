@@ -241,7 +241,7 @@ below). The slot pipeline, the fit and the loop never wait for the packet port.
 Peak fit
 ~~~~~~~~
 
-Let h be the fit half-width (``FIT_HALF_WIDTH``, 1 to 4; 3 in this design). Each channel keeps a
+Let h be the fit half-width (``FIT_HALF_WIDTH``, 1 to 4; 1 in this design). Each channel keeps a
 mirror of 4h+1 slots around a centre c: for each offset j from -2h to 2h, the slot ``(c+j) mod L``,
 the latest value written to it in the run (``sum[j]``) and the number of points placed in it
 (``count[j]``). The mirror is fed from the write stream of the slot pipeline, so it sees every

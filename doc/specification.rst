@@ -46,6 +46,11 @@ The estimates below are for ``FIT_HALF_WIDTH`` h = 3. The count is measured at t
 and h (1 to 4) is then chosen to bring the placed count nearest 38,000, because the mirrors, the
 snapshot and the fit window all grow with h. Placed cells here exclude taps, fill and decap.
 
+Synthesis measured 39,878 cells at h = 3 (42,208 placed), 38,016 at h = 2 and 35,440 at h = 1
+(37,743 placed, 38,953 after the clock tree and the ECO). The design therefore uses h = 1, a
+three-point parabola over a five-slot mirror; the runs page gives the record. The largest single
+cost over the estimates is the fit path, which keeps two mirror banks per channel.
+
 .. list-table::
    :header-rows: 1
 
@@ -225,8 +230,8 @@ points per frame, and at step 1.024 over 2,048 slots about 48 slots are skipped 
 nearly the same ones each time. The fit therefore works on averages, and it needs each slot's
 point count as well as its sum.
 
-For each channel, ``peak_fit`` keeps a mirror of the 4h+1 slots within 2h of a centre c (13 slots
-at h = 3). For each slot it holds the latest sum written in the run and the count of points placed,
+For each channel, ``peak_fit`` keeps a mirror of the 4h+1 slots within 2h of a centre c (5 slots at
+h = 1, 13 at h = 3). For each slot it holds the latest sum written in the run and the count of points placed,
 both taken from the write stream, so a slot skipped in the final frame still holds its run value.
 The fit keeps a result only when the largest average lies within h of the centre, and it then uses
 h averages on each side of that maximum. The mirror therefore reaches 2h from the centre. The
@@ -411,7 +416,7 @@ Clock-domain crossings
      - ``cdc_handshake``, four-phase request and acknowledge with a 40-bit word, one in flight
    * - result records and dump words
      - core to sys
-     - ``async_fifo``, 32 words of 34 bits, Gray pointers with two-stage synchronizers
+     - ``async_fifo``, 16 words of 34 bits, Gray pointers with two-stage synchronizers
    * - status (running, dumping, idle, ready, mode, switch done)
      - core to sys
      - ``bit_sync`` on each level signal

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each layout run that decided something, failed ones included. Setup and hold are
+the worst slack over the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners in the fast mode,
+from the flow's own report; sign-off figures are in the records. Cells are placed standard cells
+without taps, fill and decap. Overflow is global-route overflow in edges over capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit (RTL)
+     - stage reached
+     - WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router DRC
+     - cells placed / final
+     - cell area (um2)
+     - record
+   * - 1
+     - d89000c, h = 3
+     - placement, trial global route
+     - -0.24 / -0.57, ideal clocks
+     - not run
+     - 36,927 (5% of the die over capacity, peak 256%)
+     - not run
+     - 54,989 / -
+     - 612,634
+     - ``run01_first_placement.rst``
+   * - 2
+     - f4fba07, h = 3
+     - GDS and views
+     - +0.49 / 0
+     - +0.139
+     - 166 tracks on 160 edges, peak 104%
+     - 0
+     - 42,208 / 44,100
+     - 551,658
+     - ``run02_first_gds.rst``
+   * - 3
+     - 28be705, h = 1
+     - GDS and views
+     - +1.05 / 0
+     - +0.170
+     - 101 edges, peak 102%
+     - 0
+     - 37,743 / 38,953
+     - 490,534
+     - ``run03_half_width.rst``
