@@ -94,6 +94,7 @@ module los_engine_tb;
   // clocks
   real fast_stretch = 0.0;
   real slow_stretch = 0.0;
+  bit  slow_hold = 1'b0;
 
   initial begin : fast_clock
     forever begin
@@ -113,6 +114,8 @@ module los_engine_tb;
       fr_slow_clk = 1'b0;
       #(slow_period / 2.0 + slow_stretch);
       slow_stretch = 0.0;
+      // a stopped slow comb pair holds its frame clock low
+      if (slow_hold) wait (!slow_hold);
     end
   end
 
@@ -1103,6 +1106,18 @@ module los_engine_tb;
     peak_tgt = 2046.4;
     peak_ref = 2047.6;
     wait_run_start(4);
+
+    // averages near full scale from about 320 points per slot
+    write_reg(REG_WEIGHT_TGT, weights(2047, 2047));
+    write_reg(REG_WEIGHT_REF, weights(2047, 1500));
+    write_reg(REG_SHIFT, 32'h0000_0707);
+    write_reg(REG_STEP_FAST, 24'h333333);
+    write_reg(REG_WINDOW, 6);
+    write_reg(REG_FRAMES, 255);
+    wait_run_start();
+    peak_tgt = 30.3;
+    peak_ref = 33.8;
+    wait_run_start(2);
     stop_and_dump();
   endtask
 
@@ -1196,9 +1211,46 @@ module los_engine_tb;
     read_reg(REG_STATUS, 32'h1F, 32'h10);
     wait_reads();
 
+    // no run since the reset, so every slot reads zero
+    command(CMD_DUMP_REF);
+    wait_dumps(1);
+    wait_stopped();
+
+    // Core resets swept in 3 ns steps after a DUMP command, so that they land before, in and
+    // after the dump's first cycles. Nothing but the abort word may close what had started.
+    for (int k = 0; k < 80; k++) begin
+      command(k % 2 ? CMD_DUMP_REF : CMD_DUMP_TGT);
+      #(3.0 * k + 0.7);
+      core_reset(200.0);
+      wait_ready();
+    end
+    wait_sys(200);
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    wait_reads();
+
     configure(6, 32, 24'h400000, 24'h3F03F0);
     command(CMD_START);
     wait_records(2);
+    stop_and_dump();
+
+    // core reset in the slow mode with fr_slow_clk stopped: the core must restart on fr_fast_clk alone
+    select_mode(1);
+    write_reg(REG_WEIGHT_REF, weights(-700, 1300));
+    configure(6, 24, 24'h400000, 24'h3F03F0);
+    command(CMD_START);
+    wait_records(1);
+    slow_hold = 1'b1;
+    wait_sys(urange(5, 40));
+    core_reset(200.0);
+    wait_ready();
+    read_reg(REG_STATUS, 32'h1F, 32'h10);
+    read_config_back();
+    configure(6, 24, 24'h400000, 24'h3F03F0);
+    command(CMD_START);
+    wait_records(2);
+    read_reg(REG_STATUS, 32'h17, 32'h11);
+    wait_reads();
+    slow_hold = 1'b0;
     stop_and_dump();
   endtask
 
@@ -1387,7 +1439,24 @@ module los_engine_tb;
     read_reg(REG_STATUS);
     wait_reads();
     if (regs.bad_packets != 255) fail("testbench bad packet count");
-    stop_and_dump();
+
+    // dumps into a full result FIFO: the host stops reading, then takes a word now and then
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    out_ready_percent = 0;
+    command(CMD_DUMP_TGT);
+    wait_sys(400);
+    out_ready_percent = 6;
+    wait_dumps(1);
+    wait_stopped();
+    out_ready_percent = 0;
+    command(CMD_DUMP_REF);
+    wait_sys(300);
+    out_ready_percent = 3;
+    wait_dumps(1);
+    out_ready_percent = 100;
+    wait_stopped();
   endtask
 
   task automatic test_config();

@@ -355,7 +355,8 @@ package los_model_pkg;
       has_centre = 0;
       prev_track_valid = 0;
       cur = null;
-      last = null;
+      // no run since the reset: a dump reads every slot of the reset window as zero
+      last = new(1 << pend.window_log2);
       cur_hash = 0;
       base_step = pend.step_fast;
       loop_step = pend.step_fast;
