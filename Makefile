@@ -90,6 +90,107 @@ views: final $(VIEWS)/$(DESIGN)_no_driver.sdc flow/views.tcl
 	done
 	cp $(GDS) $(FLOW_DIR)/final/$(DESIGN).lef $(FLOW_DIR)/final/$(DESIGN).v $(VIEWS)/
 
+# sign-off runs, whole or in part
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_JOBS ?= 4
+
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/$(DESIGN).early
+
+# equivalence of the placed netlist with the RTL, scan held off
+EQUIV_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v
+EQUIV_HOLD := scan_en=0
+EQUIV_REMOVE := scan_out
+.PHONY: equivalence
+equivalence:
+	$(call equivalence,$(DESIGN_JSON),$(EQUIV_NETLIST),$(FLOW_DIR)/lib,$(FLOW_DIR)/equiv,$(EQUIV_HOLD),$(EQUIV_REMOVE))
+
+# own checks and tests, on the final results unless told otherwise
+TEST_DIR ?= build/tests
+FLOORPLAN_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+SCAN_CHAIN_FILE ?= $(FLOW_DIR)/place/scan_chains.txt
+CLOCK_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+SIM_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN).v
+CLOCK_SWITCH_LIST ?=
+CLOCK_SWITCH_OUT ?= $(TEST_DIR)/clock_switch
+# each cell library corner with the SPEF of its view
+CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
+.PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-clock-switch
+
+check-floorplan:
+	CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAIN_FILE) REQUIRE_CHAINS=1 \
+	  $(call layout_check,signoff/checks/floorplan_check.tcl)
+
+check-clocks:
+	@mkdir -p $(TEST_DIR)/clocks
+	@failed=0; \
+	for mode in fast slow; do \
+	  for pair in $(CLOCK_CORNERS); do \
+	    corner=$${pair%%:*}; spef=$(VIEWS)/$(DESIGN)_$${pair#*:}.spef; log=$(TEST_DIR)/clocks/$${mode}_$$corner.log; \
+	    if [ ! -r $$spef ]; then echo "FAIL clock targets $$mode $$corner: $$spef missing"; failed=1; continue; fi; \
+	    MODE=$$mode CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef \
+	      $(call layout_check,signoff/checks/clock_targets.tcl) > $$log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|note|clock targets)' $$log || { echo "FAIL clock targets $$mode $$corner: no report in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+test-scan-shift:
+	NETLIST=$(SIM_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/scan_shift \
+	  tests/scan_shift/run.sh
+
+test-x-after-reset:
+	SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/x_after_reset tests/x_after_reset/run.sh
+
+test-clock-switch:
+	CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
+
+# $(call run_steps,STEPS,SUMMARY): runs every step, even after a failure, writes one line a
+# step to the summary and fails if any step failed
+define run_steps
+@mkdir -p $(dir $(2))
+@: > $(2); failed=0; \
+for step in $(1); do \
+  start=$$(date +%s); \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=1; fi; \
+  echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(2); \
+done; \
+echo "== summary"; cat $(2); \
+exit $$failed
+endef
+
+# continuous integration
+CI_SUMMARY ?= build/ci/summary.txt
+CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+.PHONY: ci ci-signoff ci-flow ci-floorplan
+ci:
+	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/ci
+
+ci-flow: place
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/place/$(DESIGN).def
+
+# full sign-off from the sources to the hand-off views, then the own checks on the final
+# results; make model runs apart
+SIGNOFF_STEPS := views signoff-run check-floorplan check-clocks test-scan-shift test-x-after-reset \
+  signoff-clock-switch
+.PHONY: signoff signoff-run signoff-clock-switch
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/summary.txt)
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
+
+signoff-clock-switch:
+	@mkdir -p $(TEST_DIR)
+	printf '%s\n' $(SIM_NETLIST) tb/models/$(SRAM).v > $(TEST_DIR)/clock_switch_netlist.f
+	$(MAKE) --no-print-directory test-clock-switch CLOCK_SWITCH_LIST=$(TEST_DIR)/clock_switch_netlist.f \
+	  CLOCK_SWITCH_OUT=$(TEST_DIR)/clock_switch_netlist

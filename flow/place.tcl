@@ -6,7 +6,16 @@ source flow/scan.tcl
 source flow/report.tcl
 
 read_db $flow_dir/pdn/$design.odb
+
+# constraints, every one of which must match
+# A pattern that finds nothing only draws a warning from the timer and the constraint is
+# dropped, so any warning while the file is read stops the stage.
+utl::teeStringBegin
 read_sdc $sdc_file
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^\[(WARNING|ERROR) STA-.*$} $sdc_messages message]} {
+  error "place: $sdc_file does not read cleanly: $message"
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,10 +28,21 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 # scan chains by location
 file mkdir $flow_dir/place
 scan_stitch $scan_chains $flow_dir/place/scan_chains.txt
+# the lockup latches come after the grid, so their supplies are joined here
+global_connect
+
+# a buffer at every port
+buffer_ports -inputs -outputs
 
 # slew, load and fanout limits
+# scan_mode is held by case analysis in every mode, so repair would skip it, yet it reaches
+# the test muxes at both ends of the die. It is freed for this repair alone, which gives it a
+# buffer tree, and held again before the timing repair, which would otherwise time the test
+# clock paths as functional ones.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # setup repair at the placed target
 # The margin below zero aims the repair at the placed target rather than at zero slack, since
@@ -35,6 +55,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of every cell and macro
+set block [ord::get_db_block]
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      if {$unpowered < 10} {
+        puts "place: [$inst getName] [[$iterm getMTerm] getName] is not on a [string tolower $type] net"
+      }
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "place: $unpowered supply pins unconnected"
+}
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
 # results at the slow corner
 estimate_parasitics -placement
 report_design_area
@@ -43,5 +85,28 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_stage place
 
+# unconstrained endpoints
+# The timer lists a data pin that only a set_max_delay bounds (the chain inputs in the
+# functional modes), so a listed pin counts only if it has no slack at all.
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_listing [utl::redirectStringEnd]
+set unconstrained 0
+foreach line [split $endpoint_listing \n] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq "" || [get_property $endpoint slack_max] eq "INF"} {
+    puts "place: $name is unconstrained"
+    incr unconstrained
+  }
+}
+if {$unconstrained > 0} {
+  error "place: $unconstrained unconstrained endpoints"
+}
+
 write_db $flow_dir/place/$design.odb
 write_def $flow_dir/place/$design.def
+write_verilog $flow_dir/place/$design.v

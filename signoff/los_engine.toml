@@ -81,3 +81,30 @@ reason = "result FIFO words, read only at addresses that the synchronized write 
 scheme = "qualified"
 from = ["u_config_cdc.word_q"]
 reason = "configuration word held stable from the request until the acknowledge, taken when the synchronized request arrives"
+
+# faults for the own checks and tests
+[[fault]]
+name = "packet_last_not_reset"
+build = "sed -i -e '0,/^ *pkt_out_last *<= 1.b0;/{//d}' rtl/packet_port.sv"
+command = "make test-x-after-reset"
+says = "X AFTER RESET FAIL"
+
+[[fault]]
+name = "clock_legs_not_interlocked"
+build = "sed -i -e '/assign fast_request =/s/ & ~slow_enable_q//' rtl/clock_mux.sv"
+command = "make test-clock-switch"
+says = "CLOCK SWITCH CHECK FAIL"
+
+[[fault]]
+name = "utilization_setting_changed"
+build = "sed -i -e 's/^set utilization 0.45/set utilization 0.50/' flow/settings.tcl"
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL settings_utilization"
+needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "reference_macro_flipped"
+build = "sed -i -e '0,/bank_ref.memory.macro sky130_sram/{//s/ ) S ;/ ) FS ;/}' build/flow/place/los_engine.def"
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL macro_orientation"
+needs = ["build/flow/place/los_engine.def"]

@@ -495,7 +495,8 @@ proc is_flop {master} {
 }
 proc pass_through {master} {
   set name [$master getName]
-  foreach pattern {*__buf_* *__clkbuf_* *__inv_* *__clkinv_* *__dlygate* *__dlymetal* *__clkdlybuf* *__dlx*} {
+  foreach pattern {*__buf_* *__bufbuf_* *__clkbuf_* *__inv_* *__bufinv_* *__clkinv_* *__clkinvlp_* *__dlygate* *__dlymetal*
+                   *__clkdlybuf* *__dlx*} {
     if {[string match $pattern $name]} {
       return 1
     }
@@ -574,7 +575,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set net [$bterm getNet]
   while {1} {
-    set next [scan_successors $net 4]
+    # Repair can put several buffers or inverter pairs between two flops of a chain.
+    set next [scan_successors $net 16]
     if {[llength $next] != 1} {
       detail "chain $index breaks after [expr {$last eq {} ? "scan_in\[$index\]" : $last}] with [llength $next] successors"
       incr chain_errors
