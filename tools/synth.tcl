@@ -17,7 +17,7 @@ regexp {"top"\s*:\s*"([^"]+)"} $description -> top
 set sources [lmap name [json_list $description files] { string trim $name \" }]
 set include_dirs [lmap name [json_list $description inc] { string trim $name \" }]
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # libraries, SRAM last
 set platform $::env(FLOW_HOME)/platforms/sky130hd
