@@ -2,7 +2,6 @@
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set design los_engine
-set_thread_count 8
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
