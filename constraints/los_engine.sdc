@@ -17,7 +17,7 @@ set sdc_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_buil
 # clock mux cells
 set sdc_fast_gate_enable [get_pins -hierarchical *u_clock_mux?u_fast_gate/B]
 set sdc_slow_gate_enable [get_pins -hierarchical *u_clock_mux?u_slow_gate/B]
-set sdc_core_clock_pin [get_pins -hierarchical *u_clock_mux?u_test_mux/X]
+set sdc_core_clock_pin [get_pins -hierarchical *u_clock_mux?u_merge/Y]
 
 # frame clocks
 create_clock -name fr_fast -period 13.333 [get_ports fr_fast_clk]
@@ -59,7 +59,7 @@ switch $sdc_mode {
     set sdc_core_master scan_clk
     set sdc_core_source scan_clk
     set sdc_core_setup 1.20
-    # scan shift, the test muxes pass scan_clk to the core and the packet side
+    # scan shift, scan_clk drives the core through its own leg and the packet side through its mux
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
   }

@@ -53,8 +53,8 @@ proc clock_buffer {name master input x y} {
 }
 
 # core clock root and sinks
-set core_mux [find_inst {u_clock_mux\.u_test_mux$}]
-set core_root [[$core_mux findITerm X] getNet]
+set core_mux [find_inst {u_clock_mux\.u_merge$}]
+set core_root [[$core_mux findITerm Y] getNet]
 set flop_pins {}
 set macro_pins {}
 foreach iterm [$core_root getITerms] {
@@ -84,7 +84,7 @@ set low [expr {int(0.02 * [llength $xs])}]
 set high [expr {int(0.98 * [llength $xs])}]
 set tap_x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}]
 set tap_y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]
-lassign [pin_location [$core_mux findITerm X]] root_x root_y
+lassign [pin_location [$core_mux findITerm Y]] root_x root_y
 
 # trunk
 # Strong inverters at equal steps along the path east along the south edge, then north to the

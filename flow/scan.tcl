@@ -70,7 +70,7 @@ proc scan_replace {} {
 proc scan_domains {} {
   set block [ord::get_db_block]
   set roots {}
-  foreach {domain pattern} {core {u_clock_mux\.u_test_mux$} sys {u_sys_clock_mux$}} {
+  foreach {domain pattern pin} {core {u_clock_mux\.u_merge$} Y sys {u_sys_clock_mux$} X} {
     set found {}
     foreach inst [$block getInsts] {
       if {[regexp $pattern [$inst getName]]} {
@@ -80,7 +80,7 @@ proc scan_domains {} {
     if {[llength $found] != 1} {
       error "scan: expected one clock mux for the $domain domain, found [llength $found]"
     }
-    lappend roots $domain [[[lindex $found 0] findITerm X] getNet]
+    lappend roots $domain [[[lindex $found 0] findITerm $pin] getNet]
   }
   set domains {}
   foreach {domain root} $roots {

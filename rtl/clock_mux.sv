@@ -1,11 +1,13 @@
-// Glitch-free core clock mux over the two frame clocks, then the scan test mux.
-// Each leg has its own enable synchronizer on its own frame clock: two rising-edge
+// Glitch-free core clock mux over the two frame clocks, with the scan clock as a third leg.
+// Each frame leg has its own enable synchronizer on its own frame clock: two rising-edge
 // stages, then a falling-edge stage that drives the gate. A leg asks to turn on only
 // while the other leg's enable is low, so the old clock stops after its falling edge
 // before the new one starts after two of its own rising edges and a falling edge.
 // The select must hold until the new leg is on: a request withdrawn while still in its
 // synchronizer can otherwise finish after the other leg started. The switch sequence
 // waits for the leg status before it can move the select again.
+// Each leg is a NAND gate and one NAND merges them, so a clock pin reaches the tree through two
+// stages. scan_mode turns the frame legs off and the scan leg on.
 module clock_mux (
   input  logic fr_fast_clk,
   input  logic fr_slow_clk,
@@ -24,9 +26,11 @@ module clock_mux (
   logic slow_request_sync;
   logic fast_enable_q;
   logic slow_enable_q;
-  logic fast_leg_clk;
-  logic slow_leg_clk;
-  logic frame_clk;
+  logic fast_gate_enable;
+  logic slow_gate_enable;
+  logic fast_leg_n;
+  logic slow_leg_n;
+  logic scan_leg_n;
 
   // leg requests, interlocked
   assign fast_request = ~select_slow & ~slow_enable_q;
@@ -64,31 +68,43 @@ module clock_mux (
     end
   end
 
-  // gates and merge
-  sky130_fd_sc_hd__and2_4 u_fast_gate (
+  // leg enables, static in each mode
+  sky130_fd_sc_hd__and2b_1 u_fast_enable (
+    .A_N (scan_mode),
+    .B   (fast_enable_q),
+    .X   (fast_gate_enable)
+  );
+
+  sky130_fd_sc_hd__and2b_1 u_slow_enable (
+    .A_N (scan_mode),
+    .B   (slow_enable_q),
+    .X   (slow_gate_enable)
+  );
+
+  // gates and merge, low-active leg outputs
+  sky130_fd_sc_hd__nand2_2 u_fast_gate (
     .A (fr_fast_clk),
-    .B (fast_enable_q),
-    .X (fast_leg_clk)
+    .B (fast_gate_enable),
+    .Y (fast_leg_n)
   );
 
-  sky130_fd_sc_hd__and2_4 u_slow_gate (
+  sky130_fd_sc_hd__nand2_2 u_slow_gate (
     .A (fr_slow_clk),
-    .B (slow_enable_q),
-    .X (slow_leg_clk)
+    .B (slow_gate_enable),
+    .Y (slow_leg_n)
   );
 
-  sky130_fd_sc_hd__or2_4 u_leg_or (
-    .A (fast_leg_clk),
-    .B (slow_leg_clk),
-    .X (frame_clk)
+  sky130_fd_sc_hd__nand2_2 u_scan_gate (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (scan_leg_n)
   );
 
-  // scan test mux
-  sky130_fd_sc_hd__mux2_4 u_test_mux (
-    .A0 (frame_clk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (core_clk)
+  sky130_fd_sc_hd__nand3_4 u_merge (
+    .A (fast_leg_n),
+    .B (slow_leg_n),
+    .C (scan_leg_n),
+    .Y (core_clk)
   );
 
   assign fast_enable = fast_enable_q;
