@@ -88,15 +88,16 @@ lassign [pin_location [$core_mux findITerm Y]] root_x root_y
 
 # trunk
 # Strong inverters at equal steps along the path east along the south edge, then north to the
-# tap, in an even number. The first stands beside the mux, and the last one's net reaches the
-# tap, where it feeds the branch drivers. An inverter of the same drive has half the delay of a
+# tap. The first stands beside the mux, and a bank of inverters at the tap ends the trunk, in an
+# even number of stages. Each inverter of the bank drives a share of the branch drivers, so that
+# no net at the tap carries them all. An inverter of the same drive has half the delay of a
 # buffer on these loads.
 set trunk_length [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
 set stages [expr {2 * max(1, round($trunk_length / $clock_trunk_spacing / 2))}]
 set trunk_nets {}
 set net $core_root
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set along [expr {$stage * $trunk_length / $stages}]
+for {set stage 0} {$stage < $stages - 1} {incr stage} {
+  set along [expr {$stage * $trunk_length / ($stages - 1)}]
   set east [expr {abs($tap_x - $root_x)}]
   if {$along <= $east} {
     set x [expr {$root_x + ($tap_x > $root_x ? $along : -$along)}]
@@ -108,7 +109,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set net [clock_buffer clock_trunk_$stage $clock_trunk_cell $net $x $y]
   lappend trunk_nets $net
 }
-set hub $net
+set trunk_end $net
 puts [format "cts: trunk of %d stages over %.0f um to the tap at (%.0f, %.0f)" $stages $trunk_length $tap_x $tap_y]
 
 # branch groups
@@ -189,7 +190,8 @@ foreach part $members {
 # branches
 # Each group gets a driver at the central tap and a buffer at its own centre, and its sinks
 # move onto that buffer's net, so that the stock builder covers only the group's own area.
-set taps [dict create]
+# Groups are dealt to the bank's inverters in order of their direction from the tap.
+set order {}
 foreach group [dict keys $groups] {
   set sum_x 0.0
   set sum_y 0.0
@@ -201,6 +203,19 @@ foreach group [dict keys $groups] {
   set count [llength [dict get $groups $group]]
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
+  lappend order [list $group $centre_x $centre_y [expr {atan2($centre_y - $tap_y, $centre_x - $tap_x)}]]
+}
+set order [lsort -real -index 3 $order]
+set bank_size [expr {int(ceil(double([llength $order]) / $clock_hub_fanout))}]
+set per_inverter [expr {int(ceil(double([llength $order]) / $bank_size))}]
+set taps [dict create]
+set hub {}
+foreach item $order {
+  lassign $item group centre_x centre_y
+  if {[dict size $taps] % $per_inverter == 0} {
+    set hub [clock_buffer clock_trunk_hub_[expr {[dict size $taps] / $per_inverter}] $clock_hub_cell $trunk_end $tap_x $tap_y]
+    lappend trunk_nets $hub
+  }
   set branch_net [clock_buffer clock_branch_$group $clock_branch_cell $hub $tap_x $tap_y]
   set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net $centre_x $centre_y]
   foreach iterm [dict get $groups $group] {
@@ -209,8 +224,9 @@ foreach group [dict keys $groups] {
   }
   dict set taps $group $tap_net
   lappend trunk_nets $branch_net
-  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f)" $group $count $centre_x $centre_y]
+  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f) from %s" $group [llength [dict get $groups $group]] $centre_x $centre_y [$hub getName]]
 }
+puts "cts: $bank_size inverters at the tap"
 
 # The trunk is wired wide and the hand-placed cells stay where they are put.
 create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
@@ -245,7 +261,9 @@ foreach share {0.667 0.333} {
 
 # balance
 # A branch whose latest sink comes more than the aim before the latest branch's gets a small
-# buffer ahead of its tap, one a round, until all are within the aim.
+# buffer ahead of its driver at the central tap, one a round, until all are within the aim.
+# There each buffer sees the sharp slew of the bank and a single driver's load, so that it
+# adds the same delay on every branch.
 proc latest_arrival {iterms} {
   set latest 0.0
   foreach iterm $iterms {
@@ -267,9 +285,9 @@ for {set round 0} {$round < 12} {incr round} {
   set padded 0
   dict for {group arrival} $latest {
     if {$arrival < $target - $clock_skew_aim} {
-      set tap [$block findInst clock_tap_$group]
-      set location [$tap getLocation]
-      insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_tap_$group/A] \
+      set driver [$block findInst clock_branch_$group]
+      set location [$driver getLocation]
+      insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_branch_$group/A] \
         -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
         -buffer_name clock_balance_${group}_ -net_name clock_balance_net_${group}_
       incr padded

@@ -43,8 +43,8 @@ global_route -start_incremental
 # clock balance on extracted wires
 # The tree was balanced on estimated wires, which price the long SRAM branches higher than
 # extraction does. Each branch whose latest sink comes more than the aim before the latest
-# branch's gets more small buffers ahead of its tap, as many as its lag holds of the delay that
-# the existing ones show.
+# branch's gets more small buffers ahead of its driver at the central tap, as many as its lag
+# holds of the delay that the existing ones show.
 proc tap_sinks {tap} {
   set sinks {}
   set waiting [list [[$tap findITerm X] getNet]]
@@ -90,11 +90,12 @@ set added 0
 dict for {tap arrival} $latest {
   set count [expr {int(round(($target - $arrival - $clock_skew_aim / 2) / $unit))}]
   if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
-  set location [$tap getLocation]
-  unset_dont_touch [get_cells [$tap getName]]
+  set driver [$block findInst [regsub {^clock_tap_} [$tap getName] clock_branch_]]
+  set location [$driver getLocation]
+  unset_dont_touch [get_cells [$driver getName]]
   for {set step 0} {$step < $count} {incr step} {
-    unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
-    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
+    unset_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
+    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$driver getName]/A] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
       -buffer_name clock_balance_eco_ -net_name clock_balance_net_eco_
     incr added
@@ -102,7 +103,7 @@ dict for {tap arrival} $latest {
 }
 puts [format "eco: clock branches up to %.3f ns, %d balance buffers of %.3f ns added" $target $added $unit]
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(tap|balance)_} [$inst getName]]} {
+  if {[regexp {^clock_(branch|tap|balance)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -72,6 +72,8 @@ set scan_chains 8
 # number of strong inverter stages, and branches from there to taps over the register groups
 # and the macros. Branches are balanced within the skew aim.
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_hub_cell sky130_fd_sc_hd__clkinv_8
+set clock_hub_fanout 12
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_spacing 1200.0
 set clock_trunk_width 3
