@@ -315,7 +315,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_clock_latency
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Setup is repaired only where it misses, because a repair run on a design that meets it still
+# resizes and buffers thousands of cells.
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

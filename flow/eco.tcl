@@ -44,7 +44,7 @@ global_route -start_incremental
 # The tree was balanced on estimated wires, which price the long SRAM branches higher than
 # extraction does. Each branch whose latest sink comes more than the aim before the latest
 # branch's gets more small buffers ahead of its driver at the central tap, as many as its lag
-# holds of the delay that the existing ones show.
+# holds of the longest delay that the existing ones show, so that no branch passes the latest.
 proc tap_sinks {tap} {
   set sinks {}
   set waiting [list [[$tap findITerm X] getNet]]
@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
     lappend delays [expr {$output - $input}]
   }
 }
-set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 [expr {[::tcl::mathop::+ {*}$delays] / [llength $delays]}]] : 0.2}]
+set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 {*}$delays] : 0.2}]
 set latest [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clock_tap_(.*)$} [$inst getName]]} {
@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set added 0
 dict for {tap arrival} $latest {
-  set count [expr {int(round(($target - $arrival - $clock_skew_aim / 2) / $unit))}]
+  set count [expr {int(floor(($target - $arrival) / $unit))}]
   if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
   set driver [$block findInst [regsub {^clock_tap_} [$tap getName] clock_branch_]]
   set location [$driver getLocation]
