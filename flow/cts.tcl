@@ -179,11 +179,29 @@ for {set round 0} {$round < 10} {incr round} {
     lset centres $index [centre_of [lindex $members $index]]
   }
 }
-set index 0
-foreach part $members {
-  if {[llength $part]} {
-    dict set groups logic_$index [lmap item $part { lindex $item 0 }]
+
+# A group wider or taller than the limit, such as registers strung along an edge or scattered
+# among the macros, gets a two-level stock tree and the latest sinks. It is halved at the median
+# of its longer side until every part fits.
+set parts {}
+set waiting [lsearch -all -inline -not -exact $members {}]
+while {[llength $waiting]} {
+  set waiting [lassign $waiting part]
+  set xs [lsort -real [lmap item $part { lindex $item 1 }]]
+  set ys [lsort -real [lmap item $part { lindex $item 2 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($width, $height) <= $clock_group_extent || [llength $part] < 2} {
+    lappend parts $part
+    continue
   }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $part]
+  set half [expr {[llength $sorted] / 2}]
+  lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+set index 0
+foreach part $parts {
+  dict set groups logic_$index [lmap item $part { lindex $item 0 }]
   incr index
 }
 
@@ -260,8 +278,10 @@ foreach share {0.667 0.333} {
 }
 
 # balance
-# A branch whose latest sink comes more than the aim before the latest branch's gets a small
-# buffer ahead of its driver at the central tap, one a round, until all are within the aim.
+# A branch whose latest sink comes more than the aim and the reserve before the latest branch's
+# gets a small buffer ahead of its driver at the central tap, one a round, until all are within
+# them. The placement estimate misjudges single branches by up to the reserve, so the ECO
+# balances the rest on extracted wires, where no branch can overtake the latest.
 # There each buffer sees the sharp slew of the bank and a single driver's load, so that it
 # adds the same delay on every branch.
 proc latest_arrival {iterms} {
@@ -284,7 +304,7 @@ for {set round 0} {$round < 12} {incr round} {
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   set padded 0
   dict for {group arrival} $latest {
-    if {$arrival < $target - $clock_skew_aim} {
+    if {$arrival < $target - $clock_skew_aim - $clock_balance_reserve} {
       set driver [$block findInst clock_branch_$group]
       set location [$driver getLocation]
       insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_branch_$group/A] \

@@ -79,11 +79,13 @@ set clock_trunk_spacing 1200.0
 set clock_trunk_width 3
 set clock_logic_columns 6
 set clock_logic_rows 6
+set clock_group_extent 400.0
 set clock_cluster_size 40
 set clock_cluster_diameter 150
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_skew_aim 0.2
+set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.10
 set setup_margin 0.0
