@@ -10,6 +10,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A tie cell beside some cells breaks the implant spacing rule (npc.2), so every legalization in
+# this stage keeps a free site on each side of it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -251,7 +254,6 @@ create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacin
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # stock trees below the taps, and the sys clock's from its mux at the north pins

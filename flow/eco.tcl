@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A tie cell beside some cells breaks the implant spacing rule (npc.2). The padding holds for the
+# repairs' own placement of new cells as well as for the legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $flow_dir/eco
 
 # parasitics
@@ -116,7 +119,6 @@ foreach net [$block getNets] {
 # repair
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
