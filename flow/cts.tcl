@@ -249,6 +249,33 @@ foreach item $order {
 }
 puts "cts: $bank_size inverters at the tap"
 
+# registers on the clock pins
+# The core clock mux's leg synchronizers sit on the frame clock pins. Each pin's registers get a
+# buffer of their own beside the pin, so that the pin drives only the leg gate and that buffer.
+# A leg enable then changes one buffer delay later after the falling edge at its gate, still
+# early in the low phase, so the switch stays free of glitches.
+set register_clock_pins [lmap pin [all_registers -clock_pins] { get_full_name $pin }]
+set core_box [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set port_name [get_full_name $port]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      if {[get_full_name $pin] in $register_clock_pins} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} continue
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $clock_port_register_cell -load_pins $loads \
+      -location [list $x $y] -buffer_name ${port_name}_registers_ -net_name ${port_name}_registers_net_]
+    set_dont_touch $buffer
+    puts "cts: [llength $loads] registers on $port_name behind a buffer"
+  }
+}
+
 # The trunk is wired wide and the hand-placed cells stay where they are put.
 create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
 foreach net $trunk_nets {

@@ -87,6 +87,7 @@ set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_skew_aim 0.2
 set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
 set hold_margin 0.10
 set setup_margin 0.0
 
