@@ -7,6 +7,7 @@ source flow/report.tcl
 
 read_db $flow_dir/place/$design.odb
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -288,7 +289,8 @@ set sys_mux [find_inst {u_sys_clock_mux$}]
 set sys_root [[$sys_mux findITerm X] getNet]
 set tap_names [lmap group [dict keys $taps] { [dict get $taps $group] getName }]
 clock_tree_synthesis -clk_nets [concat $tap_names [list [$sys_root getName]]] -buf_list $clock_tree_cells \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_sink_slew $clock_max_slew
 
 # scan clock to the sys clock mux at the north edge
 # The mux is about 2 mm from the scan_clk pin, so the wire gets buffers at a third and at two
@@ -362,6 +364,7 @@ foreach net [$block getNets] {
 # timing with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 # Setup is repaired only where it misses, because a repair run on a design that meets it still

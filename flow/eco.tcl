@@ -7,6 +7,7 @@ source flow/report.tcl
 read_db $flow_dir/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -88,6 +88,10 @@ set clock_skew_aim 0.2
 set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
 set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
+# Sign-off holds clock pins to 0.15 ns at the typical corner. On the same load the clock cells'
+# rising edges are 1.5 to 1.6 times as slow at the slow corner, which the flow times, so the
+# clocks are held to 0.22 ns there.
+set clock_max_slew 0.22
 set hold_margin 0.10
 set setup_margin 0.0
 
