@@ -7,9 +7,13 @@ source flow/report.tcl
 
 read_db $flow_dir/place/$design.odb
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A tie cell beside some cells breaks the implant spacing rule (npc.2), so every legalization in
+# this stage keeps a free site on each side of it.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -53,8 +57,8 @@ proc clock_buffer {name master input x y} {
 }
 
 # core clock root and sinks
-set core_mux [find_inst {u_clock_mux\.u_test_mux$}]
-set core_root [[$core_mux findITerm X] getNet]
+set core_mux [find_inst {u_clock_mux\.u_merge$}]
+set core_root [[$core_mux findITerm Y] getNet]
 set flop_pins {}
 set macro_pins {}
 foreach iterm [$core_root getITerms] {
@@ -84,19 +88,20 @@ set low [expr {int(0.02 * [llength $xs])}]
 set high [expr {int(0.98 * [llength $xs])}]
 set tap_x [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}]
 set tap_y [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]
-lassign [pin_location [$core_mux findITerm X]] root_x root_y
+lassign [pin_location [$core_mux findITerm Y]] root_x root_y
 
 # trunk
 # Strong inverters at equal steps along the path east along the south edge, then north to the
-# tap, in an even number. The first stands beside the mux, and the last one's net reaches the
-# tap, where it feeds the branch drivers. An inverter of the same drive has half the delay of a
+# tap. The first stands beside the mux, and a bank of inverters at the tap ends the trunk, in an
+# even number of stages. Each inverter of the bank drives a share of the branch drivers, so that
+# no net at the tap carries them all. An inverter of the same drive has half the delay of a
 # buffer on these loads.
 set trunk_length [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
 set stages [expr {2 * max(1, round($trunk_length / $clock_trunk_spacing / 2))}]
 set trunk_nets {}
 set net $core_root
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set along [expr {$stage * $trunk_length / $stages}]
+for {set stage 0} {$stage < $stages - 1} {incr stage} {
+  set along [expr {$stage * $trunk_length / ($stages - 1)}]
   set east [expr {abs($tap_x - $root_x)}]
   if {$along <= $east} {
     set x [expr {$root_x + ($tap_x > $root_x ? $along : -$along)}]
@@ -108,7 +113,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set net [clock_buffer clock_trunk_$stage $clock_trunk_cell $net $x $y]
   lappend trunk_nets $net
 }
-set hub $net
+set trunk_end $net
 puts [format "cts: trunk of %d stages over %.0f um to the tap at (%.0f, %.0f)" $stages $trunk_length $tap_x $tap_y]
 
 # branch groups
@@ -178,18 +183,37 @@ for {set round 0} {$round < 10} {incr round} {
     lset centres $index [centre_of [lindex $members $index]]
   }
 }
-set index 0
-foreach part $members {
-  if {[llength $part]} {
-    dict set groups logic_$index [lmap item $part { lindex $item 0 }]
+
+# A group wider or taller than the limit, such as registers strung along an edge or scattered
+# among the macros, gets a two-level stock tree and the latest sinks. It is halved at the median
+# of its longer side until every part fits.
+set parts {}
+set waiting [lsearch -all -inline -not -exact $members {}]
+while {[llength $waiting]} {
+  set waiting [lassign $waiting part]
+  set xs [lsort -real [lmap item $part { lindex $item 1 }]]
+  set ys [lsort -real [lmap item $part { lindex $item 2 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($width, $height) <= $clock_group_extent || [llength $part] < 2} {
+    lappend parts $part
+    continue
   }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $part]
+  set half [expr {[llength $sorted] / 2}]
+  lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+set index 0
+foreach part $parts {
+  dict set groups logic_$index [lmap item $part { lindex $item 0 }]
   incr index
 }
 
 # branches
 # Each group gets a driver at the central tap and a buffer at its own centre, and its sinks
 # move onto that buffer's net, so that the stock builder covers only the group's own area.
-set taps [dict create]
+# Groups are dealt to the bank's inverters in order of their direction from the tap.
+set order {}
 foreach group [dict keys $groups] {
   set sum_x 0.0
   set sum_y 0.0
@@ -201,6 +225,19 @@ foreach group [dict keys $groups] {
   set count [llength [dict get $groups $group]]
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
+  lappend order [list $group $centre_x $centre_y [expr {atan2($centre_y - $tap_y, $centre_x - $tap_x)}]]
+}
+set order [lsort -real -index 3 $order]
+set bank_size [expr {int(ceil(double([llength $order]) / $clock_hub_fanout))}]
+set per_inverter [expr {int(ceil(double([llength $order]) / $bank_size))}]
+set taps [dict create]
+set hub {}
+foreach item $order {
+  lassign $item group centre_x centre_y
+  if {[dict size $taps] % $per_inverter == 0} {
+    set hub [clock_buffer clock_trunk_hub_[expr {[dict size $taps] / $per_inverter}] $clock_hub_cell $trunk_end $tap_x $tap_y]
+    lappend trunk_nets $hub
+  }
   set branch_net [clock_buffer clock_branch_$group $clock_branch_cell $hub $tap_x $tap_y]
   set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net $centre_x $centre_y]
   foreach iterm [dict get $groups $group] {
@@ -209,7 +246,35 @@ foreach group [dict keys $groups] {
   }
   dict set taps $group $tap_net
   lappend trunk_nets $branch_net
-  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f)" $group $count $centre_x $centre_y]
+  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f) from %s" $group [llength [dict get $groups $group]] $centre_x $centre_y [$hub getName]]
+}
+puts "cts: $bank_size inverters at the tap"
+
+# registers on the clock pins
+# The core clock mux's leg synchronizers sit on the frame clock pins. Each pin's registers get a
+# buffer of their own beside the pin, so that the pin drives only the leg gate and that buffer.
+# A leg enable then changes one buffer delay later after the falling edge at its gate, still
+# early in the low phase, so the switch stays free of glitches.
+set register_clock_pins [lmap pin [all_registers -clock_pins] { get_full_name $pin }]
+set core_box [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set port_name [get_full_name $port]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      if {[get_full_name $pin] in $register_clock_pins} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} continue
+    set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax]) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell $clock_port_register_cell -load_pins $loads \
+      -location [list $x $y] -buffer_name ${port_name}_registers_ -net_name ${port_name}_registers_net_]
+    set_dont_touch $buffer
+    puts "cts: [llength $loads] registers on $port_name behind a buffer"
+  }
 }
 
 # The trunk is wired wide and the hand-placed cells stay where they are put.
@@ -217,7 +282,6 @@ create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacin
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # stock trees below the taps, and the sys clock's from its mux at the north pins
@@ -225,7 +289,8 @@ set sys_mux [find_inst {u_sys_clock_mux$}]
 set sys_root [[$sys_mux findITerm X] getNet]
 set tap_names [lmap group [dict keys $taps] { [dict get $taps $group] getName }]
 clock_tree_synthesis -clk_nets [concat $tap_names [list [$sys_root getName]]] -buf_list $clock_tree_cells \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_sink_slew $clock_max_slew
 
 # scan clock to the sys clock mux at the north edge
 # The mux is about 2 mm from the scan_clk pin, so the wire gets buffers at a third and at two
@@ -244,8 +309,12 @@ foreach share {0.667 0.333} {
 }
 
 # balance
-# A branch whose latest sink comes more than the aim before the latest branch's gets a small
-# buffer ahead of its tap, one a round, until all are within the aim.
+# A branch whose latest sink comes more than the aim and the reserve before the latest branch's
+# gets a small buffer ahead of its driver at the central tap, one a round, until all are within
+# them. The placement estimate misjudges single branches by up to the reserve, so the ECO
+# balances the rest on extracted wires, where no branch can overtake the latest.
+# There each buffer sees the sharp slew of the bank and a single driver's load, so that it
+# adds the same delay on every branch.
 proc latest_arrival {iterms} {
   set latest 0.0
   foreach iterm $iterms {
@@ -266,10 +335,10 @@ for {set round 0} {$round < 12} {incr round} {
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   set padded 0
   dict for {group arrival} $latest {
-    if {$arrival < $target - $clock_skew_aim} {
-      set tap [$block findInst clock_tap_$group]
-      set location [$tap getLocation]
-      insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_tap_$group/A] \
+    if {$arrival < $target - $clock_skew_aim - $clock_balance_reserve} {
+      set driver [$block findInst clock_branch_$group]
+      set location [$driver getLocation]
+      insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins clock_branch_$group/A] \
         -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
         -buffer_name clock_balance_${group}_ -net_name clock_balance_net_${group}_
       incr padded
@@ -295,9 +364,14 @@ foreach net [$block getNets] {
 # timing with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Setup is repaired only where it misses, because a repair run on a design that meets it still
+# resizes and buffers thousands of cells.
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -7,12 +7,16 @@ source flow/report.tcl
 read_db $flow_dir/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A tie cell beside some cells breaks the implant spacing rule (npc.2). The padding holds for the
+# repairs' own placement of new cells as well as for the legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $flow_dir/eco
 
 # parasitics
@@ -43,8 +47,8 @@ global_route -start_incremental
 # clock balance on extracted wires
 # The tree was balanced on estimated wires, which price the long SRAM branches higher than
 # extraction does. Each branch whose latest sink comes more than the aim before the latest
-# branch's gets more small buffers ahead of its tap, as many as its lag holds of the delay that
-# the existing ones show.
+# branch's gets more small buffers ahead of its driver at the central tap, as many as its lag
+# holds of the longest delay that the existing ones show, so that no branch passes the latest.
 proc tap_sinks {tap} {
   set sinks {}
   set waiting [list [[$tap findITerm X] getNet]]
@@ -77,7 +81,7 @@ foreach inst [$block getInsts] {
     lappend delays [expr {$output - $input}]
   }
 }
-set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 [expr {[::tcl::mathop::+ {*}$delays] / [llength $delays]}]] : 0.2}]
+set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 {*}$delays] : 0.2}]
 set latest [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clock_tap_(.*)$} [$inst getName]]} {
@@ -88,13 +92,14 @@ foreach inst [$block getInsts] {
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set added 0
 dict for {tap arrival} $latest {
-  set count [expr {int(round(($target - $arrival - $clock_skew_aim / 2) / $unit))}]
+  set count [expr {int(floor(($target - $arrival) / $unit))}]
   if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
-  set location [$tap getLocation]
-  unset_dont_touch [get_cells [$tap getName]]
+  set driver [$block findInst [regsub {^clock_tap_} [$tap getName] clock_branch_]]
+  set location [$driver getLocation]
+  unset_dont_touch [get_cells [$driver getName]]
   for {set step 0} {$step < $count} {incr step} {
-    unset_dont_touch [get_nets [[[$tap findITerm A] getNet] getName]]
-    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$tap getName]/A] \
+    unset_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
+    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$driver getName]/A] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \
       -buffer_name clock_balance_eco_ -net_name clock_balance_net_eco_
     incr added
@@ -102,7 +107,7 @@ dict for {tap arrival} $latest {
 }
 puts [format "eco: clock branches up to %.3f ns, %d balance buffers of %.3f ns added" $target $added $unit]
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(tap|balance)_} [$inst getName]]} {
+  if {[regexp {^clock_(branch|tap|balance)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
@@ -115,7 +120,6 @@ foreach net [$block getNets] {
 # repair
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,7 +2,6 @@
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set design los_engine
-set_thread_count 8
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -73,17 +72,26 @@ set scan_chains 8
 # number of strong inverter stages, and branches from there to taps over the register groups
 # and the macros. Branches are balanced within the skew aim.
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_hub_cell sky130_fd_sc_hd__clkinv_8
+set clock_hub_fanout 12
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_spacing 1200.0
 set clock_trunk_width 3
-set clock_logic_columns 4
-set clock_logic_rows 4
+set clock_logic_columns 6
+set clock_logic_rows 6
+set clock_group_extent 400.0
 set clock_cluster_size 40
-set clock_cluster_diameter 200
-set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_diameter 150
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_skew_aim 0.2
+set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
+# Sign-off holds clock pins to 0.15 ns at the typical corner. On the same load the clock cells'
+# rising edges are 1.5 to 1.6 times as slow at the slow corner, which the flow times, so the
+# clocks are held to 0.22 ns there.
+set clock_max_slew 0.22
 set hold_margin 0.10
 set setup_margin 0.0
 
