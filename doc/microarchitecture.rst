@@ -16,7 +16,7 @@ Clock domains and resets
      - reset
      - modules
    * - core
-     - ``core_clk`` (glitch-free mux output, then the test mux)
+     - ``core_clk`` (output of the glitch-free mux, whose third leg is scan_clk)
      - ``core_rst_sync_n``
      - adc_capture, gate_unit, slot_mapper, slip_arbiter, slot_tags, bank_rmw, sram_512x32,
        window_dump, peak_fit, track_loop, result_path, config_shadow, core sides of the crossings
@@ -43,7 +43,7 @@ Module list and owners of the interfaces
    * - ``los_engine``
      - top: ports, instances, no logic
    * - ``clock_reset``
-     - glitch-free mux (``clock_mux``), test muxes for core and sys clocks, reset synchronizers
+     - glitch-free mux with a scan leg (``clock_mux``), test mux for the sys clock, reset synchronizers
        (``reset_sync``), mux status back to sys
    * - ``clock_mux``, ``clock_gate``, ``bit_sync``, ``reset_sync``
      - wrappers around kit cells or plain flops, named so that checks can find them

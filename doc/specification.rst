@@ -58,7 +58,7 @@ cost over the estimates is the fit path, which keeps two mirror banks per channe
      - function
      - cells, estimate
    * - ``clock_reset`` (``clock_mux``, ``clock_gate``, ``bit_sync``, ``reset_sync``)
-     - glitch-free core clock mux and core test mux at the SW corner, sys test mux and sys reset
+     - glitch-free core clock mux with a scan leg at the SW corner, sys test mux and sys reset
        synchronizer at the north pins
      - 80
    * - ``adc_capture``
@@ -586,6 +586,16 @@ taps.
 The tree is the same in both functional modes, and it must meet both limits from either frame
 clock. Arrivals at the SRAM clock pins rest on the typical-only SRAM model, so the figures that
 include them are estimates.
+
+The tree as built departs from the budget in three ways, each measured (runs 4 to 9 on the runs
+page). The mux is a NAND gate per leg and a NAND merge, with scan_clk as a third leg, in place of
+an AND-OR mux and a separate test mux: 0.74 ns from the pin to the mux output at ss, against
+1.29 ns. The trunk is two clkinv_16 stages over 1.9 mm to the central tap, where a bank of
+inverters feeds one driver per register group, because a clkbuf_16 stage cost 0.5 to 0.64 ns
+against about 0.3 ns for the inverter. The stock builder builds one leaf level of clkbuf_8 and
+clkbuf_16 under each group of at most 400 um, and an ECO stage balances the branches on
+extracted wires. The result is 3.72 ns in the fast mode and 3.76 ns in the slow mode at ss with
+0.38 ns of skew, so the margin under 3.8 ns is small.
 
 sys_clk stays local to the north pins, where its test mux and reset synchronizer sit, and serves
 only the packet side. Its limits are 3.0 ns insertion and 0.5 ns skew.

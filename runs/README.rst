@@ -49,3 +49,13 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 37,743 / 38,953
      - 490,534
      - ``run03_half_width.rst``
+   * - 4 to 9
+     - branch clock-tree, h = 1
+     - GDS and views
+     - +0.51 to +0.73 / 0
+     - +0.107 to +0.151
+     - 70 to 100 edges, peak 101 to 105%
+     - 0
+     - 37,888 / 39,164 to 40,121
+     - -
+     - ``run04_clock_tree.rst``
