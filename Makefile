@@ -16,7 +16,7 @@ SRAM_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 SETTINGS := flow/settings.tcl flow/libraries.tcl flow/report.tcl
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan pdn place cts route eco final views early FORCE
+.PHONY: synth floorplan pdn place cts route eco eco_shift final views early FORCE
 FORCE:
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
@@ -63,8 +63,9 @@ $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn/$(DESIGN).odb,flow/scan.tcl))
 
 $(eval $(call layout_stage,cts,$(FLOW_DIR)/place/$(DESIGN).odb))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(DESIGN).odb))
-$(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb))
-$(eval $(call layout_stage,final,$(FLOW_DIR)/eco/$(DESIGN).odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb,flow/eco_route.tcl))
+$(eval $(call layout_stage,eco_shift,$(FLOW_DIR)/eco/$(DESIGN).odb,flow/eco_route.tcl))
+$(eval $(call layout_stage,final,$(FLOW_DIR)/eco_shift/$(DESIGN).odb))
 
 # GDS: the final DEF with the cells' and macros' layouts merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd

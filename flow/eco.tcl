@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/report.tcl
+source flow/eco_route.tcl
 
 read_db $flow_dir/route/$design.odb
 set ::clock_tree_built 1
@@ -37,11 +38,7 @@ if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1 \
 report_stage eco_start
 
 # cells as routed
-set routed [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
+set routed [placed_cells]
 global_route -start_incremental
 
 # clock balance on extracted wires
@@ -124,34 +121,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Nets on new, resized or moved cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-if {[dict size $touched] > 0} {
-  repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
-  detailed_route -output_drc $flow_dir/eco/drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
-}
-check_antennas -report_file $flow_dir/eco/antenna.rpt
+# incremental routing
+route_changed_nets $routed $flow_dir/eco
 
 extract_corners $flow_dir/eco
 report_stage eco

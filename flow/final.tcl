@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/report.tcl
 
-read_db $flow_dir/eco/$design.odb
+read_db $flow_dir/eco_shift/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl

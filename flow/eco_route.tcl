@@ -1,0 +1,43 @@
+# Incremental routing after an ECO on the routed design
+
+# master, location and orientation of every cell, taken before the edits
+proc placed_cells {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $placed
+}
+
+# Nets on new, resized or moved cells lose their wires and are routed again. Incremental global
+# routing must have been started before the edits.
+proc route_changed_nets {placed stage_dir} {
+  global diode_master antenna_margin signal_layers
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  if {[dict size $touched] > 0} {
+    repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+    detailed_route -output_drc $stage_dir/drc.rpt \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+  }
+  check_antennas -report_file $stage_dir/antenna.rpt
+}

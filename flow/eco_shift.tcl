@@ -1,0 +1,46 @@
+# Hold repair in shift mode on the ECO result, then incremental routing
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/report.tcl
+source flow/eco_route.tcl
+
+# In shift mode scan_clk clocks the sys and core registers through their own trees, so the
+# crossings that the functional modes leave without a hold check get one. The SDC is read once
+# in its own session because constraints read later add to those already loaded.
+set ::MODE shift
+read_db $flow_dir/eco/$design.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file mkdir $flow_dir/eco_shift
+
+# parasitics as extracted after the ECO
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/eco/${design}_$corner.spef
+}
+report_stage eco_shift_start
+
+# repair
+set routed [placed_cells]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# incremental routing
+route_changed_nets $routed $flow_dir/eco_shift
+
+extract_corners $flow_dir/eco_shift
+report_stage eco_shift
+
+write_db $flow_dir/eco_shift/$design.odb
+write_def $flow_dir/eco_shift/$design.def
