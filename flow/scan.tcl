@@ -140,6 +140,16 @@ proc scan_stitch {chains list_file} {
   set sys [lmap inst $flops { expr {[dict get $domains $inst] eq "sys" ? $inst : [continue]} }]
   set core [lmap inst $flops { expr {[dict get $domains $inst] eq "core" ? $inst : [continue]} }]
   set order [concat [scan_order $sys 1] [scan_order $core $chains]]
+
+  # nor end the sys part on one, since the lockup latch that follows would load its output
+  set boundary [expr {[llength $sys] - 1}]
+  for {set at $boundary} {$at >= 0} {incr at -1} {
+    if {![regexp $scan_first_stage [[lindex $order $at] getName]]} break
+  }
+  if {$at >= 0 && $at != $boundary} {
+    set keep [lindex $order $at]
+    set order [linsert [lreplace $order $at $at] $boundary $keep]
+  }
   set total [llength $order]
   set lockup [[ord::get_db] findMaster $scan_lockup_master]
   set lengths {}

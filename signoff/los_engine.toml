@@ -59,7 +59,14 @@ reason = "core state levels read by the register file to refuse commands; they c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_regs.select_slow"]
-reason = "clock mux select, taken by each frame-clock leg through its own synchronizer"
+gated_by = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
+reason = "clock mux select, taken by each frame-clock leg through its own synchronizer; a leg asks to turn on only while the other leg's enable is low, and the select moves only after the switch sequence has seen both legs settle, so the two never change together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
+gated_by = ["u_config_regs.select_slow"]
+reason = "each clock mux leg's enable, taken by the other leg's synchronizer for the interlock and by the sys side as the mux status"
 
 [[crossing]]
 scheme = "reset"
