@@ -11,9 +11,9 @@ set_max_transition -clock_path $clock_max_slew [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# A tie cell beside some cells breaks the implant spacing rule (npc.2), so every legalization in
+# A tie cell or an and2_0 beside some cells breaks the implant spacing rule (npc.2), so every legalization in
 # this stage keeps a free site on each side of it.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -15,9 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A tie cell beside some cells breaks the implant spacing rule (npc.2). The padding holds for the
+# A tie cell or an and2_0 beside some cells breaks the implant spacing rule (npc.2). The padding holds for the
 # repairs' own placement of new cells as well as for the legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 file mkdir $flow_dir/eco
 
 # parasitics

@@ -19,7 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 file mkdir $flow_dir/eco_shift
 
 # parasitics as extracted after the ECO

@@ -50,7 +50,7 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $placed_setup_margin -skip_last_gasp
 
 # legalization
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,7 +16,7 @@ file mkdir $flow_dir/route
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 global_route -congestion_report_file $flow_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route

@@ -20,6 +20,9 @@ set row_height 2.72
 set site_width 0.46
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# cells that break the implant spacing rule (npc.2) beside some neighbours: conb_1 as the kit
+# notes say, and2_0 as the second whole sign-off run found (three markers, each at an and2_0)
+set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # timing view of the flow
 set sdc_file constraints/los_engine.sdc
