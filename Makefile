@@ -195,3 +195,8 @@ signoff-clock-switch:
 	printf '%s\n' $(SIM_NETLIST) tb/models/$(SRAM).v > $(TEST_DIR)/clock_switch_netlist.f
 	$(MAKE) --no-print-directory test-clock-switch CLOCK_SWITCH_LIST=$(TEST_DIR)/clock_switch_netlist.f \
 	  CLOCK_SWITCH_OUT=$(TEST_DIR)/clock_switch_netlist
+
+# layout picture for the README, drawn by OpenROAD from the final DEF
+.PHONY: picture
+picture: $(FLOW_DIR)/final/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2 flow/picture.tcl
