@@ -652,5 +652,16 @@ exists:
 - the read data pin load and the arrivals at the SRAM clock pins,
 - the 8 mW per macro and the current and drop figures built on it.
 
-The 40 mW of logic power is an estimate of another kind, replaced by the figure from the workload's
-activity once the layout exists.
+The 40 mW of logic power was an estimate of another kind. The workload's activity on the signed-off
+layout gives 130.4 mW in all, of which the SRAMs take 64.0 mW and the clock network 22.0 mW, so
+the logic takes about 66 mW rather than 40 mW. The drop at that power is 0.04% per rail when the
+block is fed at its met5 pins.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ff123c8, the last change to ``rtl/`` (the NAND clock mux, taken for
+the insertion delay). From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test. At the freeze the design measured 35,478 cells from synthesis, 496,700 um2 of
+standard cells after layout (40,863 cells without taps, fill and decap), 2,276,308 um2 of macros,
+and a die of 3,120.18 x 2,080.80 um (6.49 mm2) for 45.1% utilization at 3:2.

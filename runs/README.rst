@@ -59,3 +59,33 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 37,888 / 39,164 to 40,121
      - -
      - ``run04_clock_tree.rst``
+   * - 10
+     - 28be705, h = 1
+     - whole sign-off
+     - +1.281 / 0 (sign-off)
+     - +0.063 (sign-off)
+     - 101 edges
+     - 6 (KLayout)
+     - 37,743 / 38,953
+     - 490,534
+     - ``run10_signoff.rst``
+   * - 11
+     - a6edc03, h = 1
+     - whole sign-off
+     - +1.200 / 0 (sign-off)
+     - +0.023 (sign-off)
+     - 79 edges
+     - 3 (KLayout)
+     - 39,108 / 40,648
+     - 496,093
+     - ``run10_signoff.rst``
+   * - 12
+     - fa1d7c6, h = 1
+     - whole sign-off, SIGNOFF PASS
+     - +1.060 / 0 (sign-off)
+     - +0.142 (sign-off)
+     - 92 edges
+     - 0 (KLayout)
+     - 39,114 / 40,863
+     - 496,700
+     - ``run10_signoff.rst``
