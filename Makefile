@@ -160,6 +160,7 @@ for step in $(1); do \
   echo "$$result $$step $$(( $$(date +%s) - start )) s" >> $(2); \
 done; \
 echo "== summary"; cat $(2); \
+echo "$$(grep -c '^PASS' $(2)) passed, $$(grep -c '^FAIL' $(2)) failed"; \
 exit $$failed
 endef
 

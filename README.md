@@ -46,6 +46,9 @@ The block is signed off: the whole sign-off run on commit fa1d7c6 gave SIGNOFF P
 fast, slow and shift modes at ss, tt and ff, and every own check passed (floorplan and scan
 targets, clock insertion and skew, scan shift through every chain on the routed netlist, the
 four-state reset check, and 40 mode switches on the routed netlist). `signoff/pending` is empty.
+A `make signoff` from a clean checkout of commit 099a8d0 rebuilt the layout and repeated the same
+figures, with SIGNOFF PASS (31 checks, the record check included) and every own check passing.
+`make ci` passes from a clean clone in about six minutes.
 The RTL is frozen as of commit ff123c8; a later RTL change needs a reason from a report, a review
 or a failing test.
 
