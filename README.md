@@ -64,6 +64,9 @@ Open points, none of which the sign-off command fails:
   the runs page (sign-off record) says why each is out of reach of a test at the ports.
 - The equivalence proof in CI covers the placed netlist; the routed netlist is compared by the
   sign-off command's equiv and rtl checks, where 142 of 28,035 points rest on random cycles.
+- Not run: the kit's density rules (the sign-off command leaves them out unless asked), and any
+  simulation of the routed netlist with delays; the mode-switch and scan-shift runs on the routed
+  netlist use the cells' models without delays.
 
 ## Building and testing
 
