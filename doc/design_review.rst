@@ -256,3 +256,68 @@ These faults were found by the models, the testbench and the first layouts, afte
        SRAM is never read as data, because the reset clears every tag and a clear tag reads as
        zero. A DUMP after a core reset returns zeros for the same reason.
      - ``model/mode_switch.m`` (resets exempt from the phase rule), ``+test=reset_core``
+
+Review of later changes
+-----------------------
+
+The changes made after the first review (the NAND clock mux with a scan leg, the 16-word FIFO,
+the fit half-width of 1, the rule for abandoned fits, the inverter clock trunk and the shift-mode
+hold repair) were reviewed the same way against the requirements and the documents. No RTL was
+changed for these rows, because the RTL had been frozen and signed off when they were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Loop enabled at the reset gains (KP 8, KI 12) with the reset run of 32,768 pulses: one slot
+       of error moves the peak 2 slots a run, and with the two-run latency the loop is unstable.
+       From 1.5 slots off the set point the third run's peak moves 3.2 slots, its result is lost
+       (more than 2h from the centre at h = 1), and the lost result holds the runaway step.
+     - high
+     - Partly fixed. The Interface now gives the gain rule (g = P * 2^-(6+KP) at most 0.25) and the
+       gains that the reset run length needs. Open: the reset gains suit only runs of up to 4,096
+       pulses (the loop is off at reset), and nothing recovers a loop that has run away except a
+       step write, a restart or a switch.
+     - not covered: a bench run with the loop on at the reset run length was not added
+   * - 2
+     - SELECT, or STOP and START, while the last run's fit is busy: if the new run 0 took the bank
+       of the same run parity, it would overwrite the snapshot being fitted.
+     - medium
+     - No fault. The mirror banks are given out in turn at each run's first write, not by the run
+       bit, and after an abandoned run the next run takes over that run's bank. The specification
+       now says so, and the Interface gives the outcome of a record that is ready during a dump.
+     - ``+test=switch``, ``+test=config``; the record during a dump has no directed run
+   * - 3
+     - A configured step written during run 5 is loaded at run 6, but run 5's result, fitted
+       afterwards, would then correct run 7 with an error measured at the old step.
+     - medium
+     - No fault. A result updates the loop only if the run after it was not a reload run; the
+       Interface now states it. With the minimum run length the fit always ends before the run
+       after next begins.
+     - ``+test=loop``
+   * - 4
+     - Core clock insertion at ss is 3.793 ns in the slow mode, 7 ps under the limit. The shift-mode
+       hold repair runs after the ECO's clock balance and added about 30 ps; the latest branch moves
+       by about 0.25 ns with routing, so an ECO on this database would likely break the limit.
+     - medium
+     - Open. Planned: run the shift-mode hold repair ahead of the balance, or balance again after
+       it, and stop the flow above 3.70 ns at ss.
+     - own clock script in ``make signoff``
+   * - 5
+     - Leaving scan mode: the mode register is a scanned flop, so both leg enables can be high when
+       scan_mode falls, and core_clk then carries both frame clocks.
+     - low
+     - Fixed in the Interface: core_rst_n must be low while scan_mode falls and for 200 ns after.
+     - a rule for the tester; no run
+   * - 6
+     - The specification still described a separate test mux, a clkbuf_16 trunk and older
+       insertion figures, a fit that "cannot start", and an h-slot move as ample.
+     - low
+     - Fixed in the specification.
+     -

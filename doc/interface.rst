@@ -297,7 +297,16 @@ the run measured.
 The configured step of the mode in effect is loaded, I is cleared and any correction still in
 progress is discarded, at the first run after START, after a mode switch, and at the first run
 boundary after a write to the configured step of the mode in effect. The configured step then wins
-over the loop.
+over the loop. A result updates the loop only if the run after it was not such a reload run, so the
+correction from run k applies at run k+2 or not at all.
+
+The gains must suit the run length. A step change of u moves the peak by P * u * 2^-22 slots over
+a run of P pulses, so one slot of error moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at
+or below 0.25 and P * 2^-(6+KI) at or below 1/64. A move of more than one slot a run (h = 1) loses
+the next result, and a lost result holds the loop, so a loop with too much gain stops correcting
+until the step is written again, acquisition restarts or the mode switches. The reset gains
+(KP 8, KI 12) suit runs of up to 4,096 pulses; the reset run of 16 frames of 2,048 slots (32,768
+pulses) needs KP of at least 11 and KI of at least 15.
 
 Minimum run length
 ~~~~~~~~~~~~~~~~~~
@@ -523,7 +532,9 @@ The minimum pulse on either reset pin is 200 ns, which covers three cycles of th
 clock that each synchronizer runs on (fr_slow_clk, 20 ns) with margin for both synchronizers of the
 other domain. The core is ready (STATUS bit 4) 8 core cycles after core_rst_n rises; writes before
 that are held off by ``pkt_in_ready``. During scan_mode the synchronizers are bypassed and both resets
-act directly.
+act directly. ``core_rst_n`` must be low while ``scan_mode`` falls and for
+at least 200 ns after, because shifting leaves the mode register and the clock mux's leg enables
+in any state.
 
 Timing at the ports
 -------------------
@@ -564,3 +575,6 @@ Requests that meet
      - the record is dropped whole and counted
    * - a read while a record is being sent
      - the read response follows that packet
+   * - a record ready while a dump packet is being written into the FIFO
+     - the record waits until the dump packet ends; a second record in that time is dropped and
+       counted

@@ -235,8 +235,8 @@ h = 1, 13 at h = 3). For each slot it holds the latest sum written in the run an
 both taken from the write stream, so a slot skipped in the final frame still holds its run value.
 The fit keeps a result only when the largest average lies within h of the centre, and it then uses
 h averages on each side of that maximum. The mirror therefore reaches 2h from the centre. The
-margin lets the peak move up to h slots between runs, and it absorbs a centre that a noisy tracker
-placed a slot or two off.
+margin lets the peak move up to h slots between runs, one slot at h = 1, so the tracking loop's
+gains must keep the peak's move per run well under a slot (see the Interface, Tracking loop).
 
 There are two mirror banks per channel, and the run bit of the write stream steers each write into
 one of them. When the last write of a run has left W and reached its bank, that bank becomes the
@@ -292,7 +292,13 @@ An average is at most 16 x 32,767 in magnitude (20 bits with sign), and the vert
 plus or minus 65,536 (18 bits). The exact count is taken from the RTL once it is written.
 
 The Interface sets the bound at 1,024 core cycles, which is a run of N x L >= 2,560 slots at step
-1.25. Shorter runs are allowed, and a run whose fit cannot start is dropped and counted.
+1.25. At h = 1 the fit takes about 280 cycles from the close of a run. Shorter runs are allowed. When a
+run closes while the fit of the run before is still busy, that earlier fit is abandoned and
+counted as dropped, and the run that just closed is fitted.
+
+The mirror banks are given out in turn at each run's first write, not by the run bit, so a fit
+that is still busy when acquisition stops and starts again, or when a switch abandons a run, keeps
+its bank. After an abandoned run, the next run takes over the abandoned run's bank.
 
 Clocks and modes
 ----------------
@@ -378,11 +384,14 @@ The enable synchronizers of the two legs run on the frame clocks, are reset dire
 Test clock muxes
 ~~~~~~~~~~~~~~~~
 
-After the glitch-free stage a plain mux controlled by ``scan_mode`` replaces core_clk with
-scan_clk. A second one, placed by the north pins, replaces sys_clk with scan_clk to form
-``sys_clk_int``. ``scan_mode`` is static, so neither mux needs glitch protection. In shift mode
-scan_clk crosses the block from the SW corner to the north mux, which only the 40 ns period has
-to cover.
+scan_clk is a third leg of the core clock mux. Each leg is a NAND gate and one NAND merges the
+three, and ``scan_mode`` turns the two frame legs off and the scan leg on. A plain mux by the north
+pins replaces sys_clk with scan_clk to form ``sys_clk_int``. ``scan_mode`` is static during test,
+so neither path needs glitch protection. Leaving test is another matter: during shift the mode
+register is a scanned flop, so the leg synchronizers may hold both enables high when
+``scan_mode`` falls, and core_clk would then carry both frame clocks. The Interface therefore
+requires ``core_rst_n`` low while ``scan_mode`` falls. In shift mode scan_clk crosses the block
+from the SW corner to the north mux, which only the 40 ns period has to cover.
 
 Resets
 ------
@@ -572,7 +581,7 @@ taps.
 
    * - core_clk segment, ss corner with 5% derate
      - budget
-   * - pin buffer, glitch-free mux, test mux
+   * - pin buffer and glitch-free mux with its scan leg
      - 1.0 ns
    * - trunk and branch, 4.5 mm of clkbuf_16 on wide met4
      - 1.9 ns
@@ -594,8 +603,9 @@ an AND-OR mux and a separate test mux: 0.74 ns from the pin to the mux output at
 inverters feeds one driver per register group, because a clkbuf_16 stage cost 0.5 to 0.64 ns
 against about 0.3 ns for the inverter. The stock builder builds one leaf level of clkbuf_8 and
 clkbuf_16 under each group of at most 400 um, and an ECO stage balances the branches on
-extracted wires. The result is 3.72 ns in the fast mode and 3.76 ns in the slow mode at ss with
-0.38 ns of skew, so the margin under 3.8 ns is small.
+extracted wires. On the signed-off layout the result is 3.746 ns in the fast mode and 3.793 ns in
+the slow mode at ss with 0.41 ns of skew. The shift-mode hold repair, which runs after the ECO's
+balancing, added about 30 ps, so the margin under 3.8 ns is 7 ps in the slow mode.
 
 sys_clk stays local to the north pins, where its test mux and reset synchronizer sit, and serves
 only the packet side. Its limits are 3.0 ns insertion and 0.5 ns skew.
