@@ -284,7 +284,7 @@ changed for these rows, because the RTL had been frozen and signed off when they
        gains that the reset run length needs. Open: the reset gains suit only runs of up to 4,096
        pulses (the loop is off at reset), and nothing recovers a loop that has run away except a
        step write, a restart or a switch.
-     - not covered: a bench run with the loop on at the reset run length was not added
+     - ``+test=loop``: at the reset run length with KP 11 and KI 15 the loop settles within 0.25 slot from 1.5 slots off (16 runs); the reset gains were seen to fail that check
    * - 2
      - SELECT, or STOP and START, while the last run's fit is busy: if the new run 0 took the bank
        of the same run parity, it would overwrite the snapshot being fitted.

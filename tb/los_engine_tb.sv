@@ -216,6 +216,7 @@ module los_engine_tb;
   longint       fig_first[$];
   longint       fig_epoch[$];
   int           fig_index[$];
+  record_t      matched_records[$];
 
   function automatic string record_text(record_t r);
     return $sformatf("%h %h %h %h %h %h", r[0], r[1], r[2], r[3], r[4], r[5]);
@@ -257,6 +258,7 @@ module los_engine_tb;
       fig_first.push_back(meta.first_pulse);
       fig_epoch.push_back(meta.epoch);
       fig_index.push_back(d.words[0][15:0]);
+      matched_records.push_back(d.words);
       if (d.lenient) lenient_drop = 1'b0;
     end
   endfunction
@@ -1140,6 +1142,84 @@ module los_engine_tb;
     command(CMD_SELECT_SLOW);
     wait_records(5);
     stop_and_dump();
+    test_loop_reset_length();
+  endtask
+
+  // signed distance of a position from the set point in slots, the short way round the window
+  function automatic real slots_from(logic [26:0] position, logic [26:0] setpoint, int length);
+    longint span;
+    longint diff;
+    span = longint'(length) << 16;
+    diff = wrap_mod(longint'(position) - longint'(setpoint), span);
+    if (diff >= span / 2) diff -= span;
+    return real'(diff) / 65536.0;
+  endfunction
+
+  // The reset run (16 frames of 2,048 slots, 32,768 pulses) with KP 11 and KI 15, the gains that
+  // the Interface's rule gives for that length. The reference peak is parked far from the set
+  // point until the first record pins down the core's phase, and is then placed in the core's own
+  // slot numbers, so that from there on only a step correction moves it.
+  task automatic test_loop_reset_length();
+    int  setpoint;
+    int  placed_run;
+    int  first;
+    int  runs;
+    int  settled;
+    real error;
+    setpoint = 1000;
+    runs = 16;
+    settled = 3;
+    select_mode(0);
+
+    // A step of 1 + 2^-15 spreads the 16 pulses that a slot takes in a run evenly across its
+    // width. At a step of exactly 1 they all land at one fraction, and a small correction then
+    // moves the reading by a whole slot at once.
+    configure(11, 16, 24'h400080, 24'h400080);
+    write_reg(REG_LOOP, 32'h000F0B01);
+    write_reg(REG_SETPOINT, setpoint << 16);
+    true_length = 2048;
+    true_step = 64'h400080;
+    true_phase = 0;
+    peak_ref = setpoint + 1024.0;
+    peak_tgt = setpoint + 1324.0;
+    command(CMD_START);
+    wait_records(1);
+    if (cands.cands.size() > 1) wait_records(1);
+    if (cands.cands.size() != 1) fail($sformatf("%0d model candidates left before the peak is placed", cands.cands.size()));
+
+    // The next pulse lands on the core's current phase. A slot reads as the mean over its width,
+    // which the fit places at the slot's start, so a peak 2 slots above the set point reads 1.5.
+    true_phase = cands.cands[0].phase;
+    peak_ref = setpoint + 2.0;
+    peak_tgt = setpoint + 301.3;
+    placed_run = cands.cands[0].run_index;
+    first = matched_records.size();
+
+    // STOP lets the run in progress finish, so it goes out during the last run checked
+    wait_records(runs, longint'(runs + 1) * 17000);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+
+    // the runs after the one in which the peak moved
+    while (first < matched_records.size() && int'(matched_records[first][0][15:0]) != placed_run + 1) first++;
+    if (matched_records.size() - first < runs) begin
+      fail($sformatf("%0d records from run %0d on", matched_records.size() - first, placed_run + 1));
+      return;
+    end
+    for (int k = 0; k < runs; k++) begin
+      record_t r;
+      r = matched_records[first + k];
+      if (int'(r[0][15:0]) != placed_run + 1 + k) fail($sformatf("run %0d missing from the loop's records", placed_run + 1 + k));
+      error = slots_from(r[2][26:0], 27'(setpoint << 16), 2048);
+      note($sformatf("loop run %0d: reference %0.3f slots from the set point, step %h, lost %0d",
+                     r[0][15:0], error, r[4][23:0], r[0][27]));
+      if (k >= runs - settled) begin
+        if (r[0][27]) fail($sformatf("reference result of run %0d lost after the loop settled", r[0][15:0]));
+        if (error >= 0.25 || error <= -0.25)
+          fail($sformatf("reference of run %0d is %0.3f slots from the set point after the loop settled", r[0][15:0], error));
+      end
+    end
   endtask
 
   task automatic wait_output_mid_packet(int lo, int hi, logic [3:0] kind);
@@ -1552,7 +1632,9 @@ module los_engine_tb;
     end
   endtask
 
+  // the main block sets the limit of its test at time 0
   initial begin : watchdog
+    #(1.0);
     #(watchdog_ns);
     fail("watchdog");
   end
@@ -1564,6 +1646,7 @@ module los_engine_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) model_trace = 1'b1;
+    if (test_name == "loop") watchdog_ns = 6.0e6;
     rng = rng ^ (64'h9E3779B97F4A7C15 * (seed + 1));
     model_selftest();
     fork

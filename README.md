@@ -57,8 +57,9 @@ Open points, none of which the sign-off command fails:
 - A review of the changes made after the first review found that the tracking loop's reset gains
   (KP 8, KI 12) are unstable at the reset run length of 32,768 pulses: once enabled from 1.5 slots
   off the set point, the peak runs away and every result is lost. The Interface now gives the gain
-  rule (KP 11 and KI 15 at that run length); the reset values and a recovery after lost results
-  are unchanged, and no bench run covers the case (review table, later changes, row 1).
+  rule (KP 11 and KI 15 at that run length), and the bench's loop run shows those gains settle
+  within 0.25 slot; the reset values and a recovery after lost results are unchanged (review
+  table, later changes, row 1).
 - The core clock insertion at ss has little margin in the slow mode (7 ps under 3.8 ns), and it
   rests on the SRAM clock pins' typical-only model.
 - The placed count is 39,114 against the planned 38,000 at the smallest fit half-width, because
