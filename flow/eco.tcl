@@ -8,17 +8,7 @@ source flow/eco_route.tcl
 read_db $flow_dir/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition -clock_path $clock_max_slew [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-# A tie cell or an and2_0 beside some cells breaks the implant spacing rule (npc.2). The padding holds for the
-# repairs' own placement of new cells as well as for the legalization.
-set_placement_padding -masters $npc_padded_masters -left 1 -right 1
-file mkdir $flow_dir/eco
+routed_session_settings $flow_dir/eco
 
 # parasitics
 # Those of the last sign-off run on this layout are read where they exist, else the routed

@@ -1,4 +1,21 @@
-# Incremental routing after an ECO on the routed design
+# Sessions on the routed design and incremental routing after an ECO
+
+# timing and routing settings of a session on the routed design, after its constraints are read
+proc routed_session_settings {stage_dir} {
+  global clock_max_slew platform_dir dont_use signal_layers clock_layers route_adjustments \
+    npc_padded_masters
+  set_max_transition -clock_path $clock_max_slew [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # A tie cell or an and2_0 beside some cells breaks the implant spacing rule (npc.2). The padding
+  # holds for the repairs' own placement of new cells as well as for the legalization.
+  set_placement_padding -masters $npc_padded_masters -left 1 -right 1
+  file mkdir $stage_dir
+}
 
 # master, location and orientation of every cell, taken before the edits
 proc placed_cells {} {

@@ -12,15 +12,7 @@ set ::MODE shift
 read_db $flow_dir/eco/$design.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition -clock_path $clock_max_slew [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $npc_padded_masters -left 1 -right 1
-file mkdir $flow_dir/eco_shift
+routed_session_settings $flow_dir/eco_shift
 
 # parasitics as extracted after the ECO
 foreach corner {slow fast} {
