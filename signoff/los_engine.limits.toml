@@ -110,3 +110,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 45% utilization in a 3:2 rectangle,
+# 3,120.18 by 2,080.80 um
+[[goal]]
+figure = "die_area_um2"
+min = 6450000
+max = 6530000
