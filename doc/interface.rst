@@ -230,6 +230,10 @@ numbers, the range is signed Q12.16.
      - 31:24
      - frames of the run minus one
    * - 5
+     - 31
+     - loop recovery: this result was the fourth lost reference result in a row with the loop
+       enabled, and the configured step is loaded at the next run start
+   * - 5
      - 19:0
      - points taken in the run per channel (pulses of the run)
 
@@ -300,13 +304,22 @@ boundary after a write to the configured step of the mode in effect. The configu
 over the loop. A result updates the loop only if the run after it was not such a reload run, so the
 correction from run k applies at run k+2 or not at all.
 
+The loop also recovers by itself when it has lost the reference peak. It counts the results whose
+reference is lost while the loop is enabled. A result with the reference found, a disabled loop and
+every reload above clear the count. The fourth lost result in a row sets word 5 bit 31 of its
+record, clears the count, and makes the next run start a reload as above: the configured step of
+the mode in effect is loaded and I is cleared. A run start in the same cycle as that result's
+record does not count, and the reload is taken at the run start after it. A result whose record
+is dropped counts like any other. Without a reference peak at all, the loop so reloads the
+configured step after every fourth result.
+
 The gains must suit the run length. A step change of u moves the peak by P * u * 2^-22 slots over
 a run of P pulses, so one slot of error moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at
 or below 0.25 and P * 2^-(6+KI) at or below 1/64. A move of more than one slot a run (h = 1) loses
-the next result, and a lost result holds the loop, so a loop with too much gain stops correcting
-until the step is written again, acquisition restarts or the mode switches. The reset gains
-(KP 8, KI 12) suit runs of up to 4,096 pulses; the reset run of 16 frames of 2,048 slots (32,768
-pulses) needs KP of at least 11 and KI of at least 15.
+the next result, and lost results hold the loop until the recovery reloads the configured step.
+The reset gains (KP 11, KI 15) keep the rule for runs of up to 32,768 pulses, which is the reset
+run of 16 frames of 2,048 slots. Shorter runs can use higher gains, such as KP 8 and KI 12 up to
+4,096 pulses.
 
 Minimum run length
 ~~~~~~~~~~~~~~~~~~
@@ -444,7 +457,7 @@ Registers
    * - 0x0A
      - LOOP
      - RW
-     - 0x000C0800
+     - 0x000F0B00
      - 0 enable, 11:8 KP, 19:16 KI
    * - 0x0B
      - SETPOINT
@@ -566,6 +579,9 @@ Requests that meet
      - applies after all of them
    * - a configured step written while the loop is correcting
      - the written step wins from the next run boundary
+   * - a loop recovery and a reload by START, a switch or a step write at one run start
+     - one reload of the configured step; word 5 bit 31 was already set in the record that asked
+       for the recovery
    * - a SELECT during a dump
      - the switch waits until the dump packet has been written into the FIFO
    * - a reset during a dump

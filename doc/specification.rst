@@ -277,6 +277,21 @@ The PI loop takes the reference position error against SETPOINT and gives the st
 run. Run n is fitted while run n+1 goes on, and the corrected step is loaded at the start of run
 n+2. A lost reference result leaves the integrator and the step unchanged, so the loop holds.
 
+Holding is right for a single lost result, but a loop that has run the peak away holds a wrong step
+for good, since every later result is lost too. So the loop counts lost reference results in a
+row, and at the fourth it asks for a reload of the configured step at the next run start, with the
+integrator cleared, as if the step had been written. The record of that fourth result carries a
+flag (word 5 bit 31), so the host sees each recovery. Four keeps one or two lost results, such as
+the first after START or a run hit by a burst of noise, from throwing away a good integrator. The
+fourth lost run's result arrives during the run after it, so the configured step is back five runs
+after the first lost run.
+
+The reset gains KP 11 and KI 15 follow from the gain rule in the Interface at the reset run length
+of 32,768 pulses: g = 32,768 x 2^-17 = 0.25 slot a run for a slot of error, and
+32,768 x 2^-21 = 1/64 for the integrator. The gains planned first, KP 8 and KI 12, move the peak
+eight times as far and were found unstable at this run length (Design review, Review of later
+changes).
+
 The configured step of the mode in effect wins over the loop. It is loaded at the first run after
 START, after a mode switch, and at the first run boundary after a write to it. At that load the
 integrator is cleared and any correction still in progress is discarded, because it was computed
