@@ -1143,6 +1143,7 @@ module los_engine_tb;
     wait_records(5);
     stop_and_dump();
     test_loop_reset_length();
+    test_loop_reset_gains();
   endtask
 
   // signed distance of a position from the set point in slots, the short way round the window
@@ -1155,30 +1156,11 @@ module los_engine_tb;
     return real'(diff) / 65536.0;
   endfunction
 
-  // The reset run (16 frames of 2,048 slots, 32,768 pulses) with KP 11 and KI 15, the gains that
-  // the Interface's rule gives for that length. The reference peak is parked far from the set
-  // point until the first record pins down the core's phase, and is then placed in the core's own
-  // slot numbers, so that from there on only a step correction moves it.
-  task automatic test_loop_reset_length();
-    int  setpoint;
-    int  placed_run;
-    int  first;
-    int  runs;
-    int  settled;
-    real error;
-    setpoint = 1000;
-    runs = 16;
-    settled = 3;
-    select_mode(0);
-
-    // A step of 1 + 2^-15 spreads the 16 pulses that a slot takes in a run evenly across its
-    // width. At a step of exactly 1 they all land at one fraction, and a small correction then
-    // moves the reading by a whole slot at once.
-    configure(11, 16, 24'h400080, 24'h400080);
-    write_reg(REG_LOOP, 32'h000F0B01);
-    write_reg(REG_SETPOINT, setpoint << 16);
+  // The reference peak is parked far from the set point until the first record pins down the
+  // core's phase, and is then placed in the core's own slot numbers, so that from there on only a
+  // step correction moves it. The caller sets true_step to the configured step.
+  task automatic loop_start_off_setpoint(int setpoint, output int placed_run, output int first);
     true_length = 2048;
-    true_step = 64'h400080;
     true_phase = 0;
     peak_ref = setpoint + 1024.0;
     peak_tgt = setpoint + 1324.0;
@@ -1194,32 +1176,85 @@ module los_engine_tb;
     peak_tgt = setpoint + 301.3;
     placed_run = cands.cands[0].run_index;
     first = matched_records.size();
+  endtask
 
-    // STOP lets the run in progress finish, so it goes out during the last run checked
-    wait_records(runs, longint'(runs + 1) * 17000);
-    command(CMD_STOP);
-    wait_stopped();
-    drain_records();
-
-    // the runs after the one in which the peak moved
-    while (first < matched_records.size() && int'(matched_records[first][0][15:0]) != placed_run + 1) first++;
+  // Settled means that the last `settled` of `runs` consecutive records from run `from` on have
+  // their reference found and less than 0.25 slot from the set point.
+  task automatic check_settled(int first, int from, int runs, int settled, int setpoint, int length);
+    real error;
+    while (first < matched_records.size() && int'(matched_records[first][0][15:0]) != from) first++;
     if (matched_records.size() - first < runs) begin
-      fail($sformatf("%0d records from run %0d on", matched_records.size() - first, placed_run + 1));
+      fail($sformatf("%0d records from run %0d on", matched_records.size() - first, from));
       return;
     end
     for (int k = 0; k < runs; k++) begin
       record_t r;
       r = matched_records[first + k];
-      if (int'(r[0][15:0]) != placed_run + 1 + k) fail($sformatf("run %0d missing from the loop's records", placed_run + 1 + k));
-      error = slots_from(r[2][26:0], 27'(setpoint << 16), 2048);
-      note($sformatf("loop run %0d: reference %0.3f slots from the set point, step %h, lost %0d",
-                     r[0][15:0], error, r[4][23:0], r[0][27]));
+      if (int'(r[0][15:0]) != from + k) fail($sformatf("run %0d missing from the loop's records", from + k));
+      error = slots_from(r[2][26:0], 27'(setpoint << 16), length);
+      note($sformatf("loop run %0d: reference %0.3f slots from the set point, step %h, lost %0d, recovery %0d",
+                     r[0][15:0], error, r[4][23:0], r[0][27], r[5][31]));
       if (k >= runs - settled) begin
         if (r[0][27]) fail($sformatf("reference result of run %0d lost after the loop settled", r[0][15:0]));
         if (error >= 0.25 || error <= -0.25)
           fail($sformatf("reference of run %0d is %0.3f slots from the set point after the loop settled", r[0][15:0], error));
       end
     end
+  endtask
+
+  // The reset run (16 frames of 2,048 slots, 32,768 pulses) with KP 11 and KI 15 written, the
+  // gains that the Interface's rule gives for that length.
+  task automatic test_loop_reset_length();
+    int setpoint;
+    int placed_run;
+    int first;
+    int runs;
+    setpoint = 1000;
+    runs = 16;
+    select_mode(0);
+
+    // A step of 1 + 2^-15 spreads the 16 pulses that a slot takes in a run evenly across its
+    // width. At a step of exactly 1 they all land at one fraction, and a small correction then
+    // moves the reading by a whole slot at once.
+    configure(11, 16, 24'h400080, 24'h400080);
+    write_reg(REG_LOOP, 32'h000F0B01);
+    write_reg(REG_SETPOINT, setpoint << 16);
+    true_step = 64'h400080;
+    loop_start_off_setpoint(setpoint, placed_run, first);
+
+    // STOP lets the run in progress finish, so it goes out during the last run checked
+    wait_records(runs, longint'(runs + 1) * 17000);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    check_settled(first, placed_run + 1, runs, 3, setpoint, 2048);
+  endtask
+
+  // The same start at the reset gains, window and frame count: LOOP is read and written back
+  // with the enable bit set, and no gain is written.
+  task automatic test_loop_reset_gains();
+    int setpoint;
+    int placed_run;
+    int first;
+    int runs;
+    setpoint = 1000;
+    runs = 16;
+    core_reset(200.0);
+    wait_ready();
+    read_reg(REG_LOOP);
+    wait_reads();
+    write_reg(REG_LOOP, last_read | 32'h1);
+    write_reg(REG_SETPOINT, setpoint << 16);
+
+    // the step of the run above, for the same reason
+    write_reg(REG_STEP_FAST, 24'h400080);
+    true_step = 64'h400080;
+    loop_start_off_setpoint(setpoint, placed_run, first);
+    wait_records(runs, longint'(runs + 1) * 17000);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    check_settled(first, placed_run + 1, runs, 4, setpoint, 2048);
   endtask
 
   task automatic wait_output_mid_packet(int lo, int hi, logic [3:0] kind);
@@ -1646,7 +1681,7 @@ module los_engine_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) model_trace = 1'b1;
-    if (test_name == "loop") watchdog_ns = 6.0e6;
+    if (test_name == "loop") watchdog_ns = 12.0e6;
     rng = rng ^ (64'h9E3779B97F4A7C15 * (seed + 1));
     model_selftest();
     fork
