@@ -517,6 +517,131 @@ uncertainty (3% of the period).
 At the converter inputs the 1.0 ns minimum delay covers the 50 ps hold uncertainty and the capture
 register's clock arriving later than the mean, by at most half the 0.7 ns skew.
 
+Timing exceptions
+-----------------
+
+Apart from the case analysis that selects each mode (see Clocks and modes), the constraints hold
+one kind of exception. A path between unrelated clocks, or from or to a pin that carries no timed
+data in the mode, keeps a bound of 13.333 ns (``set_max_delay -ignore_clock_latency``) and loses
+its hold check (``set_false_path -hold`` with the same ``-from`` and ``-to``). The two commands of
+a pair therefore reach the same endpoints. The table gives, for each pair in
+``constraints/los_engine.sdc`` (by its comment, and its lines as signed off), the endpoints that
+it reaches and why each of them is there. In the fast and slow rows the selected frame clock is
+fr_fast in the fast mode and fr_slow in the slow mode, and the other frame clock is the one not
+selected. Antenna buffers are the buffers with an open output (``antload*``) that the router's
+antenna repair places instead of diodes. Each of them is an endpoint on the net that it protects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception (lines)
+     - modes
+     - from, to
+     - endpoints
+     - what is reached, and why
+   * - crossings (96, 98)
+     - fast, slow
+     - core_clk and the selected frame clock, to sys_clk
+     - 45
+     - Ten first stages of synchronizers (FIFO write pointer 5, acknowledge 1, core state 2, status
+       2). The 35 packet output flops (``pkt_out_data``, ``pkt_out_last``, ``pkt_out_valid`` and
+       the formatter's packet flag) that read a FIFO entry, which was written before its pointer
+       crossed and holds until it is read.
+   * - crossings (96, 98)
+     - fast, slow
+     - sys_clk, to core_clk and the selected frame clock
+     - 169
+     - The 160 flops of ``config_shadow`` and the acknowledge flop, which take the handshake word
+       while it is held. Seven first stages of synchronizers (request 1, FIFO read pointer 5, the
+       selected leg's enable 1). The scan input of the second core reset synchronizer stage, which
+       follows the lockup latch and is used only in shift.
+   * - crossings (96, 98)
+     - fast, slow
+     - core_clk and the selected frame clock, to the other frame clock
+     - 1
+     - First stage of the other leg's enable synchronizer, which reads the selected leg's enable.
+   * - crossings (96, 98)
+     - fast, slow
+     - the other frame clock, to core_clk and the selected frame clock
+     - 1
+     - First stage of the selected leg's enable synchronizer, which reads the other leg's enable.
+   * - crossings (96, 98)
+     - fast, slow
+     - the other frame clock, to sys_clk
+     - 1
+     - First stage of the status synchronizer of the other leg's enable.
+   * - crossings (96, 98)
+     - fast, slow
+     - sys_clk, to the other frame clock
+     - 1
+     - First stage of the other leg's enable synchronizer, which reads the mux select.
+   * - crossings (96, 98)
+     - shift
+     - each of the six pairs of scan_clk with core_clk, fr_fast and fr_slow
+     - 1 each
+     - First stages of the two leg enable synchronizers (four pairs) and of the status synchronizers
+       of the two leg enables (fr_fast and fr_slow to scan_clk, which clocks the sys flops in shift).
+   * - reset pins (107, 109)
+     - fast, slow
+     - from ``core_rst_n`` and ``sys_rst_n``
+     - 16
+     - Reset pins of the six reset synchronizer stages (core, sys core and sys). Reset pins of the
+       six leg enable flops, which ``core_rst_n`` resets directly. Their first stages are
+       synchronizers, and the others still see their reset value at the data input when the reset
+       is released. The pin inputs of the three scan bypass muxes, where ``scan_mode`` = 0 stops
+       the path. One antenna buffer.
+   * - reset pins (107, 109)
+     - shift
+     - from ``core_rst_n`` and ``sys_rst_n``
+     - 4,356
+     - In shift ``scan_mode`` bypasses the synchronizers, so both pins reach every asynchronous set
+       and clear pin directly (4,298 ``RESET_B`` and 56 ``SET_B``), as well as the packet port's
+       core reset level synchronizer and one antenna buffer. The comment on these lines gives the
+       release through synchronizers as the reason, which holds in the functional modes only.
+   * - chain inputs (176, 178)
+     - fast, slow
+     - from ``scan_in[7:0]``
+     - 14
+     - Scan inputs of the eight first flops of the chains, which shift only in the shift mode. Six
+       antenna buffers on those nets.
+   * - chain outputs (180, 182)
+     - fast, slow
+     - to ``scan_out[7:0]``
+     - 8
+     - The eight chain outputs.
+   * - functional inputs (152, 154)
+     - shift
+     - from the converter and packet inputs (131 pins)
+     - 195
+     - The 96 converter capture flops. The 83 packet port and FIFO read flops that take a packet
+       input or ``pkt_out_ready`` (input word and flags 35, output word and flags 35, response and
+       abort state 3, FIFO read pointer 10). Fourteen antenna buffers and two antenna diodes on
+       those nets. No functional data moves while the chains shift.
+   * - functional outputs (156, 158)
+     - shift
+     - to the packet outputs
+     - 35
+     - The 35 packet output pins.
+
+For one command of each pair the rows add up to 256 endpoints in the fast mode, 256 in the slow
+mode and 4,592 in the shift mode. The first stage of each leg enable synchronizer is reached by
+two crossings (from the other leg and from the select), so the distinct endpoints are 254, 254
+and 4,590.
+
+Sign-off counts 22 exceptions, which matches the 12 commands above and the 10
+``set_case_analysis`` commands, one for each line. Its figure of excepted endpoints adds up every
+command of every mode, with each pass of the crossing loop counted apart and the case analysis
+counted as none. Both commands of each pair count, which gives 2 x (256 + 256 + 4,592) = 10,208
+of 69,481 timed endpoints.
+
+The counts are generated by ``constraints/exception_counts.tcl``, which the layout tool runs once
+for each mode (``MODE`` set to fast, slow or shift). It reads the final layout with the slow
+Liberty, records each exception with its line as the constraints are read, and counts the timing
+endpoints in the fanout of the exception's ``-from`` objects that belong to its ``-to`` objects. A
+clock stands for the registers that it clocks in the mode and the ports timed against it. The
+figures above come from the layout of sign-off run 12 (commit fa1d7c6, final DEF with SHA-256
+14ecc20a...), and they match that run's count of 10,208.
+
 Floorplan
 ---------
 
