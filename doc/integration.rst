@@ -11,25 +11,103 @@ drop and chain lengths are listed in the README's targets table.
 Hand-off views
 --------------
 
+``make views`` builds the views for the chip top in ``build/flow/views`` from the final stage's
+database, GDS, abstract and netlist. It runs after the layout stages and remakes a view only when
+its inputs change. Every timing view is written in a session that has exactly one corner loaded,
+and every Liberty model in a session that also has one mode, because with several corners loaded
+a model takes the slow corner's clock-to-output at the fast corner as well. The sessions run on 4
+threads, at most three side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - mode and corner
+     - how it is made
+   * - ``los_engine.gds``
+     - full layout with the cells and SRAMs merged, every pin shape on the pin (16) and the
+       drawing (20) datatype
+     - not timed
+     - the final stage's GDS, with each pin shape of the top cell on li1 to met5 copied to
+       datatype 20 where that is not drawn already (``flow/views_gds.py``)
+   * - ``los_engine.lef``
+     - abstract with 190 signal pins on met2 and met3, ``VPWR`` and ``VGND`` on the met5 grid and
+       obstructions on li1 to met5
+     - not timed
+     - written by the final stage from its database, copied
+   * - ``los_engine.v``
+     - routed netlist without supply pins, fill and tap cells left out
+     - not timed
+     - written by the final stage, copied
+   * - ``los_engine_power.v``
+     - the same netlist with ``VPWR`` and ``VGND`` on every cell and on ``vccd1`` and ``vssd1``
+       of the SRAMs
+     - not timed
+     - ``write_verilog -include_pwr_gnd`` from the final database
+   * - ``los_engine_slow.spef``, ``los_engine_typ.spef``, ``los_engine_fast.spef``
+     - parasitics of the routed nets
+     - ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the kit's maximum, nominal and
+       minimum RC rules
+     - ``extract_parasitics`` in the corner's own session
+   * - ``los_engine_ss_100C_1v60.sdf``, ``los_engine_tt_025C_1v80.sdf``,
+       ``los_engine_ff_n40C_1v95.sdf``
+     - cell and wire delays and timing checks for a simulation of ``los_engine.v``
+     - fast mode, one file a corner
+     - ``write_sdf -compute_unused_arcs`` in the corner's session, on its SPEF, with the block's
+       constraints
+   * - ``los_engine_MODE_CORNER.lib``, nine files from ``los_engine_fast_ss_100C_1v60.lib`` to
+       ``los_engine_shift_ff_n40C_1v95.lib``
+     - timing model of the block as the one cell ``los_engine``, with port arcs and checks,
+       clock tree delays, pin loads and limits
+     - one mode (fast, slow or shift) at one of the three corners
+     - ``write_timing_model`` in the session of that mode and corner, on the corner's SPEF, with
+       the constraints less ``set_driving_cell``
+   * - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
+     - constraints of one mode, to be read alone by the top
+     - one mode, written at tt_025C_1v80
+     - ``write_sdc`` in the mode's session at the typical corner, from the constraints less
+       ``set_driving_cell``
+
+The Liberty models and the constraints name no driving cell on the inputs, because the top
+drives the ports with its own cells and a model would count the block's choice into every arc.
+The SDF keeps the block's ``sky130_fd_sc_hd__buf_2``, so that the input buffers of a simulation
+see the slews that the block was timed with.
+
+The SDF is written in the fast mode, in which every functional path is timed. Arcs that timing
+leaves out, such as those from resets and from pins that the mode holds constant (the select
+paths of the clock mux and the scan controls), are filled in too, so that no cell simulates with
+zero delay. Instance names are flat, with their dots escaped and ``/`` as the divider. For XOR,
+XNOR, full adder and mux cells the file has two IOPATH rows on the same pins, one for each sense
+of the arc. Both rows carry the same values, so it does not matter which one a simulator keeps.
+
+The timer leaves exceptions given with ``-to`` or ``-through`` out of the models, which can only
+make a model stricter than the block's constraints. The SRAM has a typical view only, which every
+corner's session reads, so the models' figures that rest on the macros are estimates (see
+Estimates below).
+
+The constraints hold what the timer read from the block's own: clocks, case analysis,
+exceptions, derates, loads and port delays, with no procedure of the block and no file of the
+kit or of an installed tool. The port delays count from the clock pin of a register near the
+mean clock arrival (``-reference_pin``), chosen at the typical corner, as described under Clocks.
+
+``make views`` fails when a view is missing or empty, and when one of these checks fails:
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - check
    * - GDS
-     - full layout with the SRAMs merged, pin shapes on both the pin and drawing datatypes
+     - every pin of the abstract has a label on a pin shape, and every pin shape of the top cell
+       lies on drawn metal of its layer
    * - LEF
-     - abstract with signal pins on met1 to met4, ``VPWR`` and ``VGND`` pins on the met4 and met5
-       ring, and obstructions over the rest
-   * - Liberty
-     - one view per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and functional mode (fast,
-       slow), each written with only that corner loaded
-   * - netlist
-     - routed Verilog with power pins, scan chains stitched
-   * - SPEF
-     - one per corner, with the RC of that corner (max, nominal, min)
+     - the pins are exactly the database's 192 ports, ``VPWR`` has USE POWER and ``VGND`` has USE
+       GROUND with shapes, and there are obstructions
    * - SDC
-     - one per mode: ``fast``, ``slow`` and ``shift``
+     - no path of the kit or of an installed tool, no ``source`` and no ``set_driving_cell``, and
+       each file reads in a fresh session on ``los_engine.v`` with the typical libraries without
+       a warning or an error
 
 Pins and sides
 --------------
