@@ -649,7 +649,10 @@ Outline
 ~~~~~~~
 
 The outline is 3:2 and sized for 45% utilization, counted as the macros plus the placed standard
-cells other than fill and decap, over the core area.
+cells other than fill and decap, over the core area. It was fixed at the RTL freeze from the
+cell area measured then, and the flow takes it from fixed settings, so a later netlist change
+moves no edge that the chip top has floorplanned around. The utilization then follows the
+netlist and is reported as measured.
 
 .. list-table::
    :header-rows: 1
@@ -657,15 +660,25 @@ cells other than fill and decap, over the core area.
    * - item
      - value
    * - macro area
-     - 8 x 683.1 x 416.54 um = 2.276 mm2
-   * - standard cells, 38,000 placed
-     - about 0.5 mm2
+     - 8 x 683.1 x 416.54 um = 2,276,308 um2
+   * - standard cells at the freeze, grown for scan, taps, the tree and repair
+     - 390,218 um2 synthesized x 1.42 = 554,110 um2
    * - core area at 45%
-     - 2.776 / 0.45 = 6.17 mm2
-   * - outline at 3:2
-     - about 3,060 x 2,040 um
+     - (2,276,308 + 554,110) / 0.45 = 6,289,818 um2
+   * - core margin
+     - 19.78 um (43 sites) at the sides, 19.04 um (7 rows) at the top and bottom
+   * - core width
+     - 1.5 x 2,080.09 um - 2 x 19.78 um, rounded up to 6,697 sites = 3,080.62 um, where 2,080.09 um
+       is the die height that gives that core area at 3:2 with these margins
+   * - core height
+     - 3,120.18 / 1.5 - 2 x 19.04 um, rounded up to 751 rows = 2,042.72 um
+   * - core
+     - 3,080.62 x 2,042.72 um = 6,292,844 um2
+   * - die
+     - 3,120.18 x 2,080.80 um = 6,492,471 um2, aspect 1.4995
 
-The exact outline is set at RTL freeze from the measured cell area.
+The growth factor 1.42 covers scan, taps and placement repair on the synthesized cell area, as
+measured on the trial netlist. The floorplan check fails on any other die.
 
 Macro placement
 ~~~~~~~~~~~~~~~

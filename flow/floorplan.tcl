@@ -41,28 +41,19 @@ set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 
 # outline
-# The die is 3:2 and the core holds the synthesized cells, grown for scan, taps, the tree and
-# repair, plus the macros at the target utilization. The north row of four macros sets the
-# least core width.
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-set margin_x [snap $core_margin $site_width]
-set margin_y [snap $core_margin $row_height]
-set margin [expr {($margin_x + $margin_y) / 2}]
-set die_height [expr {(5 * $margin + sqrt(25 * $margin ** 2 - 6 * (4 * $margin ** 2 - $core_area))) / 3}]
-set core_width [expr {$aspect * $die_height - 2 * $margin_x}]
+# The die and core are fixed at the RTL freeze, so that a netlist change moves no edge that the
+# chip top has floorplanned around. The specification derives them (Floorplan, Outline), and the
+# utilization follows the netlist.
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$die_width - $core_margin_x}]
+set core_top [expr {$die_height - $core_margin_y}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set row_width [expr {4 * $sram_width + 3 * $channel + 2 * $channel}]
 if {$core_width < $row_width} {
-  puts "floorplan: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the north row"
-  set core_width $row_width
+  error "floorplan: the core is [format %.1f $core_width] um wide and the north row needs [format %.1f $row_width] um"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -29,11 +29,11 @@ set sdc_file constraints/los_engine.sdc
 set ::MODE fast
 
 # floorplan
-set utilization 0.45
-set aspect 1.5
-# scan, taps and placement repair on the synthesized cell area, as measured
-set cell_growth 1.42
-set core_margin 20.0
+# outline fixed at the RTL freeze: 45% utilization in a 3:2 rectangle, derived in the specification
+set die_width 3120.18
+set die_height 2080.80
+set core_margin_x 19.78
+set core_margin_y 19.04
 set channel 55.0
 set north_lane_order {0 2 1 3}
 set north_orient R180

@@ -103,10 +103,10 @@ command = "make test-clock-switch"
 says = "CLOCK SWITCH CHECK FAIL"
 
 [[fault]]
-name = "utilization_setting_changed"
-build = "sed -i -e 's/^set utilization 0.45/set utilization 0.50/' flow/settings.tcl"
+name = "die_setting_changed"
+build = "sed -i -e 's/^set die_width 3120.18/set die_width 3100.00/' flow/settings.tcl"
 command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
-says = "FAIL settings_utilization"
+says = "FAIL settings_die"
 needs = ["build/flow/place/los_engine.def"]
 
 [[fault]]

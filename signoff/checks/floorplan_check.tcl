@@ -63,7 +63,7 @@ foreach path [list $tech_lef $cell_lef $macro_lef $def_file $settings_file] {
   }
 }
 set settings [read_settings $settings_file]
-foreach key {utilization aspect macro_halo channel signal_layers scan_chains} {
+foreach key {die_width die_height macro_halo channel signal_layers scan_chains} {
   if {![dict exists $settings $key]} {
     puts "FAIL settings $key not_set_in_$settings_file"
     exit 1
@@ -73,10 +73,9 @@ set halo_um [dict get $settings macro_halo]
 set channel_um [dict get $settings channel]
 
 # settings against the targets
-set value [dict get $settings utilization]
-report settings_utilization [expr {abs($value * 100.0 - $target_utilization_pct) < 0.01}] $value [expr {$target_utilization_pct / 100.0}]
-set value [dict get $settings aspect]
-report settings_aspect [expr {abs($value - $target_aspect) < 0.001}] $value $target_aspect
+set value "[dict get $settings die_width] x [dict get $settings die_height]"
+report settings_die [expr {abs([dict get $settings die_width] - $fixed_die_width) < 0.005 \
+  && abs([dict get $settings die_height] - $fixed_die_height) < 0.005}] [string map {" " ""} $value] ${fixed_die_width}x$fixed_die_height
 set value [lindex [split [dict get $settings signal_layers] -] end]
 report settings_top_layer [expr {$value eq $top_signal_layer}] $value $top_signal_layer
 set value [dict get $settings scan_chains]
@@ -135,6 +134,10 @@ report utilization_pct [expr {abs($utilization - $target_utilization_pct) <= $ut
   [format %.1f $utilization] "${target_utilization_pct}+-${utilization_tolerance_pct}"
 
 # outline
+set value "[um [$die dx]]x[um [$die dy]]"
+report die_um [expr {abs([$die dx] / double($dbu) - $fixed_die_width) < 0.005 \
+  && abs([$die dy] / double($dbu) - $fixed_die_height) < 0.005 && [$die xMin] == 0 && [$die yMin] == 0}] \
+  $value ${fixed_die_width}x$fixed_die_height
 set aspect [expr {double([$die dx]) / [$die dy]}]
 report die_aspect [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] \
   [format %.4f $aspect] "${target_aspect}+-[expr {$aspect_tolerance * 100}]%"

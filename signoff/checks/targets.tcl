@@ -1,6 +1,8 @@
 # Floorplan, scan and clock targets of los_engine
 
-# outline
+# outline, fixed at the RTL freeze, and the utilization measured in it
+set fixed_die_width 3120.18
+set fixed_die_height 2080.80
 set target_utilization_pct 45.0
 set utilization_tolerance_pct 3.0
 set target_aspect 1.5
