@@ -67,29 +67,127 @@ $(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb,flow/eco_route.tc
 $(eval $(call layout_stage,eco_shift,$(FLOW_DIR)/eco/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,final,$(FLOW_DIR)/eco_shift/$(DESIGN).odb))
 
+# The final core clock insertion at ss must stay 0.1 ns under the specification's 3.8 ns in both
+# functional modes, so that no later change spends the margin unseen. No GDS is written until it
+# holds.
+CLOCK_INSERTION_GATE_NS := 3.70
+define insertion_gate
+@for mode in fast slow; do \
+  log=$(LOGS)/insertion_$$mode.log; \
+  MODE=$$mode CORNER=ss_100C_1v60 CLOCK_DEF=$(FLOW_DIR)/final/$(DESIGN).def \
+    CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef CORE_INSERTION_LIMIT_NS=$(CLOCK_INSERTION_GATE_NS) \
+    $(call layout_check,signoff/checks/clock_targets.tcl) > $$log 2>&1; \
+  grep -E '^(PASS|FAIL) core_clk_.*_insertion_ns' $$log || { echo "FAIL insertion gate $$mode: no figure in $$log"; exit 1; }; \
+  if grep -q '^FAIL core_clk_.*_insertion_ns' $$log; then echo "FAIL insertion gate $$mode: over $(CLOCK_INSERTION_GATE_NS) ns"; exit 1; fi; \
+done
+endef
+$(FLOW_DIR)/final/insertion.ok: $(FLOW_DIR)/final/$(DESIGN).odb signoff/checks/clock_targets.tcl signoff/checks/targets.tcl
+	@mkdir -p $(LOGS)
+	$(insertion_gate)
+	@touch $@
+.PHONY: check-insertion
+check-insertion:
+	@mkdir -p $(LOGS)
+	$(insertion_gate)
+
 # GDS: the final DEF with the cells' and macros' layouts merged in
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS := $(FLOW_DIR)/final/$(DESIGN).gds
-$(GDS): $(FLOW_DIR)/final/$(DESIGN).odb flow/stream.py
+$(GDS): $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/insertion.ok flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/final/$(DESIGN).def $@ $(PLATFORM_DIR)/sky130hd.lyt \
 	  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) -- \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds > $(LOGS)/stream.log 2>&1
 final: $(GDS)
 
-# hand-off views: GDS, abstract, netlist, SPEF and Liberty per corner, constraints per mode
+# hand-off views: GDS, abstract, netlists, SPEF and SDF per corner, Liberty per mode and corner,
+# constraints per mode
 VIEWS := $(FLOW_DIR)/views
-$(VIEWS)/$(DESIGN)_no_driver.sdc: $(SDC)
+VIEW_WORK := $(FLOW_DIR)/views_work
+FINAL := $(FLOW_DIR)/final/$(DESIGN)
+# corners of the flow with their cell library's names
+VIEW_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_FLOW_CORNERS := $(foreach pair,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(pair))))
+VIEW_LIBRARY_CORNERS := $(foreach pair,$(VIEW_CORNERS),$(word 2,$(subst :, ,$(pair))))
+VIEW_MODES := fast slow shift
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_FLOW_CORNERS),$(mode)_$(corner)))
+VIEW_SESSIONS := 3
+
+VIEW_SPEFS := $(foreach corner,$(VIEW_FLOW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_LIBRARY_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDFS := $(foreach corner,$(VIEW_LIBRARY_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sdf)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDFS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).lef \
+  $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+
+# Every session runs on 4 threads and at most three run side by side, also under make -j.
+$(VIEW_FILES) views: private THREADS := 4
+.NOTPARALLEL: views
+
+# $(call view_sessions,WORDS,ENVIRONMENT,SCRIPT,LOG): a session for each word, which stands in for {}
+view_sessions = printf '%s\n' $(1) | xargs -P $(VIEW_SESSIONS) -I {} \
+  sh -c '$(2) $(call layout,$(3),$(4)) || { tail -n 2 $(4); exit 1; }'
+
+# $(call views_written,FILES): fails on a file that is missing or empty
+views_written = for file in $(1); do test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; done
+
+# the block's constraints without the driving cell, which the top chooses
+$(VIEW_WORK)/$(DESIGN)_no_driver.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
-views: final $(VIEWS)/$(DESIGN)_no_driver.sdc flow/views.tcl
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner MODE=fast $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log) || exit 1; \
+	@! grep -n 'set_driving_cell' $@ || { rm -f $@; echo "views: a driving cell is left in $@"; exit 1; }
+
+# parasitics and delays, one session a corner
+$(VIEW_SPEFS) $(VIEW_SDFS) &: $(FINAL).odb $(SDC) $(SRAM_LIB) flow/views_corner.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@rm -f $(VIEW_SPEFS) $(VIEW_SDFS)
+	$(call view_sessions,$(VIEW_FLOW_CORNERS),VIEW_CORNER={},flow/views_corner.tcl,$(LOGS)/views_{}.log) || \
+	  { rm -f $(VIEW_SPEFS) $(VIEW_SDFS); exit 1; }
+	@$(call views_written,$(VIEW_SPEFS) $(VIEW_SDFS))
+
+# timing models, one session a mode and corner, and the constraints of each mode from its
+# session at the typical corner
+$(VIEW_LIBS) $(VIEW_SDCS) &: $(VIEW_SPEFS) $(VIEW_WORK)/$(DESIGN)_no_driver.sdc $(SRAM_LIB) flow/views.tcl \
+  flow/settings.tcl
+	@rm -f $(VIEW_LIBS) $(VIEW_SDCS)
+	$(call view_sessions,$(VIEW_PAIRS),pair={}; MODE=$${pair%_*} VIEW_CORNER=$${pair#*_},flow/views.tcl,$(LOGS)/views_{}.log) || \
+	  { rm -f $(VIEW_LIBS) $(VIEW_SDCS); exit 1; }
+	@$(call views_written,$(VIEW_LIBS) $(VIEW_SDCS))
+
+# abstract of the final stage, held to the ports, and the netlist with supplies
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_power.v &: $(FINAL).odb flow/views_netlist.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@rm -f $(VIEWS)/$(DESIGN)_power.v
+	cp $(FINAL).lef $(VIEWS)/$(DESIGN).lef
+	$(call layout,flow/views_netlist.tcl,$(LOGS)/views_netlist.log) || \
+	  { rm -f $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_power.v; tail -n 1 $(LOGS)/views_netlist.log; exit 1; }
+	@$(call views_written,$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_power.v)
+
+$(VIEWS)/$(DESIGN).v: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).v $@
+	@$(call views_written,$@)
+
+# GDS with the pin shapes on the drawing datatype too, where the top's router looks for them
+$(VIEWS)/$(DESIGN).gds: $(GDS) $(VIEWS)/$(DESIGN).lef flow/views_gds.py
+	$(PYTHON_EXE) flow/views_gds.py $(GDS) $@ $(VIEWS)/$(DESIGN).lef > $(LOGS)/views_gds.log 2>&1 || \
+	  { rm -f $@; cat $(LOGS)/views_gds.log; exit 1; }
+	@$(call views_written,$@)
+
+# The constraints must read alone at the top: no install or kit path, no driving cell, and no
+# object that the hand-off netlist lacks.
+views: $(VIEW_FILES)
+	@status=0; grep -n -e '/opt/' -e '$(PDK_ROOT)' -e '$(FLOW_HOME)' -e 'sky130A/' -e '^ *source' \
+	  -e 'set_driving_cell' -e 'set_drive ' $(VIEW_SDCS) || status=$$?; \
+	test $$status -eq 1 || { echo "views: constraints name a path or a driving cell, or can't be read"; exit 1; }
+	$(call view_sessions,$(VIEW_MODES),MODE={},flow/views_sdc_check.tcl,$(LOGS)/views_sdc_{}.log)
+	@for mode in $(VIEW_MODES); do \
+	  log=$(LOGS)/views_sdc_$$mode.log; \
+	  grep -q '^views: read ' $$log || { echo "views: $$log does not end the reading"; exit 1; }; \
+	  ! sed -n '/^views: reading /,$$p' $$log | grep -E 'WARNING|ERROR|Error' || \
+	    { echo "views: the $$mode constraints do not read cleanly on the netlist"; exit 1; }; \
 	done
-	for mode in slow shift; do \
-	  VIEW_CORNER=typ MODE=$$mode $(call layout,flow/views.tcl,$(LOGS)/views_$$mode.log) || exit 1; \
-	done
-	cp $(GDS) $(FLOW_DIR)/final/$(DESIGN).lef $(FLOW_DIR)/final/$(DESIGN).v $(VIEWS)/
+	@ls -l $(VIEW_FILES)
 
 # sign-off runs, whole or in part
 SIGNOFF_DIR ?= build/signoff

@@ -56,6 +56,24 @@ proc clock_buffer {name master input x y} {
   return $output
 }
 
+# a point moved out of any macro and its halo, to the nearest side
+proc outside_macros {x y} {
+  set keep [expr {$::macro_halo + 6.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($::dbu) - $keep}]
+    set bottom [expr {[$box yMin] / double($::dbu) - $keep}]
+    set right [expr {[$box xMax] / double($::dbu) + $keep}]
+    set top [expr {[$box yMax] / double($::dbu) + $keep}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 # core clock root and sinks
 set core_mux [find_inst {u_clock_mux\.u_merge$}]
 set core_root [[$core_mux findITerm Y] getNet]
@@ -117,15 +135,16 @@ set trunk_end $net
 puts [format "cts: trunk of %d stages over %.0f um to the tap at (%.0f, %.0f)" $stages $trunk_length $tap_x $tap_y]
 
 # branch groups
-# SRAM clock pins are grouped by macro, each macro named by its lower left corner, with the
-# centre of its two pins as a fixed group centre. Registers are gathered into compact groups by
+# Each SRAM clock pin is a group of its own, named by its macro's lower left corner and the pin,
+# with the pin as a fixed group centre. A macro's two clock pins lie on opposite sides of it,
+# about a millimetre apart, too far for one buffer. Registers are gathered into compact groups by
 # position: an equal-count grid of columns and rows gives the first centres, and a few rounds
 # of nearest-centre assignment tighten them. The macros' centres stay among the centres, so that
 # the few registers beside a macro form a small group of their own and stretch no other.
 set groups [dict create]
 foreach iterm $macro_pins {
   set box [[$iterm getInst] getBBox]
-  dict lappend groups sram_[expr {round([$box xMin] / $dbu)}]_[expr {round([$box yMin] / $dbu)}] $iterm
+  dict lappend groups sram_[expr {round([$box xMin] / $dbu)}]_[expr {round([$box yMin] / $dbu)}]_[[$iterm getMTerm] getName] $iterm
 }
 set fixed_centres [dict create]
 dict for {group iterms} $groups {
@@ -213,7 +232,12 @@ foreach part $parts {
 # Each group gets a driver at the central tap and a buffer at its own centre, and its sinks
 # move onto that buffer's net, so that the stock builder covers only the group's own area.
 # Groups are dealt to the bank's inverters in order of their direction from the tap.
+# A long branch on one driver gave the far SRAMs 1.1 ns of slew and 0.44 ns of wire delay,
+# and set the insertion delay. So a branch of the repeat distance or more skips the bank, and
+# takes the trunk's end through an odd number of strong inverters at equal steps, which
+# restores the clock's sense.
 set order {}
+set banked 0
 foreach group [dict keys $groups] {
   set sum_x 0.0
   set sum_y 0.0
@@ -225,28 +249,51 @@ foreach group [dict keys $groups] {
   set count [llength [dict get $groups $group]]
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
-  lappend order [list $group $centre_x $centre_y [expr {atan2($centre_y - $tap_y, $centre_x - $tap_x)}]]
+  set length [expr {abs($centre_x - $tap_x) + abs($centre_y - $tap_y)}]
+  set repeaters [expr {max(0, 2 * int($length / $clock_branch_repeat_distance) - 1)}]
+  if {$repeaters == 0} {
+    incr banked
+  }
+  lappend order [list $group $centre_x $centre_y [expr {atan2($centre_y - $tap_y, $centre_x - $tap_x)}] \
+    $length $repeaters]
 }
 set order [lsort -real -index 3 $order]
-set bank_size [expr {int(ceil(double([llength $order]) / $clock_hub_fanout))}]
-set per_inverter [expr {int(ceil(double([llength $order]) / $bank_size))}]
+set bank_size [expr {int(ceil(double($banked) / $clock_hub_fanout))}]
+set per_inverter [expr {int(ceil(double($banked) / $bank_size))}]
 set taps [dict create]
 set hub {}
+set hub_loads 0
 foreach item $order {
-  lassign $item group centre_x centre_y
-  if {[dict size $taps] % $per_inverter == 0} {
-    set hub [clock_buffer clock_trunk_hub_[expr {[dict size $taps] / $per_inverter}] $clock_hub_cell $trunk_end $tap_x $tap_y]
-    lappend trunk_nets $hub
+  lassign $item group centre_x centre_y direction length repeaters
+  if {$repeaters > 0} {
+    set source $trunk_end
+  } else {
+    if {$hub_loads % $per_inverter == 0} {
+      set hub [clock_buffer clock_trunk_hub_[expr {$hub_loads / $per_inverter}] $clock_hub_cell $trunk_end $tap_x $tap_y]
+      lappend trunk_nets $hub
+    }
+    incr hub_loads
+    set source $hub
   }
-  set branch_net [clock_buffer clock_branch_$group $clock_branch_cell $hub $tap_x $tap_y]
-  set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net $centre_x $centre_y]
+  set branch_net [clock_buffer clock_branch_$group $clock_branch_cell $source $tap_x $tap_y]
+  lappend trunk_nets $branch_net
+
+  for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+    set share [expr {double($repeater) / ($repeaters + 1)}]
+    lassign [outside_macros [expr {$tap_x + $share * ($centre_x - $tap_x)}] \
+      [expr {$tap_y + $share * ($centre_y - $tap_y)}]] x y
+    set branch_net [clock_buffer clock_branch_${group}_repeater_$repeater $clock_trunk_cell $branch_net $x $y]
+    lappend trunk_nets $branch_net
+  }
+
+  set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net {*}[outside_macros $centre_x $centre_y]]
   foreach iterm [dict get $groups $group] {
     $iterm disconnect
     $iterm connect $tap_net
   }
   dict set taps $group $tap_net
-  lappend trunk_nets $branch_net
-  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f) from %s" $group [llength [dict get $groups $group]] $centre_x $centre_y [$hub getName]]
+  puts [format "cts: branch %s with %d sinks around (%.0f, %.0f) from %s, %.0f um with %d repeaters" \
+    $group [llength [dict get $groups $group]] $centre_x $centre_y [$source getName] $length $repeaters]
 }
 puts "cts: $bank_size inverters at the tap"
 
@@ -287,7 +334,13 @@ detailed_placement
 # stock trees below the taps, and the sys clock's from its mux at the north pins
 set sys_mux [find_inst {u_sys_clock_mux$}]
 set sys_root [[$sys_mux findITerm X] getNet]
-set tap_names [lmap group [dict keys $taps] { [dict get $taps $group] getName }]
+# An SRAM's tap buffer drives its clock pin alone, with no stock buffer between.
+set tap_names {}
+dict for {group tap_net} $taps {
+  if {![string match sram_* $group]} {
+    lappend tap_names [$tap_net getName]
+  }
+}
 clock_tree_synthesis -clk_nets [concat $tap_names [list [$sys_root getName]]] -buf_list $clock_tree_cells \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_sink_slew $clock_max_slew

@@ -107,7 +107,7 @@ foreach net [$block getNets] {
 # repair
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize_new_cells $routed
 check_placement -verbose
 global_connect
 

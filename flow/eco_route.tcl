@@ -26,6 +26,24 @@ proc placed_cells {} {
   return $placed
 }
 
+# Legalization that moves only new and resized cells. Cells as they were before the edits are
+# locked for it, so that no clock buffer or routed cell makes room and takes new wires.
+proc legalize_new_cells {placed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] cells held in place while legalizing"
+}
+
 # Nets on new, resized or moved cells lose their wires and are routed again. Incremental global
 # routing must have been started before the edits.
 proc route_changed_nets {placed stage_dir} {

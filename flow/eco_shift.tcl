@@ -24,7 +24,7 @@ report_stage eco_shift_start
 set routed [placed_cells]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize_new_cells $routed
 check_placement -verbose
 global_connect
 

@@ -78,6 +78,7 @@ set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_hub_cell sky130_fd_sc_hd__clkinv_8
 set clock_hub_fanout 12
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
+set clock_branch_repeat_distance 1500.0
 set clock_trunk_spacing 1200.0
 set clock_trunk_width 3
 set clock_logic_columns 6

@@ -115,3 +115,10 @@ build = "sed -i -e '0,/bank_ref.memory.macro sky130_sram/{//s/ ) S ;/ ) FS ;/}' 
 command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
 says = "FAIL macro_orientation"
 needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "clock_insertion_gate_tightened"
+build = "sed -i -e 's/^CLOCK_INSERTION_GATE_NS := 3.70/CLOCK_INSERTION_GATE_NS := 3.00/' Makefile"
+command = "make check-insertion FLOW_DIR=build/flow"
+says = "FAIL insertion gate"
+needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]

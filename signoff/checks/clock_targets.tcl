@@ -10,6 +10,12 @@ proc env_or {name default} {
   return $default
 }
 
+# a tighter insertion limit for the core clock, as the flow's gate asks
+set core_insertion_limit [env_or CORE_INSERTION_LIMIT_NS ""]
+if {$core_insertion_limit ne ""} {
+  dict set clock_limits core_clk [lreplace [dict get $clock_limits core_clk] 0 0 $core_insertion_limit]
+}
+
 set failures 0
 proc report {name ok value limit {remark ""}} {
   puts [string trimright [format "%s %s %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $value $limit $remark]]
