@@ -29,10 +29,15 @@ $(FLOW_DIR)/$(1)/inputs.sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# SRAM view for the flow, without the 0.04 ns pin slew limit that no cell meets
-$(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+# SRAM timing view for the flow and sign-off. The macro asks 0.04 ns of slew on its address and
+# mask pins, which no cell meets, and its tables stop there. Every input pin is held instead to
+# 0.5 ns, the view's own default limit, so that setup and hold are read not far beyond the table.
+SRAM_INPUT_SLEW_NS := 0.5
+$(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' \
+	  -e 's/^\( *\)direction *: *input *; */&\n\1max_transition : $(SRAM_INPUT_SLEW_NS) ;/' $< > $@
+	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW_NS) ;' $@) -eq 9
 
 # SRAM abstract for the flow with a gate area on each input pin, so that antenna repair
 # protects the wires into the macro

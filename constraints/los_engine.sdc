@@ -118,8 +118,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # slew limit
-# The SRAM asks for a 0.04 ns slew on its address and mask pins, which no cell meets. Those
-# pins are held to the cells' own 1.5 ns limit instead, with a register beside each of them.
+# Every SRAM input pin is held to 0.5 ns, the macro view's own default, because its setup and
+# hold tables stop at 0.04 ns of slew. The timer takes no slew limit on a pin from here, so the
+# limit stands in the flow's copy of the macro's timing view, which sign-off reads too.
 set_max_transition 1.5 [current_design]
 
 # block edge

@@ -19,6 +19,7 @@ check_placement -verbose
 extract_corners $flow_dir/final
 report_design_area
 report_stage final
+report_sram_pin_slews final {slow fast}
 
 write_db $flow_dir/final/$design.odb
 write_def $flow_dir/final/$design.def

@@ -35,3 +35,25 @@ proc extract_corners {spef_dir} {
     read_spef -corner $corner $spef_dir/${design}_$corner.spef
   }
 }
+
+# worst slew at the SRAM input and clock pins, at each corner
+proc report_sram_pin_slews {stage corners} {
+  global sram_master
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == input"]
+  foreach corner $corners {
+    set worst [dict create input {0.0 none} clock {0.0 none}]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set kind [expr {[regexp {/clk[01]$} $name] ? "clock" : "input"}]
+      with_output_to_variable line { report_slews -corner $corner -digits 3 $pin }
+      foreach slew [regexp -all -inline {[0-9]+\.[0-9]+} [lrange [split $line] 1 end]] {
+        if {$slew > [lindex [dict get $worst $kind] 0]} {
+          dict set worst $kind [list $slew $name]
+        }
+      }
+    }
+    dict for {kind figure} $worst {
+      puts [format "stage %s: worst slew at SRAM %s pins, %s corner: %.3f ns at %s" $stage $kind $corner {*}$figure]
+    }
+  }
+}

@@ -21,16 +21,16 @@ name = "shift"
 sdc = ["constraints/los_engine.sdc"]
 vars = { MODE = "shift" }
 
-# the flow's copy of the abstract, with a gate area on each input pin for antenna checks
+# The flow's copies of the abstract, with a gate area on each input pin for antenna checks, and
+# of the typical timing view, with every input pin held to 0.5 ns. The view's own 0.04 ns limit
+# on the address and mask pins is met by no cell, and the timer takes no slew limit on a pin
+# from the constraints, so the 0.5 ns limit stands in the view. No pin keeps a limit that no cell
+# meets, so none is listed under timing.macro_pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# SRAM pins whose own slew limit no cell meets
-[[timing.macro_pin]]
-name = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "the macro asks 0.04 ns on its address and mask pins, which no kit cell meets, so they are held to the design's 1.5 ns limit, the cells' own, with a register beside each pin"
 
 # scan lockup latch where a chain passes from the sys flops to the core flops
 [[allow]]
