@@ -83,7 +83,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # asynchronous clocks
 # Each pair of unrelated clocks keeps a bound of one fast frame period, so that Gray pointers,
 # handshakes and the mux leg enables settle within a destination cycle. Hold is not checked
-# across them because the synchronizers absorb any early arrival.
+# across them. A synchronizer absorbs an early arrival, and the handshake word and the FIFO
+# entries are held stable from before their qualifier crosses until they are read.
 switch $sdc_mode {
   fast  { set sdc_groups [list [list fr_fast $sdc_core] fr_slow sys_clk] }
   slow  { set sdc_groups [list [list fr_slow $sdc_core] fr_fast sys_clk] }
@@ -101,7 +102,9 @@ foreach sdc_from $sdc_groups {
 
 # asynchronous resets
 # Both resets assert asynchronously at the pins and are released through synchronizers, so the
-# pins keep a bound but no hold check.
+# pins keep a bound but no hold check. In shift mode the scan bypass takes the pins straight to
+# every register's set and clear pin, and the tester holds them inactive while the chains shift,
+# so there too the bound stands and no removal check is kept.
 set sdc_resets [get_ports {core_rst_n sys_rst_n}]
 # reset pins, bounded
 set_max_delay 13.333 -ignore_clock_latency -from $sdc_resets
