@@ -78,7 +78,7 @@ Module list and owners of the interfaces
    * - ``seq_divider``
      - signed restoring divider, one quotient bit per cycle
    * - ``track_loop``
-     - PI loop, step selection and reload
+     - PI loop, step selection, reload and recovery after lost results
    * - ``result_path``
      - record assembly, drop counting, FIFO write arbitration with window_dump
 
@@ -230,11 +230,19 @@ track_loop and peak_fit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 peak_fit gives ``fit_done`` (one cycle) with ``fit_pos_tgt``, ``fit_pos_ref`` (27 bits),
-``fit_lost_tgt``, ``fit_lost_ref``, ``fit_filled_tgt``, ``fit_filled_ref``, ``fit_run_points`` (20) and
-``fit_dropped`` (a run closed while the fit of the run before was still busy, so that fit was
-abandoned and its run has no result; the run that closed is fitted). track_loop
-gives ``step_next`` and, to result_path, ``step_of_run`` for the fitted run. track_loop also holds
-the run index.
+``fit_lost_tgt``, ``fit_lost_ref``, ``fit_filled_tgt``, ``fit_filled_ref``, ``fit_run_index`` (16),
+``fit_step`` (24), ``fit_frames_m1`` (8), ``fit_run_points`` (20) and ``fit_dropped`` (a run closed
+while the fit of the run before was still busy, so that fit was abandoned and its run has no
+result; the run that closed is fitted). track_loop gives ``step_next`` to the mapper, and
+``load_index`` and ``load_step`` (index and step of the latest run loaded) to peak_fit, which keeps
+them with the run's bank and returns them with the result.
+
+track_loop also counts the lost reference results in a row while the loop is enabled. A found
+result, a disabled loop and every reload clear the count. With the fourth, track_loop raises
+``loop_recovery`` to result_path in the cycle of ``fit_done``, clears the count and sets a pending
+flag. The flag selects the configured step for ``step_next`` and makes the next run load a reload,
+as a step write does. A run load in the cycle of ``fit_done`` comes first, so it does not take the
+reload, and when it is itself a reload it clears the count before that result is counted.
 
 result_path and the FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +250,8 @@ result_path and the FIFO
 FIFO words are 34 bits: {first, last, data[31:0]}. result_path writes with ``fifo_wr_en`` and
 ``fifo_wr_data`` and reads ``fifo_wr_free`` (5 bits, free entries, may be less than the truth).
 window_dump offers words with ``dump_valid``, ``dump_data``, ``dump_first``, ``dump_last`` and takes
-``dump_ready``. A record or dump packet is never interleaved with another.
+``dump_ready``. A record or dump packet is never interleaved with another. ``loop_recovery`` is held
+with the other fields of a result and sent as word 5 bit 31.
 
 Scan
 ----

@@ -22,8 +22,8 @@ package config_pkg;
   localparam logic [23:0] STEP_RESET       = 24'h40_0000;
   localparam logic [23:0] WEIGHT_RESET     = {12'h100, 12'h100};
   localparam logic [3:0]  SHIFT_RESET      = 4'd8;
-  localparam logic [3:0]  KP_RESET         = 4'd8;
-  localparam logic [3:0]  KI_RESET         = 4'd12;
+  localparam logic [3:0]  KP_RESET         = 4'd11;
+  localparam logic [3:0]  KI_RESET         = 4'd15;
 
   // accepted ranges
   localparam logic [3:0]  WINDOW_MIN       = 4'd6;

@@ -67,6 +67,7 @@ module fit_path #(
   logic          fit_dropped;
   logic [15:0]   load_index;
   logic [23:0]   load_step;
+  logic          loop_recovery;
 
   // The bank pipelines sit across the block, so the write stream is registered here before any
   // logic reads it. The abandon flag moves with it to keep its place behind the last access.
@@ -167,7 +168,8 @@ module fit_path #(
     .fit_run_index         (fit_run_index),
     .step_next             (step_next),
     .load_index            (load_index),
-    .load_step             (load_step)
+    .load_step             (load_step),
+    .loop_recovery         (loop_recovery)
   );
 
   result_path u_result_path (
@@ -185,6 +187,7 @@ module fit_path #(
     .fit_frames_m1         (fit_frames_m1),
     .fit_run_points        (fit_run_points),
     .fit_dropped           (fit_dropped),
+    .loop_recovery         (loop_recovery),
     .dump_valid            (dump_valid),
     .dump_data             (dump_data),
     .dump_first            (dump_first),

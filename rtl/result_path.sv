@@ -17,6 +17,7 @@ module result_path (
   input  logic [7:0]         fit_frames_m1,
   input  logic [19:0]        fit_run_points,
   input  logic               fit_dropped,
+  input  logic               loop_recovery,
 
   input  logic               dump_valid,
   input  logic [31:0]        dump_data,
@@ -44,6 +45,7 @@ module result_path (
   logic [23:0]   held_step;
   logic [7:0]    held_frames_m1;
   logic [19:0]   held_points;
+  logic          held_recovery;
 
   logic          record_room;
   logic          record_begin;
@@ -78,7 +80,7 @@ module result_path (
       3'd2:    record_word = {5'd0, held_pos_ref};
       3'd3:    record_word = {{4{range_value[27]}}, range_value};
       3'd4:    record_word = {held_frames_m1, held_step};
-      default: record_word = {12'd0, held_points};
+      default: record_word = {held_recovery, 11'd0, held_points};
     endcase
   end
 
@@ -146,6 +148,7 @@ module result_path (
       held_step      <= '0;
       held_frames_m1 <= '0;
       held_points    <= '0;
+      held_recovery  <= 1'b0;
     end else begin
       if (record_arrives && !record_collides) begin
         held           <= 1'b1;
@@ -156,6 +159,7 @@ module result_path (
         held_step      <= fit_step;
         held_frames_m1 <= fit_frames_m1;
         held_points    <= fit_run_points;
+        held_recovery  <= loop_recovery;
       end else if (record_refused || record_end) begin
         held <= 1'b0;
       end

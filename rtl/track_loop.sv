@@ -1,4 +1,5 @@
-// PI correction of the mapper step from the reference peak position.
+// PI correction of the mapper step from the reference peak position, and a reload of the
+// configured step after four lost reference results in a row.
 // A result of run r moves the step only while run r+1 is the latest run loaded, so the step it
 // computes is offered for the start of run r+2 or not at all. A run load that reloads the
 // configured step also discards every result of the runs loaded before it. The mapper registers
@@ -28,7 +29,8 @@ module track_loop (
 
   output logic [23:0]        step_next,
   output logic [15:0]        load_index,
-  output logic [23:0]        load_step
+  output logic [23:0]        load_step,
+  output logic               loop_recovery
 );
 
   localparam logic signed [33:0] STEP_MIN = 34'sh300000;
@@ -43,12 +45,45 @@ module track_loop (
   logic                reload_at_load;
   logic                stopped;
   logic [23:0]         step_seen;
+  logic                recovery_pending;
+  logic                reload_load;
+  logic                lost_result;
+  logic [1:0]          lost_count;
 
-  assign step_base  = core_mode ? cfg_step_slow : cfg_step_fast;
-  assign reload_now = stopped || cfg_step_dirty || run_first_after_start;
+  assign step_base   = core_mode ? cfg_step_slow : cfg_step_fast;
+  assign reload_now  = stopped || cfg_step_dirty || run_first_after_start || recovery_pending;
+  assign reload_load = run_load && reload_now;
 
-  // the configured step wins for the first run after a start or a switch, and after it was written
-  assign step_next = (stopped || cfg_step_dirty) ? step_base : step_loop;
+  // the configured step wins for the first run after a start or a switch, after it was written,
+  // and after a recovery
+  assign step_next = (stopped || cfg_step_dirty || recovery_pending) ? step_base : step_loop;
+
+  // A run load in the cycle of a result comes first, so a reload in that cycle clears the count
+  // before the result is counted, and the recovery waits for the next run load.
+  assign lost_result   = fit_done && cfg_loop_enable && fit_lost_ref;
+  assign loop_recovery = lost_result && (lost_count == 2'd3) && !reload_load;
+
+  // lost reference results in a row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_count       <= '0;
+      recovery_pending <= 1'b0;
+    end else begin
+      if (!cfg_loop_enable || loop_recovery) begin
+        lost_count <= '0;
+      end else if (lost_result) begin
+        lost_count <= reload_load ? 2'd1 : lost_count + 2'd1;
+      end else if (fit_done || reload_load) begin
+        lost_count <= '0;
+      end
+
+      if (loop_recovery) begin
+        recovery_pending <= 1'b1;
+      end else if (run_load) begin
+        recovery_pending <= 1'b0;
+      end
+    end
+  end
 
   // stopped from the end of acquisition until the next run load
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,7 +174,7 @@ module track_loop (
     if (!rst_n) begin
       step_loop <= 24'h400000;
       integral  <= '0;
-    end else if (run_load && reload_now) begin
+    end else if (reload_load) begin
       step_loop <= step_base;
       integral  <= '0;
     end else if (commit) begin
