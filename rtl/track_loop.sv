@@ -2,9 +2,9 @@
 // configured step after four lost reference results in a row.
 // A result of run r moves the step only while run r+1 is the latest run loaded, so the step it
 // computes is offered for the start of run r+2 or not at all. A run load that reloads the
-// configured step also discards every result of the runs loaded before it. The mapper registers
-// step_next every cycle and starts a run with the value of the cycle before, so we keep the same
-// copy to report the step that each run used.
+// configured step also discards every result of the runs loaded before it. The mapper passes
+// step_next through two registers and starts a run with the value of two cycles before the run
+// load, so we keep the same two copies to report the step that each run used.
 module track_loop (
   input  logic               clk,
   input  logic               rst_n,
@@ -44,6 +44,7 @@ module track_loop (
   logic signed [31:0]  integral;
   logic                reload_at_load;
   logic                stopped;
+  logic [23:0]         step_sampled;
   logic [23:0]         step_seen;
   logic                recovery_pending;
   logic                reload_load;
@@ -88,10 +89,12 @@ module track_loop (
   // stopped from the end of acquisition until the next run load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stopped   <= 1'b1;
-      step_seen <= 24'h400000;
+      stopped      <= 1'b1;
+      step_sampled <= 24'h400000;
+      step_seen    <= 24'h400000;
     end else begin
-      step_seen <= step_next;
+      step_sampled <= step_next;
+      step_seen    <= step_sampled;
       if (!core_running) begin
         stopped <= 1'b1;
       end else if (run_load) begin
