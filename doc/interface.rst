@@ -308,10 +308,16 @@ The loop also recovers by itself when it has lost the reference peak. It counts 
 reference is lost while the loop is enabled. A result with the reference found, a disabled loop and
 every reload above clear the count. The fourth lost result in a row sets word 5 bit 31 of its
 record, clears the count, and makes the next run start a reload as above: the configured step of
-the mode in effect is loaded and I is cleared. A run start in the same cycle as that result's
-record does not count, and the reload is taken at the run start after it. A result whose record
-is dropped counts like any other. Without a reference peak at all, the loop so reloads the
-configured step after every fourth result.
+the mode in effect is loaded and I is cleared. A run start in the same cycle as that result does
+not count, and the reload is taken at the run start after it. A record dropped for a full FIFO
+counts like any other, while a fit abandoned because the next run closed first gives no result and
+leaves the count as it is. Disabling the loop does not cancel a reload already asked for. Without
+a reference peak at all, the loop so reloads the configured step after every fourth result.
+
+The mapper takes the step for a run two core cycles before the run starts, and word 4 reports the
+step so taken. So a corrected step, or a reload, that comes within two cycles of a run start
+reaches the mapper one run later. A result arrives some 280 cycles after its run closes, so this
+is seen only with runs of about that length.
 
 The gains must suit the run length. A step change of u moves the peak by P * u * 2^-22 slots over
 a run of P pulses, so one slot of error moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at
