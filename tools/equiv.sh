@@ -136,4 +136,24 @@ if [ "$status" -ne 0 ]; then
   echo "FAIL equivalence: $netlist against the RTL (exit $status, log $work_dir/run.log)"
   exit 1
 fi
+
+# compare points of the report, which must all be compared and none left open
+if ! python3 - "$work_dir/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+comparison = report["comparison"]
+counted = report["counted"]
+open_points = sum(design["compare_points"][kind]
+                  for design in report["designs"] for kind in ("open", "broken", "one_sided"))
+print(f"points: {comparison['compare_points_compared']} of {comparison['compare_points_comparable']} compared "
+      f"({counted['outputs_compared']} outputs, {counted['box_pins_compared']} macro pins), "
+      f"{open_points} open, {report['resources']['wall_s']:.0f} s")
+if (report["verdict"] != "EQUIVALENT" or open_points
+        or comparison["compare_points_compared"] != comparison["compare_points_comparable"]):
+    sys.exit(1)
+PY
+then
+  echo "FAIL equivalence: $netlist against the RTL (report $work_dir/report.json not a full pass)"
+  exit 1
+fi
 echo "PASS equivalence: $netlist against the RTL"
