@@ -85,8 +85,8 @@ package los_model_pkg;
     c.shift_tgt   = 4'd8;
     c.shift_ref   = 4'd8;
     c.loop_enable = 1'b0;
-    c.kp          = 4'd8;
-    c.ki          = 4'd12;
+    c.kp          = 4'd11;
+    c.ki          = 4'd15;
     c.setpoint    = '0;
     return c;
   endfunction
@@ -319,6 +319,8 @@ package los_model_pkg;
     logic [23:0] loop_step;
     longint      integ;
     longint      reload_serial;
+    int          lost_count;
+    bit          recovery_due;
 
     record_t      records[$];
     record_meta_t metas[$];
@@ -362,6 +364,8 @@ package los_model_pkg;
       loop_step = pend.step_fast;
       integ = 0;
       reload_serial = 0;
+      lost_count = 0;
+      recovery_due = 0;
       records.delete();
       metas.delete();
       dumps.delete();
@@ -390,6 +394,7 @@ package los_model_pkg;
       case (e.kind)
         EV_WRITE: begin
           config_write(pend, e.addr, e.data);
+          if (!pend.loop_enable) lost_count = 0;
           if ((e.addr == REG_STEP_FAST && mode == 0) || (e.addr == REG_STEP_SLOW && mode == 1))
             step_dirty = 1;
         end
@@ -452,13 +457,15 @@ package los_model_pkg;
       act.shift_ref = pend.shift_ref;
       run_serial++;
       if (!first) run_index = (run_index + 1) & 16'hFFFF;
-      if (first || step_dirty) begin
+      if (first || step_dirty || recovery_due) begin
         base_step = cfg_step(mode);
         loop_step = base_step;
         integ = 0;
         reload_serial = run_serial;
+        lost_count = 0;
       end
       step_dirty = 0;
+      recovery_due = 0;
       step = first ? base_step : loop_step;
       frame = 0;
       points = 0;
@@ -577,11 +584,28 @@ package los_model_pkg;
       ref_pos = pos[1];
     endfunction
 
+    // The result of a run reaches the loop during the next run, after that run's start, so a
+    // recovery asked for here is taken at the start of the run after next. The record of the run
+    // is the last one queued.
     function void loop_update(longint serial, bit ref_valid, logic [26:0] ref_pos);
       longint e;
       longint u;
       longint next;
-      if (serial < reload_serial || !pend.loop_enable || !ref_valid) return;
+      if (!pend.loop_enable) begin
+        lost_count = 0;
+        return;
+      end
+      if (!ref_valid) begin
+        lost_count++;
+        if (lost_count == 4) begin
+          lost_count = 0;
+          recovery_due = 1;
+          records[$][5][31] = 1'b1;
+        end
+        return;
+      end
+      lost_count = 0;
+      if (serial < reload_serial) return;
       e = longint'(ref_pos) - longint'(pend.setpoint);
       integ = sat32(integ + (e >>> pend.ki));
       u = (e >>> pend.kp) + integ;
@@ -676,6 +700,7 @@ package los_model_pkg;
             if (stopping) begin
               running = 0;
               stopping = 0;
+              loop_update(done_serial, ref_valid, ref_pos);
               return;
             end
             begin_run(0);
@@ -780,8 +805,8 @@ package los_model_pkg;
     endfunction
 
     function string summary();
-      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d",
-        mode, running, waiting, stopping, run_serial, phase, frame, step, loop_step, integ, reload_serial, base_step,
+      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d lost=%0d due=%0d base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d",
+        mode, running, waiting, stopping, run_serial, phase, frame, step, loop_step, integ, reload_serial, lost_count, recovery_due, base_step,
         last == null ? 0 : last.content_hash, records.size(), dumps.size(), inflight.size(), step_dirty, pend, act, cur_hash,
         prev_track_valid, prev_track_slot[0], prev_track_slot[1]);
     endfunction
@@ -795,6 +820,7 @@ package los_model_pkg;
       h = mix(h, run_serial - reload_serial);
       h = mix(h, loop_step);
       h = mix(h, integ);
+      h = mix(h, {lost_count, recovery_due});
       h = mix(h, base_step);
       h = mix(h, last == null ? 0 : last.content_hash);
       foreach (records[i]) h = mix(mix(mix(h, records[i][1]), records[i][2]), records[i][5] ^ records[i][0]);
@@ -1139,7 +1165,7 @@ package los_model_pkg;
       value[REG_WEIGHT_TGT] = 32'h01000100;
       value[REG_WEIGHT_REF] = 32'h01000100;
       value[REG_SHIFT] = 32'h00000808;
-      value[REG_LOOP] = 32'h000C0800;
+      value[REG_LOOP] = 32'h000F0B00;
       value[REG_SETPOINT] = 0;
       refused = 0;
       bad_packets = 0;
