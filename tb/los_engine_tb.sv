@@ -1144,6 +1144,8 @@ module los_engine_tb;
     stop_and_dump();
     test_loop_reset_length();
     test_loop_reset_gains();
+    test_loop_runaway();
+    test_loop_recovery_cases();
   endtask
 
   // signed distance of a position from the set point in slots, the short way round the window
@@ -1158,12 +1160,17 @@ module los_engine_tb;
 
   // The reference peak is parked far from the set point until the first record pins down the
   // core's phase, and is then placed in the core's own slot numbers, so that from there on only a
-  // step correction moves it. The caller sets true_step to the configured step.
-  task automatic loop_start_off_setpoint(int setpoint, output int placed_run, output int first);
-    true_length = 2048;
+  // step correction moves it. The caller sets true_step to the configured step. The loop is
+  // enabled only then, by writing loop_value, because a found result of the parked peak would
+  // move the step by hundreds of slots a run.
+  task automatic loop_start_off_setpoint(int setpoint, int length, logic [31:0] loop_value, output int placed_run,
+                                         output int first);
+    data_mode = DATA_TRUE;
+    true_length = length;
     true_phase = 0;
-    peak_ref = setpoint + 1024.0;
-    peak_tgt = setpoint + 1324.0;
+    peak_ref = setpoint + length / 2;
+    peak_tgt = setpoint + length / 2 + 300;
+    acquisition_first = matched_records.size();
     command(CMD_START);
     wait_records(1);
     if (cands.cands.size() > 1) wait_records(1);
@@ -1176,6 +1183,8 @@ module los_engine_tb;
     peak_tgt = setpoint + 301.3;
     placed_run = cands.cands[0].run_index;
     first = matched_records.size();
+    loop_write(REG_LOOP, loop_value);
+    if (cands.cands[0].run_index != placed_run) fail("the loop was enabled after the run in which the peak moved");
   endtask
 
   // Settled means that the last `settled` of `runs` consecutive records from run `from` on have
@@ -1217,10 +1226,10 @@ module los_engine_tb;
     // width. At a step of exactly 1 they all land at one fraction, and a small correction then
     // moves the reading by a whole slot at once.
     configure(11, 16, 24'h400080, 24'h400080);
-    write_reg(REG_LOOP, 32'h000F0B01);
+    write_reg(REG_LOOP, 32'h000F0B00);
     write_reg(REG_SETPOINT, setpoint << 16);
     true_step = 64'h400080;
-    loop_start_off_setpoint(setpoint, placed_run, first);
+    loop_start_off_setpoint(setpoint, 2048, 32'h000F0B01, placed_run, first);
 
     // STOP lets the run in progress finish, so it goes out during the last run checked
     wait_records(runs, longint'(runs + 1) * 17000);
@@ -1233,6 +1242,7 @@ module los_engine_tb;
   // The same start at the reset gains, window and frame count: LOOP is read and written back
   // with the enable bit set, and no gain is written.
   task automatic test_loop_reset_gains();
+    logic [31:0] loop_value;
     int setpoint;
     int placed_run;
     int first;
@@ -1243,18 +1253,312 @@ module los_engine_tb;
     wait_ready();
     read_reg(REG_LOOP);
     wait_reads();
-    write_reg(REG_LOOP, last_read | 32'h1);
+    loop_value = last_read | 32'h1;
     write_reg(REG_SETPOINT, setpoint << 16);
 
     // the step of the run above, for the same reason
     write_reg(REG_STEP_FAST, 24'h400080);
     true_step = 64'h400080;
-    loop_start_off_setpoint(setpoint, placed_run, first);
+    loop_start_off_setpoint(setpoint, 2048, loop_value, placed_run, first);
     wait_records(runs, longint'(runs + 1) * 17000);
     command(CMD_STOP);
     wait_stopped();
     drain_records();
     check_settled(first, placed_run + 1, runs, 4, setpoint, 2048);
+  endtask
+
+  // index in matched_records of the record of a run since the last START or switch, or -1
+  int acquisition_first = 0;
+
+  function automatic int record_of(int run);
+    for (int i = matched_records.size() - 1; i >= acquisition_first; i--)
+      if (int'(matched_records[i][0][15:0]) == run) return i;
+    return -1;
+  endfunction
+
+  function automatic logic [23:0] step_of(int run);
+    int i;
+    i = record_of(run);
+    if (i < 0) begin
+      fail($sformatf("no record of run %0d", run));
+      return '0;
+    end
+    return matched_records[i][4][23:0];
+  endfunction
+
+  function automatic bit recovery_of(int run);
+    int i;
+    i = record_of(run);
+    if (i < 0) begin
+      fail($sformatf("no record of run %0d", run));
+      return 1'b0;
+    end
+    return matched_records[i][5][31];
+  endfunction
+
+  function automatic bit lost_of(int run);
+    int i;
+    i = record_of(run);
+    if (i < 0) begin
+      fail($sformatf("no record of run %0d", run));
+      return 1'b0;
+    end
+    return matched_records[i][0][27];
+  endfunction
+
+  task automatic wait_run_record(int run, longint limit = 60000);
+    longint start;
+    start = core_cycle;
+    while (matched_records.size() == 0 || int'(matched_records[$][0][15:0]) < run) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("no record of run %0d", run));
+        break;
+      end
+    end
+  endtask
+
+  // The model gives a result to the loop at the run boundary, the design some hundred cycles
+  // later. A loop register is therefore written only after the last record has arrived and well
+  // ahead of the next boundary, so that both see the same value at every result.
+  task automatic loop_write(int addr, logic [31:0] data);
+    bit busy;
+    do begin
+      busy = cands.cycles_to_boundary(400) < 400 || dut_records.size() > 0;
+      foreach (cands.cands[i]) if (cands.cands[i].records.size() > 0) busy = 1'b1;
+      if (busy) wait_core(8);
+    end while (busy);
+    write_reg(addr, data);
+  endtask
+
+  // records of runs first to last: the reference is lost in each, and the recovery flag is set
+  // on every fourth from the first
+  task automatic check_lost_runs(int first, int last, int flag_from);
+    for (int run = first; run <= last; run++) begin
+      int i;
+      i = record_of(run);
+      if (i < 0) fail($sformatf("no record of run %0d", run));
+      else begin
+        record_t r;
+        r = matched_records[i];
+        note($sformatf("loop run %0d: reference %h, step %h, lost %0d, recovery %0d", run, r[2], r[4][23:0], r[0][27],
+                       r[5][31]));
+        if (!r[0][27]) fail($sformatf("reference of run %0d found while the peak moves 4 slots a run", run));
+        if (r[5][31] != (run >= flag_from && (run - flag_from) % 4 == 0))
+          fail($sformatf("recovery flag of run %0d is %0d", run, r[5][31]));
+      end
+    end
+  endtask
+
+  // At 16 frames of 128 slots (2,049 pulses) KP 4 and KI 8 make the same loop per run as KP 8
+  // and KI 12 at the reset run, which is far too much gain, and KP 7 and KI 11 the same as the
+  // reset gains at the reset run. The peak runs away at the high gains. Once the first result
+  // is lost the suitable gains are written back, and the loop must recover with no step write,
+  // restart or switch. A wrong configured step is written next, first within the loop's
+  // capture range and then far outside it.
+  task automatic test_loop_runaway();
+    int setpoint;
+    int placed_run;
+    int first;
+    int flagged;
+    int written;
+    int runs;
+    setpoint = 50;
+    runs = 56;
+
+    // 1 - 2^-11 spreads the pulses of a slot across its width, as 1 + 2^-15 does at 2,048 slots,
+    // and keeps the run just above 1,024 cycles
+    configure(7, 16, 24'h3FF800, 24'h3FF800);
+    write_reg(REG_LOOP, 32'h00080400);
+    write_reg(REG_SETPOINT, setpoint << 16);
+    true_step = 64'h3FF800;
+    loop_start_off_setpoint(setpoint, 128, 32'h00080401, placed_run, first);
+    for (int i = 0; !(matched_records[$][0][27] && int'(matched_records[$][0][15:0]) > placed_run); i++) begin
+      if (i == 8) begin
+        fail("the peak does not run away at KP 4 and KI 8");
+        break;
+      end
+      wait_records(1);
+    end
+    note($sformatf("loop runs away: run %0d lost", matched_records[$][0][15:0]));
+    loop_write(REG_LOOP, 32'h000B0701);
+
+    // the recovery reloads the configured step at the run after next
+    flagged = -1;
+    wait_run_record(placed_run + runs, longint'(runs + 2) * 1400);
+    for (int run = placed_run + 1; run <= placed_run + runs && flagged < 0; run++)
+      if (recovery_of(run)) flagged = run;
+    if (flagged < 0) fail("no recovery flag after the peak ran away");
+    for (int run = flagged - 3; run <= flagged; run++)
+      if (!lost_of(run)) fail($sformatf("recovery flag on run %0d after a found result in run %0d", flagged, run));
+    if (step_of(flagged + 2) != 24'h3FF800)
+      fail($sformatf("run %0d after the recovery of run %0d has step %h", flagged + 2, flagged, step_of(flagged + 2)));
+    check_settled(first, placed_run + 1, runs, 4, setpoint, 128);
+
+    // within the capture range: a step 0x400 too high moves the peak half a slot a run
+    loop_write(REG_STEP_FAST, 24'h3FFC00);
+    written = cands.cands[0].run_index + 1;
+    runs = 40;
+    wait_run_record(written + runs, longint'(runs + 2) * 1400);
+    if (step_of(written) != 24'h3FFC00)
+      fail($sformatf("run %0d has step %h after the step write", written, step_of(written)));
+    check_settled(acquisition_first, written, runs, 4, setpoint, 128);
+
+    // Outside it: at 0x2000 too high the peak moves 4 slots a run, every result is lost and the
+    // written step is reloaded after every fourth, until the right step is written.
+    loop_write(REG_STEP_FAST, 24'h401800);
+    written = cands.cands[0].run_index + 1;
+    wait_run_record(written + 12, 14 * 1400);
+    check_lost_runs(written, written + 12, written + 3);
+    loop_write(REG_STEP_FAST, 24'h3FF800);
+    written = cands.cands[0].run_index + 1;
+    wait_run_record(written + 7, 9 * 1400);
+    for (int run = written; run <= written + 7; run++)
+      note($sformatf("loop run %0d: reference %0.3f slots from the set point, step %h, lost %0d, recovery %0d", run,
+                     slots_from(matched_records[record_of(run)][2][26:0], 27'(setpoint << 16), 128), step_of(run),
+                     lost_of(run), recovery_of(run)));
+    if (step_of(written) != 24'h3FF800)
+      fail($sformatf("run %0d has step %h after the step write", written, step_of(written)));
+    if (lost_of(written) && lost_of(written + 1)) fail("the peak stays lost after the right step was written");
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
+  // the reference peak, placed in the core's own slots, moves 5 slots at the start of each of
+  // the next runs, so that each of their results is lost
+  bit peak_moved = 1'b0;
+
+  task automatic lose_runs(int n);
+    for (int i = 0; i < n; i++) begin
+      wait_run_start();
+      peak_moved = !peak_moved;
+      peak_ref = peak_moved ? peak_ref + 5.0 : peak_ref - 5.0;
+    end
+  endtask
+
+  // Requests that meet the recovery. The reference peak sits in the core's own slots, half a slot
+  // above the set point or 5.5 after an odd number of moves, so the loop's correction shows in
+  // the step and a reload shows as the configured step.
+  task automatic test_loop_recovery_cases();
+    int run;
+    configure(7, 16, 24'h3FF800, 24'h3FFF00);
+    write_reg(REG_LOOP, 32'h000B0701);
+    write_reg(REG_SETPOINT, 100 << 16);
+    data_mode = DATA_PEAK;
+    peak_noise = 6;
+    peak_ref = 100.5;
+    peak_tgt = 60.2;
+    peak_moved = 1'b0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(3);
+
+    // a found result between lost ones clears the count
+    lose_runs(3);
+    run = cands.cands[0].run_index;
+    wait_run_start();
+    lose_runs(4);
+    wait_run_record(run + 7);
+    for (int r = run - 2; r <= run + 4; r++) if (recovery_of(r)) fail($sformatf("recovery flag on run %0d", r));
+    if (!recovery_of(run + 5)) fail($sformatf("no recovery flag on run %0d, the fourth lost after a found one", run + 5));
+    if (step_of(run + 7) != 24'h3FF800 || step_of(run + 6) == 24'h3FF800)
+      fail($sformatf("runs %0d and %0d after the recovery have steps %h and %h", run + 6, run + 7, step_of(run + 6),
+                     step_of(run + 7)));
+    wait_records(2);
+
+    // the loop disabled over one lost result clears the count
+    run = cands.cands[0].run_index + 1;
+    for (int i = 0; i < 8; i++) begin
+      lose_runs(1);
+      wait_records(1);
+      if (i == 3) loop_write(REG_LOOP, 32'h000B0700);
+      if (i == 4) loop_write(REG_LOOP, 32'h000B0701);
+    end
+    wait_run_record(run + 7);
+    for (int r = run; r < run + 7; r++) if (recovery_of(r)) fail($sformatf("recovery flag on run %0d", r));
+    if (!recovery_of(run + 7))
+      fail($sformatf("no recovery flag on run %0d, the fourth lost after the loop was enabled again", run + 7));
+    wait_records(3);
+
+    // The host stops reading, so the result FIFO takes two records and drops the rest, among them
+    // the fourth lost result's. It still counts.
+    drops_allowed = 1'b1;
+    out_ready_percent = 0;
+    run = cands.cands[0].run_index + 1;
+    lose_runs(4);
+    wait_run_start(2);
+    out_ready_percent = 100;
+    wait_run_record(run + 5);
+    drops_allowed = 1'b0;
+    if (record_of(run + 3) >= 0) fail($sformatf("record of run %0d was not dropped", run + 3));
+    if (step_of(run + 5) != 24'h3FF800 || step_of(run + 4) == 24'h3FF800)
+      fail($sformatf("runs %0d and %0d after the dropped recovery have steps %h and %h", run + 4, run + 5,
+                     step_of(run + 4), step_of(run + 5)));
+    wait_records(2);
+
+    // a step write and the recovery at one run start give one reload
+    run = cands.cands[0].run_index + 1;
+    lose_runs(4);
+    wait_run_record(run + 3);
+    if (!recovery_of(run + 3)) fail($sformatf("no recovery flag on run %0d", run + 3));
+    loop_write(REG_STEP_FAST, 24'h3FF900);
+    wait_run_record(run + 6);
+    if (step_of(run + 5) != 24'h3FF900 || step_of(run + 6) != 24'h3FF900)
+      fail($sformatf("runs %0d and %0d after the step write have steps %h and %h", run + 5, run + 6, step_of(run + 5),
+                     step_of(run + 6)));
+    wait_run_record(run + 7);
+    if (step_of(run + 7) == 24'h3FF900)
+      fail($sformatf("run %0d has the configured step again, so the correction of run %0d was lost to a second reload",
+                     run + 7, run + 5));
+
+    // a step write between lost results clears the count
+    run = cands.cands[0].run_index + 1;
+    for (int i = 0; i < 6; i++) begin
+      lose_runs(1);
+      wait_records(1);
+      if (i == 2) loop_write(REG_STEP_FAST, 24'h3FF800);
+    end
+    wait_run_record(run + 5);
+    for (int r = run; r < run + 5; r++) if (recovery_of(r)) fail($sformatf("recovery flag on run %0d", r));
+    if (!recovery_of(run + 5)) fail($sformatf("no recovery flag on run %0d, the fourth lost after the step write", run + 5));
+    wait_records(2);
+
+    // the fourth lost result is the last run's before STOP, and START takes its reload
+    run = cands.cands[0].run_index + 1;
+    lose_runs(4);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    if (!recovery_of(run + 3)) fail($sformatf("no recovery flag on run %0d, the last before STOP", run + 3));
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(3);
+
+    // START clears a count of three, so the lost result of run 0 is the first of a new count
+    run = cands.cands[0].run_index + 1;
+    lose_runs(3);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(3);
+    if (recovery_of(0)) fail("recovery flag on run 0, so START did not clear the count");
+
+    // a switch and the recovery at one run start
+    run = cands.cands[0].run_index + 1;
+    lose_runs(4);
+    wait_run_record(run + 3);
+    if (!recovery_of(run + 3)) fail($sformatf("no recovery flag on run %0d", run + 3));
+    wait_clear_of_boundary(150);
+    acquisition_first = matched_records.size();
+    select_mode(1);
+    wait_records(3);
+    if (step_of(0) != 24'h3FFF00) fail($sformatf("run 0 after the switch has step %h", step_of(0)));
+    stop_and_dump();
+    select_mode(0);
+    data_mode = DATA_TRUE;
   endtask
 
   task automatic wait_output_mid_packet(int lo, int hi, logic [3:0] kind);
@@ -1681,7 +1985,7 @@ module los_engine_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) model_trace = 1'b1;
-    if (test_name == "loop") watchdog_ns = 12.0e6;
+    if (test_name == "loop") watchdog_ns = 16.0e6;
     rng = rng ^ (64'h9E3779B97F4A7C15 * (seed + 1));
     model_selftest();
     fork
