@@ -289,14 +289,19 @@ Tracking loop
 When enabled, the loop corrects the step from the reference position. For a result that is not lost
 on the reference channel::
 
-    e      = Pref - SETPOINT                        (signed, Q.16)
-    I      = I + (e >>> KI)                          (signed 32-bit, saturating)
-    u      = (e >>> KP) + I
+    d      = Pref - SETPOINT                        (signed, Q.16)
+    e      = d taken the short way round the window, in [-L/2, L/2) slots
+    I      = I + ((256 * e) >>> KI)                 (signed 32-bit, saturating, 1/256 step units)
+    u      = (e >>> KP) + (I >>> 8)
     step   = min(max(base - u, 0x300000), 0x500000)
 
-where base is the configured step of the mode in effect. A lost reference result, or a disabled loop,
-leaves I and the step unchanged. The corrected step takes effect at the start of the second run after
-the run measured.
+where base is the configured step of the mode in effect and L is the window length in effect when
+the result arrives (the run after the one measured, so a result that meets a change of WINDOW is
+taken round the new window). Taken round the window, e is the low 16 + log2(L) bits of d read as a
+signed number, so a peak at slot 2,047.9 is 0.1 slot below a SETPOINT of 0 in a window of 2,048.
+SETPOINT must be below L. I keeps eight bits below the step's LSB, so that an error of a fraction
+of a slot still moves it. A lost reference result, or a disabled loop, leaves I and the step
+unchanged. The corrected step takes effect at the start of the second run after the run measured.
 
 The configured step of the mode in effect is loaded, I is cleared and any correction still in
 progress is discarded, at the first run after START, after a mode switch, and at the first run
@@ -306,26 +311,38 @@ correction from run k applies at run k+2 or not at all.
 
 The loop also recovers by itself when it has lost the reference peak. It counts the results whose
 reference is lost while the loop is enabled. A result with the reference found, a disabled loop and
-every reload above clear the count. The fourth lost result in a row sets word 5 bit 31 of its
-record, clears the count, and makes the next run start a reload as above: the configured step of
-the mode in effect is loaded and I is cleared. A run start in the same cycle as that result does
-not count, and the reload is taken at the run start after it. A record dropped for a full FIFO
-counts like any other, while a fit abandoned because the next run closed first gives no result and
-leaves the count as it is. Disabling the loop does not cancel a reload already asked for. Without
-a reference peak at all, the loop so reloads the configured step after every fourth result.
+every reload clear the count. The fourth lost result in a row sets word 5 bit 31 of its record,
+clears the count, and makes the next run start a reload. That reload goes back to the last step
+that kept the peak: the step of the run of the latest result whose reference was found since the
+last reload (its word 4), with I set to 256 * (base - that step), so that the loop goes on from
+it. Where no reference was found since the last reload, the configured step of the mode in effect
+is loaded and I is cleared. Either way results of the runs loaded before it no longer update the
+loop, as for the other reloads. So a loss of signal leaves the tracked step in place, a loop that
+ran away returns to its last good step and, four lost results later, to the configured step, and
+with no reference peak at all the configured step is loaded after every fourth result.
+
+A run start in the same cycle as the fourth lost result does not count, and the reload is taken at
+the run start after it. A record dropped for a full FIFO counts like any other and loses its flag
+with it, so the host then sees the recovery only in word 4 of a later record. A fit abandoned
+because the next run closed first gives no result and leaves the count as it is. Disabling the
+loop does not cancel a reload already asked for. LOOP and SETPOINT act on the results that arrive
+after the write reaches the core, not at a run boundary, and a disabled loop clears the count from
+then on.
 
 The mapper takes the step for a run two core cycles before the run starts, and word 4 reports the
 step so taken. So a corrected step, or a reload, that comes within two cycles of a run start
 reaches the mapper one run later. A result arrives some 280 cycles after its run closes, so this
 is seen only with runs of about that length.
 
-The gains must suit the run length. A step change of u moves the peak by P * u * 2^-22 slots over
-a run of P pulses, so one slot of error moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at
-or below 0.25 and P * 2^-(6+KI) at or below 1/64. A move of more than one slot a run (h = 1) loses
-the next result, and lost results hold the loop until the recovery reloads the configured step.
-The reset gains (KP 11, KI 15) keep the rule for runs of up to 32,768 pulses, which is the reset
-run of 16 frames of 2,048 slots. Shorter runs can use higher gains, such as KP 8 and KI 12 up to
-4,096 pulses.
+The gains must suit the run length. A run of N frames of L slots at step s has P = N * L / s
+pulses. A step change of u moves the peak by P * u * 2^-22 slots over the run, so one slot of error
+moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at or below 0.25 and P * 2^-(6+KI) at or
+below 1/64. A move of more than one slot a run (h = 1) loses the next result, and lost results hold
+the loop until the recovery reloads a step. The reset gains (KP 11, KI 15) keep the rule for runs
+of up to 32,768 pulses, which is the reset run of 16 frames of 2,048 slots at a step of 1 or more.
+Below a step of 1 that run is longer (43,690 pulses at 0.75), and the rule then needs KP 12 and
+fewer frames, because KI cannot exceed 15. The reset gains are still stable there, though outside
+the rule. Shorter runs can use higher gains, such as KP 8 and KI 12 up to 4,096 pulses.
 
 Minimum run length
 ~~~~~~~~~~~~~~~~~~
@@ -586,8 +603,11 @@ Requests that meet
    * - a configured step written while the loop is correcting
      - the written step wins from the next run boundary
    * - a loop recovery and a reload by START, a switch or a step write at one run start
-     - one reload of the configured step; word 5 bit 31 was already set in the record that asked
+     - one reload, of the configured step; word 5 bit 31 was already set in the record that asked
        for the recovery
+   * - the fourth lost result in the same cycle as a run start that is itself a reload
+     - the reload comes first, so that result counts as the first lost one after it and its word 5
+       bit 31 is clear
    * - a SELECT during a dump
      - the switch waits until the dump packet has been written into the FIFO
    * - a reset during a dump

@@ -279,12 +279,20 @@ n+2. A lost reference result leaves the integrator and the step unchanged, so th
 
 Holding is right for a single lost result, but a loop that has run the peak away holds a wrong step
 for good, since every later result is lost too. So the loop counts lost reference results in a
-row, and at the fourth it asks for a reload of the configured step at the next run start, with the
-integrator cleared, as if the step had been written. The record of that fourth result carries a
-flag (word 5 bit 31), so the host sees each recovery. Four keeps one or two lost results, such as
-the first after START or a run hit by a burst of noise, from throwing away a good integrator. The
-fourth lost run's result arrives during the run after it, so the configured step is back five runs
-after the first lost run.
+row, and at the fourth it asks for a reload at the next run start. The reload goes back to the
+step of the last run whose reference was found, with the integrator set to match, or to the
+configured step where none was found since the last reload. A loss of signal so keeps the tracked
+step, which can lie well away from the configured one after a long drift, and a runaway falls back
+first to its last good step and then to the configured one. The record of that fourth result
+carries a flag (word 5 bit 31), so the host sees each recovery. Four keeps one or two lost results,
+such as the first after START or a run hit by a burst of noise, from throwing away a good
+integrator. The fourth lost run's result arrives during the run after it, so the reloaded step is
+in effect five runs after the first lost run.
+
+The error is taken the short way round the window, so that a set point near slot 0 works, and the
+integrator keeps eight fraction bits, so that an error under one step LSB per run still moves it.
+Without them the loop ran away from a peak just below a set point of 0, and stood up to half a slot
+off the set point (Design review, Review of later changes).
 
 The reset gains KP 11 and KI 15 follow from the gain rule in the Interface at the reset run length
 of 32,768 pulses: g = 32,768 x 2^-17 = 0.25 slot a run for a slot of error, and
