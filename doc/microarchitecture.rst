@@ -237,12 +237,29 @@ result; the run that closed is fitted). track_loop gives ``step_next`` to the ma
 ``load_index`` and ``load_step`` (index and step of the latest run loaded) to peak_fit, which keeps
 them with the run's bank and returns them with the result.
 
+track_loop works on a found reference result in three register stages. The cycle after
+``fit_done`` holds the error, the low 16 + ``act_window_log2`` bits of Pref - SETPOINT sign-extended
+to 27 bits, with the window of the ``fit_done`` cycle. The next holds the proportional term and the
+new integral, a 36-bit sum of the integral and the 35-bit scaled error saturated to 32 bits. The
+step is then formed, clamped and written with the integral at the next edge when the result is on
+time, so ``step_next`` shows the correction three cycles after ``fit_done``.
+
 track_loop also counts the lost reference results in a row while the loop is enabled. A found
 result, a disabled loop and every reload clear the count. With the fourth, track_loop raises
 ``loop_recovery`` to result_path in the cycle of ``fit_done``, clears the count and sets a pending
-flag. The flag selects the configured step for ``step_next`` and makes the next run load a reload,
-as a step write does. A run load in the cycle of ``fit_done`` comes first, so it does not take the
-reload, and when it is itself a reload it clears the count before that result is counted.
+flag. The flag makes the next run load a reload, as a step write does, and selects the step for
+``step_next`` that the reload will load. A run load in the cycle of ``fit_done`` comes first, so it
+does not take the reload, and when it is itself a reload it clears the count before that result is
+counted.
+
+For the recovery track_loop keeps ``fit_step`` of the latest found result whose run was loaded at
+or after the last reload, with a valid bit that every reload clears. Whether the run came after the
+reload follows from ``fit_run_index`` against the latest index and a count of the runs loaded since
+the reload (saturating at 3), because a result arrives while its run or one of the next two is the
+latest. A result of the latest run itself counts only after a stop. A recovery alone loads the kept
+step and sets the integral to 256 times the configured step minus it. Without a kept step, or with
+START, a switch or a step write at the same run load, it loads the configured step and clears the
+integral.
 
 result_path and the FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~
