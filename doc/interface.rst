@@ -232,7 +232,7 @@ numbers, the range is signed Q12.16.
    * - 5
      - 31
      - loop recovery: this result was the fourth lost reference result in a row with the loop
-       enabled, and the configured step is loaded at the next run start
+       enabled, and the loop reloads a step at the next run start (see Tracking loop)
    * - 5
      - 19:0
      - points taken in the run per channel (pulses of the run)
@@ -315,7 +315,9 @@ every reload clear the count. The fourth lost result in a row sets word 5 bit 31
 clears the count, and makes the next run start a reload. That reload goes back to the last step
 that kept the peak: the step of the run of the latest result whose reference was found since the
 last reload (its word 4), with I set to 256 * (base - that step), so that the loop goes on from
-it. Where no reference was found since the last reload, the configured step of the mode in effect
+it. Since the last reload means that the result's run was loaded at or after that reload, so a
+late result of a run from before it does not count, and a found result counts whether the loop
+is enabled or not. Where no reference was found since the last reload, the configured step of the mode in effect
 is loaded and I is cleared. Either way results of the runs loaded before it no longer update the
 loop, as for the other reloads. So a loss of signal leaves the tracked step in place, a loop that
 ran away returns to its last good step and, four lost results later, to the configured step, and
