@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Clock switch check on the routed netlist with the routed delays of one corner
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+
+corner=${CORNER:-}
+case "$corner" in
+  ss) values=MAXIMUM ;;
+  ff) values=MINIMUM ;;
+  *) echo "FAIL clock_switch_sdf: CORNER must be ss or ff, not '$corner'"; exit 1 ;;
+esac
+if [ -z "${SIM_TIMED:-}" ] || [ -z "${SIM_TIMED_FAULTS:-}" ]; then
+  echo "FAIL clock_switch_sdf $corner: SIM_TIMED and SIM_TIMED_FAULTS must name the simulator and its fault reports"
+  exit 1
+fi
+netlist=${NETLIST:-build/flow/final/los_engine.v}
+sdf=${SDF:-}
+out=${OUT_DIR:-build/tests/clock_switch_sdf}/$corner
+models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+for input in "$netlist" "$sdf"; do
+  if [ ! -r "$input" ]; then
+    echo "FAIL clock_switch_sdf $corner: input '$input' missing"
+    exit 1
+  fi
+done
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# The first stage of every synchronizer takes data from another clock by design. Its timing checks
+# are dropped, because the cell model would turn each such crossing into an unknown that the real
+# flop resolves. Every other cell keeps its checks.
+awk '
+  /^ \(CELL$/ { synchronizer = 0 }
+  /^  \(INSTANCE .*_sync\\\.stage1_q/ { synchronizer = 1 }
+  synchronizer && /^  \(TIMINGCHECK$/ { skipping = 1; dropped++; next }
+  skipping { if ($0 ~ /^  \)$/) skipping = 0; next }
+  { print }
+  END { print dropped + 0 > "/dev/stderr" }' "$sdf" > "$out/design.sdf" 2> "$out/dropped.txt"
+dropped=$(cat "$out/dropped.txt")
+if [ "$dropped" -lt 1 ]; then
+  echo "FAIL clock_switch_sdf $corner: no synchronizer found in $sdf"
+  exit 1
+fi
+
+{
+  echo "+define+UNIT_DELAY="
+  echo "-v $models/primitives.v"
+  echo "-v $models/sky130_fd_sc_hd.v"
+  realpath "$netlist"
+  echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo "$root/tests/clock_switch_check.sv"
+  echo "$root/tests/clock_switch_sdf/sdf_annotate.sv"
+} > "$out/files.f"
+
+# the simulation runs in the output folder, where the annotation log is written
+rm -f "$out/sdf_annotate.log"
+start=$(date +%s)
+status=0
+(cd "$out" && $SIM_TIMED -f files.f +sdf_file=design.sdf +sdf_values=$values > sim.log 2>&1) || status=$?
+seconds=$(( $(date +%s) - start ))
+
+summary='^clock switch check|^CLOCK SWITCH CHECK (PASS|FAIL: ([0-9]+ faults|time-out|stopped))'
+grep -E '^CLOCK SWITCH CHECK FAIL' "$out/sim.log" | grep -v -E "$summary" | head -5 || true
+grep -E "$summary" "$out/sim.log" || true
+faults=$(grep -c -E "$SIM_TIMED_FAULTS" "$out/sim.log" || true)
+grep -E "$SIM_TIMED_FAULTS" "$out/sim.log" | head -5 || true
+echo "clock_switch_sdf $corner: $values values of $sdf, timing checks of $dropped synchronizer stages dropped," \
+  "$faults timing or annotation faults, $seconds s"
+if [ "$status" -ne 0 ] || [ "$faults" -ne 0 ] || [ ! -s "$out/sdf_annotate.log" ] ||
+   ! grep -q 'CLOCK SWITCH CHECK PASS' "$out/sim.log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$out/sim.log"; then
+  echo "FAIL clock_switch_sdf $corner (exit $status, log $out/sim.log)"
+  exit 1
+fi
+echo "PASS clock_switch_sdf $corner"
