@@ -22,3 +22,9 @@ SIM4 := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed
 # $(call layout_check,SCRIPT): an own Tcl check on a DEF, its report on standard output
 CHECK_THREADS := 4
 layout_check = laypnr -threads $(CHECK_THREADS) -no_splash -exit $(1)
+
+# timed simulation of a netlist on one simulation thread, with the routed delays annotated by
+# $sdf_annotate onto the kit's cell models and their specify blocks
+SIM_TIMED := poppy sim --threads 1 --build-threads $(SIM_THREADS) --seed 1
+# its reports of a failed timing check or of delays that it could not annotate
+SIM_TIMED_FAULTS := timing check .* failed|entries were not applied|cannot read the SDF
