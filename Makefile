@@ -205,11 +205,17 @@ early: $(FLOW_DIR)/place/$(DESIGN).odb
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQUIV_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v
+EQUIV_DIR ?= $(FLOW_DIR)/equiv
 EQUIV_HOLD := scan_en=0
 EQUIV_REMOVE := scan_out
-.PHONY: equivalence
+.PHONY: equivalence equivalence-routed
 equivalence:
-	$(call equivalence,$(DESIGN_JSON),$(EQUIV_NETLIST),$(FLOW_DIR)/lib,$(FLOW_DIR)/equiv,$(EQUIV_HOLD),$(EQUIV_REMOVE))
+	$(call equivalence,$(DESIGN_JSON),$(EQUIV_NETLIST),$(FLOW_DIR)/lib,$(EQUIV_DIR),$(EQUIV_HOLD),$(EQUIV_REMOVE))
+
+# the same on the routed netlist, for sign-off
+EQUIV_ROUTED_DIR ?= $(FLOW_DIR)/equiv_routed
+equivalence-routed:
+	$(call equivalence,$(DESIGN_JSON),$(FLOW_DIR)/final/$(DESIGN).v,$(FLOW_DIR)/lib,$(EQUIV_ROUTED_DIR),$(EQUIV_HOLD),$(EQUIV_REMOVE))
 
 # own checks and tests, on the final results unless told otherwise
 TEST_DIR ?= build/tests
@@ -251,6 +257,18 @@ test-x-after-reset:
 test-clock-switch:
 	CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
 
+# the same check on the routed netlist with the hand-off delays of each corner
+CLOCK_SWITCH_SDF_CORNERS ?= ss ff
+CLOCK_SWITCH_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
+CLOCK_SWITCH_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
+.PHONY: test-clock-switch-sdf
+test-clock-switch-sdf:
+	@failed=0; \
+	$(foreach corner,$(CLOCK_SWITCH_SDF_CORNERS),CORNER=$(corner) SDF=$(CLOCK_SWITCH_SDF_$(corner)) \
+	  NETLIST=$(SIM_NETLIST) SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" \
+	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;) \
+	exit $$failed
+
 # $(call run_steps,STEPS,SUMMARY): runs every step, even after a failure, writes one line a
 # step to the summary and fails if any step failed
 define run_steps
@@ -285,8 +303,8 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views signoff-run check-floorplan check-clocks test-scan-shift test-x-after-reset \
-  signoff-clock-switch
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-floorplan check-clocks test-scan-shift test-x-after-reset \
+  signoff-clock-switch test-clock-switch-sdf exception-counts
 .PHONY: signoff signoff-run signoff-clock-switch
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/summary.txt)
@@ -299,6 +317,19 @@ signoff-clock-switch:
 	printf '%s\n' $(SIM_NETLIST) tb/models/$(SRAM).v > $(TEST_DIR)/clock_switch_netlist.f
 	$(MAKE) --no-print-directory test-clock-switch CLOCK_SWITCH_LIST=$(TEST_DIR)/clock_switch_netlist.f \
 	  CLOCK_SWITCH_OUT=$(TEST_DIR)/clock_switch_netlist
+
+# endpoints reached by each timing exception in each mode, for the constraints' documentation
+EXCEPTION_DIR ?= build/exceptions
+.PHONY: exception-counts
+exception-counts:
+	@mkdir -p $(EXCEPTION_DIR)
+	@for mode in fast slow shift; do \
+	  MODE=$$mode $(call layout_check,constraints/exception_counts.tcl) > $(EXCEPTION_DIR)/$$mode.log 2>&1 || \
+	    { tail -5 $(EXCEPTION_DIR)/$$mode.log; exit 1; }; \
+	done
+	@cd $(EXCEPTION_DIR) && grep -h -E '^(mode|fast|slow|shift|total) ' fast.log slow.log shift.log | \
+	  awk '/^mode/ && shown++ {next} {print} /^total/ {sum += $$3} END {print "total all", sum}' > counts.txt
+	@cat $(EXCEPTION_DIR)/counts.txt
 
 # layout picture for the README, drawn by OpenROAD from the final DEF
 .PHONY: picture

@@ -122,3 +122,10 @@ build = "sed -i -e 's/^CLOCK_INSERTION_GATE_NS := 3.70/CLOCK_INSERTION_GATE_NS :
 command = "make check-insertion FLOW_DIR=build/flow"
 says = "FAIL insertion gate"
 needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
+
+[[fault]]
+name = "clock_enable_late_sdf"
+build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
+command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
+says = "CLOCK SWITCH CHECK FAIL"
+needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
