@@ -309,8 +309,10 @@ SIGNOFF_STEPS := views equivalence-routed signoff-run check-floorplan check-cloc
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/summary.txt)
 
+# extra options of the whole run, such as --record or --release
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_DIR)/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
 
 signoff-clock-switch:
 	@mkdir -p $(TEST_DIR)
