@@ -43,7 +43,20 @@ package los_model_pkg;
   // after its last word was accepted. Inside that window the model keeps both outcomes.
   localparam int LANDING_CYCLES = 64;
 
+  // The model hands a run's result to the loop this many core cycles after the run closes. The
+  // design takes some 280, so a LOOP or SETPOINT write must not land in between.
+  localparam int RESULT_CYCLES = 128;
+
   typedef logic [5:0][31:0] record_t;
+
+  // a reference result on its way to the loop
+  typedef struct packed {
+    longint      serial;
+    longint      due;
+    bit          found;
+    logic [26:0] position;
+    logic [23:0] step;
+  } loop_result_t;
 
   bit model_trace = 0;
 
@@ -142,6 +155,29 @@ package los_model_pkg;
     if (v > 64'sd2147483647) return 32'sh7FFFFFFF;
     if (v < -64'sd2147483648) return 32'sh80000000;
     return int'(v);
+  endfunction
+
+  // loop error: the low 16 + W bits of the distance from the set point, read as signed
+  function automatic longint loop_error(logic [26:0] position, logic [26:0] setpoint, logic [3:0] window_log2);
+    longint span;
+    longint e;
+    span = 64'sd1 << (16 + window_log2);
+    e = (longint'(position) - longint'(setpoint)) & (span - 1);
+    if (e >= span / 2) e -= span;
+    return e;
+  endfunction
+
+  // integrator with eight fraction bits below the step LSB
+  function automatic longint loop_integrate(longint integ, longint e, logic [3:0] ki);
+    return sat32(integ + ((256 * e) >>> ki));
+  endfunction
+
+  function automatic logic [23:0] loop_step_of(logic [23:0] base, longint e, longint integ, logic [3:0] kp);
+    longint next;
+    next = longint'(base) - ((e >>> kp) + (integ >>> 8));
+    if (next < longint'(STEP_MIN)) next = STEP_MIN;
+    if (next > longint'(STEP_MAX)) next = STEP_MAX;
+    return 24'(next);
   endfunction
 
   // peak fit
@@ -321,6 +357,9 @@ package los_model_pkg;
     longint      reload_serial;
     int          lost_count;
     bit          recovery_due;
+    logic [23:0] good_step;
+    bit          good_found;
+    loop_result_t results[$];
 
     record_t      records[$];
     record_meta_t metas[$];
@@ -366,6 +405,9 @@ package los_model_pkg;
       reload_serial = 0;
       lost_count = 0;
       recovery_due = 0;
+      good_step = pend.step_fast;
+      good_found = 0;
+      results.delete();
       records.delete();
       metas.delete();
       dumps.delete();
@@ -457,12 +499,18 @@ package los_model_pkg;
       act.shift_ref = pend.shift_ref;
       run_serial++;
       if (!first) run_index = (run_index + 1) & 16'hFFFF;
+      // A recovery alone goes back to the step of the last found result since the last reload.
       if (first || step_dirty || recovery_due) begin
         base_step = cfg_step(mode);
         loop_step = base_step;
         integ = 0;
+        if (recovery_due && !first && !step_dirty && good_found) begin
+          loop_step = good_step;
+          integ = 256 * (longint'(base_step) - longint'(good_step));
+        end
         reload_serial = run_serial;
         lost_count = 0;
+        good_found = 0;
       end
       step_dirty = 0;
       recovery_due = 0;
@@ -543,8 +591,8 @@ package los_model_pkg;
       return text;
     endfunction
 
-    // the run in progress is complete: record, window, tracker, loop input
-    function void finish_run(output bit ref_valid, output logic [26:0] ref_pos);
+    // the run in progress is complete: record, window, tracker, and the result for the loop
+    function void finish_run();
       record_t      rec;
       record_meta_t meta;
       logic [26:0]  pos[2];
@@ -580,39 +628,51 @@ package los_model_pkg;
       prev_track_valid = track_valid[0] && track_valid[1];
       prev_track_slot[0] = track_slot[0];
       prev_track_slot[1] = track_slot[1];
-      ref_valid = !lost[1];
-      ref_pos = pos[1];
+      results.push_back('{serial: run_serial, due: cycle_now + RESULT_CYCLES, found: !lost[1], position: pos[1],
+                          step: step});
     endfunction
 
-    // The result of a run reaches the loop during the next run, after that run's start, so a
-    // recovery asked for here is taken at the start of the run after next. The record of the run
-    // is the last one queued.
-    function void loop_update(longint serial, bit ref_valid, logic [26:0] ref_pos);
+    // A result reaches the loop during the next run, after that run's start, so a recovery asked
+    // for here is taken at the start of the run after next. LOOP and SETPOINT are read as they
+    // stand when the result arrives, and the window is the one in effect then. A found result of
+    // a run loaded since the last reload is a step to recover to, with the loop enabled or not.
+    function void loop_update(loop_result_t r);
       longint e;
-      longint u;
-      longint next;
+      if (r.found && r.serial >= reload_serial) begin
+        good_step = r.step;
+        good_found = 1;
+      end
       if (!pend.loop_enable) begin
         lost_count = 0;
         return;
       end
-      if (!ref_valid) begin
+      if (!r.found) begin
         lost_count++;
         if (lost_count == 4) begin
           lost_count = 0;
           recovery_due = 1;
-          records[$][5][31] = 1'b1;
+          flag_recovery(r.serial);
         end
         return;
       end
       lost_count = 0;
-      if (serial < reload_serial) return;
-      e = longint'(ref_pos) - longint'(pend.setpoint);
-      integ = sat32(integ + (e >>> pend.ki));
-      u = (e >>> pend.kp) + integ;
-      next = longint'(base_step) - u;
-      if (next < longint'(STEP_MIN)) next = STEP_MIN;
-      if (next > longint'(STEP_MAX)) next = STEP_MAX;
-      loop_step = 24'(next);
+      if (r.serial < reload_serial) return;
+      e = loop_error(r.position, pend.setpoint, act.window_log2);
+      integ = loop_integrate(integ, e, pend.ki);
+      loop_step = loop_step_of(base_step, e, integ, pend.kp);
+    endfunction
+
+    // the record is still queued, because it leaves the design after its result reached the loop
+    function void flag_recovery(longint serial);
+      foreach (metas[i]) if (metas[i].serial == serial) begin
+        records[i][5][31] = 1'b1;
+        return;
+      end
+      $error("model: record of run serial %0d gone before its result reached the loop", serial);
+    endfunction
+
+    function void take_results();
+      while (results.size() > 0 && cycle_now >= results[0].due) loop_update(results.pop_front());
     endfunction
 
     function void access(int slot, int p_tgt, int p_ref, int count);
@@ -691,20 +751,14 @@ package los_model_pkg;
           end
           frame++;
           if (frame == int'(act.frames_m1) + 1) begin
-            bit          ref_valid;
-            logic [26:0] ref_pos;
-            longint      done_serial;
             if (q == 1) odd_boundaries++;
-            done_serial = run_serial;
-            finish_run(ref_valid, ref_pos);
+            finish_run();
             if (stopping) begin
               running = 0;
               stopping = 0;
-              loop_update(done_serial, ref_valid, ref_pos);
               return;
             end
             begin_run(0);
-            loop_update(done_serial, ref_valid, ref_pos);
           end
         end
         prev_floor = fl;
@@ -805,8 +859,8 @@ package los_model_pkg;
     endfunction
 
     function string summary();
-      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d lost=%0d due=%0d base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d",
-        mode, running, waiting, stopping, run_serial, phase, frame, step, loop_step, integ, reload_serial, lost_count, recovery_due, base_step,
+      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d lost=%0d due=%0d good=%0d/%h base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d",
+        mode, running, waiting, stopping, run_serial, phase, frame, step, loop_step, integ, reload_serial, lost_count, recovery_due, good_found, good_step, base_step,
         last == null ? 0 : last.content_hash, records.size(), dumps.size(), inflight.size(), step_dirty, pend, act, cur_hash,
         prev_track_valid, prev_track_slot[0], prev_track_slot[1]);
     endfunction
@@ -820,7 +874,9 @@ package los_model_pkg;
       h = mix(h, run_serial - reload_serial);
       h = mix(h, loop_step);
       h = mix(h, integ);
-      h = mix(h, {lost_count, recovery_due});
+      h = mix(h, {lost_count, recovery_due, good_found, good_step});
+      foreach (results[i]) h = mix(mix(mix(h, results[i].due - cycle_now), results[i].serial - reload_serial),
+                                   {results[i].found, results[i].position, results[i].step});
       h = mix(h, base_step);
       h = mix(h, last == null ? 0 : last.content_hash);
       foreach (records[i]) h = mix(mix(mix(h, records[i][1]), records[i][2]), records[i][5] ^ records[i][0]);
@@ -952,6 +1008,7 @@ package los_model_pkg;
         foreach (spawn[i]) cands.push_back(spawn[i]);
         merge_due = 1;
       end
+      foreach (cands[i]) cands[i].take_results();
       foreach (cands[i]) if (cands[i].touched) begin
         merge_due = 1;
         cands[i].touched = 0;
