@@ -970,6 +970,18 @@ module los_engine_tb;
     expect_int("second run index", m.records[1][0][15:0], 1);
     expect_int("second run start", m.metas[1].first_pulse, 52);
     expect_int("range sign", m.records[0][3], 0);
+
+    // loop error round the window, and an integrator that moves on a fraction of a slot
+    expect_int("error below slot 0", loop_error(27'((2048 << 16) - 6554), 27'd0, 4'd11), -6554);
+    expect_int("error above slot 0", loop_error(27'(3 << 15), 27'd0, 4'd11), 3 << 15);
+    expect_int("error round 128 slots", loop_error(27'(5 << 16), 27'(100 << 16), 4'd7), 33 << 16);
+    expect_int("error at half the window", loop_error(27'(64 << 16), 27'd0, 4'd7), -(64 << 16));
+    expect_int("integrator, small positive error", loop_integrate(0, 24576, 4'd15), 192);
+    expect_int("integrator, small negative error", loop_integrate(0, -24576, 4'd15), -192);
+    expect_int("integrator saturation", loop_integrate(64'sd2147483547, 64'sd1 << 26, 4'd0), 2147483647);
+    expect_int("step from both terms", loop_step_of(24'h400000, 24576, 192 + 12 * 256, 4'd11), 24'h3FFFE8);
+    expect_int("integrator rounds down", loop_step_of(24'h400000, 0, -1, 4'd11), 24'h400001);
+    expect_int("step limit", loop_step_of(24'h300010, 64'sd1 << 26, 0, 4'd0), 24'h300000);
   endfunction
 
   // tests
@@ -1142,8 +1154,9 @@ module los_engine_tb;
     command(CMD_SELECT_SLOW);
     wait_records(5);
     stop_and_dump();
-    test_loop_reset_length();
-    test_loop_reset_gains();
+    test_loop_reset_values();
+    test_loop_window_edge();
+    test_loop_drift_recovery();
     test_loop_runaway();
     test_loop_recovery_cases();
   endtask
@@ -1160,11 +1173,11 @@ module los_engine_tb;
 
   // The reference peak is parked far from the set point until the first record pins down the
   // core's phase, and is then placed in the core's own slot numbers, so that from there on only a
-  // step correction moves it. The caller sets true_step to the configured step. The loop is
-  // enabled only then, by writing loop_value, because a found result of the parked peak would
-  // move the step by hundreds of slots a run.
-  task automatic loop_start_off_setpoint(int setpoint, int length, logic [31:0] loop_value, output int placed_run,
-                                         output int first);
+  // step correction moves it. The caller sets true_step. The loop is enabled only then, by writing
+  // loop_value, because a found result of the parked peak would move the step by hundreds of
+  // slots a run.
+  task automatic loop_start_off_setpoint(int setpoint, int length, real offset, logic [31:0] loop_value,
+                                         output int placed_run, output int first);
     data_mode = DATA_TRUE;
     true_length = length;
     true_phase = 0;
@@ -1179,7 +1192,7 @@ module los_engine_tb;
     // The next pulse lands on the core's current phase. A slot reads as the mean over its width,
     // which the fit places at the slot's start, so a peak 2 slots above the set point reads 1.5.
     true_phase = cands.cands[0].phase;
-    peak_ref = setpoint + 2.0;
+    peak_ref = setpoint + offset + 0.5;
     peak_tgt = setpoint + 301.3;
     placed_run = cands.cands[0].run_index;
     first = matched_records.size();
@@ -1211,44 +1224,18 @@ module los_engine_tb;
     end
   endtask
 
-  // The reset run (16 frames of 2,048 slots, 32,768 pulses) with KP 11 and KI 15 written, the
-  // gains that the Interface's rule gives for that length.
-  task automatic test_loop_reset_length();
-    int setpoint;
-    int placed_run;
-    int first;
-    int runs;
-    setpoint = 1000;
-    runs = 16;
-    select_mode(0);
-
-    // A step of 1 + 2^-15 spreads the 16 pulses that a slot takes in a run evenly across its
-    // width. At a step of exactly 1 they all land at one fraction, and a small correction then
-    // moves the reading by a whole slot at once.
-    configure(11, 16, 24'h400080, 24'h400080);
-    write_reg(REG_LOOP, 32'h000F0B00);
-    write_reg(REG_SETPOINT, setpoint << 16);
-    true_step = 64'h400080;
-    loop_start_off_setpoint(setpoint, 2048, 32'h000F0B01, placed_run, first);
-
-    // STOP lets the run in progress finish, so it goes out during the last run checked
-    wait_records(runs, longint'(runs + 1) * 17000);
-    command(CMD_STOP);
-    wait_stopped();
-    drain_records();
-    check_settled(first, placed_run + 1, runs, 3, setpoint, 2048);
-  endtask
-
-  // The same start at the reset gains, window and frame count: LOOP is read and written back
-  // with the enable bit set, and no gain is written.
-  task automatic test_loop_reset_gains();
+  // The reset run (16 frames of 2,048 slots, 32,768 pulses) at the reset gains: LOOP is read and
+  // written back with the enable bit set, and no gain is written. The reference starts 1.5 slots
+  // above the set point. Once the loop has settled, the true step falls by 12 LSB, so the
+  // integrator must take up an error of well under half a slot. Without its fraction bits the
+  // loop would stand about 0.4 slot above the set point.
+  task automatic test_loop_reset_values();
     logic [31:0] loop_value;
     int setpoint;
     int placed_run;
     int first;
-    int runs;
+    int drifted;
     setpoint = 1000;
-    runs = 16;
     core_reset(200.0);
     wait_ready();
     read_reg(REG_LOOP);
@@ -1256,15 +1243,25 @@ module los_engine_tb;
     loop_value = last_read | 32'h1;
     write_reg(REG_SETPOINT, setpoint << 16);
 
-    // the step of the run above, for the same reason
-    write_reg(REG_STEP_FAST, 24'h400080);
+    // At a true step of exactly 1 slot a pulse, every pulse that a slot takes in a run samples the
+    // peak at the same fraction of the slot, so the reading can only change in whole slots: from
+    // 1.5 slots off it reads 1.5 plus or minus whole slots, never within 0.25. The true step of
+    // 1 + 2^-15 (0x400080) moves that fraction by 1/16 slot a frame and spreads the 16 pulses over
+    // the slot's width. It starts 12 LSB above that, and the configured step 16 LSB above it.
+    write_reg(REG_STEP_FAST, 24'h40009C);
+    true_step = 64'h40008C;
+    loop_start_off_setpoint(setpoint, 2048, 1.5, loop_value, placed_run, first);
+    wait_run_record(placed_run + 12, 13 * 17000);
+    check_settled(first, placed_run + 1, 12, 4, setpoint, 2048);
+
+    wait_run_start();
     true_step = 64'h400080;
-    loop_start_off_setpoint(setpoint, 2048, loop_value, placed_run, first);
-    wait_records(runs, longint'(runs + 1) * 17000);
+    drifted = cands.cands[0].run_index;
+    wait_run_record(drifted + 19, 21 * 17000);
     command(CMD_STOP);
     wait_stopped();
     drain_records();
-    check_settled(first, placed_run + 1, runs, 4, setpoint, 2048);
+    check_settled(first, drifted, 20, 4, setpoint, 2048);
   endtask
 
   // index in matched_records of the record of a run since the last START or switch, or -1
@@ -1318,9 +1315,9 @@ module los_engine_tb;
     end
   endtask
 
-  // The model gives a result to the loop at the run boundary, the design some hundred cycles
-  // later. A loop register is therefore written only after the last record has arrived and well
-  // ahead of the next boundary, so that both see the same value at every result.
+  // The model gives a result to the loop 128 cycles after its run closes, the design about 280.
+  // A loop register is therefore written only after the last record has arrived and well ahead
+  // of the next boundary, so that both see the same value at every result.
   task automatic loop_write(int addr, logic [31:0] data);
     bit busy;
     do begin
@@ -1343,19 +1340,27 @@ module los_engine_tb;
         r = matched_records[i];
         note($sformatf("loop run %0d: reference %h, step %h, lost %0d, recovery %0d", run, r[2], r[4][23:0], r[0][27],
                        r[5][31]));
-        if (!r[0][27]) fail($sformatf("reference of run %0d found while the peak moves 4 slots a run", run));
+        if (!r[0][27]) fail($sformatf("reference of run %0d found, where it should be lost", run));
         if (r[5][31] != (run >= flag_from && (run - flag_from) % 4 == 0))
           fail($sformatf("recovery flag of run %0d is %0d", run, r[5][31]));
       end
     end
   endtask
 
+  // A recovery goes back to the step of the last found run: the reload run has that step, and it
+  // differs from the step that the lost results held.
+  task automatic check_recovery_step(int reload, int found);
+    if (lost_of(found)) fail($sformatf("reference of run %0d, the last before the loss, was lost", found));
+    if (step_of(reload) != step_of(found) || step_of(reload - 1) == step_of(found))
+      fail($sformatf("run %0d after the recovery has step %h, run %0d before it %h, the last found run %0d had %h",
+                     reload, step_of(reload), reload - 1, step_of(reload - 1), found, step_of(found)));
+  endtask
+
   // At 16 frames of 128 slots (2,049 pulses) KP 4 and KI 8 make the same loop per run as KP 8
   // and KI 12 at the reset run, which is far too much gain, and KP 7 and KI 11 the same as the
   // reset gains at the reset run. The peak runs away at the high gains. Once the first result
   // is lost the suitable gains are written back, and the loop must recover with no step write,
-  // restart or switch. A wrong configured step is written next, first within the loop's
-  // capture range and then far outside it.
+  // restart or switch. A configured step far outside the loop's capture range is written next.
   task automatic test_loop_runaway();
     int setpoint;
     int placed_run;
@@ -1364,7 +1369,7 @@ module los_engine_tb;
     int written;
     int runs;
     setpoint = 50;
-    runs = 56;
+    runs = 24;
 
     // 1 - 2^-11 spreads the pulses of a slot across its width, as 1 + 2^-15 does at 2,048 slots,
     // and keeps the run just above 1,024 cycles
@@ -1372,7 +1377,7 @@ module los_engine_tb;
     write_reg(REG_LOOP, 32'h00080400);
     write_reg(REG_SETPOINT, setpoint << 16);
     true_step = 64'h3FF800;
-    loop_start_off_setpoint(setpoint, 128, 32'h00080401, placed_run, first);
+    loop_start_off_setpoint(setpoint, 128, 1.5, 32'h00080401, placed_run, first);
     for (int i = 0; !(matched_records[$][0][27] && int'(matched_records[$][0][15:0]) > placed_run); i++) begin
       if (i == 8) begin
         fail("the peak does not run away at KP 4 and KI 8");
@@ -1383,7 +1388,8 @@ module los_engine_tb;
     note($sformatf("loop runs away: run %0d lost", matched_records[$][0][15:0]));
     loop_write(REG_LOOP, 32'h000B0701);
 
-    // the recovery reloads the configured step at the run after next
+    // The recovery reloads the step of the last found run, here still the configured one, at the
+    // run after next. The peak may be too far off by then for a first reload to hold it.
     flagged = -1;
     wait_run_record(placed_run + runs, longint'(runs + 2) * 1400);
     for (int run = placed_run + 1; run <= placed_run + runs && flagged < 0; run++)
@@ -1393,19 +1399,13 @@ module los_engine_tb;
       if (!lost_of(run)) fail($sformatf("recovery flag on run %0d after a found result in run %0d", flagged, run));
     if (step_of(flagged + 2) != 24'h3FF800)
       fail($sformatf("run %0d after the recovery of run %0d has step %h", flagged + 2, flagged, step_of(flagged + 2)));
-    check_settled(first, placed_run + 1, runs, 4, setpoint, 128);
+    check_settled(first, placed_run + 1, runs, 0, setpoint, 128);
+    for (int run = placed_run + runs - 7; run <= placed_run + runs; run++)
+      if (lost_of(run)) fail($sformatf("reference of run %0d lost, so the loop did not recover", run));
 
-    // within the capture range: a step 0x400 too high moves the peak half a slot a run
-    loop_write(REG_STEP_FAST, 24'h3FFC00);
-    written = cands.cands[0].run_index + 1;
-    runs = 40;
-    wait_run_record(written + runs, longint'(runs + 2) * 1400);
-    if (step_of(written) != 24'h3FFC00)
-      fail($sformatf("run %0d has step %h after the step write", written, step_of(written)));
-    check_settled(acquisition_first, written, runs, 4, setpoint, 128);
-
-    // Outside it: at 0x2000 too high the peak moves 4 slots a run, every result is lost and the
-    // written step is reloaded after every fourth, until the right step is written.
+    // A configured step 0x2000 too high moves the peak 4 slots a run. Every result is lost, and
+    // with no found result since the step write the written step is reloaded after every fourth,
+    // until the right step is written.
     loop_write(REG_STEP_FAST, 24'h401800);
     written = cands.cands[0].run_index + 1;
     wait_run_record(written + 12, 14 * 1400);
@@ -1437,9 +1437,81 @@ module los_engine_tb;
     end
   endtask
 
+  // At 16 frames of 128 slots KP 7 and KI 11 act per run as the reset gains do at the reset run.
+  // SETPOINT 0 with the reference 1.5 slots below it, where the fit reports slot 126.5, and then
+  // 1.5 slots above it, from where the loop overshoots below slot 0.
+  task automatic test_loop_window_edge();
+    int placed_run;
+    int first;
+    int moved;
+    configure(7, 16, 24'h3FF800, 24'h3FF800);
+    write_reg(REG_LOOP, 32'h000B0700);
+    write_reg(REG_SETPOINT, 0);
+    true_step = 64'h3FF800;
+    loop_start_off_setpoint(0, 128, -1.5, 32'h000B0701, placed_run, first);
+    wait_run_record(placed_run + 22, 24 * 1400);
+    check_settled(first, placed_run + 1, 22, 4, 0, 128);
+
+    // the peak moves at a run start, so that run's result is lost and the next one reads 1.5
+    wait_run_start();
+    moved = cands.cands[0].run_index;
+    peak_ref += 1.5 - slots_from(matched_records[$][2][26:0], 27'd0, 128);
+    wait_run_record(moved + 22, 24 * 1400);
+    check_settled(first, moved + 1, 22, 4, 0, 128);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
+  // The repetition offset drifts 7,168 LSB below the configured step over 28 runs, and the loop
+  // tracks it. The reference is then lost for four results. The recovery must go back to the step
+  // of the last found run, from where the loop tracks again. The configured step would move the
+  // peak 3.5 slots a run, and since the snapshot is centred on the last frame of the run before,
+  // the run's own tracker would then lie outside it and every later result would be lost. At
+  // 1.9 slots a run the result is still found, because it reads the run's mean position. The
+  // final step moves a slot's pulses by 9/32 slot a frame, which spreads them over its width.
+  task automatic test_loop_drift_recovery();
+    int setpoint;
+    int placed_run;
+    int first;
+    int run;
+    setpoint = 40;
+    configure(7, 16, 24'h3FF800, 24'h3FF800);
+    write_reg(REG_LOOP, 32'h000B0700);
+    write_reg(REG_SETPOINT, setpoint << 16);
+    true_step = 64'h3FF800;
+    loop_start_off_setpoint(setpoint, 128, 0.0, 32'h000B0701, placed_run, first);
+    for (int i = 0; i < 28; i++) begin
+      wait_run_start();
+      true_step -= 256;
+    end
+    wait_run_start(32);
+
+    run = cands.cands[0].run_index + 1;
+    peak_moved = 1'b0;
+    lose_runs(4);
+    wait_run_record(run + 28, 30 * 1400);
+    if (lost_of(run - 1)) fail($sformatf("reference of run %0d, the last before the loss, was lost", run - 1));
+    check_lost_runs(run, run + 3, run + 3);
+    if (step_of(run + 5) != step_of(run - 1))
+      fail($sformatf("run %0d after the recovery has step %h, the last found run %0d had %h", run + 5,
+                     step_of(run + 5), run - 1, step_of(run - 1)));
+    check_settled(first, run + 5, 24, 4, setpoint, 128);
+    for (int r = run + 5; r <= run + 28; r++) begin
+      real error;
+      error = slots_from(matched_records[record_of(r)][2][26:0], 27'(setpoint << 16), 128);
+      if (lost_of(r) || error >= 1.0 || error <= -1.0)
+        fail($sformatf("reference of run %0d is lost or %0.3f slots off after the recovery", r, error));
+    end
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
   // Requests that meet the recovery. The reference peak sits in the core's own slots, half a slot
-  // above the set point or 5.5 after an odd number of moves, so the loop's correction shows in
-  // the step and a reload shows as the configured step.
+  // above the set point or 5.5 after an odd number of moves, so the integrator moves the step on
+  // every found result, and a recovery shows as the step of the last found run or as the
+  // configured step.
   task automatic test_loop_recovery_cases();
     int run;
     configure(7, 16, 24'h3FF800, 24'h3FFF00);
@@ -1462,9 +1534,7 @@ module los_engine_tb;
     wait_run_record(run + 7);
     for (int r = run - 2; r <= run + 4; r++) if (recovery_of(r)) fail($sformatf("recovery flag on run %0d", r));
     if (!recovery_of(run + 5)) fail($sformatf("no recovery flag on run %0d, the fourth lost after a found one", run + 5));
-    if (step_of(run + 7) != 24'h3FF800 || step_of(run + 6) == 24'h3FF800)
-      fail($sformatf("runs %0d and %0d after the recovery have steps %h and %h", run + 6, run + 7, step_of(run + 6),
-                     step_of(run + 7)));
+    check_recovery_step(run + 7, run + 1);
     wait_records(2);
 
     // the loop disabled over one lost result clears the count
@@ -1481,8 +1551,24 @@ module los_engine_tb;
       fail($sformatf("no recovery flag on run %0d, the fourth lost after the loop was enabled again", run + 7));
     wait_records(3);
 
+    // a disable and an enable a few cycles apart, with no result between, clear the count
+    run = cands.cands[0].run_index + 1;
+    for (int i = 0; i < 6; i++) begin
+      lose_runs(1);
+      wait_records(1);
+      if (i == 1) begin
+        loop_write(REG_LOOP, 32'h000B0700);
+        loop_write(REG_LOOP, 32'h000B0701);
+      end
+    end
+    wait_run_record(run + 4);
+    for (int r = run; r < run + 4; r++) if (recovery_of(r)) fail($sformatf("recovery flag on run %0d", r));
+    if (!recovery_of(run + 4))
+      fail($sformatf("no recovery flag on run %0d, the fourth lost after the loop was disabled and enabled", run + 4));
+    wait_records(3);
+
     // The host stops reading, so the result FIFO takes two records and drops the rest, among them
-    // the fourth lost result's. It still counts.
+    // the fourth lost result's. It still counts, and the recovery shows only in word 4.
     drops_allowed = 1'b1;
     out_ready_percent = 0;
     run = cands.cands[0].run_index + 1;
@@ -1492,9 +1578,17 @@ module los_engine_tb;
     wait_run_record(run + 5);
     drops_allowed = 1'b0;
     if (record_of(run + 3) >= 0) fail($sformatf("record of run %0d was not dropped", run + 3));
-    if (step_of(run + 5) != 24'h3FF800 || step_of(run + 4) == 24'h3FF800)
-      fail($sformatf("runs %0d and %0d after the dropped recovery have steps %h and %h", run + 4, run + 5,
-                     step_of(run + 4), step_of(run + 5)));
+    check_recovery_step(run + 5, run - 1);
+    wait_records(2);
+
+    // with no found result between two recoveries the second loads the configured step
+    run = cands.cands[0].run_index + 1;
+    lose_runs(8);
+    wait_run_record(run + 9);
+    check_lost_runs(run, run + 7, run + 3);
+    check_recovery_step(run + 5, run - 1);
+    if (step_of(run + 9) != 24'h3FF800)
+      fail($sformatf("run %0d after the second recovery has step %h, not the configured step", run + 9, step_of(run + 9)));
     wait_records(2);
 
     // a step write and the recovery at one run start give one reload
