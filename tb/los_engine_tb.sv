@@ -1135,13 +1135,15 @@ module los_engine_tb;
     stop_and_dump();
   endtask
 
+  // The loop corrects the step at 512 slots and then at 1,024, written with the step, so that
+  // one result is taken round the new window.
   task automatic test_loop();
     power_on();
-    configure(8, 10, 24'h400000, 24'h3FFFC0);
+    configure(9, 5, 24'h400000, 24'h3FFFC0);
     write_reg(REG_LOOP, 32'h000C0901);
     write_reg(REG_SETPOINT, 82 << 16);
     data_mode = DATA_TRUE;
-    true_length = 256;
+    true_length = 512;
     true_step = 64'h400060;
     peak_ref = 80.0;
     peak_tgt = 130.0;
@@ -1149,6 +1151,10 @@ module los_engine_tb;
     wait_records(8);
     wait_clear_of_boundary(200);
     write_reg(REG_STEP_FAST, 24'h3FF000);
+    write_reg(REG_WINDOW, 10);
+    write_reg(REG_FRAMES, 2);
+    wait_run_start();
+    true_length = 1024;
     wait_records(4);
     wait_clear_of_boundary(150);
     command(CMD_SELECT_SLOW);
