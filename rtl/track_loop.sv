@@ -76,7 +76,6 @@ module track_loop (
   // the same run start the configured step wins.
   assign return_to_good = good_step_valid && !reload_configured;
   assign recovery_step  = good_step_valid ? good_step : step_base;
-  assign good_offset    = $signed({1'b0, step_base}) - $signed({1'b0, good_step});
   assign integral_good  = 32'(good_offset) <<< 8;
 
   always_comb begin
@@ -147,14 +146,18 @@ module track_loop (
 
   assign good_result = fit_done && !fit_lost_ref && result_since_reload;
 
-  // step of the latest found reference since the last reload
+  // Step of the latest found reference since the last reload, with its offset from the
+  // configured step taken when it is stored, so that no subtraction sits ahead of the integrator's
+  // reload. The configured step changes only with a reload of its own, which drops the stored step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       good_step_valid <= 1'b0;
       good_step       <= 24'h400000;
+      good_offset     <= '0;
     end else if (good_result) begin
       good_step_valid <= 1'b1;
       good_step       <= fit_step;
+      good_offset     <= $signed({1'b0, step_base}) - $signed({1'b0, fit_step});
     end else if (reload_load) begin
       good_step_valid <= 1'b0;
     end
