@@ -143,7 +143,7 @@ $(VIEW_WORK)/$(DESIGN)_no_driver.sdc: $(SDC)
 	@! grep -n 'set_driving_cell' $@ || { rm -f $@; echo "views: a driving cell is left in $@"; exit 1; }
 
 # parasitics and delays, one session a corner
-$(VIEW_SPEFS) $(VIEW_SDFS) &: $(FINAL).odb $(SDC) $(SRAM_LIB) flow/views_corner.tcl flow/settings.tcl
+$(VIEW_SPEFS) $(VIEW_SDFS) &: $(FINAL).odb $(SDC) $(SRAM_LIB) flow/views_corner.tcl flow/settings.tcl flow/report.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	@rm -f $(VIEW_SPEFS) $(VIEW_SDFS)
 	$(call view_sessions,$(VIEW_FLOW_CORNERS),VIEW_CORNER={},flow/views_corner.tcl,$(LOGS)/views_{}.log) || \

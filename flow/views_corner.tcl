@@ -1,6 +1,7 @@
 # Parasitics and delays of one corner for the hand-off views
 
 source flow/settings.tcl
+source flow/report.tcl
 
 set corner $::env(VIEW_CORNER)
 set views_dir $flow_dir/views
@@ -24,3 +25,4 @@ set ::MODE fast
 set ::clock_tree_built 1
 read_sdc $sdc_file
 write_sdf -corner $corner -compute_unused_arcs $views_dir/${design}_$corner_name.sdf
+report_sram_pin_slews views [list $corner]
