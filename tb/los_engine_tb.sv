@@ -1234,7 +1234,7 @@ module los_engine_tb;
   // written back with the enable bit set, and no gain is written. The reference starts 1.5 slots
   // above the set point. Once the loop has settled, the true step falls by 12 LSB, so the
   // integrator must take up an error of well under half a slot. Without its fraction bits the
-  // loop would stand about 0.4 slot above the set point.
+  // loop would stand almost half a slot above the set point.
   task automatic test_loop_reset_values();
     logic [31:0] loop_value;
     int setpoint;
@@ -1257,16 +1257,17 @@ module los_engine_tb;
     write_reg(REG_STEP_FAST, 24'h40009C);
     true_step = 64'h40008C;
     loop_start_off_setpoint(setpoint, 2048, 1.5, loop_value, placed_run, first);
-    wait_run_record(placed_run + 12, 13 * 17000);
-    check_settled(first, placed_run + 1, 12, 4, setpoint, 2048);
-
+    wait_run_record(placed_run + 11, 12 * 17000);
     wait_run_start();
     true_step = 64'h400080;
     drifted = cands.cands[0].run_index;
-    wait_run_record(drifted + 19, 21 * 17000);
+
+    // STOP lets the run in progress finish, so it goes out as the last run checked
+    wait_run_record(drifted + 18, 20 * 17000);
     command(CMD_STOP);
     wait_stopped();
     drain_records();
+    check_settled(first, placed_run + 1, 12, 4, setpoint, 2048);
     check_settled(first, drifted, 20, 4, setpoint, 2048);
   endtask
 
