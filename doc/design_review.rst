@@ -262,8 +262,19 @@ Review of later changes
 
 The changes made after the first review (the NAND clock mux with a scan leg, the 16-word FIFO,
 the fit half-width of 1, the rule for abandoned fits, the inverter clock trunk and the shift-mode
-hold repair) were reviewed the same way against the requirements and the documents. No RTL was
-changed for these rows, because the RTL had been frozen and signed off when they were found.
+hold repair) were reviewed the same way against the requirements and the documents. Rows 1 to 6
+come from that review, made while the RTL was frozen and signed off. Rows 1 and 4 were later
+fixed in the RTL and the flow.
+
+The loop change that fixed row 1 (new reset gains and a recovery after four lost reference
+results) was then reviewed again, by a reviewer with no part in it, against the requirements and
+the documents, with throwaway simulations of the loop and the mapper. Rows 7 to 13 come from that
+review. Cases it worked through and found correct: the gain rule's figures and the loop's
+stability at the reset run (poles 0.92, 0.68 and 0.40), settling from 1.5 slots off within 13
+runs, the runaway at KP 8 and KI 12 and its need for proper gains, the recovery's timing, a
+recovery meeting START, a switch, a step write, a disable, a full FIFO or an abandoned fit, the
+first result after START, the count across a switch, and word 4 against the mapper's step over
+6,241 run starts.
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +291,13 @@ changed for these rows, because the RTL had been frozen and signed off when they
        From 1.5 slots off the set point the third run's peak moves 3.2 slots, its result is lost
        (more than 2h from the centre at h = 1), and the lost result holds the runaway step.
      - high
-     - Partly fixed. The Interface now gives the gain rule (g = P * 2^-(6+KP) at most 0.25) and the
-       gains that the reset run length needs. Open: the reset gains suit only runs of up to 4,096
-       pulses (the loop is off at reset), and nothing recovers a loop that has run away except a
-       step write, a restart or a switch.
-     - ``+test=loop``: at the reset run length with KP 11 and KI 15 the loop settles within 0.25 slot from 1.5 slots off (16 runs); the reset gains were seen to fail that check
+     - Fixed. The reset gains are KP 11 and KI 15, which keep the Interface's gain rule at the
+       reset run, and the loop recovers after four lost reference results (rows 7 to 13 review
+       that change).
+     - ``+test=loop``: at the reset values, with only the enable written, the loop settles within
+       0.25 slot from 1.5 slots off; the frozen RTL was seen to fail that check (the step stuck
+       and the peak drifting 3 slots a run); a loop driven away by too-high gains recovers with
+       no restart
    * - 2
      - SELECT, or STOP and START, while the last run's fit is busy: if the new run 0 took the bank
        of the same run parity, it would overwrite the snapshot being fitted.
@@ -306,9 +319,13 @@ changed for these rows, because the RTL had been frozen and signed off when they
        hold repair runs after the ECO's clock balance and added about 30 ps; the latest branch moves
        by about 0.25 ns with routing, so an ECO on this database would likely break the limit.
      - medium
-     - Open. Planned: run the shift-mode hold repair ahead of the balance, or balance again after
-       it, and stop the flow above 3.70 ns at ss.
-     - own clock script in ``make signoff``
+     - Fixed. The far branches had set the tree (one driver on 2.5 mm of wire); they now leave
+       the trunk before the bank through strong inverters, each SRAM clock pin has a tap of its
+       own, and the ECO's legalization moves only new and resized cells, so the shift-mode repair
+       no longer moves the tree. The flow stops before the GDS when the insertion at ss is over
+       3.70 ns in either mode.
+     - runs 13 to 17 (insertion at ss 3.483 and 3.548 ns); the flow's insertion gate, seen to
+       fail on run 12's layout and on run 13; own clock script in ``make signoff``
    * - 5
      - Leaving scan mode: the mode register is a scanned flop, so both leg enables can be high when
        scan_mode falls, and core_clk then carries both frame clocks.
@@ -321,3 +338,60 @@ changed for these rows, because the RTL had been frozen and signed off when they
      - low
      - Fixed in the specification.
      -
+   * - 7
+     - The loop tracks a repetition offset that has drifted far from the configured step, then the
+       reference is lost for four results. A recovery to the configured step moves the peak by the
+       whole drift each run, and once that is more than about 2h slots a run every later result is
+       lost and the loop reloads every fourth until the host writes the step. The review worked
+       the case at 240 LSB; the bench showed results still found at 1.9 slots a run and lost at
+       3.5.
+     - high
+     - Fixed. The recovery goes back to the step of the last run whose reference was found since
+       the last reload, with the integrator set to match, and to the configured step only where
+       none was found.
+     - ``+test=loop``, part (c): the true step drifts 7,168 LSB over 28 runs, four results are
+       lost, and the reload equals the last found run's word 4; part (d): a second recovery with
+       none found goes to the configured step; the old RTL failed both
+   * - 8
+     - SETPOINT at its reset value 0 and the peak just below it: the fit reports slot 2,047.9, the
+       error is +2,047.9 slots, and the loop runs away and never comes back. Set points within
+       half a slot of the window's edge fail the same way. This was in the loop before the change.
+     - high
+     - Fixed. The error is taken the short way round the window, and SETPOINT must be below L.
+     - ``+test=loop``, part (a): SETPOINT 0 with the peak 1.5 slots below and then above slot 0;
+       the old RTL lost the reference and ran away
+   * - 9
+     - The integrator adds e >>> KI, which rounds down, so at KI 15 a positive error under half a
+       slot adds nothing while any negative one adds -1. The loop can stand up to half a slot
+       above the set point, 0.39 slot with the configured step 12 LSB high.
+     - medium
+     - Fixed. The integrator keeps eight fraction bits.
+     - ``+test=loop``: once the reset-run loop has settled the true step falls 12 LSB and the
+       loop must settle again within 0.25 slot; the old RTL stood 0.37 to 0.5 slot off
+   * - 10
+     - The fourth lost result meets a run start that is itself a reload: the reload clears the
+       count first, so the result counts as the first lost one and bit 31 stays clear, which the
+       Interface did not say.
+     - low
+     - Fixed in the Interface (Requests that meet).
+     - not reached by the bench (the same-cycle case, an uncovered line); listed as a weakness
+   * - 11
+     - The record that carries bit 31 is dropped for a full FIFO: no record shows the recovery,
+       though the reload happens.
+     - low
+     - Fixed in the Interface: the dropped record loses its flag, and the host sees the recovery
+       in a later record's word 4.
+     - ``+test=loop``, a dropped record that counts
+   * - 12
+     - The reset run has 16 * 2,048 / step pulses, 43,690 at a step of 0.75, where the reset gains
+       break the Interface's own rule (g = 0.33, integral term 1/48), though the loop stays stable.
+     - low
+     - Fixed in the Interface: P = N * L / s, and what the rule needs below a step of 1.
+     - none needed
+   * - 13
+     - LOOP and SETPOINT act in the core as soon as written, not at a run boundary like the other
+       registers: a disable and enable ten cycles apart mid-run clears the count.
+     - low
+     - Fixed in the Interface: they act on the results that arrive after the write reaches the
+       core.
+     - ``+test=loop``: a disable and enable a few cycles apart clears the count

@@ -339,8 +339,8 @@ is seen only with runs of about that length.
 The gains must suit the run length. A run of N frames of L slots at step s has P = N * L / s
 pulses. A step change of u moves the peak by P * u * 2^-22 slots over the run, so one slot of error
 moves the peak by g = P * 2^-(6+KP) slots a run. Keep g at or below 0.25 and P * 2^-(6+KI) at or
-below 1/64. A move of more than one slot a run (h = 1) loses the next result, and lost results hold
-the loop until the recovery reloads a step. The reset gains (KP 11, KI 15) keep the rule for runs
+below 1/64. A peak that moves more than about 2h slots a run leaves the next run's snapshot, so
+that result is lost, and lost results hold the loop until the recovery reloads a step. The reset gains (KP 11, KI 15) keep the rule for runs
 of up to 32,768 pulses, which is the reset run of 16 frames of 2,048 slots at a step of 1 or more.
 Below a step of 1 that run is longer (43,690 pulses at 0.75), and the rule then needs KP 12 and
 fewer frames, because KI cannot exceed 15. The reset gains are still stable there, though outside
