@@ -89,3 +89,63 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 39,114 / 40,863
      - 496,700
      - ``run10_signoff.rst``
+   * - 13
+     - ff123c8, h = 1, fixed outline
+     - final, stopped by the insertion gate
+     - +0.803 / 0
+     - +0.154
+     - 84 edges
+     - 0
+     - 38,550 / 41,124
+     - 507,663
+     - ``run13_clock_margin.rst``
+   * - 14
+     - ff123c8
+     - GDS
+     - +0.763 / 0
+     - +0.156
+     - 101 edges
+     - 0
+     - 38,550 / 40,003
+     - 502,172
+     - ``run13_clock_margin.rst``
+   * - 15
+     - ff123c8
+     - GDS
+     - +0.436 / 0
+     - +0.153
+     - 93 edges
+     - 0
+     - 38,550 / 40,327
+     - 505,044
+     - ``run13_clock_margin.rst``
+   * - 16
+     - ff123c8
+     - GDS, partial sign-off passed
+     - +0.514 / 0 (+0.734 sign-off)
+     - +0.161 (+0.155 sign-off)
+     - 108 edges
+     - 0
+     - 38,550 / 40,370
+     - 504,969
+     - ``run13_clock_margin.rst``
+   * - 17
+     - 4c4ac43, loop first fix
+     - GDS; whole sign-off passed but for the record check
+     - +0.643 / 0 (+0.774 sign-off)
+     - +0.164 (+0.125 sign-off)
+     - 217 edges
+     - 0
+     - 38,342 / 39,928
+     - 507,000
+     - ``run13_clock_margin.rst``
+   * - 18
+     - 288e7e8, then a6c1110, loop second fix
+     - GDS
+     - +0.018, then +0.759 / 0
+     - +0.158, then +0.151
+     - 128 edges (a6c1110)
+     - 0
+     - 39,619, then 39,879 / 41,293, then 41,566
+     - 500,211, then 502,834
+     - ``run18_loop.rst``

@@ -125,4 +125,13 @@ placement repair and the placed count from 39,114 to 38,550. The skew rose from 
 0.46 ns because the ECO's balance buffers now come in steps of up to 0.47 ns; it stays under
 0.7 ns.
 
-Not run on these layouts: the whole sign-off (see the next record) and power.
+A whole ``make signoff`` on run 17's sources, from a copy of the working tree, passed every check
+but the record, whose figures still held run 12's (cell area 507,000 against 496,700 um2,
+excepted endpoints 10,240 against 10,208, setup slack +0.774 against +1.060 ns), and every own
+check passed. It took 35.6 minutes, of which DRC took about 11::
+
+    FAIL  record       13 of 16 items passed, 0 s
+    SIGNOFF FAIL los_engine (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+Power on that layout was 131.5 mW (SRAMs 64.0 mW, clock network 22.7 mW, estimates), against
+130.4 mW on run 12. Runs 13 to 16 were not signed off whole, and their power was not run.
