@@ -29,17 +29,26 @@ out=$(cd "$out" && pwd)
 
 # The first stage of every synchronizer takes data from another clock by design. Its timing checks
 # are dropped, because the cell model would turn each such crossing into an unknown that the real
-# flop resolves. Every other cell keeps its checks.
+# flop resolves. The clock mux's leg enables and their synchronizers' second stages are reset
+# straight from core_rst_n, whose release is asynchronous, while their D holds the reset value for
+# two cycles after it, so only their recovery and removal checks are dropped. Every other cell
+# keeps its checks.
 awk '
-  /^ \(CELL$/ { synchronizer = 0 }
+  /^ \(CELL$/ { synchronizer = 0; released = 0 }
   /^  \(INSTANCE .*_sync\\\.stage1_q/ { synchronizer = 1 }
+  /^  \(INSTANCE u_clock_reset\\\.u_clock_mux\\\.((fast|slow)_enable_q|u_(fast|slow)_sync\\\.stage2_q)/ { released = 1 }
   synchronizer && /^  \(TIMINGCHECK$/ { skipping = 1; dropped++; next }
   skipping { if ($0 ~ /^  \)$/) skipping = 0; next }
+  released && /^    \((RECOVERY|REMOVAL) / { relaxed++; next }
   { print }
-  END { print dropped + 0 > "/dev/stderr" }' "$sdf" > "$out/design.sdf" 2> "$out/dropped.txt"
-dropped=$(cat "$out/dropped.txt")
+  END { print dropped + 0, relaxed + 0 > "/dev/stderr" }' "$sdf" > "$out/design.sdf" 2> "$out/dropped.txt"
+read -r dropped relaxed < "$out/dropped.txt"
 if [ "$dropped" -lt 1 ]; then
   echo "FAIL clock_switch_sdf $corner: no synchronizer found in $sdf"
+  exit 1
+fi
+if [ "$relaxed" -ne 8 ]; then
+  echo "FAIL clock_switch_sdf $corner: $relaxed recovery and removal checks of the leg enables found, not 8"
   exit 1
 fi
 
@@ -65,7 +74,7 @@ grep -E '^CLOCK SWITCH CHECK FAIL' "$out/sim.log" | grep -v -E "$summary" | head
 grep -E "$summary" "$out/sim.log" || true
 faults=$(grep -c -E "$SIM_TIMED_FAULTS" "$out/sim.log" || true)
 grep -E "$SIM_TIMED_FAULTS" "$out/sim.log" | head -5 || true
-echo "clock_switch_sdf $corner: $values values of $sdf, timing checks of $dropped synchronizer stages dropped," \
+echo "clock_switch_sdf $corner: $values values of $sdf, timing checks of $dropped synchronizer stages and $relaxed reset checks of the leg enables dropped," \
   "$faults timing or annotation faults, $seconds s"
 if [ "$status" -ne 0 ] || [ "$faults" -ne 0 ] || [ ! -s "$out/sdf_annotate.log" ] ||
    ! grep -q 'CLOCK SWITCH CHECK PASS' "$out/sim.log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$out/sim.log"; then
