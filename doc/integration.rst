@@ -1,12 +1,66 @@
 Integration notes
 =================
 
-``los_engine`` is a hard block in sky130hd, a 3:2 rectangle of about 3,060 by 2,040 um that holds
-eight SRAM macros and the ranging logic. Its converter inputs are on the west edge, its packet
-port on the north edge and its test pins on the south edge. The core clock is built inside the
-block from two frame clocks that enter at the SW corner, and the packet side runs on ``sys_clk``
-from the north. Every port is registered at the block edge. The measured outline, insertion delays,
-drop and chain lengths are listed in the README's targets table.
+``los_engine`` is a hard block in sky130hd for the chip top to place as one macro. It holds eight
+SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
+edge, its packet port on the north edge and its test pins on the south edge, and builds its core
+clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
+block edge. The figures here come from release 1.0, the whole sign-off run named in the README
+and recorded in ``runs/run19_release.rst``, unless a figure names another run.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (the LEF's SIZE and the GDS's boundary)
+     - 3,120.18 x 2,080.80 um, origin at the lower left corner
+   * - core
+     - 3,080.62 x 2,042.72 um, 19.78 um in from the sides and 19.04 um from the top and bottom
+   * - rows and sites
+     - unithd, 2.72 um rows, 0.46 um sites; the outline is a whole number of both
+   * - orientation
+     - as drawn (N); the pin sides below assume it
+
+The outline was fixed at the RTL freeze and does not follow later netlist changes. The top should
+keep a channel of at least 20 um around the block for the wires into its pins and for its own
+power straps at the block edge. Nothing of the top may be placed or routed over the block: its
+abstract obstructs li1 to met5 over the whole outline.
+
+Pins
+----
+
+The abstract LEF (``los_engine.lef``) is the source of every pin coordinate. Signal pins are on
+met3 on the west edge and on met2 on the north and south edges, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - where
+   * - west, SW corner
+     - ``fr_fast_clk``, ``fr_slow_clk``, ``core_rst_n``
+     - 10 um apart from 39 um above the lower corner
+   * - south, SW corner
+     - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 10 um apart from 40 um east of the lower corner
+   * - west, south half
+     - ``adc_tgt_data[47:0]``, ``adc_ref_data[47:0]``
+     - between the corner pins and half the die height
+   * - north, west end
+     - ``sys_clk``, ``sys_rst_n``, then ``pkt_in_*`` and ``pkt_out_*``
+     - from 40 um east of the upper corner to the first SRAM channel
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - one pair a chain, at the middle of each eighth of the width, input 5 um west of output
+
+The converter buses should reach the west edge without logic, and the frame clocks should be
+kept short, because the clocks, the reset and the converter data share the SW corner with the
+block's clock mux.
 
 Hand-off views
 --------------
@@ -109,89 +163,102 @@ mean clock arrival (``-reference_pin``), chosen at the typical corner, as descri
        each file reads in a fresh session on ``los_engine.v`` with the typical libraries without
        a warning or an error
 
-Pins and sides
---------------
+Supplies, layers and IR drop
+----------------------------
 
-.. list-table::
-   :header-rows: 1
+The block has one supply pair, ``VPWR`` and ``VGND``. Their pins are the block's met5 straps,
+1.6 um wide at a 27.2 um pitch, running east to west over the whole core, with met4 straps under
+them and a met4 and met5 ring in the margin around the core. The SRAMs' ``vccd1`` and ``vssd1`` join the
+same nets. Signals use met1 to met4 only. The top feeds each rail by joining the ends of the met5
+straps at the west and east edges with its own met5, or by met4 and met5 of a ring around the
+block, and must feed both ends: the block's drop figure assumes a source on every pin shape of
+each rail.
 
-   * - side
-     - ports
-   * - west, south half
-     - ``adc_tgt_data[47:0]``, ``adc_ref_data[47:0]``
-   * - SW corner
-     - ``fr_fast_clk``, ``fr_slow_clk``, ``scan_clk``, ``core_rst_n``
-   * - north, above the west end
-     - ``sys_clk``, ``sys_rst_n``, ``pkt_in_*``, ``pkt_out_*``
-   * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+The release run's power on the bench's sustained workload at 75 MHz is 131.7 mW (SRAMs 64.0 mW,
+clock network 23.2 mW), an estimate because the SRAM power is the locked 8 mW per macro on a
+typical-only model. That is 73 mA per rail at 1.8 V. The static drop inside the block at that
+power is 0.71 mV (0.04%) on each rail from its pins.
 
-The converter buses should be routed from the converters to the west edge without logic, and the
-frame clocks kept short, because both clocks and the converter data share the SW corner.
+The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
+cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
+(36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
+at 73 mA is about 0.25 ohm from the pads to the block's pins per rail. The block measures 0.04%,
+so the top may use up to 2.96% if it keeps its own figure within that.
 
 Clocks
 ------
 
-The block states its core_clk insertion delay, from the ``fr_fast_clk`` or ``fr_slow_clk`` pin to
-the flops and SRAM clock pins, and its sys_clk insertion delay from the ``sys_clk`` pin. The
-limits are 3.8 ns and 3.0 ns, and the measured figures are in the README's targets table. The
-chip top balances its clock pins against these figures.
+The chip top balances its clock pins against the insertion delays below, measured by the
+project's clock script on the release layout from each clock pin to every flop and SRAM clock pin.
+The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
+estimates in that part.
 
-Port budgets count from the mean clock arrival at the block's registers. For the converters, the
-input delay of 6.0 ns in the fast mode and 9.0 ns in the slow mode (1.0 ns minimum) is taken from
-the selected frame clock as it arrives at the block's capture registers, that is the pin arrival
-plus the stated insertion delay. The packet port's 6.4 ns input and output delays are measured the
-same way from sys_clk. The top's registers that talk to the packet port must be balanced to that
-arrival.
+.. list-table::
+   :header-rows: 1
+
+   * - clock and mode
+     - ss_100C_1v60: insertion / skew (ns)
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - core_clk from ``fr_fast_clk``, fast mode
+     - 3.523 / 0.455
+     - 1.968 / 0.280
+     - 1.325 / 0.198
+   * - core_clk from ``fr_slow_clk``, slow mode
+     - 3.581 / 0.455
+     - 2.004 / 0.280
+     - 1.350 / 0.198
+   * - sys_clk from ``sys_clk``, both modes
+     - 2.281 / 0.119
+     - 1.255 / 0.073
+     - 0.843 / 0.052
+
+The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow
+stops when the core_clk insertion at ss is over 3.70 ns in either mode, so a later rebuild keeps
+at least 0.1 ns of that margin. In shift mode scan_clk clocks both domains through the same trees.
+
+Port budgets count from the mean clock arrival at the block's registers, that is from the clock
+pin plus the block's insertion delay. For the converters, the input delay is 6.0 ns in the fast
+mode and 9.0 ns in the slow mode at most and 1.0 ns at least, from the selected frame clock. The
+packet port has 6.4 ns input and output delays on sys_clk, and the scan ports 12.0 ns on scan_clk
+in shift mode. The top's registers that talk to the packet port must be balanced to that arrival.
+The constraints of each mode (``los_engine_MODE.sdc``) state these with ``-reference_pin`` on a
+register near the mean arrival.
 
 Both frame clocks must run continuously with a duty cycle close to 50%. The glitch-free mux keeps
-every core_clk phase at least half the fast period (6.67 ns) only if the frame clocks do. A switch
-waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and fr_fast
-must run for the core to leave reset.
-
-Supplies and IR drop
---------------------
-
-The block has one supply pair, ``VPWR`` and ``VGND``, with its grid on met4 and met5 and a ring
-at the block edge. The top feeds the ring from its own met4 and met5 grid on all four sides. The
-block's drop analysis places its sources on the ring, so a feed from one side only would add a
-drop that the block's figures do not show. The block draws about 60 mA per rail at 75 MHz, an
-estimate.
-
-The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
-cell, so the block's own drop adds to the top's. We share it as follows. The block is designed for
-at most 2% (36 mV) from its ring, and the top keeps the ring within the remaining 1% (18 mV) of the
-supply, which at 60 mA is about 0.3 ohm from the pads to the ring per rail. If the block's measured
-drop (README's targets table) comes out above 2%, the top's share is whatever is left of the 3%.
+every core_clk phase at the frame clock's own, at least half the fast period (6.67 ns) less the
+mux's own duty distortion (6.637 ns at ss on the routed netlist), only if the frame clocks do. A
+switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
+fr_fast must run for the core to leave reset.
 
 Resets and modes
 ----------------
 
 Both resets are active low and assert asynchronously. Each pulse must last at least 200 ns, and
-either reset may be asserted alone. What each one does to the other domain is given in the
-Interface, section Resets. After ``core_rst_n`` is released the core runs in the fast mode, and it
-is ready 8 core cycles later. Until then ``pkt_in_ready`` stays low.
+either reset may be asserted alone, in which case the other domain goes on as the Interface
+(Resets) gives. After ``core_rst_n`` is released the core runs in the fast mode and is ready 8 core
+cycles later; until then ``pkt_in_ready`` stays low.
 
-The mode is selected only by SELECT commands on the packet port, and there is no select pin. In
-functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_mode`` may change only while both
-resets are asserted, because its clock muxes have no glitch protection and it bypasses the reset
-synchronizers.
+The mode is selected only by SELECT commands on the packet port; there is no select pin. In
+functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_mode`` bypasses the reset
+synchronizers and switches the clock muxes without glitch protection, so it may change only while
+both resets are asserted, and ``core_rst_n`` must stay low for at least 200 ns after it falls.
 
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced within 10%. They
-shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and ``scan_en`` high, and the scan ports have
-12.0 ns input and output delays on scan_clk. In shift mode scan_clk drives both the core and the
-sys domains. The sys-domain flops lead their own chain, behind a lockup latch toward the core
-flops, and the enable synchronizers of the clock mux are not scanned. Chain lengths are in the
-README's targets table.
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,155 to 1,156 flops
+each on the release layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and ``scan_en``
+high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
+chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
+mux are not scanned. The release run's scan-shift simulation passed every chain on the routed
+netlist.
 
 Estimates
 ---------
 
-The SRAM macros have a typical-only Liberty model. Every timing path through a macro, the
-arrivals at the SRAM clock pins, the macro power of 8 mW each and the drop and current figures
-built on it are therefore estimates. The block's ports are all registered, so no arc of the
-block's Liberty views passes through a macro, but the stated core_clk insertion delay includes the
-SRAM clock pins and is an estimate in that part.
+The SRAM macros have a typical-only Liberty model. These figures rest on it and are estimates:
+every timing path through a macro, the arrivals and slews at the SRAM clock pins and the core_clk
+insertion and skew that include them, the slews at the SRAM input pins, the 8 mW per macro, and
+the power, current and drop figures built on it. The block's ports are all registered, so no arc
+of its timing models passes through a macro.

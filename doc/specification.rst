@@ -533,7 +533,7 @@ one kind of exception. A path between unrelated clocks, or from or to a pin that
 data in the mode, keeps a bound of 13.333 ns (``set_max_delay -ignore_clock_latency``) and loses
 its hold check (``set_false_path -hold`` with the same ``-from`` and ``-to``). The two commands of
 a pair therefore reach the same endpoints. The table gives, for each pair in
-``constraints/los_engine.sdc`` (by its comment, and its lines as signed off), the endpoints that
+``constraints/los_engine.sdc`` (by its comment, and its lines in the release), the endpoints that
 it reaches and why each of them is there. In the fast and slow rows the selected frame clock is
 fr_fast in the fast mode and fr_slow in the slow mode, and the other frame clock is the one not
 selected. Antenna buffers are the buffers with an open output (``antload*``) that the router's
@@ -547,7 +547,7 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
      - from, to
      - endpoints
      - what is reached, and why
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - core_clk and the selected frame clock, to sys_clk
      - 45
@@ -555,7 +555,7 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
        2). The 35 packet output flops (``pkt_out_data``, ``pkt_out_last``, ``pkt_out_valid`` and
        the formatter's packet flag) that read a FIFO entry, which was written before its pointer
        crossed and holds until it is read.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - sys_clk, to core_clk and the selected frame clock
      - 169
@@ -563,92 +563,92 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
        while it is held. Seven first stages of synchronizers (request 1, FIFO read pointer 5, the
        selected leg's enable 1). The scan input of the second core reset synchronizer stage, which
        follows the lockup latch and is used only in shift.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - core_clk and the selected frame clock, to the other frame clock
      - 1
      - First stage of the other leg's enable synchronizer, which reads the selected leg's enable.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - the other frame clock, to core_clk and the selected frame clock
      - 1
      - First stage of the selected leg's enable synchronizer, which reads the other leg's enable.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - the other frame clock, to sys_clk
      - 1
      - First stage of the status synchronizer of the other leg's enable.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - fast, slow
      - sys_clk, to the other frame clock
      - 1
      - First stage of the other leg's enable synchronizer, which reads the mux select.
-   * - crossings (96, 98)
+   * - crossings (97, 99)
      - shift
      - each of the six pairs of scan_clk with core_clk, fr_fast and fr_slow
      - 1 each
      - First stages of the two leg enable synchronizers (four pairs) and of the status synchronizers
        of the two leg enables (fr_fast and fr_slow to scan_clk, which clocks the sys flops in shift).
-   * - reset pins (107, 109)
+   * - reset pins (110, 112)
      - fast, slow
      - from ``core_rst_n`` and ``sys_rst_n``
-     - 16
+     - 15
      - Reset pins of the six reset synchronizer stages (core, sys core and sys). Reset pins of the
        six leg enable flops, which ``core_rst_n`` resets directly. Their first stages are
        synchronizers, and the others still see their reset value at the data input when the reset
        is released. The pin inputs of the three scan bypass muxes, where ``scan_mode`` = 0 stops
-       the path. One antenna buffer.
-   * - reset pins (107, 109)
+       the path.
+   * - reset pins (110, 112)
      - shift
      - from ``core_rst_n`` and ``sys_rst_n``
-     - 4,356
+     - 4,432
      - In shift ``scan_mode`` bypasses the synchronizers, so both pins reach every asynchronous set
-       and clear pin directly (4,298 ``RESET_B`` and 56 ``SET_B``), as well as the packet port's
-       core reset level synchronizer and one antenna buffer. The comment on these lines gives the
-       release through synchronizers as the reason, which holds in the functional modes only.
-   * - chain inputs (176, 178)
+       and clear pin directly (4,365 ``RESET_B`` and 66 ``SET_B``), as well as the data input of
+       the packet port's core reset level synchronizer. The tester holds both pins inactive while
+       the chains shift, which the comment on these lines gives as the reason in shift.
+   * - chain inputs (180, 182)
      - fast, slow
      - from ``scan_in[7:0]``
-     - 14
-     - Scan inputs of the eight first flops of the chains, which shift only in the shift mode. Six
-       antenna buffers on those nets.
-   * - chain outputs (180, 182)
+     - 17
+     - Scan inputs of the eight first flops of the chains, which shift only in the shift mode. Five
+       antenna buffers and four antenna diodes on those nets.
+   * - chain outputs (184, 186)
      - fast, slow
      - to ``scan_out[7:0]``
      - 8
      - The eight chain outputs.
-   * - functional inputs (152, 154)
+   * - functional inputs (156, 158)
      - shift
      - from the converter and packet inputs (131 pins)
-     - 195
+     - 186
      - The 96 converter capture flops. The 83 packet port and FIFO read flops that take a packet
        input or ``pkt_out_ready`` (input word and flags 35, output word and flags 35, response and
-       abort state 3, FIFO read pointer 10). Fourteen antenna buffers and two antenna diodes on
-       those nets. No functional data moves while the chains shift.
-   * - functional outputs (156, 158)
+       abort state 3, FIFO read pointer 10). Six antenna buffers and one antenna diode on those
+       nets. No functional data moves while the chains shift.
+   * - functional outputs (160, 162)
      - shift
      - to the packet outputs
      - 35
      - The 35 packet output pins.
 
-For one command of each pair the rows add up to 256 endpoints in the fast mode, 256 in the slow
-mode and 4,592 in the shift mode. The first stage of each leg enable synchronizer is reached by
-two crossings (from the other leg and from the select), so the distinct endpoints are 254, 254
-and 4,590.
+For one command of each pair the rows add up to 258 endpoints in the fast mode, 258 in the slow
+mode and 4,659 in the shift mode. The first stage of each leg enable synchronizer is reached by
+two crossings (from the other leg and from the select), so the distinct endpoints are 256, 256
+and 4,657.
 
 Sign-off counts 22 exceptions, which matches the 12 commands above and the 10
 ``set_case_analysis`` commands, one for each line. Its figure of excepted endpoints adds up every
 command of every mode, with each pass of the crossing loop counted apart and the case analysis
-counted as none. Both commands of each pair count, which gives 2 x (256 + 256 + 4,592) = 10,208
-of 69,481 timed endpoints.
+counted as none. Both commands of each pair count, which gives 2 x (258 + 258 + 4,659) = 10,350
+excepted endpoints, of 70,168 timed endpoints on the release layout.
 
 The counts are generated by ``constraints/exception_counts.tcl``, which the layout tool runs once
 for each mode (``MODE`` set to fast, slow or shift). It reads the final layout with the slow
 Liberty, records each exception with its line as the constraints are read, and counts the timing
 endpoints in the fanout of the exception's ``-from`` objects that belong to its ``-to`` objects. A
-clock stands for the registers that it clocks in the mode and the ports timed against it. The
-figures above come from the layout of sign-off run 12 (commit fa1d7c6, final DEF with SHA-256
-14ecc20a...), and they match that run's count of 10,208.
+clock stands for the registers that it clocks in the mode and the ports timed against it. ``make
+exception-counts`` runs it, and ``make signoff`` runs that step. The figures above come from the
+release layout (run 19), and they match that run's count of 10,350.
 
 Floorplan
 ---------
@@ -757,16 +757,24 @@ The tree is the same in both functional modes, and it must meet both limits from
 clock. Arrivals at the SRAM clock pins rest on the typical-only SRAM model, so the figures that
 include them are estimates.
 
-The tree as built departs from the budget in three ways, each measured (runs 4 to 9 on the runs
-page). The mux is a NAND gate per leg and a NAND merge, with scan_clk as a third leg, in place of
-an AND-OR mux and a separate test mux: 0.74 ns from the pin to the mux output at ss, against
-1.29 ns. The trunk is two clkinv_16 stages over 1.9 mm to the central tap, where a bank of
-inverters feeds one driver per register group, because a clkbuf_16 stage cost 0.5 to 0.64 ns
-against about 0.3 ns for the inverter. The stock builder builds one leaf level of clkbuf_8 and
-clkbuf_16 under each group of at most 400 um, and an ECO stage balances the branches on
-extracted wires. On the signed-off layout the result is 3.746 ns in the fast mode and 3.793 ns in
-the slow mode at ss with 0.41 ns of skew. The shift-mode hold repair, which runs after the ECO's
-balancing, added about 30 ps, so the margin under 3.8 ns is 7 ps in the slow mode.
+The tree as built departs from the budget, each change measured (runs 4 to 9 and 13 to 17 on the
+runs page). The mux is a NAND gate per leg and a NAND merge, with scan_clk as a third leg, in place
+of an AND-OR mux and a separate test mux: about 0.6 ns from the pin to the mux output at ss,
+against 1.29 ns. The trunk is one clkinv_16 stage over 1.9 mm to the central tap, where a bank of clkinv_8
+feeds one clkbuf_16 driver per register group and a clkbuf_16 tap buffer at the group's centre,
+because a clkbuf_16 stage cost 0.5 to 0.64 ns against about 0.3 ns for the inverter. Each SRAM
+clock pin is a group of its own, since a macro's two clock pins lie on opposite sides of it about
+a millimetre apart, and its tap buffer drives the pin alone. A branch of 1,500 um or more skips the
+bank: it takes the trunk's end and an odd number of clkinv_16 repeaters at equal steps (one up to
+3,000 um, three up to 4,500 um), so the far SRAMs and the east register groups no longer set the
+tree. The
+stock builder builds one leaf level of clkbuf_8 and clkbuf_16 under each register group of at
+most 400 um, and an ECO stage balances the branches on extracted wires.
+
+On the release layout the insertion at ss is 3.523 ns in the fast mode and 3.581 ns in the slow
+mode, with 0.455 ns of skew. The ECO stages legalize with every earlier cell held in place, so
+the shift-mode hold repair no longer moves the tree. The flow stops before the GDS when the
+insertion at ss is over 3.70 ns in either mode, which keeps 0.1 ns of the limit for later changes.
 
 sys_clk stays local to the north pins, where its test mux and reset synchronizer sit, and serves
 only the packet side. Its limits are 3.0 ns insertion and 0.5 ns skew.
@@ -823,16 +831,19 @@ exists:
 - the read data pin load and the arrivals at the SRAM clock pins,
 - the 8 mW per macro and the current and drop figures built on it.
 
-The 40 mW of logic power was an estimate of another kind. The workload's activity on the signed-off
-layout gives 130.4 mW in all, of which the SRAMs take 64.0 mW and the clock network 22.0 mW, so
-the logic takes about 66 mW rather than 40 mW. The drop at that power is 0.04% per rail when the
+The 40 mW of logic power was an estimate of another kind. The workload's activity on the release
+layout gives 131.7 mW in all, of which the SRAMs take 64.0 mW and the clock network 23.2 mW, so
+the logic takes about 68 mW rather than 40 mW. The drop at that power is 0.04% per rail when the
 block is fed at its met5 pins.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ff123c8, the last change to ``rtl/`` (the NAND clock mux, taken for
-the insertion delay). From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test. At the freeze the design measured 35,478 cells from synthesis, 496,700 um2 of
-standard cells after layout (40,863 cells without taps, fill and decap), 2,276,308 um2 of macros,
-and a die of 3,120.18 x 2,080.80 um (6.49 mm2) for 45.1% utilization at 3:2.
+The RTL was first frozen as of commit ff123c8 (the NAND clock mux, taken for the insertion delay).
+The freeze moved to commit a6c1110, the last change to ``rtl/``, for the tracking loop: the
+review of later changes (row 1) found the reset gains unstable at the reset run, with nothing to
+recover a loop that had run away, and its review in turn found rows 7 to 13. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test. At the new freeze the
+design measured 35,958 cells from synthesis, 502,834 um2 of standard cells after layout (41,566
+cells without taps, fill and decap, 39,879 at placement), 2,276,308 um2 of macros, and the fixed
+die of 3,120.18 x 2,080.80 um (6.49 mm2) at 45.2% utilization.
