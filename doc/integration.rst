@@ -227,7 +227,7 @@ register near the mean arrival.
 
 Both frame clocks must run continuously with a duty cycle close to 50%. The glitch-free mux keeps
 every core_clk phase at the frame clock's own, at least half the fast period (6.67 ns) less the
-mux's own duty distortion (6.637 ns at ss on the routed netlist), only if the frame clocks do. A
+mux's own duty distortion (6.642 ns at ss and 6.636 ns at ff on the routed netlist), only if the frame clocks do. A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 

@@ -149,3 +149,13 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 39,619, then 39,879 / 41,293, then 41,566
      - 500,211, then 502,834
      - ``run18_loop.rst``
+   * - 19
+     - 257ea13 (RTL a6c1110), release 1.0
+     - whole sign-off with --release, SIGNOFF PASS
+     - +0.967 / 0 (sign-off)
+     - +0.138 (sign-off)
+     - 128 edges
+     - 0 (KLayout)
+     - 39,879 / 41,566
+     - 502,834
+     - ``run19_release.rst``
