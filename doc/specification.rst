@@ -698,7 +698,7 @@ every macro keeps a routing channel on both.
 
 The target channel's four macros form the north row, with the even bank (lanes 0 and 2) to the west
 and the odd bank (lanes 1 and 3) to the east. Channels of about 55 um lie between the macros and
-above the row, and the row spans 4 x 683.1 + 3 x 55 = 2,897 um of the 3,060 um width. The
+above the row, and the row spans 4 x 683.1 + 3 x 55 = 2,897 um of the 3,080.62 um core width. The
 reference channel's four macros form a two-by-two block on the east side below the north row.
 
 Each macro is oriented so that its read port faces its ``bank_rmw`` logic, because the read has
@@ -707,6 +707,16 @@ face south toward the logic below it. The two rows of the reference block face e
 row MX, lower row R0) across a channel that holds their bank logic. The clock pins then sit at
 opposite corners of each macro (``clk0`` by the write port, ``clk1`` by the read port), and the
 tree reaches both.
+
+As built, every macro is turned by 180 degrees (R180, ``S`` in the DEF), so that every read port
+faces south with its address pins at the west end, and the floorplan check holds each macro to
+it. The north row stands at y = 1,585.26 um with the target banks of lanes 0, 2, 1 and 3 from west
+to east at x = 148.12, 886.22, 1,624.32 and 2,362.42 um. The reference block has lanes 0 and 1 at
+y = 964.26 um and lanes 2 and 3 at y = 294.96 um, in the two eastern columns, with 204 um below
+the north row and 253 um between its rows. Its bank logic is placed west of the block rather
+than between its rows, so the channels carry only wires. In R180 each macro's ``clk0`` lies on its
+east edge near the top and ``clk1`` on its south edge near the west end, about a millimetre apart,
+and the tree gives each of them a branch of its own (Clock tree).
 
 The remaining logic follows the data from the SW corner:
 
