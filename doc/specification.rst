@@ -811,10 +811,10 @@ sources for the drop analysis.
        setting
    * - SRAM, eight
      - 64 mW, estimate
-   * - logic, estimate
-     - about 40 mW
+   * - logic, planned estimate
+     - about 40 mW (68 mW measured on the release layout, Estimates below)
    * - current per rail at 1.8 V
-     - about 60 mA
+     - about 60 mA planned, 73 mA measured (131.7 mW on the release layout, estimate)
    * - static drop limit per rail
      - 3% (54 mV)
 
