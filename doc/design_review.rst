@@ -276,6 +276,16 @@ recovery meeting START, a switch, a step write, a disable, a full FIFO or an aba
 first result after START, the count across a switch, and word 4 against the mapper's step over
 6,241 run starts.
 
+The clipped flags of release 1.1 (word 5 bits 29 and 28, made as an ECO on the release layout)
+were reviewed in the same way, by a reviewer with no part in them, against the requirements, the
+documents and the released RTL, before the RTL patch was written. Rows 14 to 19 come from that
+review. It counted the cycles behind the plan's timing claim in the RTL and measured them with a
+throwaway simulation of the released slot pipeline and fit path with the planned registers beside
+them (8 seeds, 114,613 runs, 15,629 fits, no flag wrong). Cases it worked through and found
+correct: a saturated point in either pulse, at a boundary between the pulses or at pulse 0, in the
+first run after START, in the last run before STOP, in a run abandoned by a switch, a drain or a
+core reset, with an abandoned fit, a dropped record and a record waiting behind a dump.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -395,3 +405,46 @@ first result after START, the count across a switch, and word 4 against the mapp
      - Fixed in the Interface: they act on the results that arrive after the write reaches the
        core.
      - ``+test=loop``: a disable and enable a few cycles apart clears the count
+   * - 14
+     - Word 5 as first planned put the target flag above the reference flag, the reverse of word 0's
+       pairs (lost, filled) and of the internal flag vector, so that a writer following word 0
+       swaps the channels.
+     - low
+     - Fixed in the Interface: bit 29 is the reference flag and bit 28 the target flag.
+     - the bench's clipping parts with target-only and reference-only saturation
+   * - 15
+     - The plan did not say whether the copy at the last pulse includes that pulse's own
+       saturation. Taken from the register alone, a run whose only saturated point is its last
+       pulse reports clear.
+     - low
+     - Fixed in the Microarchitecture: next-state equations per channel, the clear at the first
+       pulse only, not gated by valid.
+     - the bench's clipping parts with saturation on the last pulse and at a boundary between
+       the pulses
+   * - 16
+     - peak_fit kept the flags per mirror bank, but every d_close loads the bank that is fitted
+       next, so one register gives the same result with two flops fewer per channel.
+     - low
+     - Fixed in the plan: one 2-bit register loaded at every d_close (14 new flops, not 16).
+     - the bench's clipping parts with short runs
+   * - 17
+     - The Interface gave word 5's zero bits release by release and no rule for the other words'
+       unlisted bits, and a row said "a SELECT" where only a SELECT of the other mode abandons a
+       run.
+     - low
+     - Fixed in the Interface: bits not listed are zero, the release history moved to the README
+       and the integration notes, and the row reads "a SELECT of the other mode".
+     - the bench's whole-word record compare
+   * - 18
+     - "Clipped" could be read as converter full scale, which at the reset weights never
+       saturates the gate unit.
+     - low
+     - Fixed in the Interface: the flags report the gate unit's saturation only.
+     - the bench's clipping parts at the limits 32,767 and -32,768 and at full-scale samples
+   * - 19
+     - The Microarchitecture's tables and the module lists lacked the new signals and
+       ``clip_tracker``, and the timing claim gave no figures.
+     - low
+     - Fixed: the rows are added, and the claim gives 8 cycles from the last pulse to d_close
+       against 25 between two last pulses.
+     -

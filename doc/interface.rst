@@ -234,8 +234,27 @@ numbers, the range is signed Q12.16.
      - loop recovery: this result was the fourth lost reference result in a row with the loop
        enabled, and the loop reloads a step at the next run start (see Tracking loop)
    * - 5
+     - 29
+     - reference clipped: at least one reference point of the run was saturated
+   * - 5
+     - 28
+     - target clipped: at least one target point of the run was saturated
+   * - 5
      - 19:0
      - points taken in the run per channel (pulses of the run)
+
+Bits that the table does not list are sent as zero.
+
+A point is saturated when its v (see Point arithmetic) lies outside -32,768 to 32,767, so that the
+point was set to the limit. A point of exactly 32,767 or -32,768 is not saturated. The clipped flags
+of word 5 tell the host that a fit may rest on points that the gate unit saturated. They do not
+report converter samples at full scale: at the reset weights and shift, v stays within -4,096 to
+4,094 and no sample can set a flag. Each flag belongs to the run of the pulse whose point
+saturated. Both flags start clear at the first pulse of every run, so a run boundary between pulse
+0 and pulse 1 of a cycle gives pulse 0's saturation to the old run and pulse 1's to the new one. The
+first run after START starts clear, and so does the first run after a mode switch, since the
+abandoned run gives no record. A record that is dropped, or whose fit is abandoned, takes its flags
+with it.
 
 A record is written into the result FIFO only when the FIFO has room for all six words. Otherwise
 the record is dropped whole and counted in the next record's word 0. A record is also dropped and
@@ -610,6 +629,11 @@ Requests that meet
    * - the fourth lost result in the same cycle as a run start that is itself a reload
      - the reload comes first, so that result counts as the first lost one after it and its word 5
        bit 31 is clear
+   * - a saturated point in the cycle of a run boundary
+     - the clipped flag goes to the run of that pulse: pulse 0 to the old run when the boundary falls
+       between the pulses, both pulses to the new run when pulse 0 starts it
+   * - a saturated point in a run that a SELECT of the other mode or a core reset abandons
+     - no record for that run, and the next run starts with both clipped flags clear
    * - a SELECT during a dump
      - the switch waits until the dump packet has been written into the FIFO
    * - a reset during a dump

@@ -60,7 +60,10 @@ Module list and owners of the interfaces
    * - ``adc_capture``
      - input registers for both buses
    * - ``gate_unit``
-     - one per channel, two pulses per cycle, pipelined multiply, sum, shift, saturate
+     - one per channel, two pulses per cycle, pipelined multiply, sum, shift, saturate, with a
+       clipped bit per point
+   * - ``clip_tracker``
+     - clipped flags of the run in progress and of the last closed run, per channel
    * - ``slot_mapper``
      - run control (start, stop, drain), phase accumulator, frame and run counters
    * - ``slip_arbiter``
@@ -217,6 +220,9 @@ the control fields, since their accesses are identical.
    * - ``wr_run_points``
      - 20
      - valid with the lane that carries wr_last
+   * - ``wr_run_clipped``
+     - 2
+     - clipped flags of the closed run, target in bit 0, valid with the lane that carries wr_last
    * - ``run_abandon``
      - 1
      - the run in progress was abandoned by drain; sent after the pipeline is empty
@@ -226,12 +232,43 @@ than one of a younger pulse. Exactly one access per completed run carries wr_las
 registers every field of the stream, and ``run_abandon`` with it, before any logic reads it, because
 the bank pipelines lie across the block.
 
+Clipped flags
+~~~~~~~~~~~~~
+
+Each gate_unit registers ``clipped[i]`` with ``point[i]``, set when the shifted sum lies outside
+the 16-bit range, from the same comparisons that choose the limit. ``clip_tracker`` in the slot
+pipeline sits where the mapper's pulse fields meet the points, at the input of slip_arbiter. For
+each channel c it keeps the flag of the run in progress (r) and the flag of the last closed run (k),
+and takes the two pulses of a cycle in order, with v, f and l for ``pulse_valid``, ``pulse_first``
+and ``pulse_last``::
+
+    a0 = (f[0] ? 0 : r)  | (v[0] & clipped_c[0])
+    a1 = (f[1] ? 0 : a0) | (v[1] & clipped_c[1])
+    k' = l[1] ? a1 : l[0] ? a0 : k
+    r' = a1
+
+So the last pulse's own saturation counts for its run, a boundary between the pulses gives pulse 0
+to the old run and pulse 1 to the new one, and a run that a switch or drain abandons has no last
+pulse and is cleared by the first pulse of the next run. The clear is not gated by v: the mapper
+raises ``pulse_first`` on a pulse that is not valid when a drain meets a boundary, and no valid
+pulse of an open run follows it. No flag needs a reset, because each is written before it is read.
+
+The closed run's flags join the write stream as ``wr_run_clipped``, valid with the lane that
+carries wr_last, as ``wr_run_points`` is. fit_path registers them with the rest of the stream, and
+peak_fit loads them into one register at every ``d_close``, since the run that closes there is the
+one fitted next, and returns them as ``fit_clipped_tgt`` and ``fit_clipped_ref``. result_path holds
+them with the record and sends them as word 5 bits 28 and 29. ``d_close`` comes 8 cycles after the
+last pulse reaches the arbiter input and reads the flag as it was 7 cycles after it, while two last
+pulses are at least 25 cycles apart (one frame of 64 slots at a step of 1.25), so the flag read is
+always the closing run's.
+
 track_loop and peak_fit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 peak_fit gives ``fit_done`` (one cycle) with ``fit_pos_tgt``, ``fit_pos_ref`` (27 bits),
 ``fit_lost_tgt``, ``fit_lost_ref``, ``fit_filled_tgt``, ``fit_filled_ref``, ``fit_run_index`` (16),
-``fit_step`` (24), ``fit_frames_m1`` (8), ``fit_run_points`` (20) and ``fit_dropped`` (a run closed
+``fit_step`` (24), ``fit_frames_m1`` (8), ``fit_run_points`` (20), ``fit_clipped_tgt``,
+``fit_clipped_ref`` and ``fit_dropped`` (a run closed
 while the fit of the run before was still busy, so that fit was abandoned and its run has no
 result; the run that closed is fitted). track_loop gives ``step_next`` to the mapper, and
 ``load_index`` and ``load_step`` (index and step of the latest run loaded) to peak_fit, which keeps
@@ -268,7 +305,7 @@ FIFO words are 34 bits: {first, last, data[31:0]}. result_path writes with ``fif
 ``fifo_wr_data`` and reads ``fifo_wr_free`` (5 bits, free entries, may be less than the truth).
 window_dump offers words with ``dump_valid``, ``dump_data``, ``dump_first``, ``dump_last`` and takes
 ``dump_ready``. A record or dump packet is never interleaved with another. ``loop_recovery`` is held
-with the other fields of a result and sent as word 5 bit 31.
+with the other fields of a result and sent as word 5 bit 31, the clipped flags as bits 29 and 28.
 
 Scan
 ----

@@ -73,6 +73,9 @@ cost over the estimates is the fit path, which keeps two mirror banks per channe
    * - ``slip_arbiter``
      - merge of equal slots, routing to lanes, tag access, transport registers
      - 900
+   * - ``clip_tracker`` (release 1.1)
+     - clipped flags of the run in progress and of the last closed run
+     - 10
    * - ``slot_tags``
      - 2,048 run-valid flags in four groups of 512
      - 6,500
