@@ -19,6 +19,20 @@ LOGS := $(FLOW_DIR)/logs
 .PHONY: synth floorplan pdn place cts route eco eco_shift final views early FORCE
 FORCE:
 
+# Release 1.1: the clipping flags as a functional ECO on the release layout. The patch applies to
+# a copy of the sources, whose description names the copies, and the ECO's build runs this file
+# again on that copy with its own build folder.
+ECO_ROOT := build/eco1
+ECO_SRC := $(ECO_ROOT)/src
+ECO_PATCH := eco/clip_flags.patch
+ECO_REGISTERS ?= eco/clip_flags.registers
+ECO_SIGNOFF_FLAGS ?=
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
+  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(DESIGN)_eco1 SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/eco1_summary.txt \
+  SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
+  TEST_DIR=build/tests/eco1 EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/eco1
+
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
 # of its inputs, and the file is rewritten only when they differ.
 # $(call inputs_stamp,STAGE,FILES)
@@ -62,6 +76,7 @@ $(FLOW_DIR)/$(1)/$(DESIGN).odb: $(FLOW_DIR)/$(1)/inputs.sha256
 $(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
 endef
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn/$(DESIGN).odb,flow/scan.tcl))
@@ -71,6 +86,20 @@ $(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(DESIGN).odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,eco_shift,$(FLOW_DIR)/eco/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,final,$(FLOW_DIR)/eco_shift/$(DESIGN).odb))
+else
+# A functional ECO replaces the stages after synthesis: its final database is the release's
+# final one with the patched netlist's new and changed registers and their cones.
+ECO_BASE ?= build/flow
+ECO_EDITS := $(FLOW_DIR)/final/eco_edits.tcl
+$(eval $(call inputs_stamp,final,$(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).v \
+  $(FLOW_DIR)/synth/$(DESIGN).v $(ECO_REGISTERS) flow/eco_cones.py flow/eco_functional.tcl flow/eco_route.tcl \
+  flow/scan.tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(SRAM_LEF)))
+$(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
+	@mkdir -p $(LOGS)
+	python3 flow/eco_cones.py $(FLOW_DIR)/synth/$(DESIGN).v $(ECO_BASE)/final/$(DESIGN).v $(ECO_REGISTERS) $(ECO_EDITS) \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) > $(LOGS)/eco_cones.log
+	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) $(call layout,flow/eco_functional.tcl,$(LOGS)/final.log)
+endif
 
 # The final core clock insertion at ss must stay 0.1 ns under the specification's 3.8 ns in both
 # functional modes, so that no later change spends the margin unseen. No GDS is written until it
@@ -252,10 +281,10 @@ test-scan-shift:
 	  tests/scan_shift/run.sh
 
 test-x-after-reset:
-	SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/x_after_reset tests/x_after_reset/run.sh
+	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/x_after_reset tests/x_after_reset/run.sh
 
 test-clock-switch:
-	CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
+	DESIGN_JSON=$(DESIGN_JSON) CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
 
 # the same check on the routed netlist with the hand-off delays of each corner
 CLOCK_SWITCH_SDF_CORNERS ?= ss ff
@@ -305,14 +334,21 @@ ci-floorplan:
 # results; make model runs apart
 SIGNOFF_STEPS := views equivalence-routed signoff-run check-floorplan check-clocks test-scan-shift test-x-after-reset \
   signoff-clock-switch test-clock-switch-sdf exception-counts
+SIGNOFF_CONFIG ?= $(DESIGN)
+SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
+ifeq ($(ECO),)
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/summary.txt)
+	$(call run_steps,$(SIGNOFF_STEPS) eco1-signoff,$(SIGNOFF_SUMMARY))
+else
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_SUMMARY))
+endif
 
 # extra options of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG)
 
 signoff-clock-switch:
 	@mkdir -p $(TEST_DIR)
@@ -337,3 +373,28 @@ exception-counts:
 .PHONY: picture
 picture: $(FLOW_DIR)/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2 flow/picture.tcl
+
+# the ECO's sources, layout and sign-off
+.PHONY: eco1-sources eco1 eco1-views eco1-signoff eco1-equivalence-routed
+
+$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; root = sys.argv[2]; path = sys.argv[1]; d = json.load(open(path)); \
+	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
+	  d["model"] = root + d["model"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
+eco1-sources: $(ECO_SRC)/design.json
+
+eco1: final eco1-sources
+	$(ECO_MAKE) final
+
+eco1-views: eco1
+	$(ECO_MAKE) views
+
+eco1-signoff: final eco1-sources
+	$(ECO_MAKE) signoff
+
+eco1-equivalence-routed: eco1
+	$(ECO_MAKE) equivalence-routed

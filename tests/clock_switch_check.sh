@@ -12,7 +12,7 @@ if [ $# -ge 1 ]; then
   list=$1
 else
   list=$out/rtl.f
-  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$list" || exit 2
+  python3 -c "import json; print('\n'.join(json.load(open('${DESIGN_JSON:-design.json}'))['files']))" > "$list" || exit 2
   echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v >> "$list"
 fi
 [ -f "$list" ] || { echo "clock switch check: no file list $list"; exit 2; }
