@@ -384,7 +384,8 @@ core reset, with an abandoned fit, a dropped record and a record waiting behind 
        Interface did not say.
      - low
      - Fixed in the Interface (Requests that meet).
-     - not reached by the bench (the same-cycle case, an uncovered line); listed as a weakness
+     - ``+test=loop``, the same-cycle part: runs as long as a result's 289 cycles put the fourth
+       lost result in the cycle of a plain run start and of a reload by a step write
    * - 11
      - The record that carries bit 31 is dropped for a full FIFO: no record shows the recovery,
        though the reload happens.

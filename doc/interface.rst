@@ -352,8 +352,10 @@ then on.
 
 The mapper takes the step for a run two core cycles before the run starts, and word 4 reports the
 step so taken. So a corrected step, or a reload, that comes within two cycles of a run start
-reaches the mapper one run later. A result arrives some 280 cycles after its run closes, so this
-is seen only with runs of about that length.
+reaches the mapper one run later. A result reaches the loop 289 core cycles after the cycle of its
+run's last pulse, so this is seen only with runs of about that length. Where a result arrives
+fewer than five cycles before a run start, the run that its correction or its recovery reaches is
+left open: it may be that start, the next one, or none.
 
 The gains must suit the run length. A run of N frames of L slots at step s has P = N * L / s
 pulses. A step change of u moves the peak by P * u * 2^-22 slots over the run, so one slot of error

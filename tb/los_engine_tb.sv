@@ -217,6 +217,7 @@ module los_engine_tb;
   longint       fig_epoch[$];
   int           fig_index[$];
   record_t      matched_records[$];
+  record_meta_t matched_metas[$];
 
   function automatic string record_text(record_t r);
     return $sformatf("%h %h %h %h %h %h", r[0], r[1], r[2], r[3], r[4], r[5]);
@@ -259,6 +260,7 @@ module los_engine_tb;
       fig_epoch.push_back(meta.epoch);
       fig_index.push_back(d.words[0][15:0]);
       matched_records.push_back(d.words);
+      matched_metas.push_back(meta);
       if (d.lenient) lenient_drop = 1'b0;
     end
   endfunction
@@ -1165,6 +1167,10 @@ module los_engine_tb;
     test_loop_drift_recovery();
     test_loop_runaway();
     test_loop_recovery_cases();
+    test_loop_same_cycle();
+    test_loop_found_disabled();
+    test_loop_after_stop();
+    test_loop_limits();
   endtask
 
   // signed distance of a position from the set point in slots, the short way round the window
@@ -1322,9 +1328,9 @@ module los_engine_tb;
     end
   endtask
 
-  // The model gives a result to the loop 128 cycles after its run closes, the design about 280.
-  // A loop register is therefore written only after the last record has arrived and well ahead
-  // of the next boundary, so that both see the same value at every result.
+  // A write reaches the core at a cycle that the host does not know, so a loop register is
+  // written only after the last record has arrived and well ahead of the next boundary, where no
+  // result can meet it.
   task automatic loop_write(int addr, logic [31:0] data);
     bit busy;
     do begin
@@ -1660,6 +1666,318 @@ module los_engine_tb;
     stop_and_dump();
     select_mode(0);
     data_mode = DATA_TRUE;
+  endtask
+
+  task automatic wait_run(int run);
+    longint start;
+    start = core_cycle;
+    while (cands.cands[0].waiting || !cands.cands[0].running || cands.cands[0].run_index < run) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > 60000) begin
+        fail($sformatf("run %0d never started", run));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void move_peak();
+    peak_moved = !peak_moved;
+    peak_ref = peak_moved ? peak_ref + 5.0 : peak_ref - 5.0;
+  endfunction
+
+  // cycle in which the result of a run reaches the loop, from where the model placed the run
+  function automatic longint result_cycle(int index);
+    record_meta_t meta;
+    meta = matched_metas[index];
+    return meta.first_cycle + (meta.first_pulse % 2 + longint'(matched_records[index][5][19:0]) - 1) / 2 +
+           RESULT_LATENCY;
+  endfunction
+
+  function automatic longint start_cycle_of(int run);
+    int i;
+    i = record_of(run);
+    if (i < 0) begin
+      fail($sformatf("no record of run %0d", run));
+      return -1;
+    end
+    return matched_metas[i].first_cycle;
+  endfunction
+
+  // Nine frames of 64 slots give runs of 576 pulses, as long as a result takes to reach the loop,
+  // so from run 4 on each result meets the start of the run after next. The phase starts whole at
+  // START and every step stays within 64 LSB above 1, so no run gains or loses a pulse. The
+  // reference sits in the core's own slots 4 slots above the set point, which the stimulus knows
+  // only once the first record has left one model candidate. The loop is enabled from the result
+  // of run 3 on, which moves the step down by 40 LSB at KP 13 and KI 15, and the reference is lost
+  // from run 4 on.
+  task automatic test_loop_same_cycle();
+    int meets[4];
+    configure(6, 18, 24'h400040, 24'h400000);
+    write_reg(REG_LOOP, 32'h000F0D00);
+    write_reg(REG_SETPOINT, 16 << 16);
+    data_mode = DATA_PEAK;
+    peak_noise = 0;
+    peak_ref = 20.0;
+    peak_tgt = 44.0;
+    peak_moved = 1'b0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+
+    // A write early in a run reaches the core before the result of the run before arrives.
+    for (int run = 3; run <= 17; run++) begin
+      wait_run(run);
+      if (run == 3) write_reg(REG_LOOP, 32'h000F0D01);
+      if (run >= 4) move_peak();
+      if (run == 4) write_reg(REG_FRAMES, 8);
+      if (run == 12) write_reg(REG_STEP_FAST, 24'h400008);
+    end
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+
+    meets = '{7, 8, 11, 14};
+    foreach (meets[i]) begin
+      longint arrival;
+      arrival = result_cycle(record_of(meets[i]));
+      if (arrival != start_cycle_of(meets[i] + 2))
+        fail($sformatf("result of run %0d reaches the loop at cycle %0d, run %0d starts at cycle %0d", meets[i],
+                       arrival, meets[i] + 2, start_cycle_of(meets[i] + 2)));
+    end
+    for (int run = 3; run <= 17; run++)
+      note($sformatf("loop run %0d: step %h, lost %0d, recovery %0d", run, step_of(run), lost_of(run),
+                     recovery_of(run)));
+
+    // The fourth lost result, of run 7, meets the plain start of run 9: it sets the flag, and the
+    // reload to the step of run 3, the last found, comes at the start of run 10.
+    if (lost_of(3) || !lost_of(4)) fail("the reference of run 3 is not the last found one");
+    for (int run = 4; run <= 6; run++) if (recovery_of(run)) fail($sformatf("recovery flag on run %0d", run));
+    if (!recovery_of(7)) fail("no recovery flag on run 7, the fourth lost result");
+    if (step_of(9) != step_of(8) || step_of(10) != step_of(3) || step_of(9) == step_of(3))
+      fail($sformatf("runs 8 to 10 have steps %h %h %h, the last found run 3 had %h", step_of(8), step_of(9),
+                     step_of(10), step_of(3)));
+
+    // The result of run 8 meets the reload at run 10 and counts as the first lost one. The
+    // result of run 11, the fourth from there, meets the reload of the step written in run 12,
+    // so it counts as the first again and the flag moves to run 14.
+    for (int run = 8; run <= 13; run++) if (recovery_of(run)) fail($sformatf("recovery flag on run %0d", run));
+    if (step_of(13) != 24'h400008) fail($sformatf("run 13 has step %h, not the step written in run 12", step_of(13)));
+    if (!recovery_of(14)) fail("no recovery flag on run 14, the fourth lost result after the reload at run 13");
+  endtask
+
+  // The reference sits in the core's own slots half a slot above the set point, so every found
+  // result moves the step by 128 LSB at KP 15 and KI 8. The stimulus knows the core's slots only
+  // once the first record has left one model candidate, so the loop is enabled early in run 4,
+  // before the result of run 3 arrives, and the runs before stay at the configured step.
+  task automatic enable_loop_from_run3(logic [31:0] loop_value);
+    wait_run(4);
+    write_reg(REG_LOOP, loop_value);
+  endtask
+
+  task automatic test_loop_found_disabled();
+    int off;
+    configure(8, 10, 24'h400000, 24'h400000);
+    write_reg(REG_LOOP, 32'h00080F00);
+    write_reg(REG_SETPOINT, 32'h0063_8000);
+    data_mode = DATA_PEAK;
+    peak_noise = 0;
+    peak_ref = 100.0;
+    peak_tgt = 180.0;
+    peak_moved = 1'b0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    enable_loop_from_run3(32'h00080F01);
+
+    // Two found results with the loop disabled: the step holds, and the first correction after
+    // the loop is enabled again is one result's, so the integrator held too.
+    wait_run_record(5);
+    loop_write(REG_LOOP, 32'h00080F00);
+    off = cands.cands[0].run_index;
+    wait_run_record(off + 1);
+    loop_write(REG_LOOP, 32'h00080F01);
+    if (cands.cands[0].run_index != off + 2) fail("the loop was enabled again after the third disabled result");
+    wait_run_record(off + 5);
+    for (int run = off - 1; run <= off + 5; run++)
+      note($sformatf("loop run %0d: step %h, lost %0d, loop %0s for its result", run, step_of(run), lost_of(run),
+                     run == off || run == off + 1 ? "disabled" : "enabled"));
+    for (int run = off - 2; run <= off + 3; run++) if (lost_of(run)) fail($sformatf("reference of run %0d lost", run));
+    if (step_of(off + 2) != step_of(off + 1) || step_of(off + 3) != step_of(off + 1))
+      fail($sformatf("the step moved from %h to %h and %h while the loop was disabled", step_of(off + 1),
+                     step_of(off + 2), step_of(off + 3)));
+    if (step_of(off) == step_of(off + 1) || step_of(off + 1) - step_of(off + 4) != step_of(off) - step_of(off + 1))
+      fail($sformatf("steps %h %h before and %h %h after the loop was disabled", step_of(off), step_of(off + 1),
+                     step_of(off + 3), step_of(off + 4)));
+
+    // One found result with the loop disabled, then the reference is lost. Four lost results with
+    // the loop enabled again reload the step of that run, not that of the last run found with the
+    // loop enabled.
+    loop_write(REG_LOOP, 32'h00080F00);
+    off = cands.cands[0].run_index;
+    for (int run = off + 1; run <= off + 7; run++) begin
+      wait_run(run);
+      move_peak();
+      if (run == off + 2) begin
+        wait_run_record(off + 1);
+        loop_write(REG_LOOP, 32'h00080F01);
+        if (cands.cands[0].run_index != off + 2) fail("the loop was enabled again after the second lost result");
+      end
+    end
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    for (int run = off - 1; run <= off + 7; run++)
+      note($sformatf("loop run %0d: step %h, lost %0d, recovery %0d", run, step_of(run), lost_of(run),
+                     recovery_of(run)));
+    if (lost_of(off - 1) || lost_of(off)) fail($sformatf("reference of run %0d or %0d lost", off - 1, off));
+    for (int run = off + 1; run <= off + 5; run++)
+      if (!lost_of(run)) fail($sformatf("reference of run %0d found", run));
+    for (int run = off + 1; run <= off + 4; run++)
+      if (recovery_of(run)) fail($sformatf("recovery flag on run %0d", run));
+    if (!recovery_of(off + 5)) fail($sformatf("no recovery flag on run %0d", off + 5));
+    if (step_of(off + 7) != step_of(off) || step_of(off) == step_of(off - 1) || step_of(off + 6) == step_of(off))
+      fail($sformatf("run %0d after the recovery has step %h, run %0d found with the loop disabled had %h, run %0d %h",
+                     off + 7, step_of(off + 7), off, step_of(off), off - 1, step_of(off - 1)));
+  endtask
+
+  // STOP 130 cycles before a run boundary lands in the run in progress
+  task automatic stop_near_boundary(output int last_run);
+    while (cands.cycles_to_boundary(4000) > 130) wait_core(2);
+    last_run = cands.cands[0].run_index;
+    command(CMD_STOP);
+  endtask
+
+  // The results of runs 0 to 3 after START are lost, so run 5 reloads, and with no found result
+  // since START it must load the configured step.
+  task automatic check_reload_after_start(int stopped_index);
+    logic [23:0] stopped_step;
+    stopped_step = matched_records[stopped_index][4][23:0];
+    if (matched_records[stopped_index][0][27] || stopped_step == 24'h400000)
+      fail($sformatf("the run before STOP has its reference lost or the configured step (%h)", stopped_step));
+    for (int run = 0; run <= 5; run++)
+      note($sformatf("loop run %0d: step %h, lost %0d, recovery %0d", run, step_of(run), lost_of(run),
+                     recovery_of(run)));
+    if (!recovery_of(3)) fail("no recovery flag on run 3 after START");
+    if (step_of(5) != 24'h400000)
+      fail($sformatf("run 5 has step %h, the run before STOP had %h", step_of(5), stopped_step));
+  endtask
+
+  // STOP lets the run in progress finish with its record. Its reference is found at a step that
+  // the loop has moved, and its result reaches the loop once acquisition has stopped, or after
+  // run 0 has started when START follows the stop at once. Either way its run was loaded before
+  // the reload at START, so it is no step to recover to.
+  task automatic test_loop_after_stop();
+    int last_run;
+    int stopped_index;
+    configure(8, 10, 24'h400000, 24'h400000);
+    write_reg(REG_LOOP, 32'h00080F00);
+    write_reg(REG_SETPOINT, 32'h0063_8000);
+    data_mode = DATA_PEAK;
+    peak_noise = 0;
+    peak_ref = 100.0;
+    peak_tgt = 180.0;
+    peak_moved = 1'b0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    enable_loop_from_run3(32'h00080F01);
+    wait_run(5);
+    stop_near_boundary(last_run);
+    wait_stopped();
+    drain_records();
+    stopped_index = matched_records.size() - 1;
+    if (int'(matched_records[stopped_index][0][15:0]) != last_run)
+      fail($sformatf("last record before the stop is of run %0d, STOP came in run %0d",
+                     matched_records[stopped_index][0][15:0], last_run));
+
+    // START after the result of the last run has reached the loop
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    for (int run = 1; run <= 4; run++) begin
+      wait_run(run);
+      move_peak();
+    end
+    wait_run_record(5);
+    check_reload_after_start(stopped_index);
+
+    // START as soon as STATUS shows the stop
+    wait_run(9);
+    stop_near_boundary(last_run);
+    wait_stopped();
+    stopped_index = matched_records.size();
+    command(CMD_START);
+    wait_records(1);
+    if (int'(matched_records[stopped_index][0][15:0]) != last_run)
+      fail($sformatf("first record after START is of run %0d, STOP came in run %0d",
+                     matched_records[stopped_index][0][15:0], last_run));
+    acquisition_first = matched_records.size();
+    for (int run = 1; run <= 4; run++) begin
+      wait_run(run);
+      move_peak();
+    end
+    wait_run_record(5);
+    if (result_cycle(stopped_index) <= start_cycle_of(0))
+      fail($sformatf("the result of run %0d reaches the loop at cycle %0d, before run 0 starts at cycle %0d", last_run,
+                     result_cycle(stopped_index), start_cycle_of(0)));
+    check_reload_after_start(stopped_index);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
+  // step of the run after next from one result of a run with the integrator at a limit, at KP 15
+  // and KI 0 in a window of 256 slots
+  function automatic logic [23:0] step_from_limit(int run, longint integral, longint setpoint);
+    longint e;
+    e = (longint'(matched_records[record_of(run)][2][26:0]) - setpoint) & 64'hFFFFFF;
+    if (e >= 64'sh800000) e -= 64'sh1000000;
+    return 24'(64'sh400000 - ((e >>> 15) + ((integral + 256 * e) >>> 8)));
+  endfunction
+
+  // KI 0 with the reference 100 slots below the set point takes the step to 1.25 at the first
+  // result and the integrator to its lower limit at the second, and the step must hold there.
+  // From the limit, one result 120 slots above the set point gives a step inside the range, and
+  // so does one 120 slots below it from the upper limit.
+  task automatic test_loop_limits();
+    int written;
+    logic [23:0] expected;
+    configure(8, 10, 24'h400000, 24'h400000);
+    write_reg(REG_LOOP, 32'h00000F00);
+    write_reg(REG_SETPOINT, 228 << 16);
+    data_mode = DATA_PEAK;
+    peak_noise = 0;
+    peak_ref = 128.0;
+    peak_tgt = 200.0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    enable_loop_from_run3(32'h00000F01);
+    wait_run_record(8);
+    for (int run = 0; run <= 8; run++) begin
+      note($sformatf("loop run %0d: step %h, lost %0d", run, step_of(run), lost_of(run)));
+      if (step_of(run) != (run < 5 ? 24'h400000 : 24'h500000))
+        fail($sformatf("run %0d has step %h, the integrator drives it to 500000 from run 5", run, step_of(run)));
+    end
+
+    loop_write(REG_SETPOINT, 8 << 16);
+    written = cands.cands[0].run_index;
+    wait_run_record(written + 4);
+    expected = step_from_limit(written, -(64'sd1 << 31), 8 << 16);
+    for (int run = written; run <= written + 4; run++) note($sformatf("loop run %0d: step %h", run, step_of(run)));
+    if (step_of(written + 1) != 24'h500000 || step_of(written + 2) != expected)
+      fail($sformatf("runs %0d and %0d have steps %h and %h, expected 500000 and %h from the lower limit", written + 1,
+                     written + 2, step_of(written + 1), step_of(written + 2), expected));
+    if (step_of(written + 3) != 24'h300000 || step_of(written + 4) != 24'h300000)
+      fail($sformatf("runs %0d and %0d have steps %h and %h", written + 3, written + 4, step_of(written + 3),
+                     step_of(written + 4)));
+
+    loop_write(REG_SETPOINT, 248 << 16);
+    written = cands.cands[0].run_index;
+    wait_run_record(written + 2);
+    expected = step_from_limit(written, 64'sd2147483647, 248 << 16);
+    note($sformatf("loop run %0d: step %h", written + 2, step_of(written + 2)));
+    if (step_of(written + 2) != expected)
+      fail($sformatf("run %0d has step %h, expected %h from the upper limit", written + 2, step_of(written + 2),
+                     expected));
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
   endtask
 
   task automatic wait_output_mid_packet(int lo, int hi, logic [3:0] kind);
@@ -2063,6 +2381,8 @@ module los_engine_tb;
     wait_reads();
     resolve_records();
     if (dut_records.size() > 0) fail("records left that the model cannot explain");
+    if (cands.cands[0].timing_open != "")
+      fail($sformatf("outcome left open by the Interface: %s", cands.cands[0].timing_open));
     note($sformatf("%0d records and %0d dumps checked, %0d core cycles, at most %0d model candidates",
                    records_seen, dumps_seen, core_cycle, cands.peak_count));
     if (!finished) begin

@@ -43,9 +43,10 @@ package los_model_pkg;
   // after its last word was accepted. Inside that window the model keeps both outcomes.
   localparam int LANDING_CYCLES = 64;
 
-  // The model hands a run's result to the loop this many core cycles after the run closes. The
-  // design takes some 280, so a LOOP or SETPOINT write must not land in between.
-  localparam int RESULT_CYCLES = 128;
+  // A run's result reaches the loop this many core cycles after the cycle of the run's last pulse.
+  // The Interface gives only some 280; this is the design's figure, on which the cases of a result
+  // in the same cycle as a run start rest.
+  localparam int RESULT_LATENCY = 289;
 
   typedef logic [5:0][31:0] record_t;
 
@@ -360,6 +361,7 @@ package los_model_pkg;
     logic [23:0] good_step;
     bit          good_found;
     loop_result_t results[$];
+    string       timing_open;
 
     record_t      records[$];
     record_meta_t metas[$];
@@ -408,6 +410,7 @@ package los_model_pkg;
       good_step = pend.step_fast;
       good_found = 0;
       results.delete();
+      timing_open = "";
       records.delete();
       metas.delete();
       dumps.delete();
@@ -591,8 +594,9 @@ package los_model_pkg;
       return text;
     endfunction
 
-    // the run in progress is complete: record, window, tracker, and the result for the loop
-    function void finish_run();
+    // the run in progress is complete: record, window, tracker, and the result for the loop; q is
+    // the pulse of this cycle that would start the next run
+    function void finish_run(int q);
       record_t      rec;
       record_meta_t meta;
       logic [26:0]  pos[2];
@@ -628,19 +632,32 @@ package los_model_pkg;
       prev_track_valid = track_valid[0] && track_valid[1];
       prev_track_slot[0] = track_slot[0];
       prev_track_slot[1] = track_slot[1];
-      results.push_back('{serial: run_serial, due: cycle_now + RESULT_CYCLES, found: !lost[1], position: pos[1],
-                          step: step});
+      results.push_back('{serial: run_serial, due: cycle_now - (q == 0) + RESULT_LATENCY, found: !lost[1],
+                          position: pos[1], step: step});
     endfunction
 
-    // A result reaches the loop during the next run, after that run's start, so a recovery asked
-    // for here is taken at the start of the run after next. LOOP and SETPOINT are read as they
-    // stand when the result arrives, and the window is the one in effect then. A found result of
-    // a run loaded since the last reload is a step to recover to, with the loop enabled or not.
+    // A result is taken after a run start in the same cycle, so a reload there clears the count
+    // first, and a recovery asked for then waits for the next run start. LOOP and SETPOINT are read
+    // as they stand when the result arrives, and the window is the one in effect then. A found
+    // result of a run loaded since the last reload is a step to recover to, with the loop enabled
+    // or not.
     function void loop_update(loop_result_t r);
       longint e;
       if (r.found && r.serial >= reload_serial) begin
         good_step = r.step;
         good_found = 1;
+      end
+
+      // The Interface does not say which run a correction or a recovery reaches when it arrives a
+      // few cycles before a run start, or a correction that arrives after the start of the run
+      // after next. The testbench must keep such results away.
+      if (pend.loop_enable && timing_open == "" && (r.found ? r.serial >= reload_serial : lost_count == 3)) begin
+        if (running && !waiting && cycles_to_boundary(4) < 4)
+          timing_open = $sformatf("result of run serial %0d at cycle %0d, %0d cycles before a run start", r.serial,
+                                  cycle_now, cycles_to_boundary(4) + 1);
+        else if (r.found && run_serial >= r.serial + 2)
+          timing_open = $sformatf("found result of run serial %0d at cycle %0d, after the start of the run after next",
+                                  r.serial, cycle_now);
       end
       if (!pend.loop_enable) begin
         lost_count = 0;
@@ -752,7 +769,7 @@ package los_model_pkg;
           frame++;
           if (frame == int'(act.frames_m1) + 1) begin
             if (q == 1) odd_boundaries++;
-            finish_run();
+            finish_run(q);
             if (stopping) begin
               running = 0;
               stopping = 0;
