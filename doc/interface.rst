@@ -252,8 +252,9 @@ report converter samples at full scale: at the reset weights and shift, v stays 
 4,094 and no sample can set a flag. Each flag belongs to the run of the pulse whose point
 saturated. Both flags start clear at the first pulse of every run, so a run boundary between pulse
 0 and pulse 1 of a cycle gives pulse 0's saturation to the old run and pulse 1's to the new one. The
-first run after START starts clear, and so does the first run after a mode switch, since the
-abandoned run gives no record. A record that is dropped, or whose fit is abandoned, takes its flags
+first run after START and the first run after a mode switch start clear like any other, and a run
+that a switch abandons gives no record, so its flags are lost with it. A pulse that STOP leaves
+untaken belongs to no run. A record that is dropped, or whose fit is abandoned, takes its flags
 with it.
 
 A record is written into the result FIFO only when the FIFO has room for all six words. Otherwise
