@@ -313,7 +313,7 @@ legalize_new_cells $routed
 check_placement -verbose
 
 # Cone inputs taken from the routed design read the nearest copy of their signal in its buffer
-# trees, so that no far driver gets a long new branch.
+# trees, so that no far driver gets a long new branch. An input port is read behind its buffer.
 proc buffered_copies {net} {
   set copies [list $net]
   set waiting [list $net]
@@ -322,7 +322,7 @@ proc buffered_copies {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+      if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend copies [$output getNet]
@@ -347,11 +347,14 @@ foreach name $eco_leaf_nets {
   set net [find_net $name]
   set copies [buffered_copies $net]
   if {[llength $copies] < 2} continue
+  if {[llength [$net getBTerms]]} {
+    set copies [lrange $copies 1 end]
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[lsearch -exact $added $inst] < 0 || ![$iterm isInputSignal]} continue
     set point [centre $inst]
-    set best $net
+    set best [lindex $copies 0]
     foreach copy $copies {
       if {[distance [driver_point $copy] $point] < [distance [driver_point $best] $point]} {
         set best $copy
@@ -366,13 +369,20 @@ foreach name $eco_leaf_nets {
 }
 puts "eco: $moved_inputs cone inputs moved to a nearer buffer"
 
-# New cells are sized for their loads and paths. The cells and nets of the release stay as they
-# are, because the estimates that guide the repair would otherwise rebuffer routed nets, the
-# clock's among them.
+# New cells are sized for their loads and paths, and the release nets that they read may be
+# buffered. The other cells and nets of the release stay as they are, because the estimates that
+# guide the repair would otherwise rebuffer routed nets, the clock's among them.
 estimate_parasitics -placement
 set new_nets [dict create]
-foreach name $eco_new_nets {
+foreach name [concat $eco_new_nets $eco_leaf_nets] {
   dict set new_nets $name 1
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SCE SCD}} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
 }
 set held {}
 foreach inst [$block getInsts] {

@@ -141,3 +141,36 @@ max = 243
 [[goal]]
 figure = "nets_rerouted"
 max = 2142
+
+# faults for the bench and the own checks on the ECO
+[[fault]]
+name = "clipped_flags_swapped"
+build = "sed -i -e 's/held_clipped   <= {fit_clipped_ref, fit_clipped_tgt};/held_clipped   <= {fit_clipped_tgt, fit_clipped_ref};/' build/eco1/src/rtl/result_path.sv"
+fails = "bench"
+
+[[fault]]
+name = "packet_last_not_reset"
+build = "sed -i -e '0,/^ *pkt_out_last *<= 1.b0;/{//d}' build/eco1/src/rtl/packet_port.sv"
+command = "make test-x-after-reset DESIGN_JSON=build/eco1/src/design.json TEST_DIR=build/tests/eco1"
+says = "X AFTER RESET FAIL"
+
+[[fault]]
+name = "reference_macro_flipped"
+build = "sed -i -e '0,/bank_ref.memory.macro sky130_sram/{//s/ ) S ;/ ) FS ;/}' build/eco1/flow/final/los_engine.def"
+command = "make check-floorplan FLOORPLAN_DEF=build/eco1/flow/final/los_engine.def SCAN_CHAIN_FILE=build/eco1/flow/final/scan_chains.txt"
+says = "FAIL macro_orientation"
+needs = ["build/eco1/flow/final/los_engine.def", "build/eco1/flow/final/scan_chains.txt"]
+
+[[fault]]
+name = "clock_insertion_gate_tightened"
+build = "sed -i -e 's/^CLOCK_INSERTION_GATE_NS := 3.70/CLOCK_INSERTION_GATE_NS := 3.00/' Makefile"
+command = "make check-insertion FLOW_DIR=build/eco1/flow"
+says = "FAIL insertion gate"
+needs = ["build/eco1/flow/final/los_engine.def", "build/eco1/flow/final/los_engine_slow.spef"]
+
+[[fault]]
+name = "clock_enable_late_sdf"
+build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/eco1/flow/views/los_engine_ss_100C_1v60.sdf"
+command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss FLOW_DIR=build/eco1/flow SIM_NETLIST=build/eco1/flow/final/los_engine.v TEST_DIR=build/tests/eco1"
+says = "CLOCK SWITCH CHECK FAIL"
+needs = ["build/eco1/flow/views/los_engine_ss_100C_1v60.sdf", "build/eco1/flow/final/los_engine.v"]
