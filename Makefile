@@ -316,14 +316,18 @@ endef
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
-.PHONY: ci ci-signoff ci-flow ci-floorplan
+CI_STEPS := ci-signoff ci-eco1 ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+.PHONY: ci ci-signoff ci-eco1 ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci
+
+# the ECO's lock, design and bench checks on the patched copy of the sources
+ci-eco1: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco1
 
 ci-flow: place
 
