@@ -8,6 +8,15 @@ clock inside from two frame clocks that enter at the SW corner. Every port is re
 block edge. The figures here come from release 1.0, the whole sign-off run named in the README
 and recorded in ``runs/run19_release.rst``, unless a figure names another run.
 
+Release 1.1 is a functional ECO on the release 1.0 layout that adds the clipped flags of result
+record word 5 (Interface, Result records). Its views are built by ``make eco1-views`` in
+``build/eco1/flow/views`` from the ECO's final database, and those of release 1.0 by ``make views``
+in ``build/flow/views``. Nothing changes for the chip top at the pins: the two abstracts are
+identical, byte for byte (compared with cmp on the development builds of run 20). Outline, pin shapes and places, supplies and the
+power grid are those of release 1.0. The timing views differ where the new logic reaches a port's
+path, and the core clock arrives up to 9 ps later at ss (3.532 and 3.590 ns in the fast and slow
+modes). Release 1.1 is not signed off yet (see the README).
+
 Outline and placement
 ---------------------
 

@@ -159,3 +159,13 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 39,879 / 41,566
      - 502,834
      - ``run19_release.rst``
+   * - 20
+     - bc705d0 to the release 1.1 commits, clipped-flag ECO on the release 1.0 layout
+     - ECO stage to GDS, whole sign-off of the ECO configuration with --record
+     - +0.665 / 0 (sign-off)
+     - +0.138 (sign-off)
+     - incremental
+     - 0 (KLayout)
+     - 41,566 + 560 - 64 = 42,062 final
+     - 505,949
+     - ``run20_eco1.rst``
