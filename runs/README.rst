@@ -161,7 +161,7 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - ``run19_release.rst``
    * - 20
      - bc705d0 to the release 1.1 commits, clipped-flag ECO on the release 1.0 layout
-     - ECO stage to GDS, whole sign-off of the ECO configuration with --record
+     - ECO stage to GDS, whole sign-off of the ECO configuration with --record, then --release: SIGNOFF PASS
      - +0.665 / 0 (sign-off)
      - +0.138 (sign-off)
      - incremental

@@ -142,8 +142,28 @@ phase 6.667 ns, and 6.642 / 6.636 ns at ss / ff, as at 1.0), the exception count
 eight more than 1.0, for the new FIFO cone's paths), and the routed netlist's proof against the
 patched RTL (507 of 507 points). The abstract LEF of the ECO is byte for byte that of 1.0.
 
-Not done in this run
---------------------
+A second whole run, with ``--release``, on the same development build at commit f3b7755 (the
+record committed) compared the figures with that record and found nothing open::
 
-The clean-checkout ``make signoff`` that signs release 1.1 off with ``--release`` was not run; it
-takes about two hours with both releases.
+    PASS  frozen       7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1339 s
+    PASS  goals        8 of 8 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS los_engine_eco1: 32 passed; not applicable: rebuilt, levels
+
+The release 1.0 configuration's lock, design, bench, coverage, mutant and gate-level checks passed
+on the same build with the bench's new loop parts (the layout checks of 1.0 were not run again,
+since nothing they read changed).
+
+The ECO's equivalence check was seen to fail once on a bad ECO: with bit 29 left out of
+``eco/clip_flags.registers``, the stage built a layout whose FIFO bits 29 kept the release's
+cones, and the equivalence checker named the 16 bit-29 FIFO points as differing and ended without
+a proof (exit 2), which ``make equivalence-routed`` fails.
+
+Not done
+--------
+
+The clean-checkout ``make signoff`` that builds both releases and signs release 1.1 off with
+``--release`` was not run; with both releases it takes about two hours. Both runs above were on
+the development build, which make built from the committed files.

@@ -24,10 +24,12 @@ Release 1.1 adds the clipped flags of result record word 5 (bit 29 reference, bi
 functional ECO on the release 1.0 layout: the patch `eco/clip_flags.patch` applies to a copy of
 the sources, and a scripted stage copies the new and changed registers' cones into the release's
 final database with every release cell locked (`make eco1`, `runs/run20_eco1.rst`). Nothing at
-the pins changes. Release 1.1 is not signed off yet: its sign-off configuration
-(`signoff/los_engine_eco1.toml`) has had a whole run with `--record` on the development build,
-but the clean-checkout `make signoff` with `--release` on it has not been run. Its figures, where
-they differ from 1.0, come from that record run, at the commit named in `runs/run20_eco1.rst`.
+the pins changes. Release 1.1 is not signed off yet. Its sign-off configuration
+(`signoff/los_engine_eco1.toml`) gave SIGNOFF PASS in a whole run with `--record` (code at commit
+ef1799f) and then under the release bars with `--release` (commit f3b7755, nothing open), both on
+the development build that make built from the committed files, and every own check passed on
+that layout. The clean-checkout `make signoff` that builds both releases and signs 1.1 off has
+not been run. Its figures, where they differ from 1.0, come from those runs (`runs/run20_eco1.rst`).
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
@@ -76,7 +78,8 @@ Closed since release 1.0:
   the model: the fourth lost result in the cycle of a plain run start and of a reload, found
   results while the loop is disabled, a result after STOP, and the integrator's and the step's
   limits. None found a fault in the release. Coverage 98.55% of lines and 96.92% of branches,
-  mutants 27 of 30 and 17 of 20 (measured on the bench's own runs, not yet in a whole sign-off run).
+  mutants 27 of 30 and 17 of 20, on the release configuration's bench, coverage, mutant and
+  gate-level checks (run 20).
 - The clipped flags are specified (Interface, Result records), modelled and tested. A review of
   the change by a reviewer with no part in it gave rows 14 to 19 of the review table, all fixed in
   the documents and the plan before the RTL patch was written. The new bench parts fail on the
@@ -91,7 +94,8 @@ Closed since release 1.0:
 Open points and weaknesses, none of which the sign-off command fails:
 
 - Release 1.1 is not signed off: the clean-checkout `make signoff` with `--release` on the ECO's
-  configuration has not been run. The ECO's goals were written after two development layout runs,
+  configuration has not been run (its whole sign-off passed with `--record` and `--release` on the
+  development build). The ECO's goals were written after two development layout runs,
   though from the patch's figures alone, not before the first one as asked.
 - The copied cones reach back to registers, so the FIFO's write-accept logic is duplicated for
   bits 29 and 28; that copy is now the worst fast-mode path (+0.665 ns at ss).
