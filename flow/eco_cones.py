@@ -78,8 +78,6 @@ def read_netlist(path):
         head = body.split(None, 1)[0]
         if head in ("module", "endmodule", "output", "wire", "inout"):
             continue
-        if head == "endmodule":
-            continue
         if head == "input":
             match = re.match(r"input\s*(\[(\d+):(\d+)\])?\s*(.+)$", body, re.S)
             for name in match.group(4).split(","):

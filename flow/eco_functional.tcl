@@ -17,8 +17,6 @@ read_sdc $sdc_file
 routed_session_settings $stage_dir
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDefUnits]
 
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
