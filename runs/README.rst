@@ -159,8 +159,19 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 39,879 / 41,566
      - 502,834
      - ``run19_release.rst``
+   * - 20a
+     - bc705d0, first ECO layout of the clipped flags
+     - ECO stage to GDS, sign-off of the ECO configuration without bench checks: electrical failed
+       (a dump register's output overloaded, core_rst_n read ahead of its buffer)
+     - +0.911 / 0 (sign-off)
+     - +0.137 (sign-off)
+     - incremental
+     - 0 (KLayout)
+     - 41,566 + 559 - 64
+     - 505,930
+     - ``run20_eco1.rst``
    * - 20
-     - bc705d0 to the release 1.1 commits, clipped-flag ECO on the release 1.0 layout
+     - cfee65c to the release 1.1 commits, clipped-flag ECO on the release 1.0 layout
      - ECO stage to GDS, whole sign-off of the ECO configuration with --record, then --release: SIGNOFF PASS
      - +0.665 / 0 (sign-off)
      - +0.138 (sign-off)
