@@ -15,7 +15,8 @@ in ``build/flow/views``. Nothing changes for the chip top at the pins: the two a
 identical, byte for byte (compared with cmp on the development builds of run 20). Outline, pin shapes and places, supplies and the
 power grid are those of release 1.0. The timing views differ where the new logic reaches a port's
 path, and the core clock arrives up to 9 ps later at ss (3.532 and 3.590 ns in the fast and slow
-modes). Release 1.1 is not signed off yet (see the README).
+modes). Release 1.1 is signed off (run 21, a clean-checkout ``make signoff`` at c28c077, in which
+the two abstracts were identical too).
 
 Outline and placement
 ---------------------

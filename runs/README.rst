@@ -180,3 +180,14 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 41,566 + 560 - 64 = 42,062 final
      - 505,949
      - ``run20_eco1.rst``
+   * - 21
+     - c28c077, release 1.1 (ECO on release 1.0)
+     - clean-checkout ``make signoff`` of both releases; the ECO's whole sign-off with --release:
+       SIGNOFF PASS, nothing open; release 1.0's whole sign-off: SIGNOFF PASS
+     - +0.665 / 0 (sign-off)
+     - +0.138 (sign-off)
+     - incremental
+     - 0 (KLayout)
+     - 41,566 + 560 - 64 = 42,062 final
+     - 505,949
+     - ``run21_release11.rst``

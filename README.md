@@ -20,16 +20,18 @@ Its RTL is frozen at a6c1110, and `make` still rebuilds its final database exact
 1b7c135e...). The table below gives its figures. Figures that include an SRAM pin rest on the
 macro's typical-only timing model and are estimates.
 
-Release 1.1 adds the clipped flags of result record word 5 (bit 29 reference, bit 28 target) as a
-functional ECO on the release 1.0 layout: the patch `eco/clip_flags.patch` applies to a copy of
-the sources, and a scripted stage copies the new and changed registers' cones into the release's
-final database with every release cell locked (`make eco1`, `runs/run20_eco1.rst`). Nothing at
-the pins changes. Release 1.1 is not signed off yet. Its sign-off configuration
-(`signoff/los_engine_eco1.toml`) gave SIGNOFF PASS in a whole run with `--record` (code at commit
-ef1799f) and then under the release bars with `--release` (commit f3b7755, nothing open), both on
-the development build that make built from the committed files, and every own check passed on
-that layout. The clean-checkout `make signoff` that builds both releases and signs 1.1 off has
-not been run. Its figures, where they differ from 1.0, come from those runs (`runs/run20_eco1.rst`).
+Release 1.1 is commit c28c077. It adds the clipped flags of result record word 5 (bit 29
+reference, bit 28 target) as a functional ECO on the release 1.0 layout: the patch
+`eco/clip_flags.patch` applies to a copy of the sources, and a scripted stage copies the new and
+changed registers' cones into the release's final database with every release cell locked
+(`make eco1`, `runs/run20_eco1.rst`). Nothing at the pins changes. A clean-checkout
+`make signoff ECO_SIGNOFF_FLAGS=--release` at c28c077 built both releases, gave SIGNOFF PASS for
+release 1.0 and SIGNOFF PASS under the release bars with nothing open for the ECO's configuration
+(`signoff/los_engine_eco1.toml`), and every own check of both passed (run 21,
+`runs/run21_release11.rst`); the record that the release bars compare with was written by a whole
+run with `--record` of its own (run 20, code at ef1799f). Both final DEFs repeat the development
+builds' (ECO final DEF MD5 fc081574...), so the 1.1 figures below come from runs 20 and 21
+alike. Commits after c28c077 change only documents and run records.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
@@ -90,13 +92,17 @@ Closed since release 1.0:
   locked, new flops on the nearest clock leaf and scan chain, incremental routing, antenna repair
   and fill. Its sign-off configuration keeps ports, pins, pin order, outline, placement and the
   clock tree from the release's final DEF, and names every added flop and removed gate.
+- Release 1.1 signed off: the clean-checkout `make signoff` at c28c077 with `--release` on the
+  ECO's configuration, SIGNOFF PASS with nothing open (run 21).
+- The kit's density rules, which neither configuration sets, were run apart on both layouts (the
+  drc check alone with `[decks] density` set, from a configuration kept in the build folder) and
+  passed; the deck bounds each metal from above over the whole die and has no minimum and no
+  windows (run 21).
 
 Open points and weaknesses, none of which the sign-off command fails:
 
-- Release 1.1 is not signed off: the clean-checkout `make signoff` with `--release` on the ECO's
-  configuration has not been run (its whole sign-off passed with `--record` and `--release` on the
-  development build). The ECO's goals were written after two development layout runs,
-  though from the patch's figures alone, not before the first one as asked.
+- The ECO's goals were written after two development layout runs, though from the patch's figures
+  alone, not before the first one as asked.
 - The copied cones reach back to registers, so the FIFO's write-accept logic is duplicated for
   bits 29 and 28; that copy is now the worst fast-mode path (+0.665 ns at ss).
 - The Interface leaves open which run a correction or a recovery reaches when its result arrives
@@ -121,7 +127,10 @@ Open points and weaknesses, none of which the sign-off command fails:
   leg enables, whose data input holds the reset value when the reset is released.
 - The routed netlists' proofs compare 507 points (outputs and macro pins) with the registers left
   free, not register by register.
-- Not run: the kit's density rules (the sign-off command leaves them out unless asked), the
+- The own floorplan check allows a macro channel up to half a micron under the 55 um setting
+  (channels lie on the site grid) but prints the setting as its bound: the edge channel reads
+  `54.88 >=55.0` and passes.
+- Not run: the density rules within the sign-off configurations (run apart only, above), the
   typical corner of the timed switch check, and the scan-shift and reset checks with delays.
 
 ## Building and testing
