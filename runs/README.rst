@@ -183,7 +183,8 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
    * - 21
      - c28c077, release 1.1 (ECO on release 1.0)
      - clean-checkout ``make signoff`` of both releases; the ECO's whole sign-off with --release:
-       SIGNOFF PASS, nothing open; release 1.0's whole sign-off: SIGNOFF PASS
+       SIGNOFF PASS, nothing open; release 1.0's whole sign-off: SIGNOFF PASS; the kit's density
+       deck run apart on both layouts: passed
      - +0.665 / 0 (sign-off)
      - +0.138 (sign-off)
      - incremental

@@ -11,6 +11,9 @@ clock and three modes (fast, slow, scan shift) on one layout and one clock tree.
 ![layout](doc/images/layout.png)
 
 The picture is drawn from the release layout's final DEF by `flow/picture.tcl` (`make picture`).
+Drawn by the same script from the ECO's final DEF (`make picture FLOW_DIR=build/eco1/flow
+PICTURE=...`, after run 21), the picture of release 1.1 came out byte for byte the same at this
+resolution, so this one picture stands for both releases.
 
 ## Releases
 
