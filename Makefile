@@ -19,19 +19,21 @@ LOGS := $(FLOW_DIR)/logs
 .PHONY: synth floorplan pdn place cts route eco eco_shift final views early FORCE
 FORCE:
 
-# Release 1.1: the clipping flags as a functional ECO on the release layout. The patch applies to
-# a copy of the sources, whose description names the copies, and the ECO's build runs this file
-# again on that copy with its own build folder.
-ECO_ROOT := build/eco1
+# A functional ECO on a released layout: a patch in eco/ applies to a copy of the sources, whose
+# description names the copies, and the ECO's build runs this file again on that copy with its
+# own build folder. ECO_NAME names the patch (eco/NAME.patch), the registers whose next state it
+# changes (eco/NAME.registers) and the sign-off configuration (signoff/los_engine_NAME.toml).
+ECO_NAME ?=
+ECO_ROOT := build/$(ECO_NAME)
 ECO_SRC := $(ECO_ROOT)/src
-ECO_PATCH := eco/clip_flags.patch
-ECO_REGISTERS ?= eco/clip_flags.registers
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_REGISTERS ?= eco/$(ECO_NAME).registers
 ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
-  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(DESIGN)_eco1 SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/eco1_summary.txt \
+  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(DESIGN)_$(ECO_NAME) SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
-  TEST_DIR=build/tests/eco1 EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/eco1
+  TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
 # of its inputs, and the file is rewritten only when they differ.
@@ -316,18 +318,14 @@ endef
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-eco1 ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
-.PHONY: ci ci-signoff ci-eco1 ci-flow ci-floorplan
+CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+.PHONY: ci ci-signoff ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci
-
-# the ECO's lock, design and bench checks on the patched copy of the sources
-ci-eco1: $(ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco1
 
 ci-flow: place
 
@@ -341,13 +339,8 @@ SIGNOFF_STEPS := views equivalence-routed signoff-run check-floorplan check-cloc
 SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
-ifeq ($(ECO),)
-signoff:
-	$(call run_steps,$(SIGNOFF_STEPS) eco1-signoff,$(SIGNOFF_SUMMARY))
-else
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_SUMMARY))
-endif
 
 # extra options of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
@@ -379,7 +372,9 @@ picture: $(FLOW_DIR)/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2 flow/picture.tcl
 
 # the ECO's sources, layout and sign-off
-.PHONY: eco1-sources eco1 eco1-views eco1-signoff eco1-equivalence-routed
+.PHONY: eco-sources eco-layout eco-views eco-signoff eco-equivalence-routed eco-named
+eco-named:
+	@test -n "$(ECO_NAME)" -a -r "$(ECO_PATCH)" || { echo "eco: set ECO_NAME to a patch in eco/"; exit 1; }
 
 $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
 	rm -rf $(ECO_SRC)
@@ -389,16 +384,32 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
 	python3 -c 'import json, sys; root = sys.argv[2]; path = sys.argv[1]; d = json.load(open(path)); \
 	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
 	  d["model"] = root + d["model"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
-eco1-sources: $(ECO_SRC)/design.json
+eco-sources: eco-named
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json
 
-eco1: final eco1-sources
+eco-layout: final eco-sources
 	$(ECO_MAKE) final
 
-eco1-views: eco1
+eco-views: eco-layout
 	$(ECO_MAKE) views
 
-eco1-signoff: final eco1-sources
+eco-signoff: final eco-sources
 	$(ECO_MAKE) signoff
 
-eco1-equivalence-routed: eco1
+eco-equivalence-routed: eco-layout
 	$(ECO_MAKE) equivalence-routed
+
+# Released layouts. Each release is checked out into a worktree under build/ and rebuilt and
+# signed off there by its own make signoff, under the release bars. Release 1.1's run builds
+# release 1.0 first and its ECO on top.
+RELEASE ?=
+RELEASE_COMMIT_1.0 := 257ea13d33216a5598867471043f222822e6526c
+RELEASE_COMMIT_1.1 := c28c077425610df8af6989951ecd03cef428e079
+RELEASE_TREE := build/release/$(RELEASE)
+.PHONY: release-signoff
+release-signoff:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0 or 1.1"; exit 1; }
+	@if [ ! -d $(RELEASE_TREE) ]; then git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
+	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = $(RELEASE_COMMIT_$(RELEASE))
+	test -z "$$(git -C $(RELEASE_TREE) status --porcelain)"
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release

@@ -17,6 +17,7 @@
     "rtl/slot_mapper.sv",
     "rtl/slip_arbiter.sv",
     "rtl/slot_tags.sv",
+    "rtl/clip_tracker.sv",
     "rtl/sram_512x32.sv",
     "rtl/bank_rmw.sv",
     "rtl/window_dump.sv",

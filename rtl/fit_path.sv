@@ -18,6 +18,7 @@ module fit_path #(
   input  logic [3:0][16:0]      wr_points_tgt,
   input  logic [3:0][16:0]      wr_points_ref,
   input  logic [19:0]           wr_run_points,
+  input  logic [1:0]            wr_run_clipped,
   input  logic                  run_abandon,
 
   // run starts from the mapper
@@ -64,6 +65,8 @@ module fit_path #(
   logic [23:0]   fit_step;
   logic [7:0]    fit_frames_m1;
   logic [19:0]   fit_run_points;
+  logic          fit_clipped_tgt;
+  logic          fit_clipped_ref;
   logic          fit_dropped;
   logic [15:0]   load_index;
   logic [23:0]   load_step;
@@ -83,6 +86,7 @@ module fit_path #(
   logic [3:0][16:0]   wr_points_tgt_q;
   logic [3:0][16:0]   wr_points_ref_q;
   logic [19:0]        wr_run_points_q;
+  logic [1:0]         wr_run_clipped_q;
   logic               run_abandon_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,6 +112,7 @@ module fit_path #(
     wr_points_tgt_q <= wr_points_tgt;
     wr_points_ref_q <= wr_points_ref;
     wr_run_points_q <= wr_run_points;
+    wr_run_clipped_q <= wr_run_clipped;
   end
 
   peak_fit #(
@@ -127,6 +132,7 @@ module fit_path #(
     .wr_points_tgt         (wr_points_tgt_q),
     .wr_points_ref         (wr_points_ref_q),
     .wr_run_points         (wr_run_points_q),
+    .wr_run_clipped        (wr_run_clipped_q),
     .run_abandon           (run_abandon_q),
     .run_load              (run_load),
     .run_first_after_start (run_first_after_start),
@@ -145,6 +151,8 @@ module fit_path #(
     .fit_step              (fit_step),
     .fit_frames_m1         (fit_frames_m1),
     .fit_run_points        (fit_run_points),
+    .fit_clipped_tgt       (fit_clipped_tgt),
+    .fit_clipped_ref       (fit_clipped_ref),
     .fit_dropped           (fit_dropped)
   );
 
@@ -188,6 +196,8 @@ module fit_path #(
     .fit_step              (fit_step),
     .fit_frames_m1         (fit_frames_m1),
     .fit_run_points        (fit_run_points),
+    .fit_clipped_tgt       (fit_clipped_tgt),
+    .fit_clipped_ref       (fit_clipped_ref),
     .fit_dropped           (fit_dropped),
     .loop_recovery         (loop_recovery),
     .dump_valid            (dump_valid),

@@ -1,5 +1,5 @@
 // Gate unit of one channel. Each pulse's two samples are weighted and summed into a point,
-// v = (w0*s0 + w1*s1) >>> shift, saturated to 16 bits. The weights of a pulse come from the
+// v = (w0*s0 + w1*s1) >>> shift, saturated to 16 bits, with a clipped bit where it saturated. The weights of a pulse come from the
 // pending copy when the pulse starts or belongs to the run that starts in this cycle.
 // We split each 12x12 product into a 12x6 low half and a 12x6 high half, so the four stages
 // are: weight select, half products, 25-bit sum, shift and saturate.
@@ -12,7 +12,8 @@ module gate_unit (
   input  logic [23:0]      pend_weight,
   input  logic [3:0]       act_shift,
   input  logic [3:0]       pend_shift,
-  output logic [1:0][15:0] point
+  output logic [1:0][15:0] point,
+  output logic [1:0]       clipped
 );
 
   for (genvar i = 0; i < 2; i++) begin : pulse
@@ -28,6 +29,8 @@ module gate_unit (
     logic signed [24:0] sum;
     logic        [3:0]  sum_shift;
     logic signed [24:0] shifted;
+    logic               above;
+    logic               below;
 
     // weight select
     always_ff @(posedge clk) begin
@@ -53,14 +56,17 @@ module gate_unit (
 
     // shift and saturate
     assign shifted = sum >>> sum_shift;
+    assign above   = shifted > 25'sd32767;
+    assign below   = shifted < -25'sd32768;
 
     always_ff @(posedge clk) begin
-      if (shifted > 25'sd32767)
+      if (above)
         point[i] <= 16'h7FFF;
-      else if (shifted < -25'sd32768)
+      else if (below)
         point[i] <= 16'h8000;
       else
         point[i] <= shifted[15:0];
+      clipped[i] <= above || below;
     end
 
   end

@@ -108,6 +108,7 @@ module los_engine #(
   logic [3:0][16:0]  wr_points_tgt;
   logic [3:0][16:0]  wr_points_ref;
   logic [19:0]       wr_run_points;
+  logic [1:0]        wr_run_clipped;
 
   // window dump and result FIFO
   logic        dump_valid;
@@ -304,6 +305,7 @@ module los_engine #(
     .wr_points_tgt         (wr_points_tgt),
     .wr_points_ref         (wr_points_ref),
     .wr_run_points         (wr_run_points),
+    .wr_run_clipped        (wr_run_clipped),
     .dump_valid            (dump_valid),
     .dump_data             (dump_data),
     .dump_first            (dump_first),
@@ -328,6 +330,7 @@ module los_engine #(
     .wr_points_tgt         (wr_points_tgt),
     .wr_points_ref         (wr_points_ref),
     .wr_run_points         (wr_run_points),
+    .wr_run_clipped        (wr_run_clipped),
     .run_abandon           (run_abandon),
     .run_load              (run_load),
     .run_first_after_start (run_first_after_start),

@@ -21,6 +21,7 @@ module peak_fit #(
   input  logic [3:0][16:0]      wr_points_tgt,
   input  logic [3:0][16:0]      wr_points_ref,
   input  logic [19:0]           wr_run_points,
+  input  logic [1:0]            wr_run_clipped,
   input  logic                  run_abandon,
 
   input  logic                  run_load,
@@ -41,6 +42,8 @@ module peak_fit #(
   output logic [23:0]           fit_step,
   output logic [7:0]            fit_frames_m1,
   output logic [19:0]           fit_run_points,
+  output logic                  fit_clipped_tgt,
+  output logic                  fit_clipped_ref,
   output logic                  fit_dropped
 );
 
@@ -442,6 +445,7 @@ module peak_fit #(
   logic [1:0][3:0]                            bank_window;
   run_info_t [1:0]                            bank_info;
   logic [1:0][19:0]                           bank_points;
+  logic [1:0]                                 close_clipped;
   logic [1:0][1:0][ENTRIES-1:0][SUM_W-1:0]    mirror_sum;
   logic [1:0][1:0][ENTRIES-1:0][COUNT_W-1:0]  mirror_count;
 
@@ -487,6 +491,13 @@ module peak_fit #(
       if (d_close && (d_close_bank == 1'(b))) begin
         bank_points[b] <= wr_run_points;
       end
+    end
+  end
+
+  // The run that closes is the one fitted next, so its clipped flags need no bank of their own.
+  always_ff @(posedge clk) begin
+    if (d_close) begin
+      close_clipped <= wr_run_clipped;
     end
   end
 
@@ -909,6 +920,8 @@ module peak_fit #(
   assign fit_step       = bank_info[fit_bank].step;
   assign fit_frames_m1  = bank_info[fit_bank].frames_m1;
   assign fit_run_points = bank_points[fit_bank];
+  assign fit_clipped_tgt = close_clipped[0];
+  assign fit_clipped_ref = close_clipped[1];
 
   // checks
   /* verilator lint_off SYNCASYNCNET */

@@ -16,6 +16,8 @@ module result_path (
   input  logic [23:0]        fit_step,
   input  logic [7:0]         fit_frames_m1,
   input  logic [19:0]        fit_run_points,
+  input  logic               fit_clipped_tgt,
+  input  logic               fit_clipped_ref,
   input  logic               fit_dropped,
   input  logic               loop_recovery,
 
@@ -46,6 +48,7 @@ module result_path (
   logic [7:0]    held_frames_m1;
   logic [19:0]   held_points;
   logic          held_recovery;
+  logic [1:0]    held_clipped;
 
   logic          record_room;
   logic          record_begin;
@@ -80,7 +83,7 @@ module result_path (
       3'd2:    record_word = {5'd0, held_pos_ref};
       3'd3:    record_word = {{4{range_value[27]}}, range_value};
       3'd4:    record_word = {held_frames_m1, held_step};
-      default: record_word = {held_recovery, 11'd0, held_points};
+      default: record_word = {held_recovery, 1'b0, held_clipped, 8'd0, held_points};
     endcase
   end
 
@@ -149,6 +152,7 @@ module result_path (
       held_frames_m1 <= '0;
       held_points    <= '0;
       held_recovery  <= 1'b0;
+      held_clipped   <= '0;
     end else begin
       if (record_arrives && !record_collides) begin
         held           <= 1'b1;
@@ -160,6 +164,7 @@ module result_path (
         held_frames_m1 <= fit_frames_m1;
         held_points    <= fit_run_points;
         held_recovery  <= loop_recovery;
+        held_clipped   <= {fit_clipped_ref, fit_clipped_tgt};
       end else if (record_refused || record_end) begin
         held <= 1'b0;
       end

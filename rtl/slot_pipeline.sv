@@ -52,6 +52,7 @@ module slot_pipeline (
   output logic [3:0][16:0]  wr_points_tgt,
   output logic [3:0][16:0]  wr_points_ref,
   output logic [19:0]       wr_run_points,
+  output logic [1:0]        wr_run_clipped,
 
   // window read-back
   output logic              dump_valid,
@@ -66,6 +67,8 @@ module slot_pipeline (
   logic [1:0]        load_new_run;
   logic [1:0][15:0]  point_tgt;
   logic [1:0][15:0]  point_ref;
+  logic [1:0]        clipped_tgt;
+  logic [1:0]        clipped_ref;
 
   logic [1:0]        pulse_valid;
   logic [1:0]        pulse_new_run;
@@ -116,7 +119,8 @@ module slot_pipeline (
     .pend_weight   (pend_weight_tgt),
     .act_shift     (act_shift_tgt),
     .pend_shift    (pend_shift_tgt),
-    .point         (point_tgt)
+    .point         (point_tgt),
+    .clipped       (clipped_tgt)
   );
 
   gate_unit gate_ref (
@@ -127,7 +131,8 @@ module slot_pipeline (
     .pend_weight   (pend_weight_ref),
     .act_shift     (act_shift_ref),
     .pend_shift    (pend_shift_ref),
-    .point         (point_ref)
+    .point         (point_ref),
+    .clipped       (clipped_ref)
   );
 
   // run control and slots
@@ -159,6 +164,17 @@ module slot_pipeline (
     .pipe_empty            (pipe_empty),
     .core_running          (core_running),
     .core_idle             (core_idle)
+  );
+
+  // clipped flags of each run
+  clip_tracker clips (
+    .clk         (clk),
+    .pulse_valid (pulse_valid),
+    .pulse_first (pulse_first),
+    .pulse_last  (pulse_last),
+    .clipped_tgt (clipped_tgt),
+    .clipped_ref (clipped_ref),
+    .run_clipped (wr_run_clipped)
   );
 
   // lane routing and tags

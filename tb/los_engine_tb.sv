@@ -87,6 +87,14 @@ module los_engine_tb;
     $finish;
   endfunction
 
+  // A miss is counted and the run goes on, so that every wrong clipped flag is listed. The run
+  // fails at its end.
+  function automatic void miss(string msg);
+    if (finished) return;
+    errors++;
+    $display("BENCH FAIL %s: %s at %0.3f ns", test_name, msg, $realtime);
+  endfunction
+
   function automatic void note(string msg);
     $display("[%0.1f ns] %s", $realtime, msg);
   endfunction
@@ -172,6 +180,49 @@ module los_engine_tb;
     return s;
   endfunction
 
+  // forced points for the clipping checks
+  typedef struct {
+    longint cycle;
+    int     pulse;
+    bit     tgt_on;
+    int     tgt_value;
+    bit     ref_on;
+    int     ref_value;
+  } forced_point_t;
+
+  forced_point_t forced[$];
+
+  // While the clipping checks run, the target takes w0 = 1, w1 = 16 and no shift, and the
+  // reference w0 = 1, w1 = 32 and a shift of 1.
+  function automatic logic [23:0] clip_weight(int channel);
+    return channel ? {12'd32, 12'd1} : {12'd16, 12'd1};
+  endfunction
+
+  // The samples are chosen for the largest sum that narrows to the value, so that the reference's
+  // -32,769 rests on the shift rounding -65,537 down.
+  function automatic logic [23:0] clip_samples(int channel, int value);
+    int     scale;
+    int     shift;
+    longint sum;
+    longint s0;
+    longint s1;
+    scale = channel ? 32 : 16;
+    shift = channel ? 1 : 0;
+    sum = (longint'(value) <<< shift) + (1 << shift) - 1;
+    s1 = (sum - wrap_mod(sum, scale)) / scale;
+    if (s1 > 2047) s1 = 2047;
+    if (s1 < -2048) s1 = -2048;
+    s0 = sum - scale * s1;
+    if (s0 > 2047 || s0 < -2048 || gate_value(int'(s0), int'(s1), clip_weight(channel), 4'(shift)) != value)
+      fail($sformatf("testbench cannot force point %0d on channel %0d", value, channel));
+    return {12'(s1), 12'(s0)};
+  endfunction
+
+  function automatic void force_point(longint cycle, int pulse, bit tgt_on, int tgt_value, bit ref_on, int ref_value);
+    forced.push_back('{cycle: cycle, pulse: pulse, tgt_on: tgt_on, tgt_value: tgt_value, ref_on: ref_on,
+                       ref_value: ref_value});
+  endfunction
+
   function automatic void make_data(output logic [47:0] tgt_bus, output logic [47:0] ref_bus);
     case (data_mode)
       DATA_RANDOM: begin
@@ -199,6 +250,12 @@ module los_engine_tb;
         end
       end
     endcase
+    foreach (forced[i]) if (forced[i].cycle == core_cycle) begin
+      int q;
+      q = forced[i].pulse;
+      if (forced[i].tgt_on) tgt_bus[24*q +: 24] = clip_samples(0, forced[i].tgt_value);
+      if (forced[i].ref_on) ref_bus[24*q +: 24] = clip_samples(1, forced[i].ref_value);
+    end
   endfunction
 
   // received packets waiting for the model
@@ -227,16 +284,22 @@ module los_engine_tb;
     while (dut_records.size() > 0) begin
       record_meta_t meta;
       string        why;
+      string        clip_why;
       match_t       m;
       dut_record_t  d;
       d = dut_records[0];
       m = MATCH_NO;
+      clip_why = "";
       if (old_cands != null && $realtime > abort_until) old_cands = null;
       if (old_cands != null) begin
         m = old_cands.match_record(d.words, d.lenient, 1'b1, meta, why);
-        if (m != MATCH_YES) m = MATCH_NO;
+        if (m == MATCH_YES) clip_why = old_cands.clip_why;
+        else m = MATCH_NO;
       end
-      if (m != MATCH_YES) m = cands.match_record(d.words, d.lenient, drops_allowed || d.lenient, meta, why);
+      if (m != MATCH_YES) begin
+        m = cands.match_record(d.words, d.lenient, drops_allowed || d.lenient, meta, why);
+        clip_why = cands.clip_why;
+      end
       if (m == MATCH_LATER) begin
         if (core_cycle - d.arrival > 40000) fail($sformatf("record %s never explained by the model", record_text(d.words)));
         return;
@@ -247,6 +310,7 @@ module los_engine_tb;
       end
       void'(dut_records.pop_front());
       records_seen++;
+      if (clip_why != "") miss($sformatf("record %s: %s", record_text(d.words), clip_why));
       if (verbose) note($sformatf("record %s matched (%0d candidates, run 0 at %0d cycles after its command)",
                                   record_text(d.words), cands.cands.size(), meta.start_offset));
       if (verbose) note(cands.matched_detail);
@@ -930,6 +994,11 @@ module los_engine_tb;
     expect_int("sample 3", sample_of(bus, 3), 2047);
     expect_int("sum saturation", sat32(64'sd2147483647 + 5), 2147483647);
     expect_int("sum saturation low", sat32(-64'sd2147483648 - 1), -64'sd2147483648);
+    expect_int("32,767 not clipped", gate_clipped(15, 2047, {12'd16, 12'd1}, 0), 0);
+    expect_int("32,768 clipped", gate_clipped(16, 2047, {12'd16, 12'd1}, 0), 1);
+    expect_int("-32,768 not clipped", gate_clipped(1, -2048, {12'd32, 12'd1}, 1), 0);
+    expect_int("-32,769 clipped after the shift", gate_clipped(-1, -2048, {12'd32, 12'd1}, 1), 1);
+    expect_int("largest product clipped", gate_clipped(-2048, -2048, {12'h800, 12'h800}, 8), 1);
 
     // vertex with h = 1: averages 160, 320, 240 give +1/6 slot
     sums = new[5];
@@ -968,10 +1037,39 @@ module los_engine_tb;
     m.accept_start(0, 0, 0);
     m.start_run0();
     repeat (60) m.take_cycle('0, '0);
-    expect_int("run length", m.records[0][5], 52);
+    expect_int("run length", m.records[0][5][19:0], 52);
     expect_int("second run index", m.records[1][0][15:0], 1);
     expect_int("second run start", m.metas[1].first_pulse, 52);
     expect_int("range sign", m.records[0][3], 0);
+
+    // Clipped flags at the boundaries of that run length. Run 1 starts at pulse 52 (pulse 0 of
+    // cycle 26) and run 2 at pulse 103 (pulse 1 of cycle 51). Run 0 ends with a clipped reference,
+    // run 1 starts with a clipped target and ends with a clipped reference on pulse 0 of cycle 51.
+    m = new;
+    config_write(m.pend, REG_WINDOW, 6);
+    config_write(m.pend, REG_FRAMES, 0);
+    config_write(m.pend, REG_STEP_FAST, 32'h500000);
+    config_write(m.pend, REG_WEIGHT_TGT, {4'b0, 12'd16, 4'b0, 12'd1});
+    config_write(m.pend, REG_WEIGHT_REF, {4'b0, 12'd16, 4'b0, 12'd1});
+    config_write(m.pend, REG_SHIFT, 32'h0);
+    m.accept_start(0, 0, 0);
+    m.start_run0();
+    for (int i = 0; i < 80; i++) begin
+      logic [47:0] tgt_bus;
+      logic [47:0] ref_bus;
+      tgt_bus = '0;
+      ref_bus = '0;
+      if (i == 25) ref_bus[47:24] = {12'd2047, 12'd16};
+      if (i == 26) tgt_bus[23:0] = {12'd2047, 12'd16};
+      if (i == 51) ref_bus[23:0] = {12'h800, 12'hFFF};
+      m.take_cycle(tgt_bus, ref_bus);
+    end
+    expect_int("run 1 first pulse", m.metas[1].first_pulse, 52);
+    expect_int("run 2 first pulse", m.metas[2].first_pulse, 103);
+    expect_int("run 0 clipped flags", m.records[0][5][29:28], 2'b10);
+    expect_int("run 1 clipped flags", m.records[1][5][29:28], 2'b11);
+    expect_int("run 2 clipped flags", m.records[2][5][29:28], 2'b00);
+    expect_int("run 1 points with flags", m.records[1][5][19:0], 51);
 
     // loop error round the window, and an integrator that moves on a fraction of a slot
     expect_int("error below slot 0", loop_error(27'((2048 << 16) - 6554), 27'd0, 4'd11), -6554);
@@ -1135,6 +1233,266 @@ module los_engine_tb;
     peak_ref = 33.8;
     wait_run_start(2);
     stop_and_dump();
+    test_clip();
+  endtask
+
+  // clipped flags of chosen runs
+  typedef struct {
+    string      part;
+    int         first;
+    int         run;
+    logic [1:0] flags;
+    bit         needed;
+  } clip_expect_t;
+
+  clip_expect_t clip_expects[$];
+
+  // {reference, target}, as word 5 bits 29 and 28, for a run of the acquisition whose records start at matched_records[first]
+  function automatic void clip_expect(string part, int first, int run, logic [1:0] flags, bit needed = 1'b1);
+    clip_expects.push_back('{part: part, first: first, run: run, flags: flags, needed: needed});
+  endfunction
+
+  function automatic bit clip_claimed(int first, int run);
+    foreach (clip_expects[i]) if (clip_expects[i].first == first && clip_expects[i].run == run) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // called once every record of the acquisition has arrived, and before the next one starts
+  function automatic void clip_verify();
+    foreach (clip_expects[k]) begin
+      clip_expect_t e;
+      int i;
+      e = clip_expects[k];
+      i = -1;
+      for (int j = e.first; j < matched_records.size() && i < 0; j++)
+        if (int'(matched_records[j][0][15:0]) == e.run) i = j;
+      if (i < 0) begin
+        if (e.needed) miss($sformatf("clipping, %s: no record of run %0d", e.part, e.run));
+      end else if (matched_records[i][5][29:28] != e.flags) begin
+        miss($sformatf("clipping, %s: run %0d gave %s, clipped flags %b, expected %b", e.part, e.run,
+                       record_text(matched_records[i]), matched_records[i][5][29:28], e.flags));
+      end else begin
+        note($sformatf("clipping, %s: run %0d has flags %b", e.part, e.run, e.flags));
+      end
+    end
+    clip_expects.delete();
+  endfunction
+
+  // the records received and dropped since matched_records[first] account for every run
+  function automatic void clip_count(string what, int first, int runs);
+    int received;
+    int dropped;
+    received = matched_records.size() - first;
+    dropped = 0;
+    for (int i = first; i < matched_records.size(); i++) dropped += matched_records[i][0][23:16];
+    if (received == 0 || received + dropped != runs)
+      miss($sformatf("clipping, %s: %0d records and %0d dropped, for %0d runs", what, received, dropped, runs));
+    else note($sformatf("clipping, %s: %0d records and %0d dropped for %0d runs", what, received, dropped, runs));
+  endfunction
+
+  function automatic void clip_aligned();
+    if (cands.cands.size() != 1)
+      fail($sformatf("testbench needs the core's alignment, but the model keeps %0d candidates", cands.cands.size()));
+  endfunction
+
+  // Run 0 is fitted round slot 0 with no tracker, so its record may fit several starts of it.
+  task automatic clip_align();
+    for (int k = 0; k < 4 && cands.cands.size() > 1; k++) wait_records(1);
+    clip_aligned();
+  endtask
+
+  // a run that no clipping part has claimed, 100 cycles into it
+  task automatic clip_fresh_run(int first, output int run);
+    do begin
+      wait_run_start();
+      wait_core(100);
+      clip_aligned();
+      run = cands.cands[0].run_index;
+    end while (clip_claimed(first, run));
+  endtask
+
+  // core cycle and pulse of the first pulse of the next run
+  function automatic void clip_next_boundary(output longint cycle, output int pulse);
+    int p;
+    clip_aligned();
+    p = cands.cands[0].pulses_to_boundary(8192);
+    if (p >= 8192) fail("testbench finds no run boundary ahead");
+    cycle = core_cycle + 1 + p / 2;
+    pulse = p % 2;
+  endfunction
+
+  // a fresh run that ends on the given pulse of a cycle
+  task automatic clip_boundary(int first, int pulse, output int run, output longint cycle);
+    int at;
+    for (int tries = 0; tries < 8; tries++) begin
+      clip_fresh_run(first, run);
+      clip_next_boundary(cycle, at);
+      if (at == pulse) return;
+    end
+    fail($sformatf("testbench finds no run boundary on pulse %0d", pulse));
+  endtask
+
+  task automatic clip_past_boundary(longint cycle, int pulse);
+    while (core_cycle <= cycle) @(posedge sys_clk);
+    if (cands.cands[0].run_first_cycle != cycle || cands.cands[0].run_first_pulse % 2 != pulse)
+      fail($sformatf("testbench put a run boundary on pulse %0d of cycle %0d, the model has pulse %0d of cycle %0d",
+                     pulse, cycle, cands.cands[0].run_first_pulse % 2, cands.cands[0].run_first_cycle));
+  endtask
+
+  task automatic clip_configure();
+    configure(6, 41, 24'h500000, 24'h500000);
+    write_reg(REG_WEIGHT_TGT, weights(1, 16));
+    write_reg(REG_WEIGHT_REF, weights(1, 32));
+    write_reg(REG_SHIFT, 32'h0000_0100);
+  endtask
+
+  // Runs of 41 frames of 64 slots at a step of 1.25 take 2,099.2 pulses, so that their boundaries
+  // fall on either pulse of a cycle. The peaks reach about 15,400 in both channels, so that only
+  // the forced points come near the limits.
+  task automatic test_clip();
+    int     first;
+    int     run;
+    longint cycle;
+    int     pulse;
+    bit     drops_before;
+    clip_configure();
+    data_mode = DATA_PEAK;
+    peak_amp = 900.0;
+    peak_noise = 6;
+    peak_tgt = 20.3;
+    peak_ref = 41.6;
+
+    // Run 0 starts within 80 cycles of START, so 300 cycles on every candidate is inside it.
+    first = matched_records.size();
+    acquisition_first = first;
+    command(CMD_START);
+    wait_core(300);
+    force_point(core_cycle + 2, 1, 1'b1, 32768, 1'b0, 0);
+    clip_expect("first run after START, target only, positive", first, 0, 2'b01);
+    wait_records(1);
+    clip_align();
+
+    // one channel, both, and the limits
+    clip_fresh_run(first, run);
+    force_point(core_cycle + 1, 0, 1'b0, 0, 1'b1, -32769);
+    clip_expect("reference only, negative", first, run, 2'b10);
+
+    clip_fresh_run(first, run);
+    force_point(core_cycle + 1, 0, 1'b1, 32767, 1'b1, -32768);
+    force_point(core_cycle + 2, 1, 1'b1, -32768, 1'b1, 32767);
+    clip_expect("points of exactly 32,767 and -32,768", first, run, 2'b00);
+
+    clip_fresh_run(first, run);
+    force_point(core_cycle + 1, 1, 1'b1, -32769, 1'b0, 0);
+    force_point(core_cycle + 3, 0, 1'b0, 0, 1'b1, 32768);
+    clip_expect("both channels, target negative, reference positive", first, run, 2'b11);
+
+    // a boundary between the pulses of a cycle
+    clip_boundary(first, 1, run, cycle);
+    force_point(cycle, 0, 1'b1, 32768, 1'b1, -32769);
+    clip_expect("saturated pulse 0 ending a run at a boundary on pulse 1", first, run, 2'b11);
+    clip_expect("clean pulse 1 starting the next run", first, run + 1, 2'b00);
+    clip_past_boundary(cycle, 1);
+
+    clip_boundary(first, 1, run, cycle);
+    force_point(cycle, 1, 1'b1, -32769, 1'b1, 32768);
+    clip_expect("clean pulse 0 ending a run at a boundary on pulse 1", first, run, 2'b00);
+    clip_expect("saturated pulse 1 starting the next run", first, run + 1, 2'b11);
+    clip_past_boundary(cycle, 1);
+
+    // a boundary on pulse 0, after a run whose last pulse is pulse 1 of the cycle before
+    clip_boundary(first, 0, run, cycle);
+    force_point(cycle - 1, 1, 1'b1, 32768, 1'b0, 0);
+    force_point(cycle, 0, 1'b0, 0, 1'b1, -32769);
+    clip_expect("target saturated on the last pulse of a run", first, run, 2'b01);
+    clip_expect("reference saturated on pulse 0 starting the next run", first, run + 1, 2'b10);
+    clip_past_boundary(cycle, 0);
+
+    // The last run before STOP has its last pulse saturated in the reference. The target is
+    // saturated on the pulses after it, which no run takes.
+    clip_fresh_run(first, run);
+    command(CMD_STOP);
+    clip_next_boundary(cycle, pulse);
+    if (pulse == 0) force_point(cycle - 1, 1, 1'b0, 0, 1'b1, 32768);
+    else force_point(cycle, 0, 1'b0, 0, 1'b1, 32768);
+    for (int q = pulse; q < 2; q++) force_point(cycle, q, 1'b1, 32768, 1'b0, 0);
+    force_point(cycle + 1, 0, 1'b1, -32769, 1'b0, 0);
+    clip_expect("last run before STOP, reference on its last pulse", first, run, 2'b10);
+    wait_stopped();
+    drain_records();
+    clip_count("acquisition ended by STOP", first, run + 1);
+    clip_verify();
+
+    // START after those pulses
+    first = matched_records.size();
+    acquisition_first = first;
+    command(CMD_START);
+    clip_expect("first run after START, clean", first, 0, 2'b00);
+    wait_records(1);
+    clip_align();
+
+    // The host stops reading. Two records fill the result FIFO, and the saturated records after
+    // them are dropped with their flags, so the record after the gap is clear.
+    drops_before = drops_allowed;
+    drops_allowed = 1'b1;
+    clip_fresh_run(first, run);
+    wait_core(300);
+    out_ready_percent = 0;
+    clip_expect("record held in the full FIFO", first, run, 2'b00, 1'b0);
+    clip_fresh_run(first, run);
+    clip_expect("record held in the full FIFO", first, run, 2'b00, 1'b0);
+    for (int k = 0; k < 2; k++) begin
+      clip_fresh_run(first, run);
+      force_point(core_cycle + 1, 0, 1'b1, 32768, 1'b1, -32769);
+      clip_expect("saturated run while the FIFO is full", first, run, 2'b11, 1'b0);
+    end
+    clip_fresh_run(first, run);
+    wait_core(400);
+    out_ready_percent = 100;
+    clip_expect("clean run after dropped saturated records", first, run, 2'b00);
+    wait_run_record(run);
+    drops_allowed = drops_before;
+    if (record_of(run - 1) >= 0 && record_of(run - 2) >= 0) miss("clipping: no saturated record was dropped");
+
+    // A run that SELECT abandons, saturated up to the command, gives no record, and the first
+    // run on the new clock starts clear.
+    clip_fresh_run(first, run);
+    wait_clear_of_boundary(300);
+    force_point(core_cycle + 1, 0, 1'b1, 32768, 1'b1, 32768);
+    force_point(core_cycle + 1, 1, 1'b1, -32769, 1'b1, -32769);
+    wait_core(2);
+    clip_count("acquisition up to a switch", first, run);
+    clip_verify();
+    first = matched_records.size();
+    acquisition_first = first;
+    select_mode(1);
+    clip_expect("first run after a switch that abandoned a saturated run", first, 0, 2'b00);
+    wait_records(1);
+    clip_align();
+
+    // the same for a core reset
+    clip_fresh_run(first, run);
+    wait_run_record(run - 1);
+    force_point(core_cycle + 1, 0, 1'b1, 32768, 1'b1, 32768);
+    wait_core(2);
+    clip_count("acquisition up to a core reset", first, run);
+    clip_verify();
+    core_reset(200.0);
+    wait_ready();
+    clip_configure();
+    first = matched_records.size();
+    acquisition_first = first;
+    command(CMD_START);
+    clip_expect("first run after a core reset that abandoned a saturated run", first, 0, 2'b00);
+    wait_records(1);
+    clip_align();
+    wait_clear_of_boundary(200);
+    run = cands.cands[0].run_index;
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    clip_count("acquisition after the core reset", first, run + 1);
+    clip_verify();
   endtask
 
   // The loop corrects the step at 512 slots and then at 1,024, written with the step, so that
@@ -2385,6 +2743,7 @@ module los_engine_tb;
       fail($sformatf("outcome left open by the Interface: %s", cands.cands[0].timing_open));
     note($sformatf("%0d records and %0d dumps checked, %0d core cycles, at most %0d model candidates",
                    records_seen, dumps_seen, core_cycle, cands.peak_count));
+    if (errors > 0) fail($sformatf("%0d checks failed", errors));
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");

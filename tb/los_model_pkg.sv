@@ -140,16 +140,37 @@ package los_model_pkg;
     return int'($signed(bus[12*k +: 12]));
   endfunction
 
-  function automatic int gate_point(int s0, int s1, logic [23:0] weight, logic [3:0] shift);
+  // v before narrowing
+  function automatic longint gate_value(int s0, int s1, logic [23:0] weight, logic [3:0] shift);
     longint w0;
     longint w1;
-    longint v;
     w0 = longint'($signed(weight[11:0]));
     w1 = longint'($signed(weight[23:12]));
-    v = (w0 * s0 + w1 * s1) >>> shift;
-    if (v > 32767) v = 32767;
-    if (v < -32768) v = -32768;
+    return (w0 * s0 + w1 * s1) >>> shift;
+  endfunction
+
+  function automatic int narrow16(longint v);
+    if (v > 32767) return 32767;
+    if (v < -32768) return -32768;
     return int'(v);
+  endfunction
+
+  function automatic int gate_point(int s0, int s1, logic [23:0] weight, logic [3:0] shift);
+    return narrow16(gate_value(s0, s1, weight, shift));
+  endfunction
+
+  // the point and whether it was saturated; the limits themselves are not
+  function automatic int gate_point_clipped(int s0, int s1, logic [23:0] weight, logic [3:0] shift, output bit clipped);
+    longint v;
+    v = gate_value(s0, s1, weight, shift);
+    clipped = narrow16(v) != v;
+    return narrow16(v);
+  endfunction
+
+  function automatic bit gate_clipped(int s0, int s1, logic [23:0] weight, logic [3:0] shift);
+    bit clipped;
+    void'(gate_point_clipped(s0, s1, weight, shift, clipped));
+    return clipped;
   endfunction
 
   function automatic int sat32(longint v);
@@ -339,6 +360,8 @@ package los_model_pkg;
     longint      run_serial;
     logic [23:0] step;
     int          points;
+    bit          clip_tgt;
+    bit          clip_ref;
     longint      run_first_pulse;
     longint      run_first_cycle;
     int          centre[2];
@@ -395,6 +418,8 @@ package los_model_pkg;
       run_serial = 0;
       step = pend.step_fast;
       points = 0;
+      clip_tgt = 0;
+      clip_ref = 0;
       has_centre = 0;
       prev_track_valid = 0;
       cur = null;
@@ -520,6 +545,8 @@ package los_model_pkg;
       step = first ? base_step : loop_step;
       frame = 0;
       points = 0;
+      clip_tgt = 0;
+      clip_ref = 0;
       run_first_pulse = pulse_index;
       run_first_cycle = cycle_now;
       has_centre = prev_track_valid;
@@ -604,7 +631,8 @@ package los_model_pkg;
       bit           filled[2];
       bit           loose[2];
       int           base[2];
-      detail = $sformatf("run %0d L=%0d N=%0d has_centre=%0d", run_index, cur.length, act.frames_m1 + 1, has_centre);
+      detail = $sformatf("run %0d L=%0d N=%0d has_centre=%0d clipped=%0d%0d", run_index, cur.length, act.frames_m1 + 1,
+                         has_centre, clip_tgt, clip_ref);
       for (int ch = 0; ch < 2; ch++) channel_result(ch, pos[ch], lost[ch], filled[ch], loose[ch], base[ch]);
       details.push_back(detail);
       if (model_trace) $display("[model %0d] %s points=%0d", cycle_now, detail, points);
@@ -613,7 +641,7 @@ package los_model_pkg;
       rec[2] = {5'b0, pos[1]};
       rec[3] = 32'($signed({1'b0, pos[0]}) - $signed({1'b0, pos[1]}));
       rec[4] = {act.frames_m1, step};
-      rec[5] = {12'b0, 20'(points)};
+      rec[5] = {2'b0, clip_ref, clip_tgt, 8'b0, 20'(points)};
       meta.serial = run_serial;
       meta.first_pulse = run_first_pulse;
       meta.first_cycle = run_first_cycle;
@@ -757,6 +785,8 @@ package los_model_pkg;
         int     slot;
         int     p_tgt;
         int     p_ref;
+        bit     clipped_tgt;
+        bit     clipped_ref;
         fl = phase >>> 22;
         if (first_pulse) begin
           first_pulse = 0;
@@ -780,8 +810,12 @@ package los_model_pkg;
         end
         prev_floor = fl;
         slot = wrap_mod(fl, cur.length);
-        p_tgt = gate_point(sample_of(tgt_bus, 2*q), sample_of(tgt_bus, 2*q+1), act.weight_tgt, act.shift_tgt);
-        p_ref = gate_point(sample_of(ref_bus, 2*q), sample_of(ref_bus, 2*q+1), act.weight_ref, act.shift_ref);
+        p_tgt = gate_point_clipped(sample_of(tgt_bus, 2*q), sample_of(tgt_bus, 2*q+1), act.weight_tgt, act.shift_tgt,
+                                   clipped_tgt);
+        p_ref = gate_point_clipped(sample_of(ref_bus, 2*q), sample_of(ref_bus, 2*q+1), act.weight_ref, act.shift_ref,
+                                   clipped_ref);
+        clip_tgt |= clipped_tgt;
+        clip_ref |= clipped_ref;
         points++;
         pulse_index++;
         phase += step;
@@ -808,8 +842,9 @@ package los_model_pkg;
       dumps.push_back(d);
     endfunction
 
-    // cycles until the next run boundary, from the phase alone
-    function int cycles_to_boundary(int limit);
+    // pulses from the next one to the first pulse of the next run (or the one that STOP leaves
+    // untaken), from the phase alone
+    function int pulses_to_boundary(int limit);
       longint p;
       longint prev;
       int f;
@@ -817,17 +852,23 @@ package los_model_pkg;
       p = phase;
       prev = prev_floor;
       f = frame;
-      for (int i = 0; i < 2 * limit; i++) begin
+      for (int i = 0; i < limit; i++) begin
         longint fl;
         fl = p >>> 22;
         if (!(first_pulse && i == 0) && (fl >>> act.window_log2) != (prev >>> act.window_log2)) begin
           f++;
-          if (f == int'(act.frames_m1) + 1) return i / 2;
+          if (f == int'(act.frames_m1) + 1) return i;
         end
         prev = fl;
         p += step;
       end
       return limit;
+    endfunction
+
+    function int cycles_to_boundary(int limit);
+      int p;
+      p = pulses_to_boundary(2 * limit);
+      return p < 2 * limit ? p / 2 : limit;
     endfunction
 
     // first part of a cycle: landed events and the start of run 0; outcomes that start now go to starters
@@ -876,10 +917,10 @@ package los_model_pkg;
     endfunction
 
     function string summary();
-      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d lost=%0d due=%0d good=%0d/%h base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d",
+      return $sformatf("mode=%0d run=%0d wait=%0d stop=%0d serial=%0d phase=%0d frame=%0d step=%h loop=%h integ=%0d reload=%0d lost=%0d due=%0d good=%0d/%h base=%h last=%h recs=%0d dumps=%0d inflight=%0d dirty=%0d pend=%h act=%h cur=%h ptv=%0d pts=%0d,%0d clip=%0d%0d",
         mode, running, waiting, stopping, run_serial, phase, frame, step, loop_step, integ, reload_serial, lost_count, recovery_due, good_found, good_step, base_step,
         last == null ? 0 : last.content_hash, records.size(), dumps.size(), inflight.size(), step_dirty, pend, act, cur_hash,
-        prev_track_valid, prev_track_slot[0], prev_track_slot[1]);
+        prev_track_valid, prev_track_slot[0], prev_track_slot[1], clip_tgt, clip_ref);
     endfunction
 
     function longint key();
@@ -907,7 +948,7 @@ package los_model_pkg;
         h = mix(h, prev_floor);
         h = mix(h, pulse_index);
         h = mix(h, {frame, run_index});
-        h = mix(h, {step, points});
+        h = mix(h, {clip_tgt, clip_ref, step, points});
         h = mix(h, cur_hash);
         h = mix(mix(h, {has_centre, track_valid[0], track_valid[1], prev_track_valid}), {centre[0], centre[1]});
         h = mix(mix(h, {track_slot[0], track_slot[1]}), {track_value[0], track_value[1]});
@@ -1049,7 +1090,7 @@ package los_model_pkg;
 
     // a record from the port against one candidate
     function match_t match_record_one(los_core_model c, record_t got, bit lenient_drop, bit drops_allowed,
-                                      output string why, output record_meta_t meta);
+                                      bit ignore_clip, output string why, output record_meta_t meta);
       int skipped;
       int found;
       bit short_only;
@@ -1064,11 +1105,11 @@ package los_model_pkg;
       end
       skipped = found;
       // a record is dropped only when the run after it is shorter than 1,024 cycles
-      for (int k = 0; k < found; k++) if (c.records[k + 1][5] >= 2048) short_only = 0;
+      for (int k = 0; k < found; k++) if (c.records[k + 1][5][19:0] >= 2048) short_only = 0;
       if (!drops_allowed && !short_only) begin
         why = $sformatf("records dropped: field %0d, skipped %0d", got[0][23:16], skipped);
         for (int k = 0; k < found; k++)
-          why = {why, $sformatf("; run %0d of %0d pulses starting at pulse %0d", c.records[k][0][15:0], c.records[k][5],
+          why = {why, $sformatf("; run %0d of %0d pulses starting at pulse %0d", c.records[k][0][15:0], c.records[k][5][19:0],
                                 c.metas[k].first_pulse)};
         return MATCH_NO;
       end
@@ -1077,7 +1118,7 @@ package los_model_pkg;
         return MATCH_NO;
       end
       meta = c.metas[found];
-      if (!record_equal(c.records[found], got, meta, why)) begin
+      if (!record_equal(c.records[found], got, meta, ignore_clip, why)) begin
         why = {why, "\n  expected ", $sformatf("%h %h %h %h %h %h", c.records[found][0], c.records[found][1],
                c.records[found][2], c.records[found][3], c.records[found][4], c.records[found][5]), "\n  model", c.details[found]};
         return MATCH_NO;
@@ -1085,9 +1126,11 @@ package los_model_pkg;
       return MATCH_YES;
     endfunction
 
-    function bit record_equal(record_t exp, record_t got, record_meta_t meta, output string why);
+    function bit record_equal(record_t exp, record_t got, record_meta_t meta, bit ignore_clip, output string why);
       logic [31:0] mask0;
+      logic [31:0] mask5;
       why = "";
+      mask5 = ignore_clip ? 32'hCFFFFFFF : 32'hFFFFFFFF;
       mask0 = 32'hFF00FFFF;
       if (meta.loose_tgt) mask0[24] = 0;
       if (meta.loose_ref) mask0[25] = 0;
@@ -1099,7 +1142,7 @@ package los_model_pkg;
           why = {why, $sformatf(" range %h", got[3])};
       end else if (exp[3] != got[3]) why = {why, $sformatf(" range %h/%h", exp[3], got[3])};
       if (exp[4] != got[4]) why = {why, $sformatf(" step %h/%h", exp[4], got[4])};
-      if (exp[5] != got[5]) why = {why, $sformatf(" points %h/%h", exp[5], got[5])};
+      if ((exp[5] & mask5) != (got[5] & mask5)) why = {why, $sformatf(" word5 %h/%h", exp[5], got[5])};
       return why == "";
     endfunction
 
@@ -1115,10 +1158,31 @@ package los_model_pkg;
     endfunction
 
     // keep the candidates that explain the record; MATCH_LATER when some cannot tell yet
-    string matched_detail;
+    string   matched_detail;
+    record_t matched_expect;
+    string   clip_why;
 
+    // A record that matches in every field but the clipped flags is taken, and clip_why says so,
+    // so that the run goes on and lists every record whose flags are wrong.
     function match_t match_record(record_t got, bit lenient_drop, bit drops_allowed, output record_meta_t meta,
                                   output string why);
+      match_t r;
+      string  loose_why;
+      clip_why = "";
+      r = match_pass(got, lenient_drop, drops_allowed, 1'b0, 1'b0, meta, why);
+      if (r != MATCH_NO) return r;
+      if (match_pass(got, lenient_drop, drops_allowed, 1'b1, 1'b0, meta, loose_why) != MATCH_YES) begin
+        void'(match_pass(got, lenient_drop, drops_allowed, 1'b0, 1'b1, meta, why));
+        return MATCH_NO;
+      end
+      clip_why = $sformatf("word 5 is %h, the model expects %h (reference clipped %0d, target clipped %0d)", got[5],
+                           matched_expect[5], matched_expect[5][29], matched_expect[5][28]);
+      return MATCH_YES;
+    endfunction
+
+    // explain: the centres that would give the record's positions, which takes a fit per slot
+    function match_t match_pass(record_t got, bit lenient_drop, bit drops_allowed, bit ignore_clip, bit explain,
+                                output record_meta_t meta, output string why);
       match_t r[];
       string  reason[];
       record_meta_t m[];
@@ -1127,7 +1191,7 @@ package los_model_pkg;
       reason = new[cands.size()];
       m = new[cands.size()];
       foreach (cands[i]) begin
-        r[i] = match_record_one(cands[i], got, lenient_drop, drops_allowed, reason[i], m[i]);
+        r[i] = match_record_one(cands[i], got, lenient_drop, drops_allowed, ignore_clip, reason[i], m[i]);
         if (r[i] == MATCH_LATER) return MATCH_LATER;
       end
       foreach (cands[i]) if (r[i] == MATCH_YES) begin
@@ -1135,6 +1199,7 @@ package los_model_pkg;
         found = -1;
         foreach (cands[i].records[k]) if (found < 0 && cands[i].records[k][0][15:0] == got[0][15:0]) found = k;
         if (kept.size() == 0) begin
+          matched_expect = cands[i].records[found];
           matched_detail = cands[i].details[found];
           for (int k = 0; k < found; k++) matched_detail = {"dropped: ", cands[i].details[k], "\n", matched_detail};
         end
@@ -1147,8 +1212,10 @@ package los_model_pkg;
         kept.push_back(cands[i]);
       end
       if (kept.size() == 0) begin
-        why = {reason[0], "\n  centres giving the target position:", cands[0].centres_for(0, got[1][26:0]),
-               "\n  centres giving the reference position:", cands[0].centres_for(1, got[2][26:0])};
+        why = reason[0];
+        if (explain)
+          why = {why, "\n  centres giving the target position:", cands[0].centres_for(0, got[1][26:0]),
+                 "\n  centres giving the reference position:", cands[0].centres_for(1, got[2][26:0])};
         return MATCH_NO;
       end
       cands = kept;
