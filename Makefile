@@ -4,6 +4,11 @@ FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 export FLOW_DIR
 
+# The layout is built and its views written for the 90 MHz grade, the 180 MHz comb pair's frame
+# clock. The 75 MHz grade judges the same layout with its own constraints.
+GRADE ?= 90
+export GRADE
+
 include tools/tools.mk
 -include model/model.mk
 
@@ -31,7 +36,7 @@ ECO_REGISTERS ?= eco/$(ECO_NAME).registers
 ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
-  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(DESIGN)_$(ECO_NAME) SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
+  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIGS=$(DESIGN)_$(ECO_NAME) SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
   TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
 
@@ -79,7 +84,7 @@ $(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
 endef
 
 ifeq ($(ECO),)
-$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl))
+$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl floorplan/release1_abstract.lef))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn/$(DESIGN).odb,flow/scan.tcl))
 
@@ -229,6 +234,15 @@ views: $(VIEW_FILES)
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_JOBS ?= 4
 
+# the design description of the 75 MHz grade: the fast frame clock at 13.333 ns, the rest as for
+# the 90 MHz grade
+DESIGN_75MHZ := build/design/$(DESIGN)_75mhz.json
+$(DESIGN_75MHZ): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=13.333, target_ns=13.333) for c in d["clocks"] if c["port"] == "fr_fast_clk"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) \
@@ -260,6 +274,13 @@ CLOCK_SWITCH_OUT ?= $(TEST_DIR)/clock_switch
 CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
 .PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-clock-switch
 
+# the abstract against the released one: outline, pins and pin shapes
+ABSTRACT_REFERENCE := floorplan/release1_abstract.lef
+ABSTRACT ?= $(FLOW_DIR)/final/$(DESIGN).lef
+.PHONY: check-abstract
+check-abstract:
+	python3 signoff/checks/abstract_compare.py $(ABSTRACT_REFERENCE) $(ABSTRACT)
+
 check-floorplan:
 	CHECK_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAIN_FILE) REQUIRE_CHAINS=1 \
 	  $(call layout_check,signoff/checks/floorplan_check.tcl)
@@ -285,19 +306,24 @@ test-scan-shift:
 test-x-after-reset:
 	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/x_after_reset tests/x_after_reset/run.sh
 
+# the fast frame clock of each grade, 90 and 75 MHz
+CLOCK_SWITCH_PERIODS ?= 11.111 13.333
 test-clock-switch:
-	DESIGN_JSON=$(DESIGN_JSON) CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
+	DESIGN_JSON=$(DESIGN_JSON) CLOCK_SWITCH_OUT=$(CLOCK_SWITCH_OUT) FAST_PERIODS="$(CLOCK_SWITCH_PERIODS)" \
+	  sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
 
 # the same check on the routed netlist with the hand-off delays of each corner
-CLOCK_SWITCH_SDF_CORNERS ?= ss ff
+CLOCK_SWITCH_SDF_CORNERS ?= ss tt ff
 CLOCK_SWITCH_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
+CLOCK_SWITCH_SDF_tt ?= $(VIEWS)/$(DESIGN)_tt_025C_1v80.sdf
 CLOCK_SWITCH_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
 .PHONY: test-clock-switch-sdf
 test-clock-switch-sdf:
 	@failed=0; \
-	$(foreach corner,$(CLOCK_SWITCH_SDF_CORNERS),CORNER=$(corner) SDF=$(CLOCK_SWITCH_SDF_$(corner)) \
+	$(foreach corner,$(CLOCK_SWITCH_SDF_CORNERS),$(foreach period,$(CLOCK_SWITCH_PERIODS),\
+	  CORNER=$(corner) SDF=$(CLOCK_SWITCH_SDF_$(corner)) FAST_PERIOD_NS=$(period) \
 	  NETLIST=$(SIM_NETLIST) SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" \
-	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;) \
+	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;)) \
 	exit $$failed
 
 # $(call run_steps,STEPS,SUMMARY): runs every step, even after a failure, writes one line a
@@ -323,9 +349,10 @@ CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
 
-ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+ci-signoff: $(DESIGN_75MHZ)
+	signoff run signoff/$(DESIGN)_90mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_75mhz
 
 ci-flow: place
 
@@ -334,9 +361,11 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-floorplan check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-clocks test-scan-shift test-x-after-reset \
   signoff-clock-switch test-clock-switch-sdf exception-counts
-SIGNOFF_CONFIG ?= $(DESIGN)
+# both grades' configurations judge the one layout, side by side
+SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
+SIGNOFF_RUN_JOBS ?= 7
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
 signoff:
@@ -344,8 +373,11 @@ signoff:
 
 # extra options of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
-signoff-run:
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_CONFIG)
+signoff-run: $(DESIGN_75MHZ)
+	@mkdir -p $(SIGNOFF_DIR)
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P 2 -I {} sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_RUN_JOBS) \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/{} > $(SIGNOFF_DIR)/{}.log 2>&1; status=$$?; \
+	  echo "{}: $$(tail -n 1 $(SIGNOFF_DIR)/{}.log)"; exit $$status'
 
 signoff-clock-switch:
 	@mkdir -p $(TEST_DIR)

@@ -31,7 +31,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fr_fast_clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "fr_fast_clk", "period_ns": 11.111, "target_ns": 11.111},
     {"port": "fr_slow_clk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "sys_clk", "period_ns": 16.0, "target_ns": 16.0},
     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}

@@ -12,6 +12,21 @@ if {[info exists ::MODE]} {
 if {$sdc_mode ni {fast slow shift}} {
   error "los_engine.sdc: unknown mode $sdc_mode"
 }
+# speed grade: the fast frame clock of the 180 MHz comb pair (90) or of the 150 MHz pair (75)
+if {[info exists ::GRADE]} {
+  set sdc_grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set sdc_grade $::env(GRADE)
+} else {
+  error "los_engine.sdc: set GRADE to 90 or 75"
+}
+switch $sdc_grade {
+  90 { set sdc_fast_period 11.111 }
+  75 { set sdc_fast_period 13.333 }
+  default { error "los_engine.sdc: unknown grade $sdc_grade" }
+}
+# setup uncertainty 3% of the period
+set sdc_fast_setup [format %.3f [expr {0.03 * $sdc_fast_period}]]
 set sdc_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clock mux cells
@@ -20,9 +35,9 @@ set sdc_slow_gate_enable [get_pins -hierarchical *u_clock_mux?u_slow_gate/B]
 set sdc_core_clock_pin [get_pins -hierarchical *u_clock_mux?u_merge/Y]
 
 # frame clocks
-create_clock -name fr_fast -period 13.333 [get_ports fr_fast_clk]
+create_clock -name fr_fast -period $sdc_fast_period [get_ports fr_fast_clk]
 create_clock -name fr_slow -period 20.0 [get_ports fr_slow_clk]
-set_clock_uncertainty -setup 0.40 [get_clocks fr_fast]
+set_clock_uncertainty -setup $sdc_fast_setup [get_clocks fr_fast]
 set_clock_uncertainty -setup 0.60 [get_clocks fr_slow]
 
 # packet clock
@@ -38,7 +53,7 @@ switch $sdc_mode {
   fast {
     set sdc_core_master fr_fast
     set sdc_core_source fr_fast_clk
-    set sdc_core_setup 0.40
+    set sdc_core_setup $sdc_fast_setup
     # functional mode, the glitch-free mux passes fr_fast_clk alone
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -94,7 +109,7 @@ foreach sdc_from $sdc_groups {
   foreach sdc_to $sdc_groups {
     if {$sdc_from eq $sdc_to} continue
     # crossing between asynchronous clocks, bounded
-    set_max_delay 13.333 -ignore_clock_latency -from [get_clocks [lsort -unique $sdc_from]] -to [get_clocks [lsort -unique $sdc_to]]
+    set_max_delay $sdc_fast_period -ignore_clock_latency -from [get_clocks [lsort -unique $sdc_from]] -to [get_clocks [lsort -unique $sdc_to]]
     # crossing between asynchronous clocks, synchronized at the destination
     set_false_path -hold -from [get_clocks [lsort -unique $sdc_from]] -to [get_clocks [lsort -unique $sdc_to]]
   }
@@ -107,7 +122,7 @@ foreach sdc_from $sdc_groups {
 # so there too the bound stands and no removal check is kept.
 set sdc_resets [get_ports {core_rst_n sys_rst_n}]
 # reset pins, bounded
-set_max_delay 13.333 -ignore_clock_latency -from $sdc_resets
+set_max_delay $sdc_fast_period -ignore_clock_latency -from $sdc_resets
 # reset pins, released through synchronizers
 set_false_path -hold -from $sdc_resets
 
@@ -153,11 +168,11 @@ if {$sdc_mode eq "shift"} {
   # bound and no hold check.
   set sdc_idle_in [concat $sdc_adc $sdc_pkt_in]
   # functional inputs in shift mode, bounded
-  set_max_delay 13.333 -ignore_clock_latency -from $sdc_idle_in
+  set_max_delay $sdc_fast_period -ignore_clock_latency -from $sdc_idle_in
   # functional inputs in shift mode, no hold check
   set_false_path -hold -from $sdc_idle_in
   # functional outputs in shift mode, bounded
-  set_max_delay 13.333 -ignore_clock_latency -to $sdc_pkt_out
+  set_max_delay $sdc_fast_period -ignore_clock_latency -to $sdc_pkt_out
   # functional outputs in shift mode, no hold check
   set_false_path -hold -to $sdc_pkt_out
 } else {
@@ -177,11 +192,11 @@ if {$sdc_mode eq "shift"} {
   # The tester drives and reads the chains in shift mode alone, so in the functional modes the
   # scan pins keep only a bound and no hold check.
   # chain inputs in the functional modes, bounded
-  set_max_delay 13.333 -ignore_clock_latency -from $sdc_scan_in
+  set_max_delay $sdc_fast_period -ignore_clock_latency -from $sdc_scan_in
   # chain inputs in the functional modes, no hold check
   set_false_path -hold -from $sdc_scan_in
   # chain outputs in the functional modes, bounded
-  set_max_delay 13.333 -ignore_clock_latency -to $sdc_scan_out
+  set_max_delay $sdc_fast_period -ignore_clock_latency -to $sdc_scan_out
   # chain outputs in the functional modes, no hold check
   set_false_path -hold -to $sdc_scan_out
 }

@@ -176,46 +176,53 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-# The frame clocks, the core reset and the scan clock enter at the south-west corner, beside
-# the clock mux.
-set corner_pitch 10.0
-set corner_start [expr {$core_bottom + 20.0}]
-foreach port {fr_fast_clk fr_slow_clk core_rst_n} {
-  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $corner_start] -force_to_die_boundary
-  set corner_start [expr {$corner_start + $corner_pitch}]
-}
-set test_start [expr {$core_left + 20.0}]
-foreach port {scan_clk scan_mode scan_en} {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $test_start 0] -force_to_die_boundary
-  set test_start [expr {$test_start + $corner_pitch}]
-}
-
-# Each scan chain's input and output pins sit together on the south edge, west to east in
-# chain order, where the chains' stripes begin and end.
-set stripe [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set middle [expr {$core_left + ($chain + 0.5) * $stripe}]
-  if {$middle < $test_start + 20.0} {
-    set middle [expr {$test_start + 20.0}]
+# Every signal pin keeps its place in the released abstract, so that the block drops into the
+# chip top unchanged. The abstract's pins were placed so: the frame clocks, the core reset and the
+# test pins at the south-west corner beside the clock mux, the scan chain pins on the south edge
+# in chain order, the converters on the west edge's south half and the packet port on the north
+# edge above the westmost channel.
+proc abstract_pins {path} {
+  set pins {}
+  set pin ""
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer "" }
+      USE { if {[lindex $words 1] ne "SIGNAL"} { set pin "" } }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne ""} {
+          lappend pins [list $pin $layer {*}[lrange $words 1 4]]
+          set pin ""
+        }
+      }
+    }
   }
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle - 5.0}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle + 5.0}] 0] -force_to_die_boundary
+  close $handle
+  return $pins
 }
 
-# converters on the west edge, south half, above the corner pins
-set_io_pin_constraint -pin_names [port_names {^adc_}] \
-  -region left:[expr {$corner_start + 20.0}]-[expr {$die_height / 2}]
-
-# packet port on the north edge, above the westmost channel, its clock and reset first
-set sys_start [expr {$core_left + 20.0}]
-foreach port {sys_clk sys_rst_n} {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $sys_start $die_height] -force_to_die_boundary
-  set sys_start [expr {$sys_start + $corner_pitch}]
+# Each pin is drawn as the abstract's rectangle, to the database unit, since the pin placer
+# rounds a pin's length to an even number of units.
+set dbu [$block getDefUnits]
+set placed 0
+foreach pin [abstract_pins $pin_reference] {
+  lassign $pin name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set corners [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$corners
+  $bpin setPlacementStatus PLACED
+  incr placed
 }
-set_io_pin_constraint -pin_names [port_names {^pkt_}] \
-  -region top:[expr {$sys_start + 10.0}]-[expr {$position_left(0) + $channel}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set signal_ports [llength [lsearch -all -inline -not -regexp [port_names .] {^(VPWR|VGND)$}]]
+if {$placed != $signal_ports} {
+  error "floorplan: $placed pins in $pin_reference for $signal_ports signal ports"
+}
 
 # scan flops
 scan_replace

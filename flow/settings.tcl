@@ -27,6 +27,8 @@ set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # timing view of the flow
 set sdc_file constraints/los_engine.sdc
 set ::MODE fast
+# speed grade of the layout, the 180 MHz comb pair
+set ::GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 90}]
 
 # floorplan
 # outline fixed at the RTL freeze: 45% utilization in a 3:2 rectangle, derived in the specification
@@ -51,9 +53,8 @@ set sram_grid_offset 0.8
 set fence_width 40.0
 set fence_height [expr {10 * 2.72}]
 
-# pins
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
+# pins, as the released abstract has them
+set pin_reference floorplan/release1_abstract.lef
 
 # power grid
 set rail_width 0.48

@@ -1,131 +1,20 @@
-include = "signoff/los_engine.limits.toml"
-design = "design.json"
-
-[files]
-synth = "build/flow/synth/los_engine.v"
-def = "build/flow/final/los_engine.def"
-gds = "build/flow/final/los_engine.gds"
+include = ["signoff/los_engine.limits.toml", "signoff/los_engine_common.toml"]
+design = "build/design/los_engine_75mhz.json"
 
 [[mode]]
 name = "fast"
 sdc = ["constraints/los_engine.sdc"]
-vars = { MODE = "fast" }
+vars = { MODE = "fast", GRADE = "75" }
 
 [[mode]]
 name = "slow"
 sdc = ["constraints/los_engine.sdc"]
-vars = { MODE = "slow" }
+vars = { MODE = "slow", GRADE = "75" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/los_engine.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "75" }
 
-# The flow's copies of the abstract, with a gate area on each input pin for antenna checks, and
-# of the typical timing view, with every input pin held to 0.5 ns. The view's own 0.04 ns limit
-# on the address and mask pins is met by no cell, and the timer takes no slew limit on a pin
-# from the constraints, so the 0.5 ns limit stands in the view. No pin keeps a limit that no cell
-# meets, so none is listed under timing.macro_pin.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# scan lockup latch where a chain passes from the sys flops to the core flops
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch holds the last sys flop's bit for half a scan clock so that the clock skew between the two trees cannot shift a bit twice"
-
-# scan chains are stitched after the first placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after placement, so the chains exist only in the layout"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.ack_q", "u_config_cdc.request_q", "u_result_fifo.rd_gray_q", "u_result_fifo.wr_gray_q"]
-reason = "four-phase handshake levels of the configuration crossing, and the result FIFO's Gray-coded pointers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_slot_pipeline.dump.dumping", "u_slot_pipeline.mapper.core_running"]
-reason = "core state levels read by the register file to refuse commands; they change at most once per command"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_regs.select_slow"]
-gated_by = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
-reason = "clock mux select, taken by each frame-clock leg through its own synchronizer; a leg asks to turn on only while the other leg's enable is low, and the select moves only after the switch sequence has seen both legs settle, so the two never change together"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
-gated_by = ["u_config_regs.select_slow"]
-reason = "each clock mux leg's enable, taken by the other leg's synchronizer for the interlock and by the sys side as the mux status"
-
-[[crossing]]
-scheme = "reset"
-from = ["sys_rst_n"]
-to = ["u_clock_reset.u_sys_reset_sync.stage1_q", "u_clock_reset.u_sys_reset_sync.stage2_q"]
-reason = "packet port reset pin, released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "u_clock_reset.core_ready_q"]
-reason = "core reset pin, released through a synchronizer in each domain it resets; core ready follows the synchronized release"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_result_fifo.memory_q"]
-reason = "result FIFO words, read only at addresses that the synchronized write pointer shows as written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.word_q"]
-reason = "configuration word held stable from the request until the acknowledge, taken when the synchronized request arrives"
-
-# faults for the own checks and tests
-[[fault]]
-name = "packet_last_not_reset"
-build = "sed -i -e '0,/^ *pkt_out_last *<= 1.b0;/{//d}' rtl/packet_port.sv"
-command = "make test-x-after-reset"
-says = "X AFTER RESET FAIL"
-
-[[fault]]
-name = "clock_legs_not_interlocked"
-build = "sed -i -e '/assign fast_request =/s/ & ~slow_enable_q//' rtl/clock_mux.sv"
-command = "make test-clock-switch"
-says = "CLOCK SWITCH CHECK FAIL"
-
-[[fault]]
-name = "die_setting_changed"
-build = "sed -i -e 's/^set die_width 3120.18/set die_width 3100.00/' flow/settings.tcl"
-command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
-says = "FAIL settings_die"
-needs = ["build/flow/place/los_engine.def"]
-
-[[fault]]
-name = "reference_macro_flipped"
-build = "sed -i -e '0,/bank_ref.memory.macro sky130_sram/{//s/ ) S ;/ ) FS ;/}' build/flow/place/los_engine.def"
-command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
-says = "FAIL macro_orientation"
-needs = ["build/flow/place/los_engine.def"]
-
-[[fault]]
-name = "clock_insertion_gate_tightened"
-build = "sed -i -e 's/^CLOCK_INSERTION_GATE_NS := 3.70/CLOCK_INSERTION_GATE_NS := 3.00/' Makefile"
-command = "make check-insertion FLOW_DIR=build/flow"
-says = "FAIL insertion gate"
-needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
-
-[[fault]]
-name = "clock_enable_late_sdf"
-build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
-command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
-says = "CLOCK SWITCH CHECK FAIL"
-needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
+# The faults for the own checks and tests are planted by the 90 MHz configuration's run, on the
+# same layout and scripts.

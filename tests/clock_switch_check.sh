@@ -27,10 +27,16 @@ if [ ! -x "$out/obj/clock_switch_check" ]; then
   exit 1
 fi
 
-"$out/obj/clock_switch_check" > "$out/run.log" 2>&1
-status=$?
-grep -E 'CLOCK SWITCH CHECK|clock switch check' "$out/run.log"
-if [ $status -ne 0 ] || ! grep -q 'CLOCK SWITCH CHECK PASS' "$out/run.log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$out/run.log"; then
-  exit 1
-fi
-exit 0
+# one run for each grade's fast frame clock
+failed=0
+for period in ${FAST_PERIODS:-11.111}; do
+  log=$out/run_$period.log
+  status=0
+  "$out/obj/clock_switch_check" +fast_period_ns=$period > "$log" 2>&1 || status=$?
+  echo "clock switch check: fast frame clock $period ns"
+  grep -E 'CLOCK SWITCH CHECK|clock switch check' "$log"
+  if [ $status -ne 0 ] || ! grep -q 'CLOCK SWITCH CHECK PASS' "$log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$log"; then
+    failed=1
+  fi
+done
+exit $failed

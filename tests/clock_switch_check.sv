@@ -80,12 +80,15 @@ module clock_switch_check;
   endfunction
 
   // clocks; the unselected frame clock gets one stretched low phase before each switch
-  initial forever begin
-    fr_fast_clk = 1'b1;
-    #(fast_period / 2.0);
-    fr_fast_clk = 1'b0;
-    #(fast_period / 2.0 + fast_stretch);
-    fast_stretch = 0.0;
+  initial begin
+    if ($value$plusargs("fast_period_ns=%f", fast_period)) ;
+    forever begin
+      fr_fast_clk = 1'b1;
+      #(fast_period / 2.0);
+      fr_fast_clk = 1'b0;
+      #(fast_period / 2.0 + fast_stretch);
+      fast_stretch = 0.0;
+    end
   end
 
   initial begin
@@ -282,6 +285,8 @@ module clock_switch_check;
   endtask
 
   initial begin
+    // fast frame clock of the grade under test
+    if ($value$plusargs("fast_period_ns=%f", fast_period)) ;
     min_phase = fast_period / 2.0 - max_distortion;
     #(300.0);
     core_rst_n = 1'b1;
@@ -307,7 +312,7 @@ module clock_switch_check;
       repeat (urange(1, 300)) @(posedge sys_clk);
       #(0.001 * urange(0, 15999));
       if (mode == 0) slow_stretch = 0.001 * urange(0, 19999);
-      else fast_stretch = 0.001 * urange(0, 13332);
+      else fast_stretch = 0.001 * urange(0, $rtoi(1000.0 * fast_period) - 1);
       mode = 1 - mode;
       switches++;
       command(mode ? 6 : 5);

@@ -7,8 +7,9 @@ root=$(pwd)
 corner=${CORNER:-}
 case "$corner" in
   ss) values=MAXIMUM ;;
+  tt) values=MAXIMUM ;;
   ff) values=MINIMUM ;;
-  *) echo "FAIL clock_switch_sdf: CORNER must be ss or ff, not '$corner'"; exit 1 ;;
+  *) echo "FAIL clock_switch_sdf: CORNER must be ss, tt or ff, not '$corner'"; exit 1 ;;
 esac
 if [ -z "${SIM_TIMED:-}" ] || [ -z "${SIM_TIMED_FAULTS:-}" ]; then
   echo "FAIL clock_switch_sdf $corner: SIM_TIMED and SIM_TIMED_FAULTS must name the simulator and its fault reports"
@@ -16,7 +17,8 @@ if [ -z "${SIM_TIMED:-}" ] || [ -z "${SIM_TIMED_FAULTS:-}" ]; then
 fi
 netlist=${NETLIST:-build/flow/final/los_engine.v}
 sdf=${SDF:-}
-out=${OUT_DIR:-build/tests/clock_switch_sdf}/$corner
+period=${FAST_PERIOD_NS:-11.111}
+out=${OUT_DIR:-build/tests/clock_switch_sdf}/${corner}_$period
 models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 for input in "$netlist" "$sdf"; do
   if [ ! -r "$input" ]; then
@@ -66,7 +68,7 @@ fi
 rm -f "$out/sdf_annotate.log"
 start=$(date +%s)
 status=0
-(cd "$out" && $SIM_TIMED -f files.f +sdf_file=design.sdf +sdf_values=$values > sim.log 2>&1) || status=$?
+(cd "$out" && $SIM_TIMED -f files.f +sdf_file=design.sdf +sdf_values=$values +fast_period_ns=$period > sim.log 2>&1) || status=$?
 seconds=$(( $(date +%s) - start ))
 
 summary='^clock switch check|^CLOCK SWITCH CHECK (PASS|FAIL: ([0-9]+ faults|time-out|stopped))'
@@ -74,11 +76,11 @@ grep -E '^CLOCK SWITCH CHECK FAIL' "$out/sim.log" | grep -v -E "$summary" | head
 grep -E "$summary" "$out/sim.log" || true
 faults=$(grep -c -E "$SIM_TIMED_FAULTS" "$out/sim.log" || true)
 grep -E "$SIM_TIMED_FAULTS" "$out/sim.log" | head -5 || true
-echo "clock_switch_sdf $corner: $values values of $sdf, timing checks of $dropped synchronizer stages and $relaxed reset checks of the leg enables dropped," \
+echo "clock_switch_sdf $corner $period ns: $values values of $sdf, timing checks of $dropped synchronizer stages and $relaxed reset checks of the leg enables dropped," \
   "$faults timing or annotation faults, $seconds s"
 if [ "$status" -ne 0 ] || [ "$faults" -ne 0 ] || [ ! -s "$out/sdf_annotate.log" ] ||
    ! grep -q 'CLOCK SWITCH CHECK PASS' "$out/sim.log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$out/sim.log"; then
-  echo "FAIL clock_switch_sdf $corner (exit $status, log $out/sim.log)"
+  echo "FAIL clock_switch_sdf $corner $period ns (exit $status, log $out/sim.log)"
   exit 1
 fi
-echo "PASS clock_switch_sdf $corner"
+echo "PASS clock_switch_sdf $corner $period ns"

@@ -3,7 +3,7 @@
 // Both resets and a short acquisition, after which no control output may be X or Z
 module x_after_reset_tb;
 
-  localparam real FAST_PERIOD = 13.333;
+  localparam real FAST_PERIOD = 11.111;
   localparam real SLOW_PERIOD = 20.0;
   localparam real SYS_PERIOD = 16.0;
   localparam real SCAN_PERIOD = 40.0;

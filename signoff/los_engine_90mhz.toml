@@ -1,0 +1,65 @@
+include = ["signoff/los_engine_90mhz.limits.toml", "signoff/los_engine_common.toml"]
+design = "design.json"
+
+[[mode]]
+name = "fast"
+sdc = ["constraints/los_engine.sdc"]
+vars = { MODE = "fast", GRADE = "90" }
+
+[[mode]]
+name = "slow"
+sdc = ["constraints/los_engine.sdc"]
+vars = { MODE = "slow", GRADE = "90" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/los_engine.sdc"]
+vars = { MODE = "shift", GRADE = "90" }
+
+# faults for the own checks and tests
+[[fault]]
+name = "packet_last_not_reset"
+build = "sed -i -e '0,/^ *pkt_out_last *<= 1.b0;/{//d}' rtl/packet_port.sv"
+command = "make test-x-after-reset"
+says = "X AFTER RESET FAIL"
+
+[[fault]]
+name = "clock_legs_not_interlocked"
+build = "sed -i -e '/assign fast_request =/s/ & ~slow_enable_q//' rtl/clock_mux.sv"
+command = "make test-clock-switch"
+says = "CLOCK SWITCH CHECK FAIL"
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "sed -i -e '0,/RECT  0 1[0-9][0-9][0-9]\\./{s/RECT  0 1\\([0-9.]*\\) 0.8 1\\([0-9.]*\\) ;/RECT  0 2\\1 0.8 2\\2 ;/}' build/flow/final/los_engine.lef"
+command = "make check-abstract"
+says = "ABSTRACT COMPARE FAIL"
+needs = ["build/flow/final/los_engine.lef"]
+
+[[fault]]
+name = "die_setting_changed"
+build = "sed -i -e 's/^set die_width 3120.18/set die_width 3100.00/' flow/settings.tcl"
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL settings_die"
+needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "reference_macro_flipped"
+build = "sed -i -e '0,/bank_ref.memory.macro sky130_sram/{//s/ ) S ;/ ) FS ;/}' build/flow/place/los_engine.def"
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL macro_orientation"
+needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "clock_insertion_gate_tightened"
+build = "sed -i -e 's/^CLOCK_INSERTION_GATE_NS := 3.70/CLOCK_INSERTION_GATE_NS := 3.00/' Makefile"
+command = "make check-insertion FLOW_DIR=build/flow"
+says = "FAIL insertion gate"
+needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
+
+[[fault]]
+name = "clock_enable_late_sdf"
+build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
+command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
+says = "CLOCK SWITCH CHECK FAIL"
+needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
