@@ -314,3 +314,128 @@ Scan flops replace the functional ones after the floorplan. The RTL declares ``s
 ``scan_en``, ``scan_in`` and ``scan_out`` at the top and ties ``scan_out`` low. ``scan_mode`` reaches
 clock_reset (test muxes, reset bypass); ``scan_en`` reaches the test enable of every clock_gate, so
 that gated registers shift. The scan flops' own enables are connected by the flow.
+
+Timing at 90 MHz
+----------------
+
+Release 2.0 runs core_clk at 90 MHz (11.111 ns) in the fast mode for the 180 MHz comb pair, on
+release 1.1's RTL and outline, and must still meet the 75 MHz limits. The slow and shift modes and
+sys_clk do not change. The budgets below are those of the fast mode at ss with the 5% derates, for
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 90 MHz budget
+     - 75 MHz budget
+   * - register to register, core_clk
+     - 11.111 - 0.333 = 10.778 ns
+     - 13.333 - 0.400 = 12.933 ns
+   * - SRAM read data, from the falling edge to the capture register
+     - 5.556 - 0.333 = 5.222 ns
+     - 6.667 - 0.400 = 6.267 ns
+   * - converter input to its capture register
+     - 11.111 - 6.0 - 0.333 = 4.778 ns
+     - 13.333 - 6.0 - 0.400 = 6.933 ns
+   * - crossing and reset bounds (set_max_delay)
+     - 11.111 ns
+     - 13.333 ns
+   * - packet port, sys_clk (unchanged)
+     - 9.12 ns
+     - 9.12 ns
+
+We read the release 1.1 database with the 90 MHz constraints first (run 22 on the runs page,
+sign-off's own parasitics at ss, fast mode). It misses by 1.195 ns at worst, with a total of
+-154.5 ns over 438 endpoints. Every miss is a register-to-register path inside core_clk. The table
+groups them by unit, with the worst slack, the number of failing endpoints and the cause read from
+the worst path of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 36 30
+
+   * - unit and endpoints
+     - worst
+     - failing
+     - cause
+     - fix and expected gain
+   * - peak_fit, accumulators ``s2`` and ``s1``
+     - -1.19, -0.79
+     - 9, 10
+     - the sign register feeds an XNOR and a ripple of 16 full adders (fa_2 at 0.8 ns each), which
+       synthesis chose for a 13.333 ns clock (the 1.0 worst path)
+     - synthesis at 11.111 ns, which builds the sum as a faster adder, then placed repair; gain
+       about 1.4 ns
+   * - track_loop, ``error``, ``good_offset``, ``integral_new``, ``step_loop``
+     - -0.88 to -0.72
+     - 53
+     - 28-bit subtract and saturate (error), the integrator's reload mux ahead of its adder, and the
+       mode register's fanout into the step select, each on a ripple of full adders
+     - synthesis at the new clock; gain 1.0 ns or more
+   * - bank_rmw, ``wr_sum`` (the arbiter's read-modify-write)
+     - -0.86, -0.77
+     - 68
+     - ``m_forward`` selects the forwarded word (and2b_4, a22o), then a ripple of nine full-adder
+       stages and the saturation mux, all in stage M as the plan fixes it
+     - synthesis at the new clock and sizing; the compare, add and write mux stay in one cycle;
+       gain 1.0 ns or more
+   * - gate_unit, pulse sums ``high0/1``, ``low0/1``, ``sum``
+     - -0.82 to -0.51
+     - 58
+     - the weighted sample sums widen through two ripple levels of fa_1 (1.0 ns each)
+     - synthesis at the new clock; gain 1.0 ns or more
+   * - peak_fit, divider ``remainder``, ``divisor_mag``, ``pos_result``
+     - -0.73 to -0.27
+     - 41
+     - the step index selects the divisor, then one subtract step of the sequential divider
+     - synthesis at the new clock; gain 0.8 ns or more
+   * - peak_fit control, ``mirror_count``, ``y_value``, ``run_open``, ``pair_value``
+     - -0.71 to -0.18
+     - 99
+     - run-boundary decode from the write stream (38 levels of small gates) and the mirror's
+       count update
+     - synthesis at the new clock and sizing; gain 0.8 ns or more
+   * - slot_mapper, ``phase``, ``step_mix``, ``step_new3``, ``cross0/1``
+     - -0.60 to -0.46
+     - 31
+     - the 28-bit phase accumulator and the step mix, each a ripple of full adders
+     - synthesis at the new clock; gain 0.8 ns or more
+   * - slip_arbiter and window_dump, ``access_tag``, ``group_tags``, ``access_points``
+     - -0.78 to -0.32
+     - 33
+     - the slot tag select, where one or3_2 drives a large load (1.5 ns)
+     - sizing in the placed repair; gain 1 ns
+   * - result_path, ``drop_count`` from the FIFO's free count
+     - -0.26
+     - 1
+     - Gray decode of the synchronized read pointer, subtract and compare in one cycle
+     - synthesis at the new clock; gain 0.5 ns
+
+Nothing else misses. On the release layout at 90 MHz the far banks' half-cycle reads keep
++1.53 ns, the SRAM inputs +6.5 ns, the converter inputs +3.41 ns, the packet port +4.66 ns and
+the scan pins +8.0 ns in the fast mode, and the clock mux's own paths +9.3 ns. In the shift mode
+the reset bound, now 11.111 ns, is the worst path at +0.34 ns. Hold keeps +0.556 ns at ss.
+
+Every group misses for the same reason: the release netlist was synthesized for 13.333 ns, so its
+adders are ripple chains that meet that clock with room, and nothing in the RTL is deeper than the
+11.111 ns clock allows. The plan therefore keeps the RTL as it is and changes the flow.
+
+- Synthesis runs at the 90 MHz constraints, so that it builds every adder and comparator for the
+  new clock. This is the fix for every group above.
+- The placed repair aims at +0.3 ns with ideal clocks, against -0.57 ns before. The first two
+  runs at 90 MHz lost 0.47 and 0.75 ns of worst slack from placement to the routed database.
+- The repair after the tree and on the routed database aims at +0.2 ns in place of 0, since the
+  routed worst slack moved by up to 0.7 ns between runs that differed only in pin positions.
+- Floorplan, macro positions, grid and tree stay as they are. The half-cycle reads keep more than
+  1.5 ns and the insertion delay stays under the 3.70 ns gate (3.57 and 3.63 ns in the first run
+  with the margins above), so the macros need not move toward the logic or the tree's root. The
+  grid was sized for 8 mW per macro and 3% drop. At 9.6 mW per macro sign-off's drop check
+  decides whether it needs more straps.
+- The pins are drawn from the released abstract, to the database unit, since the pin placer
+  would otherwise move the converter and packet pins to suit the new netlist.
+
+Should a group still miss after these, its fix is at its cause in the RTL, within the same cycle
+count at the ports: the accumulator sum split into a carry-save form with the final add in the
+next stage where the result is read a cycle later, the error's saturation taken from the carry
+out, and the bank's forwarding select moved ahead of the R register.

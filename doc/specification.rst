@@ -4,8 +4,9 @@ Montilla-LOS ranging engine specification
 Montilla-LOS is the dual-comb linear optical sampling engine of the fiber time-transfer instrument.
 The block ``los_engine`` takes the target and reference balanced-detector samples from two 12-bit
 converters and gives one range figure per averaging run. It is a single flat sky130hd layout with
-eight 512x32 SRAM macros and a planned 38,000 placed standard cells, running at 75 MHz in the fast
-mode and 50 MHz in the slow mode. What it shows at its ports and registers is fixed in the
+eight 512x32 SRAM macros and a planned 38,000 placed standard cells, running at 90 MHz in the fast
+mode for the 180 MHz comb pair (the 90 MHz grade, release 2.0) or at 75 MHz for the 150 MHz pair,
+and 50 MHz in the slow mode. One layout serves both grades. What it shows at its ports and registers is fixed in the
 Interface, and its modules and the signals between them in the Microarchitecture.
 
 The design
@@ -213,7 +214,8 @@ a 10% derate. The points that need care are listed below.
      - figure
      - handling
    * - read data valid
-     - after the falling edge, half a cycle (6.67 ns at 75 MHz) to the capture register, estimate
+     - after the falling edge, half a cycle (5.556 ns at 90 MHz, 6.67 ns at 75 MHz) to the capture
+       register, estimate
      - capture register placed within about 50 um of the read pins
    * - read data load
      - 27.6 fF at most per pin, estimate
@@ -338,7 +340,7 @@ Clocks and modes
      - notes
    * - fr_fast
      - ``fr_fast_clk``, SW corner
-     - 13.333 ns
+     - 11.111 ns (90 MHz grade), 13.333 ns (75 MHz grade)
      - frame clock of the fast pair
    * - fr_slow
      - ``fr_slow_clk``, SW corner
@@ -346,7 +348,7 @@ Clocks and modes
      - frame clock of the slow pair, unrelated to fr_fast
    * - core_clk
      - generated at the clock mux output, SW corner
-     - 13.333, 20.0 or 40.0 ns
+     - fr_fast's period, 20.0 or 40.0 ns
      - follows the mode
    * - sys_clk
      - ``sys_clk``, north edge
@@ -358,7 +360,10 @@ Clocks and modes
      - scan shift only
 
 The three modes share one layout and one clock tree. Each mode has its own constraint set, and
-static timing holds the mode's select signals by case analysis.
+static timing holds the mode's select signals by case analysis. The constraints take the grade
+(``GRADE`` 90 or 75), which sets fr_fast's period, its 3% setup uncertainty and the bound on
+every crossing and asynchronous input (one fast period). The layout is built at 90 MHz and signed
+off at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +498,7 @@ uncertainty (3% of the period).
      - ``adc_tgt_data[47:0]``, ``adc_ref_data[47:0]``
      - west, south half
      - 6.0 ns max, 1.0 ns min, from fr_fast
-     - 13.333 - 6.0 - 0.40 = 6.93 ns
+     - 11.111 - 6.0 - 0.333 = 4.78 ns at 90 MHz, 13.333 - 6.0 - 0.40 = 6.93 ns at 75 MHz
    * - converters, slow
      - same
      - same

@@ -67,8 +67,9 @@ set ring_spacing 2.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.50
-# placed setup target with ideal clocks, -0.67 ns, less 0.1 ns kept in hand
-set placed_setup_margin -0.57
+# Placed setup target with ideal clocks. At 90 MHz the worst slack fell by 0.47 and 0.75 ns from
+# placement to the routed database in the first two runs, so the placed repair aims above zero.
+set placed_setup_margin 0.3
 set scan_chains 8
 
 # clock tree
@@ -98,7 +99,9 @@ set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
 # clocks are held to 0.22 ns there.
 set clock_max_slew 0.22
 set hold_margin 0.10
-set setup_margin 0.0
+# Setup repair after the tree and on the routed database aims 0.2 ns above zero. At 90 MHz the
+# routed worst slack moved by up to 0.7 ns between runs that differed only in pin positions.
+set setup_margin 0.2
 
 # routing
 # Capacity held back on the lower layers, where the cells' pins and rails crowd the tracks, so
