@@ -158,7 +158,9 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_FLOW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner)
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_LIBRARY_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 VIEW_SDFS := $(foreach corner,$(VIEW_LIBRARY_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).sdf)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-VIEW_FILES := $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDFS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).lef \
+# the fast mode's constraints at the 75 MHz grade, for the 150 MHz comb pair
+VIEW_SDC_75MHZ := $(VIEWS)/$(DESIGN)_fast_75mhz.sdc
+VIEW_FILES := $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDFS) $(VIEW_SDCS) $(VIEW_SDC_75MHZ) $(VIEWS)/$(DESIGN).lef \
   $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
 
 # Every session runs on 4 threads and at most three run side by side, also under make -j.
@@ -195,6 +197,12 @@ $(VIEW_LIBS) $(VIEW_SDCS) &: $(VIEW_SPEFS) $(VIEW_WORK)/$(DESIGN)_no_driver.sdc 
 	  { rm -f $(VIEW_LIBS) $(VIEW_SDCS); exit 1; }
 	@$(call views_written,$(VIEW_LIBS) $(VIEW_SDCS))
 
+$(VIEW_SDC_75MHZ): $(VIEW_SPEFS) $(VIEW_WORK)/$(DESIGN)_no_driver.sdc $(SRAM_LIB) flow/views.tcl flow/settings.tcl
+	@rm -f $@
+	MODE=fast GRADE=75 VIEW_CORNER=typ $(call layout,flow/views.tcl,$(LOGS)/views_fast_75mhz.log) || \
+	  { tail -n 2 $(LOGS)/views_fast_75mhz.log; exit 1; }
+	@$(call views_written,$@)
+
 # abstract of the final stage, held to the ports, and the netlist with supplies
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_power.v &: $(FINAL).odb flow/views_netlist.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -219,10 +227,10 @@ $(VIEWS)/$(DESIGN).gds: $(GDS) $(VIEWS)/$(DESIGN).lef flow/views_gds.py
 # object that the hand-off netlist lacks.
 views: $(VIEW_FILES)
 	@status=0; grep -n -e '/opt/' -e '$(PDK_ROOT)' -e '$(FLOW_HOME)' -e 'sky130A/' -e '^ *source' \
-	  -e 'set_driving_cell' -e 'set_drive ' $(VIEW_SDCS) || status=$$?; \
+	  -e 'set_driving_cell' -e 'set_drive ' $(VIEW_SDCS) $(VIEW_SDC_75MHZ) || status=$$?; \
 	test $$status -eq 1 || { echo "views: constraints name a path or a driving cell, or can't be read"; exit 1; }
-	$(call view_sessions,$(VIEW_MODES),MODE={},flow/views_sdc_check.tcl,$(LOGS)/views_sdc_{}.log)
-	@for mode in $(VIEW_MODES); do \
+	$(call view_sessions,$(VIEW_MODES) fast_75mhz,VIEW_SDC={},flow/views_sdc_check.tcl,$(LOGS)/views_sdc_{}.log)
+	@for mode in $(VIEW_MODES) fast_75mhz; do \
 	  log=$(LOGS)/views_sdc_$$mode.log; \
 	  grep -q '^views: read ' $$log || { echo "views: $$log does not end the reading"; exit 1; }; \
 	  ! sed -n '/^views: reading /,$$p' $$log | grep -E 'WARNING|ERROR|Error' || \
@@ -245,8 +253,8 @@ $(DESIGN_75MHZ): design.json
 
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_DIR)/$(DESIGN).early
+	signoff run signoff/$(DESIGN)_90mhz.toml --early $(FLOW_DIR)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/$(DESIGN)_90mhz.early
 
 # equivalence of the placed netlist with the RTL, scan held off
 EQUIV_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v

@@ -865,3 +865,10 @@ an RTL change needs a reason from a report, a review or a failing test. At the n
 design measured 35,958 cells from synthesis, 502,834 um2 of standard cells after layout (41,566
 cells without taps, fill and decap, 39,879 at placement), 2,276,308 um2 of macros, and the fixed
 die of 3,120.18 x 2,080.80 um (6.49 mm2) at 45.2% utilization.
+
+For release 2.0, the 90 MHz grade, the RTL is frozen at commit 1a089a3, which applied release
+1.1's clipped-flags patch to the sources in place. The 90 MHz plan (Microarchitecture, Timing at
+90 MHz) needs no RTL change, and the first full pass at 90 MHz was routed on that RTL (runs 22
+and 23). The routed layout of run 23 has 40,982 cells at placement and 42,560 final (without
+taps, fill and decap), 509,291 um2 of standard cells, on the same die. From this freeze on, the
+same rule holds: an RTL change needs a reason from a report, a review or a failing test.

@@ -19,9 +19,14 @@ read_spef -corner $corner $views_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $flow_dir/views_work/${design}_no_driver.sdc
 
-write_timing_model -corner $corner -library_name ${design}_${::MODE}_$corner_name \
-  $views_dir/${design}_${::MODE}_$corner_name.lib
-
-if {$corner eq "typ"} {
-  write_sdc $views_dir/${design}_$::MODE.sdc
+# The 75 MHz grade's session writes only its constraints, since the timing models do not depend
+# on the period.
+if {$::GRADE == 90} {
+  write_timing_model -corner $corner -library_name ${design}_${::MODE}_$corner_name \
+    $views_dir/${design}_${::MODE}_$corner_name.lib
+  if {$corner eq "typ"} {
+    write_sdc $views_dir/${design}_$::MODE.sdc
+  }
+} elseif {$corner eq "typ"} {
+  write_sdc $views_dir/${design}_${::MODE}_75mhz.sdc
 }

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 set views_dir $flow_dir/views
-set sdc $views_dir/${design}_$::env(MODE).sdc
+set sdc $views_dir/${design}_$::env(VIEW_SDC).sdc
 
 read_lef $tech_lef
 read_lef $cell_lef
