@@ -286,6 +286,18 @@ correct: a saturated point in either pulse, at a boundary between the pulses or 
 first run after START, in the last run before STOP, in a run abandoned by a switch, a drain or a
 core reset, with an abandoned fit, a dropped record and a record waiting behind a dump.
 
+The 90 MHz grade of release 2.0 (Microarchitecture, Timing at 90 MHz) was reviewed the same way,
+by a reviewer with no part in the plan, against the requirements, both grades' limits, the
+documents, the constraints and flow settings, and the reports of the release database read at
+90 MHz and of the first 90 MHz layout, before the layout was signed off. Rows 20 to 27 come from
+that review. Cases it worked through and found correct: both grades' budgets and the SDC's
+figures, the SRAM power of 9.6 mW and the drop at 158 mW, the 75 MHz grade on the 90 MHz layout
+(full-cycle paths gain 2.155 ns and half-cycle paths 1.044 ns), hold at both grades, the
+converter hold minimum, the port skew rule, every crossing at one fast period (the handshake
+word, the FIFO entries, the Gray pointers, the leg interlock and the synchronizers), the reset
+bound in the shift mode, the 200 ns reset minimum, the RTL's cycle counts, the bench's period at
+each grade, the pins drawn from the released abstract and the clock tree's margins.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -448,4 +460,66 @@ core reset, with an abandoned fit, a dropped record and a record waiting behind 
      - low
      - Fixed: the rows are added, and the claim gives 8 cycles from the last pulse to d_close
        against 25 between two last pulses.
+     -
+   * - 20
+     - At 90 MHz every fast phase is 5.556 ns, yet the Interface, the specification, the models
+       page and the integration notes still gave 6.67 ns as the shortest core_clk phase, so a
+       bench written from them fails on the first fast cycle.
+     - medium
+     - Fixed in the documents: the limit is half the fast period (5.556 ns at 90 MHz, 6.667 ns at
+       75 MHz) less the mux's own duty distortion, read so from the required 6.67 ns.
+     - the clock switch checks on the RTL and the routed netlist at both fast periods, the timed
+       one at ss, tt and ff
+   * - 21
+     - The far banks' capture registers lie in their bank logic up to 2 mm from the read pins, not
+       within 50 um as the specification said. The timer keeps +2.2 ns at 90 MHz, but the SRAM
+       model of the timed check drives data 3.0 ns after the falling edge, which leaves about
+       0.3 ns there (-0.39 ns on the release layout at 90 MHz).
+     - medium
+     - Fixed in the specification, which now says where the registers are and what holds the
+       path. No layout change: the timed check at ss with the 90 MHz clock is the gate, and it
+       passes on the 2.0 layout.
+     - the timed clock switch check at ss, 11.111 ns (runs 23 and 24)
+   * - 22
+     - The integration notes had nothing of release 2.0: insertion, the phase limit, power and
+       current at 90 MHz (the top's 1% share falls from 0.25 to 0.205 ohm), the constraints for
+       the 150 MHz pair, and the abstract that differs from 1.x's only in antenna figures.
+     - medium
+     - Fixed in the integration notes, with a section for each comb pair.
+     - the recorded 2.0 sign-off runs, the clock targets, the views' checks
+   * - 23
+     - The plan's fallback RTL fixes would move the 289-cycle latency (the accumulators have no
+       spare cycle), described what the RTL already does (bank forwarding) and named a saturation
+       that the loop's error does not have.
+     - medium
+     - Fixed in the plan: two adders ahead of the select in bank_rmw, a rearranged subtract in
+       track_loop, and no split of the accumulators. No fallback was needed.
+     - the bench's fit, loop and slip runs against the model, and equivalence
+   * - 24
+     - The first reading of release 1.1 at 90 MHz paired a database with parasitics of another
+       layout (561 nets of the file missing in the database).
+     - low
+     - Fixed: read again with the release run's final database and its own parasitics, with no
+       parasitic warnings. The worst slack is -1.492 ns over 473 endpoints, and the copied FIFO
+       cone is a group of its own.
+     - run 22
+   * - 25
+     - The 75 MHz configuration keeps release 1.0's record rows, which the 2.0 layout cannot meet
+       within 2%, and the 90 MHz one has none.
+     - low
+     - A whole run with ``--record`` of each configuration on the 2.0 layout (run 24). The
+       configuration keeps its name, which the locked limits use, and the records of releases 1.0
+       and 1.1 stay in ``runs/signoff_release1.csv`` and at their commits.
+     - the release run's record check (run 25)
+   * - 26
+     - The runs page lacked the runs whose figures the plan uses.
+     - low
+     - Fixed: rows and records for runs 22 to 25.
+     - the runs page
+   * - 27
+     - 75 MHz figures were left in the Interface's clock table, the run length in time, the
+       exceptions' bound, the power table and the README, and the plan gave the clock mux's
+       paths +9.3 ns where its half-cycle path keeps +3.97 ns.
+     - low
+     - Fixed in the documents.
      -

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      - own
-     - frame clock of the fast comb pair, 75 MHz
+     - frame clock of the fast comb pair, 90 MHz (180 MHz pair) or 75 MHz (150 MHz pair)
    * - ``fr_slow_clk``
      - in
      - 1
@@ -553,7 +553,8 @@ SELECT of the other mode abandons the run in progress (no record, its points are
 pipeline drain, and waits for a dump in progress to finish. The clock mux then turns the old frame
 clock off after its falling edge and turns the new one on after two of its own rising edges and its
 next falling edge, so no core_clk high or low phase is shorter than half the faster clock's period
-(6.67 ns). STATUS bit 2 is high from the command until the core runs on the new clock. If
+(5.556 ns with a 90 MHz fr_fast, 6.667 ns with 75 MHz), less the mux's own duty distortion,
+which the fast clock shows before any switch too. STATUS bit 2 is high from the command until the core runs on the new clock. If
 acquisition was running, a new run 0 starts on the new clock with the new mode's configured step,
 as after START. The first result after a switch is flagged lost, because no earlier tracker exists.
 

@@ -346,10 +346,10 @@ both grades.
      - 9.12 ns
 
 We read the release 1.1 database with the 90 MHz constraints first (run 22 on the runs page,
-sign-off's own parasitics at ss, fast mode). It misses by 1.195 ns at worst, with a total of
--154.5 ns over 438 endpoints. Every miss is a register-to-register path inside core_clk. The table
-groups them by unit, with the worst slack, the number of failing endpoints and the cause read from
-the worst path of each group.
+the release run's final database and sign-off's own parasitics from it, at ss in the fast mode). It
+misses by 1.492 ns at worst, with a total of -180.8 ns over 473 endpoints. Every miss is a
+register-to-register path inside core_clk. The table groups them by unit, with the worst slack,
+the number of failing endpoints and the cause read from the worst path of each group.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,14 @@ the worst path of each group.
      - failing
      - cause
      - fix and expected gain
+   * - result FIFO words ``memory_q`` bits 29 and 28, from the synchronized read pointer
+     - -1.49
+     - 32
+     - release 1.1's ECO copied the write-accept logic (Gray decode of the read pointer, free
+       count, compare) for the two new bits, so the copy drives the words' enables alone and from
+       far away (the 1.1 worst path at 75 MHz)
+     - none of its own: the mainline RTL has the flags in the FIFO word, so synthesis builds one
+       write-accept for every bit; gain about 1.5 ns
    * - peak_fit, accumulators ``s2`` and ``s1``
      - -1.19, -0.79
      - 9, 10
@@ -402,40 +410,50 @@ the worst path of each group.
      - the 28-bit phase accumulator and the step mix, each a ripple of full adders
      - synthesis at the new clock; gain 0.8 ns or more
    * - slip_arbiter and window_dump, ``access_tag``, ``group_tags``, ``access_points``
-     - -0.78 to -0.32
-     - 33
+     - -0.84 to -0.38
+     - 34
      - the slot tag select, where one or3_2 drives a large load (1.5 ns)
      - sizing in the placed repair; gain 1 ns
    * - result_path, ``drop_count`` from the FIFO's free count
-     - -0.26
-     - 1
+     - -0.34
+     - 3
      - Gray decode of the synchronized read pointer, subtract and compare in one cycle
      - synthesis at the new clock; gain 0.5 ns
 
 Nothing else misses. On the release layout at 90 MHz the far banks' half-cycle reads keep
 +1.53 ns, the SRAM inputs +6.5 ns, the converter inputs +3.41 ns, the packet port +4.66 ns and
-the scan pins +8.0 ns in the fast mode, and the clock mux's own paths +9.3 ns. In the shift mode
-the reset bound, now 11.111 ns, is the worst path at +0.34 ns. Hold keeps +0.556 ns at ss.
+the scan pins +8.0 ns in the fast mode. The clock mux's half-cycle path from a leg's
+synchronizer to its falling-edge enable keeps +3.97 ns, and the select's crossing +9.3 ns. In the
+shift mode the reset bound, now 11.111 ns, is the worst path at +0.34 ns. Hold keeps +0.556 ns
+at ss.
 
-Every group misses for the same reason: the release netlist was synthesized for 13.333 ns, so its
-adders are ripple chains that meet that clock with room, and nothing in the RTL is deeper than the
-11.111 ns clock allows. The plan therefore keeps the RTL as it is and changes the flow.
+But for the FIFO words, whose cause is the ECO's copy, every group misses for the same reason. The
+release netlist was synthesized for 13.333 ns, so its adders are ripple chains that meet that
+clock with room, and nothing in the RTL is deeper than the 11.111 ns clock allows. The plan therefore keeps the RTL as it is and changes the flow.
 
 - Synthesis runs at the 90 MHz constraints, so that it builds every adder and comparator for the
-  new clock. This is the fix for every group above.
+  new clock. This is the fix for every group above, and the mainline RTL removes the FIFO's
+  copied cone.
 - The placed repair aims at +0.3 ns with ideal clocks, against -0.57 ns before. The first two
   runs at 90 MHz lost 0.47 and 0.75 ns of worst slack from placement to the routed database.
 - The repair after the tree and on the routed database aims at +0.2 ns in place of 0, since the
   routed worst slack moved by up to 0.7 ns between runs that differed only in pin positions.
-- Floorplan, macro positions, grid and tree stay as they are. The half-cycle reads keep more than
-  1.5 ns and the insertion delay stays under the 3.70 ns gate (3.57 and 3.63 ns in the first run
-  with the margins above), so the macros need not move toward the logic or the tree's root. The
-  grid was sized for 8 mW per macro and 3% drop. At 9.6 mW per macro sign-off's drop check
-  decides whether it needs more straps.
+- Floorplan, macro positions, grid and tree stay as they are. The insertion delay stays under the
+  3.70 ns gate (3.571 and 3.632 ns in the first run with the margins above), so the macros need
+  not move toward the tree's root. The far banks' capture registers sit in their bank logic, up to
+  2 mm from the read pins, as in release 1.x, which the half-cycle reads allow only with wide
+  margins. At 90 MHz they keep +2.2 ns in the timer, which reads the macro's 0.445 ns clock to
+  data from its typical view. The SRAM model that the timed switch check simulates drives the data
+  3.0 ns after the falling edge, which leaves about 0.3 ns there, so the check at ss with the
+  90 MHz clock is the gate for this path. The grid was sized for 8 mW per macro and 3% drop, and
+  at 9.6 mW per macro sign-off's drop check decides whether it needs more straps.
 - The pins are drawn from the released abstract, to the database unit, since the pin placer
   would otherwise move the converter and packet pins to suit the new netlist.
 
 Should a group still miss after these, its fix is at its cause in the RTL, within the same cycle
-count at the ports: the accumulator sum split into a carry-save form with the final add in the
-next stage where the result is read a cycle later, the error's saturation taken from the carry
-out, and the bank's forwarding select moved ahead of the R register.
+count at the ports. In bank_rmw, stage M can add the points to both the read word and the
+forwarded sum and select afterwards, so the forwarding select leaves the adder's input. In
+track_loop the error's subtract and its window sign extension can be rearranged within the
+cycle. The accumulators ``s1`` and ``s2`` have no spare cycle at the smallest half-width, because
+the vertex load reads them at the next tick, so splitting their sum would move the 289-cycle
+result latency that the Interface states. They would need a sizing or placement fix instead.

@@ -144,7 +144,8 @@ testbench takes from each counterexample.
    * - leg enable without the falling-edge stage
      - the fast leg turns on at its rising edge after core_rst_n, the first core_clk high phase is
        cut
-     - 40 switches at random phase, no core_clk phase under 6.67 ns
+     - 40 switches at random phase, no core_clk phase under half the fast period (5.556 ns at
+       90 MHz, 6.667 ns at 75 MHz)
    * - enable not gated by the other leg's enable
      - SELECT slow while stopped, the slow leg turns on before the fast leg is off
      - as above
@@ -209,6 +210,6 @@ after at least ``L/2.5`` cycles, and the model covers each of these cases.
 The mode switch model has no DUMP, so the wait of a switch for a dump in progress is not checked.
 Register reads, STATUS, the result FIFO and the formatter are left out, as are scan_mode and the
 reset synchronizers' exact lengths. Resets of any length are explored, which includes the
-specification's minimum. Clock frequencies are not modelled, so the 6.67 ns phase limit is checked
-only as the rule that a leg enable changes at its own falling edge. The figures themselves are
-checked by the testbench's mode-switching run.
+specification's minimum. Clock frequencies are not modelled, so the phase limit of half the fast
+period is checked only as the rule that a leg enable changes at its own falling edge. The figures
+themselves are checked by the testbench's mode-switching run.

@@ -37,8 +37,9 @@ The data flows through the units in this order:
 7. ``result_path`` writes the record into the result FIFO, and ``packet_port`` sends it.
 
 At the reset values (L = 2,048, N = 16, step 1.0) a run is 32,768 pulses, that is 16,384 core
-cycles or about 218 us in the fast mode. Nothing in the slot path queues or waits, so the sustained
-throughput is two points per channel per core cycle by construction.
+cycles or about 182 us in the fast mode at 90 MHz (218 us at 75 MHz). Nothing in the slot path
+queues or waits, so the sustained throughput is two points per channel per core cycle by
+construction.
 
 Units and size
 --------------
@@ -132,7 +133,7 @@ Every access passes four stages in its lane.
    * - A
      - row address to the read port (port 1)
    * - R
-     - the macro drives read data after the falling edge, and a register beside the read pins
+     - the macro drives read data after the falling edge, and a register in the bank logic
        captures it at the next rising edge
    * - M
      - base value chosen (zero if the tag was clear, else the sum in W for the same slot and run,
@@ -216,7 +217,9 @@ a 10% derate. The points that need care are listed below.
    * - read data valid
      - after the falling edge, half a cycle (5.556 ns at 90 MHz, 6.67 ns at 75 MHz) to the capture
        register, estimate
-     - capture register placed within about 50 um of the read pins
+     - capture register in the bank logic, up to 2 mm from the read pins, held by timing (+2.2 ns
+       at 90 MHz at ss) and by the timed switch check, whose SRAM model gives data 3.0 ns after the
+       falling edge
    * - read data load
      - 27.6 fF at most per pin, estimate
      - one register input per pin
@@ -405,7 +408,9 @@ order:
 A leg's enable changes only while that leg's clock is low, and the mux output is low between the
 two legs. Every high phase of core_clk is therefore a whole high phase of one frame clock, and
 every low phase contains a whole low phase of one of them. The shortest phase is half the fast
-period, 6.67 ns. Because the pipeline is empty before step 3, the macros see no access while
+period, 5.556 ns at 90 MHz and 6.667 ns at 75 MHz. The required 6.67 ns limit was written
+for the 75 MHz clock, and at 90 MHz we read it as half the fast period, which the clock switch
+checks apply at both grades. Because the pipeline is empty before step 3, the macros see no access while
 core_clk pauses. The switch model (``model/mode_switch.m``) checks this handshake, and the
 testbench's switch run repeats it 40 times at random phase with short frames.
 
@@ -538,7 +543,8 @@ Timing exceptions
 
 Apart from the case analysis that selects each mode (see Clocks and modes), the constraints hold
 one kind of exception. A path between unrelated clocks, or from or to a pin that carries no timed
-data in the mode, keeps a bound of 13.333 ns (``set_max_delay -ignore_clock_latency``) and loses
+data in the mode, keeps a bound of one fast period, 11.111 ns at 90 MHz and 13.333 ns at 75 MHz
+(``set_max_delay -ignore_clock_latency``), and loses
 its hold check (``set_false_path -hold`` with the same ``-from`` and ``-to``). The two commands of
 a pair therefore reach the same endpoints. The table gives, for each pair in
 ``constraints/los_engine.sdc`` (by its comment, and its lines in the release), the endpoints that
@@ -816,6 +822,9 @@ sources for the drop analysis.
      - value
    * - SRAM, each at 75 MHz
      - 8 mW, estimate: 4.16 mW from the Liberty's clock pins plus 3.84 mW in the sign-off power
+       setting
+   * - SRAM, each at 90 MHz
+     - 9.6 mW, estimate: 4.99 mW from the Liberty's clock pins plus 4.61 mW in the sign-off power
        setting
    * - SRAM, eight
      - 64 mW, estimate

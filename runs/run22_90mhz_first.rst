@@ -1,21 +1,25 @@
 Run 22: release 1.1 at 90 MHz, and the first 90 MHz layouts
 ============================================================
 
-We first read release 1.1's final database (the ECO layout, final DEF MD5 fc081574...) with the
-90 MHz constraints, fast mode, at ss with sign-off's own parasitics, using
-``flow/grade_timing.tcl`` (``MODE=fast GRADE=90``) at commit 896bb11. Nothing was rebuilt for
-this. The worst path is the 1.0 worst path, the peak fit's accumulator::
+We first read release 1.1's final database (the ECO layout of the release run, final DEF MD5
+fc081574...) with the 90 MHz constraints, fast mode, at ss, with the parasitics that the release
+run's sign-off extracted from it, using ``flow/grade_timing.tcl`` (``MODE=fast GRADE=90``).
+Nothing was rebuilt for this. A first reading had paired a development database with parasitics
+of another layout (561 nets of the file missing in the database, review row 24) and was thrown
+away. The worst path is the ECO's copy of the FIFO's write-accept logic, and the 1.0 worst path,
+the peak fit's accumulator, follows::
 
     grade timing: mode fast grade 90
-    worst slack max -1.195
-    tns max -154.472
+    worst slack max -1.492
+    tns max -180.800
+    u_result_fifo.u_rd_pointer_sync ... -> u_result_fifo.memory_q[..][29]   -1.49
     u_fit_path.u_peak_fit.accum_w_negative$_DFFE_PP0P_/Q ... u_fit_path.u_peak_fit.g_fit_ch[1].s2[23]$_DFFE_PP_/D   -1.19
 
-438 endpoints fail, all inside core_clk. Each group's cause and fix is in the Microarchitecture
-(Timing at 90 MHz). The worst paths are ripple chains of full adders, 0.8 to 1.0 ns each at ss,
-that synthesis built for the 13.333 ns clock. The far banks' half-cycle reads keep +1.53 ns, the
-converter inputs +3.41 ns, the packet port +4.66 ns. In the shift mode the reset bound of
-11.111 ns is the worst path at +0.34 ns.
+473 endpoints fail, all inside core_clk. Each group's cause and fix is in the Microarchitecture
+(Timing at 90 MHz). Apart from the copied FIFO cone, the worst paths are ripple chains of full
+adders, 0.8 to 1.0 ns each at ss, that synthesis built for the 13.333 ns clock. The far banks'
+half-cycle reads keep +1.53 ns, the converter inputs +3.41 ns, the packet port +4.66 ns. In the
+shift mode the reset bound of 11.111 ns is the worst path at +0.34 ns.
 
 The first layout (run 22a) rebuilt the same RTL from synthesis with the 90 MHz constraints and the
 release's flow settings. Every group met (+0.263 ns at the end of the flow), but the pin placer
@@ -54,7 +58,7 @@ placed repair at +0.5 ns with the later repairs at +0.1 ns (run 22d), and +0.3 n
      - released
      - -
      - -
-     - -1.195 (sign-off parasitics) / +0.556
+     - -1.492 (sign-off parasitics) / +0.556
      - 3.532 / 3.590
      - - / 42,062
    * - 22a
