@@ -5,18 +5,50 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 1.0, the whole sign-off run named in the README
-and recorded in ``runs/run19_release.rst``, unless a figure names another run.
+block edge. The figures here come from release 2.0, the 90 MHz grade, as recorded by run 24 and
+signed off by the release run named in the README, unless a figure names another run.
 
-Release 1.1 is a functional ECO on the release 1.0 layout that adds the clipped flags of result
-record word 5 (Interface, Result records). Its views are built by ``make eco1-views`` in
-``build/eco1/flow/views`` from the ECO's final database, and those of release 1.0 by ``make views``
-in ``build/flow/views``. Nothing changes for the chip top at the pins: the two abstracts are
-identical, byte for byte (compared with cmp on the development builds of run 20). Outline, pin shapes and places, supplies and the
-power grid are those of release 1.0. The timing views differ where the new logic reaches a port's
-path, and the core clock arrives up to 9 ps later at ss (3.532 and 3.590 ns in the fast and slow
-modes). Release 1.1 is signed off (run 21, a clean-checkout ``make signoff`` at c28c077, in which
-the two abstracts were identical too).
+Comb pairs and grades
+---------------------
+
+One layout serves both fast comb pairs. Release 2.0 is signed off at both grades, each with its
+own constraints, on the same database, abstract and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comb pair
+     - fr_fast and core_clk in the fast mode
+     - constraints for the top
+     - fast-mode setup slack at ss (sign-off)
+   * - 180 MHz
+     - 90 MHz, 11.111 ns
+     - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
+     - +0.914 ns
+   * - 150 MHz
+     - 75 MHz, 13.333 ns
+     - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
+     - +2.910 ns
+
+The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
+files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
+fast period on every crossing and asynchronous input (11.111 or 13.333 ns). The timing models are
+written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs and checks do not
+depend on the period. The top must give the converters their input delay from the selected frame
+clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
+
+What changes for the chip top from release 1.x to 2.0:
+
+- Nothing at the pins. The floorplan draws every signal pin from release 1.x's abstract, and a
+  check compares the outline, the pins and every pin shape of the two abstracts (equal in run 24).
+  The 2.0 abstract differs from 1.x's in its antenna figures only, so the top's antenna check must
+  read the 2.0 file.
+- The netlist, the timing models, the parasitics and the delays are new, because the block was
+  synthesized and laid out again at 90 MHz on release 1.1's RTL. The function is release 1.1's.
+- The core clock arrives 48 to 51 ps later at ss than in release 1.0 (table under Clocks).
+- The power on the workload is 158.3 mW at 90 MHz and 132.2 mW at 75 MHz, against 131.7 mW of
+  release 1.0, so the top's share of the drop must hold at the higher current (Supplies below).
+- The shortest core_clk phase is half the fast period, 5.556 ns at 90 MHz.
 
 Outline and placement
 ---------------------
@@ -128,10 +160,14 @@ threads, at most three side by side.
      - ``write_timing_model`` in the session of that mode and corner, on the corner's SPEF, with
        the constraints less ``set_driving_cell``
    * - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - constraints of one mode, to be read alone by the top
+     - constraints of one mode at the 90 MHz grade, to be read alone by the top
      - one mode, written at tt_025C_1v80
      - ``write_sdc`` in the mode's session at the typical corner, from the constraints less
        ``set_driving_cell``
+   * - ``los_engine_fast_75mhz.sdc``
+     - the fast mode's constraints at the 75 MHz grade, for the 150 MHz comb pair
+     - fast mode, written at tt_025C_1v80
+     - ``write_sdc`` in a session of its own with ``GRADE`` 75
 
 The Liberty models and the constraints name no driving cell on the inputs, because the top
 drives the ports with its own cells and a model would count the block's choice into every arc.
@@ -184,22 +220,25 @@ straps at the west and east edges with its own met5, or by met4 and met5 of a ri
 block, and must feed both ends: the block's drop figure assumes a source on every pin shape of
 each rail.
 
-The release run's power on the bench's sustained workload at 75 MHz is 131.7 mW (SRAMs 64.0 mW,
-clock network 23.2 mW), an estimate because the SRAM power is the locked 8 mW per macro on a
-typical-only model. That is 73 mA per rail at 1.8 V. The static drop inside the block at that
-power is 0.71 mV (0.04%) on each rail from its pins.
+The power on the bench's sustained workload is 158.3 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 27.8 mW) and 132.2 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 88 mA
+and 73 mA per rail at 1.8 V. The static drop inside the block is 0.85 mV (0.05%) at 90 MHz and
+0.71 mV (0.04%) at 75 MHz on each rail from its pins.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
 (36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
-at 73 mA is about 0.25 ohm from the pads to the block's pins per rail. The block measures 0.04%,
-so the top may use up to 2.96% if it keeps its own figure within that.
+at 88 mA (90 MHz) is about 0.205 ohm from the pads to the block's pins per rail, and 0.25 ohm at
+73 mA (75 MHz). The block measures 0.05%, so the top may use up to 2.95% if it keeps its own
+figure within that.
 
 Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release layout from each clock pin to every flop and SRAM clock pin.
+project's clock script on the release 2.0 layout from each clock pin to every flop and SRAM clock
+pin. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
 
@@ -211,17 +250,17 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.523 / 0.455
-     - 1.968 / 0.280
-     - 1.325 / 0.198
+     - 3.571 / 0.488
+     - 1.972 / 0.260
+     - 1.326 / 0.180
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.581 / 0.455
-     - 2.004 / 0.280
-     - 1.350 / 0.198
+     - 3.632 / 0.488
+     - 2.009 / 0.260
+     - 1.352 / 0.180
    * - sys_clk from ``sys_clk``, both modes
-     - 2.281 / 0.119
-     - 1.255 / 0.073
-     - 0.843 / 0.052
+     - 2.271 / 0.078
+     - 1.243 / 0.045
+     - 0.834 / 0.031
 
 The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow
 stops when the core_clk insertion at ss is over 3.70 ns in either mode, so a later rebuild keeps
@@ -229,15 +268,18 @@ at least 0.1 ns of that margin. In shift mode scan_clk clocks both domains throu
 
 Port budgets count from the mean clock arrival at the block's registers, that is from the clock
 pin plus the block's insertion delay. For the converters, the input delay is 6.0 ns in the fast
-mode and 9.0 ns in the slow mode at most and 1.0 ns at least, from the selected frame clock. The
+mode at either grade and 9.0 ns in the slow mode at most and 1.0 ns at least, from the selected
+frame clock. The
 packet port has 6.4 ns input and output delays on sys_clk, and the scan ports 12.0 ns on scan_clk
 in shift mode. The top's registers that talk to the packet port must be balanced to that arrival.
 The constraints of each mode (``los_engine_MODE.sdc``) state these with ``-reference_pin`` on a
 register near the mean arrival.
 
-Both frame clocks must run continuously with a duty cycle close to 50%. The glitch-free mux keeps
-every core_clk phase at the frame clock's own, at least half the fast period (6.67 ns) less the
-mux's own duty distortion (6.642 ns at ss and 6.636 ns at ff on the routed netlist), only if the frame clocks do. A
+Both frame clocks must run continuously with a duty cycle close to 50%, because the far SRAM reads
+and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
+the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz) less
+the mux's own duty distortion, only if the frame clocks do. With routed delays at ss the shortest
+phase is 5.522 ns at 90 MHz and 6.633 ns at 75 MHz, the same before and after 40 switches. A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 
@@ -257,9 +299,9 @@ both resets are asserted, and ``core_rst_n`` must stay low for at least 200 ns a
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,155 to 1,156 flops
-each on the release layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and ``scan_en``
-high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,157 to 1,158 flops
+each on the release 2.0 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
+``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
 chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
 mux are not scanned. The release run's scan-shift simulation passed every chain on the routed
 netlist.

@@ -547,7 +547,7 @@ data in the mode, keeps a bound of one fast period, 11.111 ns at 90 MHz and 13.3
 (``set_max_delay -ignore_clock_latency``), and loses
 its hold check (``set_false_path -hold`` with the same ``-from`` and ``-to``). The two commands of
 a pair therefore reach the same endpoints. The table gives, for each pair in
-``constraints/los_engine.sdc`` (by its comment, and its lines in the release), the endpoints that
+``constraints/los_engine.sdc`` (by its comment, and its lines in release 2.0), the endpoints that
 it reaches and why each of them is there. In the fast and slow rows the selected frame clock is
 fr_fast in the fast mode and fr_slow in the slow mode, and the other frame clock is the one not
 selected. Antenna buffers are the buffers with an open output (``antload*``) that the router's
@@ -561,7 +561,7 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
      - from, to
      - endpoints
      - what is reached, and why
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - core_clk and the selected frame clock, to sys_clk
      - 45
@@ -569,7 +569,7 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
        2). The 35 packet output flops (``pkt_out_data``, ``pkt_out_last``, ``pkt_out_valid`` and
        the formatter's packet flag) that read a FIFO entry, which was written before its pointer
        crossed and holds until it is read.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - sys_clk, to core_clk and the selected frame clock
      - 169
@@ -577,33 +577,33 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
        while it is held. Seven first stages of synchronizers (request 1, FIFO read pointer 5, the
        selected leg's enable 1). The scan input of the second core reset synchronizer stage, which
        follows the lockup latch and is used only in shift.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - core_clk and the selected frame clock, to the other frame clock
      - 1
      - First stage of the other leg's enable synchronizer, which reads the selected leg's enable.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - the other frame clock, to core_clk and the selected frame clock
      - 1
      - First stage of the selected leg's enable synchronizer, which reads the other leg's enable.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - the other frame clock, to sys_clk
      - 1
      - First stage of the status synchronizer of the other leg's enable.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - fast, slow
      - sys_clk, to the other frame clock
      - 1
      - First stage of the other leg's enable synchronizer, which reads the mux select.
-   * - crossings (97, 99)
+   * - crossings (112, 114)
      - shift
      - each of the six pairs of scan_clk with core_clk, fr_fast and fr_slow
      - 1 each
      - First stages of the two leg enable synchronizers (four pairs) and of the status synchronizers
        of the two leg enables (fr_fast and fr_slow to scan_clk, which clocks the sys flops in shift).
-   * - reset pins (110, 112)
+   * - reset pins (125, 127)
      - fast, slow
      - from ``core_rst_n`` and ``sys_rst_n``
      - 15
@@ -612,49 +612,49 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
        synchronizers, and the others still see their reset value at the data input when the reset
        is released. The pin inputs of the three scan bypass muxes, where ``scan_mode`` = 0 stops
        the path.
-   * - reset pins (110, 112)
+   * - reset pins (125, 127)
      - shift
      - from ``core_rst_n`` and ``sys_rst_n``
-     - 4,432
+     - 4,434
      - In shift ``scan_mode`` bypasses the synchronizers, so both pins reach every asynchronous set
-       and clear pin directly (4,365 ``RESET_B`` and 66 ``SET_B``), as well as the data input of
-       the packet port's core reset level synchronizer. The tester holds both pins inactive while
-       the chains shift, which the comment on these lines gives as the reason in shift.
-   * - chain inputs (180, 182)
+       and clear pin directly, as well as the data input of the packet port's core reset level
+       synchronizer. The tester holds both pins inactive while the chains shift, which the comment
+       on these lines gives as the reason in shift.
+   * - chain inputs (195, 197)
      - fast, slow
      - from ``scan_in[7:0]``
-     - 17
-     - Scan inputs of the eight first flops of the chains, which shift only in the shift mode. Five
-       antenna buffers and four antenna diodes on those nets.
-   * - chain outputs (184, 186)
+     - 12
+     - Scan inputs of the eight first flops of the chains, which shift only in the shift mode, and
+       four antenna buffers and diodes on those nets.
+   * - chain outputs (199, 201)
      - fast, slow
      - to ``scan_out[7:0]``
      - 8
      - The eight chain outputs.
-   * - functional inputs (156, 158)
+   * - functional inputs (171, 173)
      - shift
      - from the converter and packet inputs (131 pins)
-     - 186
+     - 184
      - The 96 converter capture flops. The 83 packet port and FIFO read flops that take a packet
        input or ``pkt_out_ready`` (input word and flags 35, output word and flags 35, response and
-       abort state 3, FIFO read pointer 10). Six antenna buffers and one antenna diode on those
-       nets. No functional data moves while the chains shift.
-   * - functional outputs (160, 162)
+       abort state 3, FIFO read pointer 10). Five antenna buffers and diodes on those nets. No
+       functional data moves while the chains shift.
+   * - functional outputs (175, 177)
      - shift
      - to the packet outputs
      - 35
      - The 35 packet output pins.
 
-For one command of each pair the rows add up to 258 endpoints in the fast mode, 258 in the slow
+For one command of each pair the rows add up to 253 endpoints in the fast mode, 253 in the slow
 mode and 4,659 in the shift mode. The first stage of each leg enable synchronizer is reached by
-two crossings (from the other leg and from the select), so the distinct endpoints are 256, 256
+two crossings (from the other leg and from the select), so the distinct endpoints are 251, 251
 and 4,657.
 
 Sign-off counts 22 exceptions, which matches the 12 commands above and the 10
 ``set_case_analysis`` commands, one for each line. Its figure of excepted endpoints adds up every
 command of every mode, with each pass of the crossing loop counted apart and the case analysis
-counted as none. Both commands of each pair count, which gives 2 x (258 + 258 + 4,659) = 10,350
-excepted endpoints, of 70,168 timed endpoints on the release layout.
+counted as none. Both commands of each pair count, which gives 2 x (253 + 253 + 4,659) = 10,330
+excepted endpoints, of 70,246 timed endpoints on the release 2.0 layout.
 
 The counts are generated by ``constraints/exception_counts.tcl``, which the layout tool runs once
 for each mode (``MODE`` set to fast, slow or shift). It reads the final layout with the slow
@@ -662,7 +662,8 @@ Liberty, records each exception with its line as the constraints are read, and c
 endpoints in the fanout of the exception's ``-from`` objects that belong to its ``-to`` objects. A
 clock stands for the registers that it clocks in the mode and the ports timed against it. ``make
 exception-counts`` runs it, and ``make signoff`` runs that step. The figures above come from the
-release layout (run 19), and they match that run's count of 10,350.
+release 2.0 layout (run 24), and they match that run's count of 10,330 at both grades. Release
+1.0's layout had 10,350, of 70,168 (run 19).
 
 Floorplan
 ---------
@@ -795,8 +796,8 @@ tree. The
 stock builder builds one leaf level of clkbuf_8 and clkbuf_16 under each register group of at
 most 400 um, and an ECO stage balances the branches on extracted wires.
 
-On the release layout the insertion at ss is 3.523 ns in the fast mode and 3.581 ns in the slow
-mode, with 0.455 ns of skew. The ECO stages legalize with every earlier cell held in place, so
+On the release 1.0 layout the insertion at ss is 3.523 ns in the fast mode and 3.581 ns in the
+slow mode, with 0.455 ns of skew, and on the release 2.0 layout 3.571 and 3.632 ns, with 0.488 ns. The ECO stages legalize with every earlier cell held in place, so
 the shift-mode hold repair no longer moves the tree. The flow stops before the GDS when the
 insertion at ss is over 3.70 ns in either mode, which keeps 0.1 ns of the limit for later changes.
 

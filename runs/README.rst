@@ -4,7 +4,14 @@ Runs
 One row for each layout run that decided something, failed ones included. Setup and hold are
 the worst slack over the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners in the fast mode,
 from the flow's own report; sign-off figures are in the records. Cells are placed standard cells
-without taps, fill and decap. Overflow is global-route overflow in edges over capacity.
+without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
+21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
+
+``signoff.csv`` is the sign-off record of release 2.0, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 24 with
+``--record``. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
+(``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
+holds the same rows.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +199,65 @@ without taps, fill and decap. Overflow is global-route overflow in edges over ca
      - 41,566 + 560 - 64 = 42,062 final
      - 505,949
      - ``run21_release11.rst``
+   * - 22
+     - release 1.1's final database read with the 90 MHz constraints, nothing rebuilt
+     - timing report only
+     - -1.492 / -180.8 (sign-off parasitics)
+     - +0.556 (ss)
+     - -
+     - -
+     - - / 42,062
+     - 505,949
+     - ``run22_90mhz_first.rst``
+   * - 22a
+     - 896bb11 (RTL 1a089a3), 90 MHz, pins chosen by the placer
+     - GDS; abstract check failed (144 differences)
+     - +0.263 / 0
+     - +0.153
+     - 159 edges
+     - 0
+     - 40,774 / 42,464
+     - 509,643
+     - ``run22_90mhz_first.rst``
+   * - 22c
+     - 896bb11, released pins drawn exactly
+     - GDS, whole sign-off of the 90 MHz configuration: passed but for the record and a fault
+       that needs the views
+     - -0.046 / -0.10 (+0.229 sign-off)
+     - +0.154 (+0.147 sign-off)
+     - 171 edges
+     - 0
+     - 39,614 / 42,767
+     - 506,492
+     - ``run22_90mhz_first.rst``
+   * - 22d
+     - 896bb11, placed repair at +0.5 ns, later repairs at +0.1 ns
+     - final, stopped by the insertion gate (3.712 ns, slow mode)
+     - +0.508 / 0
+     - +0.155
+     - 154 edges
+     - 0
+     - 41,319 / 43,006
+     - 512,773
+     - ``run22_90mhz_first.rst``
+   * - 22e, 23
+     - 6363d28, placed repair at +0.3 ns, later repairs at +0.2 ns
+     - GDS and views
+     - +0.608 / 0
+     - +0.153
+     - 166 edges
+     - 0
+     - 40,982 / 42,560
+     - 509,291
+     - ``run22_90mhz_first.rst``
+   * - 24
+     - 7c40aee (RTL 1a089a3), release 2.0 layout
+     - views, whole sign-off of both grades with --record: SIGNOFF PASS at both; every own check
+       passed
+     - +0.608 / 0 (+0.914 sign-off at 90 MHz, +2.910 at 75 MHz)
+     - +0.153 (+0.140 sign-off)
+     - 166 edges
+     - 0 (KLayout, density rules included)
+     - 40,982 / 42,560
+     - 509,291
+     - ``run24_record.rst``
