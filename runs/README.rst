@@ -261,3 +261,14 @@ holds the same rows.
      - 40,982 / 42,560
      - 509,291
      - ``run24_record.rst``
+   * - 25
+     - be37078, release 2.0
+     - clean-checkout ``make signoff`` with --release on both grades: SIGNOFF PASS at both,
+       nothing open; every own check passed
+     - +0.608 / 0 (+0.914 sign-off at 90 MHz, +2.910 at 75 MHz)
+     - +0.153 (+0.140 sign-off)
+     - 166 edges
+     - 0 (KLayout, density rules included)
+     - 40,982 / 42,560
+     - 509,291
+     - ``run25_release20.rst``
