@@ -135,6 +135,11 @@ CI).
 | `make eco-layout ECO_NAME=...` | a functional ECO: `eco/NAME.patch` on a copy of the sources and the ECO stage on the final database (release 1.1 was built so) |
 | `make model` | the Murphi models of the slot pipeline and of the mode switch |
 
+The 75 MHz configuration reads a design description that make writes from `design.json` with the
+13.333 ns fast clock (`build/design/los_engine_75mhz.json`), so a run of
+`signoff run signoff/los_engine.toml` by hand needs `make build/design/los_engine_75mhz.json`
+first; `make ci` and `make signoff` make it.
+
 `build/` is a link to a folder outside the checkout, made by hand (for example
 `ln -s /var/cache/montilla-los/build build`); a plain folder serves in CI.
 
