@@ -39,5 +39,17 @@ zero-delay routed netlist (5.556 and 6.667 ns) and with routed delays at ss, tt 
 fast periods (5.515 to 5.522 ns and 6.626 to 6.633 ns, 0 timing faults), and the exception counts
 (10,330 endpoints).
 
-Not run here: ``make release-signoff`` for releases 1.0 and 1.1, which runs in a worktree apart
-(see the runs table).
+Releases 1.0 and 1.1 in a worktree
+----------------------------------
+
+After the release run, ``make release-signoff RELEASE=1.1`` in the development checkout (at
+c37d3a0) checked c28c077 out under ``build/release/1.1`` and ran that commit's ``make signoff``
+with ``--release`` for both its configurations. It passed every step of both in 1 h 28 min::
+
+    SIGNOFF PASS los_engine: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS los_engine_eco1: 31 passed; not applicable: lock, rebuilt, levels
+
+The lock check is N/A there, because no locked files lie beside the worktree; each release was
+signed off against its own lock at its commit. The final DEFs repeated the released ones (1.0
+1b7c135e..., 1.1 fc081574...). ``make release-signoff RELEASE=1.0`` was not run on its own, since
+release 1.1's run builds release 1.0 first.

@@ -27,6 +27,10 @@ under `build/release/` and runs that commit's own `make signoff` there under the
 release 1.1's run builds release 1.0 and its ECO. The worktree has no locked limits beside it, so
 its lock check reads N/A; each release was signed off against its own lock at its commit. The
 records of releases 1.0 and 1.1 are kept in `runs/signoff_release1.csv` and at their commits.
+`make release-signoff RELEASE=1.1` at c37d3a0 rebuilt both releases in 1 h 28 min with SIGNOFF PASS
+for each (the lock check N/A) and every own check passing, and both final DEFs repeated the
+released ones (MD5 1b7c135e... and fc081574...); release 1.0's worktree alone was not run, since
+release 1.1's run builds it (run 25).
 Release 1.1's patch became the mainline sources at 1a089a3, which is release 2.0's RTL freeze.
 Commits after be37078 change only documents and run records.
 
@@ -103,8 +107,6 @@ Open points and weaknesses, none of which the sign-off command fails:
   free, not register by register.
 - The own floorplan check allows a macro channel up to half a micron under the 55 um setting but
   prints the setting as its bound (`54.88 >=55.0`).
-- The worktree builds of releases 1.0 and 1.1 (`make release-signoff`) were not run in this
-  release's work; both releases were signed off from clean checkouts before (runs 19 and 21).
 - Not run: the scan-shift and reset checks with delays.
 
 ## Building and testing
