@@ -81,7 +81,7 @@ module core_ready_tb;
     if (pkt_in_ready !== 1'b1) fault($sformatf("pkt_in_ready stayed %b for %0d sys cycles %s", pkt_in_ready, waited, when));
   endtask
 
-  // one register write, taken in the first cycle that pkt_in_ready allows
+  // a one-word packet, taken in the first cycle that pkt_in_ready allows
   task automatic write_word(input logic [31:0] data);
     @(negedge sys_clk);
     pkt_in_data = data;
