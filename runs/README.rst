@@ -219,6 +219,16 @@ holds the same rows.
      - 40,774 / 42,464
      - 509,643
      - ``run22_90mhz_first.rst``
+   * - 22b
+     - uncommitted, before 896bb11: released pins placed by the pin command
+     - GDS; abstract check failed (70 differences, north pins 2 to 5 nm off)
+     - +0.015 / not read
+     - not read
+     - not read
+     - not read
+     - - / -
+     - -
+     - ``run22_90mhz_first.rst``
    * - 22c
      - 896bb11, released pins drawn exactly
      - GDS, whole sign-off of the 90 MHz configuration: passed but for the record and a fault

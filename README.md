@@ -32,7 +32,7 @@ for each (the lock check N/A) and every own check passing, and both final DEFs r
 released ones (MD5 1b7c135e... and fc081574...); release 1.0's worktree alone was not run, since
 release 1.1's run builds it (run 25).
 Release 1.1's patch became the mainline sources at 1a089a3, which is release 2.0's RTL freeze.
-Commits after be37078 change only documents and run records.
+Commits after be37078 change only documents, run records and one comment in a test bench.
 
 Release 2.0 against the specification's 90 MHz limits, beside releases 1.0 and 1.1 (their figures
 from runs 19 to 21, at 75 MHz). Release 2.0's figures come from run 24, whose layout run 25
