@@ -441,14 +441,15 @@ eco-equivalence-routed: eco-layout
 
 # Released layouts. Each release is checked out into a worktree under build/ and rebuilt and
 # signed off there by its own make signoff, under the release bars. Release 1.1's run builds
-# release 1.0 first and its ECO on top.
+# release 1.0 first and its ECO on top. Release 2.0's run signs off both grades.
 RELEASE ?=
 RELEASE_COMMIT_1.0 := 257ea13d33216a5598867471043f222822e6526c
 RELEASE_COMMIT_1.1 := c28c077425610df8af6989951ecd03cef428e079
+RELEASE_COMMIT_2.0 := be37078415cc87657719c6835a73384846ac8777
 RELEASE_TREE := build/release/$(RELEASE)
 .PHONY: release-signoff
 release-signoff:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0 or 1.1"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0, 1.1 or 2.0"; exit 1; }
 	@if [ ! -d $(RELEASE_TREE) ]; then git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
 	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = $(RELEASE_COMMIT_$(RELEASE))
 	test -z "$$(git -C $(RELEASE_TREE) status --porcelain)"
