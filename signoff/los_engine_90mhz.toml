@@ -16,14 +16,6 @@ name = "shift"
 sdc = ["constraints/los_engine.sdc"]
 vars = { MODE = "shift", GRADE = "90" }
 
-# At 90 MHz the locked bench no longer catches core_ready stuck at 1 in the clock and reset unit,
-# which its reset_both run catches at 75 MHz. This bench holds fr_fast_clk through a core reset
-# alone, when the core cannot become ready, and requires pkt_in_ready to stay low.
-[[extra_bench]]
-top = "core_ready_tb"
-files = ["tests/core_ready/core_ready_tb.sv"]
-plusargs = ["+test=held_clock"]
-
 # faults for the own checks and tests
 [[fault]]
 name = "packet_last_not_reset"

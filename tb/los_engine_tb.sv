@@ -102,6 +102,7 @@ module los_engine_tb;
   // clocks
   real fast_stretch = 0.0;
   real slow_stretch = 0.0;
+  bit  fast_hold = 1'b0;
   bit  slow_hold = 1'b0;
 
   initial begin : fast_clock
@@ -111,6 +112,8 @@ module los_engine_tb;
       fr_fast_clk = 1'b0;
       #(fast_period / 2.0 + fast_stretch);
       fast_stretch = 0.0;
+      // a stopped fast comb pair holds its frame clock low
+      if (fast_hold) wait (!fast_hold);
     end
   end
 
@@ -560,6 +563,7 @@ module los_engine_tb;
     if (sys_rst_n && now - sys_release < sys_period && now > sys_release && pkt_in_ready === 1'b1)
       fail("pkt_in_ready high in the first cycle after sys_rst_n");
     if (core_ready_check && core_rst_n && pkt_in_ready === 1'b1) begin
+      if (fast_hold) fail("pkt_in_ready high after a core reset while fr_fast_clk is held");
       if (now - core_release < 7.0 * fast_period)
         fail($sformatf("pkt_in_ready high %0.1f ns after core_rst_n, previous the core is ready", now - core_release));
       core_ready_check = 1'b0;
@@ -874,6 +878,18 @@ module los_engine_tb;
     core_rst_n = 1'b1;
     core_release = $realtime;
     core_ready_check = check_ready;
+  endtask
+
+  // The core cannot leave its reset while fr_fast_clk is stopped, so the ready check counts
+  // from the first rising edge after the clock comes back.
+  task automatic core_reset_held(real length, int held_cycles);
+    fast_hold = 1'b1;
+    core_reset(length);
+    wait_sys(held_cycles);
+    #(0.1 * urange(0, 159));
+    fast_hold = 1'b0;
+    wait (fr_fast_clk);
+    core_release = $realtime;
   endtask
 
   task automatic sys_reset(real length);
@@ -2428,6 +2444,35 @@ module los_engine_tb;
     command(CMD_START);
     wait_records(2);
     stop_and_dump();
+
+    // Core resets with a record going out and a write cut between its words. fr_fast_clk stops
+    // low within the reset and stays stopped after it, so pkt_in_ready must stay low until the
+    // clock is back and the core is ready. The data word waits with valid high and must be taken
+    // in the first cycle that ready allows.
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] value;
+      bit          cut;
+      configure(6, 32, 24'h400000, 24'h3F03F0);
+      command(CMD_START);
+      wait_records(1);
+      out_ready_percent = 15;
+      wait_output_mid_packet(1, 4, PKT_RECORD);
+      value = 32'(rand64()) & 32'h07FFFFFF;
+      write_reg(REG_SETPOINT, value, 1'b0, 1'b0);
+      while (tx_words_sent == 0) @(posedge sys_clk);
+      #(2.0 + 4.1 * round);
+      cut = rx_packet.size() inside {[1:4]};
+      aborts = aborts_seen;
+      core_reset_held(200.0, urange(16, 48));
+      wait_ready();
+      @(posedge sys_clk);
+      if (tx_done != tx_pushed) fail("data word not taken in the first cycle that pkt_in_ready allowed");
+      out_ready_percent = 100;
+      wait_sys(100);
+      if (cut && aborts_seen == aborts) fail("record cut by the core reset was not closed with the abort word");
+      read_reg(REG_STATUS, 32'h1F, 32'h10);
+      read_config_back();
+    end
 
     // core reset in the slow mode with fr_slow_clk stopped: the core must restart on fr_fast_clk alone
     select_mode(1);
