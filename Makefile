@@ -334,6 +334,25 @@ test-clock-switch-sdf:
 	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;)) \
 	exit $$failed
 
+# the scan shift and the reset test on the routed netlist with the hand-off delays of each corner
+ROUTED_SDF_CORNERS ?= ss tt ff
+ROUTED_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
+ROUTED_SDF_tt ?= $(VIEWS)/$(DESIGN)_tt_025C_1v80.sdf
+ROUTED_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
+# $(call routed_sdf_test,BENCH)
+routed_sdf_test = failed=0; \
+  $(foreach corner,$(ROUTED_SDF_CORNERS),\
+  BENCH=$(1) CORNER=$(corner) SDF=$(ROUTED_SDF_$(corner)) NETLIST=$(SIM_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE) SDC=$(SDC) \
+  SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" OUT_DIR=$(TEST_DIR)/$(1)_sdf \
+  tests/routed_sdf/run.sh || failed=1;) \
+  exit $$failed
+.PHONY: test-scan-shift-sdf test-x-after-reset-sdf
+test-scan-shift-sdf:
+	@$(call routed_sdf_test,scan_shift)
+
+test-x-after-reset-sdf:
+	@$(call routed_sdf_test,x_after_reset)
+
 # $(call run_steps,STEPS,SUMMARY): runs every step, even after a failure, writes one line a
 # step to the summary and fails if any step failed
 define run_steps
@@ -370,7 +389,7 @@ ci-floorplan:
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
 SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-clocks test-scan-shift test-x-after-reset \
-  signoff-clock-switch test-clock-switch-sdf exception-counts
+  signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
 SIGNOFF_RUN_JOBS ?= 7

@@ -63,3 +63,17 @@ build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ 
 command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
 says = "CLOCK SWITCH CHECK FAIL"
 needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
+
+[[fault]]
+name = "chain_clock_late_sdf"
+build = "python3 tests/routed_sdf/late_chain_clock.py build/flow/place/scan_chains.txt build/flow/views/los_engine_ss_100C_1v60.sdf"
+command = "make test-scan-shift-sdf ROUTED_SDF_CORNERS=ss"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v", "build/flow/place/scan_chains.txt"]
+
+[[fault]]
+name = "packet_valid_setup_sdf"
+build = "sed -i '/INSTANCE u_packet_port..pkt_out_valid/,/^ )$/s/(SETUP (posedge D) (posedge CLK) ([0-9.:]*))/(SETUP (posedge D) (posedge CLK) (17.000::17.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
+command = "make test-x-after-reset-sdf ROUTED_SDF_CORNERS=ss"
+says = "X AFTER RESET FAIL"
+needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]

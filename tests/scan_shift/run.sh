@@ -19,16 +19,8 @@ for input in "$netlist" "$chains"; do
   fi
 done
 
-# chain lengths, one line per chain: chain INDEX length N FIRST_FLOP LAST_FLOP
-if ! awk '
-  $1 == "chain" && $3 == "length" && $2 ~ /^[0-7]$/ && $4 ~ /^[0-9]+$/ && $4 > 0 { length_of[$2] = $4; count++ }
-  END {
-    if (count != 8) exit 1
-    for (chain = 0; chain < 8; chain++) if (!(chain in length_of)) exit 1
-    printf "localparam int CHAIN_LENGTH [8] = %c{", 39
-    for (chain = 0; chain < 8; chain++) printf "%s%d", (chain ? ", " : ""), length_of[chain]
-    print "};"
-  }' "$chains" > "$out/scan_chains.svh"; then
+# chain lengths
+if ! awk -f tests/scan_shift/chain_lengths.awk "$chains" > "$out/scan_chains.svh"; then
   echo "FAIL scan_shift: $chains does not list chains 0 to 7 once each"
   exit 1
 fi

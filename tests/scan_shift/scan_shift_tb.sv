@@ -7,7 +7,12 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int EXTRA_BITS = 16;
-  localparam real SCAN_PERIOD = 40.0;
+
+  // Tester timing from each rising edge of scan_clk at the pin. Without plusargs scan_in changes
+  // and scan_out is read a quarter period before the next edge.
+  real scan_period = 40.0;
+  real input_time;
+  real sample_time;
 
   logic scan_clk = 1'b0;
   logic [7:0] scan_in = '0;
@@ -49,7 +54,48 @@ module scan_shift_tb;
   int first_bad [CHAINS];
   int failed_chains;
 
+  // scan_out delay after the scan_clk edge, measured on the first change
+  realtime edge_time = 0.0;
+  realtime output_delay = -1.0;
+
+  always @(posedge scan_clk) edge_time = $realtime;
+
+  always @(scan_out) begin
+    if (output_delay < 0.0 && edge_time > 0.0 && !$isunknown(scan_out)) begin
+      output_delay = $realtime - edge_time;
+    end
+  end
+
+  task automatic check_output(input int cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int out_index;
+      out_index = cycle - CHAIN_LENGTH[chain];
+      if (out_index >= 0 && out_index < CHAIN_LENGTH[chain] + EXTRA_BITS) begin
+        if (scan_out[chain] !== pattern[chain][out_index]) begin
+          mismatches[chain]++;
+          if (first_bad[chain] < 0) begin
+            first_bad[chain] = out_index;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic drive_input(input int cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = cycle < CHAIN_LENGTH[chain] + EXTRA_BITS ? pattern[chain][cycle] : 1'($urandom);
+    end
+  endtask
+
   initial begin
+    if (!$value$plusargs("scan_period_ns=%f", scan_period)) ;
+    if (!$value$plusargs("input_time_ns=%f", input_time)) input_time = 0.75 * scan_period;
+    if (!$value$plusargs("sample_time_ns=%f", sample_time)) sample_time = 0.75 * scan_period;
+    if (input_time <= 0.0 || input_time >= scan_period || sample_time <= 0.0 || sample_time >= scan_period) begin
+      $fatal(1, "SCAN SHIFT FAIL: input at %0.3f ns and sample at %0.3f ns must lie inside the %0.3f ns period",
+             input_time, sample_time, scan_period);
+    end
+
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (CHAIN_LENGTH[chain] > longest) begin
@@ -63,27 +109,19 @@ module scan_shift_tb;
     end
     total_cycles = 2 * longest + EXTRA_BITS;
 
-    // Bit k goes in before rising edge k+1, so it must be at scan_out after edge k+N.
-    #(SCAN_PERIOD);
+    // Cycle k starts with rising edge k, none for k = 0. Bit k goes in before rising edge k+1,
+    // so it must be at scan_out after edge k+N.
+    #(scan_period);
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        int length;
-        int out_index;
-        length = CHAIN_LENGTH[chain];
-        out_index = cycle - length;
-        if (out_index >= 0 && out_index < length + EXTRA_BITS) begin
-          if (scan_out[chain] !== pattern[chain][out_index]) begin
-            mismatches[chain]++;
-            if (first_bad[chain] < 0) begin
-              first_bad[chain] = out_index;
-            end
-          end
-        end
-        scan_in[chain] = cycle < length + EXTRA_BITS ? pattern[chain][cycle] : 1'($urandom);
+      if (cycle > 0) begin
+        scan_clk = 1'b1;
       end
-      #(SCAN_PERIOD / 4.0) scan_clk = 1'b1;
-      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
-      #(SCAN_PERIOD / 4.0);
+      fork
+        #(scan_period / 2.0) scan_clk = 1'b0;
+        #(sample_time) check_output(cycle);
+        #(input_time) drive_input(cycle);
+        #(scan_period);
+      join
     end
 
     failed_chains = 0;
@@ -97,6 +135,8 @@ module scan_shift_tb;
                mismatches[chain], first_bad[chain]);
       end
     end
+    $display("scan shift: %0.3f ns period, scan_in at %0.3f ns, scan_out read at %0.3f ns and first seen %0.3f ns after the edge",
+             scan_period, input_time, sample_time, output_delay);
     if (failed_chains == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, total_cycles);
     end else begin

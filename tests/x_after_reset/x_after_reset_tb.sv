@@ -74,13 +74,21 @@ module x_after_reset_tb;
   end
 
   // unknown control outputs, sampled mid-cycle once reset is over
+  // On a netlist with the chains stitched, each scan_out bit is the last register of its chain in
+  // every mode, and some chains end on registers without a reset. Runs on such a netlist leave
+  // scan_out to the scan shift test.
+  bit scan_out_checked = 1'b1;
+  initial begin
+    if ($test$plusargs("scan_out_unchecked")) scan_out_checked = 1'b0;
+  end
+
   logic checking = 1'b0;
   int unknown_count = 0;
   int words_out = 0;
 
   always @(negedge sys_clk) begin
     if (checking) begin
-      if ($isunknown({pkt_in_ready, pkt_out_valid, pkt_out_last, scan_out})) begin
+      if ($isunknown({pkt_in_ready, pkt_out_valid, pkt_out_last, scan_out_checked ? scan_out : 8'h00})) begin
         unknown_count++;
         if (unknown_count <= 10) begin
           $error("unknown control output at %t: pkt_in_ready=%b pkt_out_valid=%b pkt_out_last=%b scan_out=%b",
@@ -98,6 +106,18 @@ module x_after_reset_tb;
   always @(posedge sys_clk) begin
     if (checking && pkt_out_valid === 1'b1 && pkt_out_ready) begin
       words_out++;
+    end
+  end
+
+  // pkt_out_valid delay after the sys_clk edge, measured on its first change
+  realtime edge_time = 0.0;
+  realtime output_delay = -1.0;
+
+  always @(posedge sys_clk) edge_time = $realtime;
+
+  always @(pkt_out_valid) begin
+    if (checking && output_delay < 0.0) begin
+      output_delay = $realtime - edge_time;
     end
   end
 
@@ -158,6 +178,7 @@ module x_after_reset_tb;
     write_register(8'h02, 32'd2);
     repeat (200) @(posedge sys_clk);
 
+    $display("x after reset: pkt_out_valid first changed %0.3f ns after the sys_clk edge", output_delay);
     if (unknown_count == 0) begin
       $display("X AFTER RESET PASS: %0d result words, no unknown control output", words_out);
     end else begin
