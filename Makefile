@@ -84,7 +84,7 @@ $(1): $(FLOW_DIR)/$(1)/$(DESIGN).odb
 endef
 
 ifeq ($(ECO),)
-$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl floorplan/release1_abstract.lef))
+$(eval $(call layout_stage,floorplan,$(FLOW_DIR)/synth/$(DESIGN).v,flow/scan.tcl flow/spares.tcl floorplan/release1_abstract.lef))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(FLOW_DIR)/pdn/$(DESIGN).odb,flow/scan.tcl))
 
@@ -161,7 +161,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 # the fast mode's constraints at the 75 MHz grade, for the 150 MHz comb pair
 VIEW_SDC_75MHZ := $(VIEWS)/$(DESIGN)_fast_75mhz.sdc
 VIEW_FILES := $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDFS) $(VIEW_SDCS) $(VIEW_SDC_75MHZ) $(VIEWS)/$(DESIGN).lef \
-  $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+  $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN)_spares.txt
 
 # Every session runs on 4 threads and at most three run side by side, also under make -j.
 $(VIEW_FILES) views: private THREADS := 4
@@ -223,6 +223,11 @@ $(VIEWS)/$(DESIGN).gds: $(GDS) $(VIEWS)/$(DESIGN).lef flow/views_gds.py
 	  { rm -f $@; cat $(LOGS)/views_gds.log; exit 1; }
 	@$(call views_written,$@)
 
+# spare cells with their places, for metal-only changes
+$(VIEWS)/$(DESIGN)_spares.txt: $(FINAL).odb $(FLOW_DIR)/floorplan/$(DESIGN).odb signoff/checks/spare_check.py
+	@mkdir -p $(@D)
+	$(SPARE_CHECK) --def $(FINAL).def --list $@ || { rm -f $@; exit 1; }
+
 # The constraints must read alone at the top: no install or kit path, no driving cell, and no
 # object that the hand-off netlist lacks.
 views: $(VIEW_FILES)
@@ -281,6 +286,14 @@ CLOCK_SWITCH_OUT ?= $(TEST_DIR)/clock_switch
 # each cell library corner with the SPEF of its view
 CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
 .PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-clock-switch
+
+# spare cells against the floorplan that placed them, and their reach
+SPARE_FLOORPLAN ?= $(FLOW_DIR)/floorplan/$(DESIGN).def
+SPARE_CHECK = python3 signoff/checks/spare_check.py --floorplan $(SPARE_FLOORPLAN) \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --chains $(SCAN_CHAIN_FILE)
+.PHONY: check-spares
+check-spares:
+	$(SPARE_CHECK) --def $(FLOORPLAN_DEF)
 
 # the abstract against the released one: outline, pins and pin shapes
 ABSTRACT_REFERENCE := floorplan/release1_abstract.lef
@@ -385,10 +398,11 @@ ci-flow: place
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW_DIR)/place/$(DESIGN).def
+	$(MAKE) --no-print-directory check-spares FLOORPLAN_DEF=$(FLOW_DIR)/place/$(DESIGN).def
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-spares check-clocks test-scan-shift test-x-after-reset \
   signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)

@@ -92,10 +92,14 @@ puts "cts: core clock [$core_root getName] with [llength $flop_pins] register an
 # central tap
 # The tap sits at the centre of the registers, in the middle of the box that holds all but the
 # outermost 2% of them on each side. The SRAM branches are few and fast, so the registers' trees
-# set the latency.
+# set the latency. Registers in the read-side fences under the macros are left out, like the
+# macros' own clock pins: their branches get repeaters, where a tap pulled east would put the
+# whole west logic on long branches.
 set xs {}
 set ys {}
 foreach iterm $flop_pins {
+  set group [[$iterm getInst] getGroup]
+  if {$group ne "NULL" && [string match read_* [$group getName]]} continue
   lassign [pin_location $iterm] x y
   lappend xs $x
   lappend ys $y

@@ -69,6 +69,7 @@ proc route_changed_nets {placed stage_dir} {
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
   if {[dict size $touched] > 0} {
+    repair_antennas $diode_master -jumper_only -ratio_margin $antenna_margin
     repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
     detailed_route -output_drc $stage_dir/drc.rpt \
       -bottom_routing_layer [lindex [split $signal_layers -] 0] \

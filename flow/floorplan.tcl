@@ -111,8 +111,10 @@ foreach channel_name {tgt ref} {
 # Positions run west to east, even bank first (lanes 0 and 2, then 1 and 3). The read port
 # (port 1) faces south, toward the bank logic under the row, and its address pins sit at the
 # west end of that edge. The write port faces the top channel.
+# The row's west edge is rounded down to the site grid, so that the east channel keeps its full
+# width.
 set position_pitch [expr {$sram_width + $channel}]
-set row_left [snap [expr {$core_right - $channel - 4 * $sram_width - 3 * $channel}] $site_width]
+set row_left [expr {floor(($core_right - $channel - 4 * $sram_width - 3 * $channel) / $site_width) * $site_width}]
 set north_top [sram_top [expr {$core_top - $channel}]]
 set north_bottom [expr {$north_top - $sram_height}]
 for {set position 0} {$position < 4} {incr position} {
@@ -138,16 +140,82 @@ place_sram $slot(ref,1) $position_left(3) $upper_bottom $reference_orient
 place_sram $slot(ref,2) $position_left(2) $lower_bottom $reference_orient
 place_sram $slot(ref,3) $position_left(3) $lower_bottom $reference_orient
 
+# read-side fences
+# Each macro's capture register, base select, adder, saturation, write registers and forward
+# compare sit in a fence under its read pins, which face south. The fence spans the data-out
+# pins with a margin at each end and starts under the macro's halo, so that every capture
+# register lands within a few rows of the pin that it samples.
+proc row_floor {value} {
+  global core_bottom row_height
+  return [expr {$core_bottom + floor(($value - $core_bottom) / $row_height + 1e-6) * $row_height}]
+}
+
+proc site_floor {value} {
+  global core_left site_width
+  return [expr {$core_left + floor(($value - $core_left) / $site_width + 1e-6) * $site_width}]
+}
+
+set bank_fences {}
+foreach inst $srams {
+  set pins_left ""
+  set pins_right ""
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout1\[} [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    if {$pins_left eq "" || [um [$box xMin]] < $pins_left} { set pins_left [um [$box xMin]] }
+    if {$pins_right eq "" || [um [$box xMax]] > $pins_right} { set pins_right [um [$box xMax]] }
+  }
+  set macro_bottom [um [[$inst getBBox] yMin]]
+  set top [row_floor [expr {$macro_bottom - $macro_halo}]]
+  set bottom [expr {$top - $bank_fence_rows * $row_height}]
+  set left [site_floor [expr {$pins_left - $bank_fence_margin}]]
+  set right [site_floor [expr {$pins_right + $bank_fence_margin}]]
+  if {$bottom < $core_bottom} {
+    error "floorplan: the fence under [$inst getName] leaves the core"
+  }
+  lappend bank_fences [list $inst $left $bottom $right $top]
+}
+
 # soft blockages over the routing channels
 # The placer would fill the channels between macros, and the routes into the macro pins then
 # overflow at their mouths. Soft blockages keep global placement out while repair buffers can
 # still land there.
+# The read-side fences are cut out of them, since the placer keeps the fences' own cells out of
+# a blockage too.
+proc box_minus {box hole} {
+  lassign $box left bottom right top
+  lassign $hole hole_left hole_bottom hole_right hole_top
+  if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
+    return [list $box]
+  }
+  set pieces {}
+  set band_bottom [expr {max($bottom, $hole_bottom)}]
+  set band_top [expr {min($top, $hole_top)}]
+  if {$hole_bottom > $bottom} { lappend pieces [list $left $bottom $right $hole_bottom] }
+  if {$hole_top < $top} { lappend pieces [list $left $hole_top $right $top] }
+  if {$hole_left > $left} { lappend pieces [list $left $band_bottom $hole_left $band_top] }
+  if {$hole_right < $right} { lappend pieces [list $hole_right $band_bottom $right $band_top] }
+  return $pieces
+}
+
 proc soft_blockage {left bottom right top} {
+  global bank_fences
+  set pieces [list [list $left $bottom $right $top]]
+  foreach fence $bank_fences {
+    set cut {}
+    foreach piece $pieces {
+      lappend cut {*}[box_minus $piece [lrange $fence 1 4]]
+    }
+    set pieces $cut
+  }
   set dbu [[ord::get_db_block] getDefUnits]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
-  $blockage setSoft
+  foreach piece $pieces {
+    lassign $piece piece_left piece_bottom piece_right piece_top
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+      [expr {round($piece_left * $dbu)}] [expr {round($piece_bottom * $dbu)}] \
+      [expr {round($piece_right * $dbu)}] [expr {round($piece_top * $dbu)}]]
+    $blockage setSoft
+  }
 }
 soft_blockage $row_left $north_top $core_right $core_top
 soft_blockage $row_right $core_bottom $core_right $north_top
@@ -255,6 +323,75 @@ fence core_clock {^u_clock_reset\.(u_clock_mux|u_core_reset_sync)\.} \
   $core_left $core_bottom [expr {$core_left + $fence_width}] [expr {$core_bottom + $fence_height}]
 fence sys_clock {^u_clock_reset\.(u_sys_clock_mux$|u_sys_reset_sync\.|u_sys_core_reset_sync\.)} \
   $core_left [expr {$core_top - $fence_height}] [expr {$core_left + $fence_width}] $core_top
+
+# read-side members of each bank
+# Synthesis keeps the register names, so the registers after the A stage are found by name and
+# the gates by walking back from their data pins to the nearest register or macro. Reset, clock
+# and scan pins are not followed, since their trees are shared.
+proc bank_read_cells {bank} {
+  set block [ord::get_db_block]
+  set members {}
+  set seen [dict create]
+  set pending {}
+  set prefix_length [string length "$bank."]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$bank." $name] != 0} continue
+    if {![[$inst getMaster] isSequential]} continue
+    if {![regexp {^(r_|read_data|m_|wr_)} [string range $name $prefix_length end]]} continue
+    dict set seen $name 1
+    lappend members $inst
+    lappend pending [$inst findITerm D]
+  }
+  while {[llength $pending]} {
+    set iterm [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      lappend members $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  return $members
+}
+
+foreach fence $bank_fences {
+  lassign $fence inst left bottom right top
+  regexp {^(.*)\.memory\.macro$} [$inst getName] -> bank
+  set members [bank_read_cells $bank]
+  set area 0.0
+  foreach member $members {
+    set master [$member getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set utilization [expr {$area / (($right - $left) * ($top - $bottom))}]
+  if {$utilization > $bank_fence_utilization} {
+    error [format "floorplan: the fence of %s is %.0f%% full at synthesis" $bank [expr {100 * $utilization}]]
+  }
+  set region [odb::dbRegion_create $block "read_[string map {\\ {} [ {} ] {} . _} $bank]"]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach member $members {
+    $group addInst $member
+  }
+  puts [format "floorplan: fence %s %.2f %.2f %.2f %.2f, %d cells, %.0f%% full" [$region getName] \
+    $left $bottom $right $top [llength $members] [expr {100 * $utilization}]]
+}
+
+# spare cells, placed and fixed ahead of the function's cells
+source flow/spares.tcl
 
 write_db $flow_dir/floorplan/$design.odb
 write_def $flow_dir/floorplan/$design.def

@@ -34,6 +34,26 @@ set groups [dict create \
   scan_inputs [list -from [get_ports {scan_in[*] scan_en scan_mode}]] \
   scan_outputs [list -to [get_ports {scan_out[*]}]] \
   resets [list -from [get_ports {core_rst_n sys_rst_n}]]]
+# bank stages, found by register name: the A-stage registers' paths to the macro and to stage R,
+# stage M into the write registers, the W-stage registers to the write port and to the write
+# stream's consumers, and the read-back to the window dump
+proc register_pins {pattern pin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
+    }
+  }
+  return $pins
+}
+set bank {\.bank_(tgt|ref)\.}
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+dict set groups bank_a_stage [list -from [register_pins "${bank}a_" CLK]]
+dict set groups bank_m_stage [list -to [register_pins "${bank}wr_" D]]
+dict set groups bank_write_port [list -from [register_pins "${bank}wr_" CLK] -to $sram_inputs]
+dict set groups bank_write_stream [list -from [register_pins "${bank}wr_" CLK] -to [register_pins {^u_fit_path\.} D]]
+dict set groups bank_read_back [list -from [register_pins "${bank}read_data" CLK] \
+  -to [register_pins {^u_slot_pipeline\.dump\.} D]]
 dict for {name options} $groups {
   set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -43,4 +63,31 @@ dict for {name options} $groups {
   set path [lindex $paths 0]
   puts [format "grade timing group %s: %.3f ns, %s to %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# half-cycle read of each macro, from the falling clock edge through its data-out pins
+proc report_reads {label} {
+  foreach sram [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    set name [get_full_name $sram]
+    set paths [find_timing_paths -path_delay max -through [get_pins $name/dout1*] -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "grade timing read $label $name: no path"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "grade timing read %s %s: %.3f ns to %s" $label $name [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+report_reads liberty
+
+# The macro's view gives 0.38 to 0.53 ns from the falling clock edge to data out, against the
+# 3.0 ns of its simulation model. With SRAM_READ_NS set, every data-out arc takes that delay,
+# as an estimate of the margin left on the half-cycle read.
+if {[info exists ::env(SRAM_READ_NS)]} {
+  foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+    set name [get_full_name $sram]
+    set_assigned_delay -cell -max -from [get_pins $name/clk1] -to [get_pins $name/dout1*] $::env(SRAM_READ_NS)
+  }
+  report_reads "estimate_$::env(SRAM_READ_NS)ns"
 }

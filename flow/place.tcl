@@ -25,6 +25,45 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # grew the netlist by a fifth on this sparse die.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# capture registers under their pins
+# Global placement leaves some read_data bits a hundred microns or more along their fence, pulled
+# by the window read-back. Each bit goes under the data-out pin that it samples, even bits in the
+# fence's top row and odd bits in the next, since the pins are closer than a flop's width.
+# Legalization later moves them by a site or two.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_bottom_dbu [[$block getCoreArea] yMin]
+set row_dbu [expr {round($row_height * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} continue
+  if {![regexp {^(.*)\.memory\.macro$} [$macro getName] -> bank]} {
+    error "place: [$macro getName] is not a bank's memory"
+  }
+  set fence_top [expr {[[$macro getBBox] yMin] - round($macro_halo * $dbu)}]
+  set fence_top [expr {$core_bottom_dbu + (($fence_top - $core_bottom_dbu) / $row_dbu) * $row_dbu}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$bank.read_data" $name] != 0} continue
+    if {![regexp {^read_data\\?\[([0-9]+)\\?\]} [string range $name [string length "$bank."] end] -> bit]} continue
+    set pin [$macro findITerm "dout1\[$bit\]"]
+    if {$pin eq "NULL"} {
+      error "place: $bank has no data-out pin for read_data bit $bit"
+    }
+    set box [$pin getBBox]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+    set y [expr {$fence_top - (1 + $bit % 2) * $row_dbu}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+if {$moved != 256} {
+  error "place: $moved capture registers found, not 256"
+}
+puts "place: $moved capture registers under their pins"
+
 # scan chains by location
 file mkdir $flow_dir/place
 scan_stitch $scan_chains $flow_dir/place/scan_chains.txt

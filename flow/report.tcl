@@ -1,17 +1,25 @@
-# Stage summary: standard cells, area and slack
+# Stage summary: function and spare cells, area and slack
 
 proc report_stage {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set cells 0
-  set area 0.0
+  set cells [dict create function 0 spare 0]
+  set area [dict create function 0.0 spare 0.0]
+  set spares_loose 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {tapvpwrvgnd|decap|fill} [$master getName]]} continue
-    incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "function"}]
+    dict incr cells $kind
+    dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {$kind eq "spare" && ![$inst isFixed]} {
+      incr spares_loose
+    }
   }
-  puts [format "stage %s: %d standard cells, %.0f um2, without taps, fill and decap" $stage $cells $area]
+  puts [format "stage %s: %d function cells, %.0f um2, without taps, fill, decap and spares" $stage \
+    [dict get $cells function] [dict get $area function]]
+  puts [format "stage %s: %d spare cells, %.0f um2, %d of them not fixed" $stage \
+    [dict get $cells spare] [dict get $area spare] $spares_loose]
   puts "stage $stage: setup, all corners"
   report_worst_slack -max -digits 3
   report_tns -max -digits 3

@@ -22,6 +22,9 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # antennas, with margin for what detailed routing changes
+# Metal bridges go first, since they add no cell, and diodes and the other repairs take what is
+# left. The crossing nets to and from the read-side fences took 526 diodes without the bridges.
+repair_antennas $diode_master -jumper_only -ratio_margin $antenna_margin
 repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect

@@ -49,6 +49,12 @@ set tap_distance 14
 set sram_grid 6.9
 set sram_grid_offset 0.8
 
+# read-side fences under each SRAM: rows, margin beyond the outer data-out pins, and the most
+# that synthesis may fill, which leaves room for sizing and repair
+set bank_fence_rows 12
+set bank_fence_margin 34.0
+set bank_fence_utilization 0.55
+
 # clock fences at the clock pins
 set fence_width 40.0
 set fence_height [expr {10 * 2.72}]

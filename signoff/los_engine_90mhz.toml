@@ -77,3 +77,17 @@ build = "sed -i '/INSTANCE u_packet_port..pkt_out_valid/,/^ )$/s/(SETUP (posedge
 command = "make test-x-after-reset-sdf ROUTED_SDF_CORNERS=ss"
 says = "X AFTER RESET FAIL"
 needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
+
+[[fault]]
+name = "macro_channel_narrowed"
+build = '''python3 tests/floorplan/move_instance.py build/flow/place/los_engine.def 'lane\W+2\W+bank_tgt\.memory\.macro$' 1000 0'''
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL macro_channel_um"
+needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "capture_register_away"
+build = '''python3 tests/floorplan/move_instance.py build/flow/place/los_engine.def 'lane\W+0\W+bank_tgt\.read_data\W+5\W' 0 -200000'''
+command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
+says = "FAIL read_capture_um"
+needs = ["build/flow/place/los_engine.def"]

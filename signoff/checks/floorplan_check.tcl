@@ -105,8 +105,10 @@ proc physical_only {master} {
   return [expr {[string match *decap* $name] || [string match *__fill_* $name] || [string match *__tap* $name]}]
 }
 
+# Spare cells take area but are counted apart from the function's cells.
 set macros {}
 set cells {}
+set spares {}
 set all_std {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -117,7 +119,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } else {
     lappend all_std $inst
-    lappend cells $inst
+    if {[string match $spare_pattern [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend cells $inst
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
@@ -146,6 +152,7 @@ report die_aspect [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_toleranc
 set cell_count [llength $cells]
 set low [expr {int(ceil($target_cells * (1.0 - $cells_tolerance)))}]
 set high [expr {int(floor($target_cells * (1.0 + $cells_tolerance)))}]
+detail "[llength $spares] spare cells, not counted"
 report placed_cells [expr {$cell_count >= $low && $cell_count <= $high}] $cell_count "${low}..${high}"
 
 # macro count and master
@@ -170,10 +177,8 @@ foreach inst $macros {
 }
 report macros_in_core [expr {$outside == 0}] $outside 0
 
-# overlap and channels between macros
-# Channels are set on the site grid and the SRAM routing grid, so they may come out up to a
-# site narrower than the setting.
-set channel [expr {round(($channel_um - 0.5) * $dbu)}]
+# overlap and channels between macros, each at least the setting's full width
+set channel [expr {round($channel_um * $dbu)}]
 set overlaps 0
 set min_gap {}
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -324,6 +329,59 @@ foreach inst $macros {
   }
 }
 report macro_orientation [expr {$wrong == 0}] $wrong 0
+
+# capture registers beside the read pins
+# Each bit of a bank's read_data register is measured from its D pin to the data-out pin that it
+# samples, along x and y, since the half-cycle read leaves little room for wire.
+set capture_worst 0.0
+set capture_worst_name none
+set capture_count 0
+set capture_far 0
+foreach inst $macros {
+  if {![regexp {^(.*)\.memory\.macro$} [$inst getName] -> bank]} {
+    detail "[$inst getName] is not a bank's memory"
+    incr capture_far
+    continue
+  }
+  set captures [dict create]
+  foreach cell $cells {
+    set name [$cell getName]
+    if {[string first "$bank.read_data" $name] != 0} continue
+    if {[regexp {^read_data\\?\[([0-9]+)\\?\]} [string range $name [string length "$bank."] end] -> bit]} {
+      dict set captures $bit $cell
+    }
+  }
+  for {set bit 0} {$bit < $read_capture_bits} {incr bit} {
+    set pin [$inst findITerm "dout1\[$bit\]"]
+    if {![dict exists $captures $bit] || $pin eq "NULL"} {
+      detail "$bank read_data bit $bit or its data-out pin not found"
+      incr capture_far
+      continue
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set d_pin [[dict get $captures $bit] findITerm D]
+    set d_box [$d_pin getBBox]
+    set d_x [expr {([$d_box xMin] + [$d_box xMax]) / 2.0}]
+    set d_y [expr {([$d_box yMin] + [$d_box yMax]) / 2.0}]
+    set distance [expr {(abs($pin_x - $d_x) + abs($pin_y - $d_y)) / $dbu}]
+    incr capture_count
+    if {$distance > $read_capture_limit_um} {
+      if {$capture_far < 10} {
+        detail [format "%s read_data bit %d %.1f um from its pin" $bank $bit $distance]
+      }
+      incr capture_far
+    }
+    if {$distance > $capture_worst} {
+      set capture_worst $distance
+      set capture_worst_name "$bank bit $bit"
+    }
+  }
+}
+detail [format "worst capture register %s, %.1f um, %d registers measured" $capture_worst_name $capture_worst $capture_count]
+report read_capture_um [expr {$capture_far == 0 && $capture_count == $macro_count * $read_capture_bits}] \
+  [format %.1f $capture_worst] "<=$read_capture_limit_um"
 
 # pin sides
 proc pin_box {bterm} {

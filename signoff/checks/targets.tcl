@@ -25,6 +25,11 @@ set macro_orientations {
   ref,0 R180 ref,1 R180 ref,2 R180 ref,3 R180
 }
 
+# every read_data bit of a bank within this distance of the data-out pin that it samples, along
+# x plus y
+set read_capture_bits 32
+set read_capture_limit_um 50.0
+
 # pin sides and the corner pins
 set pins_west_south_half {adc_*}
 set pins_north {pkt_* sys_clk sys_rst_n}
@@ -38,7 +43,9 @@ set top_signal_layer met4
 # scan
 set chain_count 8
 set chain_balance 0.10
-set unscanned_flop_patterns {*u_clock_mux?*}
+# spare flops stay out of the chains
+set unscanned_flop_patterns {*u_clock_mux?* spare_*}
+set spare_pattern spare_*
 
 # clock insertion and skew in ns, from the clock input pin of each functional mode
 set clock_limits {core_clk {3.8 0.7} sys_clk {3.0 0.5}}
