@@ -224,7 +224,7 @@ $(VIEWS)/$(DESIGN).gds: $(GDS) $(VIEWS)/$(DESIGN).lef flow/views_gds.py
 	@$(call views_written,$@)
 
 # spare cells with their places, for metal-only changes
-$(VIEWS)/$(DESIGN)_spares.txt: $(FINAL).odb $(FLOW_DIR)/floorplan/$(DESIGN).odb signoff/checks/spare_check.py
+$(VIEWS)/$(DESIGN)_spares.txt: $(FINAL).odb $(SPARE_FLOORPLAN) signoff/checks/spare_check.py
 	@mkdir -p $(@D)
 	$(SPARE_CHECK) --def $(FINAL).def --list $@ || { rm -f $@; exit 1; }
 
@@ -288,12 +288,36 @@ CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
 .PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-clock-switch
 
 # spare cells against the floorplan that placed them, and their reach
-SPARE_FLOORPLAN ?= $(FLOW_DIR)/floorplan/$(DESIGN).def
+# An ECO's build has no floorplan of its own: its spares are held to the base layout's, and
+# SPARE_USED names those that the ECO wires up.
+SPARE_FLOORPLAN ?= $(if $(ECO),$(ECO_BASE)/floorplan/$(DESIGN).def,$(FLOW_DIR)/floorplan/$(DESIGN).def)
+SPARE_USED ?=
 SPARE_CHECK = python3 signoff/checks/spare_check.py --floorplan $(SPARE_FLOORPLAN) \
-  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --chains $(SCAN_CHAIN_FILE)
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --chains $(SCAN_CHAIN_FILE) \
+  $(if $(SPARE_USED),--used $(SPARE_USED))
 .PHONY: check-spares
 check-spares:
 	$(SPARE_CHECK) --def $(FLOORPLAN_DEF)
+
+# Half-cycle read of every macro at ss in the fast mode at 90 MHz, with the macro's clock to data
+# raised from its view's 0.38 to 0.53 ns to the simulation model's 3.0 ns. The figure is an
+# estimate and is held to +1.0 ns.
+READ_MARGIN_NS := 1.0
+READ_ESTIMATE_NS := 3.0
+.PHONY: check-read-margin
+check-read-margin:
+	@mkdir -p $(TEST_DIR)
+	@MODE=fast GRADE=90 SRAM_READ_NS=$(READ_ESTIMATE_NS) TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb \
+	  TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef $(call layout_check,flow/grade_timing.tcl) \
+	  > $(TEST_DIR)/read_margin.log 2>&1 || { tail -n 3 $(TEST_DIR)/read_margin.log; echo "FAIL read margin: the timing report did not run"; exit 1; }
+	@awk -v limit=$(READ_MARGIN_NS) ' \
+	  /^grade timing read estimate/ { \
+	    if (!match($$0, /: -?[0-9.]+ ns to /)) { bad = 1; print "FAIL read margin: unread line " $$0; next } \
+	    value = substr($$0, RSTART + 2, RLENGTH - 9) + 0; count++; \
+	    status = value >= limit ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
+	    printf "%s read margin %s %.3f ns >= %.1f ns, estimate\n", status, $$5, value, limit } \
+	  END { if (count != 8) { print "FAIL read margin: " count + 0 " macros read, not 8"; bad = 1 } exit bad }' \
+	  $(TEST_DIR)/read_margin.log
 
 # the abstract against the released one: outline, pins and pin shapes
 ABSTRACT_REFERENCE := floorplan/release1_abstract.lef
@@ -402,7 +426,7 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-spares check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-spares check-read-margin check-clocks test-scan-shift test-x-after-reset \
   signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)

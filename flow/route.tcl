@@ -21,6 +21,45 @@ global_route -congestion_report_file $flow_dir/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
+# slew and load on the global routes
+# A buffer sized on the placement estimate can meet a route that runs round or over a macro (a
+# buf_1 drove 420 um over a reference macro to its din0[8] at 2.5 ns), so the limits are repaired
+# again here, before any wire is drawn, and the new buffers get routes of their own.
+# The reset trees stay as placed: this repair also buffers nets ahead of reset pins against
+# switching neighbours, which strung the far fences' core reset through 40 buffers and left its
+# recovery check 0.14 ns.
+set reset_nets {}
+set waiting {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {reset_sync\.stage2_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend waiting [[$inst findITerm Q] getNet]
+  }
+}
+while {[llength $waiting]} {
+  set waiting [lassign $waiting net]
+  if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
+  dict set reset_nets [$net getName] [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv|mux2)_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend waiting [$output getNet]
+      }
+    }
+  }
+}
+puts "route: [dict size $reset_nets] reset tree nets held"
+global_route -start_incremental
+set_dont_touch [dict values $reset_nets]
+repair_design
+unset_dont_touch [dict values $reset_nets]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+
 # antennas, with margin for what detailed routing changes
 # Metal bridges go first, since they add no cell, and diodes and the other repairs take what is
 # left. The crossing nets to and from the read-side fences took 526 diodes without the bridges.

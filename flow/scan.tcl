@@ -139,7 +139,33 @@ proc scan_stitch {chains list_file} {
   }
   set sys [lmap inst $flops { expr {[dict get $domains $inst] eq "sys" ? $inst : [continue]} }]
   set core [lmap inst $flops { expr {[dict get $domains $inst] eq "core" ? $inst : [continue]} }]
-  set order [concat [scan_order $sys 1] [scan_order $core $chains]]
+  # The read-side fences under the macros share rows, so the stripes would zigzag between two
+  # fences 700 um apart. Each fence's flops run as one stretch along its rows instead, after the
+  # rest of the core flops, fences west to east.
+  set fenced [dict create]
+  set open {}
+  foreach inst $core {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [string match read_* [$group getName]]} {
+      dict lappend fenced [$group getName] $inst
+    } else {
+      lappend open $inst
+    }
+  }
+  set runs {}
+  dict for {name members} $fenced {
+    set box [lindex [[[ord::get_db_block] findRegion $name] getBoundaries] 0]
+    lappend runs [list [$box xMin] [$box yMin] $members]
+  }
+  set fence_order {}
+  set turn 0
+  foreach run [lsort -integer -index 0 [lsort -integer -index 1 -decreasing $runs]] {
+    set items [lmap inst [lindex $run 2] { list $inst {*}[$inst getLocation] }]
+    set items [lsort -integer -index 1 {*}[expr {$turn % 2 ? "-decreasing" : ""}] $items]
+    lappend fence_order {*}[lmap item $items { lindex $item 0 }]
+    incr turn
+  }
+  set order [concat [scan_order $sys 1] [scan_order $open $chains] $fence_order]
 
   # nor end the sys part on one, since the lockup latch that follows would load its output
   set boundary [expr {[llength $sys] - 1}]

@@ -91,3 +91,10 @@ build = '''python3 tests/floorplan/move_instance.py build/flow/place/los_engine.
 command = "make check-floorplan FLOW_DIR=build/flow FLOORPLAN_DEF=build/flow/place/los_engine.def"
 says = "FAIL read_capture_um"
 needs = ["build/flow/place/los_engine.def"]
+
+[[fault]]
+name = "read_margin_raised"
+build = "sed -i -e 's/^READ_MARGIN_NS := 1.0/READ_MARGIN_NS := 2.0/' Makefile"
+command = "make check-read-margin"
+says = "FAIL read margin"
+needs = ["build/flow/final/los_engine.odb", "build/flow/final/los_engine_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]

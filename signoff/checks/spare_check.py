@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--chains", help="scan chain list of the flow")
     parser.add_argument("--bound", type=float, default=200.0, help="worst distance to a cluster centre, um")
     parser.add_argument("--list", dest="list_path", help="spare list to write")
+    parser.add_argument("--used", default="", help="spares that a change has put to use, comma-separated")
     args = parser.parse_args()
 
     failures = []
@@ -134,6 +135,9 @@ def main():
     planned = {name: component for name, component in floorplan.items() if SPARE.match(name)}
     if not planned:
         raise CheckError(f"no spare cell in {args.floorplan}")
+    used = {name for name in args.used.split(",") if name}
+    if used - set(planned):
+        raise CheckError(f"used spares not in the floorplan: {' '.join(sorted(used - set(planned)))}")
 
     # mix and count
     mix = collections.Counter(component[0] for component in spares.values())
@@ -196,7 +200,17 @@ def main():
                 wrong += 1
                 detail(f"tie net {net} of {name} reaches {' '.join(f'{i}/{p}' for i, p in foreign[:4])}")
             tie_nets[net] = len(loads)
-    for name in sorted(set(spares) - ties):
+    # a spare that a change has put to use takes function nets on every pin instead
+    for name in sorted(used & set(spares)):
+        master = spares[name][0]
+        for pin, facts in macros[master]["pins"].items():
+            if facts["use"] in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if net is None or net in tie_nets:
+                wrong += 1
+                detail(f"{name}/{pin} on {net or 'no net'}, though the spare is used")
+    for name in sorted(set(spares) - ties - used):
         master = spares[name][0]
         for pin, facts in macros[master]["pins"].items():
             if facts["use"] in ("POWER", "GROUND"):
@@ -261,13 +275,15 @@ def main():
 
     if args.list_path:
         with open(args.list_path, "w") as handle:
-            handle.write("# spare cells: name, cell, lower left x and y in um, orientation, tie nets of the cluster\n")
+            handle.write("# spare cells: name, cell, lower left x and y in um, orientation, tie nets of the cluster,"
+                         " free or used\n")
             for name in sorted(spares):
                 master, _status, x, y, orient = spares[name]
                 cluster = SPARE.match(name).group(1)
                 tie = next((n for n in ties if SPARE.match(n).group(1) == cluster), None)
                 nets_of_tie = ",".join(pin_net.get((tie, pin), "-") for pin in ("HI", "LO")) if tie else "-"
-                handle.write(f"{name} {master} {x:.3f} {y:.3f} {orient} {nets_of_tie}\n")
+                state = "used" if name in used else "free"
+                handle.write(f"{name} {master} {x:.3f} {y:.3f} {orient} {nets_of_tie} {state}\n")
         print(f"spare list: {args.list_path}")
 
     if failures:
