@@ -298,6 +298,17 @@ word, the FIFO entries, the Gray pointers, the leg interlock and the synchronize
 bound in the shift mode, the 200 ns reset minimum, the RTL's cycle counts, the bench's period at
 each grade, the pins drawn from the released abstract and the clock tree's margins.
 
+Release 2.1 lays out release 2.0's RTL again. Rows 28 to 33 are faults of release 2.0 found by
+reading its layout, records and checks as a chip integrator would. The plan that answers them
+(Microarchitecture, Bank logic beside its macro and Spare cells) was then reviewed the same way,
+by a reviewer with no part in it, against the requirements, the documents, the flow scripts and
+a first layout built with the plan. Rows 34 to 44 come from that review. Cases it worked through
+and found correct: the fences' members (no shared gate inside a fence and no gate of a bank's
+cones outside it), the fence coordinates and widths, the 55.34 um east channel on the site grid,
+hold at ff in the fast mode from the A stage into the fences (+0.189 ns), out of the fences
+(+0.134 ns) and into the macros (+0.338 ns), and the spares' count, fixed state, tie fanout and
+reach (190 um).
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -522,4 +533,121 @@ each grade, the pins drawn from the released abstract and the clock tree's margi
        paths +9.3 ns where its half-cycle path keeps +3.97 ns.
      - low
      - Fixed in the documents.
+     -
+   * - 28
+     - Release 2.0's capture registers sit in the bank logic in the west, up to 1,954 um from the
+       read pins they sample, on a half-cycle path from a typical-only macro. With the simulation
+       model's 3.0 ns to data the worst read keeps -0.89 ns at ss at 90 MHz (estimate), and the
+       specification had been changed to match the layout (row 21).
+     - high
+     - Fixed in release 2.1: each bank's R, M and W stages stand in a fence under its read pins,
+       every capture register under its pin; the specification again asks for 50 um.
+     - floorplan check ``read_capture_um`` (19.5 um), ``make check-read-margin`` (+1.132 ns at
+       worst), run 26, run 28
+   * - 29
+     - The layout has no spare cells, so any fix after tape-out needs new base layers.
+     - medium
+     - Fixed: 910 spare cells in 130 fixed clusters within 200 um of every cell.
+     - ``make check-spares``, run 28
+   * - 30
+     - Mutant 23 (``core_ready_q`` stuck at 1) survives the main bench at 90 MHz, and only an extra
+       bench, which the release bars do not count, catches it.
+     - medium
+     - Fixed: the bench's reset_core run holds fr_fast_clk through three core resets alone in
+       mid-traffic and requires ``pkt_in_ready`` low until the core is ready.
+     - sign-off mutants, 27 of 30 at both grades
+   * - 31
+     - The scan shift and the four-state reset check had not run with routed delays.
+     - medium
+     - Fixed: both run on the routed netlist with the SDF of ss, tt and ff in ``make signoff``. The
+       reset check leaves ``scan_out`` to the shift test on a stitched netlist, where each bit is a
+       chain's last flop and some chains end on flops without reset (integration notes, Scan).
+     - ``make test-scan-shift-sdf``, ``make test-x-after-reset-sdf``, two faults
+   * - 32
+     - The floorplan check passes a 54.88 um macro channel and prints ``54.88 >=55.0``, a bound that
+       it does not apply (it applied 54.5 um).
+     - low
+     - Fixed: the row starts on the site grid at or west of its place, so the east channel is
+       55.34 um, and the check applies the full 55 um.
+     - floorplan check ``macro_edge_channel_um``, fault ``macro_channel_narrowed``
+   * - 33
+     - The README gave the clock switch limit as half the fast period "less the mux's own
+       distortion", which is not the specification's limit.
+     - low
+     - Fixed in the README, Interface and integration notes: the limit is half the fast period,
+       met exactly by the RTL and the zero-delay routed netlist; the figures with routed delays
+       stand in a row of their own with their cause, the mux's duty-cycle distortion before any
+       switch.
+     - clock switch checks
+   * - 34
+     - An ECO's build has no floorplan stage, so the spare list of the views and the spare check
+       would stop on a missing floorplan, and a spare wired up by a metal-only ECO would fail the
+       check's tie rule; the notes also had the ECO's [frozen] table name every spare.
+     - high
+     - Fixed: an ECO's build holds its spares to the base layout's floorplan, ``SPARE_USED`` names
+       the spares an ECO uses (checked as connected, listed as used), and the notes name each used
+       spare under ``except``.
+     - the spare check run with a used spare that is still tied (fails)
+   * - 35
+     - The scan stripes zigzag row by row between two fences on the same rows: 422 scan links over
+       500 um against 51 in release 2.0, 887 mm of scan wire against 589, and about 290 of the added
+       slew buffers; two fences were 55 to 57% full after repair.
+     - high
+     - Fixed: each fence's registers run as one stretch of a chain.
+     - run 28
+   * - 36
+     - The plan said each fence is reached by a clock branch of its own, but the fence registers
+       join the tree's register groups by place, and their clock arrives 0.15 to 0.38 ns before
+       the macro's ``clk1``.
+     - medium
+     - Text corrected. A branch for each fence padded to arrive after ``clk1`` would gain that back;
+       it is left, because the read target is met without it.
+     - ``make check-read-margin``
+   * - 37
+     - The +1.0 ns read target was printed by a report run by hand and checked nowhere.
+     - medium
+     - Fixed: ``make check-read-margin`` in ``make signoff`` fails under +1.0 ns.
+     - fault ``read_margin_raised``
+   * - 38
+     - The 3.0 ns of the macro's model is a round figure with no ss corner behind it, so the
+       margin's meaning at ss was not stated.
+     - medium
+     - The Microarchitecture states what the 3.0 ns stands for and the clock to data up to which
+       the read still meets (4.0 ns at ss, 1.34 times the model's figure).
+     - none; the figures are estimates
+   * - 39
+     - Read address bits 7 and 8 face north after the turn, not west as the plan said.
+     - medium
+     - Text corrected.
+     -
+   * - 40
+     - The crossing-net counts held for the target banks only (a reference bank has 28 nets in and
+       91 back).
+     - low
+     - Text corrected.
+     -
+   * - 41
+     - The reason given for two capture rows was wrong (a capture flop is 9.7 to 10.1 um wide, so
+       one row would fit).
+     - low
+     - Text corrected: the second row leaves room for legalization and sizing.
+     -
+   * - 42
+     - The channel sizes of the plan (200 and 250 um) disagreed with the specification and the
+       layout (204 and 253 um).
+     - low
+     - Text corrected.
+     -
+   * - 43
+     - Run 26's record said its figures were without the derates; the report reads the constraints,
+       which set them.
+     - low
+     - Record corrected.
+     -
+   * - 44
+     - The integration notes left out the spare flops' unclocked pins in flat timing, that a counter
+       bit with hold and clear needs a whole cluster, and that a metal-only change cannot add an
+       antenna diode.
+     - low
+     - Added to the integration notes.
      -

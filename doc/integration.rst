@@ -5,13 +5,13 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 2.0, the 90 MHz grade, as recorded by run 24 and
+block edge. The figures here come from release 2.1 at both grades, as recorded by run 28 and
 signed off by the release run named in the README, unless a figure names another run.
 
 Comb pairs and grades
 ---------------------
 
-One layout serves both fast comb pairs. Release 2.0 is signed off at both grades, each with its
+One layout serves both fast comb pairs. Release 2.1 is signed off at both grades, each with its
 own constraints, on the same database, abstract and GDS.
 
 .. list-table::
@@ -24,11 +24,11 @@ own constraints, on the same database, abstract and GDS.
    * - 180 MHz
      - 90 MHz, 11.111 ns
      - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - +0.914 ns
+     - +0.785 ns
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +2.910 ns
+     - +2.940 ns
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -37,7 +37,20 @@ written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
 
-What changes for the chip top from release 1.x to 2.0:
+What changes for the chip top from release 2.0 to 2.1:
+
+- Nothing at the pins: the 2.1 abstract equals 2.0's but for its antenna figures (diff with those
+  lines dropped is empty), so the top's antenna check must read the 2.1 file.
+- The function and the RTL are release 2.0's. The netlist, timing models, parasitics and delays
+  are new, and the netlist holds 910 spare cells (Spare cells below).
+- The core clock arrives about 0.1 ns earlier at ss than in release 2.0, and sys_clk 0.08 ns later
+  (table under Clocks).
+- The power on the workload is 161.4 mW at 90 MHz and 134.8 mW at 75 MHz, against 158.3 and
+  132.2 mW of release 2.0.
+- Each ``scan_out`` bit is not defined outside scan after a reset, as in every release before; the
+  notes now say so (Scan below).
+
+What changed for the chip top from release 1.x to 2.0:
 
 - Nothing at the pins. The floorplan draws every signal pin from release 1.x's abstract, and a
   check compares the outline, the pins and every pin shape of the two abstracts (equal in run 24).
@@ -220,24 +233,24 @@ straps at the west and east edges with its own met5, or by met4 and met5 of a ri
 block, and must feed both ends: the block's drop figure assumes a source on every pin shape of
 each rail.
 
-The power on the bench's sustained workload is 158.3 mW at 90 MHz (SRAMs 76.8 mW at the
-specification's 9.6 mW per macro, clock network 27.8 mW) and 132.2 mW at 75 MHz (SRAMs 64.0 mW at
-8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 88 mA
-and 73 mA per rail at 1.8 V. The static drop inside the block is 0.85 mV (0.05%) at 90 MHz and
+The power on the bench's sustained workload is 161.4 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 28.7 mW) and 134.8 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 90 mA
+and 75 mA per rail at 1.8 V. The static drop inside the block is 0.85 mV (0.05%) at 90 MHz and
 0.71 mV (0.04%) at 75 MHz on each rail from its pins.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
 (36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
-at 88 mA (90 MHz) is about 0.205 ohm from the pads to the block's pins per rail, and 0.25 ohm at
-73 mA (75 MHz). The block measures 0.05%, so the top may use up to 2.95% if it keeps its own
+at 90 mA (90 MHz) is about 0.2 ohm from the pads to the block's pins per rail, and 0.24 ohm at
+75 mA (75 MHz). The block measures 0.05%, so the top may use up to 2.95% if it keeps its own
 figure within that.
 
 Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release 2.0 layout from each clock pin to every flop and SRAM clock
+project's clock script on the release 2.1 layout from each clock pin to every flop and SRAM clock
 pin. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
@@ -250,17 +263,17 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.571 / 0.488
-     - 1.972 / 0.260
-     - 1.326 / 0.180
+     - 3.473 / 0.457
+     - 1.917 / 0.272
+     - 1.289 / 0.195
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.632 / 0.488
-     - 2.009 / 0.260
-     - 1.352 / 0.180
+     - 3.543 / 0.457
+     - 1.960 / 0.272
+     - 1.319 / 0.195
    * - sys_clk from ``sys_clk``, both modes
-     - 2.271 / 0.078
-     - 1.243 / 0.045
-     - 0.834 / 0.031
+     - 2.351 / 0.055
+     - 1.283 / 0.039
+     - 0.856 / 0.032
 
 The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow
 stops when the core_clk insertion at ss is over 3.70 ns in either mode, so a later rebuild keeps
@@ -277,9 +290,10 @@ register near the mean arrival.
 
 Both frame clocks must run continuously with a duty cycle close to 50%, because the far SRAM reads
 and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
-the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz) less
-the mux's own duty distortion, only if the frame clocks do. With routed delays at ss the shortest
-phase is 5.522 ns at 90 MHz and 6.633 ns at 75 MHz, the same before and after 40 switches. A
+the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
+only if the frame clocks do. With routed delays at ss the mux's own duty-cycle distortion makes the
+shortest phase 33 to 47 ps shorter than that at ss, tt and ff, before any switch as after 40 of
+them (5.509 to 5.523 ns at 90 MHz and 6.620 to 6.634 ns at 75 MHz in release 2.1). A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 
@@ -300,11 +314,42 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,157 to 1,158 flops
-each on the release 2.0 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
+each on the release 2.1 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
 chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
 mux are not scanned. The release run's scan-shift simulation passed every chain on the routed
-netlist.
+netlist, with zero delays and, from release 2.1, with the routed delays at ss, tt and ff.
+Each ``scan_out`` bit is the last flop of its chain in every mode. Some chains end on flops
+without a reset, so outside scan ``scan_out`` is not defined after a reset and must not be read.
+
+Spare cells
+-----------
+
+From release 2.1 the block carries 910 spare cells in 130 clusters for metal-only changes after
+tape-out, listed with their places in ``los_engine_spares.txt`` beside the other views. Each
+cluster has a ``mux2_2``, an ``xnor2_1``, a ``nand2_2``, a ``nor2_2``, an ``inv_2``, a
+``dfrtp_2`` and the ``conb_1`` that ties their inputs. Every standard cell of the block has a
+cluster within 200 um. The spares are named ``spare_NNN_ROLE`` (``spare_042_mux``, for example),
+fixed since the floorplan, on no scan chain and no clock tree, and their outputs are open. The
+flop's data, clock and reset are tied low, so its Q is 0 and it draws no switching power. The
+spares are in the hand-off netlists and the GDS, and they change nothing at the pins.
+
+A metal-only change takes the nearest cluster that has the cells it needs: the mux for a mux
+bit, the XNOR with the NAND or NOR for a comparator bit, the flop with the XNOR, NAND and inverter
+for a counter bit, the NAND or NOR for an enable, the inverter for a polarity, and the flop for a
+register with reset. The change disconnects the chosen cells' inputs from the tie nets
+(``spare_NNN_hi``, ``spare_NNN_lo``), clears their dont_touch mark, connects their inputs and
+output to the function's nets and routes only those nets, so that no cell moves and the base
+layers stay as they are. A flop that is used takes its clock and reset from the nearest nets of
+its domain and stays outside the scan chains. Such a change's [frozen] table names each spare it
+uses under ``except`` by its own name, and its build runs the spare check with ``SPARE_USED`` set
+to them, so that every other spare is still held to the floorplan.
+
+Three points to expect. Flat timing at the top lists the 130 spare flops' clock pins as
+unclocked, since their clocks are tied low. A counter bit with its own hold and clear, such as
+track_loop's ``lost_count``, needs the cluster's mux and NOR as well as the flop, XNOR, NAND and
+inverter, so it takes a whole cluster. A metal-only change cannot add an antenna diode, so an
+antenna fault on a new wire can only be cured by moving the wire to another layer.
 
 Estimates
 ---------

@@ -553,8 +553,9 @@ SELECT of the other mode abandons the run in progress (no record, its points are
 pipeline drain, and waits for a dump in progress to finish. The clock mux then turns the old frame
 clock off after its falling edge and turns the new one on after two of its own rising edges and its
 next falling edge, so no core_clk high or low phase is shorter than half the faster clock's period
-(5.556 ns with a 90 MHz fr_fast, 6.667 ns with 75 MHz), less the mux's own duty distortion,
-which the fast clock shows before any switch too. STATUS bit 2 is high from the command until the core runs on the new clock. If
+(5.556 ns with a 90 MHz fr_fast, 6.667 ns with 75 MHz). With the cells' real delays the mux
+itself shortens one phase of the fast clock by some tens of picoseconds, before any switch as
+after it. That comes from the routed layout, not from the switch. STATUS bit 2 is high from the command until the core runs on the new clock. If
 acquisition was running, a new run 0 starts on the new clock with the new mode's configured step,
 as after START. The first result after a switch is flagged lost, because no earlier tracker exists.
 

@@ -457,3 +457,183 @@ track_loop the error's subtract and its window sign extension can be rearranged 
 cycle. The accumulators ``s1`` and ``s2`` have no spare cycle at the smallest half-width, because
 the vertex load reads them at the next tick, so splitting their sum would move the 289-cycle
 result latency that the Interface states. They would need a sizing or placement fix instead.
+
+Bank logic beside its macro
+---------------------------
+
+Release 2.1 keeps the RTL of release 2.0 and moves each bank's read side next to its macro. In
+release 2.0 the whole of bank_rmw sat with the rest of the logic in the west, so the far banks'
+capture registers were up to 2 mm from the read pins, on a path that has half a cycle from a
+macro whose timing is typical-only. With the simulation model's 3.0 ns from the falling edge to
+data out in place of the view's 0.445 ns, the worst of those reads kept -0.89 ns at ss in the fast
+mode at 90 MHz (an estimate, on release 2.0's final database with the flow's parasitics).
+
+Every macro stands turned by 180 degrees, so its read port faces south. The data-out pins
+``dout1[31]`` to ``dout1[0]`` run west to east along the south edge, from 152.4 to 539.6 um past
+the macro's west edge, 11.6 to 13.6 um apart. The read clock and read address bits 0 and 1 sit at
+the west end of that edge, bits 2 to 6 and the read select on the west edge, and bits 7 and 8 on
+the north edge, 67 um from the west corner, in the channel above the macro. The write port's data
+pins face north and its other pins east. The data flow of one bank is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers and gates
+     - placed
+   * - A
+     - ``a_row``, ``a_read``, ``a_valid``, ``a_tag``, ``a_points``, ``a_side`` and the dump's row mux
+     - with the arbiter and the dump, where their inputs come from
+   * - R
+     - ``r_*`` and the capture register ``read_data``
+     - in the bank's fence, ``read_data`` under the pin that each bit samples
+   * - M
+     - ``m_*``, the forward compare, base select, 33-bit add and saturation
+     - in the fence
+   * - W
+     - ``wr_valid``, ``wr_row``, ``wr_sum``, ``wr_points``, ``wr_side``
+     - in the fence; the write port is reached around the macro's west or east end
+
+So only the A-stage registers' outputs cross to the fence and the macro, and the W-stage outputs
+and ``read_data`` cross back to the write stream's consumers and the window dump, all on full
+cycles. A target bank has 34 nets in and 97 back. A reference bank has no side field, so 28 nets
+in and 91 back, of which ``wr_valid`` and ``wr_row`` feed only its own macro, which leaves 81
+that reach the logic. Stage M, the one closed path of the read-modify-write, stays inside the
+fence.
+
+Each fence is an exclusive region, 12 rows (32.64 um) tall and 455.4 um wide, from 34 um west of
+``dout1[31]`` to 34 um east of ``dout1[0]``, with its top row under the macro's 4 um halo. The
+floorplan finds its members by query: the bank's registers named ``r_*``, ``read_data``, ``m_*``
+and ``wr_*``, and every gate reached walking back from their data pins to the next register or
+macro (reset, clock and scan pins are not followed, since those trees are shared). That is 444 to
+482 cells and 6,300 to 6,900 um2 at synthesis, 42 to 46% of the fence. The floorplan stops if a
+fence would be more than 55% full at synthesis, which leaves room for sizing and repair buffers.
+After global placement the placement script moves every ``read_data`` bit under its pin, even bits
+in the fence's top row and odd bits in the next, and legalization then moves them by a few sites.
+One row would hold them (the capture flops are 9.7 to 10.1 um wide, the pins 11.6 to 13.6 um
+apart), but two rows leave each bit room for legalization and for sizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - position
+     - fence (x, y of the lower left corner, um)
+     - space left below the fence for wires
+   * - target lanes 0 and 2
+     - north row, positions 1 and 2
+     - (265.88, 1547.68), (1003.72, 1547.68)
+     - the west logic area
+   * - target lanes 1 and 3
+     - north row, positions 3 and 4
+     - (1742.02, 1547.68), (2479.86, 1547.68)
+     - 167 um of the 204 um channel above the reference block
+   * - reference lanes 0 and 1
+     - upper reference row
+     - (1742.02, 927.52), (2479.86, 927.52)
+     - 216 um of the 253 um channel between the reference rows
+   * - reference lanes 2 and 3
+     - lower reference row
+     - (1742.02, 255.68), (2479.86, 255.68)
+     - 237 um down to the core's south edge
+
+The soft blockages that keep logic out of the channels are cut around the fences, since the
+placer keeps a fence's own cells out of a blockage too. The channels below the fences still carry
+the upper reference row's write-port wires and the wires into the fences. The north row's west
+edge is now rounded down to the site grid, so that the east channel keeps its full 55 um
+(54.88 um in release 2.0).
+
+The clock tree's central tap is placed at the centre of the registers outside the fences, as the
+macros' own clock pins are left out of it. With the fences counted, the tap moved 640 um east and
+the west logic's branches set an insertion of 3.77 ns at ss, over the 3.70 ns gate. The fence
+registers then join the register groups of the tree by place, as every other register does (each
+fence hangs from two to five group taps, and the west fences share theirs with the logic below).
+They are not balanced against their macro's read clock pin, and at ss their clock arrives 0.15 to
+0.38 ns before ``clk1``, which the half-cycle read pays for. A branch of its own for each fence,
+padded to arrive after ``clk1``, would win that back, and is left for a later revision because the
+target below is met without it.
+
+The scan chains are stitched by place in eight stripes of the die, which would zigzag row by row
+between two fences on the same rows 700 um apart. Each fence's registers therefore run as one
+stretch of a chain, after the rest of the core registers, fences west to east.
+
+Targets of the move, all at ss in the fast mode at 90 MHz:
+
+- every ``read_data`` bit within 50 um of its data-out pin, measured along x plus y from the pin
+  to the flop's data pin by the floorplan check (``read_capture_um``);
+- the half-cycle read of every macro at least +1.0 ns with the macro's clock to data raised to
+  3.0 ns, an estimate from the grade timing report, checked in ``make signoff``
+  (``check-read-margin``);
+- every release 2.0 limit held at both grades.
+
+The 3.0 ns is the delay that the kit's simulation model of the macro gives its read data, a
+round figure that the model itself does not derive. It stands in here for a slow-corner figure
+that the kit does not have. The timer adds the macro's 10% derate to it. With the worst macro's
++1.132 ns in run 28 the read still meets timing while the macro's clock to data at ss stays under
+(3.3 + 1.132) / 1.1 = 4.0 ns, 1.34 times the model's figure, and the +1.0 ns target holds up to
+3.1 ns.
+
+The move has a cost in buffers. The crossing nets are longer on average than release 2.0's
+macro pin nets, so the repairs add slew buffers, and antenna repair more diodes. Runs 26 and 28
+on the runs page give the figures.
+
+Spare cells
+-----------
+
+The next change to this block after tape-out is expected to be a metal-only ECO, so release 2.1
+carries spare cells that such an ECO can wire up without touching the base layers. We chose the
+mix from the small fixes that this block's units could need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - example in this design
+     - spare cells used
+   * - a mux bit
+     - the row select ahead of ``a_row`` in bank_rmw
+     - ``mux2_2``
+   * - a comparator bit
+     - the slot compare in slip_arbiter, the forward compare in bank_rmw
+     - ``xnor2_1`` with ``nand2_2`` or ``nor2_2``
+   * - a counter bit
+     - ``lost_count`` in track_loop
+     - ``dfrtp_2``, ``xnor2_1``, ``nand2_2`` and ``inv_2``
+   * - an enable of either polarity
+     - a register's load enable, a valid qualifier
+     - ``nand2_2`` or ``nor2_2``
+   * - an inverted polarity
+     - a flag or select of the wrong sense
+     - ``inv_2`` (which also makes the XNOR an XOR and the NAND an AND)
+   * - a register with reset
+     - one more pipeline or status bit
+     - ``dfrtp_2``
+
+A cluster holds one of each of the six cells and a ``conb_1`` that ties all their inputs, in two
+adjacent rows. The tie starts one site after a tap or an obstacle and the flop one site after the
+tie, so that nothing abuts the tie (the kit's npc.2 rule). The flop's data, clock and reset pins
+are tied low: with its reset held, Q is 0 from time zero in a four-state simulation, and a clock
+tied off draws no tree and no switching power. The outputs stay open.
+
+The count follows from the reach. An ECO wire from a spare should be no longer than the wires it
+replaces, so every standard cell must have a cluster within about 200 um, the read-side fences
+included. The spares are placed before any function cell, so the floorplan cannot know where
+the cells will go, and the clusters cover every open row. The floorplan samples the rows every
+10 um along every other row and places clusters by a greedy cover until every sample lies within
+190 um, along x plus y, of a cluster centre. The sampling leaves any cell at most 8 um more. A
+cluster lies wholly outside the fences, and where a point can only be reached from inside one it
+joins that fence's group (none does with the 12-row fences). On this floorplan that takes 130
+clusters, 780 spare gates and 130 ties, 910 cells in all, or 2.2% of the placed function cells.
+That is at the top of the 1 to 2% aimed at, because the reach covers the whole core and not only
+where logic lands.
+
+Every spare is named ``spare_NNN_ROLE`` (``spare_042_mux``, for example), with tie nets
+``spare_NNN_hi`` and ``spare_NNN_lo``, so that a later [frozen] table can name them all as
+``spare_*``. They are created after the scan swap from non-scan cells, so no chain takes them, and
+no clock reaches them. They are fixed at the floorplan, the gates and ties also marked
+dont_touch so that repair leaves them alone. The flops are not marked, because a dont_touch flop
+stops the tree builder, and nothing else reaches them. Each stage's report counts them apart
+from the function's cells, and the spare check (``make check-spares``) holds the final layout to
+the floorplan's spares: same cell, place, orientation and fixed state, inputs on their tie, outputs
+open, none on a chain, and the worst distance from any standard cell to its nearest cluster within
+200 um. It writes the list of spares with their places beside the hand-off views.

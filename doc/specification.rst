@@ -46,7 +46,8 @@ Units and size
 
 The estimates below are for ``FIT_HALF_WIDTH`` h = 3. The count is measured at the first synthesis,
 and h (1 to 4) is then chosen to bring the placed count nearest 38,000, because the mirrors, the
-snapshot and the fit window all grow with h. Placed cells here exclude taps, fill and decap.
+snapshot and the fit window all grow with h. Placed cells here exclude taps, fill and decap, and
+from release 2.1 the 910 spare cells, which are counted apart (Microarchitecture, Spare cells).
 
 Synthesis measured 39,878 cells at h = 3 (42,208 placed), 38,016 at h = 2 and 35,440 at h = 1
 (37,743 placed, 38,953 after the clock tree and the ECO). The design therefore uses h = 1, a
@@ -217,9 +218,10 @@ a 10% derate. The points that need care are listed below.
    * - read data valid
      - after the falling edge, half a cycle (5.556 ns at 90 MHz, 6.67 ns at 75 MHz) to the capture
        register, estimate
-     - capture register in the bank logic, up to 2 mm from the read pins, held by timing (+2.2 ns
-       at 90 MHz at ss) and by the timed switch check, whose SRAM model gives data 3.0 ns after the
-       falling edge
+     - capture register within 50 um of the read pin that it samples, in a fence under the
+       macro with the rest of the bank's read side (Microarchitecture, Bank logic beside its
+       macro), with at least +1.0 ns at ss at 90 MHz when the macro's clock to data is raised to
+       the simulation model's 3.0 ns (an estimate)
    * - read data load
      - 27.6 fF at most per pin, estimate
      - one register input per pin
@@ -726,10 +728,13 @@ tree reaches both.
 As built, every macro is turned by 180 degrees (R180, ``S`` in the DEF), so that every read port
 faces south with its address pins at the west end, and the floorplan check holds each macro to
 it. The north row stands at y = 1,585.26 um with the target banks of lanes 0, 2, 1 and 3 from west
-to east at x = 148.12, 886.22, 1,624.32 and 2,362.42 um. The reference block has lanes 0 and 1 at
+to east at x = 148.12, 886.22, 1,624.32 and 2,362.42 um in release 2.0. The reference block has lanes 0 and 1 at
 y = 964.26 um and lanes 2 and 3 at y = 294.96 um, in the two eastern columns, with 204 um below
-the north row and 253 um between its rows. Its bank logic is placed west of the block rather
-than between its rows, so the channels carry only wires. In R180 each macro's ``clk0`` lies on its
+the north row and 253 um between its rows. From release 2.1 the row starts at x = 147.66 um, on
+the site grid at or west of its ideal place, so that the east channel keeps its full 55 um, and
+each bank's read side (capture register, M stage and write registers) stands in a fence under
+its macro's read pins. Only the A-stage registers stay west with the arbiter, so the channels
+below the fences carry the wires to and from them. In R180 each macro's ``clk0`` lies on its
 east edge near the top and ``clk1`` on its south edge near the west end, about a millimetre apart,
 and the tree gives each of them a branch of its own (Clock tree).
 

@@ -7,9 +7,10 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of release 2.0, one set of rows for each grade's
-configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 24 with
-``--record``. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
+``signoff.csv`` is the sign-off record of release 2.1, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 28 with
+``--record``; release 2.0's stands at be37078. From run 28 cells are the function's cells, and
+the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
 holds the same rows.
 
@@ -282,3 +283,38 @@ holds the same rows.
      - 40,982 / 42,560
      - 509,291
      - ``run25_release20.rst``
+   * - 26
+     - c445921 (RTL 1a089a3), scratch build
+     - read-side fences, three runs to the final database: capture registers left to the placer
+       (180.5 um, failed), moved under their pins (19.4 um, insertion 3.774 ns failed), tap from
+       the registers outside the fences (3.509 / 3.567 ns)
+     - +0.298 / 0 (flow, 26c)
+     - not read
+     - 257 edges
+     - 0
+     - 43,491 / 43,491 function cells with the first spares (26c)
+     - not read
+     - ``run26_bank_fences.rst``
+   * - 27
+     - be37078, release 2.0, in a worktree
+     - ``make release-signoff RELEASE=2.0``: both grades SIGNOFF PASS under the release bars, every
+       own check passed, final DEF as released
+     - as run 24
+     - as run 24
+     - as run 24
+     - 0
+     - 40,982 / 42,560
+     - 509,291
+     - ``run27_release20_worktree.rst``
+   * - 28
+     - acab430 (RTL 1a089a3), release 2.1's layout
+     - ``make signoff`` with --record on both grades: 75 MHz SIGNOFF PASS, 90 MHz failed its
+       faults check on the timed scan shift bench's reset release (fixed, faults then 12 of 12);
+       every own check passed
+     - +0.528 / 0 (+0.785 sign-off at 90 MHz, +2.940 at 75 MHz)
+     - +0.148 (+0.116 sign-off)
+     - 292 edges
+     - 0 (KLayout, density rules included)
+     - 41,303 / 43,071 function cells, and 910 spares
+     - 518,500 with the spares
+     - ``run28_record.rst``

@@ -23,15 +23,20 @@ module scan_shift_tb;
   logic pkt_out_last;
   logic pkt_out_valid;
 
-  // Functional clocks are held and both resets released, because in scan mode the resets act directly.
+  // Functional clocks are held and both resets released before the first scan_clk edge, because in
+  // scan mode the resets act directly. The release waits half a period, so that with routed delays
+  // it does not meet the held clocks' first values reaching the clock mux's leg enables.
+  logic core_rst_n = 1'b0;
+  logic sys_rst_n = 1'b0;
+
   los_engine dut (
     .fr_fast_clk   (1'b0),
     .fr_slow_clk   (1'b0),
-    .core_rst_n    (1'b1),
+    .core_rst_n    (core_rst_n),
     .adc_tgt_data  (48'd0),
     .adc_ref_data  (48'd0),
     .sys_clk       (1'b0),
-    .sys_rst_n     (1'b1),
+    .sys_rst_n     (sys_rst_n),
     .pkt_in_data   (pkt_in_data),
     .pkt_in_last   (1'b0),
     .pkt_in_valid  (1'b0),
@@ -111,7 +116,10 @@ module scan_shift_tb;
 
     // Cycle k starts with rising edge k, none for k = 0. Bit k goes in before rising edge k+1,
     // so it must be at scan_out after edge k+N.
-    #(scan_period);
+    #(scan_period / 2.0);
+    core_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    #(scan_period / 2.0);
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
       if (cycle > 0) begin
         scan_clk = 1'b1;
