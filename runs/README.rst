@@ -318,3 +318,14 @@ holds the same rows.
      - 41,303 / 43,071 function cells, and 910 spares
      - 518,500 with the spares
      - ``run28_record.rst``
+   * - 29
+     - 37bcc12, release 2.1
+     - clean-checkout ``make signoff`` with --release on both grades: SIGNOFF PASS at both, nothing
+       failing; every own check passed
+     - +0.528 / 0 (+0.785 sign-off at 90 MHz, +2.940 at 75 MHz)
+     - +0.148 (+0.116 sign-off)
+     - 292 edges
+     - 0 (KLayout, density rules included)
+     - 41,303 / 43,071 function cells, and 910 spares
+     - 518,500 with the spares
+     - ``run29_release21.rst``

@@ -20,7 +20,7 @@ The grey bars under the macros are the read-side fences.
 
 | release | commit | what | signed off by |
 |---|---|---|---|
-| 2.1 | the commit after 193dc5a that holds run 28's record | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | run 28 (`--record`, both grades); the clean-checkout `--release` run is next |
+| 2.1 | 37bcc12 | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing (run 29) |
 | 2.0 | be37078 | release 1.1's function laid out again at 90 MHz, same outline and pins | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS with nothing open (run 25), rebuilt in a worktree by run 27 |
 | 1.1 | c28c077 | the clipped flags of result word 5 as a functional ECO on the 1.0 layout | clean-checkout `make signoff ECO_SIGNOFF_FLAGS=--release` (run 21) |
 | 1.0 | 257ea13 | first release, 75 MHz | clean-checkout `make signoff SIGNOFF_FLAGS=--release` (run 19) |
@@ -35,8 +35,9 @@ and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for 
 2.0's stands at be37078.
 
 Release 2.1 against the specification's limits, beside release 2.0, both grades on one layout.
-Release 2.1's figures come from run 28 (`make signoff SIGNOFF_FLAGS=--record` at acab430, with the
-scan shift bench's reset release fixed afterwards, see Status), release 2.0's from run 24. Figures
+Release 2.1's figures come from run 28 (`make signoff SIGNOFF_FLAGS=--record` at acab430), whose
+final DEF run 29 repeated exactly at 37bcc12, release 2.0's from run 24. Commits after 37bcc12
+change only documents and run records. Figures
 that include an SRAM pin rest on the macro's typical-only model and are estimates.
 
 | target (the specification's) | limit | 2.0 at 90 MHz | 2.0 at 75 MHz | 2.1 at 90 MHz | 2.1 at 75 MHz | from |
@@ -67,7 +68,9 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 
 ## Status
 
-Closed in release 2.1:
+Closed in release 2.1 (37bcc12): a clean-checkout `make signoff SIGNOFF_FLAGS=--release` passed
+all 15 steps in 47 min, SIGNOFF PASS at 90 MHz (31 checks) and at 75 MHz (30 checks), the final DEF
+equal to run 28's (run 29).
 
 - Bank logic beside its macro. Each bank's capture register, stage M and write registers stand in
   an exclusive fence of 12 rows under the macro's read pins, found by query, with every
@@ -101,8 +104,12 @@ Open points and weaknesses:
 - Run 28's whole run of the 90 MHz configuration failed its faults check: the timed scan shift
   failed on the clean copy, since the bench released both resets at time zero and the clock
   mux's leg enables saw a removal check against their held clocks' first values. The bench now
-  releases the resets half a scan period later, the test passes at ss, tt and ff and fails on its
-  fault; a faults-only run of the 90 MHz configuration then passed 12 of 12. The clean-checkout release run is the proof of the whole.
+  releases the resets half a scan period later; run 29 passed the faults check 12 of 12.
+- The duplicate finder lists two pairs added since 2.0: the timed test runner
+  (`tests/routed_sdf/run.sh`) repeats the corner and simulator preamble and the SDF handling of
+  the timed clock switch runner, and the spare check's LEF reader repeats the ECO cone script's.
+  A shared shell file and module could serve both; left, because the released checks ran as
+  they are.
 - The fence registers are clocked 0.15 to 0.38 ns before their macro's read clock pin, which the
   half-cycle read pays for (review row 36); the 3.0 ns of the macro's model is a round figure
   with no slow corner behind it (row 38).
@@ -124,8 +131,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At be37078 it passed all 7 steps in 12.5 minutes from a clean clone with an empty HOME; the run at
-this release is in Status once it has been made. It runs
+At 37bcc12 (release 2.1) it passed all 7 steps in 13.8 minutes from a clean clone with an empty
+HOME, with run 29 going on beside it. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
