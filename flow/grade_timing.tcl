@@ -67,7 +67,7 @@ dict for {name options} $groups {
 
 # half-cycle read of each macro, from the falling clock edge through its data-out pins
 proc report_reads {label} {
-  foreach sram [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+  foreach sram $::sram_cells {
     set name [get_full_name $sram]
     set paths [find_timing_paths -path_delay max -through [get_pins $name/dout1*] -group_path_count 1]
     if {[llength $paths] == 0} {
@@ -85,7 +85,7 @@ report_reads liberty
 # 3.0 ns of its simulation model. With SRAM_READ_NS set, every data-out arc takes that delay,
 # as an estimate of the margin left on the half-cycle read.
 if {[info exists ::env(SRAM_READ_NS)]} {
-  foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach sram $sram_cells {
     set name [get_full_name $sram]
     set_assigned_delay -cell -max -from [get_pins $name/clk1] -to [get_pins $name/dout1*] $::env(SRAM_READ_NS)
   }

@@ -32,7 +32,6 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 # Legalization later moves them by a site or two.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core_bottom_dbu [[$block getCoreArea] yMin]
 set row_dbu [expr {round($row_height * $dbu)}]
 set moved 0
 foreach macro [$block getInsts] {
@@ -40,16 +39,16 @@ foreach macro [$block getInsts] {
   if {![regexp {^(.*)\.memory\.macro$} [$macro getName] -> bank]} {
     error "place: [$macro getName] is not a bank's memory"
   }
-  set fence_top [expr {[[$macro getBBox] yMin] - round($macro_halo * $dbu)}]
-  set fence_top [expr {$core_bottom_dbu + (($fence_top - $core_bottom_dbu) / $row_dbu) * $row_dbu}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string first "$bank.read_data" $name] != 0} continue
     if {![regexp {^read_data\\?\[([0-9]+)\\?\]} [string range $name [string length "$bank."] end] -> bit]} continue
     set pin [$macro findITerm "dout1\[$bit\]"]
-    if {$pin eq "NULL"} {
-      error "place: $bank has no data-out pin for read_data bit $bit"
+    set group [$inst getGroup]
+    if {$pin eq "NULL" || $group eq "NULL"} {
+      error "place: $bank has no data-out pin or no fence for read_data bit $bit"
     }
+    set fence_top [[lindex [[$group getRegion] getBoundaries] 0] yMax]
     set box [$pin getBBox]
     set width [[$inst getMaster] getWidth]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]

@@ -56,12 +56,13 @@ fi
 
 {
   echo "+define+UNIT_DELAY="
+  echo "+define+SDF_SCOPE=clock_switch_check.dut"
   echo "-v $models/primitives.v"
   echo "-v $models/sky130_fd_sc_hd.v"
   realpath "$netlist"
   echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "$root/tests/clock_switch_check.sv"
-  echo "$root/tests/clock_switch_sdf/sdf_annotate.sv"
+  echo "$root/tests/sdf_annotate.sv"
 } > "$out/files.f"
 
 # the simulation runs in the output folder, where the annotation log is written

@@ -115,7 +115,7 @@ fi
   realpath "$netlist"
   echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "$root/tests/$bench/${bench}_tb.sv"
-  echo "$root/tests/routed_sdf/sdf_annotate.sv"
+  echo "$root/tests/sdf_annotate.sv"
 } > "$out/files.f"
 
 # the simulation runs in the output folder, where the annotation log is written

@@ -37,7 +37,9 @@ and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for 
 Release 2.1 against the specification's limits, beside release 2.0, both grades on one layout.
 Release 2.1's figures come from run 28 (`make signoff SIGNOFF_FLAGS=--record` at acab430), whose
 final DEF run 29 repeated exactly at 37bcc12, release 2.0's from run 24. Commits after 37bcc12
-change only documents and run records. Figures
+change documents and run records, and share code without changing results (the placement reads
+each fence's top from its region, and the timed test runners share one annotation module; the
+placed DEF and the timed checks came out as before). Figures
 that include an SRAM pin rest on the macro's typical-only model and are estimates.
 
 | target (the specification's) | limit | 2.0 at 90 MHz | 2.0 at 75 MHz | 2.1 at 90 MHz | 2.1 at 75 MHz | from |
@@ -105,11 +107,12 @@ Open points and weaknesses:
   failed on the clean copy, since the bench released both resets at time zero and the clock
   mux's leg enables saw a removal check against their held clocks' first values. The bench now
   releases the resets half a scan period later; run 29 passed the faults check 12 of 12.
-- The duplicate finder lists two pairs added since 2.0: the timed test runner
-  (`tests/routed_sdf/run.sh`) repeats the corner and simulator preamble and the SDF handling of
-  the timed clock switch runner, and the spare check's LEF reader repeats the ECO cone script's.
-  A shared shell file and module could serve both; left, because the released checks ran as
-  they are.
+- The duplicate finder lists two pairs added since 2.0. The timed test runner
+  (`tests/routed_sdf/run.sh`) repeats the timed clock switch runner's corner and simulator
+  checks and its run-and-judge tail; the two now share one SDF annotation module
+  (`tests/sdf_annotate.sv`, after 37bcc12), and the rest is left, since each runner's messages and
+  dropped checks differ. The spare check's LEF reader repeats the ECO cone script's; it is left,
+  so that the own check reads the abstracts without the flow's code.
 - The fence registers are clocked 0.15 to 0.38 ns before their macro's read clock pin, which the
   half-cycle read pays for (review row 36); the 3.0 ns of the macro's model is a round figure
   with no slow corner behind it (row 38).
