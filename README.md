@@ -135,7 +135,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 At 37bcc12 (release 2.1) it passed all 7 steps in 13.8 minutes from a clean clone with an empty
-HOME, with run 29 going on beside it. It runs
+HOME, with run 29 going on beside it, and at 2594267 in 11.1 minutes. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
