@@ -200,16 +200,32 @@ def main():
                 wrong += 1
                 detail(f"tie net {net} of {name} reaches {' '.join(f'{i}/{p}' for i, p in foreign[:4])}")
             tie_nets[net] = len(loads)
-    # a spare that a change has put to use takes function nets on every pin instead
+    # A spare that a change has put to use drives a function net and takes one on at least one
+    # input; an input that the gate holds constant may stay on its cluster's tie.
     for name in sorted(used & set(spares)):
         master = spares[name][0]
+        cluster = name.rsplit("_", 1)[0]
+        taken = 0
         for pin, facts in macros[master]["pins"].items():
             if facts["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
-            if net is None or net in tie_nets:
+            if facts["direction"] != "INPUT":
+                if net is None or net in tie_nets:
+                    wrong += 1
+                    detail(f"{name}/{pin} drives {net or 'no net'}, though the spare is used")
+            elif net is None:
                 wrong += 1
-                detail(f"{name}/{pin} on {net or 'no net'}, though the spare is used")
+                detail(f"{name}/{pin} on no net, though the spare is used")
+            elif net in tie_nets:
+                if net not in (f"{cluster}_hi", f"{cluster}_lo"):
+                    wrong += 1
+                    detail(f"{name}/{pin} on {net}, another cluster's tie")
+            else:
+                taken += 1
+        if taken == 0:
+            wrong += 1
+            detail(f"{name} is used but takes no function net")
     for name in sorted(set(spares) - ties - used):
         master = spares[name][0]
         for pin, facts in macros[master]["pins"].items():

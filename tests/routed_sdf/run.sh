@@ -66,9 +66,10 @@ if [ "$bench" = scan_shift ]; then
   fi
 fi
 
-# scan_out is the last register of each chain on the netlist, so the reset check leaves it to the
-# shift test
-if [ "$bench" = x_after_reset ]; then
+# Without a gate, scan_out is the last register of each chain on the netlist, so the reset check
+# leaves it to the shift test. With SCAN_OUT_GATED=1 scan_out is held low outside scan mode and is
+# checked.
+if [ "$bench" = x_after_reset ] && [ "${SCAN_OUT_GATED:-}" != 1 ]; then
   plusargs="+scan_out_unchecked"
 fi
 
