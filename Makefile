@@ -24,11 +24,22 @@ LOGS := $(FLOW_DIR)/logs
 .PHONY: synth floorplan pdn place cts route eco eco_shift final views early FORCE
 FORCE:
 
-# A functional ECO on a released layout: a patch in eco/ applies to a copy of the sources, whose
+# An ECO on a released layout: a patch in eco/ applies to a copy of the sources, whose
 # description names the copies, and the ECO's build runs this file again on that copy with its
-# own build folder. ECO_NAME names the patch (eco/NAME.patch), the registers whose next state it
-# changes (eco/NAME.registers) and the sign-off configuration (signoff/los_engine_NAME.toml).
-ECO_NAME ?=
+# own build folder. ECO_NAME names the patch (eco/NAME.patch) and the sign-off configurations
+# (signoff/los_engine_NAME_90mhz.toml and signoff/los_engine_NAME.toml). A functional ECO lists
+# the registers whose next state it changes (eco/NAME.registers); a metal-only ECO lists the
+# gates that it builds from spare cells (eco/NAME.edits).
+# Release 2.2 is the metal-only ECO rev2 on release 2.1, whose final DEF it starts from.
+ECO_NAME ?= rev2
+ECO_BASE_DEF_MD5 := 62cbbd3fc2d0b8a28dcb40ae6d267aa6
+define eco_base_check
+@test "$$(md5sum < $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def | cut -d ' ' -f 1)" = $(ECO_BASE_DEF_MD5) || \
+  { echo "eco: $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def does not repeat the release's final DEF ($(ECO_BASE_DEF_MD5))"; exit 1; }
+endef
+.PHONY: check-eco-base
+check-eco-base:
+	$(eco_base_check)
 ECO_ROOT := build/$(ECO_NAME)
 ECO_SRC := $(ECO_ROOT)/src
 ECO_PATCH := eco/$(ECO_NAME).patch
@@ -36,9 +47,10 @@ ECO_REGISTERS ?= eco/$(ECO_NAME).registers
 ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
-  DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIGS=$(DESIGN)_$(ECO_NAME) SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
+  DESIGN_JSON=$(ECO_SRC)/design.json DESIGN_75MHZ=$(ECO_ROOT)/design/$(DESIGN)_75mhz.json \
+  SIGNOFF_CONFIGS="$(DESIGN)_$(ECO_NAME)_90mhz $(DESIGN)_$(ECO_NAME)" SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
-  TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
+  SCAN_OUT_GATED=$(if $(wildcard eco/$(ECO_NAME).edits),1) TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
 # of its inputs, and the file is rewritten only when they differ.
@@ -93,6 +105,26 @@ $(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(DESIGN).odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,eco_shift,$(FLOW_DIR)/eco/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,final,$(FLOW_DIR)/eco_shift/$(DESIGN).odb))
+else ifneq ($(wildcard eco/$(ECO_NAME).edits),)
+# A metal-only ECO starts from the release's final database, which must repeat the release, binds
+# the gates of eco/NAME.edits and the scan output gates to spare cells, routes the changed nets
+# alone on the layers below met4 and takes their wiring back into the release's DEF.
+ECO_BASE ?= build/flow
+ECO_STAGE := $(FLOW_DIR)/eco_spares
+$(eval $(call inputs_stamp,final,$(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).def \
+  $(ECO_BASE)/place/scan_chains.txt eco/$(ECO_NAME).edits flow/eco_spares.tcl flow/eco_trim.py flow/eco_spares_route.tcl \
+  flow/eco_splice.py flow/eco_spares_final.tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(SRAM_LEF)))
+$(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
+	@mkdir -p $(LOGS) $(ECO_STAGE)
+	$(eco_base_check)
+	ECO_BASE=$(ECO_BASE) ECO_EDITS=eco/$(ECO_NAME).edits $(call layout,flow/eco_spares.tcl,$(LOGS)/eco_spares.log)
+	python3 flow/eco_trim.py $(ECO_STAGE)/$(DESIGN).def $(ECO_STAGE)/changed_nets.txt $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  $(ECO_STAGE)/$(DESIGN)_trimmed.def $(ECO_STAGE)/cuts.txt > $(LOGS)/eco_trim.log
+	$(call layout,flow/eco_spares_route.tcl,$(LOGS)/eco_spares_route.log)
+	python3 flow/eco_splice.py $(ECO_STAGE)/$(DESIGN)_trimmed.def $(ECO_STAGE)/route/$(DESIGN).def $(ECO_STAGE)/changed_nets.txt \
+	  $(ECO_STAGE)/$(DESIGN)_routed.def
+	$(call layout,flow/eco_spares_final.tcl,$(LOGS)/final.log)
+	cp $(ECO_BASE)/place/scan_chains.txt $(FLOW_DIR)/final/scan_chains.txt
 else
 # A functional ECO replaces the stages after synthesis: its final database is the release's
 # final one with the patched netlist's new and changed registers and their cones.
@@ -249,8 +281,8 @@ SIGNOFF_JOBS ?= 4
 
 # the design description of the 75 MHz grade: the fast frame clock at 13.333 ns, the rest as for
 # the 90 MHz grade
-DESIGN_75MHZ := build/design/$(DESIGN)_75mhz.json
-$(DESIGN_75MHZ): design.json
+DESIGN_75MHZ ?= build/design/$(DESIGN)_75mhz.json
+$(DESIGN_75MHZ): $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  [c.update(period_ns=13.333, target_ns=13.333) for c in d["clocks"] if c["port"] == "fr_fast_clk"]; \
@@ -291,7 +323,7 @@ CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
 # An ECO's build has no floorplan of its own: its spares are held to the base layout's, and
 # SPARE_USED names those that the ECO wires up.
 SPARE_FLOORPLAN ?= $(if $(ECO),$(ECO_BASE)/floorplan/$(DESIGN).def,$(FLOW_DIR)/floorplan/$(DESIGN).def)
-SPARE_USED ?=
+SPARE_USED ?= $(if $(ECO),$(shell cat $(FLOW_DIR)/eco_spares/spares_used.txt 2>/dev/null))
 SPARE_CHECK = python3 signoff/checks/spare_check.py --floorplan $(SPARE_FLOORPLAN) \
   --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --chains $(SCAN_CHAIN_FILE) \
   $(if $(SPARE_USED),--used $(SPARE_USED))
@@ -371,7 +403,9 @@ test-clock-switch-sdf:
 	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;)) \
 	exit $$failed
 
-# the scan shift and the reset test on the routed netlist with the hand-off delays of each corner
+# the scan shift and the reset test on the routed netlist with the hand-off delays of each corner;
+# where a gate holds scan_out low outside scan mode, the reset test checks scan_out too
+SCAN_OUT_GATED ?=
 ROUTED_SDF_CORNERS ?= ss tt ff
 ROUTED_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
 ROUTED_SDF_tt ?= $(VIEWS)/$(DESIGN)_tt_025C_1v80.sdf
@@ -380,7 +414,7 @@ ROUTED_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
 routed_sdf_test = failed=0; \
   $(foreach corner,$(ROUTED_SDF_CORNERS),\
   BENCH=$(1) CORNER=$(corner) SDF=$(ROUTED_SDF_$(corner)) NETLIST=$(SIM_NETLIST) SCAN_CHAINS=$(SCAN_CHAIN_FILE) SDC=$(SDC) \
-  SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" OUT_DIR=$(TEST_DIR)/$(1)_sdf \
+  SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" OUT_DIR=$(TEST_DIR)/$(1)_sdf SCAN_OUT_GATED=$(SCAN_OUT_GATED) \
   tests/routed_sdf/run.sh || failed=1;) \
   exit $$failed
 .PHONY: test-scan-shift-sdf test-x-after-reset-sdf
@@ -434,7 +468,7 @@ SIGNOFF_RUN_JOBS ?= 7
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_SUMMARY))
+	$(call run_steps,$(SIGNOFF_STEPS) $(if $(ECO),,eco-signoff),$(SIGNOFF_SUMMARY))
 
 # extra options of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
@@ -473,24 +507,25 @@ picture: $(FLOW_DIR)/final/$(DESIGN).odb
 eco-named:
 	@test -n "$(ECO_NAME)" -a -r "$(ECO_PATCH)" || { echo "eco: set ECO_NAME to a patch in eco/"; exit 1; }
 
-$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
+$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models $(wildcard doc/*.rst)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
+	cp -r rtl tb doc design.json $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 -c 'import json, sys; root = sys.argv[2]; path = sys.argv[1]; d = json.load(open(path)); \
 	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
-	  d["model"] = root + d["model"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
+	  d["model"] = root + d["model"]; d["spec"] = root + d["spec"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
 eco-sources: eco-named
 	$(MAKE) --no-print-directory $(ECO_SRC)/design.json
 
 eco-layout: final eco-sources
-	$(ECO_MAKE) final
+	$(ECO_MAKE) synth final
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
 
 eco-signoff: final eco-sources
+	$(ECO_MAKE) synth
 	$(ECO_MAKE) signoff
 
 eco-equivalence-routed: eco-layout
@@ -498,15 +533,16 @@ eco-equivalence-routed: eco-layout
 
 # Released layouts. Each release is checked out into a worktree under build/ and rebuilt and
 # signed off there by its own make signoff, under the release bars. Release 1.1's run builds
-# release 1.0 first and its ECO on top. Release 2.0's run signs off both grades.
+# release 1.0 first and its ECO on top. Release 2.0's and 2.1's runs sign off both grades.
 RELEASE ?=
 RELEASE_COMMIT_1.0 := 257ea13d33216a5598867471043f222822e6526c
 RELEASE_COMMIT_1.1 := c28c077425610df8af6989951ecd03cef428e079
 RELEASE_COMMIT_2.0 := be37078415cc87657719c6835a73384846ac8777
+RELEASE_COMMIT_2.1 := 37bcc1245eb9f88730e536ab2d3e398dae56099a
 RELEASE_TREE := build/release/$(RELEASE)
 .PHONY: release-signoff
 release-signoff:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0, 1.1 or 2.0"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0, 1.1, 2.0 or 2.1"; exit 1; }
 	@if [ ! -d $(RELEASE_TREE) ]; then git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
 	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = $(RELEASE_COMMIT_$(RELEASE))
 	test -z "$$(git -C $(RELEASE_TREE) status --porcelain)"

@@ -395,7 +395,7 @@ the number of failing endpoints and the cause read from the worst path of each g
      - synthesis at the new clock; gain 1.0 ns or more
    * - peak_fit, divider ``remainder``, ``divisor_mag``, ``pos_result``
      - -0.73 to -0.27
-     - 41
+     - 40
      - the step index selects the divisor, then one subtract step of the sequential divider
      - synthesis at the new clock; gain 0.8 ns or more
    * - peak_fit control, ``mirror_count``, ``y_value``, ``run_open``, ``pair_value``
@@ -637,3 +637,155 @@ from the function's cells, and the spare check (``make check-spares``) holds the
 the floorplan's spares: same cell, place, orientation and fixed state, inputs on their tie, outputs
 open, none on a chain, and the worst distance from any standard cell to its nearest cluster within
 200 um. It writes the list of spares with their places beside the hand-off views.
+
+Metal revision 2
+----------------
+
+Release 2.2 changes only the metal and via layers of release 2.1, so that 2.1's base layers stay
+usable. It makes a read of STATUS clear the bad packet count (STATUS bits 15:8), gives the ID a
+revision byte (0x4C4F5302) and holds each ``scan_out`` pin low while ``scan_mode`` is low. The
+RTL, model, testbench and documents change by the patch ``eco/rev2.patch``, which make applies to a
+copy of the sources; release 2.1's own sources and scripts stay as they are. The layout change is
+made on 2.1's final database, rebuilt from the sources, and the ECO stops unless that database's
+DEF repeats release 2.1's byte for byte (MD5 ``62cbbd3f...``, ``make check-eco-base``).
+
+Logic on spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is one of five kinds, and each kind has one or two ways of being built from the
+spare cells. A way uses cells of one cluster, so that its inner net stays short. The cluster's
+``conb_1`` supplies the constants. A mux takes the input that comes from afar on its select pin,
+whose gate area (0.318 um2) is twice that of a data pin, because that input brings the most metal
+under the antenna rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - function
+     - first way
+     - second way
+   * - nand
+     - ``~(a & b)``
+     - ``nand2_2``
+     -
+   * - and
+     - ``a & b``
+     - ``mux2_2`` with A0 low, A1 = b, S = a
+     - ``nand2_2`` then ``inv_2``
+   * - andnot
+     - ``a & ~b``
+     - ``mux2_2`` with A0 = a, A1 low, S = b
+     - ``inv_2`` on a, then ``nor2_2`` with b
+   * - or
+     - ``a | b``
+     - ``mux2_2`` with A0 = b, A1 high, S = a
+     - ``nor2_2`` then ``inv_2``
+   * - buffer
+     - ``a``
+     - ``inv_2`` then ``nand2_2`` with A high
+     -
+
+The gates are listed in ``eco/rev2.edits`` by the names of release 2.1's nets and cells. The
+stage (``flow/eco_spares.tcl``) takes them in that order. For each gate it works out the centre
+of the cells that its wires will reach (the drivers of its inputs and the pins that move to its
+output), ranks the clusters by their distance from that point along x plus y, and takes the first
+cluster that has the cells of a way free. A spare counts as free while its inputs are on its
+cluster's tie nets and its outputs are open. The stage writes the binding to
+``eco_spares/spares_bound.txt`` and the list of used spares, which the spare check and the spare
+list beside the views take as ``SPARE_USED``.
+
+The ID. Read data bits 0 and 1 are gated while the ID address is decoded: bit 0 with andnot, bit 1
+with or. Release 2.1's ID decode (``_01682_``, an and2b that drives the 13 one bits of 0x4C4F5301)
+has met4 in its wiring, so the ECO builds the same decode again from the and2b's two inputs
+(``_01667_ & ~_01680_``) in a spare mux rather than add pins to ``_01682_``. The read data nets
+(``_01691_``, ``_01721_``) are driven by NAND4s with little drive, so these gates come first and
+take the nearest clusters.
+
+The bad packet count. The counter's flops (``u_config_regs.bad_count_q``) have an incrementer with
+saturation in front of them. Rather than gate the eight D inputs, which would need the bad packet
+strobe, a net that synthesis folded into the increment enable, the ECO gates what the incrementer
+sees. During a read of STATUS each count bit reaches the incrementer and the saturation decode as
+0, so the next count is the bad packet of that cycle (0 or 1), and otherwise the count is
+unchanged. The read data and the scan chain keep the flops' own outputs. The read of STATUS is
+the NAND of the register read enable (``_01713_``, the a21o that enables the response capture)
+and the STATUS address decode (``_01688_``, which selects STATUS bits 0 to 4, 8 to 15 and 24 into
+the read data). Two NANDs make it, each driving four of the eight and gates, because one
+``nand2_2`` would drive 0.2 pF of wire and pins against its 0.184 pF limit at ss.
+
+The scan outputs. Each ``scan_out`` pin is driven by an output buffer whose input is the end of
+its chain. An and gate goes in front of each output buffer, with the chain end and scan mode as
+inputs. Scan mode enters at the south-west corner and its buffered copy must reach all eight gates
+along the 2.9 mm south edge, which no spare drives in one net, so it is rebuffered once per chain,
+from west to east, by a buffer in the cluster nearest that chain's output buffer. The stage finds
+the output buffers, the chain ends and the first buffer on ``scan_mode`` by query. In shift mode
+the gate adds one cell delay on the way out. Outside scan mode the pin is a constant 0, and the
+buffers behind the gate stop toggling. The gate cannot sit further back on chains 1, 3, 5 and 6,
+because their paths to the pin run on met4 all the way back to the flop or to a net that also
+feeds a functional register (chain 6's path feeds ``u_fit_path.wr_sum_tgt_q[8]``).
+
+No function cell is added, removed, moved or resized. Release 2.1 has no gate that the change
+leaves dead: the old paths all still serve. Each used spare keeps its place. Inputs of a used
+spare that its way does not need stay on the tie.
+
+Binding and nets
+~~~~~~~~~~~~~~~~
+
+On release 2.1 the binding takes 42 spares from 15 clusters: 14 ``mux2_2``, 14 ``nand2_2``,
+13 ``inv_2`` and 1 ``nor2_2``, and none of the ``xnor2_1`` or ``dfrtp_2`` cells. The register
+gates lie 24 to 343 um from their pins' centre, the scan gates and buffers 14 to 168 um. The
+change touches 95 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - new nets (gate outputs and the nets inside a two-cell way)
+     - 42
+   * - tie nets of the 15 clusters whose spares leave their ties
+     - 30
+   * - count bits that lose their incrementer pins
+     - 8
+   * - read enable, STATUS decode, the two ID address terms and read data bits 0 and 1
+     - 6
+   * - chain ends and the buffered scan mode
+     - 9
+   * - total
+     - 95
+
+Only these nets are routed, on met1 to met3. In a session of its own
+(``flow/eco_spares_route.tcl``) every other net, clock nets included, becomes a special net with its
+wires as fixed shapes, so that the router can neither move nor rip them up. The router cures an
+antenna violation with a metal bridge on these layers and never with a diode, which would be a new
+cell, and the stage fails if one is left. The wiring is then taken back into the edited DEF
+(``flow/eco_splice.py``), whose every other line stays as release 2.1 wrote it, and the splice
+fails if a changed net reaches met4.
+
+Four of the chain-end nets (chains 1, 3, 5 and 6) carry met4 bridges that release 2.1's antenna
+repair put near their output buffers. Routing them anew would take those bridges out of met4 and
+via3. These nets keep their wiring instead. ``flow/eco_trim.py`` cuts from the contact on the
+output buffer's pin back along wires and vias that lead nowhere else, and stops two shapes short
+of any met4 shape, so that the cut lies on met2 on a track. The routing session then routes only
+the branch from the new gate's input to the cut: the shapes at the cut stand in as a temporary
+pin of the net, and the rest of its wiring is held as fixed shapes. The splice adds the branch to
+the kept wiring. The masks of met4, via3, met5 and via4 therefore do not change, and li1 changes
+only in the enclosures of new contacts on cell pins, which the pins themselves cover. There is no
+metal fill in this flow, and the fill cells do not move.
+
+Sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each grade has an ECO configuration (``signoff/los_engine_rev2_90mhz.toml`` and
+``signoff/los_engine_rev2.toml``) with the grade's locked limits and a [frozen] table that starts
+at release 2.1's final DEF and keeps base_layers, placement, clock_tree, ports, pins, pin_order
+and outline, with met4, via3, met5 and via4 under ``layers``. Its goals follow from the binding
+above: no cell added, removed, moved or resized, and at most 95 nets rerouted. The scan outputs
+stay under [[inserted]], since they are added in the layout and the RTL ties them low. Beyond the
+command, the revision runs the same own checks as release 2.1, with the reset check on the routed
+netlist now including ``scan_out``.
+
+The read of STATUS adds a NAND and an and gate between the read enable and the counter, and up to
+0.7 mm of wire, on sys_clk paths with a 16 ns period. The ID gates add one gate to read data bits 0
+and 1. The sign-off timing of both grades gives the slack that is left (runs/). The release 2.1
+worst paths, in the slot mapper and the arbiter, share no net with the change.
