@@ -100,9 +100,6 @@ equal to run 28's (run 29).
 
 Open points and weaknesses:
 
-- The spares cannot be listed under the sign-off command's `[[allow]]`: its structure check reports
-  nothing about them and fails an `[[allow]]` that matches no finding. The row stands in
-  `signoff/pending` with a reason starting 'tool:', and the own spare check stands in.
 - Run 28's whole run of the 90 MHz configuration failed its faults check: the timed scan shift
   failed on the clean copy, since the bench released both resets at time zero and the clock
   mux's leg enables saw a removal check against their held clocks' first values. The bench now
@@ -184,6 +181,6 @@ in `tools/README.rst`, which also says which one runs each step.
 | `flow/` | the layout scripts, one per stage, the ECO and hand-off view scripts, and their settings; an ECO's patch goes in `eco/` (release 1.1's stands at c28c077) |
 | `floorplan/` | release 1.x's abstract, whose outline and pins every later release keeps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | both grades' sign-off configurations, the specification's locked limits, own check scripts, the pending list |
+| `signoff/` | both grades' sign-off configurations, the specification's locked limits, own check scripts |
 | `doc/` | specification, interface, microarchitecture, models, integration notes, review table |
 | `runs/` | table of layout runs, a record of each run that decided something, and the sign-off records |
