@@ -309,6 +309,19 @@ hold at ff in the fast mode from the A stage into the fences (+0.189 ns), out of
 (+0.134 ns) and into the macros (+0.338 ns), and the spares' count, fixed state, tie fanout and
 reach (190 um).
 
+Release 2.2 is a metal-only revision of release 2.1 (Microarchitecture, Metal revision 2).
+Rows 45 to 50 are faults of release 2.1 found by reading its README, run records, review rows,
+integration notes, spare cells, register file and layout as a chip integrator would. The plan that
+answers them was then reviewed by a reviewer with no part in it, against the requirements, the
+documents, the gate list and release 2.1's routed netlist and DEF, with the first layout built
+from the plan at hand. Rows 51 to 56 come from that review. Cases it worked through and found
+correct: every gate against the RTL over 300,000 biased vectors of the spliced netlist cones
+(clearing read with and without a bad packet, the count at 0, 0x7F, 0x80, 0xFE and 0xFF, the ID
+and every other address), the roles of the named nets (read enable, STATUS and ID decodes, read
+data), the moved pins as exactly the counter's next-state logic, the scan gates and scan mode
+buffers in every mode, the new loads on the scan mode buffer and on the chain-end flops, the spare
+and net counts, and an unchanged set of cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -651,3 +664,82 @@ reach (190 um).
      - low
      - Added to the integration notes.
      -
+   * - 45
+     - signoff/pending held a 'tool:' row for the spares, but the structure check had run on a
+       netlist with all 910 spares and had nothing to report, so no [[allow]] was needed and the
+       command was not at fault.
+     - medium
+     - The row is removed; the integration notes and README say that the structure check ran with
+       the spares present and needed no entry.
+     - run 30 (release 2.1 rebuilt, structure 7 of 7 without the row)
+   * - 46
+     - STATUS bits 15:8 counted up to 255 and only a core reset cleared them, which also stops
+       acquisition, so after 255 bad packets a host could not see another one.
+     - medium
+     - Release 2.2: a read of STATUS returns the count and clears it, as it clears bit 24.
+     - bench cases in +test=packets, +test=config, +test=reset_core and +test=reset_sys; fault
+       status_read_keeps_count; run 31
+   * - 47
+     - On the stitched netlist ``scan_out`` was unknown after a reset outside scan, and toggled in
+       functional use, and the reset check left it out.
+     - medium
+     - Release 2.2: a gate enabled by ``scan_mode`` in front of each output buffer; the reset
+       check on the routed netlist includes ``scan_out`` again.
+     - timed reset check at ss, tt and ff; fault scan_gate_left_out (2,372 unknown samples); run 31
+   * - 48
+     - The spare mix has no buffer and no cell above drive strength 2, so a metal-only fix on a long
+       net has only inverter pairs.
+     - low
+     - Not for this release. The revision rebuffered scan mode with an inverter and a NAND per
+       chain, and split the STATUS read over two NANDs; the run record lists what the mix lacked.
+     - run 31 record
+   * - 49
+     - Setup at 90 MHz fell from +0.914 to +0.785 ns in release 2.1, on a path from the slot
+       mapper into the arbiter; the revision must leave it as it is.
+     - low
+     - The revision's nets lie elsewhere; the worst path of each mode is reported before and after.
+     - run 31 record
+   * - 50
+     - The fence registers are clocked 0.15 to 0.38 ns before their macro's clock pin (row 36).
+     - low
+     - Left for a later base-layer revision.
+     -
+   * - 51
+     - The plan rerouted five nets whose release wiring ran on met4 (the ID decode and four chain
+       ends, 528 um of met4 and 16 via3), so met4 and via3 would change.
+     - high
+     - The ID decode is built again from its two inputs; the four chain ends keep their wiring and
+       get only a branch from the new gate to a cut on met2, two shapes short of met4.
+     - [frozen] layers met4, via3, met5 and via4 unchanged (run 31)
+   * - 52
+     - One ``nand2_2`` drove the STATUS read to eight pins in five clusters, 0.197 pF against its
+       0.184 pF limit at ss, and a 1.59 ns slew; read data bit 1's NAND4 reached 98% of its limit.
+     - medium
+     - Two NANDs share the eight bits; the ID gates are bound first, to the nearest clusters.
+     - electrical check (run 31)
+   * - 53
+     - The patch changed only the RTL; the model, the bench's expected values and the Interface
+       still gave the old ID and count.
+     - medium
+     - The patch now holds the model, the bench cases and the documents.
+     - bench at both grades
+   * - 54
+     - The plan's 0.5 ns for the STATUS read was too low; the NAND alone took about 1.4 ns with its
+       first load.
+     - low
+     - The figure is replaced by the sign-off slack.
+     - run 31
+   * - 55
+     - The plan said the STATUS decode selects bits 0 to 2 and 8 to 15; it has 15 loads (bits 0 to
+       4, 8 to 15 and 24).
+     - low
+     - Text corrected.
+     -
+   * - 56
+     - A bad packet and a clearing read can never fall in one cycle: the packet port raises the
+       two on exclusive branches, so no port-level test reaches the case.
+     - low
+     - The Interface says so; the bench tests the nearest timing the ports allow (the read two
+       cycles after a bad packet, the next bad packet four cycles after it), and the gates give 1
+       in the same-cycle case by construction.
+     - bench, +test=packets

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index bd0886a..09dc7e6 100644
+index bd0886a..7cef863 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -115,7 +115,7 @@ Ports
@@ -75,9 +75,9 @@ index bd0886a..09dc7e6 100644
       - the read response follows that packet
 +   * - a bad packet in the cycle of a STATUS read that clears the count
 +     - the bad packet is counted after the clear, so the read returns the count without it and the
-+       next read shows 1. The packet port takes one word per cycle and parses one packet at a time,
-+       so a bad packet that ends just before or just after the read word is counted before or after
-+       the clear, in that order
++       next read shows 1. At the ports the two never fall in one cycle: the packet port takes one
++       word per cycle and parses one packet at a time, so a bad packet that ends just before or
++       just after the read word is counted before or after the clear, in that order
     * - a record ready while a dump packet is being written into the FIFO
       - the record waits until the dump packet ends; a second record in that time is dropped and
         counted
