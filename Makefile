@@ -13,7 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 
 DESIGN := los_engine
-SDC := constraints/$(DESIGN).sdc
+SDC ?= constraints/$(DESIGN).sdc
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(FLOW_DIR)/lib/$(SRAM).lib
@@ -40,6 +40,7 @@ endef
 .PHONY: check-eco-base
 check-eco-base:
 	$(eco_base_check)
+
 ECO_ROOT := build/$(ECO_NAME)
 ECO_SRC := $(ECO_ROOT)/src
 ECO_PATCH := eco/$(ECO_NAME).patch
@@ -48,9 +49,18 @@ ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
   DESIGN_JSON=$(ECO_SRC)/design.json DESIGN_75MHZ=$(ECO_ROOT)/design/$(DESIGN)_75mhz.json \
+  $(if $(wildcard eco/$(ECO_NAME).edits),SDC=$(ECO_SDC)) \
   SIGNOFF_CONFIGS="$(DESIGN)_$(ECO_NAME)_90mhz $(DESIGN)_$(ECO_NAME)" SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
   SCAN_OUT_GATED=$(if $(wildcard eco/$(ECO_NAME).edits),1) TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
+
+# With scan_out held low outside scan mode, the functional modes have no path to scan_out, so the
+# metal-only ECO's constraints are the release's without the two exceptions on it there.
+ECO_SDC := $(ECO_ROOT)/constraints/$(DESIGN).sdc
+$(ECO_SDC): constraints/$(DESIGN).sdc
+	@mkdir -p $(@D)
+	sed -e '/# chain outputs in the functional modes/d' -e '/-to \$$sdc_scan_out$$/d' $< > $@
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 4 || { rm -f $@; echo "eco: the scan_out exceptions were not found in $<"; exit 1; }
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
 # of its inputs, and the file is rewritten only when they differ.
@@ -516,7 +526,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
 	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
 	  d["model"] = root + d["model"]; d["spec"] = root + d["spec"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
 eco-sources: eco-named
-	$(MAKE) --no-print-directory $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(if $(wildcard eco/$(ECO_NAME).edits),$(ECO_SDC))
 
 eco-layout: final eco-sources
 	$(ECO_MAKE) synth final
@@ -530,6 +540,13 @@ eco-signoff: final eco-sources
 
 eco-equivalence-routed: eco-layout
 	$(ECO_MAKE) equivalence-routed
+
+# the layout picture of the ECO's final DEF, and a picture of the nets that it routed again
+.PHONY: eco-picture
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO_ROOT)/flow openroad -no_splash -exit -threads 2 flow/picture.tcl
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_ROOT)/flow/final/$(DESIGN).def $(ECO_ROOT)/flow/eco_spares/changed_nets.txt \
+	  $(ECO_ROOT)/flow/eco_spares/spares_used.txt $(ECO_ROOT)/flow/lib/$(SRAM).lef doc/images/$(ECO_NAME)_nets.png
 
 # Released layouts. Each release is checked out into a worktree under build/ and rebuilt and
 # signed off there by its own make signoff, under the release bars. Release 1.1's run builds

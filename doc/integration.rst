@@ -319,8 +319,12 @@ each on the release 2.1 layout. They shift on ``scan_clk`` at 25 MHz with ``scan
 chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
 mux are not scanned. The release run's scan-shift simulation passed every chain on the routed
 netlist, with zero delays and, from release 2.1, with the routed delays at ss, tt and ff.
-Each ``scan_out`` bit is the last flop of its chain in every mode. Some chains end on flops
-without a reset, so outside scan ``scan_out`` is not defined after a reset and must not be read.
+From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
+``scan_mode``, so ``scan_out`` is low whenever ``scan_mode`` is low, and the reset check on the
+routed netlist includes it. In shift mode the gate adds one cell delay to the way out. In releases
+1.0 to 2.1 each ``scan_out`` bit is the last flop of its chain in every mode; some chains end on
+flops without a reset, so there ``scan_out`` is not defined outside scan after a reset and must not
+be read.
 
 Spare cells
 -----------
@@ -344,9 +348,13 @@ register with reset. The change disconnects the chosen cells' inputs from the ti
 (``spare_NNN_hi``, ``spare_NNN_lo``), clears their dont_touch mark, connects their inputs and
 output to the function's nets and routes only those nets, so that no cell moves and the base
 layers stay as they are. A flop that is used takes its clock and reset from the nearest nets of
-its domain and stays outside the scan chains. Such a change's [frozen] table names each spare it
-uses under ``except`` by its own name, and its build runs the spare check with ``SPARE_USED`` set
-to them, so that every other spare is still held to the floorplan.
+its domain and stays outside the scan chains. Its build runs the spare check with ``SPARE_USED``
+set to the spares it uses, so that every other spare is still held to the floorplan. Release 2.2
+is such a change: it uses 42 spares (14 ``mux2_2``, 14 ``nand2_2``, 13 ``inv_2`` and one
+``nor2_2``) from 15 clusters, and the spare list beside its views marks them ``used``; 738 of the
+780 spare gates are left, with all the flops and XNORs. Its [frozen] table keeps the base layers,
+the placement and the clock tree, none of which a used spare changes, so it names no spare under
+``except``.
 
 Three points to expect. Flat timing at the top lists the 130 spare flops' clock pins as
 unclocked, since their clocks are tied low. A counter bit with its own hold and clear, such as

@@ -5,17 +5,17 @@ design = "build/rev2/design/los_engine_75mhz.json"
 
 [[mode]]
 name = "fast"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "fast", GRADE = "75" }
 
 [[mode]]
 name = "slow"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "slow", GRADE = "75" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "shift", GRADE = "75" }
 
 # The faults for the own checks and tests are planted by the 90 MHz configuration's run, on the

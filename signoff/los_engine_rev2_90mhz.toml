@@ -5,17 +5,17 @@ design = "build/rev2/src/design.json"
 
 [[mode]]
 name = "fast"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "fast", GRADE = "90" }
 
 [[mode]]
 name = "slow"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "slow", GRADE = "90" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/los_engine.sdc"]
+sdc = ["build/rev2/constraints/los_engine.sdc"]
 vars = { MODE = "shift", GRADE = "90" }
 
 # faults for the bench and the own checks on the revision
@@ -35,7 +35,7 @@ needs = ["build/rev2/flow/views/los_engine_ss_100C_1v60.sdf", "build/rev2/flow/f
 name = "used_spare_unlisted"
 build = "sed -i -e 's/spare_016_nand,//' build/rev2/flow/eco_spares/spares_used.txt"
 command = "make check-spares ECO=1 FLOW_DIR=build/rev2/flow ECO_BASE=build/flow SCAN_CHAIN_FILE=build/rev2/flow/final/scan_chains.txt"
-says = "spare_016_nand"
+says = "FAIL spare_connections"
 needs = ["build/rev2/flow/final/los_engine.def", "build/rev2/flow/eco_spares/spares_used.txt", "build/flow/floorplan/los_engine.def"]
 
 [[fault]]

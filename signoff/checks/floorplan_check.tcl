@@ -574,7 +574,52 @@ proc output_net {inst} {
   return NULL
 }
 
-# successors of a net: scan data pins and scan_out ports, through buffers and lockup latches
+# A net held by scan_mode: the scan_mode port, through buffers, inverters and spare gates whose
+# other inputs are their cluster's ties.
+proc from_scan_mode {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_mode"} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![pass_through [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
+      return 0
+    }
+    set inputs [lmap input [$inst getITerms] {
+      expr {[$input isInputSignal] && [$input getNet] ne "NULL" && ![regexp {^spare_\d+_(hi|lo)$} [[$input getNet] getName]] ? [$input getNet] : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    return [from_scan_mode [lindex $inputs 0] [expr {$depth - 1}]]
+  }
+  return 0
+}
+
+# A spare gate on the way to scan_out passes the chain on when every other input comes from
+# scan_mode or a tie (the gate that holds scan_out low outside scan mode).
+proc scan_gate {inst iterm} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || $input eq $iterm || [$input getNet] eq "NULL"} continue
+    set net [$input getNet]
+    if {![regexp {^spare_\d+_(hi|lo)$} [$net getName]] && ![from_scan_mode $net 40]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# successors of a net: scan data pins and scan_out ports, through buffers, lockup latches and
+# scan_out gates
 proc scan_successors {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -587,6 +632,11 @@ proc scan_successors {net depth} {
     if {$pin eq "SCD" && [is_flop $master]} {
       lappend found [list flop $inst]
     } elseif {$depth > 0 && [pass_through $master] && $pin in {A D}} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_successors $next [expr {$depth - 1}]]
+      }
+    } elseif {$depth > 0 && [scan_gate $inst $iterm]} {
       set next [output_net $inst]
       if {$next ne "NULL"} {
         lappend found {*}[scan_successors $next [expr {$depth - 1}]]
