@@ -7,9 +7,10 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of release 2.1, one set of rows for each grade's
-configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 28 with
-``--record``; release 2.0's stands at be37078. From run 28 cells are the function's cells, and
+``signoff.csv`` is the sign-off record of releases 2.1 and 2.2, one set of rows for each grade's
+configuration: release 2.1's (``los_engine`` at 75 MHz, ``los_engine_90mhz``) written by run 28
+with ``--record``, and metal revision 2's (``los_engine_rev2``, ``los_engine_rev2_90mhz``) by run
+32; release 2.0's stands at be37078. From run 28 cells are the function's cells, and
 the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
 holds the same rows.
@@ -329,3 +330,38 @@ holds the same rows.
      - 41,303 / 43,071 function cells, and 910 spares
      - 518,500 with the spares
      - ``run29_release21.rst``
+   * - 30
+     - 37bcc12, release 2.1, in a worktree
+     - ``make release-signoff RELEASE=2.1``: both grades SIGNOFF PASS (lock N/A in the worktree),
+       15 of 15 steps, final DEF repeats release 2.1's
+     - +0.785 / 0 sign-off at 90 MHz, +2.940 at 75 MHz
+     - +0.116 sign-off
+     - as run 28
+     - 0
+     - as run 28
+     - as run 28
+     - ``run30_release21_worktree.rst``
+   * - 31
+     - d69168d and before, metal revision 2 on release 2.1
+     - three development layouts of the revision: every changed net routed anew (met4 and via3
+       changed, frozen 9 of 11), kept wiring as one pin (antennas failed on two nets), and a branch
+       to a cut on met2 (frozen, antennas, routing passed)
+     - not timed
+     - not timed
+     - none (the changed nets alone, on met1 to met3)
+     - 0
+     - 41,303 / 43,071 as release 2.1, 40 to 42 spares used
+     - 518,500 with the spares
+     - ``run31_rev2_layouts.rst``
+   * - 32
+     - d69168d, metal revision 2
+     - ``make eco-signoff ECO_SIGNOFF_FLAGS=--record``: both revision configurations SIGNOFF PASS,
+       every own check passing; a first run (32a) failed the exceptions check on scan_out and two
+       faults' clean runs
+     - +0.785 / 0 sign-off at 90 MHz, +2.021 at 75 MHz
+     - +0.116 sign-off
+     - none
+     - 0 (KLayout, density rules included)
+     - 41,303 / 43,071, 42 spares used
+     - 518,500 with the spares
+     - ``run32_rev2_record.rst``

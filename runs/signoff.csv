@@ -27,3 +27,31 @@ los_engine_90mhz,setup_slack_ns,0.78488
 los_engine_90mhz,synth_cells,36807
 los_engine_90mhz,timed_endpoints,70239
 los_engine_90mhz,wire_length_um,3.71164e+06
+los_engine_rev2,bench_points_per_cycle,2
+los_engine_rev2,cell_area_um2,518500
+los_engine_rev2,core_area_um2,6.29284e+06
+los_engine_rev2,die_area_um2,6.49247e+06
+los_engine_rev2,excepted_endpoints,10284
+los_engine_rev2,exceptions,20
+los_engine_rev2,hold_slack_ns,0.115931
+los_engine_rev2,max_delays_ns,13.333
+los_engine_rev2,period_ns,13.333
+los_engine_rev2,power_mw,134.851
+los_engine_rev2,setup_slack_ns,2.02126
+los_engine_rev2,synth_cells,37171
+los_engine_rev2,timed_endpoints,70223
+los_engine_rev2,wire_length_um,3.72372e+06
+los_engine_rev2_90mhz,bench_points_per_cycle,2
+los_engine_rev2_90mhz,cell_area_um2,518500
+los_engine_rev2_90mhz,core_area_um2,6.29284e+06
+los_engine_rev2_90mhz,die_area_um2,6.49247e+06
+los_engine_rev2_90mhz,excepted_endpoints,10284
+los_engine_rev2_90mhz,exceptions,20
+los_engine_rev2_90mhz,hold_slack_ns,0.115931
+los_engine_rev2_90mhz,max_delays_ns,11.111
+los_engine_rev2_90mhz,period_ns,11.111
+los_engine_rev2_90mhz,power_mw,161.432
+los_engine_rev2_90mhz,setup_slack_ns,0.784849
+los_engine_rev2_90mhz,synth_cells,37171
+los_engine_rev2_90mhz,timed_endpoints,70223
+los_engine_rev2_90mhz,wire_length_um,3.72372e+06
