@@ -11,8 +11,8 @@ signed off by the release run named in the README, unless a figure names another
 Comb pairs and grades
 ---------------------
 
-One layout serves both fast comb pairs. Release 2.1 is signed off at both grades, each with its
-own constraints, on the same database, abstract and GDS.
+One layout serves both fast comb pairs. Releases 2.1 and 2.2 are signed off at both grades, each
+with its own constraints, on the same database, abstract and GDS. The table gives release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ own constraints, on the same database, abstract and GDS.
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +2.940 ns
+     - +2.021 ns (release 2.1: +2.940 ns)
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -36,6 +36,23 @@ fast period on every crossing and asynchronous input (11.111 or 13.333 ns). The 
 written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs and checks do not
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
+
+What changes for the chip top from release 2.1 to 2.2, a metal-only revision of 2.1's layout:
+
+- Nothing at the pins: the 2.2 abstract holds the same pin blocks as 2.1's, antenna figures
+  included, two of them in another order, and the outline and pins equal release 1.x's. The base
+  layers are 2.1's, so a 2.1 wafer can be finished as 2.2 with new masks from mcon to met3 and
+  their vias; met4, via3, met5 and via4 are unchanged.
+- ID reads 0x4C4F5302 (releases 1.0 to 2.1: 0x4C4F5301). A read of STATUS now clears the bad
+  packet count as it clears the refused flag, so software that polled the count for a running
+  total must add up the reads.
+- ``scan_out`` is low whenever ``scan_mode`` is low (Scan below); in shift mode the way out has one
+  more gate.
+- The netlist uses 42 spare cells (Spare cells below). The timing models, parasitics and delays
+  are rebuilt; the worst fast-mode setup at 90 MHz is unchanged (+0.785 ns), and at 75 MHz the
+  worst path is now the STATUS read on sys_clk (+2.021 ns). The power is unchanged within 0.01 mW.
+- The revision's constraints for the top drop the two functional-mode exceptions on ``scan_out``,
+  which no longer has a path there.
 
 What changes for the chip top from release 2.0 to 2.1:
 

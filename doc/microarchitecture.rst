@@ -781,11 +781,17 @@ Each grade has an ECO configuration (``signoff/los_engine_rev2_90mhz.toml`` and
 at release 2.1's final DEF and keeps base_layers, placement, clock_tree, ports, pins, pin_order
 and outline, with met4, via3, met5 and via4 under ``layers``. Its goals follow from the binding
 above: no cell added, removed, moved or resized, and at most 95 nets rerouted. The scan outputs
-stay under [[inserted]], since they are added in the layout and the RTL ties them low. Beyond the
-command, the revision runs the same own checks as release 2.1, with the reset check on the routed
-netlist now including ``scan_out``.
+stay under [[inserted]], since they are added in the layout and the RTL ties them low. With
+``scan_out`` constant in the functional modes, the release's two functional-mode exceptions on it
+match no path, so the revision's constraints are the release's without them, written by make
+(``build/rev2/constraints/los_engine.sdc``). Beyond the command, the revision runs the same own
+checks as release 2.1, with the reset check on the routed netlist now including ``scan_out``, and
+the floorplan check traces each chain through its scan output gate.
 
-The read of STATUS adds a NAND and an and gate between the read enable and the counter, and up to
-0.7 mm of wire, on sys_clk paths with a 16 ns period. The ID gates add one gate to read data bits 0
-and 1. The sign-off timing of both grades gives the slack that is left (runs/). The release 2.1
-worst paths, in the slot mapper and the arbiter, share no net with the change.
+The read of STATUS adds a NAND and an and gate between the read enable and the counter, with up
+to 0.6 mm of wire, on sys_clk paths with a 16 ns period. It is now the worst setup path at ss in
+the slow mode and, at 75 MHz, in the fast mode: +2.021 ns from the parser's state to
+``bad_count_q[7]``, where release 2.1 had +3.950 and +2.940 ns. The far NAND's net has the
+revision's worst slew, 1.449 ns at ``spare_009_nand/B`` against the 1.5 ns limit. The ID gates add
+one gate to read data bits 0 and 1. The release 2.1 worst path at 90 MHz, from the slot mapper
+into the arbiter, shares no net with the change and stays at +0.785 ns.

@@ -9,30 +9,66 @@ share one 32-bit valid/ready packet port. The block is one flat sky130hd layout 
 (fast, slow, scan shift) on one layout and one clock tree. It runs the core at 90 MHz in the fast
 mode for the 180 MHz comb pair and is signed off at 75 MHz for the 150 MHz pair as well, on
 release 1.x's outline and pins. Release 2.1 lays out release 2.0's RTL again with each bank's
-read side beside its macro and with spare cells for metal-only changes.
+read side beside its macro and with spare cells for metal-only changes. Release 2.2 is a
+metal-only revision of 2.1 built from those spares: a read of STATUS clears the bad packet count,
+the ID carries a revision byte (0x4C4F5302), and the scan outputs stay low outside scan mode.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from release 2.1's final DEF (run 28) by `flow/picture.tcl` (`make picture`).
-The grey bars under the macros are the read-side fences.
+The picture is drawn from release 2.2's final DEF (run 32) by `flow/picture.tcl`; it looks as
+release 2.1's, since only wires below met4 changed. The grey bars under the macros are the
+read-side fences. The second picture (`flow/eco_picture.py`, `make eco-picture`) shows what
+revision 2 routed again, wires drawn 8 um wide: met1 blue, met2 red, met3 green, the met4 that
+four kept nets carry from release 2.1 purple, used spares orange, macros grey. The register
+changes lie in the north-west beside the register file, and the scan output gates along the
+south edge.
+
+![revision 2 nets](doc/images/rev2_nets.png)
 
 ## Releases
 
 | release | commit | what | signed off by |
 |---|---|---|---|
+| 2.2 | see Status | metal-only revision of 2.1: STATUS read clears the bad packet count, ID 0x4C4F5302, scan outputs low outside scan mode, on 42 spare cells | clean-checkout `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`: release 2.1 rebuilt and both its configurations and both revision configurations SIGNOFF PASS, every own check passing (see Status) |
 | 2.1 | 37bcc12 | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing (run 29) |
 | 2.0 | be37078 | release 1.1's function laid out again at 90 MHz, same outline and pins | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS with nothing open (run 25), rebuilt in a worktree by run 27 |
 | 1.1 | c28c077 | the clipped flags of result word 5 as a functional ECO on the 1.0 layout | clean-checkout `make signoff ECO_SIGNOFF_FLAGS=--release` (run 21) |
 | 1.0 | 257ea13 | first release, 75 MHz | clean-checkout `make signoff SIGNOFF_FLAGS=--release` (run 19) |
 
-`make release-signoff RELEASE=1.0`, `1.1` or `2.0` checks the release's commit out into a
+`make release-signoff RELEASE=1.0`, `1.1`, `2.0` or `2.1` checks the release's commit out into a
 worktree under `build/release/` and runs that commit's own `make signoff` there under the release
-bars; release 1.1's run builds release 1.0 and its ECO. The worktree has no locked limits beside
+bars; release 1.1's run builds release 1.0 and its ECO. Run 30 (`RELEASE=2.1`) passed all 15
+steps in 53 min with SIGNOFF PASS at both grades and repeated release 2.1's final DEF (MD5
+62cbbd3f...), which the revision's stage requires of the database it starts from. The worktree has no locked limits beside
 it, so its lock check reads N/A; each release was signed off against its own lock at its commit.
 Run 27 (`RELEASE=2.0`, at 65bbda2) passed all 11 steps in 54 min with SIGNOFF PASS at both grades
 and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for releases 1.0 and
 1.1. The records of releases 1.0 and 1.1 are kept in `runs/signoff_release1.csv`, and release
 2.0's stands at be37078.
+
+Release 2.2 beside release 2.1, both grades on one layout. Release 2.2's figures come from run 32
+(`make eco-signoff ECO_SIGNOFF_FLAGS=--record` at d69168d, on release 2.1 rebuilt from the
+sources), release 2.1's from run 30 (release 2.1 rebuilt in a worktree), which repeats run 28.
+Figures that include an SRAM pin rest on the macro's typical-only model and are estimates.
+
+| target (the specification's) | limit | 2.1 at 90 MHz | 2.1 at 75 MHz | 2.2 at 90 MHz | 2.2 at 75 MHz | from |
+|---|---|---|---|---|---|---|
+| setup at ss, fast / slow / shift | slack >= 0 | +0.785 / +3.950 / +1.947 | +2.940 / +4.203 / +4.169 | +0.785 / +2.021 / +1.941 | +2.021 / +2.021 / +4.163 | sign-off slack |
+| worst setup path, fast mode | - | slot mapper `delay_slot1` to arbiter `access_tag` | the same | the same | parser state to `bad_count_q[7]` (the STATUS read) | sign-off slack |
+| hold, worst corner | slack >= 0 | +0.116 | +0.116 | +0.116 | +0.116 | sign-off slack |
+| power on the workload | - | 161.4 mW | 134.8 mW | 161.4 mW | 134.9 mW | sign-off power |
+| static IR drop per rail | at most 3% | 0.05% | 0.04% | 0.05% | 0.04% | sign-off ir |
+| worst slew against its limit | 1.5 ns, 0.5 ns at SRAM inputs | 0.347 of 0.5 ns at an SRAM address pin | the same | 1.449 of 1.5 ns at `spare_009_nand/B` (the STATUS read) | the same | sign-off electrical |
+| DRC, LVS, antennas, router checks | none | none, density rules included | none | none, density rules included | none | sign-off drc, lvs, antenna, routing |
+| cells added, removed, moved, resized | 0 (the revision's goals) | - | | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| nets routed again | at most 95 (the plan's count) | - | | 95 | 95 | sign-off goals |
+| masks of met4, via3, met5, via4; base layers, placement, clock tree, ports, pins, pin order, outline | unchanged from 2.1 | - | | unchanged (frozen 11 of 11) | unchanged | sign-off frozen |
+| spare cells used / left | - | 0 / 910 | | 42 (14 mux2, 14 nand2, 13 inv, 1 nor2, from 15 clusters) / 738 gates and 130 ties | | own spare check with `SPARE_USED` |
+| equivalence of the routed netlist, scan held off | proved | 507 of 507 | | proved with the patched RTL (sign-off equiv and rtl, own proof) | | sign-off equiv, rtl; equivalence checker |
+| coverage, lines / branches | 90% | 98.57% / 96.95% | 98.57% / 96.95% | 98.57% / 96.95% | 98.57% / 96.95% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| `scan_out` after a reset outside scan mode | known | not checked (unknown on chains 0, 5, 7) | | low, checked with routed delays at ss, tt, ff | | own timed reset check |
+| outline and pins | release 1.x's | equal | | equal (abstract equal to 2.1's but for the order of two pin blocks) | | own abstract check |
 
 Release 2.1 against the specification's limits, beside release 2.0, both grades on one layout.
 Release 2.1's figures come from run 28 (`make signoff SIGNOFF_FLAGS=--record` at acab430), whose
@@ -70,6 +106,35 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 
 ## Status
 
+Release 2.2 (metal revision 2) is signed off by the record run 32 at d69168d: both revision
+configurations SIGNOFF PASS and every own check passing. The clean-checkout release run that
+rebuilds release 2.1 and the revision is recorded below once it has run.
+
+Closed in release 2.2:
+
+- A read of STATUS returns the bad packet count (bits 15:8) and clears it, as it clears the refused
+  flag; ID reads 0x4C4F5302, whose low byte is the revision; `scan_out` is low whenever
+  `scan_mode` is low (Interface and Specification of the patched copy, `eco/rev2.patch`). The
+  testbench cases: the count saturated and read twice (255, then 0), a bad packet just before and
+  just after a clearing read (the ports never let the two meet in one cycle), the refused flag and
+  the count in one read, each reset alone with a count and a read in the first cycle allowed after
+  it, and the ID in every run. Each fails on release 2.1's RTL; the fault `status_read_keeps_count`
+  fails the bench.
+- Metal only: 42 spare cells from 15 clusters, bound by query to the gates of `eco/rev2.edits` and
+  to one scan mode buffer and one gate per chain; 95 nets routed again on met1 to met3 with every
+  other net held; four chain ends keep release 2.1's met4 bridges and get a branch. The frozen
+  check finds no change of cell, place, clock tree, pin, outline or of met4, via3, met5 and via4
+  (Microarchitecture, Metal revision 2; runs 31 and 32). `make check-spares` runs with the used
+  spares, and the spare list beside the views marks them.
+- The stage starts only from a database whose DEF repeats release 2.1's (`make check-eco-base`,
+  fault `release_database_changed`); run 30 rebuilt release 2.1 in a worktree and repeated it.
+- The reset check on the routed netlist with the SDF of ss, tt and ff includes `scan_out` again
+  and fails with chain 0's gate left out (fault `scan_gate_left_out`, 2,372 unknown samples).
+- The spares need no sign-off entry: the structure check ran on the netlist with all 910 spares and
+  found nothing about them, so the 'tool:' row went from the pending list (review row 45).
+- Review rows 45 to 56: the faults of release 2.1 and the review of the revision's plan by a
+  reviewer with no part in it.
+
 Closed in release 2.1 (37bcc12): a clean-checkout `make signoff SIGNOFF_FLAGS=--release` passed
 all 15 steps in 47 min, SIGNOFF PASS at 90 MHz (31 checks) and at 75 MHz (30 checks), the final DEF
 equal to run 28's (run 29).
@@ -98,7 +163,27 @@ equal to run 28's (run 29).
 - A review of the plan by a reviewer with no part in it gave rows 34 to 44 of the review table,
   rows 28 to 33 are the faults of release 2.0 that this release answers.
 
-Open points and weaknesses:
+Open points and weaknesses (release 2.2 first):
+
+- The STATUS read is now the worst setup path at ss in the slow mode and at 75 MHz in the fast mode
+  (+2.021 ns on sys_clk, from 3.950 and 2.940 ns), and the farther STATUS NAND's net has the
+  worst slew of the layout, 1.449 ns at `spare_009_nand/B` against 1.5 ns. Both pass; nearer
+  clusters were taken by the ID and the nearer count bits, and the spare mix has no buffer and no
+  drive above 2 (review row 48).
+- `sys_rst_n` alone leaves the bad packet count and the refused flag as they are, as in every
+  release, since the register file is reset by the core reset alone; the first read after it
+  returns what was counted before it. The Interface does not say whether a packet whose last word
+  is taken on the edge where `sys_rst_n` falls takes effect (a write sent so was lost in the bench,
+  which now waits four cycles).
+- A bad packet and a clearing read never meet in one cycle at the ports, so that case rests on the
+  gate logic (checked over 300,000 vectors in the review) and the equivalence with the RTL.
+- The routing session's own report lists 16 violations between each kept net and the stand-in that
+  holds its old wiring (the same net in the layout); the sign-off routing, DRC and LVS checks of the
+  spliced layout found nothing.
+- Review row 36 (fence registers clocked 0.15 to 0.38 ns before their macro's read clock) stays for
+  a later base-layer revision, and so does a spare mix with buffers and stronger cells.
+- The functional-mode exceptions on `scan_out` are dropped from the revision's constraints, which
+  make writes from the release's; release 2.1's hand-off constraints keep them.
 
 - Run 28's whole run of the 90 MHz configuration failed its faults check: the timed scan shift
   failed on the clean copy, since the bench released both resets at time zero and the clock
@@ -122,8 +207,8 @@ Open points and weaknesses:
 - SRAM figures are estimates (typical-only model); six mutant survivors at each grade (three of
   them control mutants); routed proofs with registers free; the Interface's open case of a result
   fewer than five cycles before a run start; the clipping bench parts' assumptions.
-- On a stitched netlist `scan_out` is not defined outside scan after a reset (some chains end on
-  flops without reset), so the reset check leaves it to the shift test.
+- In release 2.1 `scan_out` is not defined outside scan after a reset (some chains end on flops
+  without reset), which release 2.2 mends.
 
 ## Building and testing
 
@@ -147,13 +232,14 @@ CI).
 |---|---|
 | `make synth floorplan pdn place cts route eco eco_shift final` | the flow stages at 90 MHz, each from the one before, under `build/flow/`; `final` stops above 3.70 ns of core_clk insertion at ss |
 | `make views` | GDS with pins on both datatypes, abstract LEF, netlist with and without supplies, SPEF and SDF per corner, Liberty per mode and corner, SDC per mode at 90 MHz and the fast mode's at 75 MHz, in `build/flow/views/` (listed in `doc/integration.rst`) |
-| `make signoff` | everything above, then both configurations' whole sign-off and the own checks |
+| `make signoff` | everything above, then both configurations' whole sign-off and the own checks, for release 2.1 and then for metal revision 2 (`ECO_SIGNOFF_FLAGS` passes `--record` or `--release` to the revision's runs) |
 | `make check-abstract` | the final abstract against release 1.x's (`floorplan/release1_abstract.lef`) |
 | `make equivalence-routed`, `make test-clock-switch-sdf` | the routed netlist's proof, and the timed clock switch check at ss, tt and ff at both fast periods |
-| `make release-signoff RELEASE=1.0`, `1.1` or `2.0` | a released commit rebuilt and signed off in a worktree under `build/release/` |
+| `make release-signoff RELEASE=1.0`, `1.1`, `2.0` or `2.1` | a released commit rebuilt and signed off in a worktree under `build/release/` |
 | `make check-spares`, `make check-read-margin` | the spare cells against the floorplan that placed them, and the half-cycle read estimate of every macro |
 | `make test-scan-shift-sdf`, `make test-x-after-reset-sdf` | the scan shift and the reset check on the routed netlist with the SDF of ss, tt and ff |
-| `make eco-layout ECO_NAME=...` | a functional ECO: `eco/NAME.patch` on a copy of the sources and the ECO stage on the final database (release 1.1 was built so) |
+| `make eco-layout`, `make eco-signoff`, `make eco-picture` | metal revision 2 (`ECO_NAME=rev2`, the default): `eco/rev2.patch` on a copy of the sources, the spare binding and routing of `eco/rev2.edits` on release 2.1's final database in `build/rev2/`, its views, both revision configurations' sign-off and the own checks, and its pictures; `make signoff` runs `eco-signoff` after release 2.1's steps. A functional ECO (release 1.1 was one) lists `eco/NAME.registers` instead |
+| `make check-eco-base` | the release database's final DEF against release 2.1's MD5 |
 | `make model` | the Murphi models of the slot pipeline and of the mode switch |
 
 The 75 MHz configuration reads a design description that make writes from `design.json` with the
@@ -178,9 +264,10 @@ in `tools/README.rst`, which also says which one runs each step.
 | `tests/` | own checks: clock switching, scan shift and the four-state reset check, each also with routed delays, and the damage scripts of the faults |
 | `model/` | Murphi models |
 | `constraints/` | one SDC for the three modes and both grades, and the script that counts the endpoints of each exception |
-| `flow/` | the layout scripts, one per stage, the ECO and hand-off view scripts, and their settings; an ECO's patch goes in `eco/` (release 1.1's stands at c28c077) |
+| `flow/` | the layout scripts, one per stage, the ECO and hand-off view scripts, and their settings |
+| `eco/` | metal revision 2's patch of the sources and its list of spare gates (release 1.1's patch stands at c28c077) |
 | `floorplan/` | release 1.x's abstract, whose outline and pins every later release keeps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | both grades' sign-off configurations, the specification's locked limits, own check scripts |
+| `signoff/` | both grades' sign-off configurations of release 2.1 and of metal revision 2, the specification's locked limits, own check scripts |
 | `doc/` | specification, interface, microarchitecture, models, integration notes, review table |
 | `runs/` | table of layout runs, a record of each run that decided something, and the sign-off records |
