@@ -8,9 +8,9 @@ under the release bars, from an empty build folder. All 15 steps passed in 53 mi
 The final DEF repeats release 2.1's (MD5 62cbbd3fc2d0b8a28dcb40ae6d267aa6), so the revision 2 ECO
 can start from a database that make rebuilds from the sources.
 
-The worktree has no locked limits beside it, so the lock check reads N/A, as in run 27::
+The worktree has no locked limits beside it, so the lock check reads N/A (nothing to compare), as
+in run 27::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS los_engine_90mhz: 30 passed; not applicable: lock, frozen, rebuilt, levels
     SIGNOFF PASS los_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
