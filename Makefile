@@ -452,8 +452,8 @@ endef
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
-.PHONY: ci ci-signoff ci-flow ci-floorplan
+CI_STEPS := ci-signoff ci-eco ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+.PHONY: ci ci-signoff ci-eco ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
 
@@ -461,6 +461,11 @@ ci-signoff: $(DESIGN_75MHZ)
 	signoff run signoff/$(DESIGN)_90mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_75mhz
+
+# the revision's lock, design and bench checks on the patched copy of the sources
+ci-eco: eco-sources
+	signoff run signoff/$(DESIGN)_$(ECO_NAME)_90mhz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/ci_$(ECO_NAME)
 
 ci-flow: place
 
