@@ -122,7 +122,7 @@ else ifneq ($(wildcard eco/$(ECO_NAME).edits),)
 ECO_BASE ?= build/flow
 ECO_STAGE := $(FLOW_DIR)/eco_spares
 $(eval $(call inputs_stamp,final,$(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).def \
-  $(ECO_BASE)/place/scan_chains.txt eco/$(ECO_NAME).edits flow/eco_spares.tcl flow/eco_trim.py flow/eco_spares_route.tcl \
+  $(ECO_BASE)/place/scan_chains.txt eco/$(ECO_NAME).edits flow/eco_wires.tcl flow/eco_spares.tcl flow/eco_trim.py flow/eco_spares_route.tcl \
   flow/eco_splice.py flow/eco_spares_final.tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(SRAM_LEF)))
 $(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS) $(ECO_STAGE)

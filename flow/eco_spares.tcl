@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/eco_wires.tcl
 
 set base_dir $::env(ECO_BASE)
 set stage_dir $flow_dir/eco_spares
@@ -106,20 +107,8 @@ proc wired_above {net} {
   if {$wire eq "NULL"} {
     return 0
   }
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getTopLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getRoutingLevel] > $top_level} {
+  foreach shape [wire_shapes $wire] {
+    if {[[lindex $shape 0] getRoutingLevel] > $top_level} {
       return 1
     }
   }

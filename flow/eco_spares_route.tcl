@@ -5,6 +5,7 @@
 # bridges only, since no cell may be added.
 
 source flow/settings.tcl
+source flow/eco_wires.tcl
 
 set eco_signal_layers met1-met3
 set stage_dir $flow_dir/eco_spares
@@ -37,31 +38,6 @@ foreach line [split [string trim [read $listing]] \n] {
   dict lappend cuts $name [list $layer $x $y]
 }
 close $listing
-
-# shapes of a wire: layer and box of each rectangle and of each box of its vias
-proc wire_shapes {wire} {
-  set shapes {}
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-      set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-      foreach box [$via getBoxes] {
-        lappend shapes [list [$box getTechLayer] [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
-          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
-      }
-    } else {
-      lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
-}
 
 # A net that keeps its wiring is routed only from its new pins to where its wiring was cut. For
 # that, the shapes at the cut become a temporary pin of the net, the rest of its wiring is held
@@ -111,8 +87,6 @@ proc keep_as_branch {net pins points} {
 }
 
 # held nets: each wire's rectangles and via shapes become special boxes on their layers
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 set held 0
 set boxes 0
 set unrouted 0
@@ -138,24 +112,9 @@ foreach net [$block getNets] {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-      set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-      foreach box [$via getBoxes] {
-        odb::dbSBox_create $special [$box getTechLayer] [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
-          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}] NONE
-        incr boxes
-      }
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      incr boxes
-    }
+  foreach shape [wire_shapes $wire] {
+    odb::dbSBox_create $special {*}$shape NONE
+    incr boxes
   }
   odb::dbWire_destroy $wire
   $net setSpecial
