@@ -1,6 +1,7 @@
 # Metal-only ECO, first part: the patch's gates are bound to free spare cells of the routed
 # release database and wired up. No cell is added, moved or resized. Every net that gains or loses
-# a pin loses its wires, and the edited database is written as DEF for the routing session.
+# a pin is listed for the routing session, and loses its wires unless they reach above met3. The
+# edited database is written as DEF for that session.
 
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -93,6 +94,7 @@ set ways [dict create \
 ]
 
 set used_spares {}
+set bound_lines {}
 set changed_nets [dict create]
 set lost_pins [dict create]
 set gained_pins [dict create]
@@ -114,7 +116,6 @@ proc wired_above {net} {
   }
   return 0
 }
-set bound_lines {}
 
 proc mark_changed {net} {
   global changed_nets
