@@ -365,3 +365,14 @@ holds the same rows.
      - 41,303 / 43,071, 42 spares used
      - 518,500 with the spares
      - ``run32_rev2_record.rst``
+   * - 33
+     - e078f76, release 2.2
+     - clean-checkout ``make signoff`` with --release for release 2.1 and the revision: all four
+       configurations SIGNOFF PASS, nothing failing; every own check of both passed
+     - +0.785 / 0 sign-off at 90 MHz, +2.021 at 75 MHz
+     - +0.116 sign-off
+     - as run 32
+     - 0 (KLayout, density rules included)
+     - 41,303 / 43,071, 42 spares used
+     - 518,500 with the spares
+     - ``run33_release22.rst``

@@ -29,17 +29,18 @@ south edge.
 
 | release | commit | what | signed off by |
 |---|---|---|---|
-| 2.2 | see Status | metal-only revision of 2.1: STATUS read clears the bad packet count, ID 0x4C4F5302, scan outputs low outside scan mode, on 42 spare cells | clean-checkout `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`: release 2.1 rebuilt and both its configurations and both revision configurations SIGNOFF PASS, every own check passing (see Status) |
+| 2.2 | e078f76 | metal-only revision of 2.1: STATUS read clears the bad packet count, ID 0x4C4F5302, scan outputs low outside scan mode, on 42 spare cells | clean-checkout `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`: release 2.1 rebuilt and both its configurations and both revision configurations SIGNOFF PASS, every own check passing (run 33) |
 | 2.1 | 37bcc12 | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing (run 29) |
 | 2.0 | be37078 | release 1.1's function laid out again at 90 MHz, same outline and pins | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS with nothing open (run 25), rebuilt in a worktree by run 27 |
 | 1.1 | c28c077 | the clipped flags of result word 5 as a functional ECO on the 1.0 layout | clean-checkout `make signoff ECO_SIGNOFF_FLAGS=--release` (run 21) |
 | 1.0 | 257ea13 | first release, 75 MHz | clean-checkout `make signoff SIGNOFF_FLAGS=--release` (run 19) |
 
-`make release-signoff RELEASE=1.0`, `1.1`, `2.0` or `2.1` checks the release's commit out into a
+`make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1` or `2.2` checks the release's commit out into a
 worktree under `build/release/` and runs that commit's own `make signoff` there under the release
 bars; release 1.1's run builds release 1.0 and its ECO. Run 30 (`RELEASE=2.1`) passed all 15
 steps in 53 min with SIGNOFF PASS at both grades and repeated release 2.1's final DEF (MD5
-62cbbd3f...), which the revision's stage requires of the database it starts from. The worktree has no locked limits beside
+62cbbd3f...), which the revision's stage requires of the database it starts from. `RELEASE=2.2`
+has not been run; run 33 signed off the same commit from a clean clone. The worktree has no locked limits beside
 it, so its lock check reads N/A; each release was signed off against its own lock at its commit.
 Run 27 (`RELEASE=2.0`, at 65bbda2) passed all 11 steps in 54 min with SIGNOFF PASS at both grades
 and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for releases 1.0 and
@@ -106,9 +107,16 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 
 ## Status
 
-Release 2.2 (metal revision 2) is signed off by the record run 32 at d69168d: both revision
-configurations SIGNOFF PASS and every own check passing. The clean-checkout release run that
-rebuilds release 2.1 and the revision is recorded below once it has run.
+Release 2.2 is commit e078f76. A clean-checkout `make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release` there (run 33) rebuilt release 2.1 from the sources and signed it off
+at both grades (SIGNOFF PASS, 31 and 30 checks), ran its 15 own checks, built metal revision 2 on
+that database and signed off both revision configurations under the release bars (SIGNOFF PASS,
+32 checks at 90 MHz with faults 7 of 7 and record, 31 at 75 MHz), and ran the revision's 15 own
+checks, all passing, in 105 min. Release 2.1's final DEF repeats the release
+(62cbbd3f...) and the revision's repeats run 32's (5bfeaa69...), so run 32's figures stand for
+2.2. Commits after e078f76 add the revision's lock, design and bench checks to CI and share code in
+the revision's scripts; the revision's final DEF came out byte for byte the same, and CI passed
+8 of 8 at 058c9ab.
 
 Closed in release 2.2:
 
@@ -235,7 +243,7 @@ CI).
 | `make signoff` | everything above, then both configurations' whole sign-off and the own checks, for release 2.1 and then for metal revision 2 (`ECO_SIGNOFF_FLAGS` passes `--record` or `--release` to the revision's runs) |
 | `make check-abstract` | the final abstract against release 1.x's (`floorplan/release1_abstract.lef`) |
 | `make equivalence-routed`, `make test-clock-switch-sdf` | the routed netlist's proof, and the timed clock switch check at ss, tt and ff at both fast periods |
-| `make release-signoff RELEASE=1.0`, `1.1`, `2.0` or `2.1` | a released commit rebuilt and signed off in a worktree under `build/release/` |
+| `make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1` or `2.2` | a released commit rebuilt and signed off in a worktree under `build/release/` |
 | `make check-spares`, `make check-read-margin` | the spare cells against the floorplan that placed them, and the half-cycle read estimate of every macro |
 | `make test-scan-shift-sdf`, `make test-x-after-reset-sdf` | the scan shift and the reset check on the routed netlist with the SDF of ss, tt and ff |
 | `make eco-layout`, `make eco-signoff`, `make eco-picture` | metal revision 2 (`ECO_NAME=rev2`, the default): `eco/rev2.patch` on a copy of the sources, the spare binding and routing of `eco/rev2.edits` on release 2.1's final database in `build/rev2/`, its views, both revision configurations' sign-off and the own checks, and its pictures; `make signoff` runs `eco-signoff` after release 2.1's steps. A functional ECO (release 1.1 was one) lists `eco/NAME.registers` instead |
