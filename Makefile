@@ -33,6 +33,9 @@ FORCE:
 # Release 2.2 is the metal-only ECO rev2 on release 2.1, whose final DEF it starts from.
 ECO_NAME ?= rev2
 ECO_BASE_DEF_MD5 := 62cbbd3fc2d0b8a28dcb40ae6d267aa6
+ECO_METAL := $(wildcard eco/$(ECO_NAME).edits)
+ECO_TOP_LAYER := $(shell sed -n 's/^set eco_top_layer \([a-z0-9]*\)$$/\1/p' flow/eco_settings.tcl)
+export ECO_TOP_LAYER
 define eco_base_check
 @test "$$(md5sum < $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def | cut -d ' ' -f 1)" = $(ECO_BASE_DEF_MD5) || \
   { echo "eco: $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def does not repeat the release's final DEF ($(ECO_BASE_DEF_MD5))"; exit 1; }
@@ -49,10 +52,10 @@ ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
   DESIGN_JSON=$(ECO_SRC)/design.json DESIGN_75MHZ=$(ECO_ROOT)/design/$(DESIGN)_75mhz.json \
-  $(if $(wildcard eco/$(ECO_NAME).edits),SDC=$(ECO_SDC)) \
+  $(if $(ECO_METAL),SDC=$(ECO_SDC)) \
   SIGNOFF_CONFIGS="$(DESIGN)_$(ECO_NAME)_90mhz $(DESIGN)_$(ECO_NAME)" SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
-  SCAN_OUT_GATED=$(if $(wildcard eco/$(ECO_NAME).edits),1) TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
+  SCAN_OUT_GATED=$(if $(ECO_METAL),1) TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
 
 # With scan_out held low outside scan mode, the functional modes have no path to scan_out, so the
 # metal-only ECO's constraints are the release's without the two exceptions on it there.
@@ -115,14 +118,14 @@ $(eval $(call layout_stage,route,$(FLOW_DIR)/cts/$(DESIGN).odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,eco_shift,$(FLOW_DIR)/eco/$(DESIGN).odb,flow/eco_route.tcl))
 $(eval $(call layout_stage,final,$(FLOW_DIR)/eco_shift/$(DESIGN).odb))
-else ifneq ($(wildcard eco/$(ECO_NAME).edits),)
+else ifneq ($(ECO_METAL),)
 # A metal-only ECO starts from the release's final database, which must repeat the release, binds
 # the gates of eco/NAME.edits and the scan output gates to spare cells, routes the changed nets
 # alone on the layers below met4 and takes their wiring back into the release's DEF.
 ECO_BASE ?= build/flow
 ECO_STAGE := $(FLOW_DIR)/eco_spares
 $(eval $(call inputs_stamp,final,$(ECO_BASE)/final/$(DESIGN).odb $(ECO_BASE)/final/$(DESIGN).def \
-  $(ECO_BASE)/place/scan_chains.txt eco/$(ECO_NAME).edits flow/eco_wires.tcl flow/eco_spares.tcl flow/eco_trim.py flow/eco_spares_route.tcl \
+  $(ECO_BASE)/place/scan_chains.txt eco/$(ECO_NAME).edits flow/eco_settings.tcl flow/eco_wires.tcl flow/eco_spares.tcl flow/eco_def.py flow/eco_trim.py flow/eco_spares_route.tcl \
   flow/eco_splice.py flow/eco_spares_final.tcl $(SETTINGS) $(SDC) $(SRAM_LIB) $(SRAM_LEF)))
 $(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
 	@mkdir -p $(LOGS) $(ECO_STAGE)
@@ -132,7 +135,7 @@ $(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
 	  $(ECO_STAGE)/$(DESIGN)_trimmed.def $(ECO_STAGE)/cuts.txt > $(LOGS)/eco_trim.log
 	$(call layout,flow/eco_spares_route.tcl,$(LOGS)/eco_spares_route.log)
 	python3 flow/eco_splice.py $(ECO_STAGE)/$(DESIGN)_trimmed.def $(ECO_STAGE)/route/$(DESIGN).def $(ECO_STAGE)/changed_nets.txt \
-	  $(ECO_STAGE)/$(DESIGN)_routed.def
+	  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_STAGE)/$(DESIGN)_routed.def
 	$(call layout,flow/eco_spares_final.tcl,$(LOGS)/final.log)
 	cp $(ECO_BASE)/place/scan_chains.txt $(FLOW_DIR)/final/scan_chains.txt
 else
@@ -531,7 +534,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
 	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
 	  d["model"] = root + d["model"]; d["spec"] = root + d["spec"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
 eco-sources: eco-named
-	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(if $(wildcard eco/$(ECO_NAME).edits),$(ECO_SDC))
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(if $(ECO_METAL),$(ECO_SDC))
 
 eco-layout: final eco-sources
 	$(ECO_MAKE) synth final

@@ -1,10 +1,12 @@
 # Metal-only ECO, first part: the patch's gates are bound to free spare cells of the routed
 # release database and wired up. No cell is added, moved or resized. Every net that gains or loses
-# a pin is listed for the routing session, and loses its wires unless they reach above met3. The
+# a pin is listed for the routing session, and loses its wires unless they reach above the ECO's
+# top layer. The
 # edited database is written as DEF for that session.
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/eco_settings.tcl
 source flow/eco_wires.tcl
 
 set base_dir $::env(ECO_BASE)
@@ -101,7 +103,6 @@ set gained_pins [dict create]
 
 # A net whose release wiring reaches above the ECO's layers keeps that wiring, and only its
 # branches to pins that it loses are cut back, so that those layers' masks stay as they are.
-set eco_top_layer met3
 set top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
 proc wired_above {net} {
   global top_level

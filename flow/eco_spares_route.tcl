@@ -5,9 +5,10 @@
 # bridges only, since no cell may be added.
 
 source flow/settings.tcl
+source flow/eco_settings.tcl
 source flow/eco_wires.tcl
 
-set eco_signal_layers met1-met3
+set eco_signal_layers met1-$eco_top_layer
 set stage_dir $flow_dir/eco_spares
 set route_dir $stage_dir/route
 file mkdir $route_dir

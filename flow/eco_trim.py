@@ -7,69 +7,15 @@ Usage: eco_trim.py EDITED_DEF CHANGED_NETS TECH_LEF OUTPUT_DEF CUTS
 CHANGED_NETS lists each kept net ("NET keep"), the boxes of the pins that it lost ("NET lost X1
 Y1 X2 Y2") and of the pins that it still has ("NET pin X1 Y1 X2 Y2"). From each contact on a lost
 pin, wires and vias that lead nowhere else are removed, back to a branch, a remaining pin or a
-shape above TOP_LAYER, which is never removed. CUTS lists where each net's wiring was cut
+shape above ECO_TOP_LAYER, which is never removed. CUTS lists where each net's wiring was cut
 ("NET cut LAYER X Y"): its new branches are to join it there.
 """
 
-import re
 import sys
 
-LEVELS = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
-TOP_LAYER = "met3"
+from eco_def import LEVELS, net_entries, parse_routing, top_layer, via_layers
 
-
-def via_layers(tech_lef, def_text):
-    """Bottom and top metal of each via, from the technology LEF and the DEF's VIAS section."""
-    layers = {}
-    name = None
-    for line in open(tech_lef):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "VIA":
-            name = words[1]
-            layers[name] = []
-        elif name and len(words) >= 2 and words[0] == "LAYER" and words[1].rstrip(";") in LEVELS:
-            layers[name].append(words[1].rstrip(";"))
-        elif name and words[:2] == ["END", name]:
-            name = None
-    if "\nVIAS " in def_text:
-        section = def_text[def_text.index("\nVIAS "):def_text.index("END VIAS")]
-        for entry in section.split("\n    - ")[1:]:
-            via = entry.split()[0]
-            found = [word for word in re.findall(r"\b(li1|met[1-5])\b", entry)]
-            layers[via] = found
-    return {via: sorted(set(found), key=LEVELS.get) for via, found in layers.items() if found}
-
-
-def parse_routing(text):
-    """Pieces of a net's routing: each with its layer, points, via and rectangle."""
-    pieces = []
-    for chunk in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
-        tokens = chunk.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
-        layer = tokens[0]
-        points, via, rect = [], None, None
-        index = 1
-        while index < len(tokens):
-            token = tokens[index]
-            if token == "(":
-                end = tokens.index(")", index)
-                values = tokens[index + 1:end]
-                if rect is not None and rect == "pending":
-                    rect = tuple(int(value) for value in values)
-                else:
-                    x = points[-1][0] if values[0] == "*" else int(values[0])
-                    y = points[-1][1] if values[1] == "*" else int(values[1])
-                    points.append((x, y))
-                index = end + 1
-            elif token == "RECT":
-                rect = "pending"
-                index += 1
-            elif token == "+":
-                break
-            else:
-                via = token
-                index += 1
-        pieces.append({"layer": layer, "points": points, "via": via, "rect": rect})
-    return pieces
+TOP_LAYER = top_layer()
 
 
 def elements_of(pieces, vias):
@@ -215,17 +161,13 @@ def main():
             target = lost if words[1] == "lost" else pins
             target.setdefault(words[0], []).append(tuple(int(value) for value in words[2:]))
     lines = text.splitlines(keepends=True)
-    start = next(number for number, line in enumerate(lines) if line.startswith("NETS "))
+    entries = net_entries(lines)
+    replacements = {}
     for name in kept:
-        key = name.replace("[", "\\[").replace("]", "\\]") if "\\[" not in name else name
-        begin = next((number for number in range(start, len(lines))
-                      if lines[number].startswith(f"    - {key} ") or lines[number].rstrip() == f"    - {key}"), None)
-        if begin is None:
+        if name not in entries:
             raise SystemExit(f"trim: net {name} missing from {edited_path}")
-        end = begin
-        while not lines[end].rstrip().endswith(";"):
-            end += 1
-        entry = "".join(lines[begin:end + 1])
+        begin, end = entries[name]
+        entry = "".join(lines[begin:end])
         if "+ ROUTED" not in entry:
             raise SystemExit(f"trim: kept net {name} has no wiring")
         head, routing = entry.split("+ ROUTED", 1)
@@ -235,10 +177,18 @@ def main():
         pieces, removed, count, cuts = trim("+ ROUTED" + routing, lost[name], pins.get(name, []), vias, name)
         cut_lines.extend(f"{name} cut {layer} {x} {y}\n" for layer, x, y in cuts)
         routed = "      + ROUTED " + "\n      NEW ".join(pieces) + " ;\n"
-        lines[begin:end + 1] = [head.rstrip() + "\n" + routed]
+        replacements[begin] = (end, head.rstrip() + "\n" + routed)
         print(f"trim: {name} loses {removed} of {count} wires and vias")
     with open(output_path, "w") as output:
-        output.write("".join(lines))
+        number = 0
+        while number < len(lines):
+            if number in replacements:
+                end, entry = replacements[number]
+                output.write(entry)
+                number = end
+            else:
+                output.write(lines[number])
+                number += 1
     with open(cuts_path, "w") as output:
         output.write("".join(cut_lines))
 
