@@ -89,3 +89,18 @@ def net_entries(lines):
             entries[name] = (start, number + 1)
             start = None
     return entries
+
+
+def write_lines(path, lines, replacements):
+    """Writes the lines, with each entry that starts at a key of REPLACEMENTS, up to its end,
+    replaced by the text given with it."""
+    with open(path, "w") as output:
+        number = 0
+        while number < len(lines):
+            if number in replacements:
+                end, text = replacements[number]
+                output.write(text)
+                number = end
+            else:
+                output.write(lines[number])
+                number += 1

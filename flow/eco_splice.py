@@ -11,7 +11,7 @@ wiring; a net that keeps its wiring adds the routed branches to it.
 import re
 import sys
 
-from eco_def import LEVELS, net_entries, parse_routing, top_layer, via_layers
+from eco_def import LEVELS, net_entries, parse_routing, top_layer, via_layers, write_lines
 
 
 def pins(text):
@@ -69,16 +69,7 @@ def main():
             new = old.rstrip().rstrip(";").rstrip() + "\n" + routing(new).rstrip() + " ;\n"
         replacements[edited_entries[name][0]] = (edited_entries[name][1], new)
 
-    with open(output_path, "w") as output:
-        number = 0
-        while number < len(edited):
-            if number in replacements:
-                end, text = replacements[number]
-                output.write(text)
-                number = end
-            else:
-                output.write(edited[number])
-                number += 1
+    write_lines(output_path, edited, replacements)
     print(f"splice: {len(replacements)} nets taken from {routed_path}")
 
 

@@ -13,7 +13,7 @@ shape above ECO_TOP_LAYER, which is never removed. CUTS lists where each net's w
 
 import sys
 
-from eco_def import LEVELS, net_entries, parse_routing, top_layer, via_layers
+from eco_def import LEVELS, net_entries, parse_routing, top_layer, via_layers, write_lines
 
 TOP_LAYER = top_layer()
 
@@ -179,16 +179,7 @@ def main():
         routed = "      + ROUTED " + "\n      NEW ".join(pieces) + " ;\n"
         replacements[begin] = (end, head.rstrip() + "\n" + routed)
         print(f"trim: {name} loses {removed} of {count} wires and vias")
-    with open(output_path, "w") as output:
-        number = 0
-        while number < len(lines):
-            if number in replacements:
-                end, entry = replacements[number]
-                output.write(entry)
-                number = end
-            else:
-                output.write(lines[number])
-                number += 1
+    write_lines(output_path, lines, replacements)
     with open(cuts_path, "w") as output:
         output.write("".join(cut_lines))
 
