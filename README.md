@@ -115,8 +115,10 @@ that database and signed off both revision configurations under the release bars
 checks, all passing, in 105 min. Release 2.1's final DEF repeats the release
 (62cbbd3f...) and the revision's repeats run 32's (5bfeaa69...), so run 32's figures stand for
 2.2. Commits after e078f76 add the revision's lock, design and bench checks to CI and share code in
-the revision's scripts; the revision's final DEF came out byte for byte the same. CI (`.ci/run`,
-clean clone, empty HOME) passed 8 of 8 at 058c9ab and at 4849157 (12.6 min).
+the revision's scripts (one wire-shape walk, one setting for the top layer, one module of DEF
+helpers); after each, the revision's final DEF came out byte for byte the same. CI (`.ci/run`,
+clean clone, empty HOME) passed 8 of 8 at 058c9ab, at 4849157 (12.6 min) and at d3316d7 (11.8
+min).
 
 Closed in release 2.2:
 
