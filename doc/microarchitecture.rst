@@ -795,3 +795,185 @@ the slow mode and, at 75 MHz, in the fast mode: +2.021 ns from the parser's stat
 revision's worst slew, 1.449 ns at ``spare_009_nand/B`` against the 1.5 ns limit. The ID gates add
 one gate to read data bits 0 and 1. The release 2.1 worst path at 90 MHz, from the slot mapper
 into the arbiter, shares no net with the change and stays at +0.785 ns.
+
+Power
+-----
+
+Release 3.0 recovers logic power by gating the clocks of registers that do not load. The figures
+below are release 2.2's sign-off power report (run 32, ss netlist with extracted parasitics, the
+bench's sustained workload, typical corner) and its per-instance table. Logic power is the total
+less the SRAMs, whose figure the specification fixes per macro.
+
+.. list-table:: Release 2.2 power on the workload (mW)
+   :header-rows: 1
+
+   * - group
+     - 90 MHz
+     - 75 MHz
+   * - clock network
+     - 28.67
+     - 24.03
+   * - sequential
+     - 40.94
+     - 34.28
+   * - combinational
+     - 15.03
+     - 12.54
+   * - SRAM macros
+     - 76.79
+     - 64.01
+   * - logic (total less macros)
+     - 84.64
+     - 70.85
+
+The block has 9,397 registers and no clock gate, so every register's clock pin switches in every
+cycle. A register that holds its value costs 3.6 uW at 90 MHz in its own clock pin (4.3 uW with an
+asynchronous reset), and its share of the clock tree about 3.3 uW more, so an idle register costs
+close to 7 uW. Flat synthesis keeps a module's name only on its registers, so the table by module
+counts registers alone. The rest (31.6 mW of clock cells, 12.1 mW of gates, repair and slew
+buffers) has no module name.
+
+.. list-table:: Release 2.2 register power by module at 90 MHz
+   :header-rows: 1
+
+   * - module
+     - registers
+     - mW
+   * - slot_tags (run-valid flags)
+     - 2,048
+     - 8.70
+   * - peak_fit
+     - 2,184
+     - 8.35
+   * - bank_rmw, both lanes and channels
+     - 1,552
+     - 7.99
+   * - gate_unit, both channels
+     - 696
+     - 4.15
+   * - result FIFO (async_fifo)
+     - 584
+     - 2.11
+   * - fit_path's own registers
+     - 431
+     - 1.82
+   * - slot_mapper
+     - 384
+     - 1.74
+   * - track_loop
+     - 320
+     - 1.36
+   * - slip_arbiter
+     - 204
+     - 1.23
+   * - config_shadow
+     - 228
+     - 0.95
+   * - the rest (result_path, capture, dump, config_regs, packet_port, crossings, clock_reset)
+     - 766
+     - 2.57
+
+Gated groups
+~~~~~~~~~~~~
+
+A group is a set of registers that load in the same cycles. Each group gets one ``clock_gate``,
+whose enable is the group's load condition and whose test enable is ``scan_en``. The registers
+behind it load on every gated edge, so the hold multiplexers that gating replaces go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - gates
+     - enable
+     - loads on the workload
+     - saving at 90 MHz
+   * - slot flags, 16 blocks of 32 rows in each of the four groups
+     - 2,048
+     - 64
+     - ``clear``, or ``set[g]`` with ``read_row[g][8:5]`` equal to the block
+     - at most 4 of 64 blocks a cycle, all 64 on a clear
+     - 12.5 mW
+   * - result FIFO words
+     - 544
+     - 16
+     - ``wr_accept`` with the write pointer on the word
+     - one word per result word, a few a window
+     - 3.6 mW
+   * - peak_fit mirror entries, sum and count apart
+     - 700
+     - 40
+     - the entry's ``write``; for the count also ``d_recentre`` of its bank
+     - an access within 2h slots of the bank centre, once a frame, and one recentre a run
+     - 4.6 mW
+   * - config_shadow fields
+     - 228
+     - 1
+     - the shadow load, one cycle per accepted configuration
+     - a few times a run
+     - 1.5 mW
+
+Every enable is a register or a few gates behind registers of the core domain. The slot flags'
+enable decodes four bits of the arbiter's registered row and its registered set and clear. The
+FIFO's compares a registered pointer and ANDs a registered write with a free count. The mirror's
+repeats the write decode that the entries use now, behind the one-cycle delay registers of the
+pair. The shadow's is a registered pulse. Each enable settles in under 3 ns at ss, and the clock
+gate samples it at the rising edge of its own clock, which arrives about 0.5 ns before the
+registers' clock, so each gate keeps more than 4 ns of its 11.1 ns at 90 MHz. After either reset
+every enable is known, because each comes from registers with a reset or from a decode that a
+reset input holds. The sum is 22.2 mW, less about 0.7 mW for the 121 gates' own clock pins and
+their enable logic.
+
+Ungated, and why:
+
+- the gate units, the mapper, the arbiter, the bank logic, the capture registers and the pair
+  registers of peak_fit load in every cycle of a run, the workload's normal state;
+- the fit sequencer, the divider and track_loop load in most cycles while a fit runs, and a fit
+  runs in every window, so gating them saves little for its gates and enables;
+- the SRAM clock pins run free, because the macro's model charges its clock pins the same with
+  chip select high or low, and the specification fixes each macro at 8 mW for the drop; chip select
+  already idles the macro;
+- config_regs and the packet port run on ``sys_clk`` (0.9 mW in all), whose tree must stay within
+  0.5 ns of skew;
+- the synchronizers, the clock mux's leg registers and the reset registers.
+
+Budget at 90 MHz: 84.6 mW less 21.5 mW gives about 63 mW, under the target of 71.9 mW with 8.8 mW
+to spare for the estimate's error. At 75 MHz the same loads scale with the clock, about 52.6 mW
+against 60.2 mW. No register is resized for power unless the gating falls short.
+
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates are sinks of the core clock's branch groups, like registers, so that each sits
+among its registers and takes its clock from the nearest branch. The stock builder builds the tree
+under each tap as before, with the gates among its sinks, and a small tree of its own under each
+gate's output for the registers behind it. The gate takes the place of a buffer level, so the
+registers behind it arrive close to their ungated neighbours. Balancing counts the latest register
+behind a gate in its branch, not the gate's own clock pin. All of this lies below the clock mux,
+so the latency and skew are the same from either frame clock, and the insertion limit (3.8 ns at
+ss, 3.70 as the flow's gate) and the skew limit (0.7 ns) hold as in release 2.2. The tree report
+and the clock script give insertion and skew after the tree and after routing.
+
+Scan keeps every gated register shifting: ``scan_en`` opens every gate during shift. In capture
+the gates follow their functional enables, so the enable logic is tested like any other.
+
+Spare mix
+~~~~~~~~~
+
+Release 2.2's STATUS read found no buffer, no cell above drive 2 and no AND in the spare mix, so
+its far NAND drove 0.6 mm with a slew of 1.449 ns. A cluster in release 3.0 adds a ``buf_4`` and
+an ``and2_2`` to its six gates and tie. The reach stays 200 um from every standard cell. Nine
+cells a cluster at release 2.1's 130 clusters would be 2.7% of the function cells, so the cover is
+drawn at the full reach, less the sampling's 8 um, instead of 190 um, and the spare check reports
+the share and the worst reach.
+
+Supply feed
+~~~~~~~~~~~
+
+Release 2.2's drop figure (0.05%) fed each rail at every met5 pin shape. The chip top joins each
+rail only at the west and east ends of the block's met5 straps, because met5 is the kit's top
+metal, so from release 3.0 on the sign-off configurations name those ends as the feed points. A
+script that make runs finds each strap of each rail in the final DEF and writes its two ends as
+the configuration's sources. The integration notes give the drop under that feed beside release
+2.2's, measured on 2.2's layout with the same sources.
