@@ -30,13 +30,15 @@ FORCE:
 # (signoff/los_engine_NAME_90mhz.toml and signoff/los_engine_NAME.toml). A functional ECO lists
 # the registers whose next state it changes (eco/NAME.registers); a metal-only ECO lists the
 # gates that it builds from spare cells (eco/NAME.edits).
-# Release 2.2 is the metal-only ECO rev2 on release 2.1, whose final DEF it starts from.
-ECO_NAME ?= rev2
-ECO_BASE_DEF_MD5 := 62cbbd3fc2d0b8a28dcb40ae6d267aa6
+# No ECO is open now. Release 2.2's metal revision (rev2) stands at its own commit, reached by
+# make release-signoff RELEASE=2.2. A metal-only ECO names the MD5 of the final DEF it starts from.
+ECO_NAME ?=
+ECO_BASE_DEF_MD5 ?=
 ECO_METAL := $(wildcard eco/$(ECO_NAME).edits)
 ECO_TOP_LAYER := $(shell sed -n 's/^set eco_top_layer \([a-z0-9]*\)$$/\1/p' flow/eco_settings.tcl)
 export ECO_TOP_LAYER
 define eco_base_check
+@test -n "$(ECO_BASE_DEF_MD5)" || { echo "eco: set ECO_BASE_DEF_MD5 to the release's final DEF"; exit 1; }
 @test "$$(md5sum < $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def | cut -d ' ' -f 1)" = $(ECO_BASE_DEF_MD5) || \
   { echo "eco: $(or $(ECO_BASE),$(FLOW_DIR))/final/$(DESIGN).def does not repeat the release's final DEF ($(ECO_BASE_DEF_MD5))"; exit 1; }
 endef
@@ -52,18 +54,10 @@ ECO_SIGNOFF_FLAGS ?=
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1 FLOW_DIR=$(ECO_ROOT)/flow ECO_BASE=$(FLOW_DIR) \
   DESIGN_JSON=$(ECO_SRC)/design.json DESIGN_75MHZ=$(ECO_ROOT)/design/$(DESIGN)_75mhz.json \
-  $(if $(ECO_METAL),SDC=$(ECO_SDC)) \
   SIGNOFF_CONFIGS="$(DESIGN)_$(ECO_NAME)_90mhz $(DESIGN)_$(ECO_NAME)" SIGNOFF_SUMMARY=$(SIGNOFF_DIR)/$(ECO_NAME)_summary.txt \
   SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" SCAN_CHAIN_FILE=$(ECO_ROOT)/flow/final/scan_chains.txt \
-  SCAN_OUT_GATED=$(if $(ECO_METAL),1) TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
+  TEST_DIR=build/tests/$(ECO_NAME) EQUIV_DIR=$(ECO_ROOT)/flow/equiv EXCEPTION_DIR=build/exceptions/$(ECO_NAME)
 
-# With scan_out held low outside scan mode, the functional modes have no path to scan_out, so the
-# metal-only ECO's constraints are the release's without the two exceptions on it there.
-ECO_SDC := $(ECO_ROOT)/constraints/$(DESIGN).sdc
-$(ECO_SDC): constraints/$(DESIGN).sdc
-	@mkdir -p $(@D)
-	sed -e '/# chain outputs in the functional modes/d' -e '/-to \$$sdc_scan_out$$/d' $< > $@
-	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 4 || { rm -f $@; echo "eco: the scan_out exceptions were not found in $<"; exit 1; }
 
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hashes
 # of its inputs, and the file is rewritten only when they differ.
@@ -417,8 +411,8 @@ test-clock-switch-sdf:
 	exit $$failed
 
 # the scan shift and the reset test on the routed netlist with the hand-off delays of each corner;
-# where a gate holds scan_out low outside scan mode, the reset test checks scan_out too
-SCAN_OUT_GATED ?=
+# a gate holds scan_out low outside scan mode, so the reset test checks scan_out too
+SCAN_OUT_GATED ?= 1
 ROUTED_SDF_CORNERS ?= ss tt ff
 ROUTED_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
 ROUTED_SDF_tt ?= $(VIEWS)/$(DESIGN)_tt_025C_1v80.sdf
@@ -455,8 +449,8 @@ endef
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-eco ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
-.PHONY: ci ci-signoff ci-eco ci-flow ci-floorplan
+CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+.PHONY: ci ci-signoff ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
 
@@ -464,11 +458,6 @@ ci-signoff: $(DESIGN_75MHZ)
 	signoff run signoff/$(DESIGN)_90mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_75mhz
-
-# the revision's lock, design and bench checks on the patched copy of the sources
-ci-eco: eco-sources
-	signoff run signoff/$(DESIGN)_$(ECO_NAME)_90mhz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_DIR)/ci_$(ECO_NAME)
 
 ci-flow: place
 
@@ -486,7 +475,7 @@ SIGNOFF_RUN_JOBS ?= 7
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS) $(if $(ECO),,eco-signoff),$(SIGNOFF_SUMMARY))
+	$(call run_steps,$(SIGNOFF_STEPS) $(if $(ECO),,$(if $(ECO_NAME),eco-signoff)),$(SIGNOFF_SUMMARY))
 
 # extra options of the whole run, such as --record or --release
 SIGNOFF_FLAGS ?=
@@ -534,7 +523,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) tb/models
 	  d["files"] = [root + name for name in d["files"]]; d["bench"]["files"] = [root + name for name in d["bench"]["files"]]; \
 	  d["model"] = root + d["model"]; d["spec"] = root + d["spec"]; json.dump(d, open(path, "w"), indent=2)' $@ $(ECO_SRC)/
 eco-sources: eco-named
-	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(if $(ECO_METAL),$(ECO_SDC))
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json
 
 eco-layout: final eco-sources
 	$(ECO_MAKE) synth final

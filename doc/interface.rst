@@ -115,7 +115,7 @@ Ports
      - out
      - 8
      - scan_clk
-     - chain outputs, low until the chains are stitched
+     - chain outputs, low while ``scan_mode`` is low
 
 Samples 0 and 1 of a bus form pulse 0, samples 2 and 3 form pulse 1. The core clock (core_clk) is
 fr_fast_clk in the fast mode and fr_slow_clk in the slow mode. Converter data is sampled on every
@@ -453,14 +453,15 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4C4F5301
-     - constant
+     - 0x4C4F5302
+     - 31:8 0x4C4F53, 7:0 revision
    * - 0x01
      - STATUS
      - RO
      - 0
      - 0 running, 1 mode in effect (0 fast, 1 slow), 2 switch in progress, 3 dump in progress,
-       4 core ready, 15:8 bad packets (saturating), 24 refused (sticky, cleared by this read)
+       4 core ready, 15:8 bad packets since the last read of STATUS (saturating at 255, cleared by
+       this read), 24 refused (sticky, cleared by this read)
    * - 0x02
      - COMMAND
      - WO
@@ -515,6 +516,14 @@ Registers
 Unlisted bits read as zero and are ignored on write. A write to an unlisted address or to ID or
 STATUS is refused. A read of an unlisted address answers 0. A refused write or command changes
 nothing and sets STATUS bit 24.
+
+The revision in ID is 0x02 for this metal revision (release 2.2). Releases 1.0 to 2.1 read
+0x4C4F5301, so software can tell them apart by the low byte.
+
+A read of STATUS returns the bad packet count and the refused flag as they stand and clears both,
+so each read reports what happened since the one before. For example, three bad packets and a
+refused write give 0x01000310 on the next read (with the core ready and stopped), and 0x00000010
+on the read after it.
 
 Commands
 ~~~~~~~~
@@ -586,9 +595,9 @@ Both resets assert asynchronously and are released through synchronizers.
      - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again
      - reset; a partly received packet is discarded; after the reset the formatter skips FIFO words
        up to the next record start, so the host never sees a partial packet start
-   * - STATUS counters
-     - bad packet count and refused flag reset
-     - unchanged
+   * - STATUS bad packet count and refused flag
+     - cleared, so the first read after the reset returns 0 in both fields
+     - unchanged, so the first read after the reset returns what was counted before it
 
 The minimum pulse on either reset pin is 200 ns, which covers three cycles of the slowest functional
 clock that each synchronizer runs on (fr_slow_clk, 20 ns) with margin for both synchronizers of the
@@ -605,6 +614,10 @@ Converter data is captured by the first register after the pin, with no logic in
 input delay is 6.0 ns (fast) or 9.0 ns (slow) at most and 1.0 ns at least, from the selected frame
 clock. The packet port has 6.4 ns input and output delay on sys_clk. Scan ports have 12.0 ns on
 scan_clk in shift mode.
+
+Each chain's last flop reaches its ``scan_out`` pin through a gate enabled by ``scan_mode``, so
+``scan_out`` is low whenever ``scan_mode`` is low. Shifting in scan mode is unchanged apart from the
+gate's delay.
 
 Requests that meet
 ------------------
@@ -648,6 +661,11 @@ Requests that meet
      - the record is dropped whole and counted
    * - a read while a record is being sent
      - the read response follows that packet
+   * - a bad packet in the cycle of a STATUS read that clears the count
+     - the bad packet is counted after the clear, so the read returns the count without it and the
+       next read shows 1. At the ports the two never fall in one cycle: the packet port takes one
+       word per cycle and parses one packet at a time, so a bad packet that ends just before or
+       just after the read word is counted before or after the clear, in that order
    * - a record ready while a dump packet is being written into the FIFO
      - the record waits until the dump packet ends; a second record in that time is dropped and
        counted

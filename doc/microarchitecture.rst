@@ -644,8 +644,10 @@ Metal revision 2
 Release 2.2 changes only the metal and via layers of release 2.1, so that 2.1's base layers stay
 usable. It makes a read of STATUS clear the bad packet count (STATUS bits 15:8), gives the ID a
 revision byte (0x4C4F5302) and holds each ``scan_out`` pin low while ``scan_mode`` is low. The
-RTL, model, testbench and documents change by the patch ``eco/rev2.patch``, which make applies to a
-copy of the sources; release 2.1's own sources and scripts stay as they are. The layout change is
+RTL, model, testbench and documents changed by the patch ``eco/rev2.patch``, which make applied to a
+copy of the sources; release 2.1's own sources and scripts stayed as they were. After release 2.2
+the patch was applied to the sources themselves, and the revision's scripts, patch and sign-off
+configurations stand at release 2.2's commit, rebuilt by ``make release-signoff RELEASE=2.2``. The layout change is
 made on 2.1's final database, rebuilt from the sources, and the ECO stops unless that database's
 DEF repeats release 2.1's byte for byte (MD5 ``62cbbd3f...``, ``make check-eco-base``).
 

@@ -852,7 +852,10 @@ Every functional flop becomes a scan flop, except the leg enable synchronizers o
 There are eight chains, balanced within 10%, shifted at 25 MHz on scan_clk. The sys-domain flops
 form the head of their own chain, and core flops fill the rest of it behind a lockup latch. No
 chain ends on the first stage of a synchronizer. The scan ports are declared in the RTL, with
-``scan_out`` tied low until the chains are stitched after the floorplan.
+``scan_out`` tied low, and the chains are stitched after the floorplan. From release 2.2 the last
+flop of each chain drives its ``scan_out`` pin through a gate enabled by ``scan_mode``, so the pins
+stay low in functional use. The gate exists only in the layout, since the RTL has no chains.
+Shifting in scan mode is unchanged apart from the gate's delay.
 
 Estimates
 ---------
@@ -887,3 +890,8 @@ For release 2.0, the 90 MHz grade, the RTL is frozen at commit 1a089a3, which ap
 and 23). The routed layout of run 23 has 40,982 cells at placement and 42,560 final (without
 taps, fill and decap), 509,291 um2 of standard cells, on the same die. From this freeze on, the
 same rule holds: an RTL change needs a reason from a report, a review or a failing test.
+
+Release 2.2 is a metal-only revision of release 2.1's layout, and its RTL change is applied as a
+patch to a copy of the frozen sources. ID reads 0x4C4F5302, whose low byte gives the revision, and
+a read of STATUS now clears the bad packet count as it clears the refused flag (Interface,
+Registers). Before, the count was cleared only by a core reset.

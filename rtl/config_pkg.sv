@@ -16,7 +16,7 @@ package config_pkg;
   localparam logic [7:0] ADDR_SETPOINT   = 8'h0B;
 
   // reset values
-  localparam logic [31:0] ID_VALUE         = 32'h4C4F_5301;
+  localparam logic [31:0] ID_VALUE         = 32'h4C4F_5302;
   localparam logic [3:0]  WINDOW_RESET     = 4'd11;
   localparam logic [7:0]  FRAMES_RESET     = 8'd15;
   localparam logic [23:0] STEP_RESET       = 24'h40_0000;

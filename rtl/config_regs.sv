@@ -271,7 +271,9 @@ module config_regs
       bad_count_q <= '0;
       refused_q   <= 1'b0;
     end else begin
-      if (bad_packet && bad_count_q != 8'hFF) begin
+      if (reg_rd_en && reg_addr == ADDR_STATUS) begin
+        bad_count_q <= {7'd0, bad_packet};
+      end else if (bad_packet && bad_count_q != 8'hFF) begin
         bad_count_q <= bad_count_q + 8'd1;
       end
 

@@ -16,7 +16,12 @@ name = "shift"
 sdc = ["constraints/los_engine.sdc"]
 vars = { MODE = "shift", GRADE = "90" }
 
-# faults for the own checks and tests
+# faults for the bench, the own checks and tests
+[[fault]]
+name = "status_read_keeps_count"
+build = "sed -i -e 's/bad_count_q <= {7.d0, bad_packet};/bad_count_q <= bad_count_q;/' rtl/config_regs.sv"
+fails = "bench"
+
 [[fault]]
 name = "packet_last_not_reset"
 build = "sed -i -e '0,/^ *pkt_out_last *<= 1.b0;/{//d}' rtl/packet_port.sv"

@@ -18,7 +18,7 @@ package los_model_pkg;
   localparam int REG_SETPOINT   = 'h0B;
   localparam int REG_COUNT      = 12;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C4F5301;
+  localparam logic [31:0] ID_VALUE = 32'h4C4F5302;
 
   // commands
   localparam int CMD_START       = 1;
@@ -1354,6 +1354,17 @@ package los_model_pkg;
 
     function void bad_packet();
       if (bad_packets < 255) bad_packets++;
+    endfunction
+
+    // The count and refused fields of a STATUS read, which clears both. A bad packet in the cycle
+    // of that read is counted after the clear.
+    function logic [31:0] read_status(bit bad_same_cycle = 0);
+      logic [31:0] v;
+      v = {7'b0, refused, 8'b0, 8'(bad_packets), 8'b0};
+      refused = 0;
+      bad_packets = 0;
+      if (bad_same_cycle) bad_packet();
+      return v;
     endfunction
   endclass
 

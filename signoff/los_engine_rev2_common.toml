@@ -1,103 +1,0 @@
-# Parts of both grades' sign-off configurations of metal revision 2 (release 2.2), the metal-only
-# ECO on release 2.1's layout, that follow the implementation
-
-[files]
-synth = "build/rev2/flow/synth/los_engine.v"
-def = "build/rev2/flow/final/los_engine.def"
-gds = "build/rev2/flow/final/los_engine.gds"
-
-# The flow's copies of the abstract, with a gate area on each input pin for antenna checks, and
-# of the typical timing view, with every input pin held to 0.5 ns. The view's own 0.04 ns limit
-# on the address and mask pins is met by no cell, and the timer takes no slew limit on a pin
-# from the constraints, so the 0.5 ns limit stands in the view. No pin keeps a limit that no cell
-# meets, so none is listed under timing.macro_pin.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/rev2/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = "build/rev2/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
-model = ["build/rev2/src/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# scan lockup latch where a chain passes from the sys flops to the core flops
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch holds the last sys flop's bit for half a scan clock so that the clock skew between the two trees cannot shift a bit twice"
-
-# scan chains are stitched after the first placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after placement, so the chains exist only in the layout"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.ack_q", "u_config_cdc.request_q", "u_result_fifo.rd_gray_q", "u_result_fifo.wr_gray_q"]
-reason = "four-phase handshake levels of the configuration crossing, and the result FIFO's Gray-coded pointers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_slot_pipeline.dump.dumping", "u_slot_pipeline.mapper.core_running"]
-reason = "core state levels read by the register file to refuse commands; they change at most once per command"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_regs.select_slow"]
-gated_by = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
-reason = "clock mux select, taken by each frame-clock leg through its own synchronizer; a leg asks to turn on only while the other leg's enable is low, and the select moves only after the switch sequence has seen both legs settle, so the two never change together"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q"]
-gated_by = ["u_config_regs.select_slow"]
-reason = "each clock mux leg's enable, taken by the other leg's synchronizer for the interlock and by the sys side as the mux status"
-
-[[crossing]]
-scheme = "reset"
-from = ["sys_rst_n"]
-to = ["u_clock_reset.u_sys_reset_sync.stage1_q", "u_clock_reset.u_sys_reset_sync.stage2_q"]
-reason = "packet port reset pin, released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "u_clock_reset.core_ready_q"]
-reason = "core reset pin, released through a synchronizer in each domain it resets; core ready follows the synchronized release"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_result_fifo.memory_q"]
-reason = "result FIFO words, read only at addresses that the synchronized write pointer shows as written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.word_q"]
-reason = "configuration word held stable from the request until the acknowledge, taken when the synchronized request arrives"
-
-# The ECO starts from release 2.1's final layout and changes only wires and vias below met4.
-[frozen]
-start = "build/flow/final/los_engine.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["met4", "via3", "met5", "via4"]
-
-# Goals from the plan (Microarchitecture, Metal revision 2): no cell added, removed, moved or
-# resized, and no more nets routed again than the 95 that the spare binding changes
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 95
