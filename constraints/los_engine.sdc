@@ -190,13 +190,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$sdc_sys -min 0.0 $sdc_pkt_out
 
   # The tester drives and reads the chains in shift mode alone, so in the functional modes the
-  # scan pins keep only a bound and no hold check.
+  # scan inputs keep only a bound and no hold check. The scan outputs are held low there by a gate
+  # on scan_mode and have no path.
   # chain inputs in the functional modes, bounded
   set_max_delay $sdc_fast_period -ignore_clock_latency -from $sdc_scan_in
   # chain inputs in the functional modes, no hold check
   set_false_path -hold -from $sdc_scan_in
-  # chain outputs in the functional modes, bounded
-  set_max_delay $sdc_fast_period -ignore_clock_latency -to $sdc_scan_out
-  # chain outputs in the functional modes, no hold check
-  set_false_path -hold -to $sdc_scan_out
 }

@@ -182,6 +182,23 @@ proc scan_stitch {chains list_file} {
   set latches 0
   set listing [open $list_file w]
 
+  # scan_out gates
+  # Each chain leaves through an AND with scan_mode, so that scan_out stays low outside scan
+  # mode. The gate stands beside its port, and placement's repair buffers the scan_mode net.
+  set output_gate NULL
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {__and2_1$} [$master getName]]} {
+        set output_gate $master
+      }
+    }
+  }
+  if {$output_gate eq "NULL"} {
+    error "scan: no two-input AND in the library"
+  }
+  set mode [scan_net scan_mode]
+  set core_area [$block getCoreArea]
+
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
@@ -244,7 +261,17 @@ proc scan_stitch {chains list_file} {
         odb::dbNet_destroy $tied
       }
     }
-    $bterm connect $previous
+    set gate [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin]), [$core_area xMax] - [$output_gate getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin]), [$core_area yMax] - [$output_gate getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $mode
+    set gated [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+    [$gate findITerm X] connect $gated
+    $bterm connect $gated
     lappend lengths [llength $members]
     puts $listing "chain $chain length [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   }
@@ -252,7 +279,7 @@ proc scan_stitch {chains list_file} {
 
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  puts "scan: [llength $sys] sys and [llength $core] core flops in $chains chains of $lengths, $latches lockup latches"
+  puts "scan: [llength $sys] sys and [llength $core] core flops in $chains chains of $lengths, $latches lockup latches, $chains output gates"
   if {$longest > 1.1 * $shortest} {
     error "scan: chains differ by more than 10% ($shortest to $longest)"
   }

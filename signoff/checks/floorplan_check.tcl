@@ -602,12 +602,9 @@ proc from_scan_mode {net depth} {
   return 0
 }
 
-# A spare gate on the way to scan_out passes the chain on when every other input comes from
-# scan_mode or a tie (the gate that holds scan_out low outside scan mode).
+# A gate on the way to scan_out passes the chain on when every other input comes from scan_mode
+# or a spare cluster's tie (the gate that holds scan_out low outside scan mode).
 proc scan_gate {inst iterm} {
-  if {![string match spare_* [$inst getName]]} {
-    return 0
-  }
   foreach input [$inst getITerms] {
     if {![$input isInputSignal] || $input eq $iterm || [$input getNet] eq "NULL"} continue
     set net [$input getNet]
