@@ -447,6 +447,24 @@ echo "$$(grep -c '^PASS' $(2)) passed, $$(grep -c '^FAIL' $(2)) failed"; \
 exit $$failed
 endef
 
+# supply feed at both ends of every met5 strap, the rails' sources in both grades' sign-off
+# The chip top joins the rails only there, because met5 is the kit's top metal. The straps are
+# drawn at the power grid stage and kept to the end, so the sources exist before routing.
+POWER_SOURCES := $(FLOW_DIR)/$(DESIGN)_sources.toml
+$(POWER_SOURCES): $(FLOW_DIR)/pdn/$(DESIGN).odb flow/power_sources.py
+	python3 flow/power_sources.py $(FLOW_DIR)/pdn/$(DESIGN).def $@
+.PHONY: power-sources check-power-sources
+power-sources: $(POWER_SOURCES)
+ci-signoff early signoff-run: $(POWER_SOURCES)
+
+# the final layout feeds its rails at the same points
+FINAL_SOURCES := $(FLOW_DIR)/final/$(DESIGN)_sources.toml
+check-power-sources: $(POWER_SOURCES) $(FLOW_DIR)/final/$(DESIGN).def
+	python3 flow/power_sources.py $(FLOW_DIR)/final/$(DESIGN).def $(FINAL_SOURCES)
+	sed 1d $(POWER_SOURCES) > $(FINAL_SOURCES).pdn
+	sed 1d $(FINAL_SOURCES) | cmp -s - $(FINAL_SOURCES).pdn \
+	  || { echo "FAIL power sources: the final DEF's met5 straps differ from the power grid stage's"; exit 1; }
+
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
 CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
@@ -467,7 +485,7 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-abstract check-floorplan check-spares check-read-margin check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin check-clocks test-scan-shift test-x-after-reset \
   signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)

@@ -1,4 +1,5 @@
-include = ["signoff/los_engine.limits.toml", "signoff/los_engine_common.toml"]
+include = ["signoff/los_engine.limits.toml", "signoff/los_engine_common.toml",
+  "build/flow/los_engine_sources.toml"]
 design = "build/design/los_engine_75mhz.json"
 
 [[mode]]

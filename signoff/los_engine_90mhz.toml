@@ -1,4 +1,5 @@
-include = ["signoff/los_engine_90mhz.limits.toml", "signoff/los_engine_common.toml"]
+include = ["signoff/los_engine_90mhz.limits.toml", "signoff/los_engine_common.toml",
+  "build/flow/los_engine_sources.toml"]
 design = "design.json"
 
 [[mode]]
