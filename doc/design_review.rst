@@ -322,6 +322,19 @@ data), the moved pins as exactly the counter's next-state logic, the scan gates 
 buffers in every mode, the new loads on the scan mode buffer and on the chain-end flops, the spare
 and net counts, and an unchanged set of cells.
 
+Release 3.0 is a new base-layer revision that gates the clocks of registers that do not load
+(Microarchitecture, Power). Rows 57 to 61 are faults of release 2.2 found by reading its README,
+run records, review rows, integration notes, power report and RTL as a chip integrator would. The
+plan that answers them was then reviewed by a reviewer with no part in it, against the
+requirements, the documents, the RTL, the clock tree script and release 2.2's power report,
+routed netlist and timing, with a small timing case of a gate and its registers. Rows 62 to 66
+come from that review. Cases it worked through and found correct: the slot flag, FIFO and mirror
+enables against their load conditions cycle for cycle (a set and a clear in one cycle, the window
+dump on the read port, a write and a recentre in one cycle), the gates' hold at ff, every enable
+known after each reset alone and both, the power tables against the per-instance report, scan
+with the test enable on ``scan_en`` (shift through every gate, capture on the functional
+enables, chain domains and lockup latches), and the drop under the strap-end feed (about 8 mV).
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -743,3 +756,73 @@ and net counts, and an unchanged set of cells.
        cycles after a bad packet, the next bad packet four cycles after it), and the gates give 1
        in the same-cycle case by construction.
      - bench, +test=packets
+   * - 57
+     - No register is clock-gated: the clock network takes 28.7 mW of 161.4 mW at 90 MHz and every
+       flop's clock pin switches in every cycle, while the 2,048 slot flags see at most four sets a
+       cycle.
+     - medium
+     - Release 3.0 gates the slot flags, the FIFO words, the mirror entries and the configuration
+       shadow (Microarchitecture, Power), with logic power goals of 71.9 and 60.2 mW.
+     - goals ``logic_power`` in both configurations
+   * - 58
+     - The drop figure (0.05% at 90 MHz) fed each rail at every met5 pin shape, but the chip top
+       joins each rail only at the two ends of each met5 strap.
+     - medium
+     - Fixed: both configurations feed the rails at the strap ends, found in the DEF by
+       ``flow/power_sources.py``; release 2.2 under that feed drops 0.458% at 90 MHz.
+     - ir check; ``make check-power-sources``
+   * - 59
+     - Release 2.2's worst slew was 1.449 of 1.5 ns on a 0.6 mm net driven by a spare NAND, because
+       the spare mix had no buffer, no drive above 2 and no AND.
+     - low
+     - The STATUS read comes from synthesis in 3.0. The spare cluster takes an ``and2_4``, a drive-4
+       AND that is also a buffer with one input on the tie's high output (row 66).
+     - electrical check; spare check ``spare_mix``
+   * - 60
+     - ``make release-signoff RELEASE=2.2`` had never been run.
+     - low
+     - Run once (run 34); its database gave the drop comparison.
+     - run 34
+   * - 61
+     - Row 36 stands: the fence registers are clocked 0.15 to 0.38 ns before their macro's
+       ``clk1``.
+     - low
+     - The gated tree is built anew and the figure is reported again with release 3.0.
+     - ``make check-read-margin``
+   * - 62
+     - The configuration shadow cannot take one gate: its registers load on a field write, on
+       ``run_load``, on command handshakes and in every cycle (the command pulses). With one gate
+       on the shadow load, an accepted START would stay high and the active copy would never load.
+     - high
+     - The pending copy takes one gate per field on its write and the active copy one gate on
+       ``run_load``; the pulses and state bits stay ungated.
+     - bench at both grades
+   * - 63
+     - A gate at the leaves adds a level: at ss a gate and a buffer take 1.11 ns against the 0.40 ns
+       of the leaf buffer, so gated registers would arrive 0.36 to 0.7 ns late, beyond the 0.257 ns
+       left to the insertion limit or the 0.243 ns left to the skew limit.
+     - high
+     - The wrapper takes ``sdlclkp_4``, and each gate takes its clock from its group's branch net
+       beside the tap buffer, so that it stands where the tap stands, with a stock tree below it.
+       Balancing counts the latest register behind a gate.
+     - clock script; insertion gate in the flow; sign-off clocks
+   * - 64
+     - The savings counted the whole tree per register (3.3 uW), but a gate removes only the levels
+       below it (1.56 to 1.85 uW a register at the leaves).
+     - low
+     - Restated: about 19.2 mW at the leaves, more with the gates at the taps, so about 65 and 55 mW
+       against the targets.
+     - goals; power by group in the run record
+   * - 65
+     - The enables do not settle in under 3 ns: the row, the FIFO write and the mirror's write
+       come 7 to 8 ns after the launch at ss (+0.9 to +1.7 ns of setup slack in release 2.2).
+     - low
+     - The margins are taken from the timer's clock-gating checks at ss and ff in both grades.
+     - sign-off slack; run record
+   * - 66
+     - Nine cells in 130 clusters make 2.7% of the function cells, above the 1 to 2% aimed at; 2%
+       with nine cells needs a reach of about 227 um.
+     - low
+     - The cluster is six cells: tie, ``dfrtp_2``, ``mux2_2``, ``nand2_2``, ``inv_2`` and ``and2_4``
+       (1.89% at a 193 um worst reach). An XNOR or a NOR now takes a mux and an inverter.
+     - spare check (share, reach, ``spare_mix``)

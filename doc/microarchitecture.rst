@@ -609,7 +609,7 @@ mix from the small fixes that this block's units could need:
      - one more pipeline or status bit
      - ``dfrtp_2``
 
-A cluster holds one of each of the six cells and a ``conb_1`` that ties all their inputs, in two
+Release 3.0 changes this mix (Power, Spare mix). A cluster holds one of each of the six cells and a ``conb_1`` that ties all their inputs, in two
 adjacent rows. The tie starts one site after a tap or an obstacle and the flop one site after the
 tie, so that nothing abuts the tie (the kit's npc.2 rule). The flop's data, clock and reset pins
 are tied low: with its reset held, Q is 0 from time zero in a four-state simulation, and a clock
@@ -830,8 +830,8 @@ less the SRAMs, whose figure the specification fixes per macro.
 
 The block has 9,397 registers and no clock gate, so every register's clock pin switches in every
 cycle. A register that holds its value costs 3.6 uW at 90 MHz in its own clock pin (4.3 uW with an
-asynchronous reset), and its share of the clock tree about 3.3 uW more, so an idle register costs
-close to 7 uW. Flat synthesis keeps a module's name only on its registers, so the table by module
+asynchronous reset). A gate also stops the tree levels below it, 1.6 to 1.9 uW a register for the
+leaf buffers alone, more where the gate stands at the tap. Flat synthesis keeps a module's name only on its registers, so the table by module
 counts registers alone. The rest (31.6 mW of clock cells, 12.1 mW of gates, repair and slew
 buffers) has no module name.
 
@@ -909,23 +909,32 @@ behind it load on every gated edge, so the hold multiplexers that gating replace
      - the entry's ``write``; for the count also ``d_recentre`` of its bank
      - an access within 2h slots of the bank centre, once a frame, and one recentre a run
      - 4.6 mW
-   * - config_shadow fields
-     - 228
-     - 1
-     - the shadow load, one cycle per accepted configuration
+   * - config_shadow, pending fields and active copy
+     - 217
+     - one per field, one for the active copy
+     - the field's write; ``run_load`` for the active copy
      - a few times a run
-     - 1.5 mW
+     - 1.3 mW
+
+The gates are named by their place in each module: ``group[g].block[b].u_gate`` in slot_tags
+(block ``b`` holds rows ``32b`` to ``32b+31``), ``word[i].u_gate`` in the FIFO,
+``g_mirror_ch[ch].g_mirror_bank[b].g_entry[e].u_sum_gate`` and ``u_count_gate`` in peak_fit, and
+``u_gate`` in config_shadow.
 
 Every enable is a register or a few gates behind registers of the core domain. The slot flags'
 enable decodes four bits of the arbiter's registered row and its registered set and clear. The
 FIFO's compares a registered pointer and ANDs a registered write with a free count. The mirror's
 repeats the write decode that the entries use now, behind the one-cycle delay registers of the
-pair. The shadow's is a registered pulse. Each enable settles in under 3 ns at ss, and the clock
-gate samples it at the rising edge of its own clock, which arrives about 0.5 ns before the
-registers' clock, so each gate keeps more than 4 ns of its 11.1 ns at 90 MHz. After either reset
+pair. The shadow's are its write decode and ``run_load``. The row, the FIFO write and the mirror's
+write settle 7 to 8 ns after the launch at ss (release 2.2 has +0.9 to +1.7 ns of setup slack on
+the registers they load), and the gate samples its enable at the rising edge of its own clock,
+which comes before its registers' clock. The timer's clock-gating checks at ss and ff in both
+grades give the margins. After either reset
 every enable is known, because each comes from registers with a reset or from a decode that a
-reset input holds. The sum is 22.2 mW, less about 0.7 mW for the 121 gates' own clock pins and
-their enable logic.
+reset input holds. The configuration shadow's command pulses, ``waiting_q``, ``core_mode``, the dump channel and
+the step flag load in other cycles or in every cycle, and stay ungated. Counting only the leaf
+level of the tree, the savings are about 11.8, 2.7, 3.4 and 1.3 mW, 19.2 mW in all after the
+gates' own power.
 
 Ungated, and why:
 
@@ -940,19 +949,20 @@ Ungated, and why:
   0.5 ns of skew;
 - the synchronizers, the clock mux's leg registers and the reset registers.
 
-Budget at 90 MHz: 84.6 mW less 21.5 mW gives about 63 mW, under the target of 71.9 mW with 8.8 mW
-to spare for the estimate's error. At 75 MHz the same loads scale with the clock, about 52.6 mW
-against 60.2 mW. No register is resized for power unless the gating falls short.
+Budget at 90 MHz: 84.6 mW less 19.2 mW gives about 65.4 mW, under the target of 71.9 mW with
+6.5 mW to spare for the estimate's error. At 75 MHz the same loads scale with the clock, about
+54.8 mW against 60.2 mW. No register is resized for power unless the gating falls short.
 
 Gates in the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock gates are sinks of the core clock's branch groups, like registers, so that each sits
-among its registers and takes its clock from the nearest branch. The stock builder builds the tree
-under each tap as before, with the gates among its sinks, and a small tree of its own under each
-gate's output for the registers behind it. The gate takes the place of a buffer level, so the
-registers behind it arrive close to their ungated neighbours. Balancing counts the latest register
-behind a gate in its branch, not the gate's own clock pin. All of this lies below the clock mux,
+A gate at the leaves would add a level: at ss a ``sdlclkp_1`` and a buffer take about 1.1 ns
+where a leaf buffer takes 0.4 ns, and release 2.2 has only 0.16 ns left to the flow's insertion
+gate. So the wrapper takes the kit's ``sdlclkp_4``, and the gates stand where the taps stand.
+The gates join the core clock's branch groups by place, like registers, but each takes its clock
+from its group's branch net beside the tap buffer, not from the tap's tree. The stock builder
+builds the tree under each tap and under each gate's output. Balancing counts the latest register
+behind a gate, not the gate's own clock pin. All of this lies below the clock mux,
 so the latency and skew are the same from either frame clock, and the insertion limit (3.8 ns at
 ss, 3.70 as the flow's gate) and the skew limit (0.7 ns) hold as in release 2.2. The tree report
 and the clock script give insertion and skew after the tree and after routing.
@@ -964,11 +974,13 @@ Spare mix
 ~~~~~~~~~
 
 Release 2.2's STATUS read found no buffer, no cell above drive 2 and no AND in the spare mix, so
-its far NAND drove 0.6 mm with a slew of 1.449 ns. A cluster in release 3.0 adds a ``buf_4`` and
-an ``and2_2`` to its six gates and tie. The reach stays 200 um from every standard cell. Nine
-cells a cluster at release 2.1's 130 clusters would be 2.7% of the function cells, so the cover is
-drawn at the full reach, less the sampling's 8 um, instead of 190 um, and the spare check reports
-the share and the worst reach.
+its far NAND drove 0.6 mm with a slew of 1.449 ns. The reach of 200 um sets about 130 clusters,
+and at 2% of about 41,000 function cells a cluster can hold six cells. A cluster in release 3.0
+holds the tie, ``dfrtp_2``, ``mux2_2``, ``nand2_2``, ``inv_2`` and ``and2_4``. The ``and2_4`` is the
+AND and the drive-4 cell, and with one input on the tie's high output it is a buffer. The
+``xnor2_1`` and ``nor2_2`` go: an XNOR or a NOR now takes the mux and the inverter. The cover is
+drawn at the full reach less the sampling's 8 um, and the spare check reports the share, the
+worst reach and any cluster whose cells differ from the rest.
 
 Supply feed
 ~~~~~~~~~~~

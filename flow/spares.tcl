@@ -6,7 +6,7 @@
 set spare_library sky130_fd_sc_hd__
 set spare_rows {
   {tie conb_1 flop dfrtp_2}
-  {mux mux2_2 xnor xnor2_1 nand nand2_2 nor nor2_2 inv inv_2}
+  {mux mux2_2 nand nand2_2 inv inv_2 and and2_4}
 }
 # The flop's reset is held asserted, so that its Q is 0 from time zero in a four-state
 # simulation, and its clock is held low.
@@ -14,8 +14,9 @@ set spare_low_pins {D CLK RESET_B}
 set spare_tie_fanout 8
 
 # Every sampled point of the free rows lies within this Manhattan distance of a cluster centre.
-# Points are 10 um apart along every other row, which leaves any cell at most 8 um more.
-set spare_reach 190.0
+# Points are 10 um apart along every other row, which leaves any cell at most 8 um more, so the
+# 200 um reach is drawn at 192 um.
+set spare_reach 192.0
 set spare_sample_step 10.0
 set spare_sample_rows 2
 

@@ -149,7 +149,8 @@ def main():
     print(f"spare cells: {len(spares)}, {gates} gates and {len(ties)} ties")
     for master, count in sorted(mix.items()):
         print(f"  {count:5d} {master}")
-    print(f"function cells: {len(function)}, spare gates {100.0 * gates / max(1, len(function)):.2f}% of them")
+    print(f"function cells: {len(function)}, spare cells {100.0 * len(spares) / max(1, len(function)):.2f}% "
+          f"and spare gates {100.0 * gates / max(1, len(function)):.2f}% of them")
 
     # against the floorplan
     removed = sorted(set(planned) - set(spares))
@@ -159,6 +160,17 @@ def main():
     for name in added[:10]:
         detail(f"{name} not in the floorplan")
     report("spares_kept", not removed and not added, f"{len(removed)}_removed_{len(added)}_added", "0_0")
+
+    # every cluster of the floorplan with the same roles and cells
+    planned_mix = collections.defaultdict(set)
+    for name, component in planned.items():
+        planned_mix[SPARE.match(name).group(1)].add((name.rsplit("_", 1)[1], component[0]))
+    common, _count = collections.Counter(frozenset(mix) for mix in planned_mix.values()).most_common(1)[0]
+    print(f"cluster mix: {' '.join(f'{role}={master}' for role, master in sorted(common))}")
+    odd = sorted(cluster for cluster, mix in planned_mix.items() if mix != common)
+    for cluster in odd[:10]:
+        detail(f"cluster {cluster}: {' '.join(sorted(f'{r}={m}' for r, m in planned_mix[cluster] ^ common))} differs")
+    report("spare_mix", not odd, len(odd), 0)
     changed = unplaced = loose = 0
     for name in sorted(set(planned) & set(spares)):
         master, status, x, y, orient = spares[name]
