@@ -1,12 +1,14 @@
 // Asynchronous FIFO with Gray-coded pointers, write side on one clock, read side on another.
 // The writer sees a free count taken from a synchronized, so older, read pointer, which can
 // only understate the room. The reader sees data at the head without a read latency.
+// Each word's clock runs only for the write that lands on it.
 module async_fifo #(
   parameter int WIDTH      = 34,
   parameter int DEPTH_LOG2 = 4
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
+  input  logic                  scan_en,
   input  logic                  wr_en,
   input  logic [WIDTH-1:0]      wr_data,
   output logic [DEPTH_LOG2:0]   wr_free,
@@ -63,9 +65,22 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      memory_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+  // memory words
+  for (genvar i = 0; i < DEPTH; i++) begin : word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = wr_accept && wr_bin_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i);
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory_q[i] <= wr_data;
     end
   end
 

@@ -2,11 +2,14 @@
 // A write lands in the pending copy, which moves to the active copy in the cycle of
 // run_load. A command pulses once, and its acknowledge waits until the core shows the
 // effect, so the sys side can check the core state again as soon as the channel is idle.
+// Each pending field and the active copy are clocked only when they load, while the pulses and
+// the wait state run on the free clock.
 module config_shadow
   import config_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // crossing, core side
   input  logic        recv_valid,
@@ -115,41 +118,168 @@ module config_shadow
     end
   end
 
-  // pending copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pending copy, one clock gate per address
+  // Every gate here is also open in reset. A simulator that starts with the reset already low
+  // sees no reset edge, and a closed gate would then keep the flops at their start values.
+  logic [8:0] pending_write;
+  logic       window_clk;
+  logic       frames_clk;
+  logic       step_fast_clk;
+  logic       step_slow_clk;
+  logic       weight_tgt_clk;
+  logic       weight_ref_clk;
+  logic       shift_clk;
+  logic       loop_clk;
+  logic       setpoint_clk;
+
+  assign pending_write[0] = (write && address == ADDR_WINDOW) || !rst_n;
+  assign pending_write[1] = (write && address == ADDR_FRAMES) || !rst_n;
+  assign pending_write[2] = (write && address == ADDR_STEP_FAST) || !rst_n;
+  assign pending_write[3] = (write && address == ADDR_STEP_SLOW) || !rst_n;
+  assign pending_write[4] = (write && address == ADDR_WEIGHT_TGT) || !rst_n;
+  assign pending_write[5] = (write && address == ADDR_WEIGHT_REF) || !rst_n;
+  assign pending_write[6] = (write && address == ADDR_SHIFT) || !rst_n;
+  assign pending_write[7] = (write && address == ADDR_LOOP) || !rst_n;
+  assign pending_write[8] = (write && address == ADDR_SETPOINT) || !rst_n;
+
+  clock_gate u_pending_gate_window (
+    .clk         (clk),
+    .enable      (pending_write[0]),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_window_log2 <= WINDOW_RESET;
-      pend_frames_m1   <= FRAMES_RESET;
-      cfg_step_fast    <= STEP_RESET;
-      cfg_step_slow    <= STEP_RESET;
-      pend_weight_tgt  <= WEIGHT_RESET;
-      pend_weight_ref  <= WEIGHT_RESET;
-      pend_shift_tgt   <= SHIFT_RESET;
-      pend_shift_ref   <= SHIFT_RESET;
-      cfg_loop_enable  <= 1'b0;
-      cfg_kp           <= KP_RESET;
-      cfg_ki           <= KI_RESET;
-      cfg_setpoint     <= '0;
-    end else if (write) begin
-      case (address)
-        ADDR_WINDOW:     pend_window_log2 <= data[3:0];
-        ADDR_FRAMES:     pend_frames_m1   <= data[7:0];
-        ADDR_STEP_FAST:  cfg_step_fast    <= data[23:0];
-        ADDR_STEP_SLOW:  cfg_step_slow    <= data[23:0];
-        ADDR_WEIGHT_TGT: pend_weight_tgt  <= {data[27:16], data[11:0]};
-        ADDR_WEIGHT_REF: pend_weight_ref  <= {data[27:16], data[11:0]};
-        ADDR_SHIFT: begin
-          pend_shift_tgt <= data[3:0];
-          pend_shift_ref <= data[11:8];
-        end
-        ADDR_LOOP: begin
-          cfg_loop_enable <= data[0];
-          cfg_kp          <= data[11:8];
-          cfg_ki          <= data[19:16];
-        end
-        ADDR_SETPOINT:   cfg_setpoint     <= data[26:0];
-        default: ;
-      endcase
+    end else begin
+      pend_window_log2 <= data[3:0];
+    end
+  end
+
+  clock_gate u_pending_gate_frames (
+    .clk         (clk),
+    .enable      (pending_write[1]),
+    .test_enable (scan_en),
+    .gated_clk   (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_frames_m1 <= FRAMES_RESET;
+    end else begin
+      pend_frames_m1 <= data[7:0];
+    end
+  end
+
+  clock_gate u_pending_gate_step_fast (
+    .clk         (clk),
+    .enable      (pending_write[2]),
+    .test_enable (scan_en),
+    .gated_clk   (step_fast_clk)
+  );
+
+  always_ff @(posedge step_fast_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_step_fast <= STEP_RESET;
+    end else begin
+      cfg_step_fast <= data[23:0];
+    end
+  end
+
+  clock_gate u_pending_gate_step_slow (
+    .clk         (clk),
+    .enable      (pending_write[3]),
+    .test_enable (scan_en),
+    .gated_clk   (step_slow_clk)
+  );
+
+  always_ff @(posedge step_slow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_step_slow <= STEP_RESET;
+    end else begin
+      cfg_step_slow <= data[23:0];
+    end
+  end
+
+  clock_gate u_pending_gate_weight_tgt (
+    .clk         (clk),
+    .enable      (pending_write[4]),
+    .test_enable (scan_en),
+    .gated_clk   (weight_tgt_clk)
+  );
+
+  always_ff @(posedge weight_tgt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_weight_tgt <= WEIGHT_RESET;
+    end else begin
+      pend_weight_tgt <= {data[27:16], data[11:0]};
+    end
+  end
+
+  clock_gate u_pending_gate_weight_ref (
+    .clk         (clk),
+    .enable      (pending_write[5]),
+    .test_enable (scan_en),
+    .gated_clk   (weight_ref_clk)
+  );
+
+  always_ff @(posedge weight_ref_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_weight_ref <= WEIGHT_RESET;
+    end else begin
+      pend_weight_ref <= {data[27:16], data[11:0]};
+    end
+  end
+
+  clock_gate u_pending_gate_shift (
+    .clk         (clk),
+    .enable      (pending_write[6]),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_shift_tgt <= SHIFT_RESET;
+      pend_shift_ref <= SHIFT_RESET;
+    end else begin
+      pend_shift_tgt <= data[3:0];
+      pend_shift_ref <= data[11:8];
+    end
+  end
+
+  clock_gate u_pending_gate_loop (
+    .clk         (clk),
+    .enable      (pending_write[7]),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_loop_enable <= 1'b0;
+      cfg_kp          <= KP_RESET;
+      cfg_ki          <= KI_RESET;
+    end else begin
+      cfg_loop_enable <= data[0];
+      cfg_kp          <= data[11:8];
+      cfg_ki          <= data[19:16];
+    end
+  end
+
+  clock_gate u_pending_gate_setpoint (
+    .clk         (clk),
+    .enable      (pending_write[8]),
+    .test_enable (scan_en),
+    .gated_clk   (setpoint_clk)
+  );
+
+  always_ff @(posedge setpoint_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_setpoint <= '0;
+    end else begin
+      cfg_setpoint <= data[26:0];
     end
   end
 
@@ -166,22 +296,50 @@ module config_shadow
     end
   end
 
-  // active copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  // active copy, loaded at run_load
+  // The three parts go to the mapper and fit, the target gate unit and the reference gate unit,
+  // which lie far apart, so each part has a gate of its own beside its registers.
+  logic       active_enable;
+  logic [2:0] active_clk;
+
+  assign active_enable = run_load || !rst_n;
+
+  for (genvar part = 0; part < 3; part++) begin : active
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (active_enable),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk[part])
+    );
+  end
+
+  always_ff @(posedge active_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       act_window_log2 <= WINDOW_RESET;
       act_frames_m1   <= FRAMES_RESET;
-      act_weight_tgt  <= WEIGHT_RESET;
-      act_weight_ref  <= WEIGHT_RESET;
-      act_shift_tgt   <= SHIFT_RESET;
-      act_shift_ref   <= SHIFT_RESET;
-    end else if (run_load) begin
+    end else begin
       act_window_log2 <= pend_window_log2;
       act_frames_m1   <= pend_frames_m1;
-      act_weight_tgt  <= pend_weight_tgt;
-      act_weight_ref  <= pend_weight_ref;
-      act_shift_tgt   <= pend_shift_tgt;
-      act_shift_ref   <= pend_shift_ref;
+    end
+  end
+
+  always_ff @(posedge active_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      act_weight_tgt <= WEIGHT_RESET;
+      act_shift_tgt  <= SHIFT_RESET;
+    end else begin
+      act_weight_tgt <= pend_weight_tgt;
+      act_shift_tgt  <= pend_shift_tgt;
+    end
+  end
+
+  always_ff @(posedge active_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      act_weight_ref <= WEIGHT_RESET;
+      act_shift_ref  <= SHIFT_RESET;
+    end else begin
+      act_weight_ref <= pend_weight_ref;
+      act_shift_ref  <= pend_shift_ref;
     end
   end
 

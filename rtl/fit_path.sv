@@ -4,6 +4,7 @@ module fit_path #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // write stream from the slot pipeline
   input  logic [3:0]            wr_valid,
@@ -120,6 +121,7 @@ module fit_path #(
   ) u_peak_fit (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .wr_valid              (wr_valid_q),
     .wr_slot               (wr_slot_q),
     .wr_count              (wr_count_q),

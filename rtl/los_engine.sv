@@ -20,8 +20,8 @@ module los_engine #(
   input  logic        pkt_out_ready,
   input  logic        scan_clk,
   input  logic        scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
@@ -211,6 +211,7 @@ module los_engine #(
   config_shadow u_config_shadow (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .recv_valid       (recv_valid),
     .recv_word        (recv_word),
     .recv_done        (recv_done),
@@ -251,6 +252,7 @@ module los_engine #(
   ) u_result_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_sync_n),
+    .scan_en  (scan_en),
     .wr_en    (fifo_wr_en),
     .wr_data  (fifo_wr_data),
     .wr_free  (fifo_wr_free),
@@ -264,6 +266,7 @@ module los_engine #(
   slot_pipeline u_slot_pipeline (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
+    .scan_en               (scan_en),
     .adc_tgt_data          (adc_tgt_data),
     .adc_ref_data          (adc_ref_data),
     .act_window_log2       (act_window_log2),
@@ -318,6 +321,7 @@ module los_engine #(
   ) u_fit_path (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
+    .scan_en               (scan_en),
     .wr_valid              (wr_valid),
     .wr_slot               (wr_slot),
     .wr_count              (wr_count),

@@ -8,6 +8,7 @@ module peak_fit #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [3:0]            wr_valid,
   input  logic [3:0][10:0]      wr_slot,
@@ -550,23 +551,42 @@ module peak_fit #(
 
       // Counts are cleared when the bank is centred for its run, and nothing reads a bank
       // before that, so the entries need no reset.
+      // The sum's clock runs only for the entry's write, the count's also for the clearing recentre.
       for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        logic write;
-        assign write = rot_enable[e % 4] && (rot_index[e % 4] == INDEX_W'(e));
+        logic               write;
+        logic               count_enable;
+        logic               sum_clk;
+        logic               count_clk;
+        logic [SUM_W-1:0]   entry_sum;
+        logic [COUNT_W-1:0] entry_count;
 
-        always_ff @(posedge clk) begin
-          if (write) begin
-            mirror_count[ch][b][e] <= rot_total[e % 4];
-          end else if (d_recentre[b]) begin
-            mirror_count[ch][b][e] <= '0;
-          end
+        assign write        = rot_enable[e % 4] && (rot_index[e % 4] == INDEX_W'(e));
+        assign count_enable = write || d_recentre[b];
+
+        clock_gate u_sum_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (scan_en),
+          .gated_clk   (sum_clk)
+        );
+
+        clock_gate u_count_gate (
+          .clk         (clk),
+          .enable      (count_enable),
+          .test_enable (scan_en),
+          .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk) begin
+          entry_count <= write ? rot_total[e % 4] : '0;
         end
 
-        always_ff @(posedge clk) begin
-          if (write) begin
-            mirror_sum[ch][b][e] <= rot_sum[e % 4];
-          end
+        always_ff @(posedge sum_clk) begin
+          entry_sum <= rot_sum[e % 4];
         end
+
+        assign mirror_count[ch][b][e] = entry_count;
+        assign mirror_sum[ch][b][e]   = entry_sum;
       end
     end
   end

@@ -3,6 +3,7 @@
 module slot_pipeline (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // converters
   input  logic [47:0]       adc_tgt_data,
@@ -210,6 +211,7 @@ module slot_pipeline (
   slot_tags tags (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .read_row  (tag_row),
     .read_tag  (tag_value),
     .dump_read (read_valid),
