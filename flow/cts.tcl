@@ -87,7 +87,40 @@ foreach iterm [$core_root getITerms] {
     lappend flop_pins $iterm
   }
 }
-puts "cts: core clock [$core_root getName] with [llength $flop_pins] register and [llength $macro_pins] SRAM clock pins"
+
+# clock gates
+# A gate joins its branch group by place like a register, but takes its clock from the branch
+# net beside the tap buffer, and drives its registers through one level of leaf buffers. A gate
+# among the stock tree's sinks would add two levels to its registers.
+set clock_gates {}
+foreach iterm $flop_pins {
+  if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+    lappend clock_gates [$iterm getInst]
+  }
+}
+
+# The placer puts a gate by its enable as much as by its registers, and one stood 900 um from
+# them. Each gate moves to the centre of its registers before the groups are drawn, so that it
+# joins their group and its clock wires stay short; its enable is data and is repaired as such.
+foreach gate $clock_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: clock gate [$gate getName] drives no register"
+  }
+  lassign [outside_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+detailed_placement
+puts "cts: core clock [$core_root getName] with [llength $flop_pins] register and [llength $macro_pins] SRAM clock pins, [llength $clock_gates] of them clock gates"
 
 # central tap
 # The tap sits at the centre of the registers, in the middle of the box that holds all but the
@@ -265,6 +298,7 @@ set order [lsort -real -index 3 $order]
 set bank_size [expr {int(ceil(double($banked) / $clock_hub_fanout))}]
 set per_inverter [expr {int(ceil(double($banked) / $bank_size))}]
 set taps [dict create]
+set gate_taps [dict create]
 set hub {}
 set hub_loads 0
 foreach item $order {
@@ -293,7 +327,11 @@ foreach item $order {
   set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net {*}[outside_macros $centre_x $centre_y]]
   foreach iterm [dict get $groups $group] {
     $iterm disconnect
-    $iterm connect $tap_net
+    if {[$iterm getInst] in $clock_gates} {
+      dict set gate_taps [$iterm getInst] $branch_net
+    } else {
+      $iterm connect $tap_net
+    }
   }
   dict set taps $group $tap_net
   puts [format "cts: branch %s with %d sinks around (%.0f, %.0f) from %s, %.0f um with %d repeaters" \
@@ -328,6 +366,44 @@ foreach clock [all_clocks] {
   }
 }
 
+# leaf buffers behind each clock gate
+# The gate's registers are halved at the median of their longer side until each part fits one
+# leaf buffer, which stands at the part's centre.
+set gate_leaves 0
+foreach gate $clock_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : [continue]} }]
+  set parts {}
+  set waiting [list $sinks]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting part]
+    if {[llength $part] <= $clock_gate_leaf_size} {
+      lappend parts $part
+      continue
+    }
+    set xs [lsort -real [lmap item $part { lindex $item 1 }]]
+    set ys [lsort -real [lmap item $part { lindex $item 2 }]]
+    set wide [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $part]
+    set half [expr {[llength $sorted] / 2}]
+    lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  set index 0
+  set gate_name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  foreach part $parts {
+    lassign [centre_of $part] x y
+    set leaf_net [clock_buffer clock_gate_leaf_${gate_name}_$index $clock_gate_leaf_cell $gated {*}[outside_macros $x $y]]
+    foreach item $part {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $leaf_net
+    }
+    incr index
+    incr gate_leaves
+  }
+}
+puts "cts: [llength $clock_gates] clock gates with $gate_leaves leaf buffers"
+
 # The trunk is wired wide and the hand-placed cells stay where they are put.
 create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
 foreach net $trunk_nets {
@@ -348,6 +424,11 @@ dict for {group tap_net} $taps {
 clock_tree_synthesis -clk_nets [concat $tap_names [list [$sys_root getName]]] -buf_list $clock_tree_cells \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_sink_slew $clock_max_slew
+
+# each clock gate on its branch net, beside the tap buffer
+dict for {gate tap_net} $gate_taps {
+  [$gate findITerm CLK] connect $tap_net
+}
 
 # scan clock to the sys clock mux at the north edge
 # The mux is about 2 mm from the scan_clk pin, so the wire gets buffers at a third and at two
@@ -372,9 +453,39 @@ foreach share {0.667 0.333} {
 # balances the rest on extracted wires, where no branch can overtake the latest.
 # There each buffer sees the sharp slew of the bank and a single driver's load, so that it
 # adds the same delay on every branch.
+# Behind a clock gate the latest register counts, not the gate's own clock pin.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output NULL
+    if {[regexp {dlclkp|clkbuf|clkinv|__buf_|__inv_} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+    }
+    if {$output ne "NULL"} {
+      lappend sinks {*}[clock_sinks $output]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
 proc latest_arrival {iterms} {
   set latest 0.0
+  set sinks {}
   foreach iterm $iterms {
+    if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival > $latest} {
@@ -408,12 +519,12 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|branch|tap|balance)_} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|branch|tap|balance|gate_leaf)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|branch|balance)_} [$net getName]]} {
+  if {[regexp {^clock_(trunk|branch|balance|gate_leaf)_} [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
   }
 }

@@ -96,6 +96,8 @@ set clock_cluster_size 40
 set clock_cluster_diameter 150
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set clock_gate_leaf_size 16
 set clock_skew_aim 0.2
 set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
