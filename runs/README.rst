@@ -376,3 +376,25 @@ holds the same rows.
      - 41,303 / 43,071, 42 spares used
      - 518,500 with the spares
      - ``run33_release22.rst``
+   * - 34
+     - e078f76, release 2.2 in a worktree
+     - ``make release-signoff RELEASE=2.2``: 30 of 32 steps; two routing checks killed for lack of
+       memory, one passed again alone
+     - as run 32
+     - as run 32
+     - as run 32
+     - as run 32
+     - as run 33
+     - as run 33
+     - ``run34_release22_worktree.rst``
+   * - 35
+     - 6a0622e (release 3.0 RTL, first pass)
+     - tree stage in seven trials, final stage once; stopped at the insertion gate (3.948 ns)
+     - not timed
+     - not timed
+     - not routed to sign-off
+     - not run
+     - not counted
+     - not counted
+     - ``run35_gated_tree.rst``
+
