@@ -379,7 +379,7 @@ holds the same rows.
    * - 34
      - e078f76, release 2.2 in a worktree
      - ``make release-signoff RELEASE=2.2``: 30 of 32 steps; two routing checks killed for lack of
-       memory, one passed again alone
+       memory, both passed again alone
      - as run 32
      - as run 32
      - as run 32

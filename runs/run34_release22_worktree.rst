@@ -15,9 +15,9 @@ of the four configurations passed, and the other two configurations SIGNOFF PASS
 
 The routing check alone was then run again on the same databases on 2 threads, outside the
 release bars, since a release run refuses ``--only``: ``los_engine`` passed (``PASS routing``,
-wire length 3.7116e+06 um). The rerun of ``los_engine_rev2_90mhz``'s routing check did not finish
-before this record was written. So run 34 is not a clean release run, though nothing failed that
-the layouts caused, and release 2.2 keeps run 33 as its release run.
+wire length 3.7116e+06 um), and so did ``los_engine_rev2_90mhz`` (``PASS routing``, 3.7237e+06 um).
+Run 34 is still not a clean release run, though nothing failed that the layouts caused, and
+release 2.2 keeps run 33 as its release run.
 
 The database of this run gave release 2.2's drop under the strap-end feed (Microarchitecture,
 Supply feed), with the power and ir checks run alone on copies of its files:

@@ -107,6 +107,34 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 
 ## Status
 
+### Release 3.0, in progress (not signed off)
+
+The mainline after release 2.2 (from 5b2c26a) holds 2.2's function in its sources: the revision's
+patch is applied in place, the scan stage gates each chain's `scan_out` with `scan_mode`, and the
+revision's own scripts and configurations stand at e078f76. Release 3.0 gates the clocks of
+registers that do not load (Microarchitecture, Power; review rows 57 to 66). What stands at
+c783635:
+
+- RTL (6a0622e): 132 clock gates over 3,512 of 9,267 registers (slot flags, FIFO words, mirror
+  entries, configuration shadow). Lock, design and bench pass at 90 MHz (18 of 18 runs) on this RTL;
+  equivalence of the synthesized netlist (897 of 897 points), coverage (98.65/97.11%) and mutants
+  (26 of 30, 17 of 20) were run on the same RTL before the active copy's gate was split in three,
+  and not again after it.
+- Supply feed (955437c): both configurations feed each rail at the two ends of every met5 strap;
+  release 2.2 drops 0.458% at 90 MHz under that feed, against 0.047% fed at every pin shape (run 34).
+- Spare mix (b3c1d17): six cells a cluster with an `and2_4`, 1.89% of the function cells, worst
+  reach 193 um (placed layout of the mainline before gating).
+- Clock tree (299bdd7): the final insertion on the first gated layout is 3.948 ns at ss, over the
+  flow gate of 3.70 ns, so the final stage stops and nothing of 3.0 has been routed to sign-off
+  (run 35). The power goals have not been measured.
+
+Open for 3.0, also in `signoff/pending`: the insertion delay, the logic power goals, the mutant
+score under 2.2's 27 of 30, the enables' own four-state check (written, not yet in `tests/`), the
+record, faults and release run. `make release-signoff RELEASE=2.2` (run 34) passed 30 of 32 steps;
+its two routing checks were killed for lack of memory and passed when run again alone.
+
+### Release 2.2
+
 Release 2.2 is commit e078f76. A clean-checkout `make signoff SIGNOFF_FLAGS=--release
 ECO_SIGNOFF_FLAGS=--release` there (run 33) rebuilt release 2.1 from the sources and signed it off
 at both grades (SIGNOFF PASS, 31 and 30 checks), ran its 15 own checks, built metal revision 2 on
