@@ -134,7 +134,7 @@ score under 2.2's 27 of 30, the enables' own four-state check (written, not yet 
 record, faults and release run. `make release-signoff RELEASE=2.2` (run 34) passed 30 of 32 steps;
 its two routing checks were killed for lack of memory and passed when run again alone. CI
 (`.ci/run`, clean clone, empty HOME) passed 7 of 7 at 8e1b487 in about 17 min; the mutants take
-10 of them, above the 20 min aimed at with the rest.
+10 of them, within the 20 min aimed at.
 
 ### Release 2.2
 
