@@ -74,6 +74,17 @@ proc outside_macros {x y} {
   return [list $x $y]
 }
 
+# centre of items {iterm x y}
+proc centre_of {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / max(1, [llength $items])}] [expr {$sum_y / max(1, [llength $items])}]]
+}
+
 # core clock root and sinks
 set core_mux [find_inst {u_clock_mux\.u_merge$}]
 set core_root [[$core_mux findITerm Y] getNet]
@@ -103,20 +114,13 @@ foreach iterm $flop_pins {
 # them. Each gate moves to the centre of its registers before the groups are drawn, so that it
 # joins their group and its clock wires stay short; its enable is data and is repaired as such.
 foreach gate $clock_gates {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0} {
+  set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : [continue]}
+  }]
+  if {![llength $registers]} {
     error "cts: clock gate [$gate getName] drives no register"
   }
-  lassign [outside_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  lassign [outside_macros {*}[centre_of $registers]] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 detailed_placement
@@ -195,14 +199,27 @@ dict for {group iterms} $groups {
   dict set fixed_centres $group [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-proc centre_of {items} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach item $items {
-    set sum_x [expr {$sum_x + [lindex $item 1]}]
-    set sum_y [expr {$sum_y + [lindex $item 2]}]
+
+# Items {iterm x y} are halved at the median of their longer side until every part fits; fits is
+# a command that takes a part, its width and its height.
+proc halved_until {items fits} {
+  set parts {}
+  set waiting $items
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting part]
+    set xs [lsort -real [lmap item $part { lindex $item 1 }]]
+    set ys [lsort -real [lmap item $part { lindex $item 2 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[{*}$fits $part $width $height]} {
+      lappend parts $part
+      continue
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $part]
+    set half [expr {[llength $sorted] / 2}]
+    lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
-  return [list [expr {$sum_x / max(1, [llength $items])}] [expr {$sum_y / max(1, [llength $items])}]]
+  return $parts
 }
 
 set points [lmap iterm $flop_pins { list $iterm {*}[pin_location $iterm] }]
@@ -243,22 +260,8 @@ for {set round 0} {$round < 10} {incr round} {
 # A group wider or taller than the limit, such as registers strung along an edge or scattered
 # among the macros, gets a two-level stock tree and the latest sinks. It is halved at the median
 # of its longer side until every part fits.
-set parts {}
-set waiting [lsearch -all -inline -not -exact $members {}]
-while {[llength $waiting]} {
-  set waiting [lassign $waiting part]
-  set xs [lsort -real [lmap item $part { lindex $item 1 }]]
-  set ys [lsort -real [lmap item $part { lindex $item 2 }]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {max($width, $height) <= $clock_group_extent || [llength $part] < 2} {
-    lappend parts $part
-    continue
-  }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $part]
-  set half [expr {[llength $sorted] / 2}]
-  lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-}
+set parts [halved_until [lsearch -all -inline -not -exact $members {}] \
+  {apply {{part width height} {expr {max($width, $height) <= $::clock_group_extent || [llength $part] < 2}}}}]
 set index 0
 foreach part $parts {
   dict set groups logic_$index [lmap item $part { lindex $item 0 }]
@@ -374,21 +377,7 @@ foreach gate $clock_gates {
   set gated [[$gate findITerm GCLK] getNet]
   $gated setSigType CLOCK
   set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? [list $iterm {*}[pin_location $iterm]] : [continue]} }]
-  set parts {}
-  set waiting [list $sinks]
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting part]
-    if {[llength $part] <= $clock_gate_leaf_size} {
-      lappend parts $part
-      continue
-    }
-    set xs [lsort -real [lmap item $part { lindex $item 1 }]]
-    set ys [lsort -real [lmap item $part { lindex $item 2 }]]
-    set wide [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
-    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $part]
-    set half [expr {[llength $sorted] / 2}]
-    lappend waiting [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-  }
+  set parts [halved_until [list $sinks] {apply {{part width height} {expr {[llength $part] <= $::clock_gate_leaf_size}}}}]
   set index 0
   set gate_name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
   foreach part $parts {
@@ -460,12 +449,8 @@ proc clock_sinks {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set output NULL
-    if {[regexp {dlclkp|clkbuf|clkinv|__buf_|__inv_} [[$inst getMaster] getName]]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          set output [$pin getNet]
-        }
-      }
+    if {[regexp {dlclkp|clkbuf|clkinv|__buf_|__inv_} [[$inst getMaster] getName]] && [$inst getFirstOutput] ne "NULL"} {
+      set output [[$inst getFirstOutput] getNet]
     }
     if {$output ne "NULL"} {
       lappend sinks {*}[clock_sinks $output]
