@@ -1,4 +1,4 @@
-"""DEF helpers of the metal-only ECO's scripts: the layer order, the layer that its wiring must
+"""DEF routines of the metal-only ECO's scripts: the layer order, the layer that its wiring must
 stay at or below (ECO_TOP_LAYER), the metal layers of each via, the pieces of a net's routing and
 the entries of the NETS section."""
 

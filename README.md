@@ -147,7 +147,7 @@ checks, all passing, in 105 min. Release 2.1's final DEF repeats the release
 (62cbbd3f...) and the revision's repeats run 32's (5bfeaa69...), so run 32's figures stand for
 2.2. Commits after e078f76 add the revision's lock, design and bench checks to CI and share code in
 the revision's scripts (one wire-shape walk, one setting for the top layer, one module of DEF
-helpers); after each, the revision's final DEF came out byte for byte the same. CI (`.ci/run`,
+routines); after each, the revision's final DEF came out byte for byte the same. CI (`.ci/run`,
 clean clone, empty HOME) passed 8 of 8 at 058c9ab, at 4849157 (12.6 min) and at d3316d7 (11.8
 min).
 
