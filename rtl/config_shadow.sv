@@ -121,35 +121,25 @@ module config_shadow
   // pending copy, one clock gate per address
   // Every gate here is also open in reset. A simulator that starts with the reset already low
   // sees no reset edge, and a closed gate would then keep the flops at their start values.
+  localparam logic [7:0] PENDING_ADDRESS [9] = '{ADDR_WINDOW, ADDR_FRAMES, ADDR_STEP_FAST, ADDR_STEP_SLOW,
+                                                   ADDR_WEIGHT_TGT, ADDR_WEIGHT_REF, ADDR_SHIFT, ADDR_LOOP,
+                                                   ADDR_SETPOINT};
+
   logic [8:0] pending_write;
-  logic       window_clk;
-  logic       frames_clk;
-  logic       step_fast_clk;
-  logic       step_slow_clk;
-  logic       weight_tgt_clk;
-  logic       weight_ref_clk;
-  logic       shift_clk;
-  logic       loop_clk;
-  logic       setpoint_clk;
+  logic [8:0] pending_clk;
 
-  assign pending_write[0] = (write && address == ADDR_WINDOW) || !rst_n;
-  assign pending_write[1] = (write && address == ADDR_FRAMES) || !rst_n;
-  assign pending_write[2] = (write && address == ADDR_STEP_FAST) || !rst_n;
-  assign pending_write[3] = (write && address == ADDR_STEP_SLOW) || !rst_n;
-  assign pending_write[4] = (write && address == ADDR_WEIGHT_TGT) || !rst_n;
-  assign pending_write[5] = (write && address == ADDR_WEIGHT_REF) || !rst_n;
-  assign pending_write[6] = (write && address == ADDR_SHIFT) || !rst_n;
-  assign pending_write[7] = (write && address == ADDR_LOOP) || !rst_n;
-  assign pending_write[8] = (write && address == ADDR_SETPOINT) || !rst_n;
+  for (genvar field = 0; field < 9; field++) begin : pending
+    assign pending_write[field] = (write && address == PENDING_ADDRESS[field]) || !rst_n;
 
-  clock_gate u_pending_gate_window (
-    .clk         (clk),
-    .enable      (pending_write[0]),
-    .test_enable (scan_en),
-    .gated_clk   (window_clk)
-  );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_write[field]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk[field])
+    );
+  end
 
-  always_ff @(posedge window_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       pend_window_log2 <= WINDOW_RESET;
     end else begin
@@ -157,14 +147,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_frames (
-    .clk         (clk),
-    .enable      (pending_write[1]),
-    .test_enable (scan_en),
-    .gated_clk   (frames_clk)
-  );
-
-  always_ff @(posedge frames_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       pend_frames_m1 <= FRAMES_RESET;
     end else begin
@@ -172,14 +155,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_step_fast (
-    .clk         (clk),
-    .enable      (pending_write[2]),
-    .test_enable (scan_en),
-    .gated_clk   (step_fast_clk)
-  );
-
-  always_ff @(posedge step_fast_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_step_fast <= STEP_RESET;
     end else begin
@@ -187,14 +163,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_step_slow (
-    .clk         (clk),
-    .enable      (pending_write[3]),
-    .test_enable (scan_en),
-    .gated_clk   (step_slow_clk)
-  );
-
-  always_ff @(posedge step_slow_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_step_slow <= STEP_RESET;
     end else begin
@@ -202,14 +171,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_weight_tgt (
-    .clk         (clk),
-    .enable      (pending_write[4]),
-    .test_enable (scan_en),
-    .gated_clk   (weight_tgt_clk)
-  );
-
-  always_ff @(posedge weight_tgt_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
       pend_weight_tgt <= WEIGHT_RESET;
     end else begin
@@ -217,14 +179,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_weight_ref (
-    .clk         (clk),
-    .enable      (pending_write[5]),
-    .test_enable (scan_en),
-    .gated_clk   (weight_ref_clk)
-  );
-
-  always_ff @(posedge weight_ref_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
       pend_weight_ref <= WEIGHT_RESET;
     end else begin
@@ -232,14 +187,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_shift (
-    .clk         (clk),
-    .enable      (pending_write[6]),
-    .test_enable (scan_en),
-    .gated_clk   (shift_clk)
-  );
-
-  always_ff @(posedge shift_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[6] or negedge rst_n) begin
     if (!rst_n) begin
       pend_shift_tgt <= SHIFT_RESET;
       pend_shift_ref <= SHIFT_RESET;
@@ -249,14 +197,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_loop (
-    .clk         (clk),
-    .enable      (pending_write[7]),
-    .test_enable (scan_en),
-    .gated_clk   (loop_clk)
-  );
-
-  always_ff @(posedge loop_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_loop_enable <= 1'b0;
       cfg_kp          <= KP_RESET;
@@ -268,14 +209,7 @@ module config_shadow
     end
   end
 
-  clock_gate u_pending_gate_setpoint (
-    .clk         (clk),
-    .enable      (pending_write[8]),
-    .test_enable (scan_en),
-    .gated_clk   (setpoint_clk)
-  );
-
-  always_ff @(posedge setpoint_clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
       cfg_setpoint <= '0;
     end else begin
