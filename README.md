@@ -113,14 +113,13 @@ The mainline after release 2.2 (from 5b2c26a) holds 2.2's function in its source
 patch is applied in place, the scan stage gates each chain's `scan_out` with `scan_mode`, and the
 revision's own scripts and configurations stand at e078f76. Release 3.0 gates the clocks of
 registers that do not load (Microarchitecture, Power; review rows 57 to 66). What stands at
-8e1b487:
+f99adc2:
 
 - RTL (6a0622e): 132 clock gates over 3,512 of 9,267 registers (slot flags, FIFO words, mirror
   entries, configuration shadow). Lock, design and bench pass at 90 and 75 MHz (18 of 18 runs
-  each) on this RTL, and CI at 8e1b487 ran coverage and mutants on it (mutants 26 of 30 and 17 of
-  20, sign-off's bars met). Equivalence of the synthesized netlist (897 of 897 points) ran before
-  the active copy's gate was split in three; CI proved the placed netlist of 8e1b487 equal to the
-  RTL (903 of 903 points).
+  each) on this RTL, and CI at f99adc2 ran coverage and mutants on it (mutants 26 of 30 and 17 of
+  20, sign-off's bars met). The synthesized netlist (903 of 903 points) and CI's placed netlist
+  are proved equal to the RTL of f99adc2.
 - Supply feed (955437c): both configurations feed each rail at the two ends of every met5 strap;
   release 2.2 drops 0.458% at 90 MHz under that feed, against 0.047% fed at every pin shape (run 34).
 - Spare mix (b3c1d17): six cells a cluster with an `and2_4`, 1.89% of the function cells, worst
@@ -133,8 +132,8 @@ Open for 3.0, also in `signoff/pending`: the insertion delay, the logic power go
 score under 2.2's 27 of 30, the enables' own four-state check (written, not yet in `tests/`), the
 record, faults and release run. `make release-signoff RELEASE=2.2` (run 34) passed 30 of 32 steps;
 its two routing checks were killed for lack of memory and passed when run again alone. CI
-(`.ci/run`, clean clone, empty HOME) passed 7 of 7 at 8e1b487 in about 17 min; the mutants take
-10 of them, within the 20 min aimed at.
+(`.ci/run`, clean clone, empty HOME) passed 7 of 7 at 8e1b487 in about 17 min and at f99adc2 in
+about 15 min, within the 20 min aimed at.
 
 ### Release 2.2
 
