@@ -17,6 +17,12 @@ name = "shift"
 sdc = ["constraints/los_engine.sdc"]
 vars = { MODE = "shift", GRADE = "90" }
 
+# logic power on the workload, without the SRAM macros: release 2.2's 84.6 mW less 15%
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 71.9
+
 # faults for the bench, the own checks and tests
 [[fault]]
 name = "status_read_keeps_count"
