@@ -324,7 +324,7 @@ CLOCK_SWITCH_LIST ?=
 CLOCK_SWITCH_OUT ?= $(TEST_DIR)/clock_switch
 # each cell library corner with the SPEF of its view
 CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
-.PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-clock-switch
+.PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-enables-known test-clock-switch
 
 # spare cells against the floorplan that placed them, and their reach
 # An ECO's build has no floorplan of its own: its spares are held to the base layout's, and
@@ -389,6 +389,10 @@ test-scan-shift:
 
 test-x-after-reset:
 	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/x_after_reset tests/x_after_reset/run.sh
+
+# every clock gate's enable known at each core clock edge through each reset
+test-enables-known:
+	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/enables_known tests/enables_known/run.sh
 
 # the fast frame clock of each grade, 90 and 75 MHz
 CLOCK_SWITCH_PERIODS ?= 11.111 13.333
@@ -467,7 +471,7 @@ check-power-sources: $(POWER_SOURCES) $(FLOW_DIR)/final/$(DESIGN).def
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-clock-switch
+CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-enables-known test-clock-switch
 .PHONY: ci ci-signoff ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
@@ -486,7 +490,7 @@ ci-floorplan:
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
 SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin check-clocks test-scan-shift test-x-after-reset \
-  signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
+  test-enables-known signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
 SIGNOFF_RUN_JOBS ?= 7

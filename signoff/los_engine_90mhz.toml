@@ -36,6 +36,12 @@ command = "make test-x-after-reset"
 says = "X AFTER RESET FAIL"
 
 [[fault]]
+name = "mirror_restart_not_reset"
+build = "sed -i -e '/^ *d_recentre *<= .0;/d' rtl/peak_fit.sv"
+command = "make test-enables-known"
+says = "ENABLES KNOWN FAIL"
+
+[[fault]]
 name = "clock_legs_not_interlocked"
 build = "sed -i -e '/assign fast_request =/s/ & ~slow_enable_q//' rtl/clock_mux.sv"
 command = "make test-clock-switch"
