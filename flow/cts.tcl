@@ -100,9 +100,9 @@ foreach iterm [$core_root getITerms] {
 }
 
 # clock gates
-# A gate joins its branch group by place like a register, but takes its clock from the branch
-# net beside the tap buffer, and drives its registers through one level of leaf buffers. A gate
-# among the stock tree's sinks would add two levels to its registers.
+# Gates form branch groups of their own, hang on their branch net with no tap buffer, and drive
+# their registers through one level of leaf buffers. A gate among the stock tree's sinks would
+# add two levels to its registers.
 set clock_gates {}
 foreach iterm $flop_pins {
   if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
@@ -222,7 +222,15 @@ proc halved_until {items fits} {
   return $parts
 }
 
-set points [lmap iterm $flop_pins { list $iterm {*}[pin_location $iterm] }]
+set points {}
+set gate_points {}
+foreach iterm $flop_pins {
+  if {[$iterm getInst] in $clock_gates} {
+    lappend gate_points [list $iterm {*}[pin_location $iterm]]
+  } else {
+    lappend points [list $iterm {*}[pin_location $iterm]]
+  }
+}
 set by_x [lsort -real -index 1 $points]
 set per_column [expr {int(ceil(double([llength $by_x]) / $clock_logic_columns))}]
 set centres {}
@@ -265,6 +273,17 @@ set parts [halved_until [lsearch -all -inline -not -exact $members {}] \
 set index 0
 foreach part $parts {
   dict set groups logic_$index [lmap item $part { lindex $item 0 }]
+  incr index
+}
+
+# Clock gates are gathered by place into small groups with branches of their own, so that no
+# long branch wire carries many gates and each gate sees a sharp edge.
+set parts [halved_until [list $gate_points] {apply {{part width height} {
+  expr {([llength $part] <= $::clock_gate_group_size && max($width, $height) <= $::clock_gate_group_extent) || [llength $part] < 2}
+}}}]
+set index 0
+foreach part $parts {
+  dict set groups gates_$index [lmap item $part { lindex $item 0 }]
   incr index
 }
 
@@ -327,11 +346,17 @@ foreach item $order {
     lappend trunk_nets $branch_net
   }
 
-  set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net {*}[outside_macros $centre_x $centre_y]]
+  # A gate group's gates hang on the branch net itself, since a tap buffer ahead of a gate
+  # made its registers the latest sinks.
+  if {[string match gates_* $group]} {
+    set tap_net $branch_net
+  } else {
+    set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net {*}[outside_macros $centre_x $centre_y]]
+  }
   foreach iterm [dict get $groups $group] {
     $iterm disconnect
     if {[$iterm getInst] in $clock_gates} {
-      dict set gate_taps [$iterm getInst] $branch_net
+      dict set gate_taps [$iterm getInst] $tap_net
     } else {
       $iterm connect $tap_net
     }
@@ -393,7 +418,8 @@ foreach gate $clock_gates {
 }
 puts "cts: [llength $clock_gates] clock gates with $gate_leaves leaf buffers"
 
-# The trunk is wired wide and the hand-placed cells stay where they are put.
+# The trunk and branches are wired at double spacing and the hand-placed cells stay where they
+# are put. Triple width slowed them, since its capacitance outweighs its lower resistance here.
 create_ndr -name clock_trunk -width [list met3:met4 *$clock_trunk_width] -spacing [list met3:met4 *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -406,7 +432,7 @@ set sys_root [[$sys_mux findITerm X] getNet]
 # An SRAM's tap buffer drives its clock pin alone, with no stock buffer between.
 set tap_names {}
 dict for {group tap_net} $taps {
-  if {![string match sram_* $group]} {
+  if {![string match sram_* $group] && ![string match gates_* $group]} {
     lappend tap_names [$tap_net getName]
   }
 }

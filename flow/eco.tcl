@@ -36,15 +36,16 @@ global_route -start_incremental
 # extraction does. Each branch whose latest sink comes more than the aim before the latest
 # branch's gets more small buffers ahead of its driver at the central tap, as many as its lag
 # holds of the longest delay that the existing ones show, so that no branch passes the latest.
-proc tap_sinks {tap} {
+# A branch's sinks are found through its repeaters, tap, tree and clock gates.
+proc branch_sinks {branch} {
   set sinks {}
-  set waiting [list [[$tap findITerm X] getNet]]
+  set waiting [list [[$branch findITerm X] getNet]]
   while {[llength $waiting]} {
     set waiting [lassign $waiting net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {__clk(buf|inv)_|__sdlclkp_} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend waiting [$output getNet]
@@ -71,17 +72,16 @@ foreach inst [$block getInsts] {
 set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 {*}$delays] : 0.2}]
 set latest [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_tap_(.*)$} [$inst getName]]} {
-    set arrivals [lmap pin [tap_sinks $inst] { get_property $pin arrival_max_rise }]
+  if {[regexp {^clock_branch_} [$inst getName]] && ![regexp {_repeater_[0-9]+$} [$inst getName]]} {
+    set arrivals [lmap pin [branch_sinks $inst] { get_property $pin arrival_max_rise }]
     dict set latest $inst [tcl::mathfunc::max {*}$arrivals]
   }
 }
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set added 0
-dict for {tap arrival} $latest {
+dict for {driver arrival} $latest {
   set count [expr {int(floor(($target - $arrival) / $unit))}]
   if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
-  set driver [$block findInst [regsub {^clock_tap_} [$tap getName] clock_branch_]]
   set location [$driver getLocation]
   unset_dont_touch [get_cells [$driver getName]]
   for {set step 0} {$step < $count} {incr step} {

@@ -88,7 +88,7 @@ set clock_hub_fanout 12
 set clock_branch_cell sky130_fd_sc_hd__clkbuf_16
 set clock_branch_repeat_distance 1500.0
 set clock_trunk_spacing 1200.0
-set clock_trunk_width 3
+set clock_trunk_width 1
 set clock_logic_columns 6
 set clock_logic_rows 6
 set clock_group_extent 400.0
@@ -96,6 +96,8 @@ set clock_cluster_size 40
 set clock_cluster_diameter 150
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_gate_group_size 8
+set clock_gate_group_extent 150.0
 set clock_gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_leaf_size 16
 set clock_skew_aim 0.2
