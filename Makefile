@@ -531,6 +531,11 @@ exception-counts:
 picture: $(FLOW_DIR)/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2 flow/picture.tcl
 
+# the core clock's gated branches, drawn from the final DEF
+.PHONY: clock-picture
+clock-picture: $(FLOW_DIR)/final/$(DESIGN).odb
+	$(PYTHON_EXE) flow/clock_picture.py $(FLOW_DIR)/final/$(DESIGN).def $(SRAM_LEF) doc/images/gated_clock.png
+
 # the ECO's sources, layout and sign-off
 .PHONY: eco-sources eco-layout eco-views eco-signoff eco-equivalence-routed eco-named
 eco-named:
