@@ -69,15 +69,14 @@ scan_stitch $scan_chains $flow_dir/place/scan_chains.txt
 # the lockup latches come after the grid, so their supplies are joined here
 global_connect
 
-# a buffer at every port
-buffer_ports -inputs -outputs
-
-# slew, load and fanout limits
-# scan_mode is held by case analysis in every mode, so repair would skip it, yet it reaches
-# the test muxes at both ends of the die. It is freed for this repair alone, which gives it a
-# buffer tree, and held again before the timing repair, which would otherwise time the test
-# clock paths as functional ones.
+# a buffer at every port, and slew, load and fanout limits
+# scan_mode is held by case analysis in every mode, so port buffering and repair would skip it
+# and the scan_out gates that it holds low, yet it reaches the test muxes at both ends of the
+# die. It is freed for these two steps, which give it and the gates' outputs buffers, and held
+# again before the timing repair, which would otherwise time the test clock paths as
+# functional ones.
 unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_mode]

@@ -42,7 +42,7 @@ while {[llength $waiting]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {__(buf|clkbuf|inv|clkinv|mux2)_} [[$inst getMaster] getName]]} continue
+    if {![regexp {__(buf|clkbuf|inv|clkinv|mux2|mux2i)_} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} {
         lappend waiting [$output getNet]
