@@ -23,7 +23,7 @@ module async_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW    = DEPTH_LOG2 + 1;
 
-  logic [WIDTH-1:0] memory_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] words;
 
   logic [PW-1:0] wr_bin_q;
   logic [PW-1:0] wr_gray_q;
@@ -66,9 +66,12 @@ module async_fifo #(
   end
 
   // memory words
+  // Each word is a register of its own, since an array written on sixteen clocks would be read
+  // as one memory with sixteen write clocks.
   for (genvar i = 0; i < DEPTH; i++) begin : word
-    logic word_enable;
-    logic word_clk;
+    logic             word_enable;
+    logic             word_clk;
+    logic [WIDTH-1:0] word_q;
 
     assign word_enable = wr_accept && wr_bin_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i);
 
@@ -80,8 +83,10 @@ module async_fifo #(
     );
 
     always_ff @(posedge word_clk) begin
-      memory_q[i] <= wr_data;
+      word_q <= wr_data;
     end
+
+    assign words[i] = word_q;
   end
 
   bit_sync #(
@@ -97,7 +102,7 @@ module async_fifo #(
   assign rd_valid    = rd_gray_q != wr_gray_rd_sync;
   assign rd_accept   = rd_en && rd_valid;
   assign rd_bin_next = rd_bin_q + PW'(1);
-  assign rd_data     = memory_q[rd_bin_q[DEPTH_LOG2-1:0]];
+  assign rd_data     = words[rd_bin_q[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -65,7 +65,7 @@ reason = "core reset pin, released through a synchronizer in each domain it rese
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_result_fifo.memory_q"]
+from = ["u_result_fifo.word[*].word_q"]
 reason = "result FIFO words, read only at addresses that the synchronized write pointer shows as written"
 
 [[crossing]]
