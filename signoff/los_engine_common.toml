@@ -72,3 +72,9 @@ reason = "result FIFO words, read only at addresses that the synchronized write 
 scheme = "qualified"
 from = ["u_config_cdc.word_q"]
 reason = "configuration word held stable from the request until the acknowledge, taken when the synchronized request arrives"
+
+# gated register groups and core resets during a dump, at the ports
+[[extra_bench]]
+top = "gated_loads_tb"
+files = ["tb/los_model_pkg.sv", "tests/gated_loads_tb.sv"]
+plusargs = ["+test=flags", "+test=resets"]
