@@ -958,14 +958,21 @@ Gates in the clock tree
 
 A gate at the leaves would add a level: at ss a ``sdlclkp_1`` and a buffer take about 1.1 ns
 where a leaf buffer takes 0.4 ns, and release 2.2 has only 0.16 ns left to the flow's insertion
-gate. So the wrapper takes the kit's ``sdlclkp_4``, and the gates stand where the taps stand.
-The gates join the core clock's branch groups by place, like registers, but each takes its clock
-from its group's branch net beside the tap buffer, not from the tap's tree. The stock builder
-builds the tree under each tap and under each gate's output. Balancing counts the latest register
-behind a gate, not the gate's own clock pin. All of this lies below the clock mux,
-so the latency and skew are the same from either frame clock, and the insertion limit (3.8 ns at
-ss, 3.70 as the flow's gate) and the skew limit (0.7 ns) hold as in release 2.2. The tree report
-and the clock script give insertion and skew after the tree and after routing.
+gate. So the wrapper takes the kit's ``sdlclkp_4``, and each gate takes the place of a tap. The
+clock script moves every gate to the centre of its registers, gathers the gates by place into
+groups of at most 8 within 150 um, and gives each group a branch of its own from the hub at the
+central tap, which drives the gates' clock pins with no tap buffer between. Each gate drives its
+registers through one level of ``clkbuf_16`` leaves, one for each 16 registers or fewer, placed at
+their centre. The stock builder works only under the taps of the ungated groups. Balancing counts
+the latest register behind a gate, after the tree and again on the routed wires.
+
+The first gated layout hung the gates on their register groups' branch wires, where a 700 um wire
+with 34 gates gave each a 0.63 ns edge, and missed the gate by 0.25 ns (run 35). Branches of their
+own put the gated and ungated registers level, and the trunk and branches were then drawn at
+normal width with double spacing, because triple width loaded the trunk's single inverter with
+0.14 pF more (run 36). All of this lies below the clock mux, so the latency and skew are the same
+from either frame clock. The insertion limit (3.8 ns at ss, 3.70 as the flow's gate) and the skew
+limit (0.7 ns) hold as in release 2.2, and the clock script gives both on the routed layout.
 
 Scan keeps every gated register shifting: ``scan_en`` opens every gate during shift. In capture
 the gates follow their functional enables, so the enable logic is tested like any other.
