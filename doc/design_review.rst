@@ -802,10 +802,11 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
        of the leaf buffer, so gated registers would arrive 0.36 to 0.7 ns late, beyond the 0.257 ns
        left to the insertion limit or the 0.243 ns left to the skew limit.
      - high
-     - The wrapper takes ``sdlclkp_4``, and each gate takes its clock from its group's branch net
-       beside the tap buffer, so that it stands where the tap stands, with a stock tree below it.
-       Balancing counts the latest register behind a gate.
-     - clock script; insertion gate in the flow; sign-off clocks
+     - The wrapper takes ``sdlclkp_4``, and each gate stands where a tap stands. First on its
+       register group's branch net, which missed the insertion gate (3.948 ns, run 35); then in
+       groups of up to 8 gates with branches of their own from the hub and one level of leaves,
+       with the trunk at normal width (run 36). Balancing counts the latest register behind a gate.
+     - clock script; insertion gate in the flow; sign-off clocks; runs 36 and 37
    * - 64
      - The savings counted the whole tree per register (3.3 uW), but a gate removes only the levels
        below it (1.56 to 1.85 uW a register at the leaves).
