@@ -344,6 +344,31 @@ check-spares:
 READ_MARGIN_NS := 1.0
 READ_ESTIMATE_NS := 3.0
 .PHONY: check-read-margin
+# setup and hold of the clock gates' enables, every mode at ss and ff
+# GATE_MARGIN_NS raises the bar above zero, which shows the check failing.
+GATE_MARGIN_NS ?= 0
+GATE_COUNT := 132
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+.PHONY: check-gate-enables
+check-gate-enables:
+	@mkdir -p $(TEST_DIR)/gate_enables
+	@for mode in fast slow shift; do for corner in ss_100C_1v60:slow ff_n40C_1v95:fast; do \
+	  log=$(TEST_DIR)/gate_enables/$$mode.$${corner%%_*}.log; \
+	  MODE=$$mode GRADE=90 TIMING_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$${corner%%:*}.lib \
+	    TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_$${corner#*:}.spef \
+	    $(call layout_check,flow/gate_enables.tcl) > $$log 2>&1 || { tail -n 3 $$log; \
+	    echo "FAIL gate enables: the timing report did not run"; exit 1; }; \
+	done; done
+	@cd $(TEST_DIR)/gate_enables && awk -v margin=$(GATE_MARGIN_NS) -v gates=$(GATE_COUNT) ' \
+	  /^gate enables: mode/ { if ($$7 + 0 != gates) { print "FAIL gate enables: " $$7 " gates in " FILENAME ", not " gates; bad = 1 } } \
+	  /^gate enables (max|min)/ { \
+	    if ($$4 !~ /^-?[0-9.]+$$/) { print "FAIL gate enables: unread line " $$0; bad = 1; next } \
+	    count++; status = $$4 + 0 >= margin ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
+	    split(FILENAME, part, "."); \
+	    printf "%s gate enables %s %s %s %.3f ns >= %s\n", status, part[1], part[2], $$3 == "max:" ? "setup" : "hold", $$4, margin } \
+	  END { if (count != 12) { print "FAIL gate enables: " count + 0 " figures, not 12"; bad = 1 } exit bad }' \
+	  fast.ss.log fast.ff.log slow.ss.log slow.ff.log shift.ss.log shift.ff.log
+
 check-read-margin:
 	@mkdir -p $(TEST_DIR)
 	@MODE=fast GRADE=90 SRAM_READ_NS=$(READ_ESTIMATE_NS) TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb \
@@ -489,7 +514,7 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin check-gate-enables check-clocks test-scan-shift test-x-after-reset \
   test-enables-known signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)

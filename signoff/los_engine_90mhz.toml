@@ -76,6 +76,13 @@ says = "FAIL insertion gate"
 needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
 
 [[fault]]
+name = "gate_enable_margin_raised"
+build = "sed -i -e 's/^GATE_MARGIN_NS ?= 0$/GATE_MARGIN_NS ?= 1/' Makefile"
+command = "make check-gate-enables"
+says = "FAIL gate enables"
+needs = ["build/flow/final/los_engine.odb", "build/flow/final/los_engine_slow.spef", "build/flow/final/los_engine_fast.spef"]
+
+[[fault]]
 name = "clock_enable_late_sdf"
 build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
 command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
