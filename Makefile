@@ -551,6 +551,11 @@ exception-counts:
 	  awk '/^mode/ && shown++ {next} {print} /^total/ {sum += $$3} END {print "total all", sum}' > counts.txt
 	@cat $(EXCEPTION_DIR)/counts.txt
 
+# clock arrival of the read-side fences' registers against their macro's clk1 (review row 36)
+.PHONY: fence-clocks
+fence-clocks: $(FLOW_DIR)/final/$(DESIGN).odb
+	@$(call layout_check,flow/fence_clocks.tcl) 2>&1 | grep '^fence clocks'
+
 # layout picture for the README, drawn by OpenROAD from the final DEF
 .PHONY: picture
 picture: $(FLOW_DIR)/final/$(DESIGN).odb
