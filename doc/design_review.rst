@@ -787,8 +787,10 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
      - Row 36 stands: the fence registers are clocked 0.15 to 0.38 ns before their macro's
        ``clk1``.
      - low
-     - The gated tree is built anew and the figure is reported again with release 3.0.
-     - ``make check-read-margin``
+     - The gated tree is built anew and the figure is reported again with release 3.0: the
+       fences run from 0.262 ns before to 0.143 ns after their macro's ``clk1`` at ss (run 37,
+       final DEF MD5 4a725b79...). The read target is met without a branch of their own.
+     - ``make check-read-margin``; ``make fence-clocks``
    * - 62
      - The configuration shadow cannot take one gate: its registers load on a field write, on
        ``run_load``, on command handshakes and in every cycle (the command pulses). With one gate
