@@ -469,6 +469,9 @@ foreach share {0.667 0.333} {
 # There each buffer sees the sharp slew of the bank and a single driver's load, so that it
 # adds the same delay on every branch.
 # Behind a clock gate the latest register counts, not the gate's own clock pin.
+# The macros' read clocks (clk1) are left early: their data is captured half a cycle later by
+# the fence registers, whose margin the early clock widens, and only the address setup, with
+# more than 4 ns to spare, pays for it.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -514,6 +517,7 @@ for {set round 0} {$round < 12} {incr round} {
   set target [tcl::mathfunc::max {*}[dict values $latest]]
   set padded 0
   dict for {group arrival} $latest {
+    if {[string match sram_*_clk1 $group]} continue
     if {$arrival < $target - $clock_skew_aim - $clock_balance_reserve} {
       set driver [$block findInst clock_branch_$group]
       set location [$driver getLocation]

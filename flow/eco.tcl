@@ -80,6 +80,7 @@ foreach inst [$block getInsts] {
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set added 0
 dict for {driver arrival} $latest {
+  if {[string match clock_branch_sram_*_clk1 [$driver getName]]} continue
   set count [expr {int(floor(($target - $arrival) / $unit))}]
   if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
   set location [$driver getLocation]
