@@ -787,10 +787,12 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
      - Row 36 stands: the fence registers are clocked 0.15 to 0.38 ns before their macro's
        ``clk1``.
      - low
-     - The gated tree is built anew and the figure is reported again with release 3.0: the
-       fences run from 0.262 ns before to 0.143 ns after their macro's ``clk1`` at ss (run 37,
-       final DEF MD5 4a725b79...). The read target is met without a branch of their own.
-     - ``make check-read-margin``; ``make fence-clocks``
+     - The gated tree is built anew and the figure is reported again with release 3.0. On the
+       first gated layout the fences ran from 0.262 ns before to 0.143 ns after their macro's
+       ``clk1`` at ss, and lane 2's reference macro read with +0.957 ns, under the +1.0 ns target
+       (run 37). The macros' read clocks are now left out of the balance, so ``clk1`` comes first
+       and the fences follow 0.31 to 0.82 ns after it, with +1.564 ns on the worst read.
+     - ``make check-read-margin``; ``make fence-clocks``; runs 37 and 38
    * - 62
      - The configuration shadow cannot take one gate: its registers load on a field write, on
        ``run_load``, on command handshakes and in every cycle (the command pulses). With one gate
