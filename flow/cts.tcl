@@ -469,9 +469,9 @@ foreach share {0.667 0.333} {
 # There each buffer sees the sharp slew of the bank and a single driver's load, so that it
 # adds the same delay on every branch.
 # Behind a clock gate the latest register counts, not the gate's own clock pin.
-# The macros' read clocks (clk1) are left early: their data is captured half a cycle later by
-# the fence registers, whose margin the early clock widens, and only the address setup, with
-# more than 4 ns to spare, pays for it.
+# The macros' read clocks (clk1) are left early here, and the routed balance brings them just
+# inside the skew limit: their data is captured half a cycle later by the fence registers, whose
+# margin the early clock widens, and only the address setup, with more than 4 ns to spare, pays.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

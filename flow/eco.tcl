@@ -79,13 +79,23 @@ foreach inst [$block getInsts] {
 }
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set added 0
+# A macro's read clock (clk1) takes buffers one at a time, timed after each, until it lies within
+# the read clock lead of the latest branch. It so comes ahead of the fence registers that capture
+# its data half a cycle later, yet inside the skew limit.
 dict for {driver arrival} $latest {
-  if {[string match clock_branch_sram_*_clk1 [$driver getName]]} continue
-  set count [expr {int(floor(($target - $arrival) / $unit))}]
-  if {$target - $arrival <= $clock_skew_aim || $count < 1} continue
+  set read_clock [string match clock_branch_sram_*_clk1 [$driver getName]]
+  if {$read_clock} {
+    set count [expr {$arrival < $target - $clock_read_clock_lead ? 8 : 0}]
+  } else {
+    set count [expr {int(floor(($target - $arrival) / $unit))}]
+    if {$target - $arrival <= $clock_skew_aim} continue
+  }
+  if {$count < 1} continue
   set location [$driver getLocation]
   unset_dont_touch [get_cells [$driver getName]]
   for {set step 0} {$step < $count} {incr step} {
+    if {$read_clock && [tcl::mathfunc::max {*}[lmap pin [branch_sinks $driver] { get_property $pin arrival_max_rise }]] \
+      >= $target - $clock_read_clock_lead} break
     unset_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
     insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$driver getName]/A] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \

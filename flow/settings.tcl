@@ -101,6 +101,8 @@ set clock_gate_group_extent 150.0
 set clock_gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_leaf_size 16
 set clock_skew_aim 0.2
+# the skew limit of 0.7 ns less a guard
+set clock_read_clock_lead 0.6
 set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
 set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
