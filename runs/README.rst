@@ -397,4 +397,15 @@ holds the same rows.
      - not counted
      - not counted
      - ``run35_gated_tree.rst``
+   * - 36
+     - 3b51d87 to af2b09d, then 8d253e3 (gate groups)
+     - tree stage in ten trials, final stage in six; the chosen tree's whole sign-off (af2b09d)
+       failed port buffers, recovery and the RTL reader; fixed in 9ff3940 and 8d253e3
+     - -0.134 / -1.404 sign-off (recovery, shift mode), then met
+     - +0.147 sign-off
+     - not counted
+     - 0
+     - not counted
+     - 514,920 (af2b09d)
+     - ``run36_gate_branches.rst``
 
