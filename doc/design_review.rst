@@ -831,3 +831,17 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
      - The cluster is six cells: tie, ``dfrtp_2``, ``mux2_2``, ``nand2_2``, ``inv_2`` and ``and2_4``
        (1.89% at a 193 um worst reach). An XNOR or a NOR now takes a mux and an inverter.
      - spare check (share, reach, ``spare_mix``)
+   * - 67
+     - Run 37: with the gated tree, the balance padded each macro's read clock up to the latest
+       branch, and lane 2's reference macro read with +0.957 ns, under the +1.0 ns target.
+     - medium
+     - The routed balance no longer pads the read clocks to the latest branch (ec7e995).
+     - ``make check-read-margin``; fault ``read_margin_raised``
+   * - 68
+     - Run 38: unpadded read clocks came 1.105 ns ahead of the latest register, and the
+       specification's 0.7 ns skew spans the SRAM clock pins too.
+     - high
+     - Each read clock takes timed buffers one at a time until it lies within 0.6 ns of the latest
+       branch (cdd781c): skew 0.674 ns, worst read +1.070 ns. Both margins are thin; a finer delay
+       step or a branch of its own for each fence would widen them.
+     - ``make check-clocks``; ``make check-read-margin``; run 39
