@@ -5,14 +5,15 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 2.1 at both grades, as recorded by run 28 and
-signed off by the release run named in the README, unless a figure names another run.
+block edge. The figures here come from release 3.0 (commit cdd781c) at both grades, from its
+clean-clone release run 39, unless a figure names another run. The README's Status gives that
+run's verdicts.
 
 Comb pairs and grades
 ---------------------
 
-One layout serves both fast comb pairs. Releases 2.1 and 2.2 are signed off at both grades, each
-with its own constraints, on the same database, abstract and GDS. The table gives release 2.2.
+One layout serves both fast comb pairs. Each grade has its own constraints and sign-off
+configuration on the same database, abstract and GDS. The table gives release 3.0 (run 39).
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +25,11 @@ with its own constraints, on the same database, abstract and GDS. The table give
    * - 180 MHz
      - 90 MHz, 11.111 ns
      - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - +0.785 ns
+     - +0.542 ns (release 2.2: +0.785 ns)
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +2.021 ns (release 2.1: +2.940 ns)
+     - +2.697 ns (release 2.2: +2.021 ns)
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -36,6 +37,42 @@ fast period on every crossing and asynchronous input (11.111 or 13.333 ns). The 
 written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs and checks do not
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
+
+What changes for the chip top from release 2.2 to 3.0, a new layout of 2.2's function with clock
+gates:
+
+- Every mask is new, base layers included. The block was synthesized and laid out again with 132
+  clock gates (the kit's ``sky130_fd_sc_hd__sdlclkp_4``) over 3,512 of its 9,267 registers, on
+  release 2.2's outline with the same macro places and read-side fences. The netlist, timing
+  models, parasitics and delays are new.
+- Nothing at the pins. Run 39's abstract check found the outline, the pins and every pin shape
+  equal to release 1.x's. The 3.0 abstract differs from 2.2's only in its antenna figures and the
+  order of its blocks (with the antenna lines dropped, the sorted files are equal), so the top's
+  antenna check must read the 3.0 file.
+- Nothing that software sees. ID still reads 0x4C4F5302, so the top tells the releases apart by
+  their views. The 3.0 netlist holds 132 ``sky130_fd_sc_hd__sdlclkp_4`` cells and 2.2's none, the
+  3.0 GDS holds that cell's structure, and the spare list has 792 cells with ``and2_4`` against
+  910 with ``xnor2_1`` and ``nor2_2``. Run 39's MD5s are ``6a19fbb2...`` for ``los_engine.v``,
+  ``73efbb26...`` for ``los_engine_power.v`` and ``29a90ef7...`` for ``los_engine.lef``
+  (release 2.2: ``94815188...``, ``7f550701...`` and ``0b2fb852...``). The GDS's MD5 cannot be
+  compared, because the file records the time it was written, and two builds of 2.2 differ there
+  alone.
+- The core clock arrives about 0.07 ns later at ss (3.546 ns fast and 3.603 ns slow, against 3.475
+  and 3.544 ns), with 0.674 ns of skew against 0.457 ns, within the 0.7 ns limit. The skew now
+  includes the macros' read clocks, which are brought to within 0.6 ns of the latest register so
+  that they come ahead of the registers that capture the read data. sys_clk arrives at 2.573 ns,
+  0.22 ns later, with 0.112 ns of skew (table under Clocks).
+- The power on the workload is 141.4 mW at 90 MHz and 118.1 mW at 75 MHz, against 161.4 and
+  134.9 mW of release 2.2. The SRAMs keep their 76.8 and 64.0 mW, and the logic falls from 84.6 to
+  64.6 mW at 90 MHz and from 70.9 to 54.1 mW at 75 MHz.
+- With the top's feed at both ends of every met5 strap, the drop inside the block is 0.386%
+  (6.95 mV, run 38) at 90 MHz and 0.323% (5.81 mV) at 75 MHz. Release 2.2 drops 0.458% and 0.382% under the
+  same feed (run 34). The figures of earlier releases fed every pin shape (Supplies below).
+- The spare clusters hold a tie, ``dfrtp_2``, ``mux2_2``, ``nand2_2``, ``inv_2`` and ``and2_4``,
+  132 of them, 792 cells or 1.86% of the function cells, with every standard cell within 194.0 um
+  of one (Spare cells below).
+- The gates' test enable is ``scan_en``, so in shift every register is clocked, gated or not, and
+  the chains are as long as before (Scan below).
 
 What changes for the chip top from release 2.1 to 2.2, a metal-only revision of 2.1's layout:
 
@@ -247,28 +284,31 @@ The block has one supply pair, ``VPWR`` and ``VGND``. Their pins are the block's
 them and a met4 and met5 ring in the margin around the core. The SRAMs' ``vccd1`` and ``vssd1`` join the
 same nets. Signals use met1 to met4 only. The top feeds each rail by joining the ends of the met5
 straps at the west and east edges with its own met5, or by met4 and met5 of a ring around the
-block, and must feed both ends: the block's drop figure assumes a source on every pin shape of
-each rail.
+block, and must feed both ends of every strap. Each rail has 75 straps, so the block's drop
+figure assumes 150 sources a rail, at x = 5.78 um and x = 3,114.40 um.
 
-The power on the bench's sustained workload is 161.4 mW at 90 MHz (SRAMs 76.8 mW at the
-specification's 9.6 mW per macro, clock network 28.7 mW) and 134.8 mW at 75 MHz (SRAMs 64.0 mW at
-8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 90 mA
-and 75 mA per rail at 1.8 V. The static drop inside the block is 0.85 mV (0.05%) at 90 MHz and
-0.71 mV (0.04%) at 75 MHz on each rail from its pins.
+The power on the bench's sustained workload is 141.4 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 22.8 mW in run 38) and 118.1 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 79 mA
+and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 6.95 mV (0.386%,
+run 38) at 90 MHz and 5.81 mV (0.323%) at 75 MHz, on the worse of the two rails. Release 2.2 under the
+same feed drops 8.25 mV (0.458%) and 6.88 mV (0.382%), measured on its layout in run 34. Its own
+figures, 0.05% and 0.04%, fed each rail at every met5 pin shape, while the top can join the straps
+only at their ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
 (36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
-at 90 mA (90 MHz) is about 0.2 ohm from the pads to the block's pins per rail, and 0.24 ohm at
-75 mA (75 MHz). The block measures 0.05%, so the top may use up to 2.95% if it keeps its own
+at 79 mA (90 MHz) is about 0.23 ohm from the pads to the strap ends per rail, and 0.27 ohm at
+66 mA (75 MHz). The block measures 0.39%, so the top may use up to 2.61% if it keeps its own
 figure within that.
 
 Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release 2.1 layout from each clock pin to every flop and SRAM clock
-pin. They do not depend on the grade.
+project's clock script on the release 3.0 layout (run 39) from each clock pin to every flop and
+SRAM clock pin, gated registers included. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
 
@@ -280,17 +320,17 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.473 / 0.457
-     - 1.917 / 0.272
-     - 1.289 / 0.195
+     - 3.546 / 0.674
+     - 1.948 / 0.364
+     - 1.306 / 0.238
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.543 / 0.457
-     - 1.960 / 0.272
-     - 1.319 / 0.195
+     - 3.603 / 0.674
+     - 1.984 / 0.364
+     - 1.330 / 0.238
    * - sys_clk from ``sys_clk``, both modes
-     - 2.351 / 0.055
-     - 1.283 / 0.039
-     - 0.856 / 0.032
+     - 2.573 / 0.112
+     - 1.411 / 0.069
+     - 0.948 / 0.049
 
 The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow
 stops when the core_clk insertion at ss is over 3.70 ns in either mode, so a later rebuild keeps
@@ -308,9 +348,9 @@ register near the mean arrival.
 Both frame clocks must run continuously with a duty cycle close to 50%, because the far SRAM reads
 and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
 the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
-only if the frame clocks do. With routed delays at ss the mux's own duty-cycle distortion makes the
-shortest phase 33 to 47 ps shorter than that at ss, tt and ff, before any switch as after 40 of
-them (5.509 to 5.523 ns at 90 MHz and 6.620 to 6.634 ns at 75 MHz in release 2.1). A
+only if the frame clocks do. With routed delays the mux's own duty-cycle distortion makes the
+shortest phase 33 to 41 ps shorter than that at ss, tt and ff, before any switch as after 40 of
+them (5.515 to 5.523 ns at 90 MHz and 6.626 to 6.634 ns at 75 MHz in run 39). A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 
@@ -331,11 +371,14 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,157 to 1,158 flops
-each on the release 2.1 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
+each on the release 3.0 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
 chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
-mux are not scanned. The release run's scan-shift simulation passed every chain on the routed
-netlist, with zero delays and, from release 2.1, with the routed delays at ss, tt and ff.
+mux are not scanned. From release 3.0 the clock gates take ``scan_en`` as their test enable, so
+every gate is open while it is high and the gated registers shift like the rest. In capture the
+gates follow their functional enables, so a gated register captures only when its enable is true.
+Run 39's scan shift simulation passed every chain on the routed netlist, with zero delays and with
+the routed delays at ss, tt and ff.
 From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
 ``scan_mode``, so ``scan_out`` is low whenever ``scan_mode`` is low, and the reset check on the
 routed netlist includes it. In shift mode the gate adds one cell delay to the way out. In releases
@@ -346,38 +389,39 @@ be read.
 Spare cells
 -----------
 
-From release 2.1 the block carries 910 spare cells in 130 clusters for metal-only changes after
-tape-out, listed with their places in ``los_engine_spares.txt`` beside the other views. Each
-cluster has a ``mux2_2``, an ``xnor2_1``, a ``nand2_2``, a ``nor2_2``, an ``inv_2``, a
-``dfrtp_2`` and the ``conb_1`` that ties their inputs. Every standard cell of the block has a
-cluster within 200 um. The spares are named ``spare_NNN_ROLE`` (``spare_042_mux``, for example),
-fixed since the floorplan, on no scan chain and no clock tree, and their outputs are open. The
-flop's data, clock and reset are tied low, so its Q is 0 and it draws no switching power. The
-spares are in the hand-off netlists and the GDS, and they change nothing at the pins. The
-sign-off structure check ran on the netlist with all 910 spares and found nothing to report about
-them (no constant output, unread input or undriven net), so the configurations need no entry for
-them.
+The block carries spare cells for metal-only changes after tape-out, listed with their places in
+``los_engine_spares.txt`` beside the other views. Release 3.0 has 792 in 132 clusters, 1.86% of
+its 42,473 function cells (run 39). Each cluster has a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an
+``and2_4``, a ``dfrtp_2`` and the ``conb_1`` that ties their inputs, and every standard cell of the
+block has a cluster within 194.0 um. Releases 2.1 and 2.2 had 910 spares in 130 clusters, with an
+``xnor2_1`` and a ``nor2_2`` where 3.0 has the ``and2_4``. The spares are named
+``spare_NNN_ROLE`` (``spare_042_mux``, for example), fixed since the floorplan, on no scan chain
+and no clock tree, and their outputs are open. The flop's data, clock and reset are tied low, so
+its Q is 0 and it draws no switching power. The spares are in the hand-off netlists and the GDS,
+and they change nothing at the pins. Run 39's sign-off structure check ran on the netlist with all
+792 spares and found nothing to report about them (no constant output, unread input or undriven
+net), so the configurations need no entry for them.
 
 A metal-only change takes the nearest cluster that has the cells it needs: the mux for a mux
-bit, the XNOR with the NAND or NOR for a comparator bit, the flop with the XNOR, NAND and inverter
-for a counter bit, the NAND or NOR for an enable, the inverter for a polarity, and the flop for a
-register with reset. The change disconnects the chosen cells' inputs from the tie nets
+bit, the mux with the inverter for an XNOR or a NOR (a comparator bit, for example), the NAND or
+the AND for an enable, the inverter for a polarity, and the flop for a register with reset. With
+one input on the tie's high output the AND is a buffer of drive 4 for a long net, which release
+2.2's mix lacked. The change disconnects the chosen cells' inputs from the tie nets
 (``spare_NNN_hi``, ``spare_NNN_lo``), clears their dont_touch mark, connects their inputs and
 output to the function's nets and routes only those nets, so that no cell moves and the base
 layers stay as they are. A flop that is used takes its clock and reset from the nearest nets of
 its domain and stays outside the scan chains. Its build runs the spare check with ``SPARE_USED``
 set to the spares it uses, so that every other spare is still held to the floorplan. Release 2.2
-is such a change: it uses 42 spares (14 ``mux2_2``, 14 ``nand2_2``, 13 ``inv_2`` and one
-``nor2_2``) from 15 clusters, and the spare list beside its views marks them ``used``; 738 of the
-780 spare gates are left, with all the flops and XNORs. Its [frozen] table keeps the base layers,
-the placement and the clock tree, none of which a used spare changes, so it names no spare under
-``except``.
+was such a change on release 2.1's spares. It used 42 of them (14 ``mux2_2``, 14 ``nand2_2``, 13
+``inv_2`` and one ``nor2_2``) from 15 clusters, and the spare list beside its views marks them
+``used``. Its [frozen] table keeps the base layers, the placement and the clock tree, none of which
+a used spare changes, so it names no spare under ``except``. Release 3.0 uses no spare.
 
-Three points to expect. Flat timing at the top lists the 130 spare flops' clock pins as
+Three points to expect. Flat timing at the top lists the 132 spare flops' clock pins as
 unclocked, since their clocks are tied low. A counter bit with its own hold and clear, such as
-track_loop's ``lost_count``, needs the cluster's mux and NOR as well as the flop, XNOR, NAND and
-inverter, so it takes a whole cluster. A metal-only change cannot add an antenna diode, so an
-antenna fault on a new wire can only be cured by moving the wire to another layer.
+track_loop's ``lost_count``, takes cells from two clusters, because its XOR takes the mux and the
+inverter and its clear and its carry need an AND each. A metal-only change cannot add an antenna
+diode, so an antenna fault on a new wire can only be cured by moving the wire to another layer.
 
 Estimates
 ---------
