@@ -998,3 +998,12 @@ metal, so from release 3.0 on the sign-off configurations name those ends as the
 script that make runs finds each strap of each rail in the final DEF and writes its two ends as
 the configuration's sources. The integration notes give the drop under that feed beside release
 2.2's, measured on 2.2's layout with the same sources.
+
+Measured
+~~~~~~~~
+
+On release 3.0's layout the workload's logic power is 64.56 mW at 90 MHz and 54.08 mW at 75 MHz
+(run 39), 23.7% under release 2.2's 84.6 and 70.9 mW, against the plan's 65.4 and 54.8 mW. The
+clock network fell from 28.7 to 22.8 mW at 90 MHz (run 38), the registers take 27.1 mW and the
+other logic 14.6 mW, and the 132 gates themselves about 0.35 mW (run 36). The gate branches of their own cost
+37 branch drivers at the central tap, which the power figures include.

@@ -895,3 +895,9 @@ Release 2.2 is a metal-only revision of release 2.1's layout, and its RTL change
 patch to a copy of the frozen sources. ID reads 0x4C4F5302, whose low byte gives the revision, and
 a read of STATUS now clears the bad packet count as it clears the refused flag (Interface,
 Registers). Before, the count was cleared only by a core reset.
+
+Release 3.0 gates the clocks of registers that do not load, on release 2.2's function (Microarchitecture,
+Power). Its RTL is frozen at commit 8d253e3, the last change to ``rtl/``, after the first full pass
+(run 36) showed the result FIFO's words as one memory on sixteen gated clocks. The layout of the
+release has 43,265 placed cells with the spares and 512,278 um2 of standard cells on the same die.
+The same rule holds from this freeze on.
