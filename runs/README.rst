@@ -7,10 +7,10 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of releases 2.1 and 2.2, one set of rows for each grade's
-configuration: release 2.1's (``los_engine`` at 75 MHz, ``los_engine_90mhz``) written by run 28
-with ``--record``, and metal revision 2's (``los_engine_rev2``, ``los_engine_rev2_90mhz``) by run
-32; release 2.0's stands at be37078. From run 28 cells are the function's cells, and
+``signoff.csv`` is the sign-off record of release 3.0, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 38 with
+``--record``. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
+stay beside them; release 2.1's stands at e078f76, release 2.0's at be37078. From run 28 cells are the function's cells, and
 the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
 holds the same rows.
@@ -408,4 +408,37 @@ holds the same rows.
      - not counted
      - 514,920 (af2b09d)
      - ``run36_gate_branches.rst``
+   * - 37
+     - c0fc12e
+     - whole sign-off with --record: 75 MHz SIGNOFF PASS, 90 MHz failed faults on the read margin
+       (+0.957 ns, target +1.0); stopped in the timed own checks
+     - +0.644 / 0 sign-off
+     - +0.152 sign-off
+     - not counted
+     - 0
+     - 43,253 placed
+     - 512,791
+     - ``run37_record.rst``
+   * - 38
+     - ec7e995, read clocks unpadded
+     - whole sign-off with --record: both grades SIGNOFF PASS, wrote ``signoff.csv``; own clock
+       check failed (skew 1.105 ns with the SRAM clock pins)
+     - +0.544 / 0 sign-off
+     - +0.147 sign-off
+     - not counted
+     - 0
+     - 43,254 placed
+     - 512,177
+     - ``run37_record.rst``
+   * - 39
+     - cdd781c, release 3.0
+     - clean-clone ``make signoff`` with --release: 75 MHz SIGNOFF PASS; 90 MHz failed faults for
+       lack of disk, then SIGNOFF PASS alone (31 checks); every own check passed
+     - +0.542 / 0 sign-off at 90 MHz, +2.697 at 75 MHz
+     - +0.144 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 43,265 placed
+     - 512,278
+     - ``run39_release30.rst``
 
