@@ -52,3 +52,17 @@ ahead of the latest register.
 
 So the read clocks must land in a window: no more than 0.7 ns ahead of the latest register, and
 no later than about 0.2 ns after their fence's first register, which keeps the read at +1.0 ns.
+
+The survivors of the draw, each traced by hand and with the extra bench of the gated groups
+(``tests/gated_loads_tb.sv``), which catches none of them:
+
+- slot flag block 15's compare for row 506 stuck: a clear comes only with a run's first pulse, at
+  a multiple of 64 slots plus 0 or 1, so a clear cycle only sets rows at multiples of 16; a hand
+  mutant with the same stuck bit on all 32 compares of the block is caught;
+- a macro's ``clk0`` inverted: each write lands half a cycle early, and no row is read within 25
+  cycles of its write but through the forwarding;
+- two constants of the divider's count: the quotient is taken at a fixed cycle after each start,
+  which a short formal proof outside the repository showed equal for the cycles that matter;
+- the lane 3 write valid and the dump state without reset: the core clock is stopped during a
+  core reset, and at its first edge both load values that the reset still holds; a hand mutant
+  that holds its value in reset instead is caught by the reset sweep.

@@ -12,35 +12,42 @@ release 1.x's outline and pins. Release 2.1 lays out release 2.0's RTL again wit
 read side beside its macro and with spare cells for metal-only changes. Release 2.2 is a
 metal-only revision of 2.1 built from those spares: a read of STATUS clears the bad packet count,
 the ID carries a revision byte (0x4C4F5302), and the scan outputs stay low outside scan mode.
+Release 3.0 lays out 2.2's function again with 132 clock gates over 3,512 of its 9,267
+registers, which cut the logic power on the workload by about 24% at both grades.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from release 2.2's final DEF (run 32) by `flow/picture.tcl`; it looks as
-release 2.1's, since only wires below met4 changed. The grey bars under the macros are the
-read-side fences. The second picture (`flow/eco_picture.py`, `make eco-picture`) shows what
-revision 2 routed again, wires drawn 8 um wide: met1 blue, met2 red, met3 green, the met4 that
-four kept nets carry from release 2.1 purple, used spares orange, macros grey. The register
-changes lie in the north-west beside the register file, and the scan output gates along the
-south edge.
+The picture is drawn from release 3.0's final DEF (run 39, MD5 5ce69300...) by
+`flow/picture.tcl` (`make picture`). The grey bars under the macros are the read-side fences.
+The second picture (`flow/clock_picture.py`, `make clock-picture`, same DEF) shows the core
+clock's gated branches: the trunk and the ungated branches grey, the branches of the 37 gate
+groups blue, the 132 gates as black squares, and their gated clocks with the leaf buffers'
+nets orange. The gated registers lie in the west half of the core, south of the north row of
+macros, fed from the central tap.
 
-![revision 2 nets](doc/images/rev2_nets.png)
+![gated clock branches](doc/images/gated_clock.png)
+
+Release 2.2's picture of the nets that metal revision 2 routed again (`flow/eco_picture.py`)
+stays in `doc/images/rev2_nets.png`.
 
 ## Releases
 
 | release | commit | what | signed off by |
 |---|---|---|---|
+| 3.0 | cdd781c | release 2.2's function with 132 clock gates, laid out again on the same outline and pins: logic power 64.6 and 54.1 mW against 84.6 and 70.9 | clean-clone `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS (90 MHz in a second run after a full disk), every own check passing (run 39) |
 | 2.2 | e078f76 | metal-only revision of 2.1: STATUS read clears the bad packet count, ID 0x4C4F5302, scan outputs low outside scan mode, on 42 spare cells | clean-checkout `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`: release 2.1 rebuilt and both its configurations and both revision configurations SIGNOFF PASS, every own check passing (run 33) |
 | 2.1 | 37bcc12 | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing (run 29) |
 | 2.0 | be37078 | release 1.1's function laid out again at 90 MHz, same outline and pins | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS with nothing open (run 25), rebuilt in a worktree by run 27 |
 | 1.1 | c28c077 | the clipped flags of result word 5 as a functional ECO on the 1.0 layout | clean-checkout `make signoff ECO_SIGNOFF_FLAGS=--release` (run 21) |
 | 1.0 | 257ea13 | first release, 75 MHz | clean-checkout `make signoff SIGNOFF_FLAGS=--release` (run 19) |
 
-`make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1` or `2.2` checks the release's commit out into a
+`make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1`, `2.2` or `3.0` checks the release's commit out into a
 worktree under `build/release/` and runs that commit's own `make signoff` there under the release
 bars; release 1.1's run builds release 1.0 and its ECO. Run 30 (`RELEASE=2.1`) passed all 15
 steps in 53 min with SIGNOFF PASS at both grades and repeated release 2.1's final DEF (MD5
 62cbbd3f...), which the revision's stage requires of the database it starts from. `RELEASE=2.2`
-has not been run; run 33 signed off the same commit from a clean clone. The worktree has no locked limits beside
+ran as run 34 (30 of 32 steps, two routing checks killed for lack of memory and passed alone), and
+`RELEASE=3.0` has not been run; run 39 signed off that commit from a clean clone. The worktree has no locked limits beside
 it, so its lock check reads N/A; each release was signed off against its own lock at its commit.
 Run 27 (`RELEASE=2.0`, at 65bbda2) passed all 11 steps in 54 min with SIGNOFF PASS at both grades
 and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for releases 1.0 and
@@ -107,33 +114,75 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 
 ## Status
 
-### Release 3.0, in progress (not signed off)
+### Release 3.0
 
-The mainline after release 2.2 (from 5b2c26a) holds 2.2's function in its sources: the revision's
-patch is applied in place, the scan stage gates each chain's `scan_out` with `scan_mode`, and the
-revision's own scripts and configurations stand at e078f76. Release 3.0 gates the clocks of
-registers that do not load (Microarchitecture, Power; review rows 57 to 66). What stands at
-f99adc2:
+Release 3.0 is commit cdd781c. A clean clone of it, in an empty build folder, ran `make signoff
+SIGNOFF_FLAGS=--release` (run 39). The 75 MHz configuration passed under the release bars
+(SIGNOFF PASS, 30 checks, record included), and every own check passed (17 steps). The 90 MHz
+configuration passed every check but faults, whose copies of the project ran out of disk space
+(`No space left on device`); after old build folders were cleared it ran again alone with
+`--release` on the same clone and build and passed (SIGNOFF PASS, 31 checks, faults 15 of 15 and
+record included). Run 38 (`--record` at ec7e995) wrote `runs/signoff.csv`, and run 39's record
+checks held their figures to it. Run 39's final DEF has the MD5 5ce69300..., and the figures
+below come from it unless a run is named. Commits after cdd781c change documents, run records and
+the release target of the Makefile.
 
-- RTL (6a0622e): 132 clock gates over 3,512 of 9,267 registers (slot flags, FIFO words, mirror
-  entries, configuration shadow). Lock, design and bench pass at 90 and 75 MHz (18 of 18 runs
-  each) on this RTL, and CI at f99adc2 ran coverage and mutants on it (mutants 26 of 30 and 17 of
-  20, sign-off's bars met). The synthesized netlist (903 of 903 points) and CI's placed netlist
-  are proved equal to the RTL of f99adc2.
-- Supply feed (955437c): both configurations feed each rail at the two ends of every met5 strap;
-  release 2.2 drops 0.458% at 90 MHz under that feed, against 0.047% fed at every pin shape (run 34).
-- Spare mix (b3c1d17): six cells a cluster with an `and2_4`, 1.89% of the function cells, worst
-  reach 193 um (placed layout of the mainline before gating).
-- Clock tree (299bdd7): the final insertion on the first gated layout is 3.948 ns at ss, over the
-  flow gate of 3.70 ns, so the final stage stops and nothing of 3.0 has been routed to sign-off
-  (run 35). The power goals have not been measured.
+Release 3.0 beside release 2.2. Release 3.0's sign-off figures come from run 39, its own checks'
+from run 39's build; release 2.2's from run 32, its drop under the strap-end feed from run 34.
 
-Open for 3.0, also in `signoff/pending`: the insertion delay, the logic power goals, the mutant
-score under 2.2's 27 of 30, the enables' own four-state check (written, not yet in `tests/`), the
-record, faults and release run. `make release-signoff RELEASE=2.2` (run 34) passed 30 of 32 steps;
-its two routing checks were killed for lack of memory and passed when run again alone. CI
-(`.ci/run`, clean clone, empty HOME) passed 7 of 7 at 8e1b487 in about 17 min and at f99adc2 in
-about 15 min, within the 20 min aimed at.
+| target | limit | 2.2 at 90 MHz | 2.2 at 75 MHz | 3.0 at 90 MHz | 3.0 at 75 MHz | from |
+|---|---|---|---|---|---|---|
+| logic power on the workload (`power_mw - macro_power_mw`) | 71.9 / 60.2 mW (2.2 less 15%) | 84.6 mW | 70.9 mW | 64.56 mW (-23.7%) | 54.08 mW (-23.7%) | sign-off goals |
+| power on the workload, SRAMs included | - | 161.4 mW | 134.9 mW | 141.35 mW | 118.09 mW | sign-off power |
+| clock network / registers / other logic (from the power report) | - | 28.7 mW / - / - | | 22.9 / 27.1 / 14.6 mW | 19.2 / 22.7 / 12.2 mW | sign-off power |
+| static IR drop, each rail fed at both ends of every met5 strap | at most 3% | 0.458% | 0.382% | 0.386% | 0.323% | sign-off ir (2.2: run 34) |
+| the same, fed at every met5 pin shape | - | 0.047% | 0.039% | not run | not run | sign-off ir |
+| setup at ss, fast mode | slack >= 0 | +0.785 | +2.021 | +0.542 | +2.697 | sign-off slack |
+| hold, worst corner | slack >= 0 | +0.116 | +0.116 | +0.144 | +0.144 | sign-off slack |
+| core_clk insertion at ss, fast / slow | at most 3.8 ns (flow gate 3.70) | 3.475 / 3.544 | the same layout | 3.546 / 3.603 | the same layout | own clock script |
+| core_clk skew at ss, flops and SRAM clock pins | at most 0.7 ns | 0.457 | | 0.674 | | own clock script |
+| clock gate enables, setup / hold, every mode, ss and ff | slack >= 0 | no gates | | at least +2.855 / +0.639 ns | | own gate enable check |
+| half-cycle read estimate, worst macro | at least +1.0 ns | +1.132 | | +1.070 | | own read margin check |
+| fence registers against their macro's `clk1` at ss | - | 0.15 to 0.38 ns before | | 0.26 ns before to 0.22 ns after | | `make fence-clocks` |
+| spare cells, clusters, share, worst reach | 1 to 2%, about 200 um | 910 in 130 of seven, 2.2%, 190.8 um | | 792 in 132 of six (tie, `dfrtp_2`, `mux2_2`, `nand2_2`, `inv_2`, `and2_4`), 1.86%, 194.0 um | | own spare check |
+| placed cells / cell area | about 38,000 | 41,303 / 518,500 um2 | | 43,265 / 512,278 um2 (spares included) | | sign-off placement |
+| coverage, lines / branches | 90% | 98.57% / 96.95% | | 98.66% / 97.12% | 98.66% / 97.12% | sign-off coverage |
+| mutants, all / control, locked bench alone | 85% / 70% | 27 of 30, 17 of 20 | | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| DRC, LVS, antennas, router checks | none | none | none | none, density rules included | none | sign-off |
+
+Closed in release 3.0:
+
+- Clock gating (Microarchitecture, Power): 132 `sdlclkp_4` gates through `rtl/clock_gate.sv`
+  over the slot flags (64), the result FIFO's words (16), the mirror entries (40) and the
+  configuration shadow (9 pending fields and 3 parts of the active copy); the hold muxes they
+  replace are gone. The test enable is `scan_en`. The locked bench passes unchanged at 90 and
+  75 MHz on RTL and netlists; the routed netlist is proved equal to the RTL.
+- Every enable is known after each reset alone and together: `make test-enables-known`
+  (four-state, 76,828 core clock edges, fault `mirror_restart_not_reset`). The enables' setup and
+  hold: `make check-gate-enables` (fault `gate_enable_margin_raised`).
+- An extra bench of the gated groups at the ports (`tests/gated_loads_tb.sv`). It catches near
+  variants of two survivors; the seven survivors of the draw were each shown unreachable from the
+  ports (run 37's record), and the locked bench alone now reaches 27 of 30 with the draw of the
+  current RTL.
+- The layout (runs 35 to 38): gate groups with branches of their own, trunk and branches at
+  normal width, the read clocks held within 0.6 ns of the latest branch, the scan outputs buffered
+  behind their gates, the reset trees held through the scan bypass mux. The power goals of both
+  configurations pass.
+- The supply feed at the strap ends (955437c), the spare mix (b3c1d17), review rows 57 to 68.
+- The integration notes give the changes for the chip top, how to tell 3.0 from 2.2 (ID unchanged),
+  the drop with both feeds and the new spare mix.
+
+Open and not done:
+
+- The whole `make signoff` of run 39 did not pass in one piece: its signoff-run step failed on
+  the disk, and the 90 MHz configuration passed in a second run alone. A release run needs about
+  30 GB free for the fault copies.
+- The skew (0.674 of 0.7 ns) and the worst read (+1.070 of +1.0 ns) have little margin: the read
+  clocks are padded in steps of one buffer (about 0.3 to 0.5 ns). A finer step or a branch of
+  its own for each fence would widen both (review row 68).
+- Sizing for power on paths with slack was not tried.
+- CI (`.ci/run`, clean clone, empty HOME) last ran at ec7e995: 8 of 8 in 19.0 min. The commits
+  after it change the routed balance and documents, which CI does not reach.
 
 ### Release 2.2
 
@@ -256,13 +305,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At 37bcc12 (release 2.1) it passed all 7 steps in 13.8 minutes from a clean clone with an empty
-HOME, with run 29 going on beside it, and at 2594267 in 11.1 minutes. It runs
+At ec7e995 it passed all 8 steps in 19.0 minutes from a clean clone with an empty HOME, with run
+38 going on beside it. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
-the placed design, the project's floorplan, scan and spare checks, the four-state reset check and the
-clock switch check on the RTL at both fast periods. `make signoff` rebuilds everything from a clean
+the placed design, the project's floorplan, scan and spare checks, the four-state reset check, the four-state check
+of the clock gates' enables and the clock switch check on the RTL at both fast periods. `make signoff` rebuilds everything from a clean
 checkout to GDS and hand-off views, proves the routed netlist equal to the RTL, runs both grades'
 whole sign-off side by side (with `SIGNOFF_FLAGS=--record` or `--release` as needed) and the
 project's own checks, and reports every step. `make model` runs the two Murphi models (outside
@@ -272,14 +321,15 @@ CI).
 |---|---|
 | `make synth floorplan pdn place cts route eco eco_shift final` | the flow stages at 90 MHz, each from the one before, under `build/flow/`; `final` stops above 3.70 ns of core_clk insertion at ss |
 | `make views` | GDS with pins on both datatypes, abstract LEF, netlist with and without supplies, SPEF and SDF per corner, Liberty per mode and corner, SDC per mode at 90 MHz and the fast mode's at 75 MHz, in `build/flow/views/` (listed in `doc/integration.rst`) |
-| `make signoff` | everything above, then both configurations' whole sign-off and the own checks, for release 2.1 and then for metal revision 2 (`ECO_SIGNOFF_FLAGS` passes `--record` or `--release` to the revision's runs) |
+| `make signoff` | everything above, then both configurations' whole sign-off and the own checks; with `ECO_NAME` set, an ECO's layout and sign-off after them |
 | `make check-abstract` | the final abstract against release 1.x's (`floorplan/release1_abstract.lef`) |
 | `make equivalence-routed`, `make test-clock-switch-sdf` | the routed netlist's proof, and the timed clock switch check at ss, tt and ff at both fast periods |
-| `make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1` or `2.2` | a released commit rebuilt and signed off in a worktree under `build/release/` |
+| `make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1`, `2.2` or `3.0` | a released commit rebuilt and signed off in a worktree under `build/release/` |
 | `make check-spares`, `make check-read-margin` | the spare cells against the floorplan that placed them, and the half-cycle read estimate of every macro |
+| `make check-gate-enables`, `make test-enables-known` | setup and hold into the 132 clock gates' enables in every mode at ss and ff, and the four-state check of those enables through each reset |
+| `make fence-clocks`, `make picture`, `make clock-picture` | the read-side fences' clock arrival against their macro's read clock, and the two pictures above |
 | `make test-scan-shift-sdf`, `make test-x-after-reset-sdf` | the scan shift and the reset check on the routed netlist with the SDF of ss, tt and ff |
-| `make eco-layout`, `make eco-signoff`, `make eco-picture` | metal revision 2 (`ECO_NAME=rev2`, the default): `eco/rev2.patch` on a copy of the sources, the spare binding and routing of `eco/rev2.edits` on release 2.1's final database in `build/rev2/`, its views, both revision configurations' sign-off and the own checks, and its pictures; `make signoff` runs `eco-signoff` after release 2.1's steps. A functional ECO (release 1.1 was one) lists `eco/NAME.registers` instead |
-| `make check-eco-base` | the release database's final DEF against release 2.1's MD5 |
+| `make eco-layout`, `make eco-signoff`, `make eco-picture`, `make check-eco-base` | an ECO named by `ECO_NAME` on the released database whose final DEF has the MD5 `ECO_BASE_DEF_MD5` (none on the mainline; metal revision 2, release 2.2, stands at e078f76) |
 | `make model` | the Murphi models of the slot pipeline and of the mode switch |
 
 The 75 MHz configuration reads a design description that make writes from `design.json` with the
@@ -301,13 +351,12 @@ in `tools/README.rst`, which also says which one runs each step.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, reference model, behavioural SRAM model for simulation |
-| `tests/` | own checks: clock switching, scan shift and the four-state reset check, each also with routed delays, and the damage scripts of the faults |
+| `tests/` | own checks: clock switching, scan shift and the four-state reset check, each also with routed delays, the four-state check of the clock gates' enables, the extra bench of the gated groups, and the damage scripts of the faults |
 | `model/` | Murphi models |
 | `constraints/` | one SDC for the three modes and both grades, and the script that counts the endpoints of each exception |
 | `flow/` | the layout scripts, one per stage, the ECO and hand-off view scripts, and their settings |
-| `eco/` | metal revision 2's patch of the sources and its list of spare gates (release 1.1's patch stands at c28c077) |
 | `floorplan/` | release 1.x's abstract, whose outline and pins every later release keeps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | both grades' sign-off configurations of release 2.1 and of metal revision 2, the specification's locked limits, own check scripts |
+| `signoff/` | both grades' sign-off configurations, the specification's locked limits, own check scripts |
 | `doc/` | specification, interface, microarchitecture, models, integration notes, review table |
 | `runs/` | table of layout runs, a record of each run that decided something, and the sign-off records |
