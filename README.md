@@ -181,8 +181,8 @@ Open and not done:
   clocks are padded in steps of one buffer (about 0.3 to 0.5 ns). A finer step or a branch of
   its own for each fence would widen both (review row 68).
 - Sizing for power on paths with slack was not tried.
-- CI (`.ci/run`, clean clone, empty HOME) last ran at ec7e995: 8 of 8 in 19.0 min. The commits
-  after it change the routed balance and documents, which CI does not reach.
+- Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
+  min and at 2f3d994 in 18.2 min.
 
 ### Release 2.2
 
