@@ -344,6 +344,20 @@ check-spares:
 READ_MARGIN_NS := 1.0
 READ_ESTIMATE_NS := 3.0
 .PHONY: check-read-margin
+check-read-margin:
+	@mkdir -p $(TEST_DIR)
+	@MODE=fast GRADE=90 SRAM_READ_NS=$(READ_ESTIMATE_NS) TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb \
+	  TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef $(call layout_check,flow/grade_timing.tcl) \
+	  > $(TEST_DIR)/read_margin.log 2>&1 || { tail -n 3 $(TEST_DIR)/read_margin.log; echo "FAIL read margin: the timing report did not run"; exit 1; }
+	@awk -v limit=$(READ_MARGIN_NS) ' \
+	  /^grade timing read estimate/ { \
+	    if (!match($$0, /: -?[0-9.]+ ns to /)) { bad = 1; print "FAIL read margin: unread line " $$0; next } \
+	    value = substr($$0, RSTART + 2, RLENGTH - 9) + 0; count++; \
+	    status = value >= limit ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
+	    printf "%s read margin %s %.3f ns >= %.1f ns, estimate\n", status, $$5, value, limit } \
+	  END { if (count != 8) { print "FAIL read margin: " count + 0 " macros read, not 8"; bad = 1 } exit bad }' \
+	  $(TEST_DIR)/read_margin.log
+
 # setup and hold of the clock gates' enables, every mode at ss and ff
 # GATE_MARGIN_NS raises the bar above zero, which shows the check failing.
 GATE_MARGIN_NS ?= 0
@@ -368,20 +382,6 @@ check-gate-enables:
 	    printf "%s gate enables %s %s %s %.3f ns >= %s\n", status, part[1], part[2], $$3 == "max:" ? "setup" : "hold", $$4, margin } \
 	  END { if (count != 12) { print "FAIL gate enables: " count + 0 " figures, not 12"; bad = 1 } exit bad }' \
 	  fast.ss.log fast.ff.log slow.ss.log slow.ff.log shift.ss.log shift.ff.log
-
-check-read-margin:
-	@mkdir -p $(TEST_DIR)
-	@MODE=fast GRADE=90 SRAM_READ_NS=$(READ_ESTIMATE_NS) TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb \
-	  TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef $(call layout_check,flow/grade_timing.tcl) \
-	  > $(TEST_DIR)/read_margin.log 2>&1 || { tail -n 3 $(TEST_DIR)/read_margin.log; echo "FAIL read margin: the timing report did not run"; exit 1; }
-	@awk -v limit=$(READ_MARGIN_NS) ' \
-	  /^grade timing read estimate/ { \
-	    if (!match($$0, /: -?[0-9.]+ ns to /)) { bad = 1; print "FAIL read margin: unread line " $$0; next } \
-	    value = substr($$0, RSTART + 2, RLENGTH - 9) + 0; count++; \
-	    status = value >= limit ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
-	    printf "%s read margin %s %.3f ns >= %.1f ns, estimate\n", status, $$5, value, limit } \
-	  END { if (count != 8) { print "FAIL read margin: " count + 0 " macros read, not 8"; bad = 1 } exit bad }' \
-	  $(TEST_DIR)/read_margin.log
 
 # the abstract against the released one: outline, pins and pin shapes
 ABSTRACT_REFERENCE := floorplan/release1_abstract.lef

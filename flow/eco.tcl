@@ -71,10 +71,12 @@ foreach inst [$block getInsts] {
 }
 set unit [expr {[llength $delays] ? [tcl::mathfunc::max 0.05 {*}$delays] : 0.2}]
 set latest [dict create]
+proc branch_latest {branch} {
+  return [tcl::mathfunc::max {*}[lmap pin [branch_sinks $branch] { get_property $pin arrival_max_rise }]]
+}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_branch_} [$inst getName]] && ![regexp {_repeater_[0-9]+$} [$inst getName]]} {
-    set arrivals [lmap pin [branch_sinks $inst] { get_property $pin arrival_max_rise }]
-    dict set latest $inst [tcl::mathfunc::max {*}$arrivals]
+    dict set latest $inst [branch_latest $inst]
   }
 }
 set target [tcl::mathfunc::max {*}[dict values $latest]]
@@ -94,8 +96,7 @@ dict for {driver arrival} $latest {
   set location [$driver getLocation]
   unset_dont_touch [get_cells [$driver getName]]
   for {set step 0} {$step < $count} {incr step} {
-    if {$read_clock && [tcl::mathfunc::max {*}[lmap pin [branch_sinks $driver] { get_property $pin arrival_max_rise }]] \
-      >= $target - $clock_read_clock_lead} break
+    if {$read_clock && [branch_latest $driver] >= $target - $clock_read_clock_lead} break
     unset_dont_touch [get_nets [[[$driver findITerm A] getNet] getName]]
     insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$driver getName]/A] \
       -location [list [expr {[lindex $location 0] / $dbu}] [expr {[lindex $location 1] / $dbu}]] \

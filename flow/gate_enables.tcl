@@ -3,7 +3,6 @@
 source flow/settings.tcl
 set ::MODE $::env(MODE)
 set ::GRADE $::env(GRADE)
-set margin [expr {[info exists ::env(GATE_MARGIN_NS)] ? $::env(GATE_MARGIN_NS) : 0.0}]
 
 read_liberty $::env(TIMING_LIB)
 read_liberty $sram_lib
