@@ -182,7 +182,8 @@ Open and not done:
   its own for each fence would widen both (review row 68).
 - Sizing for power on paths with slack was not tried.
 - Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
-  min and at 2f3d994 in 18.2 min.
+  min, at 2f3d994 in 18.2 min and at 6874bc2 (a tidy of the routed balance and the gate enable
+  check, final DEF unchanged) in 17.9 min.
 
 ### Release 2.2
 
