@@ -362,13 +362,12 @@ check-read-margin:
 # GATE_MARGIN_NS raises the bar above zero, which shows the check failing.
 GATE_MARGIN_NS ?= 0
 GATE_COUNT := 132
-CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 .PHONY: check-gate-enables
 check-gate-enables:
 	@mkdir -p $(TEST_DIR)/gate_enables
-	@for mode in fast slow shift; do for corner in ss_100C_1v60:slow ff_n40C_1v95:fast; do \
-	  log=$(TEST_DIR)/gate_enables/$$mode.$${corner%%_*}.log; \
-	  MODE=$$mode GRADE=90 TIMING_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$${corner%%:*}.lib \
+	@for mode in fast slow shift; do for corner in ss:slow ff:fast; do \
+	  log=$(TEST_DIR)/gate_enables/$$mode.$${corner%%:*}.log; \
+	  MODE=$$mode GRADE=90 TIMING_CORNER=$${corner#*:} \
 	    TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_$${corner#*:}.spef \
 	    $(call layout_check,flow/gate_enables.tcl) > $$log 2>&1 || { tail -n 3 $$log; \
 	    echo "FAIL gate enables: the timing report did not run"; exit 1; }; \

@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   set name [get_full_name $sram]
-  set fence read_[string map {\[ {} \] {} . _} [regsub {\.memory\.macro$} $name {}]]
+  set fence [read_fence_name [regsub {\.memory\.macro$} $name {}]]
   set clk1 [get_property [get_pins $name/clk1] arrival_max_rise]
   set list [dict get $arrivals $fence]
   puts [format "fence clocks %s: %d registers, %+.3f to %+.3f ns from clk1 at %.3f ns" $name [llength $list] \

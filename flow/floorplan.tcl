@@ -378,7 +378,7 @@ foreach fence $bank_fences {
   if {$utilization > $bank_fence_utilization} {
     error [format "floorplan: the fence of %s is %.0f%% full at synthesis" $bank [expr {100 * $utilization}]]
   }
-  set region [odb::dbRegion_create $block "read_[string map {\\ {} [ {} ] {} . _} $bank]"]
+  set region [odb::dbRegion_create $block [read_fence_name $bank]]
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
   $region setRegionType EXCLUSIVE

@@ -1,10 +1,11 @@
 # Setup and hold of the clock gates' enables on a routed database, for one mode and one corner
 
 source flow/settings.tcl
+source flow/worst_path.tcl
 set ::MODE $::env(MODE)
 set ::GRADE $::env(GRADE)
 
-read_liberty $::env(TIMING_LIB)
+read_liberty [dict get $view_libraries $::env(TIMING_CORNER)]
 read_liberty $sram_lib
 read_db $::env(TIMING_DB)
 read_spef $::env(TIMING_SPEF)
@@ -16,12 +17,5 @@ set gates [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"]
 set pins [get_pins -of_objects $gates -filter "name == GATE || name == SCE"]
 puts [format "gate enables: mode %s grade %s, %d gates, %d pins" $::MODE $::GRADE [llength $gates] [llength $pins]]
 foreach check {max min} {
-  set paths [find_timing_paths -path_delay $check -to $pins -group_path_count 1]
-  if {[llength $paths] == 0} {
-    puts "gate enables $check: no path"
-    continue
-  }
-  set path [lindex $paths 0]
-  puts [format "gate enables %s: %.3f ns, %s to %s" $check [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_worst_path "gate enables $check" $check [list -to $pins]
 }

@@ -1,9 +1,10 @@
 # Endpoints over budget on a routed database, for one mode, grade and corner
 
 source flow/settings.tcl
+source flow/worst_path.tcl
 set database $::env(TIMING_DB)
 set spef $::env(TIMING_SPEF)
-set corner_lib [expr {[info exists ::env(TIMING_LIB)] ? $::env(TIMING_LIB) : $slow_lib}]
+set corner_lib [dict get $view_libraries [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]]
 set ::MODE $::env(MODE)
 set ::GRADE $::env(GRADE)
 set limit [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
@@ -55,14 +56,7 @@ dict set groups bank_write_stream [list -from [register_pins "${bank}wr_" CLK] -
 dict set groups bank_read_back [list -from [register_pins "${bank}read_data" CLK] \
   -to [register_pins {^u_slot_pipeline\.dump\.} D]]
 dict for {name options} $groups {
-  set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1]
-  if {[llength $paths] == 0} {
-    puts "grade timing group $name: no path"
-    continue
-  }
-  set path [lindex $paths 0]
-  puts [format "grade timing group %s: %.3f ns, %s to %s" $name [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_worst_path "grade timing group $name" max $options
 }
 
 # half-cycle read of each macro, from the falling clock edge through its data-out pins

@@ -55,6 +55,11 @@ set bank_fence_rows 12
 set bank_fence_margin 34.0
 set bank_fence_utilization 0.55
 
+# a read-side fence's region and group name, from its bank's instance name
+proc read_fence_name {bank} {
+  return "read_[string map {\\ {} [ {} ] {} . _} $bank]"
+}
+
 # clock fences at the clock pins
 set fence_width 40.0
 set fence_height [expr {10 * 2.72}]
