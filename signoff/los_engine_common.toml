@@ -77,4 +77,5 @@ reason = "configuration word held stable from the request until the acknowledge,
 [[extra_bench]]
 top = "gated_loads_tb"
 files = ["tb/los_model_pkg.sv", "tests/gated_loads_tb.sv"]
+inc = ["tests"]
 plusargs = ["+test=flags", "+test=resets"]

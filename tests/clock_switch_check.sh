@@ -19,7 +19,7 @@ fi
 
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 verilator --binary --timing -j 4 -Wno-fatal --top-module clock_switch_check -Mdir "$out/obj" -o clock_switch_check \
-  -DFUNCTIONAL -DUNIT_DELAY=#0 "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" -f "$list" tests/clock_switch_check.sv \
+  -DFUNCTIONAL -DUNIT_DELAY=#0 +incdir+tests "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" -f "$list" tests/clock_switch_check.sv \
   > "$out/build.log" 2>&1
 if [ ! -x "$out/obj/clock_switch_check" ]; then
   grep -E '^%Error' "$out/build.log" | head -20

@@ -2,50 +2,13 @@
 // Mode switches at random phases: no core_clk phase below half the fast period, no averaged slot corrupted
 module clock_switch_check;
 
-  logic        fr_fast_clk = 1'b0;
-  logic        fr_slow_clk = 1'b0;
-  logic        sys_clk = 1'b0;
-  logic        scan_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        sys_rst_n = 1'b0;
   // Converter data is constant, so every point of a channel has one known value and no capture
   // register sees its input change while the core clock moves between the frame clocks.
   localparam logic [11:0] TARGET_SAMPLE = 12'h555;
   localparam logic [11:0] REFERENCE_SAMPLE = 12'hA3C;
-  logic [47:0] adc_tgt_data = {4{TARGET_SAMPLE}};
-  logic [47:0] adc_ref_data = {4{REFERENCE_SAMPLE}};
-  logic [31:0] pkt_in_data = '0;
-  logic        pkt_in_last = 1'b0;
-  logic        pkt_in_valid = 1'b0;
-  wire         pkt_in_ready;
-  wire  [31:0] pkt_out_data;
-  wire         pkt_out_last;
-  wire         pkt_out_valid;
-  logic        pkt_out_ready = 1'b1;
-  wire  [7:0]  scan_out;
-
-  los_engine dut (
-    .fr_fast_clk   (fr_fast_clk),
-    .fr_slow_clk   (fr_slow_clk),
-    .core_rst_n    (core_rst_n),
-    .adc_tgt_data  (adc_tgt_data),
-    .adc_ref_data  (adc_ref_data),
-    .sys_clk       (sys_clk),
-    .sys_rst_n     (sys_rst_n),
-    .pkt_in_data   (pkt_in_data),
-    .pkt_in_last   (pkt_in_last),
-    .pkt_in_valid  (pkt_in_valid),
-    .pkt_in_ready  (pkt_in_ready),
-    .pkt_out_data  (pkt_out_data),
-    .pkt_out_last  (pkt_out_last),
-    .pkt_out_valid (pkt_out_valid),
-    .pkt_out_ready (pkt_out_ready),
-    .scan_clk      (scan_clk),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (8'h00),
-    .scan_out      (scan_out)
-  );
+  `define ADC_TGT_START {4{TARGET_SAMPLE}}
+  `define ADC_REF_START {4{REFERENCE_SAMPLE}}
+  `include "los_engine_ports.svh"
 
   real fast_period = 13.333;
   real slow_period = 20.0;

@@ -2,7 +2,7 @@
 # Clock switch check on the routed netlist with the routed delays of one corner
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-root=$(pwd)
+. tests/file_lists.sh
 
 corner=${CORNER:-}
 case "$corner" in
@@ -19,7 +19,6 @@ netlist=${NETLIST:-build/flow/final/los_engine.v}
 sdf=${SDF:-}
 period=${FAST_PERIOD_NS:-11.111}
 out=${OUT_DIR:-build/tests/clock_switch_sdf}/${corner}_$period
-models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 for input in "$netlist" "$sdf"; do
   if [ ! -r "$input" ]; then
     echo "FAIL clock_switch_sdf $corner: input '$input' missing"
@@ -54,16 +53,7 @@ if [ "$relaxed" -ne 8 ]; then
   exit 1
 fi
 
-{
-  echo "+define+UNIT_DELAY="
-  echo "+define+SDF_SCOPE=clock_switch_check.dut"
-  echo "-v $models/primitives.v"
-  echo "-v $models/sky130_fd_sc_hd.v"
-  realpath "$netlist"
-  echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  echo "$root/tests/clock_switch_check.sv"
-  echo "$root/tests/sdf_annotate.sv"
-} > "$out/files.f"
+timed_file_list "$netlist" tests/clock_switch_check.sv > "$out/files.f"
 
 # the simulation runs in the output folder, where the annotation log is written
 rm -f "$out/sdf_annotate.log"

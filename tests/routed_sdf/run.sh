@@ -2,7 +2,7 @@
 # Scan shift or reset testbench on the routed netlist with the routed delays of one corner
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-root=$(pwd)
+. tests/file_lists.sh
 
 bench=${BENCH:-}
 case "$bench" in
@@ -28,7 +28,6 @@ sdc=${SDC:-constraints/los_engine.sdc}
 chains=${SCAN_CHAINS:-build/flow/place/scan_chains.txt}
 limit=${TIME_LIMIT_S:-1800}
 out=${OUT_DIR:-build/tests/$name}/$corner
-models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 inputs="$netlist $sdf"
 if [ "$bench" = scan_shift ]; then
   inputs="$inputs $chains $sdc"
@@ -108,15 +107,8 @@ else
 fi
 
 {
-  echo "+define+UNIT_DELAY="
-  echo "+define+SDF_SCOPE=${bench}_tb.dut"
   echo "+incdir+$out"
-  echo "-v $models/primitives.v"
-  echo "-v $models/sky130_fd_sc_hd.v"
-  realpath "$netlist"
-  echo "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  echo "$root/tests/$bench/${bench}_tb.sv"
-  echo "$root/tests/sdf_annotate.sv"
+  timed_file_list "$netlist" "tests/$bench/${bench}_tb.sv"
 } > "$out/files.f"
 
 # the simulation runs in the output folder, where the annotation log is written

@@ -2,6 +2,7 @@
 # Scan shift through every chain of a stitched netlist
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+. tests/file_lists.sh
 
 if [ -z "${SIM4:-}" ]; then
   echo "FAIL scan_shift: SIM4 names no simulator" >&2
@@ -10,7 +11,6 @@ fi
 netlist=${NETLIST:-build/flow/final/los_engine.v}
 chains=${SCAN_CHAINS:-build/flow/place/scan_chains.txt}
 out=${OUT_DIR:-build/tests/scan_shift}
-models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 mkdir -p "$out"
 for input in "$netlist" "$chains"; do
   if [ ! -r "$input" ]; then
@@ -26,12 +26,8 @@ if ! awk -f tests/scan_shift/chain_lengths.awk "$chains" > "$out/scan_chains.svh
 fi
 
 {
-  echo "+define+FUNCTIONAL"
-  echo "+define+UNIT_DELAY=#1"
+  four_state_models
   echo "+incdir+$out"
-  echo "-v $models/sky130_fd_sc_hd/verilog/primitives.v"
-  echo "-v $models/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
-  echo "-v $models/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "tests/scan_shift/scan_shift_tb.sv"
   echo "$netlist"
 } > "$out/files.f"

@@ -3,70 +3,12 @@
 // Both resets and a short acquisition, after which no control output may be X or Z
 module x_after_reset_tb;
 
-  localparam real FAST_PERIOD = 11.111;
-  localparam real SLOW_PERIOD = 20.0;
-  localparam real SYS_PERIOD = 16.0;
-  localparam real SCAN_PERIOD = 40.0;
   localparam real RESET_LENGTH = 400.0;
   localparam int SETTLE_CYCLES = 24;
   localparam int RUN_CYCLES = 3000;
-  localparam int READY_TIMEOUT = 400;
 
-  logic fr_fast_clk = 1'b0;
-  logic fr_slow_clk = 1'b0;
-  logic sys_clk = 1'b0;
-  logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic sys_rst_n = 1'b0;
-  logic [47:0] adc_tgt_data = '0;
-  logic [47:0] adc_ref_data = '0;
-  logic [31:0] pkt_in_data = '0;
-  logic pkt_in_last = 1'b0;
-  logic pkt_in_valid = 1'b0;
-  logic pkt_in_ready;
-  logic [31:0] pkt_out_data;
-  logic pkt_out_last;
-  logic pkt_out_valid;
-  logic pkt_out_ready = 1'b1;
-  logic scan_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-
-  los_engine dut (
-    .fr_fast_clk   (fr_fast_clk),
-    .fr_slow_clk   (fr_slow_clk),
-    .core_rst_n    (core_rst_n),
-    .adc_tgt_data  (adc_tgt_data),
-    .adc_ref_data  (adc_ref_data),
-    .sys_clk       (sys_clk),
-    .sys_rst_n     (sys_rst_n),
-    .pkt_in_data   (pkt_in_data),
-    .pkt_in_last   (pkt_in_last),
-    .pkt_in_valid  (pkt_in_valid),
-    .pkt_in_ready  (pkt_in_ready),
-    .pkt_out_data  (pkt_out_data),
-    .pkt_out_last  (pkt_out_last),
-    .pkt_out_valid (pkt_out_valid),
-    .pkt_out_ready (pkt_out_ready),
-    .scan_clk      (scan_clk),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
-  // clocks
-  always #(FAST_PERIOD / 2.0) fr_fast_clk = ~fr_fast_clk;
-  always #(SLOW_PERIOD / 2.0) fr_slow_clk = ~fr_slow_clk;
-  always #(SYS_PERIOD / 2.0) sys_clk = ~sys_clk;
-  always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-
-  // converter samples, changed away from the capture edge
-  always @(negedge fr_fast_clk) begin
-    adc_tgt_data <= {$urandom, $urandom};
-    adc_ref_data <= {$urandom, $urandom};
-  end
+  `include "los_engine_ports.svh"
+  `include "port_stimulus.svh"
 
   // host that mostly takes result words
   always @(negedge sys_clk) begin
@@ -120,35 +62,6 @@ module x_after_reset_tb;
       output_delay = $realtime - edge_time;
     end
   end
-
-  // one packet word, held until taken
-  task automatic send_word(input logic [31:0] data, input logic last);
-    int waited;
-    @(negedge sys_clk);
-    pkt_in_data = data;
-    pkt_in_last = last;
-    pkt_in_valid = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge sys_clk);
-      waited++;
-    end while (pkt_in_ready !== 1'b1 && waited < READY_TIMEOUT);
-    if (pkt_in_ready !== 1'b1) begin
-      $error("pkt_in_ready stayed %b for %0d cycles", pkt_in_ready, waited);
-    end
-    @(negedge sys_clk);
-    pkt_in_valid = 1'b0;
-    pkt_in_last = 1'b0;
-  endtask
-
-  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
-    send_word({4'h1, 20'h0, address}, 1'b0);
-    send_word(value, 1'b1);
-  endtask
-
-  task automatic read_register(input logic [7:0] address);
-    send_word({4'h2, 20'h0, address}, 1'b1);
-  endtask
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
