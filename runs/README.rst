@@ -442,3 +442,25 @@ holds the same rows.
      - 512,278
      - ``run39_release30.rst``
 
+   * - 40
+     - cdd781c, release 3.0
+     - clean-clone ``make signoff`` with --release in one piece: both grades SIGNOFF PASS (31 and
+       30 checks), every own check passed (18 steps), figures equal to run 39's
+     - +0.542 / 0 sign-off at 90 MHz, +2.697 at 75 MHz
+     - +0.144 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 43,265 placed
+     - 512,278
+     - ``run40_release30_whole.rst``
+   * - 41
+     - 47cd473, power recovery in the tree stage (trial)
+     - routed, sign-off power and slack alone at 90 MHz: logic power 64.50 mW against 64.56,
+       setup +0.327 against +0.542 ns; not taken
+     - +0.327 / 0 sign-off
+     - +0.125 sign-off
+     - not counted
+     - not run
+     - not counted
+     - not counted
+     - ``run41_power_sizing.rst``
