@@ -6,8 +6,9 @@ SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter da
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
 block edge. The figures here come from release 3.0 (commit cdd781c) at both grades, from its
-clean-clone release run 39, unless a figure names another run. The README's Status gives that
-run's verdicts.
+clean-clone release run 39, unless a figure names another run. Run 40 repeated that release run in
+one piece, with the same final DEF and every sign-off figure equal. The README's Status gives the
+verdicts.
 
 Comb pairs and grades
 ---------------------
@@ -292,9 +293,10 @@ specification's 9.6 mW per macro, clock network 22.8 mW in run 38) and 118.1 mW 
 8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 79 mA
 and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 6.95 mV (0.386%,
 run 38) at 90 MHz and 5.81 mV (0.323%) at 75 MHz, on the worse of the two rails. Release 2.2 under the
-same feed drops 8.25 mV (0.458%) and 6.88 mV (0.382%), measured on its layout in run 34. Its own
-figures, 0.05% and 0.04%, fed each rail at every met5 pin shape, while the top can join the straps
-only at their ends, because met5 is the kit's top metal.
+same feed drops 8.25 mV (0.458%) and 6.88 mV (0.382%), measured on its layout in run 34. Fed at
+every met5 pin shape, both releases drop 0.851 mV (0.047%) at 90 MHz and 0.709 mV (0.039%) at 75
+MHz (3.0 in a power and drop run on run 40's database, 2.2 in run 32), but the top can join the
+straps only at their ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%

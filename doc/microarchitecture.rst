@@ -997,7 +997,8 @@ rail only at the west and east ends of the block's met5 straps, because met5 is 
 metal, so from release 3.0 on the sign-off configurations name those ends as the feed points. A
 script that make runs finds each strap of each rail in the final DEF and writes its two ends as
 the configuration's sources. The integration notes give the drop under that feed beside release
-2.2's, measured on 2.2's layout with the same sources.
+2.2's, measured on 2.2's layout with the same sources, and the drop of both fed at every pin
+shape.
 
 Measured
 ~~~~~~~~

@@ -17,7 +17,7 @@ registers, which cut the logic power on the workload by about 24% at both grades
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from release 3.0's final DEF (run 39, MD5 5ce69300...) by
+The picture is drawn from release 3.0's final DEF (runs 39 and 40, MD5 5ce69300...) by
 `flow/picture.tcl` (`make picture`). The grey bars under the macros are the read-side fences.
 The second picture (`flow/clock_picture.py`, `make clock-picture`, same DEF) shows the core
 clock's gated branches: the trunk and the ungated branches grey, the branches of the 37 gate
@@ -34,7 +34,7 @@ stays in `doc/images/rev2_nets.png`.
 
 | release | commit | what | signed off by |
 |---|---|---|---|
-| 3.0 | cdd781c | release 2.2's function with 132 clock gates, laid out again on the same outline and pins: logic power 64.6 and 54.1 mW against 84.6 and 70.9 | clean-clone `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS (90 MHz in a second run after a full disk), every own check passing (run 39) |
+| 3.0 | cdd781c | release 2.2's function with 132 clock gates, laid out again on the same outline and pins: logic power 64.6 and 54.1 mW against 84.6 and 70.9 | clean-clone `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing, in one piece (run 40, which repeats run 39's figures) |
 | 2.2 | e078f76 | metal-only revision of 2.1: STATUS read clears the bad packet count, ID 0x4C4F5302, scan outputs low outside scan mode, on 42 spare cells | clean-checkout `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`: release 2.1 rebuilt and both its configurations and both revision configurations SIGNOFF PASS, every own check passing (run 33) |
 | 2.1 | 37bcc12 | release 2.0's RTL laid out again: each bank's read side in a fence under its macro, 910 spare cells, the open checks of 2.0 | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS, every own check passing (run 29) |
 | 2.0 | be37078 | release 1.1's function laid out again at 90 MHz, same outline and pins | clean-checkout `make signoff SIGNOFF_FLAGS=--release`, both grades SIGNOFF PASS with nothing open (run 25), rebuilt in a worktree by run 27 |
@@ -47,7 +47,7 @@ bars; release 1.1's run builds release 1.0 and its ECO. Run 30 (`RELEASE=2.1`) p
 steps in 53 min with SIGNOFF PASS at both grades and repeated release 2.1's final DEF (MD5
 62cbbd3f...), which the revision's stage requires of the database it starts from. `RELEASE=2.2`
 ran as run 34 (30 of 32 steps, two routing checks killed for lack of memory and passed alone), and
-`RELEASE=3.0` has not been run; run 39 signed off that commit from a clean clone. The worktree has no locked limits beside
+`RELEASE=3.0` has not been run; runs 39 and 40 signed off that commit from clean clones. The worktree has no locked limits beside
 it, so its lock check reads N/A; each release was signed off against its own lock at its commit.
 Run 27 (`RELEASE=2.0`, at 65bbda2) passed all 11 steps in 54 min with SIGNOFF PASS at both grades
 and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for releases 1.0 and
@@ -117,18 +117,21 @@ that include an SRAM pin rest on the macro's typical-only model and are estimate
 ### Release 3.0
 
 Release 3.0 is commit cdd781c. A clean clone of it, in an empty build folder, ran `make signoff
-SIGNOFF_FLAGS=--release` (run 39). The 75 MHz configuration passed under the release bars
-(SIGNOFF PASS, 30 checks, record included), and every own check passed (17 steps). The 90 MHz
-configuration passed every check but faults, whose copies of the project ran out of disk space
-(`No space left on device`); after old build folders were cleared it ran again alone with
-`--release` on the same clone and build and passed (SIGNOFF PASS, 31 checks, faults 15 of 15 and
-record included). Run 38 (`--record` at ec7e995) wrote `runs/signoff.csv`, and run 39's record
-checks held their figures to it. Run 39's final DEF has the MD5 5ce69300..., and the figures
-below come from it unless a run is named. Commits after cdd781c change documents, run records and
-the release target of the Makefile.
+SIGNOFF_FLAGS=--release` in one piece (run 40, 57 min): both configurations passed under the
+release bars (SIGNOFF PASS, 31 checks at 90 MHz with faults 15 of 15, 30 at 75 MHz, record
+included), and every own check passed (18 of 18 steps). Run 39 before it, also from a clean clone,
+passed the same, but its 90 MHz faults check ran out of disk space and passed in a second run of
+that configuration alone. Run 38 (`--record` at ec7e995) wrote `runs/signoff.csv`, and both
+release runs' record checks held their figures to it. Both release runs' final DEF has the MD5
+5ce69300..., every figure of run 40's sign-off reports equals run 39's but the simulation time,
+and the figures below come from them unless a run is named. Commits after cdd781c change
+documents, run records, the release target of the Makefile, and share code in the flow and test
+scripts; after those, the layout came out byte for byte the same and every own test repeated its
+figures.
 
-Release 3.0 beside release 2.2. Release 3.0's sign-off figures come from run 39, its own checks'
-from run 39's build; release 2.2's from run 32, its drop under the strap-end feed from run 34.
+Release 3.0 beside release 2.2. Release 3.0's sign-off figures come from runs 39 and 40, its own
+checks' from their builds, its drop fed at every pin shape from a power and drop run on run 40's
+database; release 2.2's from run 32, its drop under the strap-end feed from run 34.
 
 | target | limit | 2.2 at 90 MHz | 2.2 at 75 MHz | 3.0 at 90 MHz | 3.0 at 75 MHz | from |
 |---|---|---|---|---|---|---|
@@ -136,7 +139,7 @@ from run 39's build; release 2.2's from run 32, its drop under the strap-end fee
 | power on the workload, SRAMs included | - | 161.4 mW | 134.9 mW | 141.35 mW | 118.09 mW | sign-off power |
 | clock network / registers / other logic (from the power report) | - | 28.7 mW / - / - | | 22.9 / 27.1 / 14.6 mW | 19.2 / 22.7 / 12.2 mW | sign-off power |
 | static IR drop, each rail fed at both ends of every met5 strap | at most 3% | 0.458% | 0.382% | 0.386% | 0.323% | sign-off ir (2.2: run 34) |
-| the same, fed at every met5 pin shape | - | 0.047% | 0.039% | not run | not run | sign-off ir |
+| the same, fed at every met5 pin shape | - | 0.047% | 0.039% | 0.047% (0.851 mV) | 0.039% (0.709 mV) | sign-off ir (2.2: run 32) |
 | setup at ss, fast mode | slack >= 0 | +0.785 | +2.021 | +0.542 | +2.697 | sign-off slack |
 | hold, worst corner | slack >= 0 | +0.116 | +0.116 | +0.144 | +0.144 | sign-off slack |
 | core_clk insertion at ss, fast / slow | at most 3.8 ns (flow gate 3.70) | 3.475 / 3.544 | the same layout | 3.546 / 3.603 | the same layout | own clock script |
@@ -171,16 +174,20 @@ Closed in release 3.0:
 - The supply feed at the strap ends (955437c), the spare mix (b3c1d17), review rows 57 to 68.
 - The integration notes give the changes for the chip top, how to tell 3.0 from 2.2 (ID unchanged),
   the drop with both feeds and the new spare mix.
+- The whole release run in one piece (run 40), after run 39's 90 MHz configuration had needed a
+  second run for disk space; the drop of 3.0 fed at every met5 pin shape beside 2.2's.
+- Sizing for power, tried and not taken (run 41): the resizer's power recovery in the tree stage
+  resized nothing with 0.5 or 0.8 ns of setup margin kept, and with none it saved 0.06 mW of
+  logic power (64.50 mW against 64.56) for 0.215 ns of the 90 MHz margin (+0.327 ns).
 
 Open and not done:
 
-- The whole `make signoff` of run 39 did not pass in one piece: its signoff-run step failed on
-  the disk, and the 90 MHz configuration passed in a second run alone. A release run needs about
-  30 GB free for the fault copies.
 - The skew (0.674 of 0.7 ns) and the worst read (+1.070 of +1.0 ns) have little margin: the read
   clocks are padded in steps of one buffer (about 0.3 to 0.5 ns). A finer step or a branch of
   its own for each fence would widen both (review row 68).
-- Sizing for power on paths with slack was not tried.
+- `make release-signoff RELEASE=3.0` (a worktree) has not been run.
+- The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
+  among the bench's inputs, so a change to that file alone does not show there.
 - Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
   min, at 2f3d994 in 18.2 min and at 6874bc2 (a tidy of the routed balance and the gate enable
   check, final DEF unchanged) in 17.9 min.
