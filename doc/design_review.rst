@@ -842,6 +842,7 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
        specification's 0.7 ns skew spans the SRAM clock pins too.
      - high
      - Each read clock takes timed buffers one at a time until it lies within 0.6 ns of the latest
-       branch (cdd781c): skew 0.674 ns, worst read +1.070 ns. Both margins are thin; a finer delay
-       step or a branch of its own for each fence would widen them.
-     - ``make check-clocks``; ``make check-read-margin``; run 39
+       branch (cdd781c): skew 0.674 ns, worst read +1.070 ns. Both margins are thin. The skew is
+       the registers' own spread (run 40), which a closer balance inside the register branches
+       would widen; the read, a branch of its own for each fence timed to its macro's clk1.
+     - ``make check-clocks``; ``make check-read-margin``; runs 39 and 40

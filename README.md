@@ -182,9 +182,12 @@ Closed in release 3.0:
 
 Open and not done:
 
-- The skew (0.674 of 0.7 ns) and the worst read (+1.070 of +1.0 ns) have little margin: the read
-  clocks are padded in steps of one buffer (about 0.3 to 0.5 ns). A finer step or a branch of
-  its own for each fence would widen both (review row 68).
+- The skew (0.674 of 0.7 ns) and the worst read (+1.070 of +1.0 ns) have little margin. The
+  skew is the registers' own spread (earliest `u_config_shadow.pend_shift_ref[3]` at 2.872 ns,
+  latest a slot flag at 3.546 ns at ss, run 40), which the read clocks do not set, so only a
+  closer balance inside the register branches would widen it. The worst read is lane 2's target
+  macro, whose fence registers are clocked up to 0.26 ns before its `clk1`; a branch of its own
+  for each fence, timed to its macro's `clk1`, would widen it (review row 68).
 - `make release-signoff RELEASE=3.0` (a worktree) has not been run.
 - The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
   among the bench's inputs, so a change to that file alone does not show there.
