@@ -464,3 +464,14 @@ holds the same rows.
      - not counted
      - not counted
      - ``run41_power_sizing.rst``
+   * - 42
+     - cdd781c, release 3.0 in a worktree
+     - ``make release-signoff RELEASE=3.0``: both grades SIGNOFF PASS (lock N/A), 18 of 18 steps,
+       final DEF and figures equal to run 40's
+     - +0.542 / 0 sign-off at 90 MHz, +2.697 at 75 MHz
+     - +0.144 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 43,265 placed
+     - 512,278
+     - ``run42_release30_worktree.rst``
