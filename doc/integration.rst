@@ -7,7 +7,7 @@ edge, its packet port on the north edge and its test pins on the south edge, and
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
 block edge. The figures here come from release 3.0 (commit cdd781c) at both grades, from its
 clean-clone release run 39, unless a figure names another run. Run 40 repeated that release run in
-one piece, with the same final DEF and every sign-off figure equal. The README's Status gives the
+one piece and run 42 in a worktree, each with the same final DEF and every sign-off figure equal. The README's Status gives the
 verdicts.
 
 Comb pairs and grades

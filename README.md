@@ -47,7 +47,8 @@ bars; release 1.1's run builds release 1.0 and its ECO. Run 30 (`RELEASE=2.1`) p
 steps in 53 min with SIGNOFF PASS at both grades and repeated release 2.1's final DEF (MD5
 62cbbd3f...), which the revision's stage requires of the database it starts from. `RELEASE=2.2`
 ran as run 34 (30 of 32 steps, two routing checks killed for lack of memory and passed alone), and
-`RELEASE=3.0` has not been run; runs 39 and 40 signed off that commit from clean clones. The worktree has no locked limits beside
+`RELEASE=3.0` ran as run 42 (all 18 steps in 51 min, SIGNOFF PASS at both grades, final DEF as
+released); runs 39 and 40 signed off that commit from clean clones. The worktree has no locked limits beside
 it, so its lock check reads N/A; each release was signed off against its own lock at its commit.
 Run 27 (`RELEASE=2.0`, at 65bbda2) passed all 11 steps in 54 min with SIGNOFF PASS at both grades
 and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25 did the same for releases 1.0 and
@@ -175,7 +176,8 @@ Closed in release 3.0:
 - The integration notes give the changes for the chip top, how to tell 3.0 from 2.2 (ID unchanged),
   the drop with both feeds and the new spare mix.
 - The whole release run in one piece (run 40), after run 39's 90 MHz configuration had needed a
-  second run for disk space; the drop of 3.0 fed at every met5 pin shape beside 2.2's.
+  second run for disk space, and `make release-signoff RELEASE=3.0` in a worktree (run 42), both
+  with the released final DEF; the drop of 3.0 fed at every met5 pin shape beside 2.2's.
 - Sizing for power, tried and not taken (run 41): the resizer's power recovery in the tree stage
   resized nothing with 0.5 or 0.8 ns of setup margin kept, and with none it saved 0.06 mW of
   logic power (64.50 mW against 64.56) for 0.215 ns of the 90 MHz margin (+0.327 ns).
@@ -188,7 +190,6 @@ Open and not done:
   closer balance inside the register branches would widen it. The worst read is lane 2's target
   macro, whose fence registers are clocked up to 0.26 ns before its `clk1`; a branch of its own
   for each fence, timed to its macro's `clk1`, would widen it (review row 68).
-- `make release-signoff RELEASE=3.0` (a worktree) has not been run.
 - The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
   among the bench's inputs, so a change to that file alone does not show there.
 - Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
