@@ -193,8 +193,8 @@ Open and not done:
 - The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
   among the bench's inputs, so a change to that file alone does not show there.
 - Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
-  min, at 2f3d994 in 18.2 min and at 6874bc2 (a tidy of the routed balance and the gate enable
-  check, final DEF unchanged) in 17.9 min.
+  min, at 6874bc2 (a tidy of the routed balance and the gate enable check, final DEF unchanged)
+  in 17.9 min and at 47cd473 (the flow and test scripts' shared pieces) in 17.6 min.
 
 ### Release 2.2
 
@@ -317,8 +317,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At ec7e995 it passed all 8 steps in 19.0 minutes from a clean clone with an empty HOME, with run
-38 going on beside it. It runs
+At 47cd473 it passed all 8 steps in 17.6 minutes from a clean clone with an empty HOME. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
