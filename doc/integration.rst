@@ -295,7 +295,7 @@ and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 
 run 38) at 90 MHz and 5.81 mV (0.323%) at 75 MHz, on the worse of the two rails. Release 2.2 under the
 same feed drops 8.25 mV (0.458%) and 6.88 mV (0.382%), measured on its layout in run 34. Fed at
 every met5 pin shape, both releases drop 0.851 mV (0.047%) at 90 MHz and 0.709 mV (0.039%) at 75
-MHz (3.0 in a power and drop run on run 40's database, 2.2 in run 32), but the top can join the
+MHz (3.0 on run 40's database, 2.2 in run 32), but the top can join the
 straps only at their ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every

@@ -55,3 +55,34 @@ own checks::
 
 Before the run, old release worktrees and scratch builds (about 46 GB) were deleted, so the disk
 had room for both configurations' fault copies. Nothing failed or was left out.
+
+Drop fed at every pin shape
+---------------------------
+
+Run 40's database also gave release 3.0's drop with each rail fed at every met5 pin shape, the feed
+of the figures before 3.0, beside the strap-end feed that the configurations name. Copies of both
+configurations without the included sources file ran the power and ir checks alone
+(``--only power,ir``) in the release clone::
+
+    PASS  ir           2 of 2 items passed, 352 s
+          note: static, with ideal supplies: VGND over its 77 pin shapes on met5; VPWR over its 77 pin shapes on met5
+    figures: power_mw=141.35
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power (mW)
+     - fed at every met5 pin shape
+     - fed at both ends of each met5 strap
+   * - 90 MHz
+     - 141.35
+     - 0.047% (0.851 mV)
+     - 0.386% (6.95 mV)
+   * - 75 MHz
+     - 118.09
+     - 0.039% (0.709 mV)
+     - 0.323% (5.81 mV)
+
+Fed at every pin shape, the worst drop equals release 2.2's in run 32 to the microvolt at both
+grades, although 2.2 drew 20 mW more.
