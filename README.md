@@ -194,8 +194,8 @@ Open and not done:
   among the bench's inputs, so a change to that file alone does not show there.
 - Nothing else is open. CI (`.ci/run`, clean clone, empty HOME) passed 8 of 8 at ec7e995 in 19.0
   min, at 6874bc2 (a tidy of the routed balance and the gate enable check, final DEF unchanged)
-  in 17.9 min, at 47cd473 (the flow and test scripts' shared pieces) in 17.6 min and at 399e6d8
-  (records of runs 40 to 42) in 19.1 min.
+  in 17.9 min, at 47cd473 (the flow and test scripts' shared pieces) in 17.6 min, at 399e6d8
+  (records of runs 40 to 42) in 19.1 min and at 5d5e54d in 18.5 min.
 
 ### Release 2.2
 
