@@ -974,6 +974,15 @@ normal width with double spacing, because triple width loaded the trunk's single
 from either frame clock. The insertion limit (3.8 ns at ss, 3.70 as the flow's gate) and the skew
 limit (0.7 ns) hold as in release 2.2, and the clock script gives both on the routed layout.
 
+.. image:: images/gated_clock.png
+   :alt: gated branches of the core clock in release 3.0
+
+The picture is drawn from release 3.0's final DEF (runs 39 and 40, MD5 5ce69300...) by
+``flow/clock_picture.py`` (``make clock-picture``). It shows the core clock's gated branches: the
+trunk and the ungated branches grey, the branches of the 37 gate groups blue, the 132 gates as
+black squares, and their gated clocks with the leaf buffers' nets orange. The gated registers lie
+in the west half of the core, south of the north row of macros, fed from the central tap.
+
 Scan keeps every gated register shifting: ``scan_en`` opens every gate during shift. In capture
 the gates follow their functional enables, so the enable logic is tested like any other.
 
