@@ -335,6 +335,21 @@ known after each reset alone and both, the power tables against the per-instance
 with the test enable on ``scan_en`` (shift through every gate, capture on the functional
 enables, chain domains and lockup latches), and the drop under the strap-end feed (about 8 mV).
 
+Release 3.1 is a base-layer revision of release 3.0's RTL that narrows the core clock's window
+(Microarchitecture, Clock tree balance). Rows 69 to 72 are faults of release 3.0 found by reading
+its README, run records 36 to 42, review rows 57 to 68, the Power section, the sign-off
+configurations and both of its pictures. The plan that answers them was then reviewed by a
+reviewer with no part in it, against the requirements, the documents, the clock tree and ECO
+scripts, release 3.0's database and sign-off timing, and a first layout built with the plan.
+Rows 73 to 76 come from that review, and rows 77 and 78 from the first sign-off trials of the new
+layout. Cases it worked through and found correct: hold at ff from the A stage into the fences
+(+0.121 ns on the flow's extraction) and setup out of them (stage M +0.998 ns), the write pins
+against the moved ``clk0`` (setup at least +5.1 ns, hold +0.44 ns), ``addr1`` and ``csb1`` against
+``clk1``, the gates with a buffer ahead of ``CLK`` (setup at least +1.77 ns, hold +0.81 ns), the
+clock mux legs' enable registers (unchanged), scan shift at ff (chains at least +0.155 ns, lockup
+latches +0.224 ns), sys_clk (2.579 ns and 0.082 ns), the bounded rounds of the balance, and the
+release 3.0 figures that the plan quotes.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -846,3 +861,83 @@ enables, chain domains and lockup latches), and the drop under the strap-end fee
        the registers' own spread (run 40), which a closer balance inside the register branches
        would widen; the read, a branch of its own for each fence timed to its macro's clk1.
      - ``make check-clocks``; ``make check-read-margin``; runs 39 and 40
+   * - 69
+     - The README had grown to 32.6 kB and about 330 lines, with a table and closed and open lists
+       for each release since 2.0, so the current figures had to be found among six releases.
+     - medium
+     - The README describes the current release only, in 150 lines, and the history moved as it
+       stood to the Releases page (40b5ae6).
+     - the README at release 3.1
+   * - 70
+     - core_clk skew 0.674 ns at ss against the specification's 0.7 ns (release 2.2: 0.457 ns),
+       the spread of the gated branches: a gate's own delay follows its load, and both balances
+       looked at a branch's latest sink only.
+     - medium
+     - Each fence gets a branch of its own, and the routed ECO brings every clock pin into a
+       0.45 ns window in rounds on extracted wires, with moves on branches, taps and gates. The
+       flow stops above 0.50 ns of skew in either functional mode.
+     - the final stage's clock gate, ``make check-clocks``; runs 43 and 44
+   * - 71
+     - The half-cycle read estimate had +1.070 ns against +1.0 ns, on lane 2's target macro, whose
+       fence registers were clocked up to 0.26 ns before its ``clk1``.
+     - medium
+     - Every ``clk1`` opens the window and its fence follows at least 0.2 ns later where the
+       moves allow. The read is held to +1.3 ns and each fence to its ``clk1`` or later.
+     - ``make check-read-margin``, ``make fence-clocks``; runs 43 and 44
+   * - 72
+     - Setup at ss in the fast mode at 90 MHz fell to +0.542 ns (releases 2.1 and 2.2: +0.785 ns),
+       on stage M of lane 1's reference fence, whose registers hung on five branches 0.43 ns apart
+       after the common path's credit.
+     - low
+     - Stage M starts and ends under the fence's one tap, and the routed repair aims at +0.9 ns.
+       The 90 MHz configuration has a goal of at least +0.785 ns on ``setup_slack_ns``.
+     - sign-off goals; runs 43 and 44
+   * - 73
+     - The ECO took its first round's arrivals from sign-off's parasitics where they existed and
+       every later round's from its own extraction. On release 3.0 the two differ by -0.052 to
+       +0.068 ns a sink, more than the window's guard, and on sign-off's extraction release 3.0's
+       skew is 0.705 ns, over the specification's 0.7 ns.
+     - medium
+     - The ECO always extracts its own wires. ``make check-clocks`` also reads the clock targets
+       at ss on sign-off's extraction, with the 0.50 ns skew bar.
+     - ``make check-clocks``; run 44
+   * - 74
+     - The plan derived the +1.3 ns read from lane 2's target macro, but the read less the fence's
+       lead is about constant per macro and lowest on lane 3's reference macro (+1.145 ns on
+       release 3.0). At a lead under 0.15 ns that macro falls below +1.3 ns, which the fence check
+       at zero still passes.
+     - low
+     - The plan's derivation is corrected (a lead of 0.20 ns gives at least +1.35 ns). The fence
+       check keeps its bar at zero as the job asks, and the read check holds the read itself.
+     - ``make check-read-margin``; run 44
+   * - 75
+     - The fence aim (within 0.10 ns of the latest) cannot always be met: lane 2's reference fence
+       ended 0.121 ns under the latest, because the smallest move left (0.25 ns) was larger than
+       its room.
+     - low
+     - The aim is stated as a best effort, and a ``clkbuf_8`` ahead of a tap (0.17 ns) was added
+       as a finer move. Every fence now has at least +0.247 ns of lead.
+     - ``make fence-clocks``; run 43
+   * - 76
+     - Plan figures were wrong: 49 ungated branches, not 52; release 3.0's ECO added 47 buffers of
+       0.486 ns, 27 of them on branches other than read clocks; sign-off's setup has come out
+       above the flow's (+0.542 against +0.216 ns), not within 50 ps.
+     - low
+     - Corrected in the plan. The routed setup repair to +0.9 ns stays as a guard for the goal.
+     - the plan
+   * - 77
+     - In the first sign-off trial, electrical failed: 101 scan enable pins with 1.594 ns of slew
+       at ss, over 1.5 ns. The tree stage's setup repair, which the fence branches set off on two
+       endpoints, had taken out 805 buffers, among them the scan enable's tree, which the timer
+       holds constant in the fast mode.
+     - high
+     - Both setup repairs take out no buffers. Electrical then passed.
+     - sign-off electrical; run 43
+   * - 78
+     - Hold into a fence read +0.078 ns at ff at sign-off against +0.121 ns on the flow's
+       extraction (lane 2's reference fence, ``a_points[12]`` to ``r_points[12]``), under the
+       project's +0.10 ns.
+     - medium
+     - The routed ECO repairs hold to +0.13 ns (1,418 hold buffers against 766). Sign-off then read
+       +0.122 ns.
+     - sign-off slack; runs 43 and 44

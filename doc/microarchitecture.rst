@@ -1017,3 +1017,178 @@ On release 3.0's layout the workload's logic power is 64.56 mW at 90 MHz and 54.
 clock network fell from 28.7 to 22.8 mW at 90 MHz (run 38), the registers take 27.1 mW and the
 other logic 14.6 mW, and the 132 gates themselves about 0.35 mW (run 36). The gate branches of their own cost
 37 branch drivers at the central tap, which the power figures include.
+
+Clock tree balance
+------------------
+
+Release 3.1 keeps release 3.0's RTL, outline, pins, macro places and read-side fences, and builds
+the core clock's lower tree again so that every clock pin lies in a narrower window. The
+specification's limits stay (3.8 ns insertion and 0.7 ns skew at ss). The project's own gates
+are tighter: skew at most 0.50 ns over every flop and SRAM clock pin in both functional modes,
+insertion at most 3.70 ns, every fence register clocked at or after its macro's ``clk1``, and the
+half-cycle read estimate at least +1.3 ns at the worst macro.
+
+Where the sinks arrive in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from run 40's final database with its extracted wires, at ss in the fast
+mode (the slow mode's tree is the same below the clock mux, and its figures differ by the leg's
+0.06 ns). The clock script gives the extremes, and a walk down each branch from its driver at the
+central tap gives the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - branches
+     - arrival at ss (ns)
+     - spread inside one branch (ns)
+   * - ungated registers, fence registers among them
+     - 49
+     - 3.035 to 3.469
+     - at most 0.05
+   * - registers behind the 132 gates
+     - 37
+     - 2.872 to 3.546
+     - up to 0.30
+   * - macro write clocks (``clk0``)
+     - 8
+     - 3.069 to 3.394
+     - one pin
+   * - macro read clocks (``clk1``)
+     - 8
+     - 3.107 to 3.316
+     - one pin
+
+The skew of 0.674 ns lies inside the gated branches. A gate hangs on its branch net and drives
+its registers through one level of leaf buffers, one for each 16 registers. Its delay from
+``CLK`` to ``GCLK`` follows that load: 0.33 to 0.42 ns for one leaf, 0.56 to 0.63 ns for the two
+leaves of a 32-register block of slot flags. So the configuration shadow's small fields come
+first (``pending[6]``, 8 registers on one leaf, at 2.872 ns) and the slot flags last (3.546 ns),
+and a branch of eight gates can span 0.30 ns. Both balances of release 3.0 looked at a branch's
+latest sink only, so an early gate beside a late one stayed early. The routed balance also
+counted each branch's lag in whole units of the longest delay that a balance buffer showed
+(0.486 ns in run 40), so a branch less than one unit early took nothing. Its 47 buffers went to
+20 read clocks, 14 register branches, 7 gate branches and 6 write clocks, and the branches
+within 0.486 ns of the latest kept their spread.
+
+The fence registers had no branch of their own. Each fence hung from two to five register
+groups, shared with the logic beside it, whose arrivals spread over 0.4 ns. The read clocks were
+padded one buffer at a time until they lay within 0.6 ns of the latest branch, which put lane 2's
+target fence 0.06 to 0.26 ns before its ``clk1`` (+1.070 ns read) and left lane 1's reference
+fence split between a branch at 3.32 ns and one at 3.10 ns.
+
+Plan
+~~~~
+
+Fence branches. The registers of each read-side fence (148 in a reference bank, 166 in a target
+bank) form one branch group of their own, with its driver at the central tap, repeaters where the
+fence is 1,500 um or more away, and a tap buffer at the fence's centre that joins the fence's
+region so that legalization keeps it there. The stock builder makes the leaf level below it, as
+for any register group. The whole fence then moves as one branch, and every path that starts and
+ends inside a fence (the read-modify-write of stage M) starts and ends under one tap.
+
+Window balance. The routed ECO extracts the wires, measures the latest sink of the core clock and
+brings every clock pin into a window of 0.45 ns below it, 0.05 ns inside the gate. It works in
+rounds. A round makes at most one move on each early branch or gate, routes the changed nets and
+extracts the wires again, because a new net is priced without its wire until then, and a buffer
+can be legalized some way from its driver. A move that carries a branch or gate past the latest,
+or a tap buffer's edge past 0.35 ns at ss, is undone in the next round and that one is left as it
+is, so no sink ends later than the latest of the routed tree before the balance. All rounds use
+the flow's own extraction, never sign-off's, so that no round compares arrivals of two
+extractions. The moves, with the rise that each gave in trials on the first layouts of this plan
+(run 43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - for
+     - rise at ss (ns)
+   * - tap buffer at the group's centre one size down (``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4``)
+     - register and macro branches
+     - 0.12
+   * - a ``clkbuf_8`` ahead of the tap buffer
+     - register and macro branches
+     - 0.17, assumed
+   * - a ``clkbuf_2`` ahead of the tap buffer
+     - register and macro branches
+     - 0.25, assumed
+   * - a ``clkbuf_2`` ahead of the branch driver at the central tap
+     - every branch
+     - 0.31 to 0.34
+   * - a ``clkbuf_2`` ahead of a gate's ``CLK`` pin
+     - a gate whose registers come early
+     - 0.21
+
+Each branch or gate takes the smallest move that covers its lag and fits under the latest,
+else the largest that fits, and its own measured rise replaces the table's for its next move.
+A gate does not move in the round in which its branch moves, since both moves together carried
+gates past the latest in the first trial. The gates themselves keep the ``sdlclkp_4`` that their
+wrapper names. Sizing a gate down gave 0.02 ns, too little to serve.
+
+Read clocks and fences. A fence's branch counts as early while its latest sink lies more than
+0.10 ns below the latest, or its earliest less than 0.20 ns after its macro's ``clk1``. A read
+clock is brought to the window's start and never closer than 0.20 ns to its fence's earliest
+register. So each macro's ``clk1`` opens the window and its fence comes 0.2 ns or more later.
+The fence aim is a best effort: where the smallest move left is larger than the room under the
+latest, the fence stays where it is. The read estimate less the fence's lead is about constant
+for each macro, and on release 3.0 it ran from +1.145 ns (lane 3's reference macro) to
++1.406 ns. A lead of 0.20 ns therefore gives at least +1.35 ns, and +1.3 ns needs a lead of
+0.16 ns at the worst macro. ``make fence-clocks`` holds the lead at zero or more, as asked, and
+``make check-read-margin`` holds the read itself. The write clock ``clk0`` is balanced like a
+register branch, and the write pins keep more than 5 ns of setup at ss.
+
+Hold. A fence now comes up to 0.45 ns after the A stage that feeds it, so the paths into the
+fences take hold buffers. On the first layouts sign-off read hold into a fence up to 45 ps under
+the flow's figure (+0.078 against +0.121 ns), so the routed ECO repairs hold to +0.13 ns in place
+of the tree stage's +0.10 ns. That took 1,419 hold buffers where +0.10 ns took 766, and sign-off
+then read +0.122 ns.
+
+Checks. The flow stops before the GDS unless, at ss and in both functional modes, the core
+clock's insertion is at most 3.70 ns and its skew at most 0.50 ns (``CLOCK_SKEW_GATE_NS``).
+``make fence-clocks`` fails where a fence register is clocked before its macro's ``clk1``, and
+``make check-read-margin`` below +1.3 ns. Each check has a fault in the 90 MHz configuration
+that tightens its bar and must make it fail. The sys clock keeps its 3.0 ns and 0.5 ns limits,
+and its tree is not changed.
+
+Setup in the fast mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 met setup at ss in the fast mode at 90 MHz with +0.542 ns (run 40), against
++0.785 ns in releases 2.1 and 2.2. Its worst paths in the sign-off report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ns)
+     - what lengthens it
+   * - lane 1's reference fence, ``read_data[0]`` to ``wr_sum[27]`` (stage M)
+     - +0.542
+     - launched from a branch at 3.41 ns (one of the fence's five), captured on one at 3.10 ns,
+       0.43 ns of skew after the common path's credit
+   * - the dump, ``length_log2[3]`` to ``group_tags[3]``
+     - +0.607
+     - logic: an ``or2b_4`` with 36 loads takes 1.02 ns
+   * - the dump, ``in_flight[0]`` to ``group_tags[0]``
+     - +0.613
+     - the same cone
+
+The fence branches remove the first, since stage M then starts and ends under one tap. The
+others are logic that the routed repair left alone, because it repaired only below +0.2 ns. From
+release 3.1 on it repairs setup up to +0.9 ns on the flow's extraction, the goal of +0.785 ns and
+a guard. On the first layout that repair resized 8 cells, and without it a single path of the fit
+path (``wr_valid_q[0]`` to ``pair_close_bank``) stayed at +0.809 ns at sign-off. Sign-off's setup
+has so far come out above the flow's (+0.542 against +0.216 ns in run 40), so the guard errs on
+the safe side. The goal stands as a ``[[goal]]`` on ``setup_slack_ns`` in the 90 MHz
+configuration.
+
+One more trap showed in the first sign-off trial. The tree stage repairs setup only where it
+misses, and with the fence branches it did, on two endpoints. Its repair then took 805 buffers
+out, among them the scan enable's tree, which the timer holds constant in the fast mode: 96 scan
+enable pins were left on one ``buf_8`` with 1.59 ns of slew at sign-off. Both setup repairs now
+take out no buffers.
+
+Costs. The hold buffers into the fences and every balance move add cells and clock power. The
+run records give the hold buffers and the logic power against release 3.0.
