@@ -222,11 +222,18 @@ proc halved_until {items fits} {
   return $parts
 }
 
+# Registers of a read-side fence form one group of their own, so that the whole fence can be
+# clocked after its macro's read clock (clk1) and the read-modify-write paths inside the fence
+# start and end on one tap.
 set points {}
 set gate_points {}
+set fence_points [dict create]
 foreach iterm $flop_pins {
+  set group [[$iterm getInst] getGroup]
   if {[$iterm getInst] in $clock_gates} {
     lappend gate_points [list $iterm {*}[pin_location $iterm]]
+  } elseif {$group ne "NULL" && [string match read_* [$group getName]]} {
+    dict lappend fence_points [$group getName] [list $iterm {*}[pin_location $iterm]]
   } else {
     lappend points [list $iterm {*}[pin_location $iterm]]
   }
@@ -274,6 +281,10 @@ set index 0
 foreach part $parts {
   dict set groups logic_$index [lmap item $part { lindex $item 0 }]
   incr index
+}
+
+dict for {fence items} $fence_points {
+  dict set groups fence_[string range $fence 5 end] [lmap item $items { lindex $item 0 }]
 }
 
 # Clock gates are gathered by place into small groups with branches of their own, so that no
@@ -352,6 +363,10 @@ foreach item $order {
     set tap_net $branch_net
   } else {
     set tap_net [clock_buffer clock_tap_$group $clock_branch_cell $branch_net {*}[outside_macros $centre_x $centre_y]]
+  }
+  # a fence's tap joins the fence, or legalization would push it out of the exclusive region
+  if {[string match fence_* $group]} {
+    [$block findGroup read_[string range $group 6 end]] addInst [$block findInst clock_tap_$group]
   }
   foreach iterm [dict get $groups $group] {
     $iterm disconnect
@@ -551,9 +566,11 @@ set_max_transition -clock_path $clock_max_slew [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 # Setup is repaired only where it misses, because a repair run on a design that meets it still
-# resizes and buffers thousands of cells.
+# resizes and buffers thousands of cells. It takes out no buffers: the scan enable is constant in
+# the fast mode, and a repair that could remove buffers left 96 scan enable pins on one buffer,
+# with 1.59 ns of slew at sign-off.
 if {[sta::worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

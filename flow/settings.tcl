@@ -101,13 +101,31 @@ set clock_cluster_size 40
 set clock_cluster_diameter 150
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_strong_cell sky130_fd_sc_hd__clkbuf_8
 set clock_gate_group_size 8
 set clock_gate_group_extent 150.0
 set clock_gate_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_leaf_size 16
 set clock_skew_aim 0.2
-# the skew limit of 0.7 ns less a guard
-set clock_read_clock_lead 0.6
+# Every core clock pin lies this far at most below the latest on the routed layout: the
+# project's skew gate of 0.50 ns less a guard for the repairs that follow the balance.
+set clock_balance_window 0.45
+set clock_balance_rounds 5
+# rise of each balance move at ss, from trials on release 3.1's routed layout
+set clock_tap_small_rise 0.12
+set clock_tap_strong_pad_rise 0.17
+set clock_tap_pad_rise 0.25
+set clock_branch_pad_rise 0.34
+set clock_gate_pad_rise 0.21
+# A fence's registers aim this close to the latest sink, so that their macro's read clock has
+# room before them inside the window.
+set clock_fence_aim 0.1
+# least lead of a macro's read clock (clk1) over its fence's registers, for the half-cycle read
+set clock_read_lead 0.2
+# A tap buffer drives the leaf buffers of its group, whose input edge at ss it may slow to this,
+# which keeps the registers' own edges well inside sign-off's 0.15 ns at tt.
+set clock_tap_max_slew 0.35
+set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_balance_reserve 0.3
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
 set clock_port_register_cell sky130_fd_sc_hd__clkbuf_2
@@ -119,6 +137,11 @@ set hold_margin 0.10
 # Setup repair after the tree and on the routed database aims 0.2 ns above zero. At 90 MHz the
 # routed worst slack moved by up to 0.7 ns between runs that differed only in pin positions.
 set setup_margin 0.2
+# Repairs on the routed database. Setup aims at the 90 MHz configuration's goal of +0.785 ns with
+# a guard, and hold at +0.10 ns with a guard for sign-off's extraction, which read hold into a
+# fence 45 ps under the flow's figure.
+set routed_setup_margin 0.9
+set routed_hold_margin 0.13
 
 # routing
 # Capacity held back on the lower layers, where the cells' pins and rails crowd the tracks, so
