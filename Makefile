@@ -148,20 +148,32 @@ $(FLOW_DIR)/final/$(DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
 endif
 
 # The final core clock insertion at ss must stay 0.1 ns under the specification's 3.8 ns in both
-# functional modes, so that no later change spends the margin unseen. No GDS is written until it
-# holds.
+# functional modes, so that no later change spends the margin unseen, and its skew within the
+# project's 0.50 ns (the specification's 0.7 ns), which keeps room for the half-cycle reads and
+# for later repairs. No GDS is written until both hold. CLOCK_SKEW_GATE_NS set lower shows the
+# gate failing.
 CLOCK_INSERTION_GATE_NS := 3.70
+CLOCK_SKEW_GATE_NS ?= 0.50
 define insertion_gate
 @for mode in fast slow; do \
   log=$(LOGS)/insertion_$$mode.log; \
   MODE=$$mode CORNER=ss_100C_1v60 CLOCK_DEF=$(FLOW_DIR)/final/$(DESIGN).def \
     CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef CORE_INSERTION_LIMIT_NS=$(CLOCK_INSERTION_GATE_NS) \
+    CORE_SKEW_LIMIT_NS=$(CLOCK_SKEW_GATE_NS) \
     $(call layout_check,signoff/checks/clock_targets.tcl) > $$log 2>&1; \
-  grep -E '^(PASS|FAIL) core_clk_.*_insertion_ns' $$log || { echo "FAIL insertion gate $$mode: no figure in $$log"; exit 1; }; \
+  grep -E '^(PASS|FAIL) core_clk_.*_(insertion|skew)_ns' $$log || { echo "FAIL clock gate $$mode: no figure in $$log"; exit 1; }; \
+  test $$(grep -c -E '^(PASS|FAIL) core_clk_.*_(insertion|skew)_ns' $$log) -eq 2 || { echo "FAIL clock gate $$mode: not two figures in $$log"; exit 1; }; \
   if grep -q '^FAIL core_clk_.*_insertion_ns' $$log; then echo "FAIL insertion gate $$mode: over $(CLOCK_INSERTION_GATE_NS) ns"; exit 1; fi; \
+  if grep -q '^FAIL core_clk_.*_skew_ns' $$log; then echo "FAIL skew gate $$mode: over $(CLOCK_SKEW_GATE_NS) ns"; exit 1; fi; \
 done
 endef
-$(FLOW_DIR)/final/insertion.ok: $(FLOW_DIR)/final/$(DESIGN).odb signoff/checks/clock_targets.tcl signoff/checks/targets.tcl
+# the gate's limits, rewritten only when they change, so that a new limit redoes the gate
+$(FLOW_DIR)/final/clock_gate.limits: FORCE
+	@mkdir -p $(@D)
+	@echo "insertion $(CLOCK_INSERTION_GATE_NS) skew $(CLOCK_SKEW_GATE_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FLOW_DIR)/final/insertion.ok: $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/clock_gate.limits \
+  signoff/checks/clock_targets.tcl signoff/checks/targets.tcl
 	@mkdir -p $(LOGS)
 	$(insertion_gate)
 	@touch $@
@@ -324,6 +336,10 @@ CLOCK_SWITCH_LIST ?=
 CLOCK_SWITCH_OUT ?= $(TEST_DIR)/clock_switch
 # each cell library corner with the SPEF of its view
 CLOCK_CORNERS := ss_100C_1v60:slow tt_025C_1v80:typ ff_n40C_1v95:fast
+# The clock targets are also read at ss on the wires that sign-off extracted, which put release
+# 3.0's skew 0.03 ns above the flow's extraction.
+CLOCK_SIGNOFF_CORNER := ss_100C_1v60:signoff
+CLOCK_SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/$(DESIGN)_90mhz/parasitics/ss_100C_1v60.spef
 .PHONY: check-floorplan check-clocks test-scan-shift test-x-after-reset test-enables-known test-clock-switch
 
 # spare cells against the floorplan that placed them, and their reach
@@ -340,8 +356,8 @@ check-spares:
 
 # Half-cycle read of every macro at ss in the fast mode at 90 MHz, with the macro's clock to data
 # raised from its view's 0.38 to 0.53 ns to the simulation model's 3.0 ns. The figure is an
-# estimate and is held to +1.0 ns.
-READ_MARGIN_NS := 1.0
+# estimate and is held to +1.3 ns.
+READ_MARGIN_NS := 1.3
 READ_ESTIMATE_NS := 3.0
 .PHONY: check-read-margin
 check-read-margin:
@@ -397,10 +413,11 @@ check-clocks:
 	@mkdir -p $(TEST_DIR)/clocks
 	@failed=0; \
 	for mode in fast slow; do \
-	  for pair in $(CLOCK_CORNERS); do \
+	  for pair in $(CLOCK_CORNERS) $(CLOCK_SIGNOFF_CORNER); do \
 	    corner=$${pair%%:*}; spef=$(VIEWS)/$(DESIGN)_$${pair#*:}.spef; log=$(TEST_DIR)/clocks/$${mode}_$$corner.log; \
+	    case $$pair in *:signoff) spef=$(CLOCK_SIGNOFF_SPEF); log=$(TEST_DIR)/clocks/$${mode}_$${corner}_signoff.log;; esac; \
 	    if [ ! -r $$spef ]; then echo "FAIL clock targets $$mode $$corner: $$spef missing"; failed=1; continue; fi; \
-	    MODE=$$mode CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef \
+	    MODE=$$mode CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CORE_SKEW_LIMIT_NS=$(CLOCK_SKEW_GATE_NS) \
 	      $(call layout_check,signoff/checks/clock_targets.tcl) > $$log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|note|clock targets)' $$log || { echo "FAIL clock targets $$mode $$corner: no report in $$log"; failed=1; }; \
 	  done; \
@@ -513,7 +530,7 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin check-gate-enables check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin fence-clocks check-gate-enables check-clocks test-scan-shift test-x-after-reset \
   test-enables-known signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
@@ -550,10 +567,22 @@ exception-counts:
 	  awk '/^mode/ && shown++ {next} {print} /^total/ {sum += $$3} END {print "total all", sum}' > counts.txt
 	@cat $(EXCEPTION_DIR)/counts.txt
 
-# clock arrival of the read-side fences' registers against their macro's clk1 (review row 36)
+# clock arrival of the read-side fences' registers against their macro's clk1 (review row 36),
+# at ss in the fast mode. Every fence register must be clocked at or after its macro's clk1, so
+# that the half-cycle read keeps the lead. FENCE_CLOCK_MARGIN_NS raised shows the check failing.
+FENCE_CLOCK_MARGIN_NS ?= 0
 .PHONY: fence-clocks
-fence-clocks: $(FLOW_DIR)/final/$(DESIGN).odb
-	@$(call layout_check,flow/fence_clocks.tcl) 2>&1 | grep '^fence clocks'
+fence-clocks:
+	@mkdir -p $(TEST_DIR)
+	@$(call layout_check,flow/fence_clocks.tcl) > $(TEST_DIR)/fence_clocks.log 2>&1 || \
+	  { tail -n 3 $(TEST_DIR)/fence_clocks.log; echo "FAIL fence clocks: the timing report did not run"; exit 1; }
+	@awk -v margin=$(FENCE_CLOCK_MARGIN_NS) ' \
+	  /^fence clocks/ { \
+	    if ($$6 !~ /^[-+][0-9.]+$$/) { bad = 1; print "FAIL fence clocks: unread line " $$0; next } \
+	    count++; status = $$6 + 0 >= margin ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
+	    printf "%s fence clocks %s %s registers, earliest %+.3f ns from clk1 >= %s\n", status, $$3, $$4, $$6, margin } \
+	  END { if (count != 8) { print "FAIL fence clocks: " count + 0 " macros read, not 8"; bad = 1 } exit bad }' \
+	  $(TEST_DIR)/fence_clocks.log
 
 # layout picture for the README, drawn by OpenROAD from the final DEF
 .PHONY: picture

@@ -23,6 +23,11 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 71.9
 
+# setup at ss in the fast mode, the project's own bar: release 2.1's and 2.2's +0.785 ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.785
+
 # faults for the bench, the own checks and tests
 [[fault]]
 name = "status_read_keeps_count"
@@ -76,6 +81,20 @@ says = "FAIL insertion gate"
 needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
 
 [[fault]]
+name = "clock_skew_gate_tightened"
+build = "sed -i -e 's/^CLOCK_SKEW_GATE_NS ?= 0.50/CLOCK_SKEW_GATE_NS ?= 0.20/' Makefile"
+command = "make check-insertion FLOW_DIR=build/flow"
+says = "FAIL skew gate"
+needs = ["build/flow/final/los_engine.def", "build/flow/final/los_engine_slow.spef"]
+
+[[fault]]
+name = "fence_clock_margin_raised"
+build = "sed -i -e 's/^FENCE_CLOCK_MARGIN_NS ?= 0$/FENCE_CLOCK_MARGIN_NS ?= 1/' Makefile"
+command = "make fence-clocks"
+says = "FAIL fence clocks"
+needs = ["build/flow/final/los_engine.odb", "build/flow/final/los_engine_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
+
+[[fault]]
 name = "gate_enable_margin_raised"
 build = "sed -i -e 's/^GATE_MARGIN_NS ?= 0$/GATE_MARGIN_NS ?= 1/' Makefile"
 command = "make check-gate-enables"
@@ -119,7 +138,7 @@ needs = ["build/flow/place/los_engine.def"]
 
 [[fault]]
 name = "read_margin_raised"
-build = "sed -i -e 's/^READ_MARGIN_NS := 1.0/READ_MARGIN_NS := 2.0/' Makefile"
+build = "sed -i -e 's/^READ_MARGIN_NS := 1.3/READ_MARGIN_NS := 2.0/' Makefile"
 command = "make check-read-margin"
 says = "FAIL read margin"
 needs = ["build/flow/final/los_engine.odb", "build/flow/final/los_engine_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]

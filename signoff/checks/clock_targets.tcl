@@ -10,10 +10,14 @@ proc env_or {name default} {
   return $default
 }
 
-# a tighter insertion limit for the core clock, as the flow's gate asks
+# tighter insertion and skew limits for the core clock, as the flow's gate asks
 set core_insertion_limit [env_or CORE_INSERTION_LIMIT_NS ""]
 if {$core_insertion_limit ne ""} {
   dict set clock_limits core_clk [lreplace [dict get $clock_limits core_clk] 0 0 $core_insertion_limit]
+}
+set core_skew_limit [env_or CORE_SKEW_LIMIT_NS ""]
+if {$core_skew_limit ne ""} {
+  dict set clock_limits core_clk [lreplace [dict get $clock_limits core_clk] 1 1 $core_skew_limit]
 }
 
 set failures 0
