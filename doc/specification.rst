@@ -804,7 +804,10 @@ most 400 um, and an ECO stage balances the branches on extracted wires.
 On the release 1.0 layout the insertion at ss is 3.523 ns in the fast mode and 3.581 ns in the
 slow mode, with 0.455 ns of skew, and on the release 2.0 layout 3.571 and 3.632 ns, with 0.488 ns. The ECO stages legalize with every earlier cell held in place, so
 the shift-mode hold repair no longer moves the tree. The flow stops before the GDS when the
-insertion at ss is over 3.70 ns in either mode, which keeps 0.1 ns of the limit for later changes.
+insertion at ss is over 3.70 ns in either mode, which keeps 0.1 ns of the limit for later changes,
+and from release 3.1 on also when the skew at ss is over 0.50 ns. Release 3.1 gives each read-side
+fence a branch of its own and balances every clock pin into a window on the routed layout
+(Microarchitecture, Clock tree balance).
 
 sys_clk stays local to the north pins, where its test mux and reset synchronizer sit, and serves
 only the packet side. Its limits are 3.0 ns insertion and 0.5 ns skew.

@@ -45,9 +45,16 @@ def main():
     entries = {}
     gate_clocks = {}
     gated_clocks = {}
+    buffer_input = {}
+    net_driver = {}
     for name, entry in design.nets():
         connections = pins(entry)
         for instance, pin in connections:
+            if instance.startswith("clock_balance_"):
+                if pin == "A":
+                    buffer_input[instance] = name
+                elif pin == "X":
+                    net_driver[name] = instance
             if instance in gates and pin == "CLK":
                 gate_clocks[instance] = name
             elif instance in gates and pin == "GCLK":
@@ -70,13 +77,19 @@ def main():
         entries[name] = entry
 
     # gates on their branches
-    # Every gate must take its clock from a gate group's branch, or the picture would show the
-    # gates fed by a net that it draws as part of the ungated tree.
+    # Every gate must take its clock from a gate group's branch, directly or through the balance
+    # buffers ahead of its own clock pin, or the picture would show the gates fed by a net that
+    # it draws as part of the ungated tree.
     for gate in sorted(gates):
         if gate not in gate_clocks or gate not in gated_clocks:
             fail(f"gate {gate} has no net on its CLK or GCLK pin")
-        if not GATE_BRANCH.match(gate_clocks[gate]):
+        net = gate_clocks[gate]
+        while net in net_driver and net_driver[net] in buffer_input:
+            roles[net] = "branch"
+            net = buffer_input[net_driver[net]]
+        if not GATE_BRANCH.match(net):
             fail(f"gate {gate} takes its clock from {gate_clocks[gate]}, not from a gate group's branch")
+        gate_clocks[gate] = net
 
     # wires
     segments = {role: 0 for role in WIDTHS}

@@ -475,3 +475,15 @@ holds the same rows.
      - 43,265 placed
      - 512,278
      - ``run42_release30_worktree.rst``
+   * - 43
+     - ba74d68 (release 3.0's RTL)
+     - eight layouts from the tree stage, a branch for each fence and the routed clock window;
+       sign-off trials of timing, power and drop: core_clk skew 0.674 to 0.474 ns, worst read
+       +1.070 to +1.385 ns
+     - +1.040 / 0 sign-off at 90 MHz, +3.195 at 75 MHz
+     - +0.122 sign-off
+     - not counted
+     - 0 (router)
+     - 40,454 / 43,614
+     - 511,446
+     - ``run43_clock_window.rst``
