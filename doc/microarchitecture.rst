@@ -1093,10 +1093,12 @@ brings every clock pin into a window of 0.45 ns below it, 0.05 ns inside the gat
 rounds. A round makes at most one move on each early branch or gate, routes the changed nets and
 extracts the wires again, because a new net is priced without its wire until then, and a buffer
 can be legalized some way from its driver. A move that carries a branch or gate past the latest,
-or a tap buffer's edge past 0.35 ns at ss, is undone in the next round and that one is left as it
-is, so no sink ends later than the latest of the routed tree before the balance. All rounds use
-the flow's own extraction, never sign-off's, so that no round compares arrivals of two
-extractions. The moves, with the rise that each gave in trials on the first layouts of this plan
+or a tap buffer's edge past 0.35 ns at ss, is undone in the next round and not made there again,
+though a smaller one may be, so no sink ends later than the latest of the routed tree before the
+balance. All rounds use the flow's own extraction, with the kit's via resistances (9.3 ohm a cut
+of ``mcon`` to 0.38 ohm of ``via4``, from its Magic technology file) as sign-off's extraction has
+them. Without them the flow read some branches 0.07 ns earlier than sign-off did, and the first
+record run measured 0.541 ns of skew on sign-off's wires where the flow had 0.474 ns (run 44). The moves, with the rise that each gave in trials on the first layouts of this plan
 (run 43):
 
 .. list-table::

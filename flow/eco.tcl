@@ -21,8 +21,8 @@ report_stage eco_start
 # of the core clock is brought into a window below the latest sink, in rounds. A round makes at
 # most one move on each branch or gate that lies early, routes the changed nets and extracts the
 # wires again, because the timer prices a new net without its wire. A move that carried its
-# branch or gate past its bound is undone in the next round, and that branch or gate is left as
-# it is. The moves, each with the rise that it gave in trials on this layout:
+# branch or gate past its bound is undone in the next round, and that move is not made there
+# again, though a smaller one may be. The moves, each with the rise that it gave in trials on this layout:
 # - a branch's tap buffer at the group centre one size down (0.12 ns), unless its edge at the
 #   leaves then grows slower than the tap slew limit;
 # - a strong or a small buffer ahead of that tap buffer (0.17 or 0.25 ns);
@@ -74,7 +74,8 @@ proc pad_pin {inst pin cell} {
   return [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
 }
 
-# a balance buffer taken out again, its load back on its input net, whose wires go
+# a balance buffer taken out again, its load back on its input net; returns that net, which
+# must be routed again
 proc unpad {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
@@ -85,10 +86,7 @@ proc unpad {buffer} {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-  set wire [$input getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  return $input
 }
 
 # a clock cell swapped to another size; returns the master that it had
@@ -144,7 +142,6 @@ set undone 0
 # rise that each move gave where it was made, by branch or gate and move
 set rise [dict create]
 set last_move [dict create]
-set held [dict create]
 for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
   set windows [dict create]
   foreach branch $branches {
@@ -184,6 +181,7 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
   set routed [placed_cells]
   global_route -start_incremental
   set moved {}
+  set reopened {}
   set round_moves 0
   set round_undone 0
   set blocked 0
@@ -204,16 +202,18 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
           resize {*}$undo
           incr resized -1
         } else {
-          unpad $undo
+          lappend reopened [unpad $undo]
           incr added -1
         }
-        dict set held $name 1
+        # The move is not tried again: its measured rise stays as its step, or it is barred
+        # where the edge was too slow.
+        dict set rise $name,$move [expr {$slew > $clock_tap_max_slew ? Inf : $latest - $latest_before}]
         incr round_undone
         continue
       }
       dict set rise $name,$move [expr {$latest - $latest_before}]
     }
-    if {$lag <= 0 || [dict exists $held $name] || $round == $clock_balance_rounds} continue
+    if {$lag <= 0 || $round == $clock_balance_rounds} continue
     if {[string match *dlclkp* [[$inst getMaster] getName]] && [gate_branch $inst] in $moved} continue
 
     # smallest move that covers the lag within the room, else the largest that fits
@@ -264,7 +264,7 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     break
   }
   legalize_new_cells $routed
-  route_changed_nets $routed $flow_dir/eco
+  route_changed_nets $routed $flow_dir/eco $reopened
   extract_corners $flow_dir/eco
 }
 puts "eco: $added clock balance buffers, $resized tap buffers one size down, $undone moves undone"

@@ -44,11 +44,15 @@ proc legalize_new_cells {placed} {
   puts "eco: [llength $locked] cells held in place while legalizing"
 }
 
-# Nets on new, resized or moved cells lose their wires and are routed again. Incremental global
+# Nets on new, resized or moved cells lose their wires and are routed again, and so do the nets
+# given as extra, such as those whose pins changed when a cell was taken out. Incremental global
 # routing must have been started before the edits.
-proc route_changed_nets {placed stage_dir} {
+proc route_changed_nets {placed stage_dir {extra {}}} {
   global diode_master antenna_margin signal_layers
   set touched [dict create]
+  foreach net $extra {
+    dict set touched [$net getName] $net
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set name [$inst getName]

@@ -35,8 +35,16 @@ proc report_stage {stage} {
 
 # extracted parasitics of the routed wires at both corners, maximum rules for the slow corner
 # and minimum for the fast, also written as SPEF
+# the kit's cut resistances on the via layers, ahead of an extraction
+proc set_via_resistance {} {
+  dict for {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 proc extract_corners {spef_dir} {
   global extraction_rules_dir design
+  set_via_resistance
   foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.$rules.calibre
     write_spef $spef_dir/${design}_$corner.spef

@@ -153,6 +153,10 @@ set antenna_margin 30
 # finishing
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Resistance of one cut of each via layer in ohms, the kit's figures from the extraction section
+# of its Magic technology file. The technology LEF gives none, and extraction without them put
+# some clock branches 0.07 ns earlier than sign-off's extraction does.
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # hand-off views, one session a corner
 set view_libraries [dict create slow $slow_lib typ $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib fast $fast_lib]

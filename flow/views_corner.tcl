@@ -14,6 +14,7 @@ read_liberty -corner $corner $sram_lib
 read_db $flow_dir/final/$design.odb
 
 # parasitics
+set_via_resistance
 extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.[dict get $view_rules $corner].calibre
 write_spef $views_dir/${design}_$corner.spef
 read_spef -corner $corner $views_dir/${design}_$corner.spef
