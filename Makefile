@@ -535,6 +535,9 @@ SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
 SIGNOFF_RUN_JOBS ?= 7
+# Configurations judged side by side. Their routing checks can each take about 40 GB at once, and
+# in run 45 one was killed for memory, so a release run takes them one at a time.
+SIGNOFF_CONFIG_JOBS ?= 2
 SIGNOFF_SUMMARY ?= $(SIGNOFF_DIR)/summary.txt
 .PHONY: signoff signoff-run signoff-clock-switch
 signoff:
@@ -544,7 +547,7 @@ signoff:
 SIGNOFF_FLAGS ?=
 signoff-run: $(DESIGN_75MHZ)
 	@mkdir -p $(SIGNOFF_DIR)
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P 2 -I {} sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_RUN_JOBS) \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_CONFIG_JOBS) -I {} sh -c 'signoff run signoff/{}.toml -j $(SIGNOFF_RUN_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/{} > $(SIGNOFF_DIR)/{}.log 2>&1; status=$$?; \
 	  echo "{}: $$(tail -n 1 $(SIGNOFF_DIR)/{}.log)"; exit $$status'
 
