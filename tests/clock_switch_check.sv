@@ -43,8 +43,12 @@ module clock_switch_check;
   endfunction
 
   // clocks; the unselected frame clock gets one stretched low phase before each switch
+  // The fast frame clock starts low, so that its leg's gate is closed while the reset clears the
+  // leg enables from unknown. Started high at time zero, it sent an unknown pulse of 0.18 ns down
+  // the tree, which the cells' width checks flagged at ff.
   initial begin
     if ($value$plusargs("fast_period_ns=%f", fast_period)) ;
+    #(2.9);
     forever begin
       fr_fast_clk = 1'b1;
       #(fast_period / 2.0);
