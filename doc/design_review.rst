@@ -938,6 +938,6 @@ release 3.0 figures that the plan quotes.
        extraction (lane 2's reference fence, ``a_points[12]`` to ``r_points[12]``), under the
        project's +0.10 ns.
      - medium
-     - The routed ECO repairs hold to +0.13 ns (1,418 hold buffers against 766). Sign-off then read
-       +0.122 ns.
+     - The routed ECO repairs hold to +0.13 ns (1,418 hold buffers against 766 on run 43's last
+       layout). Sign-off then read +0.122 ns, and +0.126 ns on the release.
      - sign-off slack; runs 43 and 44

@@ -5,16 +5,16 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 3.0 (commit cdd781c) at both grades, from its
-clean-clone release run 39, unless a figure names another run. Run 40 repeated that release run in
-one piece and run 42 in a worktree, each with the same final DEF and every sign-off figure equal. The README's Status gives the
-verdicts.
+block edge. The figures here come from release 3.1 at both grades, from its record run 45 and
+its clean-clone release run 46, which share the final DEF (MD5 29af967e...), unless a figure
+names another run. Release 3.0's figures (runs 39 and 40) stand beside them where the top may
+have used them. The README's Status gives the verdicts.
 
 Comb pairs and grades
 ---------------------
 
 One layout serves both fast comb pairs. Each grade has its own constraints and sign-off
-configuration on the same database, abstract and GDS. The table gives release 3.0 (run 39).
+configuration on the same database, abstract and GDS. The table gives release 3.1 (run 45).
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,11 @@ configuration on the same database, abstract and GDS. The table gives release 3.
    * - 180 MHz
      - 90 MHz, 11.111 ns
      - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - +0.542 ns (release 2.2: +0.785 ns)
+     - +1.040 ns (release 3.0: +0.542 ns)
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +2.697 ns (release 2.2: +2.021 ns)
+     - +3.195 ns (release 3.0: +2.697 ns)
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -38,6 +38,32 @@ fast period on every crossing and asynchronous input (11.111 or 13.333 ns). The 
 written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs and checks do not
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
+
+What changes for the chip top from release 3.0 to 3.1, a new layout of 3.0's RTL with a narrower
+core clock window:
+
+- Every mask is new, base layers included. The RTL, outline, pins, macro places and read-side
+  fences are release 3.0's, and the placement up to the clock tree is byte for byte the same. The
+  clock tree below the central tap, the repairs after it and the routing are new, so the
+  netlist, timing models, parasitics and delays are new too.
+- Nothing at the pins and nothing that software sees. The abstract check finds the outline, the
+  pins and every pin shape equal to release 1.x's, and ID still reads 0x4C4F5302. The top tells
+  3.1 from 3.0 by its views. Run 45's MD5s are ``548f7a29...`` for ``los_engine.v``,
+  ``32ee3feb...`` for ``los_engine_power.v`` and ``726113e7...`` for ``los_engine.lef``
+  (release 3.0: ``6a19fbb2...``, ``73efbb26...`` and ``29a90ef7...``).
+- The core clock arrives later and more evenly: at ss 3.617 ns in the fast mode and 3.675 ns in
+  the slow mode (3.0: 3.546 and 3.603 ns), with 0.488 ns of skew (3.0: 0.674 ns) on the flow's
+  extraction. On sign-off's extraction the same layout reads 3.647 and 3.711 ns with 0.537 ns. The
+  macros' read clocks now come first in the window and every fence register at least 0.239 ns
+  after its macro's read clock. sys_clk is unchanged within a few picoseconds (table under
+  Clocks).
+- The new timing views carry the new clock arrivals, so the top's clock balance and port budgets
+  must be read again from the 3.1 views.
+- The power on the workload is 142.4 mW at 90 MHz and 118.9 mW at 75 MHz, 1.0 and 0.8 mW above
+  release 3.0. The logic takes 65.6 and 54.9 mW, against the goals of 71.9 and 60.2 mW. The drop
+  under the strap-end feed is 0.392% and 0.327% (3.0: 0.386% and 0.323%).
+- Setup at ss in the fast mode is +1.040 ns at 90 MHz and +3.195 ns at 75 MHz, hold at ff
+  +0.126 ns (3.0: +0.542, +2.697 and +0.144 ns).
 
 What changes for the chip top from release 2.2 to 3.0, a new layout of 2.2's function with clock
 gates:
@@ -288,15 +314,16 @@ straps at the west and east edges with its own met5, or by met4 and met5 of a ri
 block, and must feed both ends of every strap. Each rail has 75 straps, so the block's drop
 figure assumes 150 sources a rail, at x = 5.78 um and x = 3,114.40 um.
 
-The power on the bench's sustained workload is 141.4 mW at 90 MHz (SRAMs 76.8 mW at the
-specification's 9.6 mW per macro, clock network 22.8 mW in run 38) and 118.1 mW at 75 MHz (SRAMs 64.0 mW at
-8 mW per macro), estimates because the SRAM power rests on a typical-only model. That is 79 mA
-and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 6.95 mV (0.386%,
-run 38) at 90 MHz and 5.81 mV (0.323%) at 75 MHz, on the worse of the two rails. Release 2.2 under the
-same feed drops 8.25 mV (0.458%) and 6.88 mV (0.382%), measured on its layout in run 34. Fed at
-every met5 pin shape, both releases drop 0.851 mV (0.047%) at 90 MHz and 0.709 mV (0.039%) at 75
-MHz (3.0 on run 40's database, 2.2 in run 32), but the top can join the
-straps only at their ends, because met5 is the kit's top metal.
+The power on the bench's sustained workload is 142.4 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 23.6 mW) and 118.9 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), in run 45, estimates because the SRAM power rests on a typical-only model. That
+is 79 mA and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 7.05 mV
+(0.392%) at 90 MHz and 5.88 mV (0.327%) at 75 MHz, on the worse of the two rails (run 45).
+Release 3.0 under the same feed dropped 6.95 mV (0.386%) and 5.81 mV (0.323%), and release 2.2
+8.25 mV (0.458%) and 6.88 mV (0.382%) (run 34). Fed at every met5 pin shape, releases 2.2 and 3.0
+drop 0.851 mV (0.047%) at 90 MHz and 0.709 mV (0.039%) at 75 MHz (3.0 on run 40's database, 2.2
+in run 32); that feed was not measured on release 3.1. The top can join the straps only at their
+ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
@@ -309,8 +336,8 @@ Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release 3.0 layout (run 39) from each clock pin to every flop and
-SRAM clock pin, gated registers included. They do not depend on the grade.
+project's clock script on the release 3.1 layout (run 45, the flow's extraction of the hand-off
+SPEF) from each clock pin to every flop and SRAM clock pin, gated registers included. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
 
@@ -322,21 +349,23 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.546 / 0.674
-     - 1.948 / 0.364
-     - 1.306 / 0.238
+     - 3.617 / 0.488
+     - 2.039 / 0.317
+     - 1.381 / 0.228
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.603 / 0.674
-     - 1.984 / 0.364
-     - 1.330 / 0.238
+     - 3.675 / 0.488
+     - 2.075 / 0.317
+     - 1.405 / 0.228
    * - sys_clk from ``sys_clk``, both modes
-     - 2.573 / 0.112
-     - 1.411 / 0.069
-     - 0.948 / 0.049
+     - 2.572 / 0.112
+     - 1.408 / 0.066
+     - 0.945 / 0.047
 
-The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow
-stops when the core_clk insertion at ss is over 3.70 ns in either mode, so a later rebuild keeps
-at least 0.1 ns of that margin. In shift mode scan_clk clocks both domains through the same trees.
+On sign-off's own extraction at ss, core_clk reads 3.647 / 0.537 ns in the fast mode and
+3.711 / 0.537 ns in the slow mode, and sys_clk 2.598 / 0.101 ns. The two extractors differ by up
+to 0.05 ns on the clock branches. The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and
+0.5 ns for sys_clk. The block's flow stops when the core_clk insertion at ss is over 3.70 ns or
+its skew over 0.50 ns in either mode, on the flow's extraction. In shift mode scan_clk clocks both domains through the same trees.
 
 Port budgets count from the mean clock arrival at the block's registers, that is from the clock
 pin plus the block's insertion delay. For the converters, the input delay is 6.0 ns in the fast
@@ -352,7 +381,7 @@ and the clock mux's leg enables use half a cycle. The glitch-free mux keeps ever
 the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
 only if the frame clocks do. With routed delays the mux's own duty-cycle distortion makes the
 shortest phase 33 to 41 ps shorter than that at ss, tt and ff, before any switch as after 40 of
-them (5.515 to 5.523 ns at 90 MHz and 6.626 to 6.634 ns at 75 MHz in run 39). A
+them (5.515 to 5.523 ns at 90 MHz and 6.626 to 6.634 ns at 75 MHz in run 45, as in run 39). A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 
@@ -373,14 +402,14 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,157 to 1,158 flops
-each on the release 3.0 layout. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
+each on the release 3.0 and 3.1 layouts. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
 chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
 mux are not scanned. From release 3.0 the clock gates take ``scan_en`` as their test enable, so
 every gate is open while it is high and the gated registers shift like the rest. In capture the
 gates follow their functional enables, so a gated register captures only when its enable is true.
-Run 39's scan shift simulation passed every chain on the routed netlist, with zero delays and with
-the routed delays at ss, tt and ff.
+Run 45's scan shift simulation of release 3.1 passed every chain on the routed netlist, with zero
+delays and with the routed delays at ss, tt and ff, as run 39's did for release 3.0.
 From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
 ``scan_mode``, so ``scan_out`` is low whenever ``scan_mode`` is low, and the reset check on the
 routed netlist includes it. In shift mode the gate adds one cell delay to the way out. In releases
@@ -392,8 +421,8 @@ Spare cells
 -----------
 
 The block carries spare cells for metal-only changes after tape-out, listed with their places in
-``los_engine_spares.txt`` beside the other views. Release 3.0 has 792 in 132 clusters, 1.86% of
-its 42,473 function cells (run 39). Each cluster has a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an
+``los_engine_spares.txt`` beside the other views. Release 3.1 has the same 792 in 132 clusters,
+1.81% of its 43,645 function cells (run 45; release 3.0: 1.86% of 42,473, run 39). Each cluster has a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an
 ``and2_4``, a ``dfrtp_2`` and the ``conb_1`` that ties their inputs, and every standard cell of the
 block has a cluster within 194.0 um. Releases 2.1 and 2.2 had 910 spares in 130 clusters, with an
 ``xnor2_1`` and a ``nor2_2`` where 3.0 has the ``and2_4``. The spares are named

@@ -975,9 +975,9 @@ from either frame clock. The insertion limit (3.8 ns at ss, 3.70 as the flow's g
 limit (0.7 ns) hold as in release 2.2, and the clock script gives both on the routed layout.
 
 .. image:: images/gated_clock.png
-   :alt: gated branches of the core clock in release 3.0
+   :alt: gated branches of the core clock in release 3.1
 
-The picture is drawn from release 3.0's final DEF (runs 39 and 40, MD5 5ce69300...) by
+The picture is drawn from release 3.1's final DEF (runs 45 and 46, MD5 29af967e...) by
 ``flow/clock_picture.py`` (``make clock-picture``). It shows the core clock's gated branches: the
 trunk and the ungated branches grey, the branches of the 37 gate groups blue, the 132 gates as
 black squares, and their gated clocks with the leaf buffers' nets orange. The gated registers lie
@@ -1144,8 +1144,8 @@ register branch, and the write pins keep more than 5 ns of setup at ss.
 Hold. A fence now comes up to 0.45 ns after the A stage that feeds it, so the paths into the
 fences take hold buffers. On the first layouts sign-off read hold into a fence up to 45 ps under
 the flow's figure (+0.078 against +0.121 ns), so the routed ECO repairs hold to +0.13 ns in place
-of the tree stage's +0.10 ns. That took 1,419 hold buffers where +0.10 ns took 766, and sign-off
-then read +0.122 ns.
+of the tree stage's +0.10 ns. On run 43's last layout that took 1,419 hold buffers where
++0.10 ns took 766, and sign-off then read +0.122 ns.
 
 Checks. The flow stops before the GDS unless, at ss and in both functional modes, the core
 clock's insertion is at most 3.70 ns and its skew at most 0.50 ns (``CLOCK_SKEW_GATE_NS``).
@@ -1194,3 +1194,18 @@ take out no buffers.
 
 Costs. The hold buffers into the fences and every balance move add cells and clock power. The
 run records give the hold buffers and the logic power against release 3.0.
+
+Measured
+~~~~~~~~
+
+On release 3.1's layout (runs 45 and 46, final DEF MD5 29af967e...) the core clock's skew at ss is
+0.488 ns in both functional modes on the flow's extraction, against 0.674 ns in release 3.0, and
+its insertion 3.617 ns in the fast mode and 3.675 ns in the slow mode. The latest sink is a
+register of lane 0's reference fence, and the earliest is lane 0's target ``clk1``, 0.06 ns
+before the window's start because no move was small enough for its room. Every fence follows its
+``clk1`` by 0.239 to 0.389 ns, and the worst read estimate is +1.388 ns (lane 3's reference
+macro). Setup at ss in the fast mode is +1.040 ns at 90 MHz, hold +0.126 ns, and the logic power
+65.57 and 54.92 mW at 90 and 75 MHz. The routed balance left 81 buffers and sized 51 taps
+down, and the routed hold repair added 1,458 buffers. On sign-off's own extraction the skew reads
+0.537 ns, over the project's 0.50 ns; the two extractors differ by up to 0.05 ns on the clock
+branches, and the miss stands open in ``signoff/pending``.

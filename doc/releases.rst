@@ -7,7 +7,10 @@ read side beside its macro and with spare cells for metal-only changes. Release 
 metal-only revision of 2.1 built from those spares: a read of STATUS clears the bad packet count,
 the ID carries a revision byte (0x4C4F5302), and the scan outputs stay low outside scan mode.
 Release 3.0 lays out 2.2's function again with 132 clock gates over 3,512 of its 9,267
-registers, which cut the logic power on the workload by about 24% at both grades.
+registers, which cut the logic power on the workload by about 24% at both grades. Release 3.1
+lays out 3.0's RTL again with a clock branch for each read-side fence and every core clock pin
+balanced into a narrower window, which wins back the skew, half-cycle read and 90 MHz setup
+margins.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +19,10 @@ registers, which cut the logic power on the workload by about 24% at both grades
      - commit
      - what
      - signed off by
+   * - 3.1
+     - 9ae87a0
+     - release 3.0's RTL laid out again on the same outline, pins, macro places and fences: core_clk skew 0.488 ns (3.0: 0.674), worst read +1.388 ns (+1.070), 90 MHz setup +1.040 ns (+0.542)
+     - clean-clone ``make signoff SIGNOFF_FLAGS=--release``, both grades SIGNOFF PASS (run 46), with one own check listed as a miss in ``signoff/pending``
    * - 3.0
      - cdd781c
      - release 2.2's function with 132 clock gates, laid out again on the same outline and pins: logic power 64.6 and 54.1 mW against 84.6 and 70.9
@@ -44,7 +51,7 @@ registers, which cut the logic power on the workload by about 24% at both grades
 Rebuilding a release
 --------------------
 
-``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2`` or ``3.0`` checks the
+``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2``, ``3.0`` or ``3.1`` checks the
 release's commit out into a worktree under ``build/release/`` and runs that commit's own ``make
 signoff`` there under the release bars; release 1.1's run builds release 1.0 and its ECO. Run 30
 (``RELEASE=2.1``) passed all 15 steps in 53 min with SIGNOFF PASS at both grades and repeated
@@ -56,6 +63,136 @@ worktree has no locked limits beside it, so its lock check reads N/A; each relea
 against its own lock at its commit. Run 27 (``RELEASE=2.0``, at 65bbda2) passed all 11 steps in 54
 min with SIGNOFF PASS at both grades and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25
 did the same for releases 1.0 and 1.1.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit 9ae87a0. It keeps release 3.0's RTL (ID 0x4C4F5302), outline, pins, macro
+places and read-side fences, and its placement is byte for byte 3.0's. The clock tree gives each
+fence a branch of its own, and the routed ECO balances every core clock pin into a window of
+0.45 ns in rounds on extracted wires (Microarchitecture, Clock tree balance; review rows 69 to
+78). Run 45 (``make signoff SIGNOFF_FLAGS=--record`` at 5412c00's layout, the same final DEF)
+wrote ``runs/signoff.csv``. A clean clone of 9ae87a0, in an empty build folder, then ran ``make
+signoff SIGNOFF_FLAGS=--release`` with the configurations judged one at a time (run 46, 70 min):
+both configurations passed under the release bars (SIGNOFF PASS, 31 checks at 90 MHz with faults
+17 of 17 and goals 5 of 5, 30 at 75 MHz, record included), and 18 of the 19 own steps passed. The
+one that failed is the clock check on sign-off's own extraction, listed below and in
+``signoff/pending``. The final DEF of both runs has the MD5 29af967e..., and every sign-off figure
+of run 46 equals run 45's.
+
+Release 3.1 beside release 3.0. Release 3.1's figures come from runs 45 and 46, release 3.0's
+from runs 39 and 40. Clock figures are the project's clock script at ss on the flow's extraction
+unless marked as sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.0 at 90 MHz
+     - 3.0 at 75 MHz
+     - 3.1 at 90 MHz
+     - 3.1 at 75 MHz
+   * - core_clk skew at ss, fast and slow mode
+     - at most 0.7 ns (project 0.50 ns)
+     - 0.674 ns
+     - the same layout
+     - 0.488 ns (sign-off's extraction 0.537 ns)
+     - the same layout
+   * - core_clk insertion at ss, fast / slow
+     - at most 3.8 ns (flow gate 3.70)
+     - 3.546 / 3.603 ns
+     - the same layout
+     - 3.617 / 3.675 ns (sign-off's extraction 3.647 / 3.711 ns)
+     - the same layout
+   * - fence registers after their macro's ``clk1``, worst fence
+     - at or after (project)
+     - -0.264 ns
+     - checked at 90 MHz
+     - +0.239 ns
+     - checked at 90 MHz
+   * - half-cycle read estimate with 3.0 ns to data, worst macro
+     - at least +1.3 ns (project; 3.0 held +1.0)
+     - +1.070 ns
+     - checked at 90 MHz
+     - +1.388 ns
+     - checked at 90 MHz
+   * - setup at ss, fast mode
+     - slack >= 0 (90 MHz goal +0.785 ns)
+     - +0.542 ns
+     - +2.697 ns
+     - +1.040 ns
+     - +3.195 ns
+   * - hold, worst corner
+     - slack >= 0 (project +0.10 ns)
+     - +0.144 ns
+     - +0.144 ns
+     - +0.126 ns
+     - +0.126 ns
+   * - logic power on the workload (``power_mw - macro_power_mw``)
+     - 71.9 / 60.2 mW
+     - 64.56 mW
+     - 54.08 mW
+     - 65.57 mW
+     - 54.92 mW
+   * - power on the workload, SRAMs included
+     - \-
+     - 141.35 mW
+     - 118.09 mW
+     - 142.36 mW
+     - 118.93 mW
+   * - clock network / registers / other logic
+     - \-
+     - 22.9 / 27.1 / 14.6 mW
+     - 19.2 / 22.7 / 12.2 mW
+     - 23.6 / 27.1 / 14.9 mW
+     - 19.8 / 22.7 / 12.4 mW
+   * - static IR drop, strap-end feed
+     - at most 3%
+     - 0.386%
+     - 0.323%
+     - 0.392%
+     - 0.327%
+   * - clock gate enables, setup / hold, every mode, ss and ff
+     - slack >= 0
+     - +2.855 / +0.639 ns
+     - checked at 90 MHz
+     - +2.706 / +0.708 ns
+     - checked at 90 MHz
+   * - placed cells / cell area
+     - about 38,000
+     - 43,265 / 512,278 um2
+     - the same layout
+     - 44,437 / 519,612 um2
+     - the same layout
+
+Closed in release 3.1:
+
+- The skew, read and setup margins of release 3.0 (review rows 70 to 72), each now held by a gate:
+  the final stage stops above 0.50 ns of skew, ``make fence-clocks`` and ``make
+  check-read-margin`` (+1.3 ns) run in ``make signoff``, and the 90 MHz configuration has a goal of
+  +0.785 ns on ``setup_slack_ns``. Each was seen to fail on a tightened bar.
+- The review's faults (rows 73 to 76) and the two faults of the first sign-off trials (rows 77
+  and 78: the scan enable's slew after a repair took its buffers out, hold into a fence).
+- The flow's extraction takes the kit's via resistances, as sign-off's does (run 44).
+- The README describes the current release only, and this page keeps the history.
+
+Open in release 3.1:
+
+- On sign-off's own extraction the core_clk skew is 0.537 ns, over the project's 0.50 ns, where the
+  flow's extraction gives 0.488 ns and the final stage's gate passes; the specification's 0.7 ns
+  holds on both. ``make check-clocks`` reads both and fails on the first, and it stands in
+  ``signoff/pending`` with the two attempts made (runs 44 and 45). A third, a window narrowed by
+  the extractors' difference, was not made.
+- The insertion in the slow mode on sign-off's extraction is 3.711 ns, over the flow's 3.70 ns
+  gate (which reads 3.675 ns) though within the specification's 3.8 ns.
+- The fence aim (within 0.10 ns of the latest) is a best effort and not met by every fence, and
+  lane 0's target ``clk1`` ends 0.06 ns before the window's start, since no move was small enough
+  for its room.
+- The balance cost 1.0 mW of logic power at 90 MHz and 950 more hold buffers than release 3.0
+  (1,458 on the routed ECO against 508), nearly all on the paths into the fences.
+- Release 3.0's open items that release 3.1 does not touch: the extra bench's include that
+  sign-off's report does not list, and the duplicates left in the frozen RTL and the locked bench.
 
 Release 3.0
 -----------

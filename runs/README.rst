@@ -7,9 +7,9 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of release 3.0, one set of rows for each grade's
-configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 38 with
-``--record``. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
+``signoff.csv`` is the sign-off record of release 3.1, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 45 with
+``--record``; release 3.0's, written by run 38, stands at cdd781c. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
 stay beside them; release 2.1's stands at e078f76, release 2.0's at be37078. From run 28 cells are the function's cells, and
 the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
@@ -487,3 +487,39 @@ holds the same rows.
      - 40,454 / 43,614
      - 511,446
      - ``run43_clock_window.rst``
+   * - 44
+     - 7427a30 (release 3.0's RTL)
+     - ``make signoff`` with --record: both grades SIGNOFF PASS, 18 of 19 own steps; the clock
+       check on sign-off's extraction failed (skew 0.541 ns), which found the via resistances
+       missing from the flow's extraction
+     - +1.040 / 0 sign-off at 90 MHz, +3.195 at 75 MHz
+     - +0.122 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 43,614 final
+     - 519,373
+     - ``run44_record_trial.rst``
+   * - 45
+     - e165fc4 (release 3.0's RTL)
+     - ``make signoff`` with --record on release 3.1's layout: 90 MHz SIGNOFF PASS, 75 MHz routing
+       check killed for memory, 16 of 19 own steps (clock check on sign-off's extraction 0.537
+       ns, timed clock switch check at ff)
+     - +1.040 / 0 sign-off at 90 MHz, +3.195 at 75 MHz
+     - +0.126 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 44,437 placed
+     - 519,612
+     - ``run45_record31.rst``
+   * - 46
+     - 9ae87a0, release 3.1
+     - clean-clone ``make signoff`` with --release in one piece, configurations one at a time: both
+       grades SIGNOFF PASS (31 and 30 checks), 18 of 19 own steps (the clock check on sign-off's
+       extraction, listed in ``signoff/pending``), figures equal to run 45's
+     - +1.040 / 0 sign-off at 90 MHz, +3.195 at 75 MHz
+     - +0.126 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 44,437 placed
+     - 519,612
+     - ``run46_release31.rst``
