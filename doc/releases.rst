@@ -176,6 +176,8 @@ Closed in release 3.1:
   and 78: the scan enable's slew after a repair took its buffers out, hold into a fence).
 - The flow's extraction takes the kit's via resistances, as sign-off's does (run 44).
 - The README describes the current release only, and this page keeps the history.
+- CI (``.ci/run``, a clean clone with an empty HOME) passed all 8 steps at 9ae87a0 in 14.6
+  minutes.
 
 Open in release 3.1:
 

@@ -92,7 +92,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At 5d5e54d it passed all 8 steps in 18.5 minutes from a clean clone with an empty HOME. It runs
+At 9ae87a0, release 3.1, it passed all 8 steps in 14.6 minutes from a clean clone with an empty
+HOME. It runs
 the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
