@@ -184,8 +184,9 @@ Open in release 3.1:
 - On sign-off's own extraction the core_clk skew is 0.537 ns, over the project's 0.50 ns, where the
   flow's extraction gives 0.488 ns and the final stage's gate passes; the specification's 0.7 ns
   holds on both. ``make check-clocks`` reads both and fails on the first, and it stands in
-  ``signoff/pending`` with the two attempts made (runs 44 and 45). A third, a window narrowed by
-  the extractors' difference, was not made.
+  ``signoff/pending`` with three attempts (runs 44, 45 and 47). A window narrowed to 0.40 ns
+  (run 47) left more branches early, because the balance moves (0.12 to 0.34 ns) are too coarse
+  for the room under the latest sink.
 - The insertion in the slow mode on sign-off's extraction is 3.711 ns, over the flow's 3.70 ns
   gate (which reads 3.675 ns) though within the specification's 3.8 ns.
 - The fence aim (within 0.10 ns of the latest) is a best effort and not met by every fence, and

@@ -523,3 +523,14 @@ holds the same rows.
      - 44,437 placed
      - 519,612
      - ``run46_release31.rst``
+   * - 47
+     - 323c347 with the balance window at 0.40 ns (trial)
+     - final stage, stopped by the clock gate: skew 0.500 ns, slow-mode insertion 3.701 ns; not
+       taken
+     - not judged
+     - not judged
+     - not counted
+     - not judged
+     - not counted
+     - not counted
+     - ``run47_narrow_window.rst``

@@ -28,7 +28,8 @@ SIGNOFF_FLAGS=--release` with the two configurations judged one after the other
 included). 18 of the 19 own steps passed; the one that failed, the clock targets on sign-off's
 own extraction, is the miss listed under Open and in `signoff/pending`.
 [Run 45](runs/run45_record31.rst) before it wrote the sign-off record of the same layout (final
-DEF MD5 29af967e...). Commits after 9ae87a0 change documents and the release target.
+DEF MD5 29af967e...). Commits after 9ae87a0 change documents, the reason in `signoff/pending` and
+the release target.
 
 The table gives release 3.1 against the specification's targets and the project's own, with
 release 3.0 (cdd781c, runs 39 and 40) beside it. Figures of the layout itself, which both grades
@@ -78,8 +79,10 @@ Open:
 - `make check-clocks` fails on sign-off's own extraction, where the core_clk skew is 0.537 ns
   against the project's 0.50 ns (the flow's extraction gives 0.488 ns, and the specification's
   0.7 ns holds on both); the slow mode's insertion there is 3.711 ns, over the flow's 3.70 ns gate
-  and within the specification's 3.8 ns. It stands in `signoff/pending` with the two attempts
-  made. A third, a window narrowed by the extractors' difference of up to 0.05 ns, was not made.
+  and within the specification's 3.8 ns. It stands in `signoff/pending` with three attempts:
+  the window balance, the kit's via resistances, and a window narrowed to 0.40 ns
+  ([run 47](runs/run47_narrow_window.rst), worse). The balance moves (0.12 to 0.34 ns) are too
+  coarse for the room under the latest sink.
 - The fence aim is a best effort: lane 0's target `clk1` ends 0.06 ns before the balance window's
   start, and not every fence reaches within 0.10 ns of the latest.
 - The balance cost 1.0 mW of logic power at 90 MHz and 950 more hold buffers than release 3.0.
