@@ -22,7 +22,8 @@ report_stage eco_start
 # most one move on each branch or gate that lies early, routes the changed nets and extracts the
 # wires again, because the timer prices a new net without its wire. A move that carried its
 # branch or gate past its bound is undone in the next round, and that move is not made there
-# again, though a smaller one may be. The moves, each with the rise that it gave in trials on this layout:
+# again, though a smaller one may be. The moves, each with the rise that it gave in trials on
+# this layout:
 # - a branch's tap buffer at the group centre one size down (0.12 ns), unless its edge at the
 #   leaves then grows slower than the tap slew limit;
 # - a strong or a small buffer ahead of that tap buffer (0.17 or 0.25 ns);
@@ -32,10 +33,10 @@ report_stage eco_start
 # Each takes the smallest move that covers its lag within its room, else the largest that fits.
 # A register branch is early while its earliest sink lies before the window. A fence's branch is
 # also early while its latest lies more than the fence aim below the latest, or its earliest less
-# than the read lead after its macro's read clock. A macro's read clock (clk1) is brought to the
-# window's start, but never closer than the read lead to its fence's earliest register: the fence
-# captures its data half a cycle later, and the lead widens that read. A gate does not move in a
-# round in which its branch moves.
+# than the read advance after its macro's read clock. A macro's read clock (clk1) is brought to
+# the window's start, but never closer than the read advance to its fence's earliest register:
+# the fence captures its data half a cycle later, so an earlier clk1 widens that read. A gate does
+# not move in a round in which its branch moves.
 proc clock_sinks {net} {
   set sinks {}
   set waiting [list $net]
@@ -128,10 +129,14 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# each fence's read clock branch, and each read clock's fence branch
 set read_clocks [dict create]
+set read_fences [dict create]
 foreach branch $branches {
   if {[string match clock_branch_sram_*_clk1 [$branch getName]]} {
-    dict set read_clocks [read_clock_fence $branch] [$branch getName]
+    set fence [read_clock_fence $branch]
+    dict set read_clocks $fence [$branch getName]
+    dict set read_fences [$branch getName] $fence
   }
 }
 set target [tcl::mathfunc::max {*}[lmap branch $branches { lindex [sink_window [[$branch findITerm X] getNet]] 1 }]]
@@ -155,9 +160,9 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     set bound $target
     if {[string match clock_branch_fence_* $name]} {
       set read_clock [lindex [dict get $windows [dict get $read_clocks $name]] 0]
-      set lag [expr {max($lag, $target - $clock_fence_aim - $latest, $read_clock + $clock_read_lead - $earliest)}]
-    } elseif {[string match clock_branch_sram_*_clk1 $name]} {
-      set bound [expr {min($target, [lindex [dict get $windows [read_clock_fence $branch]] 0] - $clock_read_lead)}]
+      set lag [expr {max($lag, $target - $clock_fence_aim - $latest, $read_clock + $clock_read_advance - $earliest)}]
+    } elseif {[dict exists $read_fences $name]} {
+      set bound [expr {min($target, [lindex [dict get $windows [dict get $read_fences $name]] 0] - $clock_read_advance)}]
     }
     set moves {}
     set tap [$block findInst [regsub {^clock_branch_} $name clock_tap_]]
@@ -205,8 +210,8 @@ for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
           lappend reopened [unpad $undo]
           incr added -1
         }
-        # The move is not tried again: its measured rise stays as its step, or it is barred
-        # where the edge was too slow.
+        # The move keeps its measured rise as its step, so it is made again only where that
+        # fits, and it is barred where the edge was too slow.
         dict set rise $name,$move [expr {$slew > $clock_tap_max_slew ? Inf : $latest - $latest_before}]
         incr round_undone
         continue

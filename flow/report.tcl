@@ -33,8 +33,6 @@ proc report_stage {stage} {
   }
 }
 
-# extracted parasitics of the routed wires at both corners, maximum rules for the slow corner
-# and minimum for the fast, also written as SPEF
 # the kit's cut resistances on the via layers, ahead of an extraction
 proc set_via_resistance {} {
   dict for {layer ohms} $::via_resistance {
@@ -42,6 +40,8 @@ proc set_via_resistance {} {
   }
 }
 
+# extracted parasitics of the routed wires at both corners, maximum rules for the slow corner
+# and minimum for the fast, also written as SPEF
 proc extract_corners {spef_dir} {
   global extraction_rules_dir design
   set_via_resistance

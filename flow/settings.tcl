@@ -120,8 +120,8 @@ set clock_gate_pad_rise 0.21
 # A fence's registers aim this close to the latest sink, so that their macro's read clock has
 # room before them inside the window.
 set clock_fence_aim 0.1
-# least lead of a macro's read clock (clk1) over its fence's registers, for the half-cycle read
-set clock_read_lead 0.2
+# least advance of a macro's read clock (clk1) over its fence's registers, for the half-cycle read
+set clock_read_advance 0.2
 # A tap buffer drives the leaf buffers of its group, whose input edge at ss it may slow to this,
 # which keeps the registers' own edges well inside sign-off's 0.15 ns at tt.
 set clock_tap_max_slew 0.35
