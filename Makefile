@@ -572,7 +572,8 @@ exception-counts:
 
 # clock arrival of the read-side fences' registers against their macro's clk1 (review row 36),
 # at ss in the fast mode. Every fence register must be clocked at or after its macro's clk1, so
-# that the half-cycle read keeps the lead. FENCE_CLOCK_MARGIN_NS raised shows the check failing.
+# that the half-cycle read keeps its head start. FENCE_CLOCK_MARGIN_NS raised shows the check
+# failing.
 FENCE_CLOCK_MARGIN_NS ?= 0
 .PHONY: fence-clocks
 fence-clocks:

@@ -903,12 +903,12 @@ release 3.0 figures that the plan quotes.
      - ``make check-clocks``; run 44
    * - 74
      - The plan derived the +1.3 ns read from lane 2's target macro, but the read less the fence's
-       lead is about constant per macro and lowest on lane 3's reference macro (+1.145 ns on
-       release 3.0). At a lead under 0.15 ns that macro falls below +1.3 ns, which the fence check
+       head start is about constant per macro and lowest on lane 3's reference macro (+1.145 ns
+       on release 3.0). At a head start under 0.15 ns that macro falls below +1.3 ns, which the fence check
        at zero still passes.
      - low
-     - The plan's derivation is corrected (a lead of 0.20 ns gives at least +1.35 ns). The fence
-       check keeps its bar at zero as the job asks, and the read check holds the read itself.
+     - The plan's derivation is corrected (a head start of 0.20 ns gives at least +1.35 ns). The
+       fence check keeps its bar at zero, and the read check holds the read itself.
      - ``make check-read-margin``; run 44
    * - 75
      - The fence aim (within 0.10 ns of the latest) cannot always be met: lane 2's reference fence
@@ -916,7 +916,7 @@ release 3.0 figures that the plan quotes.
        its room.
      - low
      - The aim is stated as a best effort, and a ``clkbuf_8`` ahead of a tap (0.17 ns) was added
-       as a finer move. Every fence now has at least +0.247 ns of lead.
+       as a finer move. Every fence now comes at least 0.247 ns after its clk1.
      - ``make fence-clocks``; run 43
    * - 76
      - Plan figures were wrong: 49 ungated branches, not 52; release 3.0's ECO added 47 buffers of

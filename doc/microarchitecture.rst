@@ -1134,10 +1134,10 @@ Read clocks and fences. A fence's branch counts as early while its latest sink l
 clock is brought to the window's start and never closer than 0.20 ns to its fence's earliest
 register. So each macro's ``clk1`` opens the window and its fence comes 0.2 ns or more later.
 The fence aim is a best effort: where the smallest move left is larger than the room under the
-latest, the fence stays where it is. The read estimate less the fence's lead is about constant
+latest, the fence stays where it is. The read estimate less the fence's head start is about constant
 for each macro, and on release 3.0 it ran from +1.145 ns (lane 3's reference macro) to
-+1.406 ns. A lead of 0.20 ns therefore gives at least +1.35 ns, and +1.3 ns needs a lead of
-0.16 ns at the worst macro. ``make fence-clocks`` holds the lead at zero or more, as asked, and
++1.406 ns. A head start of 0.20 ns therefore gives at least +1.35 ns, and +1.3 ns needs one of
+0.16 ns at the worst macro. ``make fence-clocks`` holds the head start at zero or more, and
 ``make check-read-margin`` holds the read itself. The write clock ``clk0`` is balanced like a
 register branch, and the write pins keep more than 5 ns of setup at ss.
 
