@@ -28,8 +28,9 @@ SIGNOFF_FLAGS=--release` with the two configurations judged one after the other
 included). 18 of the 19 own steps passed; the one that failed, the clock targets on sign-off's
 own extraction, is the miss listed under Open and in `signoff/pending`.
 [Run 45](runs/run45_record31.rst) before it wrote the sign-off record of the same layout (final
-DEF MD5 29af967e...). Commits after 9ae87a0 change documents, the reason in `signoff/pending` and
-the release target.
+DEF MD5 29af967e...). Commits after 9ae87a0 change documents, the reason in `signoff/pending`,
+the release target and the routed balance's bookkeeping (20dbee1), after which the layout rebuilt
+byte for byte the same.
 
 The table gives release 3.1 against the specification's targets and the project's own, with
 release 3.0 (cdd781c, runs 39 and 40) beside it. Figures of the layout itself, which both grades
