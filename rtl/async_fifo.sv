@@ -114,8 +114,12 @@ module async_fifo #(
     end
   end
 
+  // A core reset clears the write pointer at once but reaches the read side two or three sys_clk
+  // edges later, so the pointer takes a third stage here. The reader then never sees the cleared
+  // pointer before its own reset, which would show old words as valid.
   bit_sync #(
-    .WIDTH (PW)
+    .WIDTH  (PW),
+    .STAGES (3)
   ) u_wr_pointer_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),

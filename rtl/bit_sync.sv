@@ -1,6 +1,7 @@
-// Two-flop synchronizer for independent level bits
+// Two-flop synchronizer for independent level bits, with an optional third stage
 module bit_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,6 +22,20 @@ module bit_sync #(
     end
   end
 
-  assign q = stage2_q;
+  if (STAGES == 3) begin : third
+    logic [WIDTH-1:0] stage3_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3_q <= '0;
+      end else begin
+        stage3_q <= stage2_q;
+      end
+    end
+
+    assign q = stage3_q;
+  end else begin : second
+    assign q = stage2_q;
+  end
 
 endmodule

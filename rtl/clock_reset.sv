@@ -12,6 +12,7 @@ module clock_reset (
   output logic sys_clk_int,
   output logic core_rst_sync_n,
   output logic sys_rst_sync_n,
+  output logic sys_parse_rst_n,
   output logic sys_core_rst_sync_n,
   output logic sys_core_ready,
   output logic sys_fast_on,
@@ -40,7 +41,8 @@ module clock_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (core_rst_sync_n)
+    .rst_sync_n (core_rst_sync_n),
+    .rst_late_n ()
   );
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -60,18 +62,28 @@ module clock_reset (
   );
 
   // sys resets
-  reset_sync u_sys_reset_sync (
+  // Both assert at a sys_clk edge, so no sys register sees a reset of the other domain move its
+  // inputs between edges. The parser's copy of the port reset follows one edge later, so that a
+  // word taken at the edge where the port's reset asserts still reaches the registers.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1),
+    .LATE_STAGE  (1'b1)
+  ) u_sys_reset_sync (
     .clk        (sys_clk_int),
     .rst_n      (sys_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (sys_rst_sync_n)
+    .rst_sync_n (sys_rst_sync_n),
+    .rst_late_n (sys_parse_rst_n)
   );
 
-  reset_sync u_sys_core_reset_sync (
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_sys_core_reset_sync (
     .clk        (sys_clk_int),
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (sys_core_rst_sync_n)
+    .rst_sync_n (sys_core_rst_sync_n),
+    .rst_late_n ()
   );
 
   // core ready and leg status into sys

@@ -32,6 +32,7 @@ module los_engine #(
   wire         sys_clk_int;
   logic        core_rst_sync_n;
   logic        sys_rst_sync_n;
+  logic        sys_parse_rst_n;
   // also sampled as a level by the packet formatter, through its own synchronizer
   /* verilator lint_off SYNCASYNCNET */
   logic        sys_core_rst_sync_n;
@@ -139,6 +140,7 @@ module los_engine #(
     .sys_clk_int         (sys_clk_int),
     .core_rst_sync_n     (core_rst_sync_n),
     .sys_rst_sync_n      (sys_rst_sync_n),
+    .sys_parse_rst_n     (sys_parse_rst_n),
     .sys_core_rst_sync_n (sys_core_rst_sync_n),
     .sys_core_ready      (sys_core_ready),
     .sys_fast_on         (sys_fast_on),
@@ -148,6 +150,7 @@ module los_engine #(
   packet_port u_packet_port (
     .clk           (sys_clk_int),
     .rst_n         (sys_rst_sync_n),
+    .parse_rst_n   (sys_parse_rst_n),
     .core_rst_n    (sys_core_rst_sync_n),
     .core_ready    (sys_core_ready),
     .pkt_in_data   (pkt_in_data),

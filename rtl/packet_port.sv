@@ -4,9 +4,12 @@
 // never interleave: a read response waits for the next packet boundary and then goes ahead
 // of FIFO packets, FIFO words met at a boundary without a packet start are dropped (after
 // a sys reset), and a FIFO packet cut off by a core reset is closed with the abort word.
+// Both resets reach the port at sys_clk edges. The parser's reset follows the formatter's by
+// one edge, and a register access waits in the parser while the core is not ready.
 module packet_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        parse_rst_n,
   input  logic        core_rst_n,
   input  logic        core_ready,
 
@@ -41,10 +44,11 @@ module packet_port (
   localparam logic [3:0]  OP_RESPONSE = 4'h9;
   localparam logic [31:0] ABORT_WORD  = 32'hE000_0000;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PARSE_HEADER,
     PARSE_DATA,
     PARSE_READ,
+    PARSE_WRITE,
     PARSE_DISCARD
   } parse_state_t;
 
@@ -70,20 +74,25 @@ module packet_port (
   logic [31:0] response_data_q;
   logic        response_pending_next;
 
-  logic        core_rst_sync_n;
+  logic        port_active_q;
+  logic        core_active_q;
   logic        fifo_packet_q;
   logic        abort_pending_q;
   logic        out_advance;
 
-  // input pins, registered without gating
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // input pins
+  // The data word loads only while ready is shown, so a write's data stays put while the write
+  // waits for the core.
+  always_ff @(posedge clk or negedge parse_rst_n) begin
+    if (!parse_rst_n) begin
       in_data_q  <= '0;
       in_last_q  <= 1'b0;
       in_valid_q <= 1'b0;
       in_shown_q <= 1'b0;
     end else begin
-      in_data_q  <= pkt_in_data;
+      if (in_ready_q) begin
+        in_data_q <= pkt_in_data;
+      end
       in_last_q  <= pkt_in_last;
       in_valid_q <= pkt_in_valid;
       in_shown_q <= in_ready_q;
@@ -105,8 +114,14 @@ module packet_port (
 
     if (parse_state_q == PARSE_READ) begin
       reg_addr = addr_q;
-      if (reg_rd_ready) begin
+      if (reg_rd_ready && core_ready) begin
         reg_rd_en        = 1'b1;
+        parse_state_next = PARSE_HEADER;
+      end
+    end else if (parse_state_q == PARSE_WRITE) begin
+      reg_addr = addr_q;
+      if (reg_wr_ready && core_ready) begin
+        reg_wr_en        = 1'b1;
         parse_state_next = PARSE_HEADER;
       end
     end else if (in_taken) begin
@@ -115,8 +130,8 @@ module packet_port (
           if (header_write) begin
             parse_state_next = PARSE_DATA;
           end else if (header_read) begin
-            reg_rd_en        = reg_rd_ready;
-            parse_state_next = reg_rd_ready ? PARSE_HEADER : PARSE_READ;
+            reg_rd_en        = reg_rd_ready && core_ready;
+            parse_state_next = reg_rd_en ? PARSE_HEADER : PARSE_READ;
           end else begin
             bad_packet       = 1'b1;
             parse_state_next = in_last_q ? PARSE_HEADER : PARSE_DISCARD;
@@ -125,8 +140,8 @@ module packet_port (
         PARSE_DATA: begin
           reg_addr = addr_q;
           if (in_last_q) begin
-            reg_wr_en        = 1'b1;
-            parse_state_next = PARSE_HEADER;
+            reg_wr_en        = reg_wr_ready && core_ready;
+            parse_state_next = reg_wr_en ? PARSE_HEADER : PARSE_WRITE;
           end else begin
             bad_packet       = 1'b1;
             parse_state_next = PARSE_DISCARD;
@@ -141,8 +156,8 @@ module packet_port (
 
   assign reg_wr_data = in_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge parse_rst_n) begin
+    if (!parse_rst_n) begin
       parse_state_q <= PARSE_HEADER;
       addr_q        <= '0;
     end else begin
@@ -160,12 +175,14 @@ module packet_port (
       PARSE_HEADER: ready_next = !response_pending_next;
       PARSE_DATA:   ready_next = reg_wr_ready;
       PARSE_READ:   ready_next = 1'b0;
+      PARSE_WRITE:  ready_next = 1'b0;
       default:      ready_next = 1'b1;
     endcase
     ready_next = ready_next && !in_ready_q && core_ready;
   end
 
-  // A core reset clears ready at once, because the registers behind it are in reset.
+  // A core reset clears ready at the edge where it reaches the port, because the registers behind
+  // it are in reset from then on.
   assign ready_rst_n = rst_n & core_rst_n;
 
   always_ff @(posedge clk or negedge ready_rst_n) begin
@@ -193,13 +210,23 @@ module packet_port (
     end
   end
 
-  // core reset level, seen by the formatter
-  bit_sync u_core_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_rst_n),
-    .q     (core_rst_sync_n)
-  );
+  // The FIFO is read only while the port's reset is released, and a packet is aborted only for a
+  // core reset. Each flag falls with its reset and rises one edge after the release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_active_q <= 1'b0;
+    end else begin
+      port_active_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_active_q <= 1'b0;
+    end else begin
+      core_active_q <= 1'b1;
+    end
+  end
 
   // formatter
   assign out_advance = !pkt_out_valid || pkt_out_ready;
@@ -211,10 +238,8 @@ module packet_port (
     if (out_advance && !abort_pending_q) begin
       if (response_active_q) begin
         response_pending_next = 1'b0;
-      end else if (fifo_packet_q) begin
-        fifo_rd_en = fifo_rd_valid && core_rst_sync_n;
-      end else if (!response_pending_q) begin
-        fifo_rd_en = fifo_rd_valid;
+      end else if (fifo_packet_q || !response_pending_q) begin
+        fifo_rd_en = fifo_rd_valid && port_active_q;
       end
     end
   end
@@ -228,7 +253,7 @@ module packet_port (
       fifo_packet_q     <= 1'b0;
       abort_pending_q   <= 1'b0;
     end else begin
-      if (fifo_packet_q && !core_rst_sync_n) begin
+      if (fifo_packet_q && !core_active_q) begin
         abort_pending_q <= 1'b1;
         fifo_packet_q   <= 1'b0;
       end
