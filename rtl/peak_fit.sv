@@ -714,6 +714,7 @@ module peak_fit #(
     logic                       max_valid;
     logic signed [AVG_W-1:0]    max_value;
     logic [INDEX_W-1:0]         max_index;
+    logic                       max_outside;
     logic                       tracker_far;
 
     logic [2:0][AVG_W-1:0]        window_avg;
@@ -747,6 +748,7 @@ module peak_fit #(
     assign read_sum    = read_inside ? mirror_sum[ch][fit_bank][read_index] : '0;
     assign read_count  = read_inside ? mirror_count[ch][fit_bank][read_index] : '0;
     assign read_nonempty = (read_count != '0);
+    assign max_outside   = (max_index < INDEX_W'(H)) || (max_index > INDEX_W'(3 * H));
 
     assign divider_dividend = (fit_state == F_VERTEX)
                             ? DVD_W'($signed({vertex_num, 16'h0000}))
@@ -829,12 +831,14 @@ module peak_fit #(
           filled_result[ch] <= 1'b1;
         end
 
+        // A maximum more than h from the centre has averages from outside the snapshot around it,
+        // so its result is lost and reports the slot itself.
         if (vertex_finish) begin
-          lost_result[ch] <= !max_valid || bank_info[fit_bank].no_history || tracker_far
-                          || (max_index < INDEX_W'(H)) || (max_index > INDEX_W'(3 * H));
+          lost_result[ch] <= !max_valid || bank_info[fit_bank].no_history || tracker_far || max_outside;
           pos_result[ch]  <= max_valid ? vertex_position(bank_centre[ch][fit_bank], max_index,
-                                                         vertex_offset(s2_negative, divider_overflow,
-                                                                       vertex_num[NUM_W-1], divider_quotient),
+                                                         vertex_offset(s2_negative && !max_outside,
+                                                                       divider_overflow, vertex_num[NUM_W-1],
+                                                                       divider_quotient),
                                                          bank_window[fit_bank])
                                        : 27'd0;
         end
@@ -880,11 +884,13 @@ module peak_fit #(
       end
     end
 
-    // averages of at most 512 points never overflow the divider
+    // Averages of at most 512 points never overflow the divider. An average is done at T_CAPTURE of
+    // its step; a vertex divide abandoned by a restart can still show done in the step's first cycle.
     /* verilator lint_off SYNCASYNCNET */
     property p_average_fits;
       @(posedge clk) disable iff (!rst_n)
-        (check_armed && divider_done && (fit_state != F_VERTEX) && step_nonempty) |-> !divider_overflow;
+        (check_armed && ((fit_state == F_SCAN) || (fit_state == F_WINDOW)) && (tick == TICK_W'(T_CAPTURE))
+         && step_nonempty) |-> (divider_done && !divider_overflow);
     endproperty
     assert property (p_average_fits);
     /* verilator lint_on SYNCASYNCNET */
