@@ -31,7 +31,7 @@ report_stage global_route
 set reset_nets {}
 set waiting {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {reset_sync\.stage2_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
+  if {[regexp {reset_sync\.(late\.)?stage[23]_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend waiting [[$inst findITerm Q] getNet]
   }
 }
