@@ -90,15 +90,14 @@ module clock_switch_check;
   end
 
   // core_clk phases, measured at the net itself
-  // With routed delays the rise and fall delays from fr_fast_clk to core_clk differ, so the fast
-  // mode's own phases are a little shorter than half the period. The limit is therefore the
-  // shortest phase seen in the fast mode before the first switch, which may lie at most
-  // max_distortion below half the period.
-  real     max_distortion = 0.1;
+  // The limit is half the fast period, less a picosecond for the rounding of the half period. Short
+  // phases are counted apart from other faults and do not stop the run, so that every switch and
+  // window is still checked and the shortest phase is reported.
   realtime last_edge = 0.0;
   realtime shortest = 1.0e9;
   realtime steady_shortest;
   realtime min_phase;
+  int      short_phases = 0;
   bit      watching = 1'b0;
   realtime rise_time = 0.0;
   realtime period_seen = 0.0;
@@ -117,8 +116,10 @@ module clock_switch_check;
         if (dut.core_clk === 1'b1) ended = "low";
         else if (dut.core_clk === 1'b0) ended = "high";
         else ended = "unknown";
-        fault($sformatf("core_clk %s phase of %0.3f ns ending at %0.3f ns, after %0d switches", ended, now - last_edge,
-                        now, switches));
+        short_phases++;
+        if (short_phases <= 5)
+          $display("CLOCK SWITCH CHECK FAIL: core_clk %s phase of %0.3f ns ending at %0.3f ns, after %0d switches",
+                   ended, now - last_edge, now, switches);
       end
     end
     if (dut.core_clk === 1'b1) begin
@@ -254,7 +255,7 @@ module clock_switch_check;
   initial begin
     // fast frame clock of the grade under test
     if ($value$plusargs("fast_period_ns=%f", fast_period)) ;
-    min_phase = fast_period / 2.0 - max_distortion;
+    min_phase = fast_period / 2.0 - 0.001;
     #(300.0);
     core_rst_n = 1'b1;
     #(5.0);
@@ -268,11 +269,9 @@ module clock_switch_check;
     command(1);
     check_period(0);
 
-    // limit from the fast mode's own shortest phase, less a picosecond for the rounding of the half period
     steady_shortest = shortest;
     if ($test$plusargs("sdf_file") && mux_delay < 0.01)
       fault($sformatf("core_clk follows fr_fast_clk by %0.3f ns, so no delays were annotated", mux_delay));
-    min_phase = (steady_shortest < fast_period / 2.0 ? steady_shortest : fast_period / 2.0) - 0.001;
     check_window();
 
     for (int i = 0; i < 40; i++) begin
@@ -295,8 +294,11 @@ module clock_switch_check;
              switches, shortest, min_phase, "fast mode alone", steady_shortest);
     $display("clock switch check: %0d windows of %0d slots checked in both channels, %s %0.3f ns",
              windows_checked, WINDOW, "core_clk after fr_fast_clk", mux_delay);
-    if (failures == 0) $display("CLOCK SWITCH CHECK PASS");
-    else $display("CLOCK SWITCH CHECK FAIL: %0d faults", failures);
+    if (short_phases > 0)
+      $display("CLOCK SWITCH CHECK FAIL: %0d core_clk phases under %0.4f ns, shortest %0.3f ns", short_phases,
+               min_phase, shortest);
+    if (failures == 0 && short_phases == 0) $display("CLOCK SWITCH CHECK PASS");
+    else $display("CLOCK SWITCH CHECK FAIL: %0d faults, %0d short phases", failures, short_phases);
     $finish;
   end
 
