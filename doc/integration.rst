@@ -390,8 +390,9 @@ Resets and modes
 
 Both resets are active low and assert asynchronously. Each pulse must last at least 200 ns, and
 either reset may be asserted alone, in which case the other domain goes on as the Interface
-(Resets) gives. After ``core_rst_n`` is released the core runs in the fast mode and is ready 8 core
-cycles later; until then ``pkt_in_ready`` stays low.
+(Resets) gives. After ``core_rst_n`` is released the core runs in the fast mode and is ready within
+five fr_fast_clk cycles and three sys_clk cycles (Interface, Resets). Until then ``pkt_in_ready``
+stays low.
 
 The mode is selected only by SELECT commands on the packet port; there is no select pin. In
 functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_mode`` bypasses the reset

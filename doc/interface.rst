@@ -299,7 +299,8 @@ With ``y[x] = a[m+x]`` for x from -h to h::
 with (K1, K2) = (1, 2), (21, 10), (9, 2) and (77, 10) for h = 1, 2, 3 and 4. These are the vertex of
 the least-squares parabola through the 2h+1 averages. The position is
 ``((c + m) mod L) * 65536 + d`` taken modulo ``L * 65536``. The filled flag is set when any of the
-2h+1 averages was filled. A lost result still reports the position computed as above, with d = 0
+2h+1 averages was filled. For ``|m| > h`` a slot outside the snapshot counts as filled, and with no
+slot hit the flag is clear. A lost result still reports the position computed as above, with d = 0
 when ``|m| > h`` (the averages around m then lie partly outside the snapshot), and 0 if no slot was
 hit.
 
@@ -352,11 +353,11 @@ after the write reaches the core, not at a run boundary, and a disabled loop cle
 then on.
 
 The mapper takes the step for a run two core cycles before the run starts, and word 4 reports the
-step so taken. So a corrected step, or a reload, that comes within two cycles of a run start
-reaches the mapper one run later. A result reaches the loop 289 core cycles after the cycle of its
-run's last pulse, so this is seen only with runs of about that length. Where a result arrives
-fewer than five cycles before a run start, the run that its correction or its recovery reaches is
-left open: it may be that start, the next one, or none.
+step so taken. So a corrected step, or a reload, that comes within two cycles of a run start reaches
+the mapper one run later. A result reaches the loop a fixed number of core cycles after the cycle of
+its run's last pulse, given for each h under Minimum run length, so this is seen only with runs of
+about that length. Where a result arrives fewer than five cycles before a run start, the run that
+its correction or its recovery reaches is left open: it may be that start, the next one, or none.
 
 The gains must suit the run length. A run of N frames of L slots at step s has P = N * L / s
 pulses. A step change of u moves the peak by P * u * 2^-22 slots over the run, so one slot of error
@@ -368,14 +369,42 @@ Below a step of 1 that run is longer (43,690 pulses at 0.75), and the rule then 
 fewer frames, because KI cannot exceed 15. The reset gains are still stable there, though outside
 the rule. Shorter runs can use higher gains, such as KP 8 and KI 12 up to 4,096 pulses.
 
+Nothing is promised beyond this arithmetic about how closely a locked loop holds the reference on
+SETPOINT. Near a step of 1 the pulses that a slot takes in a run sample the peak at almost the same
+fraction of the slot, so the reported position carries the slot quantization, and a locked
+reference can stand a fraction of a slot or more from SETPOINT.
+
 Minimum run length
 ~~~~~~~~~~~~~~~~~~
 
 The fit of a run must finish before the next run closes, because the mirror bank that holds its
-snapshot is taken by the run after next. When a run closes while the fit of the run before it is
-still busy, that earlier fit is abandoned and counted as one dropped record, and the run that just
-closed is fitted. So a run shorter than the fit time costs the record of the run before it, not its
-own. A run of at least 1,024 core cycles (N*L >= 2560 slots at a step of 1.25) always leaves enough
+snapshot is taken by the run after next. The fit time depends only on h. A run keeps the fit of the
+run before it when its last pulse comes at least the gap in the table below after that run's last
+pulse, and abandons that fit when it comes sooner. The abandoned fit is counted as one dropped
+record, and the run that just closed is fitted. So a run shorter than the fit time costs the record
+of the run before it, not its own. A result that is kept reaches the loop the number of cycles in
+the last column after its run's last pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - shortest gap that keeps the earlier fit (core cycles)
+     - last pulse to result at the loop (core cycles)
+   * - 1
+     - 277
+     - 289
+   * - 2
+     - 428
+     - 440
+   * - 3
+     - 579
+     - 591
+   * - 4
+     - 730
+     - 742
+
+A run of at least 1,024 core cycles (N*L >= 2560 slots at a step of 1.25) always leaves enough
 time.
 
 Packets
@@ -401,12 +430,16 @@ Input packets
      -
 
 Bits of word 0 not listed must be zero. Any other packet (unknown opcode, wrong length, a word with
-nonzero reserved bits) is discarded up to and including its last word and counted in STATUS. A read
-is answered by a read response. Writes are not answered.
+nonzero reserved bits) is discarded up to and including its last word and counted in STATUS. A bad
+packet is counted when the parser finds it bad, which can be before its last word, so one that
+sys_rst_n cuts after that point is still counted. A read is answered by a read response. Writes are
+not answered.
 
 ``pkt_in_ready`` is low while either reset is asserted or within its synchronizers, and while an
-earlier write or command has not yet been taken by the core. A host may therefore see several idle
-cycles between writes.
+earlier write or command has not yet been taken by the core. It is also low from a read until the
+second word of its response is on ``pkt_out_data``, so a read behind a stalled dump holds every
+later packet. ``pkt_in_ready`` is high for at most one sys_clk cycle in two, so the port takes at
+most one word every two cycles. A host may therefore see several idle cycles between writes.
 
 Output packets
 ~~~~~~~~~~~~~~
@@ -435,9 +468,11 @@ Output packets
      - 0xE0000000
      -
 
-Packets never interleave. A read response goes out at the next packet boundary, ahead of any
-waiting record or dump. The abort word closes a packet that a core reset cut off (see Resets); a
-host discards the packet that it ends.
+Packets never interleave. A read takes its value, and its response is formed, once every write and
+command accepted before it has been taken by the core (for a SELECT, once the core has drained). The
+response then goes out at the next packet boundary ahead of any waiting record or dump, and a record
+or dump that comes due before then goes out first. The abort word closes a packet that a core reset
+cut off (see Resets); a host discards the packet that it ends.
 
 Registers
 ---------
@@ -513,9 +548,9 @@ Registers
      - 0
      - 26:0 reference set point, Q11.16
 
-Unlisted bits read as zero and are ignored on write. A write to an unlisted address or to ID or
-STATUS is refused. A read of an unlisted address answers 0. A refused write or command changes
-nothing and sets STATUS bit 24.
+Unlisted bits read as zero and are ignored on write. COMMAND takes the whole word, so any value
+other than 1 to 6 is refused. A write to an unlisted address or to ID or STATUS is refused. A read
+of an unlisted address answers 0. A refused write or command changes nothing and sets STATUS bit 24.
 
 The revision in ID is 0x02 for this metal revision (release 2.2). Releases 1.0 to 2.1 read
 0x4C4F5301, so software can tell them apart by the low byte.
@@ -553,7 +588,9 @@ Commands
 
 A STOP that arrives while acquisition is stopping or stopped is refused. A dump waits for room in the
 result FIFO word by word, so a host that does not read stalls the dump, never acquisition. The
-window after STOP holds the last complete run.
+window after STOP holds the last complete run, or the run that a SELECT abandoned while it was
+completing (see Mode switch). Before the first run after a core reset, DUMP sends 2,048 slots of
+zero, whatever WINDOW holds.
 
 Mode switch
 ~~~~~~~~~~~
@@ -566,7 +603,12 @@ next falling edge, so no core_clk high or low phase is shorter than half the fas
 itself shortens one phase of the fast clock by some tens of picoseconds, before any switch as
 after it. That comes from the routed layout, not from the switch. STATUS bit 2 is high from the command until the core runs on the new clock. If
 acquisition was running, a new run 0 starts on the new clock with the new mode's configured step,
-as after START. The first result after a switch is flagged lost, because no earlier tracker exists.
+as after START, and STATUS bit 0 is clear from the drain until that run 0 starts. The first result
+after a switch is flagged lost, because no earlier tracker exists.
+
+A SELECT of the other mode after STOP, while the last run is still completing, abandons that run
+with no record and leaves acquisition stopped. A DUMP then sends that run's window, with 0 in the
+slots that it did not reach.
 
 Resets
 ------
@@ -594,15 +636,21 @@ Both resets assert asynchronously and are released through synchronizers.
    * - packet parser and formatter
      - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again
      - reset; a partly received packet is discarded; after the reset the formatter skips FIFO words
-       up to the next record start, so the host never sees a partial packet start
+       up to the next packet start, so the host never sees a partial packet start. The packet being
+       sent, or whose first word is shown, is lost from the host's view, and a record lost so is not
+       counted as dropped and takes with it the dropped count that it carried
    * - STATUS bad packet count and refused flag
      - cleared, so the first read after the reset returns 0 in both fields
      - unchanged, so the first read after the reset returns what was counted before it
 
 The minimum pulse on either reset pin is 200 ns, which covers three cycles of the slowest functional
 clock that each synchronizer runs on (fr_slow_clk, 20 ns) with margin for both synchronizers of the
-other domain. The core is ready (STATUS bit 4) 8 core cycles after core_rst_n rises; writes before
-that are held off by ``pkt_in_ready``. During scan_mode the synchronizers are bypassed and both resets
+other domain. After core_rst_n rises, the core is ready (STATUS bit 4) and ``pkt_in_ready`` can rise
+within five fr_fast_clk cycles and three sys_clk cycles. The fast leg's enable synchronizer, the
+core reset synchronizer and the ready register take up to five fr_fast_clk cycles, and the crossing
+of the ready level into sys_clk and the ``pkt_in_ready`` register take up to three sys_clk cycles.
+That is 103.6 ns with a 90 MHz fr_fast_clk and 114.7 ns with 75 MHz. Writes before then are held
+off by ``pkt_in_ready``. During scan_mode the synchronizers are bypassed and both resets
 act directly. ``core_rst_n`` must be low while ``scan_mode`` falls and for
 at least 200 ns after, because shifting leaves the mode register and the clock mux's leg enables
 in any state.

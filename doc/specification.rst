@@ -319,15 +319,23 @@ Minimum run length
 ~~~~~~~~~~~~~~~~~~
 
 A run's fit must end before the next run closes, because the bank that holds its snapshot is the
-mirror of the run after. The fit's cycle count follows from the sequential division. Each channel
-divides 4h+1 averages and one vertex, one quotient bit per cycle. The quotient widths are bounded.
-An average is at most 16 x 32,767 in magnitude (20 bits with sign), and the vertex is clamped to
-plus or minus 65,536 (18 bits). The exact count is taken from the RTL once it is written.
+mirror of the run after. The fit's cycle count follows from the sequential division, one quotient
+bit per cycle. An average is at most 16 x 32,767 in magnitude (20 bits with sign), and the vertex is
+clamped to plus or minus 65,536, so every quotient has 20 bits. Each division step takes 25 cycles:
+22 in the divider and three to capture, fill and accumulate. The sequencer scans the 4h+1 averages
+for the maximum, divides the 2h+3 averages around it again for the window sums, and then forms the
+vertex in h + 25 cycles, because the last window sum takes one cycle for each of the h + 1 bits of
+the largest parabola weight before the vertex division. So the fit takes
+25 x (4h+1) + 25 x (2h+3) + h + 25 = 151h + 125 cycles, 276 at h = 1 and 729 at h = 4.
 
-The Interface sets the bound at 1,024 core cycles, which is a run of N x L >= 2,560 slots at step
-1.25. At h = 1 the fit takes about 280 cycles from the close of a run. Shorter runs are allowed. When a
-run closes while the fit of the run before is still busy, that earlier fit is abandoned and
-counted as dropped, and the run that just closed is fitted.
+A run closes 12 cycles after its last pulse, when its last write reaches the mirror, and the fit
+starts in the next cycle. Its result reaches the loop in the cycle after the fit ends, 151h + 138
+cycles after the last pulse. A fit is abandoned when the next run closes while it is still running,
+so the next run's last pulse must come at least 151h + 126 cycles after this run's. The Interface
+gives both figures for each h. A run of the Interface's 1,024 core cycles (N x L >= 2,560 slots at
+step 1.25) leaves enough time at every h. Shorter runs are allowed. When a run closes while the fit
+of the run before is still busy, that earlier fit is abandoned and counted as dropped, and the run
+that just closed is fitted.
 
 The mirror banks are given out in turn at each run's first write, not by the run bit, so a fit
 that is still busy when acquisition stops and starts again, or when a switch abandons a run, keeps
