@@ -116,14 +116,16 @@ foreach sdc_from $sdc_groups {
 }
 
 # asynchronous resets
-# Both resets assert asynchronously at the pins and are released through synchronizers, so the
-# pins keep a bound but no hold check. In shift mode the scan bypass takes the pins straight to
+# core_rst_n clears the core reset synchronizer and the clock mux's leg registers at once. On the
+# sys side each pin reaches only the first stage of a synchronizer that asserts and releases the
+# sys-side reset at sys_clk edges, so every register behind it is timed from sys_clk. The pins
+# keep a bound but no hold check. In shift mode the scan bypass takes the pins straight to
 # every register's set and clear pin, and the tester holds them inactive while the chains shift,
 # so there too the bound stands and no removal check is kept.
 set sdc_resets [get_ports {core_rst_n sys_rst_n}]
 # reset pins, bounded
 set_max_delay $sdc_fast_period -ignore_clock_latency -from $sdc_resets
-# reset pins, released through synchronizers
+# reset pins, into synchronizers and the clock mux's leg registers
 set_false_path -hold -from $sdc_resets
 
 # derates

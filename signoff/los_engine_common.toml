@@ -55,13 +55,23 @@ reason = "each clock mux leg's enable, taken by the other leg's synchronizer for
 [[crossing]]
 scheme = "reset"
 from = ["sys_rst_n"]
-to = ["u_clock_reset.u_sys_reset_sync.stage1_q", "u_clock_reset.u_sys_reset_sync.stage2_q"]
-reason = "packet port reset pin, released through its synchronizer"
+to = ["u_clock_reset.u_sys_reset_sync.stage1_q"]
+reason = "packet port reset pin, into the first stage of its synchronizer alone, which asserts and releases the sys-side reset at sys_clk edges"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_clock_reset.core_ready_q"]
-reason = "core reset pin, released through a synchronizer in each domain it resets; core ready follows the synchronized release"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1_q", "u_clock_reset.u_core_reset_sync.stage2_q",
+      "u_clock_reset.u_clock_mux.u_fast_sync.stage1_q", "u_clock_reset.u_clock_mux.u_fast_sync.stage2_q",
+      "u_clock_reset.u_clock_mux.u_slow_sync.stage1_q", "u_clock_reset.u_clock_mux.u_slow_sync.stage2_q",
+      "u_clock_reset.u_clock_mux.fast_enable_q", "u_clock_reset.u_clock_mux.slow_enable_q",
+      "u_clock_reset.u_sys_core_reset_sync.stage1_q"]
+reason = "core reset pin: it clears the core reset synchronizer and the clock mux's leg registers at once, since core_clk stops during the reset, and reaches the sys side only through the first stage of a synchronizer that asserts and releases at sys_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.core_ready_q"]
+reason = "core ready level, set in the first core cycle after the core reset's release, taken into sys by the status synchronizer"
 
 [[crossing]]
 scheme = "qualified"
