@@ -435,8 +435,9 @@ packet is counted when the parser finds it bad, which can be before its last wor
 sys_rst_n cuts after that point is still counted. A read is answered by a read response. Writes are
 not answered.
 
-``pkt_in_ready`` is low while either reset is asserted or within its synchronizers, and while an
-earlier write or command has not yet been taken by the core. It is also low from a read until the
+``pkt_in_ready`` falls at the sys_clk edge where either reset takes effect on the sys side (see
+Resets) and stays low while it is asserted or within its synchronizers, and while an earlier write
+or command has not yet been taken by the core. It is also low from a read until the
 second word of its response is on ``pkt_out_data``, so a read behind a stalled dump holds every
 later packet. ``pkt_in_ready`` is high for at most one sys_clk cycle in two, so the port takes at
 most one word every two cycles. A host may therefore see several idle cycles between writes.
@@ -613,7 +614,10 @@ slots that it did not reach.
 Resets
 ------
 
-Both resets assert asynchronously and are released through synchronizers.
+Both resets are asynchronous at their pins. ``core_rst_n`` acts in the core at once. On the sys
+side each reset takes effect at the second or third rising sys_clk edge after its pin falls (the
+third where the fall comes close to an edge), never between edges, and both are released through
+synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +638,14 @@ Both resets assert asynchronously and are released through synchronizers.
      - emptied; a record or dump packet being sent is closed with the abort word
      - unchanged; records keep accumulating, and are dropped whole when the FIFO is full
    * - packet parser and formatter
-     - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again
-     - reset; a partly received packet is discarded; after the reset the formatter skips FIFO words
-       up to the next packet start, so the host never sees a partial packet start. The packet being
+     - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again. A write or
+       read whose last word was taken at the edge where the reset takes effect waits in the parser
+       and completes once the core is ready; one taken earlier reaches the registers before the
+       reset clears them
+     - reset; a packet whose last word was taken at or before the edge where the reset takes
+       effect completes, and a partly received packet is discarded; no FIFO word is read while the
+       reset is asserted; after the reset the formatter skips FIFO words up to the next packet
+       start, so the host never sees a partial packet start. The packet being
        sent, or whose first word is shown, is lost from the host's view, and a record lost so is not
        counted as dropped and takes with it the dropped count that it carried
    * - STATUS bad packet count and refused flag

@@ -22,8 +22,9 @@ Clock domains and resets
        window_dump, peak_fit, track_loop, result_path, config_shadow, core sides of the crossings
    * - sys
      - ``sys_clk_int`` (sys_clk, or scan_clk in scan_mode)
-     - ``sys_rst_sync_n`` for packet_port; ``sys_core_rst_sync_n`` (core_rst_n synchronized
-       to sys_clk_int) for config_regs and the sys sides of the crossings
+     - ``sys_rst_sync_n`` for packet_port's formatter and ``sys_parse_rst_n``, one edge later, for
+       its parser; ``sys_core_rst_sync_n`` (core_rst_n synchronized to sys_clk_int) for config_regs
+       and the sys sides of the crossings. Both assert and release at sys_clk edges
      - packet_port, config_regs
    * - fr_fast, fr_slow
      - the frame clocks

@@ -442,12 +442,18 @@ from the SW corner to the north mux, which only the 40 ns period has to cover.
 Resets
 ------
 
-The effect of each reset alone is given in the Interface, section Resets. Both resets assert
-asynchronously and are released through synchronizers. ``core_rst_n`` is synchronized to core_clk
-at the SW corner and to ``sys_clk_int`` at the north pins (``sys_core_rst_sync_n``), and it resets
-the leg enable flops directly. ``sys_rst_n`` is synchronized to ``sys_clk_int`` at the north pins.
-Note that core_clk is stopped during a core reset, and the core releases on fr_fast once the fast
-leg is enabled again.
+The effect of each reset alone is given in the Interface, section Resets. ``core_rst_n`` asserts
+asynchronously in the core: it clears the core_clk synchronizer at the SW corner and the leg
+enable flops directly, and the core is released through that synchronizer. On the sys side both
+pins pass through synchronizers at the north pins (``sys_rst_sync_n``, ``sys_core_rst_sync_n``)
+whose two flops carry the assertion as well as the release, so each reset reaches the sys
+registers just after a sys_clk edge. An enable or a data word from one reset domain into the other
+then never moves between edges. A core reset that cleared the FIFO's write pointer at once would
+otherwise show the reader a stale pointer for a cycle, so the read side takes the write pointer
+through three stages and always sees its own reset first. The parser's reset is a third stage of
+the sys_rst_n synchronizer, one edge after the formatter's, so that a word taken at the edge where
+the port's reset asserts still reaches the registers. Note that core_clk is stopped during a core
+reset, and the core releases on fr_fast once the fast leg is enabled again.
 
 The minimum length of a reset pulse is set so that every synchronizer that carries it sees at
 least three cycles of its own clock: two to pass the reset through its stages and one for the
@@ -471,7 +477,8 @@ Clock-domain crossings
      - ``cdc_handshake``, four-phase request and acknowledge with a 40-bit word, one in flight
    * - result records and dump words
      - core to sys
-     - ``async_fifo``, 16 words of 34 bits, Gray pointers with two-stage synchronizers
+     - ``async_fifo``, 16 words of 34 bits, Gray pointers with two-stage synchronizers (three for
+       the write pointer into sys)
    * - status (running, dumping, idle, ready, mode, switch done)
      - core to sys
      - ``bit_sync`` on each level signal
@@ -480,7 +487,7 @@ Clock-domain crossings
      - leg enable synchronizers in ``clock_reset``
    * - resets
      - pin to each domain
-     - ``reset_sync``, asynchronous assertion
+     - ``reset_sync``, asynchronous assertion in the core, assertion at sys_clk edges on the sys side
 
 Writes and commands share one channel. A command therefore takes effect after every write that was
 accepted before it, and a START cannot overtake the configuration written for it. The sys side
