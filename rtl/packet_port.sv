@@ -64,6 +64,11 @@ module packet_port (
   logic        ready_rst_n;
   logic        ready_next;
   logic [7:0]  addr_q;
+  logic        settle_q;
+  logic        access_now;
+  logic        access_later;
+  logic        read_later;
+  logic        waiting_next;
 
   logic        header_write;
   logic        header_read;
@@ -105,6 +110,14 @@ module packet_port (
   assign header_write = in_data_q[31:28] == OP_WRITE && in_data_q[27:8] == '0 && !in_last_q;
   assign header_read  = in_data_q[31:28] == OP_READ && in_data_q[27:8] == '0 && in_last_q;
 
+  // A completed access waits a cycle before it goes to the registers, so that a core reset whose
+  // pin fell before the access's last word was taken has reached the sys side by then and holds
+  // the access until the core is ready again. While the port's own reset is asserted a write goes
+  // at once, ahead of the parser's reset, and a read, whose response would be lost, waits.
+  assign access_now   = core_ready && !port_active_q;
+  assign access_later = core_ready && (!settle_q || !port_active_q);
+  assign read_later   = core_ready && !settle_q && port_active_q;
+
   always_comb begin
     parse_state_next = parse_state_q;
     reg_wr_en        = 1'b0;
@@ -114,13 +127,13 @@ module packet_port (
 
     if (parse_state_q == PARSE_READ) begin
       reg_addr = addr_q;
-      if (reg_rd_ready && core_ready) begin
+      if (reg_rd_ready && read_later) begin
         reg_rd_en        = 1'b1;
         parse_state_next = PARSE_HEADER;
       end
     end else if (parse_state_q == PARSE_WRITE) begin
       reg_addr = addr_q;
-      if (reg_wr_ready && core_ready) begin
+      if (reg_wr_ready && access_later) begin
         reg_wr_en        = 1'b1;
         parse_state_next = PARSE_HEADER;
       end
@@ -130,8 +143,7 @@ module packet_port (
           if (header_write) begin
             parse_state_next = PARSE_DATA;
           end else if (header_read) begin
-            reg_rd_en        = reg_rd_ready && core_ready;
-            parse_state_next = reg_rd_en ? PARSE_HEADER : PARSE_READ;
+            parse_state_next = PARSE_READ;
           end else begin
             bad_packet       = 1'b1;
             parse_state_next = in_last_q ? PARSE_HEADER : PARSE_DISCARD;
@@ -140,7 +152,7 @@ module packet_port (
         PARSE_DATA: begin
           reg_addr = addr_q;
           if (in_last_q) begin
-            reg_wr_en        = reg_wr_ready && core_ready;
+            reg_wr_en        = reg_wr_ready && access_now;
             parse_state_next = reg_wr_en ? PARSE_HEADER : PARSE_WRITE;
           end else begin
             bad_packet       = 1'b1;
@@ -156,12 +168,16 @@ module packet_port (
 
   assign reg_wr_data = in_data_q;
 
+  assign waiting_next = (parse_state_next == PARSE_READ) || (parse_state_next == PARSE_WRITE);
+
   always_ff @(posedge clk or negedge parse_rst_n) begin
     if (!parse_rst_n) begin
       parse_state_q <= PARSE_HEADER;
       addr_q        <= '0;
+      settle_q      <= 1'b0;
     end else begin
       parse_state_q <= parse_state_next;
+      settle_q      <= waiting_next && (parse_state_q != PARSE_READ) && (parse_state_q != PARSE_WRITE);
       if (in_taken && parse_state_q == PARSE_HEADER) begin
         addr_q <= in_data_q[7:0];
       end
