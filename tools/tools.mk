@@ -18,6 +18,8 @@ equivalence = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) to
 # four-state simulator, given a file list with -f
 SIM_THREADS := 4
 SIM4 := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+# the same from a random two-state start of the design's registers and memories
+SIM4_RANDOM_START = $(SIM4) --two-state=random:1 --two-state-module $(DESIGN)
 
 # $(call layout_check,SCRIPT): an own Tcl check on a DEF, its report on standard output
 CHECK_THREADS := 4
