@@ -435,6 +435,17 @@ test-x-after-reset:
 test-enables-known:
 	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/enables_known tests/enables_known/run.sh
 
+# each reset alone, asserted between sys_clk edges in mid-traffic, from the unknown start state
+# and again from a random one
+.PHONY: test-reset-edges test-fit-h4
+test-reset-edges:
+	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" SIM4_RANDOM_START="$(SIM4_RANDOM_START)" OUT_DIR=$(TEST_DIR)/reset_edges \
+	  tests/reset_edges/run.sh
+
+# the fit at h = 4 on runs about as long as the fit itself, with the design's assertions on
+test-fit-h4:
+	DESIGN_JSON=$(DESIGN_JSON) SIM4="$(SIM4)" OUT_DIR=$(TEST_DIR)/fit_h4 tests/fit_h4/run.sh
+
 # the fast frame clock of each grade, 90 and 75 MHz
 CLOCK_SWITCH_PERIODS ?= 11.111 13.333
 test-clock-switch:
