@@ -639,9 +639,9 @@ synchronizers.
      - unchanged; records keep accumulating, and are dropped whole when the FIFO is full
    * - packet parser and formatter
      - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again. A write or
-       read whose last word was taken at the edge where the reset takes effect waits in the parser
-       and completes once the core is ready; one taken earlier reaches the registers before the
-       reset clears them
+       read whose last word was taken at or after the first sys_clk edge after the pin fell waits
+       in the parser and completes once the core is ready; one taken before that edge can reach
+       the registers before the reset clears them
      - reset; a packet whose last word was taken at or before the edge where the reset takes
        effect completes, and a partly received packet is discarded; no FIFO word is read while the
        reset is asserted; after the reset the formatter skips FIFO words up to the next packet
