@@ -523,7 +523,8 @@ check-power-sources: $(POWER_SOURCES) $(FLOW_DIR)/final/$(DESIGN).def
 
 # continuous integration
 CI_SUMMARY ?= build/ci/summary.txt
-CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-enables-known test-clock-switch
+CI_STEPS := ci-signoff ci-flow equivalence early ci-floorplan test-x-after-reset test-enables-known test-reset-edges \
+  test-fit-h4 test-clock-switch
 .PHONY: ci ci-signoff ci-flow ci-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),$(CI_SUMMARY))
@@ -542,7 +543,7 @@ ci-floorplan:
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
 SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin fence-clocks check-gate-enables check-clocks test-scan-shift test-x-after-reset \
-  test-enables-known signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
+  test-enables-known test-reset-edges test-fit-h4 signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)
 SIGNOFF_RUN_JOBS ?= 7
