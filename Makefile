@@ -398,6 +398,28 @@ check-gate-enables:
 	  END { if (count != 12) { print "FAIL gate enables: " count + 0 " figures, not 12"; bad = 1 } exit bad }' \
 	  fast.ss.log fast.ff.log slow.ss.log slow.ff.log shift.ss.log shift.ff.log
 
+# The sys-side resets assert at sys_clk edges, and the assertion must settle through the reset trees
+# and the cleared registers within the cycle, at ss in the functional modes at 90 MHz.
+# RESET_ASSERT_MARGIN_NS raises the bar above zero, which shows the check failing.
+RESET_ASSERT_MARGIN_NS ?= 0
+.PHONY: check-reset-assertion
+check-reset-assertion:
+	@mkdir -p $(TEST_DIR)/reset_assertion
+	@for mode in fast slow; do \
+	  log=$(TEST_DIR)/reset_assertion/$$mode.log; \
+	  MODE=$$mode GRADE=90 TIMING_DB=$(FLOW_DIR)/final/$(DESIGN).odb TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN)_slow.spef \
+	    $(call layout_check,flow/reset_assertion.tcl) > $$log 2>&1 || { tail -n 3 $$log; \
+	    echo "FAIL reset assertion: the timing report did not run"; exit 1; }; \
+	done
+	@cd $(TEST_DIR)/reset_assertion && awk -v margin=$(RESET_ASSERT_MARGIN_NS) ' \
+	  /^reset assertion: mode/ { if ($$7 + 0 != 3) { print "FAIL reset assertion: " $$7 " synchronizer stages in " FILENAME ", not 3"; bad = 1 } } \
+	  /^reset assertion (outputs|registers)/ { \
+	    if ($$4 !~ /^-?[0-9.]+$$/) { print "FAIL reset assertion: unread line " $$0; bad = 1; next } \
+	    count++; status = $$4 + 0 >= margin ? "PASS" : "FAIL"; if (status == "FAIL") bad = 1; \
+	    printf "%s reset assertion %s %s %.3f ns >= %s, to %s\n", status, substr(FILENAME, 1, length(FILENAME) - 4), $$3, $$4, margin, $$8 } \
+	  END { if (count != 4) { print "FAIL reset assertion: " count + 0 " figures, not 4"; bad = 1 } exit bad }' \
+	  fast.log slow.log
+
 # the abstract against the released one: outline, pins and pin shapes
 ABSTRACT_REFERENCE := floorplan/release1_abstract.lef
 ABSTRACT ?= $(FLOW_DIR)/final/$(DESIGN).lef
@@ -542,7 +564,7 @@ ci-floorplan:
 
 # full sign-off from the sources to the hand-off views, then the own checks on the final
 # results; make model runs apart
-SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin fence-clocks check-gate-enables check-clocks test-scan-shift test-x-after-reset \
+SIGNOFF_STEPS := views equivalence-routed signoff-run check-power-sources check-abstract check-floorplan check-spares check-read-margin fence-clocks check-gate-enables check-reset-assertion check-clocks test-scan-shift test-x-after-reset \
   test-enables-known test-reset-edges test-fit-h4 signoff-clock-switch test-clock-switch-sdf test-scan-shift-sdf test-x-after-reset-sdf exception-counts
 # both grades' configurations judge the one layout, side by side
 SIGNOFF_CONFIGS ?= $(DESIGN)_90mhz $(DESIGN)

@@ -118,8 +118,9 @@ foreach sdc_from $sdc_groups {
 # asynchronous resets
 # core_rst_n clears the core reset synchronizer and the clock mux's leg registers at once. On the
 # sys side each pin reaches only the first stage of a synchronizer that asserts and releases the
-# sys-side reset at sys_clk edges, so every register behind it is timed from sys_clk. The pins
-# keep a bound but no hold check. In shift mode the scan bypass takes the pins straight to
+# sys-side reset at sys_clk edges. Its release is timed by the recovery and removal checks, and its
+# assertion, which the timer stops at clear pins, by make check-reset-assertion. The pins keep a
+# bound but no hold check. In shift mode the scan bypass takes the pins straight to
 # every register's set and clear pin, and the tester holds them inactive while the chains shift,
 # so there too the bound stands and no removal check is kept.
 set sdc_resets [get_ports {core_rst_n sys_rst_n}]
