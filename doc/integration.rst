@@ -390,7 +390,8 @@ Resets and modes
 
 Both resets are active low and asynchronous at the pins. On the sys side each takes effect at the
 second or third sys_clk edge after its pin falls, and ``pkt_in_ready`` falls at that edge
-(Interface, Resets). Each pulse must last at least 200 ns, and
+(Interface, Resets), so sys_clk must run while either pin is low, at power-up too. Each pulse must
+last at least 200 ns, and
 either reset may be asserted alone, in which case the other domain goes on as the Interface
 (Resets) gives. After ``core_rst_n`` is released the core runs in the fast mode and is ready within
 five fr_fast_clk cycles and three sys_clk cycles (Interface, Resets). Until then ``pkt_in_ready``

@@ -617,7 +617,10 @@ Resets
 Both resets are asynchronous at their pins. ``core_rst_n`` acts in the core at once. On the sys
 side each reset takes effect at the second or third rising sys_clk edge after its pin falls (the
 third where the fall comes close to an edge), never between edges, and both are released through
-synchronizers.
+synchronizers. sys_clk must therefore run while either pin is low, at power-up too; until that
+edge the packet port's outputs are unknown after power-up. A flop that loads a new value at that
+edge and is cleared by the reset just after it can pulse for a moment (``pkt_in_ready``,
+``pkt_out_valid``); a host that samples at its sys_clk edges reads it as cleared.
 
 .. list-table::
    :header-rows: 1
@@ -646,10 +649,14 @@ synchronizers.
        effect completes, and a partly received packet is discarded; no FIFO word is read while the
        reset is asserted; after the reset the formatter skips FIFO words up to the next packet
        start, so the host never sees a partial packet start. The packet being
-       sent, or whose first word is shown, is lost from the host's view, and a record lost so is not
-       counted as dropped and takes with it the dropped count that it carried
+       sent, or whose first word is shown or taken from the FIFO at the edge where the reset takes
+       effect, is lost from the host's view, and a record lost so is not counted as dropped and
+       takes with it the dropped count that it carried. A read taken in the three sys_clk cycles
+       before that edge can be performed with its response lost, so a STATUS read can clear its
+       fields unseen
    * - STATUS bad packet count and refused flag
-     - cleared, so the first read after the reset returns 0 in both fields
+     - cleared, so the first read after the reset returns 0 in both fields, unless an access that
+       waited in the parser across the reset sets them again (a STOP then refused, for example)
      - unchanged, so the first read after the reset returns what was counted before it
 
 The minimum pulse on either reset pin is 200 ns, which covers three cycles of the slowest functional

@@ -460,8 +460,16 @@ least three cycles of its own clock: two to pass the reset through its stages an
 logic behind it to act. The slowest functional clock of any synchronizer is 20 ns (fr_slow, and
 core_clk in the slow mode), which gives 60 ns. A core reset also goes through the sys-side
 synchronizer at 16 ns, another 48 ns if the two are counted in series. We set the minimum at
-200 ns, nearly twice the sum. The reset runs of the testbench use exactly this length. In
-``scan_mode`` the synchronizers are bypassed.
+200 ns, nearly twice the sum. The third stage of the sys_rst_n synchronizer, for the parser, adds
+one sys_clk cycle, well inside that. Because the sys-side synchronizers take the assertion through
+their flops, sys_clk must run while either pin is low, at power-up too. The reset runs of the
+testbench use exactly this length. In ``scan_mode`` the synchronizers are bypassed.
+
+On the sys side the assertion leaves a synchronizer's last stage at a sys_clk edge and must settle
+through the reset tree, the cleared registers and the logic behind them within the cycle. The
+timer stops at clear pins by default, so ``make check-reset-assertion`` times these paths with the
+clear arcs enabled, at ss in both functional modes at 90 MHz, to the packet outputs (with their
+6.4 ns output delay) and to every register behind them.
 
 Clock-domain crossings
 ----------------------
@@ -623,20 +631,21 @@ antenna repair places instead of diodes. Each of them is an endpoint on the net 
    * - reset pins (125, 127)
      - fast, slow
      - from ``core_rst_n`` and ``sys_rst_n``
-     - 15
-     - Reset pins of the six reset synchronizer stages (core, sys core and sys). Reset pins of the
-       six leg enable flops, which ``core_rst_n`` resets directly. Their first stages are
-       synchronizers, and the others still see their reset value at the data input when the reset
-       is released. The pin inputs of the three scan bypass muxes, where ``scan_mode`` = 0 stops
-       the path.
+     - 14
+     - Reset pins of the two core reset synchronizer stages. Reset pins of the six leg enable flops,
+       which ``core_rst_n`` resets directly. Their first stages are synchronizers, and the others
+       still see their reset value at the data input when the reset is released. The data inputs
+       of the first stages of the two sys-side synchronizers, which assert and release at sys_clk
+       edges. The pin inputs of the four scan bypass muxes (core, sys core, sys and the parser's
+       late sys stage), where ``scan_mode`` = 0 stops the path. Count of release 3.2's layout.
    * - reset pins (125, 127)
      - shift
      - from ``core_rst_n`` and ``sys_rst_n``
-     - 4,434
+     - 4,451
      - In shift ``scan_mode`` bypasses the synchronizers, so both pins reach every asynchronous set
-       and clear pin directly, as well as the data input of the packet port's core reset level
-       synchronizer. The tester holds both pins inactive while the chains shift, which the comment
-       on these lines gives as the reason in shift.
+       and clear pin directly, as well as the data inputs of the sys-side synchronizers' first
+       stages. The tester holds both pins inactive while the chains shift, which the comment on
+       these lines gives as the reason in shift. Count of release 3.2's layout.
    * - chain inputs (195, 197)
      - fast, slow
      - from ``scan_in[7:0]``
@@ -679,8 +688,9 @@ Liberty, records each exception with its line as the constraints are read, and c
 endpoints in the fanout of the exception's ``-from`` objects that belong to its ``-to`` objects. A
 clock stands for the registers that it clocks in the mode and the ports timed against it. ``make
 exception-counts`` runs it, and ``make signoff`` runs that step. The figures above come from the
-release 2.0 layout (run 24), and they match that run's count of 10,330 at both grades. Release
-1.0's layout had 10,350, of 70,168 (run 19).
+release 2.0 layout (run 24), and they match that run's count of 10,330 at both grades, except
+the two reset rows, which are counted on release 3.2's layout after its sys-side synchronizers
+changed. Release 1.0's layout had 10,350, of 70,168 (run 19).
 
 Floorplan
 ---------
