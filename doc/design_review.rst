@@ -350,6 +350,20 @@ clock mux legs' enable registers (unchanged), scan shift at ff (chains at least 
 latches +0.224 ns), sys_clk (2.579 ns and 0.082 ns), the bounded rounds of the balance, and the
 release 3.0 figures that the plan quotes.
 
+Release 3.2 mends release 3.1's RTL and lays it out again. Rows 79 to 84 are faults of release
+3.1's RTL and of its clock switch check, each shown with its input, what came out and its cause.
+Row 85 was found by the reset edge test written for row 81 on the first mend. The mended reset
+scheme (Specification, Resets) was then reviewed by a reviewer with no part in it, against the
+requirements, the documents and the RTL, with throwaway simulations. Rows 86 to 92 come from that
+review. Cases it worked through and found correct: the FIFO's three-stage write pointer under a
+core reset, also with the first reset stage forced to resolve late (the host got four words of
+the record and the abort word, and the next runs were intact), a write taken at any edge up to the
+one where ``sys_rst_n`` takes effect, a write or read taken at or after the first edge after
+``core_rst_n`` fell, the abort word in every position of a record and a dump, the read response
+buffer across a core reset, the release (``pkt_in_ready`` rose at most about 96 ns after
+``core_rst_n`` on the sys side, within the Interface's 103.6 ns), a mode switch under a core reset,
+leaving scan mode, and the 200 ns minimum pulse.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -941,3 +955,110 @@ release 3.0 figures that the plan quotes.
      - The routed ECO repairs hold to +0.13 ns (1,418 hold buffers against 766 on run 43's last
        layout). Sign-off then read +0.122 ns, and +0.126 ns on the release.
      - sign-off slack; runs 43 and 44
+   * - 79
+     - ``sys_rst_n`` alone with a record waiting behind a stalled header: while the port's reset held
+       its flops, the formatter read the FIFO at one word a cycle and threw the words away (12 in
+       200 ns), so the next record was lost too, and for two cycles after the reset its copy of the
+       core reset level read as a core reset and closed a record header with the abort word.
+     - high
+     - The sys-side resets assert at sys_clk edges; the formatter reads the FIFO only while a flag
+       cleared by the port's reset is set, and its view of the core reset is a flag that only the
+       core reset clears.
+     - ``+test=reset_sys``; ``make test-reset-edges``
+   * - 80
+     - A write or command whose last word the port took in the cycle before ``sys_rst_n`` fell was
+       lost: the parser's flops that held it were cleared by the pin's own edge before it reached
+       the registers.
+     - high
+     - The parser's reset is a third synchronizer stage, one edge after the formatter's, and a write
+       taken up to the edge where the port's reset takes effect reaches the registers.
+     - ``+test=reset_sys``; ``make test-reset-edges``
+   * - 81
+     - Each reset reached registers of the other reset domain between clock edges: the FIFO's read
+       enable, the register file's write enable, address and data and the packet outputs moved
+       11.5 ns after an edge for ``sys_rst_n``, and ``pkt_in_ready`` fell 12.5 ns after an edge for
+       ``core_rst_n``, inside the setup window of the FIFO pointers and of the host.
+     - high
+     - Both sys-side synchronizers carry the assertion through their flops; a register access waits in
+       the parser while the core is not ready; the FIFO's read side takes the write pointer through
+       three stages. The crossing entries and the reset exceptions name what the pins now reach.
+     - ``make test-reset-edges``; sign-off crossings
+   * - 82
+     - A lost result whose maximum lay more than h from the centre reported a vertex offset (2.5
+       slots for a maximum at slot 2 with h = 1), because the averages around it reach past the
+       snapshot.
+     - medium
+     - The offset is forced to zero for a maximum outside the centre's h, at every h.
+     - ``+test=fit``
+   * - 83
+     - At h = 4, a run closing 729 cycles after the one before fired ``p_average_fits`` on legal
+       input: the divider still showed the done and overflow of the abandoned vertex division.
+     - low
+     - The assertion checks the divider only where an average is done, at every h.
+     - ``make test-fit-h4``
+   * - 84
+     - The clock switch check took the fast mode's own shortest phase as its limit, down to 0.1 ns
+       under half the period, so the routed netlist's 6.626 and 5.515 ns phases passed.
+     - medium
+     - The limit is half the fast period at both grades. With a 50% frame clock any difference of
+       the rise and fall delays from the pin to core_clk leaves one phase short, so the check fails
+       on the routed netlist with delays and stands as a listed miss.
+     - ``make test-clock-switch-sdf``; ``signoff/pending``
+   * - 85
+     - After the first mend a write whose data word the port took at the first sys_clk edge after
+       ``core_rst_n`` fell still went to the registers one edge before the reset reached the sys
+       side, and the reset cleared it (SETPOINT read back 0 at six reset moments).
+     - high
+     - A completed register access waits one cycle before it goes to the registers, by when that
+       reset holds it until the core is ready.
+     - ``make test-reset-edges``
+   * - 86
+     - The sys-side synchronizers have no clear of their own, so with sys_clk stopped during a
+       reset pulse, or at power-up, nothing on the sys side is reset: the FIFO's write pointer was
+       cleared in the core and its read pointer not, and stale words reached the host.
+     - high
+     - No change to the RTL, which asserts the sys-side resets at sys_clk edges by design. The
+       Interface, the specification and the integration notes require sys_clk to run while either
+       pin is low, at power-up too.
+     - the documents
+   * - 87
+     - ``sys_rst_n`` alone with the formatter idle as a record reaches the FIFO's head: the formatter
+       takes its first word at the edge where the reset takes effect, ``pkt_out_valid`` pulses and
+       is cleared, and the rest of the record is skipped, so the whole record is lost unseen.
+     - medium
+     - Stated in the Interface: a record whose first word is taken at that edge is lost like one
+       being sent, and a flop loaded at that edge can pulse just after it, which a host sampling
+       at its edges reads as cleared.
+     - the Interface
+   * - 88
+     - A read taken in the three cycles before ``sys_rst_n`` takes effect can be performed with its
+       response lost, so a STATUS read can clear its fields unseen, while a later one is dropped.
+     - medium
+     - Stated in the Interface's Resets table.
+     - the Interface
+   * - 89
+     - A STOP that waited in the parser across a core reset is refused once the core is ready, so
+       the first STATUS read after the reset returns the refused flag, against the Resets table's
+       0 in both fields.
+     - medium
+     - The table says that an access that waited across the reset can set them again.
+     - the Interface
+   * - 90
+     - The specification's reset exception rows and minimum pulse described the old structure (six
+       synchronizer stages with reset pins, three bypass muxes, two stages).
+     - low
+     - Rewritten for the current structure, with the counts of the new layout (14 and 4,451).
+     - ``make exception-counts``
+   * - 91
+     - The assertion of the sys-side resets leaves a synchronizer at an edge and must settle
+       through the reset tree within the cycle, but the timer stops at clear pins by default, so no
+       check timed those paths.
+     - low
+     - ``make check-reset-assertion`` times them with the clear arcs enabled.
+     - ``make check-reset-assertion``
+   * - 92
+     - After power-up the packet port's outputs are unknown until the second or third sys_clk edge
+       with a reset pin low.
+     - low
+     - Stated in the Interface.
+     - the Interface
