@@ -161,6 +161,8 @@ module los_engine_tb;
   int         true_length = 256;
   longint     records_seen = 0;
   longint     dumps_seen = 0;
+  realtime    run_start_at = 0;
+  longint     run_start_serial = 0;
 
   function automatic real circular(real slot, real centre, int length);
     real d;
@@ -342,6 +344,10 @@ module los_engine_tb;
     adc_ref_data = ref_bus;
     if (!cands.cycle(core_cycle, tgt_bus, ref_bus))
       fail($sformatf("model keeps %0d candidates, alignment is lost", cands.cands.size()));
+    if (cands.cands.size() == 1 && cands.cands[0].run_serial != run_start_serial) begin
+      run_start_serial = cands.cands[0].run_serial;
+      run_start_at = $realtime;
+    end
     resolve_records();
     if (verbose && core_cycle % 2000 == 0) note($sformatf("cycle %0d: %0d candidates", core_cycle, cands.cands.size()));
   endfunction
@@ -414,8 +420,8 @@ module los_engine_tb;
   realtime      abort_until = 0;
   realtime      core_release = 0;
   realtime      sys_release = 0;
-  realtime      core_assert = 0;
-  realtime      sys_assert = 0;
+  int           core_low_edges = 0;
+  int           sys_low_edges = 0;
   bit           core_ready_check = 1'b0;
   int           aborts_seen = 0;
   bit           rx_quiet = 1'b0;
@@ -424,6 +430,12 @@ module los_engine_tb;
   longint       bad_edge = 0;
   longint       read_after_bad = 0;
   longint       bad_after_read = 0;
+  realtime      header_at[int];
+
+  // the host holds pkt_out_ready low from the first word of a chosen packet until stall_kind is cleared
+  logic [3:0]   stall_kind = 4'h0;
+  int           stall_run = -1;
+  bit           stalled = 1'b0;
 
   // a packet whose last word was accepted
   function automatic void packet_accepted(tx_packet_t p);
@@ -544,7 +556,10 @@ module los_engine_tb;
     end
     if (rx_packet.size() == 0) begin
       case (data[31:28])
-        PKT_RECORD: rx_length = 6;
+        PKT_RECORD: begin
+          rx_length = 6;
+          header_at[int'(data[15:0])] = $realtime;
+        end
         PKT_RESP: rx_length = 2;
         PKT_DUMP: begin
           rx_length = data[15:0] + 1;
@@ -573,9 +588,12 @@ module los_engine_tb;
     realtime now;
     now = $realtime;
     sys_edges++;
-    if ((!core_rst_n && now - core_assert > 2.0) || (!sys_rst_n && now - sys_assert > 2.0)) begin
-      if (pkt_in_ready === 1'b1) fail("pkt_in_ready high during a reset");
-    end
+
+    // A reset pin reaches the sys side at the second or third sys_clk edge after it falls, and
+    // pkt_in_ready falls at that edge, so ready is judged from the fourth edge on.
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    sys_low_edges = sys_rst_n ? 0 : sys_low_edges + 1;
+    if ((core_low_edges > 3 || sys_low_edges > 3) && pkt_in_ready === 1'b1) fail("pkt_in_ready high during a reset");
     if (sys_rst_n && now - sys_release < sys_period && now > sys_release && pkt_in_ready === 1'b1)
       fail("pkt_in_ready high in the first cycle after sys_rst_n");
     if (core_ready_check && core_rst_n && pkt_in_ready === 1'b1) begin
@@ -615,8 +633,16 @@ module los_engine_tb;
         end
       end
     end
-    if (!sys_rst_n) pkt_out_ready = 1'b0;
-    else pkt_out_ready = chance(out_ready_percent);
+    if (!sys_rst_n) begin
+      pkt_out_ready = 1'b0;
+    end else if (stall_kind != 0 && (stalled || (pkt_out_valid === 1'b1 && rx_packet.size() == 0 &&
+                                                 pkt_out_data[31:28] == stall_kind &&
+                                                 (stall_run < 0 || int'(pkt_out_data[15:0]) == stall_run)))) begin
+      stalled = 1'b1;
+      pkt_out_ready = 1'b0;
+    end else begin
+      pkt_out_ready = chance(out_ready_percent);
+    end
   endfunction
 
   bit accepted_flag = 1'b0;
@@ -884,7 +910,6 @@ module los_engine_tb;
   // resets
   task automatic core_reset(real length, bit check_ready = 1'b1);
     core_rst_n = 1'b0;
-    core_assert = $realtime;
     abort_until = $realtime + length + 5000.0;
     old_cands = cands;
     cands = new;
@@ -912,7 +937,6 @@ module los_engine_tb;
 
   task automatic sys_reset(real length);
     sys_rst_n = 1'b0;
-    sys_assert = $realtime;
     host_partial_drop();
     rx_packet.delete();
     reads.delete();
@@ -951,8 +975,6 @@ module los_engine_tb;
   task automatic power_on();
     core_rst_n = 1'b0;
     sys_rst_n = 1'b0;
-    core_assert = 0;
-    sys_assert = 0;
     #(300.0);
     core_rst_n = 1'b1;
     core_release = $realtime;
@@ -1063,6 +1085,16 @@ module los_engine_tb;
     counts[5] = 16;
     r = fit_snapshot(3, sums, counts);
     expect_int("maximum moves", r.m, 1);
+
+    // a maximum beyond h reports its slot, with the slot outside the snapshot filled
+    sums = new[5];
+    counts = new[5];
+    sums = '{0, 10, 20, 30, 45};
+    counts = '{1, 1, 1, 1, 1};
+    r = fit_snapshot(1, sums, counts);
+    expect_int("maximum beyond h", r.m, 2);
+    expect_int("no vertex beyond h", r.d, 0);
+    expect_int("outside slot filled", r.filled, 1);
 
     // a short run: 64 slots, one frame, step 1.25 takes 52 pulses
     m = new;
@@ -1227,9 +1259,57 @@ module los_engine_tb;
     return -1;
   endfunction
 
+  // A lost result whose maximum lies h + 1 slots from the centre reports that slot with no vertex
+  // offset. The peaks stand on slots 20 and 40 for a whole run, which centres the next run there.
+  // They then move h + 1 slots for one run, the target up and the reference down, and back two runs
+  // later.
+  task automatic fit_beyond_half_width();
+    int beyond;
+    int moved;
+    beyond = FIT_HALF_WIDTH + 1;
+    configure(6, 16, 24'h400000, 24'h400000);
+    data_mode = DATA_PEAK;
+    peak_tgt = 20.0;
+    peak_ref = 40.0;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(1);
+    clip_align();
+    wait_run_start(2);
+    moved = cands.cands[0].run_index;
+    peak_tgt = 20.0 + beyond;
+    peak_ref = 40.0 - beyond;
+    wait_run_start(2);
+    peak_tgt = 20.0;
+    peak_ref = 40.0;
+    wait_run_start();
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    fit_check_beyond(moved, 20 + beyond, 40 - beyond);
+    fit_check_beyond(moved + 2, 20, 40);
+  endtask
+
+  function automatic void fit_check_beyond(int run, int tgt_slot, int ref_slot);
+    int i;
+    i = record_of(run);
+    if (i < 0) begin
+      miss($sformatf("no record of run %0d, whose maxima lie beyond h", run));
+      return;
+    end
+    if (matched_records[i][0][27:26] != 2'b11 || matched_records[i][1] != tgt_slot << 16 ||
+        matched_records[i][2] != ref_slot << 16)
+      miss($sformatf("run %0d with its maxima on slots %0d and %0d, beyond h: record %s", run, tgt_slot, ref_slot,
+                     record_text(matched_records[i])));
+    else
+      note($sformatf("run %0d with its maxima beyond h: positions %h and %h, both lost", run, matched_records[i][1],
+                     matched_records[i][2]));
+  endfunction
+
   task automatic test_fit();
     int gap;
     power_on();
+    fit_beyond_half_width();
     configure(8, 10, 24'h400000, 24'h400000);
     data_mode = DATA_PEAK;
     drops_allowed = $test$plusargs("drops");
@@ -2605,6 +2685,260 @@ module los_engine_tb;
     read_reg(REG_STATUS, 32'h1F, 32'h10);
     wait_reads();
     reset_with_count(1'b0);
+
+    reset_behind_record();
+    reset_behind_response();
+    reset_before_header();
+    reset_dump_behind_record();
+    reset_after_last_word();
+  endtask
+
+  function automatic void stall_on(logic [3:0] kind, int run = -1);
+    stall_kind = kind;
+    stall_run = run;
+    stalled = 1'b0;
+  endfunction
+
+  function automatic void stall_off();
+    stall_kind = 4'h0;
+    stalled = 1'b0;
+  endfunction
+
+  task automatic wait_stall();
+    longint start;
+    start = core_cycle;
+    while (!stalled) begin
+      @(posedge sys_clk);
+      if (core_cycle - start > 20000) begin
+        fail("no packet to stall on");
+        break;
+      end
+    end
+  endtask
+
+  // The records received from matched_records[first] on are the runs from `run` on, and none
+  // counts a drop.
+  function automatic void check_records_from(string what, int first, int run, int count);
+    for (int k = 0; k < count; k++) begin
+      record_t r;
+      if (first + k >= matched_records.size()) begin
+        miss($sformatf("%s: %0d records after sys_rst_n, expected runs %0d to %0d", what, k, run, run + count - 1));
+        return;
+      end
+      r = matched_records[first + k];
+      if (int'(r[0][15:0]) != run + k || r[0][23:16] != 0)
+        miss($sformatf("%s: record %0d after sys_rst_n is of run %0d and counts %0d dropped, expected run %0d and none",
+                       what, k + 1, r[0][15:0], r[0][23:16], run + k));
+    end
+  endfunction
+
+  // Runs of 384 cycles. The host stalls on a record header until the next run's record waits
+  // behind it, about 1.3 runs, and sys_rst_n then falls. The stalled record is lost, and the two
+  // after it must come out whole.
+  task automatic reset_behind_record();
+    int first;
+    int held;
+    configure(7, 6, 24'h400000, 24'h400000);
+    data_mode = DATA_RANDOM;
+    out_ready_percent = 100;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(1);
+    clip_align();
+    held = int'(matched_records[$][0][15:0]) + 2;
+    stall_on(PKT_RECORD, held);
+    wait_stall();
+    wait_core(500);
+    first = matched_records.size();
+    sys_reset(200.0);
+    stall_off();
+    wait_run_record(held + 2);
+    check_records_from("record header stalled", first, held + 1, 2);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
+  // A read response stalled at the port with a whole record written behind it. The response may
+  // be lost at sys_rst_n, the record may not.
+  task automatic reset_behind_response();
+    int first;
+    int next;
+    configure(6, 32, 24'h400000, 24'h400000);
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(1);
+    clip_align();
+    wait_run_start();
+    wait_core(450);
+    stall_on(PKT_RESP);
+    read_reg(REG_WINDOW);
+    wait_stall();
+    wait_run_start();
+    wait_core(450);
+    first = matched_records.size();
+    next = int'(matched_records[$][0][15:0]) + 1;
+    sys_reset(200.0);
+    stall_off();
+    wait_run_record(next + 1);
+    check_records_from("read response stalled", first, next, 2);
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+  endtask
+
+  // One run after START and STOP. The host stalls on its record header and DUMP writes the window
+  // behind it until the result FIFO is full. At sys_rst_n the record is lost and the dump must
+  // come out whole.
+  task automatic reset_dump_behind_record();
+    longint goal;
+    int     guard;
+    configure(6, 16, 24'h400000, 24'h400000);
+    acquisition_first = matched_records.size();
+    stall_on(PKT_RECORD);
+    command(CMD_START);
+    wait_core(200);
+    command(CMD_STOP);
+    wait_stall();
+    command(CMD_DUMP_TGT);
+    wait_sys(200);
+    sys_reset(200.0);
+    stall_off();
+    cands.forget_record();
+    lenient_drop = 1'b0;
+    goal = dumps_seen + 1;
+    guard = 0;
+    while (dumps_seen < goal && guard < 2000) begin
+      @(posedge sys_clk);
+      guard++;
+    end
+    if (dumps_seen < goal) fail("dump written behind a record header stalled at sys_rst_n never came out");
+    wait_stopped();
+  endtask
+
+  // Runs of 384 cycles with the host always ready. sys_rst_n falls 0 to 440 ns before a record
+  // header is due at the port, measured from the run's end. A reset whose sys-side assertion
+  // comes before the header is shown must leave the record whole, and a record lost to a later one
+  // is not counted as dropped.
+  task automatic reset_before_header();
+    realtime latency;
+    realtime latency_min;
+    realtime latency_max;
+    realtime due;
+    realtime lead;
+    int      ended;
+    configure(7, 6, 24'h400000, 24'h400000);
+    data_mode = DATA_RANDOM;
+    out_ready_percent = 100;
+    acquisition_first = matched_records.size();
+    command(CMD_START);
+    wait_records(1);
+    clip_align();
+
+    // run end to record header
+    latency_min = 1.0e9;
+    latency_max = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      wait_run_start();
+      ended = cands.cands[0].run_index - 1;
+      due = run_start_at;
+      wait_run_record(ended);
+      latency = header_at[ended] - due;
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+    end
+    note($sformatf("record header taken %0.1f to %0.1f ns after its run's end", latency_min, latency_max));
+
+    for (int step = 0; step <= 55; step++) begin
+      lead = 8.0 * step;
+      wait_run_start();
+      ended = cands.cands[0].run_index - 1;
+      due = run_start_at + latency_min;
+      #(due - lead - $realtime);
+      sys_reset(200.0);
+      #(due + 600.0 - $realtime);
+      if (lead >= 5.0 * sys_period + latency_max - latency_min && record_of(ended) < 0)
+        miss($sformatf("no record of run %0d, whose header was due %0.1f ns after sys_rst_n fell", ended, lead));
+    end
+    command(CMD_STOP);
+    wait_stopped();
+    drain_records();
+    for (int i = acquisition_first; i < matched_records.size(); i++)
+      if (matched_records[i][0][23:16] != 0)
+        miss($sformatf("record of run %0d counts %0d dropped, with the host always ready", matched_records[i][0][15:0],
+                       matched_records[i][0][23:16]));
+  endtask
+
+  // sys_rst_n falls 0 to 16 ns after the sys_clk edge at which the port took the last word of a
+  // write or command, which must take effect.
+  task automatic reset_after_last_word();
+    configure(6, 16, 24'h400000, 24'h400000);
+    for (int offset = 0; offset <= 16; offset++) begin
+      string  when;
+      int     tries;
+      longint goal;
+      int     guard;
+      when = $sformatf("with sys_rst_n %0d ns after its last word", offset);
+
+      write_reg(REG_FRAMES, 32'h40 + offset);
+      #(1.0 * offset);
+      sys_reset(200.0);
+      wait_ready();
+      read_reg(REG_FRAMES, 32'hFF, 32'h0, {"FRAMES written ", when});
+      wait_reads();
+      write_reg(REG_FRAMES, 15);
+
+      command(eff_mode ? CMD_SELECT_FAST : CMD_SELECT_SLOW);
+      #(1.0 * offset);
+      sys_reset(200.0);
+      wait_ready();
+      tries = 0;
+      do begin
+        read_reg(REG_STATUS);
+        wait_reads();
+        tries++;
+      end while ((last_read & 32'h6) != {29'b0, 1'b0, 1'(eff_mode), 1'b0} && tries < 40);
+      if (tries >= 40) fail($sformatf("SELECT %s: STATUS %h", when, last_read));
+
+      command(CMD_START);
+      #(1.0 * offset);
+      sys_reset(200.0);
+      wait_ready();
+      tries = 0;
+      do begin
+        read_reg(REG_STATUS);
+        wait_reads();
+        tries++;
+      end while (!last_read[0] && tries < 40);
+      if (tries >= 40) fail($sformatf("START %s: STATUS %h", when, last_read));
+
+      wait_core(100);
+      command(CMD_STOP);
+      #(1.0 * offset);
+      sys_reset(200.0);
+      wait_ready();
+      tries = 0;
+      do begin
+        read_reg(REG_STATUS);
+        wait_reads();
+        tries++;
+      end while (last_read[0] && tries < 400);
+      if (tries >= 400) fail($sformatf("STOP %s: STATUS %h", when, last_read));
+      drain_records();
+
+      command(offset % 2 ? CMD_DUMP_REF : CMD_DUMP_TGT);
+      #(1.0 * offset);
+      sys_reset(200.0);
+      wait_ready();
+      goal = dumps_seen + 1;
+      guard = 0;
+      while (dumps_seen < goal && guard < 2000) begin
+        @(posedge sys_clk);
+        guard++;
+      end
+      if (dumps_seen < goal) fail($sformatf("DUMP %s: no dump packet", when));
+      wait_stopped();
+    end
   endtask
 
   task automatic read_reg_nowait(int addr, string what = "");
@@ -2626,8 +2960,6 @@ module los_engine_tb;
     #(0.1 * urange(0, 150));
     core_rst_n = 1'b0;
     sys_rst_n = 1'b0;
-    core_assert = $realtime;
-    sys_assert = $realtime;
     garbage = 1'b0;
     pkt_in_valid = 1'b0;
     pkt_out_ready = 1'b0;
@@ -2650,8 +2982,6 @@ module los_engine_tb;
     for (int k = 0; k < 10; k++) begin
       for (int v = 0; v < 3; v++) begin
         logic [31:0] value;
-        logic [31:0] previous;
-        previous = regs.value[REG_SETPOINT];
         value = 32'(rand64()) & 32'h07FFFFFF;
         write_reg(REG_SETPOINT, value);
         if (k > 0) wait_sys(k);
@@ -2665,12 +2995,16 @@ module los_engine_tb;
           join
         endcase
         wait_ready();
-        if (v == 1 && k < 2) begin
-          read_either(REG_SETPOINT, value, previous);
+
+        // A write taken just before core_rst_n fell can still wait in the parser when the reset
+        // reaches the sys side, and it then completes after the reset.
+        if (v != 1 && k < 2) begin
+          read_either(REG_SETPOINT, regs.value[REG_SETPOINT], value);
           wait_reads();
           write_reg(REG_SETPOINT, value);
         end
-        read_reg(REG_SETPOINT);
+        read_reg(REG_SETPOINT, 32'h0, 32'h0, $sformatf("SETPOINT written %0d sys_clk cycles before %0s", k,
+                                                        v == 0 ? "core_rst_n" : v == 1 ? "sys_rst_n" : "both resets"));
         read_reg(REG_FRAMES);
         read_reg(REG_STATUS, 32'h1F, 32'h10);
         wait_reads();

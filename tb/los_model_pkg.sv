@@ -274,7 +274,7 @@ package los_model_pkg;
       s2 += (3 * x * x - h * (h + 1)) * y;
     end
     fit_constants(h, k1, k2);
-    if (s2 < 0) begin
+    if (s2 < 0 && r.m >= -h && r.m <= h) begin
       num = -k1 * s1 * 65536;
       r.d = num / (k2 * s2);
     end
@@ -327,10 +327,6 @@ package los_model_pkg;
     longint first_cycle;
     longint epoch;
     int     length;
-    bit     loose_tgt;
-    bit     loose_ref;
-    int     base_tgt;
-    int     base_ref;
     int     start_offset;
   } record_meta_t;
 
@@ -560,8 +556,7 @@ package los_model_pkg;
 
     string detail;
 
-    function void channel_result(int ch, output logic [26:0] pos, output bit lost,
-                                 output bit filled, output bit loose, output int base);
+    function void channel_result(int ch, output logic [26:0] pos, output bit lost, output bit filled);
       int          h;
       int          len;
       longint      sums[];
@@ -584,11 +579,9 @@ package los_model_pkg;
       detail = {detail, $sformatf(" ch%0d c=%0d track=%0d(%0d) m=%0d d=%0d:", ch, c, track_slot[ch], track_value[ch], r.m, r.d)};
       for (int j = 0; j < 4*h+1; j++) detail = {detail, $sformatf(" %0d/%0d", sums[j], counts[j])};
       lost = !has_centre || !r.hit || r.m > h || r.m < -h;
-      loose = r.hit && (r.m > h || r.m < -h);
       distance = wrap_mod(track_slot[ch] - c, len);
       if (!track_valid[ch] || (distance > 2*h && distance < len - 2*h)) lost = 1;
       filled = r.hit && r.filled;
-      base = wrap_mod(c + r.m, len);
       pos = r.hit ? 27'(wrap_mod(longint'(wrap_mod(c + r.m, len)) * 65536 + r.d, longint'(len) * 65536)) : '0;
     endfunction
 
@@ -609,10 +602,8 @@ package los_model_pkg;
         logic [26:0] pos;
         bit lost;
         bit filled;
-        bit loose;
-        int base;
         centre[ch] = c;
-        channel_result(ch, pos, lost, filled, loose, base);
+        channel_result(ch, pos, lost, filled);
         if (pos == got) text = {text, $sformatf(" %0d", c)};
       end
       cur = keep;
@@ -629,11 +620,9 @@ package los_model_pkg;
       logic [26:0]  pos[2];
       bit           lost[2];
       bit           filled[2];
-      bit           loose[2];
-      int           base[2];
       detail = $sformatf("run %0d L=%0d N=%0d has_centre=%0d clipped=%0d%0d", run_index, cur.length, act.frames_m1 + 1,
                          has_centre, clip_tgt, clip_ref);
-      for (int ch = 0; ch < 2; ch++) channel_result(ch, pos[ch], lost[ch], filled[ch], loose[ch], base[ch]);
+      for (int ch = 0; ch < 2; ch++) channel_result(ch, pos[ch], lost[ch], filled[ch]);
       details.push_back(detail);
       if (model_trace) $display("[model %0d] %s points=%0d", cycle_now, detail, points);
       rec[0] = {4'h8, lost[1], lost[0], filled[1], filled[0], 8'h00, 16'(run_index)};
@@ -647,10 +636,6 @@ package los_model_pkg;
       meta.first_cycle = run_first_cycle;
       meta.epoch = epoch;
       meta.length = cur.length;
-      meta.loose_tgt = loose[0];
-      meta.loose_ref = loose[1];
-      meta.base_tgt = base[0];
-      meta.base_ref = base[1];
       meta.start_offset = start_offset;
       records.push_back(rec);
       metas.push_back(meta);
@@ -1118,7 +1103,7 @@ package los_model_pkg;
         return MATCH_NO;
       end
       meta = c.metas[found];
-      if (!record_equal(c.records[found], got, meta, ignore_clip, why)) begin
+      if (!record_equal(c.records[found], got, ignore_clip, why)) begin
         why = {why, "\n  expected ", $sformatf("%h %h %h %h %h %h", c.records[found][0], c.records[found][1],
                c.records[found][2], c.records[found][3], c.records[found][4], c.records[found][5]), "\n  model", c.details[found]};
         return MATCH_NO;
@@ -1126,35 +1111,19 @@ package los_model_pkg;
       return MATCH_YES;
     endfunction
 
-    function bit record_equal(record_t exp, record_t got, record_meta_t meta, bit ignore_clip, output string why);
+    function bit record_equal(record_t exp, record_t got, bit ignore_clip, output string why);
       logic [31:0] mask0;
       logic [31:0] mask5;
       why = "";
       mask5 = ignore_clip ? 32'hCFFFFFFF : 32'hFFFFFFFF;
       mask0 = 32'hFF00FFFF;
-      if (meta.loose_tgt) mask0[24] = 0;
-      if (meta.loose_ref) mask0[25] = 0;
       if ((exp[0] & mask0) != (got[0] & mask0)) why = {why, $sformatf(" word0 %h/%h", exp[0], got[0])};
-      if (!position_close(meta.base_tgt, got[1], meta.loose_tgt, meta.length, exp[1])) why = {why, $sformatf(" tgt %h/%h", exp[1], got[1])};
-      if (!position_close(meta.base_ref, got[2], meta.loose_ref, meta.length, exp[2])) why = {why, $sformatf(" ref %h/%h", exp[2], got[2])};
-      if (meta.loose_tgt || meta.loose_ref) begin
-        if (got[3] != 32'($signed({1'b0, got[1][26:0]}) - $signed({1'b0, got[2][26:0]})))
-          why = {why, $sformatf(" range %h", got[3])};
-      end else if (exp[3] != got[3]) why = {why, $sformatf(" range %h/%h", exp[3], got[3])};
+      if (exp[1] != got[1]) why = {why, $sformatf(" tgt %h/%h", exp[1], got[1])};
+      if (exp[2] != got[2]) why = {why, $sformatf(" ref %h/%h", exp[2], got[2])};
+      if (exp[3] != got[3]) why = {why, $sformatf(" range %h/%h", exp[3], got[3])};
       if (exp[4] != got[4]) why = {why, $sformatf(" step %h/%h", exp[4], got[4])};
       if ((exp[5] & mask5) != (got[5] & mask5)) why = {why, $sformatf(" word5 %h/%h", exp[5], got[5])};
       return why == "";
-    endfunction
-
-    // a lost result whose maximum is outside the fit range has no defined vertex: the slot must agree
-    function bit position_close(int base, logic [31:0] got, bit loose, int length, logic [31:0] exp);
-      longint diff;
-      longint span;
-      if (!loose) return exp == got;
-      span = longint'(length) * 65536;
-      if (got >= span) return 0;
-      diff = wrap_mod(longint'(got) - longint'(base) * 65536, span);
-      return diff <= 65536 || diff >= span - 65536;
     endfunction
 
     // keep the candidates that explain the record; MATCH_LATER when some cannot tell yet
@@ -1263,6 +1232,16 @@ package los_model_pkg;
 
     function void forget_dumps();
       foreach (cands[i]) cands[i].dumps.delete();
+      merge_due = 1;
+    endfunction
+
+    // the oldest record that each candidate owes, lost at the port
+    function void forget_record();
+      foreach (cands[i]) if (cands[i].records.size() > 0) begin
+        void'(cands[i].records.pop_front());
+        void'(cands[i].metas.pop_front());
+        void'(cands[i].details.pop_front());
+      end
       merge_due = 1;
     endfunction
 
