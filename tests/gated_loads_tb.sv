@@ -266,15 +266,20 @@ module gated_loads_tb;
     end
   endtask
 
-  // No port takes a word while the core is in reset.
+  // No port takes a word while the core is in reset. The reset reaches the sys side at the second
+  // or third sys_clk edge after the pin falls, and pkt_in_ready falls at that edge.
   task automatic core_reset();
+    int rises;
     core_rst_n = 1'b0;
+    rises = 0;
     #(2.0);
     fork
       begin
         while (!core_rst_n) begin
+          @(posedge sys_clk);
+          rises++;
           @(negedge sys_clk);
-          if (!core_rst_n && pkt_in_ready !== 1'b0) fail("pkt_in_ready high during a core reset");
+          if (!core_rst_n && rises >= 3 && pkt_in_ready !== 1'b0) fail("pkt_in_ready high during a core reset");
         end
       end
       #(reset_ns - 2.0);
