@@ -475,7 +475,11 @@ test-clock-switch:
 	  sh tests/clock_switch_check.sh $(CLOCK_SWITCH_LIST)
 
 # the same check on the routed netlist with the hand-off delays of each corner
+# CLOCK_SWITCH_PHASE_ALLOWANCE_NS lowers the phase limit below half the fast period. Only the
+# fault of a late leg enable uses it (0.1 ns), so that its glitch is told apart from the routed
+# mux's own distortion, on which the strict limit fails (signoff/pending).
 CLOCK_SWITCH_SDF_CORNERS ?= ss tt ff
+CLOCK_SWITCH_PHASE_ALLOWANCE_NS ?= 0
 CLOCK_SWITCH_SDF_ss ?= $(VIEWS)/$(DESIGN)_ss_100C_1v60.sdf
 CLOCK_SWITCH_SDF_tt ?= $(VIEWS)/$(DESIGN)_tt_025C_1v80.sdf
 CLOCK_SWITCH_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
@@ -483,7 +487,7 @@ CLOCK_SWITCH_SDF_ff ?= $(VIEWS)/$(DESIGN)_ff_n40C_1v95.sdf
 test-clock-switch-sdf:
 	@failed=0; \
 	$(foreach corner,$(CLOCK_SWITCH_SDF_CORNERS),$(foreach period,$(CLOCK_SWITCH_PERIODS),\
-	  CORNER=$(corner) SDF=$(CLOCK_SWITCH_SDF_$(corner)) FAST_PERIOD_NS=$(period) \
+	  CORNER=$(corner) SDF=$(CLOCK_SWITCH_SDF_$(corner)) FAST_PERIOD_NS=$(period) PHASE_ALLOWANCE_NS=$(CLOCK_SWITCH_PHASE_ALLOWANCE_NS) \
 	  NETLIST=$(SIM_NETLIST) SIM_TIMED="$(SIM_TIMED)" SIM_TIMED_FAULTS="$(SIM_TIMED_FAULTS)" \
 	  OUT_DIR=$(TEST_DIR)/clock_switch_sdf tests/clock_switch_sdf/run.sh || failed=1;)) \
 	exit $$failed

@@ -104,7 +104,7 @@ needs = ["build/flow/final/los_engine.odb", "build/flow/final/los_engine_slow.sp
 [[fault]]
 name = "clock_enable_late_sdf"
 build = "sed -i '/INSTANCE u_clock_reset\\\\.u_clock_mux\\\\.u_fast_enable)/,/^ )$/s/(IOPATH B X ([^)]*) ([^)]*))/(IOPATH B X (7.000::7.000) (7.000::7.000))/' build/flow/views/los_engine_ss_100C_1v60.sdf"
-command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss"
+command = "make test-clock-switch-sdf CLOCK_SWITCH_SDF_CORNERS=ss CLOCK_SWITCH_PHASE_ALLOWANCE_NS=0.1"
 says = "CLOCK SWITCH CHECK FAIL"
 needs = ["build/flow/views/los_engine_ss_100C_1v60.sdf", "build/flow/final/los_engine.v"]
 

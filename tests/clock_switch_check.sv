@@ -98,6 +98,7 @@ module clock_switch_check;
   realtime steady_shortest;
   realtime min_phase;
   int      short_phases = 0;
+  real     phase_allowance = 0.0;
   bit      watching = 1'b0;
   realtime rise_time = 0.0;
   realtime period_seen = 0.0;
@@ -255,7 +256,10 @@ module clock_switch_check;
   initial begin
     // fast frame clock of the grade under test
     if ($value$plusargs("fast_period_ns=%f", fast_period)) ;
-    min_phase = fast_period / 2.0 - 0.001;
+    // An allowance lowers the limit only where a run must tell a switch's glitch apart from the
+    // routed mux's own distortion.
+    if ($value$plusargs("phase_allowance_ns=%f", phase_allowance)) ;
+    min_phase = fast_period / 2.0 - 0.001 - phase_allowance;
     #(300.0);
     core_rst_n = 1'b1;
     #(5.0);

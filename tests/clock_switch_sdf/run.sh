@@ -59,7 +59,8 @@ timed_file_list "$netlist" tests/clock_switch_check.sv > "$out/files.f"
 rm -f "$out/sdf_annotate.log"
 start=$(date +%s)
 status=0
-(cd "$out" && $SIM_TIMED -f files.f +sdf_file=design.sdf +sdf_values=$values +fast_period_ns=$period > sim.log 2>&1) || status=$?
+(cd "$out" && $SIM_TIMED -f files.f +sdf_file=design.sdf +sdf_values=$values +fast_period_ns=$period \
+  +phase_allowance_ns=${PHASE_ALLOWANCE_NS:-0} > sim.log 2>&1) || status=$?
 seconds=$(( $(date +%s) - start ))
 
 summary='^clock switch check|^CLOCK SWITCH CHECK (PASS|FAIL: ([0-9]+ faults|time-out|stopped))'
