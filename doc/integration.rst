@@ -379,9 +379,12 @@ register near the mean arrival.
 Both frame clocks must run continuously with a duty cycle close to 50%, because the far SRAM reads
 and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
 the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
-only if the frame clocks do. With routed delays the mux's own duty-cycle distortion makes the
-shortest phase 33 to 41 ps shorter than that at ss, tt and ff, before any switch as after 40 of
-them (5.515 to 5.523 ns at 90 MHz and 6.626 to 6.634 ns at 75 MHz in run 45, as in run 39). A
+only if the frame clocks do. With routed delays the shortest phase is 38 to 57 ps shorter than
+that at ss, tt and ff, before any switch as after 40 of them (5.499 to 5.518 ns at 90 MHz and
+6.610 to 6.629 ns at 75 MHz, run 49), which misses the specification's limit. Most of it (37 to
+65 ps) is the difference between the rise and fall delays of the wire from the ``fr_fast_clk``
+pin to the mux, as the hand-off SDF gives it under the constraints' driving cell, so the top's
+own clock driver sets that part; the mux's two NAND stages add 1 to 8 ps the other way. A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and
 fr_fast must run for the core to leave reset.
 
