@@ -35,6 +35,10 @@ for period in ${FAST_PERIODS:-11.111}; do
   "$out/obj/clock_switch_check" +fast_period_ns=$period > "$log" 2>&1 || status=$?
   echo "clock switch check: fast frame clock $period ns"
   grep -E 'CLOCK SWITCH CHECK|clock switch check' "$log"
+  # a run that a design assertion or a crash stopped gives no verdict of its own
+  if ! grep -q -E 'CLOCK SWITCH CHECK (PASS|FAIL)' "$log"; then
+    echo "CLOCK SWITCH CHECK FAIL: the run stopped early (exit $status): $(grep -m 1 -E 'Error|error' "$log")"
+  fi
   if [ $status -ne 0 ] || ! grep -q 'CLOCK SWITCH CHECK PASS' "$log" || grep -q 'CLOCK SWITCH CHECK FAIL' "$log"; then
     failed=1
   fi

@@ -76,10 +76,10 @@ fi
 # clock and both resets are held.
 # The reset test drops two kinds. The first stage of every synchronizer takes its D from another
 # clock by design, so its setup and hold checks on D go, because the cell model would turn each
-# such crossing into an unknown that the real flop resolves. The twelve flops reset straight from
-# core_rst_n or sys_rst_n (both stages of the three reset synchronizers and of the clock mux leg
-# synchronizers, and the leg enables) see a release that is asynchronous to their clock, which the
-# constraints bound with no removal check. Their recovery and removal checks go, because at the
+# such crossing into an unknown that the real flop resolves; the sys-side reset synchronizers take
+# both pins there. The eight flops reset straight from core_rst_n (both stages of the core reset
+# synchronizer and of the clock mux leg synchronizers, and the leg enables) see a release that is
+# asynchronous to their clock, which the constraints bound with no removal check. Their recovery and removal checks go, because at the
 # release a first stage is resolved by its second, and a second stage or leg enable has D equal to
 # its reset value. Every other check stays.
 crossing=0
@@ -88,7 +88,7 @@ if [ "$bench" = x_after_reset ]; then
   awk '
     /^ \(CELL$/ { first_stage = 0; pin_reset = 0 }
     /^  \(INSTANCE .*_sync\\\.stage1_q/ { first_stage = 1 }
-    /^  \(INSTANCE u_clock_reset\\\.(u_(core|sys|sys_core)_reset_sync\\\.stage[12]_q|u_clock_mux\\\.((fast|slow)_enable_q|u_(fast|slow)_sync\\\.stage[12]_q))/ { pin_reset = 1 }
+    /^  \(INSTANCE u_clock_reset\\\.(u_core_reset_sync\\\.stage[12]_q|u_clock_mux\\\.((fast|slow)_enable_q|u_(fast|slow)_sync\\\.stage[12]_q))/ { pin_reset = 1 }
     first_stage && /^    \((SETUP|HOLD) \((posedge|negedge) D\) / { crossing++; next }
     pin_reset && /^    \((RECOVERY|REMOVAL) / { released++; next }
     { print }
@@ -98,8 +98,8 @@ if [ "$bench" = x_after_reset ]; then
     echo "FAIL $name $corner: no synchronizer first stage found in $sdf"
     exit 1
   fi
-  if [ "$released" -ne 24 ]; then
-    echo "FAIL $name $corner: $released recovery and removal checks of the pin-reset flops found, not 24"
+  if [ "$released" -ne 16 ]; then
+    echo "FAIL $name $corner: $released recovery and removal checks of the pin-reset flops found, not 16"
     exit 1
   fi
 else
