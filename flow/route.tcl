@@ -53,7 +53,9 @@ while {[llength $waiting]} {
 puts "route: [dict size $reset_nets] reset tree nets held"
 global_route -start_incremental
 set_dont_touch [dict values $reset_nets]
-repair_design
+# The detailed routes come out longer than these estimates, so slew is repaired with 10% to spare.
+# Without it a scan enable leaf of 97 flag registers ended at 1.504 ns at sign-off.
+repair_design -slew_margin 10
 unset_dont_touch [dict values $reset_nets]
 detailed_placement
 global_route -end_incremental
