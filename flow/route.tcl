@@ -53,11 +53,13 @@ while {[llength $waiting]} {
 puts "route: [dict size $reset_nets] reset tree nets held"
 global_route -start_incremental
 set_dont_touch [dict values $reset_nets]
-# The detailed routes come out longer than these estimates, so slew is repaired with 10% to spare.
-# scan_en is held by case analysis, under which the repair skips its tree, so it is freed for this
-# step: a leaf of 97 flag registers had ended at 1.504 ns at sign-off, against 1.5 ns.
+# The detailed routes come out longer than these estimates, so slew is repaired with 20% to spare:
+# a buffer repaired to 1.5 ns here drove 924 um into a fence register at 1.44 ns on the flow's
+# extraction and 1.51 ns on sign-off's. scan_en is held by case analysis, under which the repair
+# skips its tree, so it is freed for this step: a leaf of 97 flag registers had ended at 1.504 ns
+# at sign-off.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_touch [dict values $reset_nets]
 detailed_placement
