@@ -534,3 +534,16 @@ holds the same rows.
      - not counted
      - not counted
      - ``run47_narrow_window.rst``
+   * - 48
+     - 0b555e8 to 641e54c, release 3.2's RTL (trials)
+     - views: the first mend's layout (skew 0.409 ns), whose crossing entry failed and was
+       narrowed; the layout with a register access held one cycle (skew 0.486 ns), whose first
+       sign-off failed electrical (scan enable leaf 1.504 ns) and two faults; four slew trials
+       to the layout of run 49 (skew 0.441 ns)
+     - not judged
+     - not judged
+     - not counted
+     - not judged
+     - not counted
+     - not counted
+     - ``run48_reset_mends.rst``
