@@ -39,6 +39,26 @@ written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
 
+What changes for the chip top from release 3.1 to 3.2, a new layout of 3.1's RTL with its reset
+handling and two fit faults mended:
+
+- Every mask is new, base layers included. The outline, pins, macro places and read-side fences
+  are release 3.1's; the netlist, timing models, parasitics and delays are new.
+- Nothing at the pins changes, and ID still reads 0x4C4F5302, so software cannot tell 3.2 from 3.1
+  by ID. The top tells them apart by the views. Run 49's MD5s are ``319acac3...`` for
+  ``los_engine.v``, ``8fa9c852...`` for ``los_engine_power.v`` and ``7bf33c72...`` for
+  ``los_engine.lef`` (release 3.1: ``548f7a29...``, ``32ee3feb...`` and ``726113e7...``).
+- Resets on the sys side take effect at the second or third sys_clk edge after the pin falls, never
+  between edges, so sys_clk must run while either reset pin is low, power-up included.
+  ``pkt_in_ready`` falls at that edge. A write or command whose last word the port took before
+  ``sys_rst_n`` took effect now completes, ``sys_rst_n`` no longer drains the result FIFO, and an
+  access taken as ``core_rst_n`` falls waits for the core (Interface, Resets).
+- A register access reaches the registers two sys_clk cycles later than before.
+- A lost result whose maximum lies more than h from the centre reports the maximum's slot, with no
+  vertex offset (Interface, Peak fit).
+- The new timing views carry the new clock arrivals, so the top's clock balance and port budgets
+  must be read again from the 3.2 views.
+
 What changes for the chip top from release 3.0 to 3.1, a new layout of 3.0's RTL with a narrower
 core clock window:
 

@@ -10,7 +10,8 @@ Release 3.0 lays out 2.2's function again with 132 clock gates over 3,512 of its
 registers, which cut the logic power on the workload by about 24% at both grades. Release 3.1
 lays out 3.0's RTL again with a clock branch for each read-side fence and every core clock pin
 balanced into a narrower window, which wins back the skew, half-cycle read and 90 MHz setup
-margins.
+margins. Release 3.2 mends 3.1's reset handling at the packet port and two faults of the peak fit,
+and lays the block out again.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,10 @@ margins.
      - commit
      - what
      - signed off by
+   * - 3.2
+     - 634eb0d
+     - release 3.1's RTL with the packet port's resets at sys_clk edges and the fit mended, laid out again on the same outline, pins, macro places and fences
+     - clean-clone ``make signoff SIGNOFF_FLAGS=--record`` of 641e54c, both grades SIGNOFF PASS (run 49), with three own checks listed as misses in ``signoff/pending``; not run under the release bars
    * - 3.1
      - 9ae87a0
      - release 3.0's RTL laid out again on the same outline, pins, macro places and fences: core_clk skew 0.488 ns (3.0: 0.674), worst read +1.388 ns (+1.070), 90 MHz setup +1.040 ns (+0.542)
@@ -51,7 +56,7 @@ margins.
 Rebuilding a release
 --------------------
 
-``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2``, ``3.0`` or ``3.1`` checks the
+``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2``, ``3.0``, ``3.1`` or ``3.2`` checks the
 release's commit out into a worktree under ``build/release/`` and runs that commit's own ``make
 signoff`` there under the release bars; release 1.1's run builds release 1.0 and its ECO. Run 30
 (``RELEASE=2.1``) passed all 15 steps in 53 min with SIGNOFF PASS at both grades and repeated
@@ -63,6 +68,25 @@ worktree has no locked limits beside it, so its lock check reads N/A; each relea
 against its own lock at its commit. Run 27 (``RELEASE=2.0``, at 65bbda2) passed all 11 steps in 54
 min with SIGNOFF PASS at both grades and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25
 did the same for releases 1.0 and 1.1.
+
+Release 3.2
+-----------
+
+Release 3.2 is commit 634eb0d, which adds run 49's sign-off record to 641e54c. Its RTL mends
+release 3.1's packet port (both sys-side reset synchronizers carry the assertion, so each reset
+reaches the sys registers just after a sys_clk edge; the formatter reads the FIFO only while its
+reset is released; a register access taken as either reset asserts completes or waits for the
+core; the FIFO's read side takes the write pointer through three stages) and the peak fit (a lost
+result beyond h reports the maximum's slot; the average assertion holds at h = 4). ID still reads
+0x4C4F5302. The layout keeps the outline, pins, macro places and fences, and repairs slew on the
+scan enable's tree, on the extracted wires and after each hold repair (runs 48 and 49; review rows
+79 to 92). A clean clone of 641e54c ran ``make signoff SIGNOFF_FLAGS=--record`` with the
+configurations one at a time (run 49, 85 min): both SIGNOFF PASS (30 checks at 90 MHz with faults
+17 of 17 and goals 5 of 5, 29 at 75 MHz), and 19 of the 22 own steps passed. The three misses
+(the clock targets on sign-off's extraction, 0.506 ns; the clock switch check with routed delays,
+5.499 ns at 90 MHz; the cell count, 44,980 against 43,700) stand in ``signoff/pending`` and the
+README. ``make release-signoff RELEASE=3.2`` was not run. The README gives 3.2's figures against
+3.1's.
 
 Release 3.1
 -----------

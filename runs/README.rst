@@ -7,9 +7,10 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of release 3.1, one set of rows for each grade's
-configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 45 with
-``--record``; release 3.0's, written by run 38, stands at cdd781c. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
+``signoff.csv`` is the sign-off record of release 3.2, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 49 with
+``--record``; release 3.1's, written by run 45, stands at 9ae87a0, and release 3.0's, written by
+run 38, at cdd781c. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
 stay beside them; release 2.1's stands at e078f76, release 2.0's at be37078. From run 28 cells are the function's cells, and
 the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
@@ -547,3 +548,16 @@ holds the same rows.
      - not counted
      - not counted
      - ``run48_reset_mends.rst``
+   * - 49
+     - 641e54c, release 3.2 (record in 634eb0d)
+     - clean-clone ``make signoff`` with --record, configurations one at a time: both grades
+       SIGNOFF PASS (30 and 29 checks), 19 of 22 own steps (clock targets on sign-off's
+       extraction, the clock switch check with routed delays and the cell count, listed in
+       ``signoff/pending``)
+     - +1.072 / 0 sign-off at 90 MHz, +3.175 at 75 MHz
+     - +0.155 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 45,772 placed
+     - 532,326
+     - ``run49_record32.rst``
