@@ -5,16 +5,16 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 3.1 at both grades, from its record run 45 and
-its clean-clone release run 46, which share the final DEF (MD5 29af967e...), unless a figure
-names another run. Release 3.0's figures (runs 39 and 40) stand beside them where the top may
-have used them. The README's Status gives the verdicts.
+block edge. The figures here come from release 3.2 at both grades, from its sign-off record
+run 49, a clean clone of 641e54c (final DEF MD5 83c5d5fe...), unless a figure names another run.
+Release 3.1's figures (runs 45 and 46) stand beside them where the top may have used them. The
+README's Status gives the verdicts.
 
 Comb pairs and grades
 ---------------------
 
 One layout serves both fast comb pairs. Each grade has its own constraints and sign-off
-configuration on the same database, abstract and GDS. The table gives release 3.1 (run 45).
+configuration on the same database, abstract and GDS. The table gives release 3.2 (run 49).
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,11 @@ configuration on the same database, abstract and GDS. The table gives release 3.
    * - 180 MHz
      - 90 MHz, 11.111 ns
      - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - +1.040 ns (release 3.0: +0.542 ns)
+     - +1.072 ns (release 3.1: +1.040 ns)
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +3.195 ns (release 3.0: +2.697 ns)
+     - +3.175 ns (release 3.1: +3.195 ns)
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -56,8 +56,19 @@ handling and two fit faults mended:
 - A register access reaches the registers two sys_clk cycles later than before.
 - A lost result whose maximum lies more than h from the centre reports the maximum's slot, with no
   vertex offset (Interface, Peak fit).
+- The core clock arrives earlier and more evenly: at ss 3.569 ns in the fast mode and 3.596 ns in
+  the slow mode (3.1: 3.617 and 3.675 ns), with 0.441 ns of skew (3.1: 0.488 ns) on the flow's
+  extraction. On sign-off's extraction the same layout reads 3.639 and 3.659 ns with 0.506 ns
+  (3.1: 0.537 ns). Every fence register is clocked at least 0.216 ns after its macro's read clock
+  (3.1: 0.239 ns). sys_clk arrives at 2.566 ns with 0.068 ns of skew, against 2.572 and
+  0.112 ns (table under Clocks).
 - The new timing views carry the new clock arrivals, so the top's clock balance and port budgets
   must be read again from the 3.2 views.
+- The power on the workload is 143.3 mW at 90 MHz and 119.8 mW at 75 MHz, 0.9 mW above release
+  3.1 at both grades, of which the logic takes 66.5 and 55.8 mW. The drop under the strap-end
+  feed is 0.403% and 0.337% (3.1: 0.392% and 0.327%).
+- Setup at ss in the fast mode is +1.072 ns at 90 MHz and +3.175 ns at 75 MHz, hold at ff
+  +0.155 ns (3.1: +1.040, +3.195 and +0.126 ns).
 
 What changes for the chip top from release 3.0 to 3.1, a new layout of 3.0's RTL with a narrower
 core clock window:
@@ -334,29 +345,28 @@ straps at the west and east edges with its own met5, or by met4 and met5 of a ri
 block, and must feed both ends of every strap. Each rail has 75 straps, so the block's drop
 figure assumes 150 sources a rail, at x = 5.78 um and x = 3,114.40 um.
 
-The power on the bench's sustained workload is 142.4 mW at 90 MHz (SRAMs 76.8 mW at the
-specification's 9.6 mW per macro, clock network 23.6 mW) and 118.9 mW at 75 MHz (SRAMs 64.0 mW at
-8 mW per macro), in run 45, estimates because the SRAM power rests on a typical-only model. That
-is 79 mA and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 7.05 mV
-(0.392%) at 90 MHz and 5.88 mV (0.327%) at 75 MHz, on the worse of the two rails (run 45).
-Release 3.0 under the same feed dropped 6.95 mV (0.386%) and 5.81 mV (0.323%), and release 2.2
-8.25 mV (0.458%) and 6.88 mV (0.382%) (run 34). Fed at every met5 pin shape, releases 2.2 and 3.0
-drop 0.851 mV (0.047%) at 90 MHz and 0.709 mV (0.039%) at 75 MHz (3.0 on run 40's database, 2.2
-in run 32); that feed was not measured on release 3.1. The top can join the straps only at their
-ends, because met5 is the kit's top metal.
+The power on the bench's sustained workload is 143.3 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 23.9 mW) and 119.8 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), in run 49, estimates because the SRAM power rests on a typical-only model. That
+is 80 mA and 67 mA per rail at 1.8 V. The static drop inside the block with that feed is 7.25 mV
+(0.403%) at 90 MHz and 6.06 mV (0.337%) at 75 MHz, on the worse of the two rails, ``VPWR``
+(run 49). Release 3.1 under the same feed dropped 7.05 mV (0.392%) and 5.88 mV (0.327%) (run 45).
+The feed at every met5 pin shape was last measured on release 3.0, at 0.851 mV (0.047%) at
+90 MHz and 0.709 mV (0.039%) at 75 MHz on run 40's database, and was not measured on releases 3.1
+and 3.2. The top can join the straps only at their ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
 (36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
-at 79 mA (90 MHz) is about 0.23 ohm from the pads to the strap ends per rail, and 0.27 ohm at
-66 mA (75 MHz). The block measures 0.39%, so the top may use up to 2.61% if it keeps its own
-figure within that.
+at 80 mA (90 MHz) is about 0.22 ohm from the pads to the strap ends per rail, and 0.27 ohm at
+67 mA (75 MHz). The block measures 0.403% (run 49), so the top may use up to 2.59% if it keeps its
+own figure within that.
 
 Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release 3.1 layout (run 45, the flow's extraction of the hand-off
+project's clock script on the release 3.2 layout (run 49, the flow's extraction of the hand-off
 SPEF) from each clock pin to every flop and SRAM clock pin, gated registers included. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
@@ -369,23 +379,25 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.617 / 0.488
-     - 2.039 / 0.317
-     - 1.381 / 0.228
+     - 3.569 / 0.441
+     - 2.006 / 0.273
+     - 1.348 / 0.189
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.675 / 0.488
-     - 2.075 / 0.317
-     - 1.405 / 0.228
+     - 3.596 / 0.441
+     - 2.029 / 0.273
+     - 1.364 / 0.189
    * - sys_clk from ``sys_clk``, both modes
-     - 2.572 / 0.112
-     - 1.408 / 0.066
-     - 0.945 / 0.047
+     - 2.566 / 0.068
+     - 1.408 / 0.041
+     - 0.944 / 0.029
 
-On sign-off's own extraction at ss, core_clk reads 3.647 / 0.537 ns in the fast mode and
-3.711 / 0.537 ns in the slow mode, and sys_clk 2.598 / 0.101 ns. The two extractors differ by up
-to 0.05 ns on the clock branches. The limits are 3.8 ns and 0.7 ns for core_clk and 3.0 ns and
-0.5 ns for sys_clk. The block's flow stops when the core_clk insertion at ss is over 3.70 ns or
-its skew over 0.50 ns in either mode, on the flow's extraction. In shift mode scan_clk clocks both domains through the same trees.
+On sign-off's own extraction at ss, core_clk reads 3.639 / 0.506 ns in the fast mode and
+3.659 / 0.506 ns in the slow mode, and sys_clk 2.595 / 0.059 ns. The core_clk skew there is within
+the specification's limit but over the project's own 0.50 ns check, which lists it as a miss. The
+two extractors differ by up to 0.07 ns in the latest arrival. The limits are 3.8 ns and 0.7 ns for
+core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow stops when the core_clk insertion at
+ss is over 3.70 ns or its skew over 0.50 ns in either mode, on the flow's extraction. In shift mode
+scan_clk clocks both domains through the same trees.
 
 Port budgets count from the mean clock arrival at the block's registers, that is from the clock
 pin plus the block's insertion delay. For the converters, the input delay is 6.0 ns in the fast
@@ -428,16 +440,16 @@ both resets are asserted, and ``core_rst_n`` must stay low for at least 200 ns a
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,157 to 1,158 flops
-each on the release 3.0 and 3.1 layouts. They shift on ``scan_clk`` at 25 MHz with ``scan_mode`` and
-``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains. The sys-domain flops lead
-chain 0, behind a lockup latch toward the core flops, and the enable synchronizers of the clock
-mux are not scanned. From release 3.0 the clock gates take ``scan_en`` as their test enable, so
-every gate is open while it is high and the gated registers shift like the rest. In capture the
-gates follow their functional enables, so a gated register captures only when its enable is true.
-Run 45's scan shift simulation of release 3.1 passed every chain on the routed netlist, with zero
-delays and with the routed delays at ss, tt and ff, as run 39's did for release 3.0.
-From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,158 to 1,159 flops each
+on the release 3.2 layout (1,157 to 1,158 on 3.0 and 3.1). They shift on ``scan_clk`` at 25 MHz with
+``scan_mode`` and ``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains.
+The sys-domain flops lead chain 0, behind a lockup latch toward the core flops, and the enable
+synchronizers of the clock mux are not scanned. From release 3.0 the clock gates take ``scan_en`` as
+their test enable, so every gate is open while it is high and the gated registers shift like the
+rest. In capture the gates follow their functional enables, so a gated register captures only when
+its enable is true. Run 49's scan shift simulation of release 3.2 passed every chain on the routed
+netlist, with zero delays and with the routed delays at ss, tt and ff, as run 45's did for release
+3.1. From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
 ``scan_mode``, so ``scan_out`` is low whenever ``scan_mode`` is low, and the reset check on the
 routed netlist includes it. In shift mode the gate adds one cell delay to the way out. In releases
 1.0 to 2.1 each ``scan_out`` bit is the last flop of its chain in every mode; some chains end on
@@ -448,17 +460,17 @@ Spare cells
 -----------
 
 The block carries spare cells for metal-only changes after tape-out, listed with their places in
-``los_engine_spares.txt`` beside the other views. Release 3.1 has the same 792 in 132 clusters,
-1.81% of its 43,645 function cells (run 45; release 3.0: 1.86% of 42,473, run 39). Each cluster has a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an
-``and2_4``, a ``dfrtp_2`` and the ``conb_1`` that ties their inputs, and every standard cell of the
-block has a cluster within 194.0 um. Releases 2.1 and 2.2 had 910 spares in 130 clusters, with an
-``xnor2_1`` and a ``nor2_2`` where 3.0 has the ``and2_4``. The spares are named
-``spare_NNN_ROLE`` (``spare_042_mux``, for example), fixed since the floorplan, on no scan chain
-and no clock tree, and their outputs are open. The flop's data, clock and reset are tied low, so
-its Q is 0 and it draws no switching power. The spares are in the hand-off netlists and the GDS,
-and they change nothing at the pins. Run 39's sign-off structure check ran on the netlist with all
-792 spares and found nothing to report about them (no constant output, unread input or undriven
-net), so the configurations need no entry for them.
+``los_engine_spares.txt`` beside the other views. Release 3.2 has the same 792 in 132 clusters,
+1.76% of its 44,980 function cells (run 49; release 3.1: 1.81% of 43,645, run 45). Each cluster has
+a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an ``and2_4``, a ``dfrtp_2`` and the ``conb_1`` that ties
+their inputs, and every standard cell of the block has a cluster within 194.0 um. Releases 2.1 and
+2.2 had 910 spares in 130 clusters, with an ``xnor2_1`` and a ``nor2_2`` where 3.0 has the
+``and2_4``. The spares are named ``spare_NNN_ROLE`` (``spare_042_mux``, for example), fixed since
+the floorplan, on no scan chain and no clock tree, and their outputs are open. The flop's data,
+clock and reset are tied low, so its Q is 0 and it draws no switching power. The spares are in the
+hand-off netlists and the GDS, and they change nothing at the pins. Run 39's sign-off structure
+check ran on the netlist with all 792 spares and found nothing to report about them (no constant
+output, unread input or undriven net), so the configurations need no entry for them.
 
 A metal-only change takes the nearest cluster that has the cells it needs: the mux for a mux
 bit, the mux with the inverter for an XNOR or a NOR (a comparator bit, for example), the NAND or
