@@ -8,85 +8,104 @@ equivalent-time window per channel held in eight 512x32 SRAMs, averages the wind
 share one 32-bit valid/ready packet port. The block is one flat sky130hd layout with three modes
 (fast, slow, scan shift) and one clock tree. It runs the core at 90 MHz in the fast mode for the
 180 MHz comb pair and is signed off at 75 MHz for the 150 MHz pair as well, on release 1.x's
-outline and pins. The current release, 3.1, lays out release 3.0's RTL (132 clock gates over 3,512
-of its 9,267 registers) again with a clock branch for each read-side fence and every core clock
-pin balanced into a narrower window. Earlier releases and what each left open are in
-[Releases](doc/releases.rst).
+outline and pins. The current release, 3.2, mends release 3.1's reset handling at the packet port
+and two faults of the peak fit, and lays the block out again. Earlier releases and what each left
+open are in [Releases](doc/releases.rst).
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from release 3.1's final DEF (runs 45 and 46, MD5 29af967e...) by
-`flow/picture.tcl` (`make picture`). The grey bars under the macros are the read-side fences.
-The core clock's gated branches are drawn in [Microarchitecture](doc/microarchitecture.rst), Power.
+The picture is drawn from release 3.2's final DEF (run 49, MD5 83c5d5fe...) by `flow/picture.tcl`
+(`make picture`). The grey bars under the macros are the read-side fences. The core clock's gated
+branches are drawn in [Microarchitecture](doc/microarchitecture.rst), Power.
 
 ## Status
 
-Release 3.1 is commit 9ae87a0. A clean clone of it, in an empty build folder, ran `make signoff
-SIGNOFF_FLAGS=--release` with the two configurations judged one after the other
-([run 46](runs/run46_release31.rst), 70 min). Both configurations passed under the release bars
-(SIGNOFF PASS, 31 checks at 90 MHz with faults 17 of 17 and goals 5 of 5, 30 at 75 MHz, record
-included). 18 of the 19 own steps passed; the one that failed, the clock targets on sign-off's
-own extraction, is the miss listed under Open and in `signoff/pending`.
-[Run 45](runs/run45_record31.rst) before it wrote the sign-off record of the same layout (final
-DEF MD5 29af967e...). Commits after 9ae87a0 change documents, the reason in `signoff/pending`,
-the release target and the routed balance's bookkeeping (20dbee1), after which the layout rebuilt
-byte for byte the same.
+Release 3.2 is commit 634eb0d, which adds the sign-off record to the layout's commit 641e54c;
+later commits change documents, run records and the release target only. A clean clone of
+641e54c, in an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record` with the two
+configurations judged one after the other ([run 49](runs/run49_record32.rst), 85 min). Both
+configurations passed (SIGNOFF PASS, 30 checks at 90 MHz with faults 17 of 17 and goals 5 of 5,
+29 at 75 MHz); the record check reads N/A in a run that writes the record, and the run wrote
+`runs/signoff.csv`. Of the 22 own steps 19 passed; the three that failed are the misses listed
+under Open and in `signoff/pending`, so release 3.2 is signed off by the sign-off command at both
+grades with three own checks open. A run of the committed record under the release bars
+(`SIGNOFF_FLAGS=--release`) was not made for 3.2.
 
-The table gives release 3.1 against the specification's targets and the project's own, with
-release 3.0 (cdd781c, runs 39 and 40) beside it. Figures of the layout itself, which both grades
+The table gives release 3.2 against the specification's targets and the project's own, with
+release 3.1 (9ae87a0, runs 45 and 46) beside it. Figures of the layout itself, which both grades
 share, stand in the 90 MHz columns. Figures that include an SRAM pin rest on the macro's
 typical-only model and are estimates. Clock figures are the project's clock script at ss on the
-flow's extraction.
+flow's extraction unless marked.
 
-| target | limit | 3.1 at 90 MHz | 3.1 at 75 MHz | 3.0 at 90 MHz | 3.0 at 75 MHz | from (3.1) |
+| target | limit | 3.2 at 90 MHz | 3.2 at 75 MHz | 3.1 at 90 MHz | 3.1 at 75 MHz | from (3.2) |
 |---|---|---|---|---|---|---|
-| throughput, points per channel per core cycle | at least 2 | 2 | 2 | 2 | 2 | sign-off goals, runs 45 and 46 |
-| setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty, fast mode | slack >= 0; +0.785 ns at 90 MHz (goal) | +1.040 ns | +3.195 ns | +0.542 ns | +2.697 ns | sign-off slack and goals |
-| setup in the slow and shift modes | slack >= 0 | +3.919 / +1.695 ns | +4.064 / +3.917 ns | +3.919 / +1.471 ns | +4.056 / +3.693 ns | sign-off slack |
-| hold, 50 ps uncertainty, worst corner | slack >= 0 (project +0.10 ns) | +0.126 ns | +0.126 ns | +0.144 ns | +0.144 ns | sign-off slack |
-| logic power on the workload (`power_mw - macro_power_mw`) | at most 71.9 / 60.2 mW | 65.57 mW | 54.92 mW | 64.56 mW | 54.08 mW | sign-off goals |
-| power on the workload, SRAMs included | - | 142.36 mW | 118.93 mW | 141.35 mW | 118.09 mW | sign-off power |
-| static IR drop per rail, fed at both ends of every met5 strap | at most 3% | 0.392% | 0.327% | 0.386% | 0.323% | sign-off ir |
-| core_clk skew at ss, flops and SRAM clock pins, fast and slow mode | at most 0.7 ns; project 0.50 ns | 0.488 ns (sign-off's extraction 0.537 ns) | the same layout | 0.674 ns | the same layout | final stage's clock gate, `make check-clocks` |
-| core_clk insertion at ss, fast / slow | at most 3.8 ns; flow gate 3.70 ns | 3.617 / 3.675 ns | the same layout | 3.546 / 3.603 ns | the same layout | final stage's clock gate |
-| sys_clk insertion / skew at ss | at most 3.0 / 0.5 ns | 2.572 / 0.112 ns | the same layout | 2.573 / 0.112 ns | the same layout | `make check-clocks` |
-| fence registers after their macro's `clk1`, worst fence | at or after (project) | +0.239 ns | checked at 90 MHz | -0.264 ns | checked at 90 MHz | `make fence-clocks` |
-| half-cycle read estimate with 3.0 ns to data, worst macro | at least +1.3 ns (project; 3.0 held +1.0) | +1.388 ns | checked at 90 MHz | +1.070 ns | checked at 90 MHz | `make check-read-margin` |
-| clock gate enables, setup / hold, every mode, ss and ff | slack >= 0 | +2.706 / +0.708 ns | checked at 90 MHz | +2.855 / +0.639 ns | checked at 90 MHz | `make check-gate-enables` |
-| mode switching, 40 switches, shortest core_clk phase, routed netlist with and without delays | half the fast period, 5.556 / 6.667 ns | 5.515 ns at ss, passed | 6.626 ns, passed | 5.515 ns, passed | 6.626 ns, passed | own clock switch checks |
+| throughput, points per channel per core cycle | at least 2 | 2 | 2 | 2 | 2 | sign-off goals, run 49 |
+| setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty, fast mode | slack >= 0; +0.785 ns at 90 MHz (goal) | +1.072 ns | +3.175 ns | +1.040 ns | +3.195 ns | sign-off slack and goals |
+| setup in the slow and shift modes | slack >= 0 | +3.175 / +1.284 ns | +3.175 / +3.506 ns | +3.919 / +1.695 ns | +4.064 / +3.917 ns | sign-off slack |
+| hold, 50 ps uncertainty, worst corner | slack >= 0 (project +0.10 ns) | +0.155 ns | +0.155 ns | +0.126 ns | +0.126 ns | sign-off slack |
+| logic power on the workload (`power_mw - macro_power_mw`) | at most 71.9 / 60.2 mW | 66.46 mW | 55.79 mW | 65.57 mW | 54.92 mW | sign-off goals |
+| power on the workload, SRAMs included | - | 143.26 mW | 119.80 mW | 142.36 mW | 118.93 mW | sign-off power |
+| static IR drop per rail, fed at both ends of every met5 strap | at most 3% | 0.403% | 0.337% | 0.392% | 0.327% | sign-off ir |
+| core_clk skew at ss, flops and SRAM clock pins, fast and slow mode | at most 0.7 ns; project 0.50 ns | 0.441 ns; sign-off's extraction 0.506 ns, **missed** against the project's 0.50 | the same layout | 0.488 ns (sign-off's extraction 0.537 ns) | the same layout | final stage's clock gate, `make check-clocks` |
+| core_clk insertion at ss, fast / slow | at most 3.8 ns; flow gate 3.70 ns | 3.569 / 3.596 ns | the same layout | 3.617 / 3.675 ns | the same layout | final stage's clock gate |
+| sys_clk insertion / skew at ss | at most 3.0 / 0.5 ns | 2.566 / 0.068 ns | the same layout | 2.572 / 0.112 ns | the same layout | final stage's clock gate |
+| fence registers after their macro's `clk1`, worst fence | at or after (project) | +0.216 ns | checked at 90 MHz | +0.239 ns | checked at 90 MHz | `make fence-clocks` |
+| half-cycle read estimate with 3.0 ns to data, worst macro | at least +1.3 ns (project) | +1.429 ns | checked at 90 MHz | +1.388 ns | checked at 90 MHz | `make check-read-margin` |
+| clock gate enables, setup / hold, every mode, ss and ff | slack >= 0 | +2.456 / +0.706 ns | checked at 90 MHz | +2.706 / +0.708 ns | checked at 90 MHz | `make check-gate-enables` |
+| sys-side reset assertion, to the packet outputs / to every register, ss | slack >= 0 | +3.592 / +1.637 ns | checked at 90 MHz | not checked | not checked | `make check-reset-assertion` |
+| mode switching, 40 switches, shortest core_clk phase, routed netlist with delays | half the fast period, 5.556 / 6.667 ns | 5.499 ns at ss, **missed** | 6.610 ns, **missed** | 5.515 ns, passed against a lower limit | 6.626 ns, passed against a lower limit | own clock switch check with SDF |
+| mode switching on the RTL and on the routed netlist without delays | as above, no averaged slot corrupted | passed | passed | passed | passed | own clock switch checks |
+| each reset alone between sys_clk edges, 72 resets, from an unknown and a random start | no register of the other domain and no packet output moves between edges; no write lost | passed | the same RTL | failed (327 faults) | the same RTL | `make test-reset-edges` |
+| fit at h = 4 on runs of 727 to 732 cycles | no assertion fires; records and drops as the fit time gives | passed | the same RTL | failed (`p_average_fits`) | the same RTL | `make test-fit-h4` |
 | scan shift through every chain and four-state reset check, with and without routed delays (ss, tt, ff) | pass | passed | the same netlist | passed | the same netlist | own tests |
 | outline and pins | release 1.x's, 3,120.18 x 2,080.80 um | equal | the same layout | equal | the same layout | own abstract check |
-| floorplan and scan (utilization, channels, pin sides, macro orientation, chains, routing layers) | 45%, channels at least 55 um, signals on met1 to met4 | passed | the same layout | passed | the same layout | own floorplan check |
-| placed cells / cell area | about 38,000 | 44,437 / 519,612 um2 | the same layout | 43,265 / 512,278 um2 | the same layout | sign-off placement |
-| spare cells, share, worst reach | 1 to 2%, about 200 um | 792 in 132 clusters, 1.81%, 194.0 um | the same layout | 792, 1.86%, 194.0 um | the same layout | own spare check |
+| floorplan and scan (utilization, cell count, channels, pin sides, macro orientation, chains, routing layers) | 45%, about 38,000 cells (project: plus or minus 15%), channels at least 55 um, signals on met1 to met4 | cell count **missed** (44,980 function cells against 43,700), the rest passed | the same layout | passed | the same layout | own floorplan check |
+| placed cells / cell area | about 38,000 | 45,772 (44,980 function cells) / 532,326 um2 | the same layout | 44,437 (43,645) / 519,612 um2 | the same layout | sign-off placement |
+| spare cells, share, worst reach | 1 to 2%, about 200 um | 792 in 132 clusters, 1.76%, 194.0 um | the same layout | 792 in 132 clusters, 1.81%, 194.0 um | the same layout | own spare check |
 | equivalence of the routed netlist with the RTL, scan held off | proved | proved | the same netlist | proved | the same netlist | routed netlist's proof |
-| coverage, lines / branches | 90% | 98.66% / 97.12% | 98.66% / 97.12% | 98.66% / 97.12% | 98.66% / 97.12% | sign-off coverage |
-| mutants, all / control, locked bench alone | 85% / 70% | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
+| coverage, lines / branches | 90% | 98.68% / 96.87% | 98.68% / 96.87% | 98.66% / 97.12% | 98.66% / 97.12% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants |
 | DRC, LVS, antennas, router checks | none | none, density rules included | none | none | none | sign-off |
 
-Closed in release 3.1:
+Closed in release 3.2:
 
-- The core clock window (Microarchitecture, Clock tree balance): a clock branch for each fence,
-  and a routed balance in rounds on extracted wires that brings every clock pin within 0.45 ns of
-  the latest. Skew 0.674 to 0.488 ns, worst read +1.070 to +1.388 ns, 90 MHz setup +0.542 to
-  +1.040 ns, each held by a gate that was seen to fail on a tightened bar.
-- The plan's independent review and the faults of the first sign-off trials (review rows 69 to
-  78), among them the scan enable's slew after a repair took its buffers out, hold into the
-  fences, and the flow's extraction without the kit's via resistances.
-- The README describes the current release only.
+- Reset handling at the packet port (Interface, Resets; Specification, Resets). Both sys-side
+  reset synchronizers carry the assertion as well as the release, so each reset reaches the sys
+  registers just after a sys_clk edge and `pkt_in_ready` falls at that edge. `sys_rst_n` no longer
+  drains the result FIFO or turns a record header into an abort, a write or command taken just
+  before it completes, a register access taken as `core_rst_n` falls waits for the core, and the
+  FIFO's read side takes the write pointer through three stages. Checked by the testbench's reset
+  runs, `make test-reset-edges`, sign-off's crossings and `make check-reset-assertion`, each seen
+  to fail on the RTL before the mends or on a raised bar.
+- A lost result whose maximum lies more than h from the centre reports the maximum's slot, and the
+  fit's average assertion no longer fires at h = 4 (`+test=fit`, `make test-fit-h4`).
+- The clock switch check's limit is half the fast period at both grades.
+- An independent review of the mended reset scheme (review rows 79 to 92), and the Interface's
+  and integration notes' statements on reads, `pkt_in_ready`, core ready, DUMP, COMMAND, STATUS
+  during a switch, SELECT while stopping, the loop, bad packets, the filled flag and the fit time
+  at each h.
 
 Open:
 
-- `make check-clocks` fails on sign-off's own extraction, where the core_clk skew is 0.537 ns
-  against the project's 0.50 ns (the flow's extraction gives 0.488 ns, and the specification's
-  0.7 ns holds on both); the slow mode's insertion there is 3.711 ns, over the flow's 3.70 ns gate
-  and within the specification's 3.8 ns. It stands in `signoff/pending` with three attempts:
-  the window balance, the kit's via resistances, and a window narrowed to 0.40 ns
-  ([run 47](runs/run47_narrow_window.rst), worse). The balance moves (0.12 to 0.34 ns) are too
-  coarse for the room under the latest sink.
-- The fence aim is a best effort: lane 0's target `clk1` ends 0.06 ns before the balance window's
-  start, and not every fence reaches within 0.10 ns of the latest.
-- The balance cost 1.0 mW of logic power at 90 MHz and 950 more hold buffers than release 3.0.
+- The clock switch check on the routed netlist with the hand-off delays misses half the fast
+  period at every corner: the shortest core_clk phase is 5.499 / 6.610 ns at ss, 5.506 / 6.617 ns at tt and 5.518 / 6.629 ns at ff (90 / 75 MHz), in the fast mode before any
+  switch as after the switches. A rising `fr_fast_clk` edge reaches core_clk 38 to 57 ps later than
+  a falling one, 37 to 65 ps of it on the wire from the pin as the hand-off SDF gives it under the
+  constraints' driving cell, so the top's clock driver sets most of it. It stands in
+  `signoff/pending` under `test-clock-switch-sdf`. Meeting it needs a clock path whose rise and
+  fall delays match to the picosecond at every corner; none was tried.
+- `make check-clocks` fails on sign-off's own extraction, where the core_clk skew is 0.506 ns
+  against the project's 0.50 ns (the flow's extraction gives 0.441 ns, and the specification's
+  0.7 ns holds on both). It stands in `signoff/pending` with release 3.1's three attempts
+  ([run 47](runs/run47_narrow_window.rst)); the balance moves (0.12 to 0.34 ns) are too coarse for
+  the room under the latest sink.
+- `make check-floorplan` fails on the cell count: 44,980 function cells against the project's
+  43,700 (about 38,000 plus or minus 15%; release 3.1 had 43,645). The routed ECO's setup repair
+  to +0.9 ns inserted 1,567 buffers and its hold repair 1,290. Not traced further; a new layout
+  with a smaller routed setup margin would be the next step. Every other floorplan item passes.
+- sys_clk must run while either reset pin is low, power-up included, since the sys-side
+  synchronizers take the assertion through their flops (Interface, Resets).
+- ID still reads 0x4C4F5302, so software cannot tell release 3.2 from 3.1 by ID.
 - The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
   among the bench's inputs, so a change to that file alone does not show there.
 
@@ -96,18 +115,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At 9ae87a0, release 3.1, it passed all 8 steps in 14.6 minutes from a clean clone with an empty
-HOME. It runs
-the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
+@CI@ It runs the sign-off command's lock, design, bench, coverage and mutant checks of the 90 MHz
 configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
 the placed design, the project's floorplan, scan and spare checks, the four-state reset check, the
-four-state check of the clock gates' enables and the clock switch check on the RTL at both fast
-periods. `make signoff` rebuilds everything from a clean checkout to GDS and hand-off views,
+four-state check of the clock gates' enables, the reset edge test, the fit test at h = 4 and the
+clock switch check on the RTL at both fast periods. `make signoff` rebuilds everything from a clean checkout to GDS and hand-off views,
 proves the routed netlist equal to the RTL, runs both grades' whole sign-off side by side (with
 `SIGNOFF_FLAGS=--record` or `--release` as needed, and `SIGNOFF_CONFIG_JOBS=1` to judge them one
-after the other, as release runs do, since their routing checks together can exhaust 47 GB) and the project's own checks, and reports
-every step. `make model` runs the two Murphi models (outside CI).
+after the other, as release runs do, since their routing checks together can exhaust 47 GB) and
+the project's own checks, and reports every step. `make model` runs the two Murphi models (outside CI).
 
 | target | result |
 |---|---|
@@ -117,13 +134,15 @@ every step. `make model` runs the two Murphi models (outside CI).
 | `make early`, `make equivalence` | the early sign-off run on the placed design, and the proof of the placed netlist |
 | `make check-floorplan`, `make check-clocks`, `make check-abstract` | the floorplan and scan targets, the clock targets on the routed layout, and the final abstract against release 1.x's (`floorplan/release1_abstract.lef`) |
 | `make equivalence-routed`, `make test-clock-switch-sdf` | the routed netlist's proof, and the timed clock switch check at ss, tt and ff at both fast periods |
-| `make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1`, `2.2`, `3.0` or `3.1` | a released commit rebuilt and signed off in a worktree under `build/release/` |
+| `make release-signoff RELEASE=1.0`, `1.1`, `2.0`, `2.1`, `2.2`, `3.0`, `3.1` or `3.2` | a released commit rebuilt and signed off in a worktree under `build/release/` (3.2's run has not been made) |
 | `make check-spares`, `make check-read-margin` | the spare cells against the floorplan that placed them, and the half-cycle read estimate of every macro |
 | `make check-gate-enables`, `make test-enables-known` | setup and hold into the 132 clock gates' enables in every mode at ss and ff, and the four-state check of those enables through each reset |
+| `make test-reset-edges`, `make check-reset-assertion` | each reset alone between sys_clk edges in mid-traffic on the RTL, from an unknown and a random start, and the timing of the sys-side reset assertion on the routed layout |
+| `make test-fit-h4` | the fit at h = 4 on runs about as long as the fit, with the design's assertions on |
 | `make test-scan-shift`, `make test-x-after-reset`, `make test-clock-switch` | the scan shift through every chain of the routed netlist, and the four-state reset check and the clock switch check on the RTL |
 | `make test-scan-shift-sdf`, `make test-x-after-reset-sdf` | the scan shift and the reset check on the routed netlist with the SDF of ss, tt and ff |
 | `make fence-clocks`, `make picture`, `make clock-picture` | the read-side fences' clock arrival against their macro's read clock, the layout picture above and the gated clock picture |
-| `make eco-layout`, `make eco-signoff`, `make eco-picture`, `make check-eco-base` | an ECO named by `ECO_NAME` on the released database whose final DEF has the MD5 `ECO_BASE_DEF_MD5` (none on the mainline; metal revision 2, release 2.2, stands at e078f76) |
+| `make eco-layout`, `make eco-signoff`, `make eco-picture`, `make check-eco-base` | an ECO named by `ECO_NAME` on the released database whose final DEF has the MD5 `ECO_BASE_DEF_MD5` (none on the mainline: the scripts stay in `flow/` outside the build and CI, and run at the release commits, release 1.1's functional ECO at c28c077 and metal revision 2, release 2.2, at e078f76) |
 | `make model` | the Murphi models of the slot pipeline and of the mode switch |
 
 The 75 MHz configuration reads a design description that make writes from `design.json` with the
@@ -143,7 +162,7 @@ are listed in [Tools](tools/README.rst), which also says which one runs each ste
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, reference model, behavioural SRAM model for simulation |
-| `tests/` | own checks: clock switching, scan shift and the four-state reset check, each also with routed delays, the four-state check of the clock gates' enables, the extra bench of the gated groups, and the damage scripts of the faults |
+| `tests/` | own checks: clock switching, scan shift and the four-state reset check, each also with routed delays, the four-state check of the clock gates' enables, the reset edge test, the fit test at h = 4, the extra bench of the gated groups, and the damage scripts of the faults |
 | `model/` | Murphi models |
 | `constraints/` | one SDC for the three modes and both grades, and the script that counts the endpoints of each exception |
 | `flow/` | the layout scripts, one per stage, the ECO and hand-off view scripts, and their settings |
