@@ -88,8 +88,9 @@ Closed in release 3.2:
 Open:
 
 - The clock switch check on the routed netlist with the hand-off delays misses half the fast
-  period at every corner: the shortest core_clk phase is 5.499 / 6.610 ns at ss, 5.506 / 6.617 ns at tt and 5.518 / 6.629 ns at ff (90 / 75 MHz), in the fast mode before any
-  switch as after the switches. A rising `fr_fast_clk` edge reaches core_clk 38 to 57 ps later than
+  period at every corner: the shortest core_clk phase is 5.499 / 6.610 ns at ss, 5.506 / 6.617 ns
+  at tt and 5.518 / 6.629 ns at ff (90 / 75 MHz), in the fast mode before any switch as after the
+  switches. A rising `fr_fast_clk` edge reaches core_clk 38 to 57 ps later than
   a falling one, 37 to 65 ps of it on the wire from the pin as the hand-off SDF gives it under the
   constraints' driving cell, so the top's clock driver sets most of it. It stands in
   `signoff/pending` under `test-clock-switch-sdf`. Meeting it needs a clock path whose rise and
