@@ -295,14 +295,8 @@ repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp -skip_bu
 # Hold is repaired with more margin here than after the tree, because sign-off's hold has come
 # out up to 45 ps under the flow's on paths into the fences.
 repair_timing -hold -hold_margin $routed_hold_margin
-# Slew and load are repaired last, over the hold buffers too, with 20% to spare on the estimates
-# of the routes, which came out shorter than the extracted wires. The clock muxes' outputs, which
-# feed the trunks, are not marked as clock nets, and the repair had put a buffer on core_clk's
-# root (0.29 ns more insertion), so they are held.
-set clock_roots [get_nets -of_objects [get_pins -hierarchical {*u_clock_mux?u_merge/Y *u_sys_clock_mux/X}]]
-set_dont_touch $clock_roots
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_touch $clock_roots
+# slew and load last, over the hold buffers too
+repair_slew_and_load
 legalize_new_cells $routed
 check_placement -verbose
 global_connect

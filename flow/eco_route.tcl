@@ -17,6 +17,17 @@ proc routed_session_settings {stage_dir} {
   file mkdir $stage_dir
 }
 
+# Slew and load repair after a routed repair, with 20% to spare on the estimates of the new routes,
+# which come out shorter than the extracted wires. The clock muxes' outputs, which feed the
+# trunks, are not marked as clock nets, and the repair had put a buffer on core_clk's root
+# (0.29 ns more insertion), so they are held.
+proc repair_slew_and_load {} {
+  set clock_roots [get_nets -of_objects [get_pins -hierarchical {*u_clock_mux?u_merge/Y *u_sys_clock_mux/X}]]
+  set_dont_touch $clock_roots
+  repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_touch $clock_roots
+}
+
 # master, location and orientation of every cell, taken before the edits
 proc placed_cells {} {
   set placed [dict create]

@@ -24,12 +24,9 @@ report_stage eco_shift_start
 set routed [placed_cells]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-# The hold buffers' nets get slew and load repair, with the margins and held clock roots of the
-# ECO stage: a clkbuf_1 placed beside its driver had ended at 83 fF and 1.53 ns at sign-off.
-set clock_roots [get_nets -of_objects [get_pins -hierarchical {*u_clock_mux?u_merge/Y *u_sys_clock_mux/X}]]
-set_dont_touch $clock_roots
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_touch $clock_roots
+# The hold buffers' nets get slew and load repair: a clkbuf_1 placed beside its driver had ended
+# at 83 fF and 1.53 ns at sign-off.
+repair_slew_and_load
 legalize_new_cells $routed
 check_placement -verbose
 global_connect

@@ -79,9 +79,9 @@ fi
 # such crossing into an unknown that the real flop resolves; the sys-side reset synchronizers take
 # both pins there. The eight flops reset straight from core_rst_n (both stages of the core reset
 # synchronizer and of the clock mux leg synchronizers, and the leg enables) see a release that is
-# asynchronous to their clock, which the constraints bound with no removal check. Their recovery and removal checks go, because at the
-# release a first stage is resolved by its second, and a second stage or leg enable has D equal to
-# its reset value. Every other check stays.
+# asynchronous to their clock, which the constraints bound with no removal check. Their recovery
+# and removal checks go, because at the release a first stage is resolved by its second, and a
+# second stage or leg enable has D equal to its reset value. Every other check stays.
 crossing=0
 released=0
 if [ "$bench" = x_after_reset ]; then
