@@ -21,7 +21,9 @@ branches are drawn in [Microarchitecture](doc/microarchitecture.rst), Power.
 ## Status
 
 Release 3.2 is commit 634eb0d, which adds the sign-off record to the layout's commit 641e54c;
-later commits change documents, run records and the release target only. A clean clone of
+later commits change documents, run records, the release target and one tidy of the routed
+ECO scripts (a shared procedure for the slew repair), after which the layout rebuilt byte for byte
+the same. A clean clone of
 641e54c, in an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record` with the two
 configurations judged one after the other ([run 49](runs/run49_record32.rst), 85 min). Both
 configurations passed (SIGNOFF PASS, 30 checks at 90 MHz with faults 17 of 17 and goals 5 of 5,
