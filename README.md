@@ -118,9 +118,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At c08fd54, which holds release 3.2's sources, it passed all 10 steps in 21.0 minutes from a clean
-clone with an empty HOME, while the last own steps of run 49 shared the machine for its first
-minutes (CI aims at 20). It runs the sign-off command's lock, design, bench, coverage and mutant
+At 0752804 it passed all 10 steps in 21.1 minutes from a clean clone with an empty HOME, on an
+otherwise idle machine, and at c08fd54, which holds release 3.2's sources, in 21.0 minutes. Both
+are a minute over the 20 minutes that CI aims at; the mutant and coverage checks take 17 of them. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks of the 90 MHz configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
 the placed design, the project's floorplan, scan and spare checks, the four-state reset check, the
