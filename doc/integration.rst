@@ -51,8 +51,9 @@ handling and two fit faults mended:
 - Resets on the sys side take effect at the second or third sys_clk edge after the pin falls, never
   between edges, so sys_clk must run while either reset pin is low, power-up included.
   ``pkt_in_ready`` falls at that edge. A write or command whose last word the port took before
-  ``sys_rst_n`` took effect now completes, ``sys_rst_n`` no longer drains the result FIFO, and an
-  access taken as ``core_rst_n`` falls waits for the core (Interface, Resets).
+  ``sys_rst_n`` took effect now completes, and ``sys_rst_n`` no longer drains the result FIFO.
+  What becomes of a register access taken as ``core_rst_n`` falls is given in Interface, Resets,
+  in the packet parser and formatter's row under core_rst_n.
 - A register access reaches the registers two sys_clk cycles later than before.
 - A lost result whose maximum lies more than h from the centre reports the maximum's slot, with no
   vertex offset (Interface, Peak fit).

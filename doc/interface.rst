@@ -645,8 +645,10 @@ edge and is cleared by the reset just after it can pulse for a moment (``pkt_in_
    * - packet parser and formatter
      - parser unchanged, but ``pkt_in_ready`` stays low until the core is ready again. A write or
        read whose last word was taken at or after the first sys_clk edge after the pin fell waits
-       in the parser and completes once the core is ready; one taken before that edge can reach
-       the registers before the reset clears them
+       in the parser and completes once the core is ready. One taken at the edge before may do the
+       same, or reach the registers before the reset clears them, as every earlier write does. A
+       read that still waits for an earlier write or command to reach the core is answered once
+       the core is ready
      - reset; a packet whose last word was taken at or before the edge where the reset takes
        effect completes, and a partly received packet is discarded; no FIFO word is read while the
        reset is asserted; after the reset the formatter skips FIFO words up to the next packet
