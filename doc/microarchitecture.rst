@@ -1181,8 +1181,10 @@ Release 3.0 met setup at ss in the fast mode at 90 MHz with +0.542 ns (run 40), 
 The fence branches remove the first, since stage M then starts and ends under one tap. The
 others are logic that the routed repair left alone, because it repaired only below +0.2 ns. From
 release 3.1 on it repairs setup up to +0.9 ns on the flow's extraction, the goal of +0.785 ns and
-a guard. On the first layout that repair resized 8 cells, and without it a single path of the fit
-path (``wr_valid_q[0]`` to ``pair_close_bank``) stayed at +0.809 ns at sign-off. Sign-off's setup
+a guard, and from release 3.3 on by sizing cells alone, since its buffering step rebuffered far
+more nets than failed and took release 3.2 over its cell count (run 50). On the first layout
+that repair resized 8 cells, and without it a single path of the fit path (``wr_valid_q[0]`` to
+``pair_close_bank``) stayed at +0.809 ns at sign-off. Sign-off's setup
 has so far come out above the flow's (+0.542 against +0.216 ns in run 40), so the guard errs on
 the safe side. The goal stands as a ``[[goal]]`` on ``setup_slack_ns`` in the 90 MHz
 configuration.

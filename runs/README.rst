@@ -561,3 +561,16 @@ holds the same rows.
      - 45,772 placed
      - 532,326
      - ``run49_record32.rst``
+   * - 50
+     - 9ae87a0 rebuilt; 641e54c's routed database with two other routed setup repairs; one
+       placement trial; 7aec43c
+     - final: release 3.1 rebuilt (DEF as released) and traced stage by stage against run 49; the
+       routed setup repair's buffering step found as the source of 3.2's extra cells; sizing
+       alone taken (43,384 function cells, sign-off's setup +0.943 ns at 90 MHz in a partial run)
+     - +0.801 / 0 at 90 MHz, sizing alone
+     - +0.164
+     - not counted
+     - not run
+     - 44,176 placed (43,384 function cells), final
+     - 521,820
+     - ``run50_cell_count.rst``
