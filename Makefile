@@ -675,10 +675,10 @@ eco-picture: eco-layout
 # Released layouts. Each release is checked out into a worktree under build/ and rebuilt and
 # signed off there by its own make signoff, under the release bars. Release 1.1's run builds
 # release 1.0 first and its ECO on top. Release 2.0's and 2.1's runs sign off both grades, and
-# release 2.2's builds release 2.1 and metal revision 2 on top. Releases 3.0 to 3.2 sign off both
-# grades; 3.1's and 3.2's were signed off with SIGNOFF_CONFIG_JOBS=1, which their runs here also
-# take. Release 3.2's commit holds its sign-off record; its run here under the release bars has not
-# been made.
+# release 2.2's builds release 2.1 and metal revision 2 on top. Releases 3.0 to 3.3 sign off both
+# grades; 3.1's to 3.3's were signed off with SIGNOFF_CONFIG_JOBS=1, which their runs here also
+# take. Release 3.2's and 3.3's commits hold their sign-off records; their runs here under the
+# release bars have not been made.
 RELEASE ?=
 RELEASE_COMMIT_1.0 := 257ea13d33216a5598867471043f222822e6526c
 RELEASE_COMMIT_1.1 := c28c077425610df8af6989951ecd03cef428e079
@@ -688,12 +688,13 @@ RELEASE_COMMIT_2.2 := e078f76806df93986b098c48591333a3aeeec36d
 RELEASE_COMMIT_3.0 := cdd781cbf11c9bc7612e7eec38440c3927d4fd61
 RELEASE_COMMIT_3.1 := 9ae87a0b1dd254b9b65234766f50e6ea8691bf59
 RELEASE_COMMIT_3.2 := 634eb0d505d03b552caed7832d0c66825ad79c00
+RELEASE_COMMIT_3.3 := 4ae09992c245e509199f0e9805e899305546babc
 RELEASE_TREE := build/release/$(RELEASE)
 .PHONY: release-signoff
 release-signoff:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0, 1.1, 2.0, 2.1, 2.2, 3.0, 3.1 or 3.2"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: set RELEASE to 1.0, 1.1, 2.0, 2.1, 2.2, 3.0, 3.1, 3.2 or 3.3"; exit 1; }
 	@if [ ! -d $(RELEASE_TREE) ]; then git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)); fi
 	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = $(RELEASE_COMMIT_$(RELEASE))
 	test -z "$$(git -C $(RELEASE_TREE) status --porcelain)"
 	$(MAKE) -C $(RELEASE_TREE) --no-print-directory signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release \
-	  $(if $(filter 3.1 3.2,$(RELEASE)),SIGNOFF_CONFIG_JOBS=1 SIGNOFF_RUN_JOBS=14)
+	  $(if $(filter 3.1 3.2 3.3,$(RELEASE)),SIGNOFF_CONFIG_JOBS=1 SIGNOFF_RUN_JOBS=14)

@@ -7,10 +7,10 @@ from the flow's own report; sign-off figures are in the records. Cells are place
 without taps, fill and decap. Overflow is global-route overflow in edges over capacity. Up to run
 21 the fast mode runs at 75 MHz, from run 22 at 90 MHz.
 
-``signoff.csv`` is the sign-off record of release 3.2, one set of rows for each grade's
-configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 49 with
-``--record``; release 3.1's, written by run 45, stands at 9ae87a0, and release 3.0's, written by
-run 38, at cdd781c. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
+``signoff.csv`` is the sign-off record of release 3.3, one set of rows for each grade's
+configuration (``los_engine`` at 75 MHz, ``los_engine_90mhz``), written by run 51 with
+``--record``; release 3.2's, written by run 49, stands at 634eb0d, release 3.1's, written by run
+45, at 9ae87a0, and release 3.0's, written by run 38, at cdd781c. Metal revision 2's rows (``los_engine_rev2``, ``los_engine_rev2_90mhz``) from run 32
 stay beside them; release 2.1's stands at e078f76, release 2.0's at be37078. From run 28 cells are the function's cells, and
 the 910 spare cells are counted apart. ``signoff_release1.csv`` keeps the records of releases 1.0 (``los_engine``) and 1.1
 (``los_engine_eco1``) as they stood when those releases were signed off; each release's commit
@@ -574,3 +574,16 @@ holds the same rows.
      - 44,176 placed (43,384 function cells), final
      - 521,820
      - ``run50_cell_count.rst``
+   * - 51
+     - 7aec43c, release 3.3 (record in 4ae0999)
+     - clean-clone ``make signoff`` with --record, configurations one at a time: both grades
+       SIGNOFF PASS (30 and 29 checks), 20 of 22 own steps (clock targets on sign-off's
+       extraction and the clock switch check with routed delays, listed in ``signoff/pending``);
+       the floorplan check passes
+     - +0.943 / 0 sign-off at 90 MHz, +3.098 at 75 MHz
+     - +0.158 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 44,176 placed (43,384 function cells)
+     - 521,820
+     - ``run51_record33.rst``
