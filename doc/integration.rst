@@ -5,16 +5,16 @@ Integration notes
 SRAM macros and the ranging logic in a fixed 3:2 outline, takes its converter data on the west
 edge, its packet port on the north edge and its test pins on the south edge, and builds its core
 clock inside from two frame clocks that enter at the SW corner. Every port is registered at the
-block edge. The figures here come from release 3.2 at both grades, from its sign-off record
-run 49, a clean clone of 641e54c (final DEF MD5 83c5d5fe...), unless a figure names another run.
-Release 3.1's figures (runs 45 and 46) stand beside them where the top may have used them. The
-README's Status gives the verdicts.
+block edge. The figures here come from release 3.3 at both grades, from its sign-off record
+run 51, a clean clone of 7aec43c (final DEF MD5 85a817c8...), unless a figure names another run.
+Release 3.2's figures (run 49) stand beside them where the top may have used them. The README's
+Status gives the verdicts.
 
 Comb pairs and grades
 ---------------------
 
 One layout serves both fast comb pairs. Each grade has its own constraints and sign-off
-configuration on the same database, abstract and GDS. The table gives release 3.2 (run 49).
+configuration on the same database, abstract and GDS. The table gives release 3.3 (run 51).
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,11 @@ configuration on the same database, abstract and GDS. The table gives release 3.
    * - 180 MHz
      - 90 MHz, 11.111 ns
      - ``los_engine_fast.sdc``, ``los_engine_slow.sdc``, ``los_engine_shift.sdc``
-     - +1.072 ns (release 3.1: +1.040 ns)
+     - +0.943 ns (release 3.2: +1.072 ns)
    * - 150 MHz
      - 75 MHz, 13.333 ns
      - ``los_engine_fast_75mhz.sdc``, with the same slow and shift files
-     - +3.175 ns (release 3.1: +3.195 ns)
+     - +3.098 ns (release 3.2: +3.175 ns)
 
 The slow and shift modes and sys_clk are the same at both grades, and so are their constraint
 files. The fast files differ in fr_fast's period, its 3% setup uncertainty and the bound of one
@@ -38,6 +38,24 @@ fast period on every crossing and asynchronous input (11.111 or 13.333 ns). The 
 written at the 90 MHz grade, and they hold at 75 MHz too, because a model's arcs and checks do not
 depend on the period. The top must give the converters their input delay from the selected frame
 clock, 6.0 ns at most in the fast mode at either grade, which at 90 MHz leaves the block 4.78 ns.
+
+What changes for the chip top from release 3.2 to 3.3, a new layout of 3.2's RTL with 1,596 fewer
+cells:
+
+- Every mask is new, base layers included. The RTL, outline, pins, macro places, read-side fences,
+  placement, clock tree and routing up to the routed ECO are release 3.2's byte for byte. The
+  routed ECO's setup repair now sizes cells and adds no buffers, so the netlist, timing models,
+  parasitics and delays are new. The abstract (``los_engine.lef``, ``7bf33c72...``) is 3.2's byte
+  for byte; run 51's MD5s are ``3de4b11d...`` for ``los_engine.v`` and ``53c5ee72...`` for
+  ``los_engine_power.v``.
+- Nothing at the pins and nothing that software sees; ID still reads 0x4C4F5302.
+- The clock arrivals move by at most 3 ps: at ss 3.566 ns in the fast mode and 3.594 ns in the
+  slow mode with 0.437 ns of skew on the flow's extraction (3.2: 3.569, 3.596 and 0.441 ns), and
+  3.636 / 3.657 ns with 0.505 ns on sign-off's (3.2: 3.639 / 3.659 and 0.506 ns). The top takes
+  the 3.3 timing views and delays; a clock balance made against 3.2's arrivals holds within 3 ps.
+- Setup at ss in the fast mode is +0.943 ns at 90 MHz and +3.098 ns at 75 MHz, hold +0.158 ns
+  (3.2: +1.072, +3.175 and +0.155 ns). The power on the workload is 142.7 mW at 90 MHz and
+  119.3 mW at 75 MHz, 0.5 mW below 3.2, and the drop 0.401% and 0.335%.
 
 What changes for the chip top from release 3.1 to 3.2, a new layout of 3.1's RTL with its reset
 handling and two fit faults mended:
@@ -346,28 +364,28 @@ straps at the west and east edges with its own met5, or by met4 and met5 of a ri
 block, and must feed both ends of every strap. Each rail has 75 straps, so the block's drop
 figure assumes 150 sources a rail, at x = 5.78 um and x = 3,114.40 um.
 
-The power on the bench's sustained workload is 143.3 mW at 90 MHz (SRAMs 76.8 mW at the
-specification's 9.6 mW per macro, clock network 23.9 mW) and 119.8 mW at 75 MHz (SRAMs 64.0 mW at
-8 mW per macro), in run 49, estimates because the SRAM power rests on a typical-only model. That
-is 80 mA and 67 mA per rail at 1.8 V. The static drop inside the block with that feed is 7.25 mV
-(0.403%) at 90 MHz and 6.06 mV (0.337%) at 75 MHz, on the worse of the two rails, ``VPWR``
-(run 49). Release 3.1 under the same feed dropped 7.05 mV (0.392%) and 5.88 mV (0.327%) (run 45).
+The power on the bench's sustained workload is 142.7 mW at 90 MHz (SRAMs 76.8 mW at the
+specification's 9.6 mW per macro, clock network 23.9 mW) and 119.3 mW at 75 MHz (SRAMs 64.0 mW at
+8 mW per macro), in run 51, estimates because the SRAM power rests on a typical-only model. That
+is 79 mA and 66 mA per rail at 1.8 V. The static drop inside the block with that feed is 7.22 mV
+(0.401%) at 90 MHz and 6.03 mV (0.335%) at 75 MHz, on the worse of the two rails, ``VPWR``
+(run 51). Release 3.2 under the same feed dropped 7.25 mV (0.403%) and 6.06 mV (0.337%) (run 49).
 The feed at every met5 pin shape was last measured on release 3.0, at 0.851 mV (0.047%) at
 90 MHz and 0.709 mV (0.039%) at 75 MHz on run 40's database, and was not measured on releases 3.1
-and 3.2. The top can join the straps only at their ends, because met5 is the kit's top metal.
+to 3.3. The top can join the straps only at their ends, because met5 is the kit's top metal.
 
 The specification's limit is 3% per rail (54 mV at 1.8 V), counted from the chip supply to every
 cell, so the block's drop adds to the top's. We share it as follows. The block keeps at most 2%
 (36 mV) from its pins, and the top keeps the pins within the other 1% (18 mV) of the supply, which
-at 80 mA (90 MHz) is about 0.22 ohm from the pads to the strap ends per rail, and 0.27 ohm at
-67 mA (75 MHz). The block measures 0.403% (run 49), so the top may use up to 2.59% if it keeps its
+at 79 mA (90 MHz) is about 0.23 ohm from the pads to the strap ends per rail, and 0.27 ohm at
+66 mA (75 MHz). The block measures 0.401% (run 51), so the top may use up to 2.59% if it keeps its
 own figure within that.
 
 Clocks
 ------
 
 The chip top balances its clock pins against the insertion delays below, measured by the
-project's clock script on the release 3.2 layout (run 49, the flow's extraction of the hand-off
+project's clock script on the release 3.3 layout (run 51, the flow's extraction of the hand-off
 SPEF) from each clock pin to every flop and SRAM clock pin, gated registers included. They do not depend on the grade.
 The core_clk figures include the SRAM clock pins, which rest on the typical-only model, and are
 estimates in that part.
@@ -380,20 +398,20 @@ estimates in that part.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - core_clk from ``fr_fast_clk``, fast mode
-     - 3.569 / 0.441
-     - 2.006 / 0.273
-     - 1.348 / 0.189
+     - 3.566 / 0.437
+     - 2.003 / 0.272
+     - 1.346 / 0.187
    * - core_clk from ``fr_slow_clk``, slow mode
-     - 3.596 / 0.441
-     - 2.029 / 0.273
-     - 1.364 / 0.189
+     - 3.594 / 0.437
+     - 2.027 / 0.272
+     - 1.362 / 0.187
    * - sys_clk from ``sys_clk``, both modes
-     - 2.566 / 0.068
+     - 2.566 / 0.067
      - 1.408 / 0.041
-     - 0.944 / 0.029
+     - 0.944 / 0.028
 
-On sign-off's own extraction at ss, core_clk reads 3.639 / 0.506 ns in the fast mode and
-3.659 / 0.506 ns in the slow mode, and sys_clk 2.595 / 0.059 ns. The core_clk skew there is within
+On sign-off's own extraction at ss, core_clk reads 3.636 / 0.505 ns in the fast mode and
+3.657 / 0.505 ns in the slow mode, and sys_clk 2.595 / 0.059 ns. The core_clk skew there is within
 the specification's limit but over the project's own 0.50 ns check, which lists it as a miss. The
 two extractors differ by up to 0.07 ns in the latest arrival. The limits are 3.8 ns and 0.7 ns for
 core_clk and 3.0 ns and 0.5 ns for sys_clk. The block's flow stops when the core_clk insertion at
@@ -413,8 +431,8 @@ Both frame clocks must run continuously with a duty cycle close to 50%, because 
 and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
 the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
 only if the frame clocks do. With routed delays the shortest phase is 38 to 57 ps shorter than
-that at ss, tt and ff, before any switch as after 40 of them (5.499 to 5.518 ns at 90 MHz and
-6.610 to 6.629 ns at 75 MHz, run 49), which misses the specification's limit. Most of it (37 to
+that at ss, tt and ff, before any switch as after 40 of them (5.500 to 5.518 ns at 90 MHz and
+6.611 to 6.629 ns at 75 MHz, run 51), which misses the specification's limit. Most of it (37 to
 65 ps) is the difference between the rise and fall delays of the wire from the ``fr_fast_clk``
 pin to the mux, as the hand-off SDF gives it under the constraints' driving cell, so the top's
 own clock driver sets that part; the mux's two NAND stages add 1 to 8 ps the other way. A
@@ -442,15 +460,15 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1,158 to 1,159 flops each
-on the release 3.2 layout (1,157 to 1,158 on 3.0 and 3.1). They shift on ``scan_clk`` at 25 MHz with
+on the release 3.2 and 3.3 layouts (1,157 to 1,158 on 3.0 and 3.1). They shift on ``scan_clk`` at 25 MHz with
 ``scan_mode`` and ``scan_en`` high. In shift mode scan_clk drives both the core and the sys domains.
 The sys-domain flops lead chain 0, behind a lockup latch toward the core flops, and the enable
 synchronizers of the clock mux are not scanned. From release 3.0 the clock gates take ``scan_en`` as
 their test enable, so every gate is open while it is high and the gated registers shift like the
 rest. In capture the gates follow their functional enables, so a gated register captures only when
-its enable is true. Run 49's scan shift simulation of release 3.2 passed every chain on the routed
-netlist, with zero delays and with the routed delays at ss, tt and ff, as run 45's did for release
-3.1. From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
+its enable is true. Run 51's scan shift simulation of release 3.3 passed every chain on the routed
+netlist, with zero delays and with the routed delays at ss, tt and ff, as run 49's did for release
+3.2. From release 2.2 each chain's last flop reaches its ``scan_out`` pin through a gate enabled by
 ``scan_mode``, so ``scan_out`` is low whenever ``scan_mode`` is low, and the reset check on the
 routed netlist includes it. In shift mode the gate adds one cell delay to the way out. In releases
 1.0 to 2.1 each ``scan_out`` bit is the last flop of its chain in every mode; some chains end on
@@ -461,8 +479,8 @@ Spare cells
 -----------
 
 The block carries spare cells for metal-only changes after tape-out, listed with their places in
-``los_engine_spares.txt`` beside the other views. Release 3.2 has the same 792 in 132 clusters,
-1.76% of its 44,980 function cells (run 49; release 3.1: 1.81% of 43,645, run 45). Each cluster has
+``los_engine_spares.txt`` beside the other views. Release 3.3 has the same 792 in 132 clusters,
+1.83% of its 43,384 function cells (run 51; release 3.2: 1.76% of 44,980, run 49). Each cluster has
 a ``mux2_2``, a ``nand2_2``, an ``inv_2``, an ``and2_4``, a ``dfrtp_2`` and the ``conb_1`` that ties
 their inputs, and every standard cell of the block has a cluster within 194.0 um. Releases 2.1 and
 2.2 had 910 spares in 130 clusters, with an ``xnor2_1`` and a ``nor2_2`` where 3.0 has the

@@ -1,5 +1,5 @@
 Run 50: where release 3.2's cells came from, and a routed setup repair by sizing alone
-=====================================================================================
+======================================================================================
 
 Run 49 failed the project's floorplan check on release 3.2's final layout::
 
