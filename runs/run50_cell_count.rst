@@ -45,17 +45,35 @@ fill, decap and spares, with the antenna diodes.
      - 44,866 / 44,980
 
 Each stage lies within 470 cells of release 3.1's up to the routed ECO, and 3.2's placement holds
-fewer cells than 3.1's. The whole difference comes from the routed ECO's setup repair. Its table
-in run 49's log::
+fewer cells than 3.1's. The whole difference comes from the routed ECO's setup repair, whose steps
+on run 49's layout were these, as the repair itself counted them (worst slack, and endpoints
+under the 0.9 ns margin):
 
-       Iter   | Removed | Resized | Inserted | ... |    WNS   |    TNS     |  Viol  |
-            0 |       0 |       0 |        0 | ... |    0.100 |      -36.3 |    181 |
-           1c |       0 |      82 |        0 | ... |    0.407 |      -28.4 |    176 |
-           2c |       0 |     320 |        0 | ... |    0.694 |      -10.9 |    137 |
-           3c |       0 |     573 |        0 | ... |    0.782 |       -1.1 |     28 |
-           4b |       0 |    2672 |     1567 | ... |    0.950 |        0.0 |      0 |
+.. list-table::
+   :header-rows: 1
 
-Three sizing steps lifted 153 of the 181 endpoints over the margin; one buffering step then
+   * - step
+     - cells resized, in all
+     - buffers inserted, in all
+     - worst setup slack
+     - endpoints under the margin
+   * - start
+     - 0
+     - 0
+     - +0.100 ns
+     - 181
+   * - three sizing steps
+     - 82, 320, 573
+     - 0
+     - +0.407, +0.694, +0.782 ns
+     - 176, 137, 28
+   * - one buffering step
+     - 2,672
+     - 1,567
+     - +0.950 ns
+     - 0
+
+Three sizing steps lifted 153 of the 181 endpoints over the margin. One buffering step then
 inserted 1,567 buffers and resized 2,099 more cells for the last 28 endpoints. Release 3.1's
 routed database started 0.425 ns higher and needed no buffering step. Its start is a matter of the
 layout's draw: 3.2's worst path (``mapper.delay_slot1[30]`` to ``arbiter.access_tag[1]``) is
@@ -68,8 +86,8 @@ The other candidates:
 - The routing stage's slew repair with 20% margin, new in 3.2, added 364 cells from the tree stage
   to the routed database; release 3.1's, without the margin, added 425. The routed ECO's slew and
   load repair added 11 buffers.
-- The placement's repair inserted 1,934 buffers and took out 619 in 3.2; 3.1's placement held 468
-  cells more.
+- The placement's repair inserted 1,934 buffers and took out 619 in 3.2, and 3.1's placement held
+  468 cells more.
 
 Trials
 ------
@@ -94,7 +112,7 @@ synthesis.
      - 44,774 / not built
      - +0.698 ns / not built
    * - margin 0.9 ns, sizing alone (``-skip_buffering``)
-     - no buffer; 617 cells resized, the margin reached at +0.893 ns
+     - no buffer, 617 cells resized, the margin reached at +0.893 ns
      - 43,272 / 43,384
      - +0.803 / +0.801 ns
    * - the same, and the placement's repair with ``-skip_buffering``, from synthesis
@@ -102,8 +120,8 @@ synthesis.
      - 43,074 / 43,185
      - +0.846 / +0.845 ns
 
-A smaller margin does not avoid the buffering step: the repair takes it whenever sizing leaves
-endpoints under the margin. With sizing alone the routed ECO adds only its hold buffers, and the
+A smaller margin did not avoid the buffering step. At 0.8 ns the repair still took it, with five
+endpoints left under the margin after sizing. With sizing alone the routed ECO adds only its hold buffers, and the
 cell count falls under the bound by 316 cells. On the sizing-alone layout (final DEF MD5
 85a817c8...) sign-off's parasitics, corners, slack, electrical and clocks checks of the 90 MHz
 configuration all passed (``signoff run ... --only``, not a sign-off): setup at ss in the fast mode
@@ -112,10 +130,10 @@ core_clk skew of 0.437 ns on the flow's extraction and 0.505 ns on sign-off's (r
 0.506 ns), and ``make check-floorplan`` passed with 43,384 function cells.
 
 The last trial is not taken. There ``-skip_buffering`` stopped only the placement repair's finish,
-71 buffers; its sizing and buffering steps were those of run 49. The placement, tree and routes that
+71 buffers, and its sizing and buffering steps were those of run 49. The placement, tree and routes that
 followed were another draw of the layout, with 199 fewer cells and 1,176 hold buffers, and no cause
 that a later layout would meet again. Its clock figures were not checked.
 
-The routed ECO now repairs setup by sizing alone (7aec43c). The hold repair, 1,290 buffers on this
-layout and 1,458 on release 3.1's, is what the routed ECO still adds; the record run of release
-3.3 is run 51.
+The routed ECO now repairs setup by sizing alone (7aec43c). What it still adds is mainly the hold
+repair's buffers, 1,279 on the sizing-alone layout, 1,290 on run 49's and 1,458 on release 3.1's.
+The record run of release 3.3 is run 51.
