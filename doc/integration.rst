@@ -46,13 +46,14 @@ cells:
   placement, clock tree and routing up to the routed ECO are release 3.2's byte for byte. The
   routed ECO's setup repair now sizes cells and adds no buffers, so the netlist, timing models,
   parasitics and delays are new. The abstract (``los_engine.lef``, ``7bf33c72...``) is 3.2's byte
-  for byte; run 51's MD5s are ``3de4b11d...`` for ``los_engine.v`` and ``53c5ee72...`` for
+  for byte. Run 51's MD5s are ``3de4b11d...`` for ``los_engine.v`` and ``53c5ee72...`` for
   ``los_engine_power.v``.
-- Nothing at the pins and nothing that software sees; ID still reads 0x4C4F5302.
-- The clock arrivals move by at most 3 ps: at ss 3.566 ns in the fast mode and 3.594 ns in the
-  slow mode with 0.437 ns of skew on the flow's extraction (3.2: 3.569, 3.596 and 0.441 ns), and
-  3.636 / 3.657 ns with 0.505 ns on sign-off's (3.2: 3.639 / 3.659 and 0.506 ns). The top takes
-  the 3.3 timing views and delays; a clock balance made against 3.2's arrivals holds within 3 ps.
+- Nothing changes at the pins or in what software sees, and ID still reads 0x4C4F5302.
+- The clock arrivals move by at most 3 ps, so a clock balance made against 3.2's arrivals holds.
+  At ss core_clk arrives at 3.566 ns in the fast mode and 3.594 ns in the slow mode with 0.437 ns
+  of skew on the flow's extraction (3.2: 3.569, 3.596 and 0.441 ns), and at 3.636 and 3.657 ns
+  with 0.505 ns on sign-off's (3.2: 3.639, 3.659 and 0.506 ns). The top takes the 3.3 timing
+  views and delays.
 - Setup at ss in the fast mode is +0.943 ns at 90 MHz and +3.098 ns at 75 MHz, hold +0.158 ns
   (3.2: +1.072, +3.175 and +0.155 ns). The power on the workload is 142.7 mW at 90 MHz and
   119.3 mW at 75 MHz, 0.5 mW below 3.2, and the drop 0.401% and 0.335%.
@@ -430,10 +431,10 @@ register near the mean arrival.
 Both frame clocks must run continuously with a duty cycle close to 50%, because the far SRAM reads
 and the clock mux's leg enables use half a cycle. The glitch-free mux keeps every core_clk phase at
 the frame clock's own, at least half the fast period (5.556 ns at 90 MHz, 6.667 ns at 75 MHz),
-only if the frame clocks do. With routed delays the shortest phase is 38 to 57 ps shorter than
+only if the frame clocks do. With routed delays the shortest phase is 38 to 56 ps shorter than
 that at ss, tt and ff, before any switch as after 40 of them (5.500 to 5.518 ns at 90 MHz and
 6.611 to 6.629 ns at 75 MHz, run 51), which misses the specification's limit. Most of it (37 to
-65 ps) is the difference between the rise and fall delays of the wire from the ``fr_fast_clk``
+64 ps) is the difference between the rise and fall delays of the wire from the ``fr_fast_clk``
 pin to the mux, as the hand-off SDF gives it under the constraints' driving cell, so the top's
 own clock driver sets that part; the mux's two NAND stages add 1 to 8 ps the other way. A
 switch waits for edges of the new frame clock, so a stopped frame clock stalls the switch, and

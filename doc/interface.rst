@@ -601,8 +601,8 @@ pipeline drain, and waits for a dump in progress to finish. The clock mux then t
 clock off after its falling edge and turns the new one on after two of its own rising edges and its
 next falling edge, so no core_clk high or low phase is shorter than half the faster clock's period
 (5.556 ns with a 90 MHz fr_fast, 6.667 ns with 75 MHz). With the routed layout's delays the
-high phase of the fast clock is 38 to 57 ps shorter than that, before any switch as after it
-(5.499 ns at 90 MHz and 6.610 ns at 75 MHz at ss), because a rising fr_fast_clk edge reaches
+high phase of the fast clock is 38 to 56 ps shorter than that, before any switch as after it
+(5.500 ns at 90 MHz and 6.611 ns at 75 MHz at ss), because a rising fr_fast_clk edge reaches
 core_clk later than a falling one. This misses the specification's limit and is listed as open.
 STATUS bit 2 is high from the command until the core runs on the new clock. If
 acquisition was running, a new run 0 starts on the new clock with the new mode's configured step,

@@ -976,11 +976,11 @@ from either frame clock. The insertion limit (3.8 ns at ss, 3.70 as the flow's g
 limit (0.7 ns) hold as in release 2.2, and the clock script gives both on the routed layout.
 
 .. image:: images/gated_clock.png
-   :alt: gated branches of the core clock in release 3.1
+   :alt: gated branches of the core clock in release 3.3
 
-The picture is drawn from release 3.1's final DEF (runs 45 and 46, MD5 29af967e...) by
+The picture is drawn from release 3.3's final DEF (run 51, MD5 85a817c8...) by
 ``flow/clock_picture.py`` (``make clock-picture``). It shows the core clock's gated branches: the
-trunk and the ungated branches grey, the branches of the 37 gate groups blue, the 132 gates as
+trunk and the ungated branches grey, the branches of the 30 gate groups blue, the 132 gates as
 black squares, and their gated clocks with the leaf buffers' nets orange. The gated registers lie
 in the west half of the core, south of the north row of macros, fed from the central tap.
 
@@ -1182,8 +1182,8 @@ The fence branches remove the first, since stage M then starts and ends under on
 others are logic that the routed repair left alone, because it repaired only below +0.2 ns. From
 release 3.1 on it repairs setup up to +0.9 ns on the flow's extraction, the goal of +0.785 ns and
 a guard, and from release 3.3 on by sizing cells alone, since its buffering step rebuffered far
-more nets than failed and took release 3.2 over its cell count (run 50). On the first layout
-that repair resized 8 cells, and without it a single path of the fit path (``wr_valid_q[0]`` to
+more nets than failed and took release 3.2 over its cell count (run 50). On release 3.1's first
+layout that repair resized 8 cells, and without it a single path of the fit path (``wr_valid_q[0]`` to
 ``pair_close_bank``) stayed at +0.809 ns at sign-off. Sign-off's setup
 has so far come out above the flow's (+0.542 against +0.216 ns in run 40), so the guard errs on
 the safe side. The goal stands as a ``[[goal]]`` on ``setup_slack_ns`` in the 90 MHz

@@ -572,7 +572,7 @@ holds the same rows.
      - not counted
      - not run
      - 44,176 placed (43,384 function cells), final
-     - 521,820
+     - 521,819
      - ``run50_cell_count.rst``
    * - 51
      - 7aec43c, release 3.3 (record in 4ae0999)
@@ -585,5 +585,5 @@ holds the same rows.
      - not counted
      - 0 (KLayout, density rules included)
      - 44,176 placed (43,384 function cells)
-     - 521,820
+     - 521,819
      - ``run51_record33.rst``

@@ -112,27 +112,28 @@ synthesis.
      - 44,774 / not built
      - +0.698 ns / not built
    * - margin 0.9 ns, sizing alone (``-skip_buffering``)
-     - no buffer, 617 cells resized, the margin reached at +0.893 ns
+     - no buffer, 617 cells resized, +0.893 ns at the repair's end with four endpoints just under the margin
      - 43,272 / 43,384
      - +0.803 / +0.801 ns
    * - the same, and the placement's repair with ``-skip_buffering``, from synthesis
-     - no buffer after the tree
+     - no buffer in the routed ECO (the tree stage's setup repair inserted 231, run 49's 126)
      - 43,074 / 43,185
      - +0.846 / +0.845 ns
 
 A smaller margin did not avoid the buffering step. At 0.8 ns the repair still took it, with five
-endpoints left under the margin after sizing. With sizing alone the routed ECO adds only its hold buffers, and the
-cell count falls under the bound by 316 cells. On the sizing-alone layout (final DEF MD5
-85a817c8...) sign-off's parasitics, corners, slack, electrical and clocks checks of the 90 MHz
-configuration all passed (``signoff run ... --only``, not a sign-off): setup at ss in the fast mode
-+0.943 ns with the recovery paths (goal +0.785 ns), hold +0.158 ns. ``make check-clocks`` gave a
-core_clk skew of 0.437 ns on the flow's extraction and 0.505 ns on sign-off's (run 49: 0.441 and
+endpoints left under the margin after sizing. Sizing alone ended 7 ps short of the 0.9 ns margin,
+which holds a guard of 0.115 ns over the goal. With sizing alone the routed ECO adds only its hold
+buffers, and the cell count falls under the bound by 316 cells. On the sizing-alone layout (final
+DEF MD5 85a817c8...) sign-off's parasitics, corners, slack, electrical and clocks checks of the 90
+MHz configuration all passed (``signoff run ... --only``, not a sign-off): setup at ss in the fast
+mode +0.943 ns with the recovery paths (goal +0.785 ns), hold +0.158 ns. ``make check-clocks`` gave
+a core_clk skew of 0.437 ns on the flow's extraction and 0.505 ns on sign-off's (run 49: 0.441 and
 0.506 ns), and ``make check-floorplan`` passed with 43,384 function cells.
 
 The last trial is not taken. There ``-skip_buffering`` stopped only the placement repair's finish,
-71 buffers, and its sizing and buffering steps were those of run 49. The placement, tree and routes that
-followed were another draw of the layout, with 199 fewer cells and 1,176 hold buffers, and no cause
-that a later layout would meet again. Its clock figures were not checked.
+71 buffers, and its sizing and buffering steps were those of run 49. The placement, tree and routes
+that followed were another draw of the layout, with 199 fewer cells and 1,176 hold buffers, and no
+cause that a later layout would meet again. Its clock figures were not checked.
 
 The routed ECO now repairs setup by sizing alone (7aec43c). What it still adds is mainly the hold
 repair's buffers, 1,279 on the sizing-alone layout, 1,290 on run 49's and 1,458 on release 3.1's.

@@ -23,12 +23,13 @@ The floorplan check passes::
 
    PASS placed_cells 43384 32300..43700
 
-The two own failures stay listed in ``signoff/pending``:
+The two own failures stay listed in ``signoff/pending``: the clock targets on sign-off's
+extraction and the clock switch check with routed delays at ss, 90 MHz (its log's summary line):
 
 .. code-block:: text
 
-   FAIL core_clk_fast_ss_100C_1v60_skew_ns 0.505 0.50 estimate      (sign-off's extraction)
-   CLOCK SWITCH CHECK FAIL: 10356 core_clk phases under 5.5545 ns, shortest 5.500 ns   (ss, 90 MHz)
+   FAIL core_clk_fast_ss_100C_1v60_skew_ns 0.505 0.50 estimate
+   CLOCK SWITCH CHECK FAIL: 10356 core_clk phases under 5.5545 ns, shortest 5.500 ns
 
 Placement, clock tree and routing are run 49's, byte for byte up to the routed ECO, whose setup
 repair now sizes cells alone (617 resized, no buffer, against 1,567 buffers in run 49). Every
@@ -41,7 +42,7 @@ figure below that moved, moved with that repair.
      - release 3.3 (run 51)
      - release 3.2 (run 49)
    * - function cells (project's bound 32,300 to 43,700); placed cells; cell area
-     - 43,384; 44,176; 521,820 um2
+     - 43,384; 44,176; 521,819 um2
      - 44,980; 45,772; 532,326 um2
    * - setup at ss, fast mode, 90 / 75 MHz (goal at 90 MHz +0.785 ns)
      - +0.943 / +3.098 ns
@@ -87,10 +88,11 @@ figure below that moved, moved with that repair.
      - 98.68% / 96.87%; 27 of 30, 17 of 20
 
 Setup figures are sign-off's worst over setup and recovery checks, as in run 49. The fast mode's
-worst at both grades is now a recovery check (``core_rst_n``'s synchronizer to
-``lane[2].bank_ref.r_valid``); at 90 MHz it lies 0.031 ns under the worst setup check, +0.974 ns.
-The fast mode lost 0.129 ns at 90 MHz without run 49's buffering step and stays 0.158 ns above
-the goal. The shift mode's worst is the recovery check from ``core_rst_n`` to
+worst at 90 MHz is the recovery check from ``core_rst_n``'s synchronizer to
+``lane[2].bank_ref.r_valid``, as in run 49, and lies 0.031 ns under the worst setup check
+(+0.974 ns). At 75 MHz the same recovery check is now the worst, where run 49's was a setup check
+into ``pkt_out_data[1]``. The fast mode lost 0.130 ns at 90 MHz without run 49's buffering step and
+stays 0.158 ns above the goal. The shift mode's worst is the recovery check from ``core_rst_n`` to
 ``lane[2].bank_ref.wr_sum[24]``, as in run 49. The hand-off views are new (``los_engine.v`` 3de4b11d..., ``los_engine_power.v``
 53c5ee72...); the abstract is release 3.2's byte for byte (``los_engine.lef`` 7bf33c72...).
 
