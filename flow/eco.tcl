@@ -291,8 +291,9 @@ global_route -start_incremental
 # repair
 # Setup is repaired up to the fast mode's goal and a guard by sizing cells alone. On the routed
 # design the repair's buffering step rebuffers far more nets than fail, each of them routed again,
-# and takes the block over its cell count where sizing reaches the margin (run 50). No buffer is
-# taken out either, which would thin the scan enable's tree (see the tree stage).
+# and takes the block over its cell count where sizing alone comes within picoseconds of the
+# margin (run 50). No buffer is taken out either, which would thin the scan enable's tree (see the
+# tree stage).
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp -skip_buffer_removal \
   -skip_buffering
 # Hold is repaired with more margin here than after the tree, because sign-off's hold has come
