@@ -677,8 +677,8 @@ eco-picture: eco-layout
 # release 1.0 first and its ECO on top. Release 2.0's and 2.1's runs sign off both grades, and
 # release 2.2's builds release 2.1 and metal revision 2 on top. Releases 3.0 to 3.3 sign off both
 # grades; 3.1's to 3.3's were signed off with SIGNOFF_CONFIG_JOBS=1, which their runs here also
-# take. Release 3.2's and 3.3's commits hold their sign-off records; their runs here under the
-# release bars have not been made.
+# take. Release 3.2's and 3.3's commits hold their sign-off records, and 3.3 was signed off under
+# the release bars from a clean clone; their runs here have not been made.
 RELEASE ?=
 RELEASE_COMMIT_1.0 := 257ea13d33216a5598867471043f222822e6526c
 RELEASE_COMMIT_1.1 := c28c077425610df8af6989951ecd03cef428e079

@@ -11,7 +11,8 @@ registers, which cut the logic power on the workload by about 24% at both grades
 lays out 3.0's RTL again with a clock branch for each read-side fence and every core clock pin
 balanced into a narrower window, which wins back the skew, half-cycle read and 90 MHz setup
 margins. Release 3.2 mends 3.1's reset handling at the packet port and two faults of the peak fit,
-and lays the block out again.
+and lays the block out again. Release 3.3 lays 3.2's RTL out again with a routed setup repair that
+sizes cells alone, which brings the cell count back within the project's bound.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,10 @@ and lays the block out again.
      - commit
      - what
      - signed off by
+   * - 3.3
+     - 4ae0999
+     - release 3.2's RTL laid out again with the routed setup repair sizing cells alone: 43,384 function cells against 3.2's 44,980 (bound 43,700), on the same outline, pins, macro places and fences
+     - clean-clone ``make signoff SIGNOFF_FLAGS=--record`` of 7aec43c, both grades SIGNOFF PASS (run 51), with two own checks listed as misses in ``signoff/pending``; clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of 4ae0999, both grades SIGNOFF PASS with the record (run 52)
    * - 3.2
      - 634eb0d
      - release 3.1's RTL with the packet port's resets at sys_clk edges and the fit mended, laid out again on the same outline, pins, macro places and fences
@@ -56,7 +61,7 @@ and lays the block out again.
 Rebuilding a release
 --------------------
 
-``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2``, ``3.0``, ``3.1`` or ``3.2`` checks the
+``make release-signoff RELEASE=1.0``, ``1.1``, ``2.0``, ``2.1``, ``2.2``, ``3.0``, ``3.1``, ``3.2`` or ``3.3`` checks the
 release's commit out into a worktree under ``build/release/`` and runs that commit's own ``make
 signoff`` there under the release bars; release 1.1's run builds release 1.0 and its ECO. Run 30
 (``RELEASE=2.1``) passed all 15 steps in 53 min with SIGNOFF PASS at both grades and repeated
@@ -69,14 +74,33 @@ against its own lock at its commit. Run 27 (``RELEASE=2.0``, at 65bbda2) passed 
 min with SIGNOFF PASS at both grades and repeated release 2.0's final DEF (MD5 b7a3f6d9...). Run 25
 did the same for releases 1.0 and 1.1.
 
+Release 3.3
+-----------
+
+Release 3.3 is commit 4ae0999, which adds run 51's sign-off record to 7aec43c. Its RTL is release
+3.2's (ID 0x4C4F5302), and so are the outline, pins, macro places, fences, placement, clock tree
+and routing up to the routed ECO, byte for byte. The routed ECO's setup repair sizes cells and adds
+no buffers: on release 3.2's layout its buffering step had inserted 1,567 buffers for the last 28
+endpoints and taken the block to 44,980 function cells, over the project's 43,700 (run 50, which
+traces the count stage by stage against release 3.1 rebuilt). A clean clone of 7aec43c ran ``make
+signoff SIGNOFF_FLAGS=--record`` with the configurations one at a time (run 51, 72 min): both
+SIGNOFF PASS (30 checks at 90 MHz with faults 17 of 17 and goals 5 of 5, 29 at 75 MHz), and 20 of
+the 22 own steps passed, the floorplan check among them with 43,384 function cells. The two misses
+(the clock targets on sign-off's extraction, 0.505 ns; the clock switch check with routed delays,
+5.500 ns at 90 MHz) stand in ``signoff/pending`` and the README, neither grown. A clean clone of
+4ae0999 then ran ``make signoff SIGNOFF_FLAGS=--release`` (run 52, 81 min): both configurations
+passed under the release bars with the record check (31 and 30 checks), every sign-off figure
+equals run 51's, and the own steps gave the same two misses. ``make release-signoff RELEASE=3.3``
+was not run. The README gives 3.3's figures against 3.2's.
+
 Release 3.2
 -----------
 
 Release 3.2 is commit 634eb0d, which adds run 49's sign-off record to 641e54c. Its RTL mends
 release 3.1's packet port (both sys-side reset synchronizers carry the assertion, so each reset
 reaches the sys registers just after a sys_clk edge; the formatter reads the FIFO only while its
-reset is released; a register access taken as either reset asserts completes or waits for the
-core; the FIFO's read side takes the write pointer through three stages) and the peak fit (a lost
+reset is released; a register access taken as either reset asserts completes or waits as
+Interface, Resets gives; the FIFO's read side takes the write pointer through three stages) and the peak fit (a lost
 result beyond h reports the maximum's slot; the average assertion holds at h = 4). ID still reads
 0x4C4F5302. The layout keeps the outline, pins, macro places and fences, and repairs slew on the
 scan enable's tree, on the extracted wires and after each hold repair (runs 48 and 49; review rows
@@ -84,9 +108,256 @@ scan enable's tree, on the extracted wires and after each hold repair (runs 48 a
 configurations one at a time (run 49, 85 min): both SIGNOFF PASS (30 checks at 90 MHz with faults
 17 of 17 and goals 5 of 5, 29 at 75 MHz), and 19 of the 22 own steps passed. The three misses
 (the clock targets on sign-off's extraction, 0.506 ns; the clock switch check with routed delays,
-5.499 ns at 90 MHz; the cell count, 44,980 against 43,700) stand in ``signoff/pending`` and the
-README. ``make release-signoff RELEASE=3.2`` was not run. The README gives 3.2's figures against
-3.1's.
+5.499 ns at 90 MHz; the cell count, 44,980 against 43,700) were listed in ``signoff/pending``; the
+cell count was closed by release 3.3. ``make release-signoff RELEASE=3.2`` was not run.
+
+Release 3.2 beside release 3.1, as the README gave them while 3.2 was the current release, with the
+two items that release 3.3 changed marked. Release 3.2's figures come from run 49, release 3.1's
+from runs 45 and 46. Clock figures are the project's clock script at ss on the flow's extraction
+unless marked as sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.2 at 90 MHz
+     - 3.2 at 75 MHz
+     - 3.1 at 90 MHz
+     - 3.1 at 75 MHz
+     - from (3.2)
+   * - throughput, points per channel per core cycle
+     - at least 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - sign-off goals, run 49
+   * - setup at ss 1.60 V 100 C, 5% OCV, 3% uncertainty, fast mode
+     - slack >= 0; +0.785 ns at 90 MHz (goal)
+     - +1.072 ns
+     - +3.175 ns
+     - +1.040 ns
+     - +3.195 ns
+     - sign-off slack and goals
+   * - setup in the slow and shift modes
+     - slack >= 0
+     - +3.175 / +1.284 ns
+     - +3.175 / +3.506 ns
+     - +3.919 / +1.695 ns
+     - +4.064 / +3.917 ns
+     - sign-off slack
+   * - hold, 50 ps uncertainty, worst corner
+     - slack >= 0 (project +0.10 ns)
+     - +0.155 ns
+     - +0.155 ns
+     - +0.126 ns
+     - +0.126 ns
+     - sign-off slack
+   * - logic power on the workload (``power_mw - macro_power_mw``)
+     - at most 71.9 / 60.2 mW
+     - 66.46 mW
+     - 55.79 mW
+     - 65.57 mW
+     - 54.92 mW
+     - sign-off goals
+   * - power on the workload, SRAMs included
+     - -
+     - 143.26 mW
+     - 119.80 mW
+     - 142.36 mW
+     - 118.93 mW
+     - sign-off power
+   * - static IR drop per rail, fed at both ends of every met5 strap
+     - at most 3%
+     - 0.403%
+     - 0.337%
+     - 0.392%
+     - 0.327%
+     - sign-off ir
+   * - core_clk skew at ss, flops and SRAM clock pins, fast and slow mode
+     - at most 0.7 ns; project 0.50 ns
+     - 0.441 ns; sign-off's extraction 0.506 ns, missed against the project's 0.50
+     - the same layout
+     - 0.488 ns (sign-off's extraction 0.537 ns)
+     - the same layout
+     - final stage's clock gate, ``make check-clocks``
+   * - core_clk insertion at ss, fast / slow
+     - at most 3.8 ns; flow gate 3.70 ns
+     - 3.569 / 3.596 ns
+     - the same layout
+     - 3.617 / 3.675 ns
+     - the same layout
+     - final stage's clock gate
+   * - sys_clk insertion / skew at ss
+     - at most 3.0 / 0.5 ns
+     - 2.566 / 0.068 ns
+     - the same layout
+     - 2.572 / 0.112 ns
+     - the same layout
+     - final stage's clock gate
+   * - fence registers after their macro's ``clk1``, worst fence
+     - at or after (project)
+     - +0.216 ns
+     - checked at 90 MHz
+     - +0.239 ns
+     - checked at 90 MHz
+     - ``make fence-clocks``
+   * - half-cycle read estimate with 3.0 ns to data, worst macro
+     - at least +1.3 ns (project)
+     - +1.429 ns
+     - checked at 90 MHz
+     - +1.388 ns
+     - checked at 90 MHz
+     - ``make check-read-margin``
+   * - clock gate enables, setup / hold, every mode, ss and ff
+     - slack >= 0
+     - +2.456 / +0.706 ns
+     - checked at 90 MHz
+     - +2.706 / +0.708 ns
+     - checked at 90 MHz
+     - ``make check-gate-enables``
+   * - sys-side reset assertion, to the packet outputs / to every register, ss
+     - slack >= 0
+     - +3.592 / +1.637 ns
+     - checked at 90 MHz
+     - not checked
+     - not checked
+     - ``make check-reset-assertion``
+   * - mode switching, 40 switches, shortest core_clk phase, routed netlist with delays
+     - half the fast period, 5.556 / 6.667 ns
+     - 5.499 ns at ss, missed
+     - 6.610 ns, missed
+     - 5.515 ns, passed against a lower limit
+     - 6.626 ns, passed against a lower limit
+     - own clock switch check with SDF
+   * - mode switching on the RTL and on the routed netlist without delays
+     - as above, no averaged slot corrupted
+     - passed
+     - passed
+     - passed
+     - passed
+     - own clock switch checks
+   * - each reset alone between sys_clk edges, 72 resets, from an unknown and a random start
+     - no register of the other domain and no packet output moves between edges; no write lost
+     - passed
+     - the same RTL
+     - failed (327 faults)
+     - the same RTL
+     - ``make test-reset-edges``
+   * - fit at h = 4 on runs of 727 to 732 cycles
+     - no assertion fires; records and drops as the fit time gives
+     - passed
+     - the same RTL
+     - failed (``p_average_fits``)
+     - the same RTL
+     - ``make test-fit-h4``
+   * - scan shift through every chain and four-state reset check, with and without routed delays (ss, tt, ff)
+     - pass
+     - passed
+     - the same netlist
+     - passed
+     - the same netlist
+     - own tests
+   * - outline and pins
+     - release 1.x's, 3,120.18 x 2,080.80 um
+     - equal
+     - the same layout
+     - equal
+     - the same layout
+     - own abstract check
+   * - floorplan and scan (utilization, cell count, channels, pin sides, macro orientation, chains, routing layers)
+     - 45%, about 38,000 cells (project: plus or minus 15%), channels at least 55 um, signals on met1 to met4
+     - cell count missed (44,980 function cells against 43,700), the rest passed
+     - the same layout
+     - passed
+     - the same layout
+     - own floorplan check
+   * - placed cells / cell area
+     - about 38,000
+     - 45,772 (44,980 function cells) / 532,326 um2
+     - the same layout
+     - 44,437 (43,645) / 519,612 um2
+     - the same layout
+     - sign-off placement
+   * - spare cells, share, worst reach
+     - 1 to 2%, about 200 um
+     - 792 in 132 clusters, 1.76%, 194.0 um
+     - the same layout
+     - 792 in 132 clusters, 1.81%, 194.0 um
+     - the same layout
+     - own spare check
+   * - equivalence of the routed netlist with the RTL, scan held off
+     - proved
+     - proved
+     - the same netlist
+     - proved
+     - the same netlist
+     - routed netlist's proof
+   * - coverage, lines / branches
+     - 90%
+     - 98.68% / 96.87%
+     - 98.68% / 96.87%
+     - 98.66% / 97.12%
+     - 98.66% / 97.12%
+     - sign-off coverage
+   * - mutants, all / control
+     - 85% / 70%
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - sign-off mutants
+   * - DRC, LVS, antennas, router checks
+     - none
+     - none, density rules included
+     - none
+     - none
+     - none
+     - sign-off
+
+Closed in release 3.2:
+
+- Reset handling at the packet port (Interface, Resets; Specification, Resets). Both sys-side
+  reset synchronizers carry the assertion as well as the release, so each reset reaches the sys
+  registers just after a sys_clk edge and ``pkt_in_ready`` falls at that edge. ``sys_rst_n`` no longer
+  drains the result FIFO or turns a record header into an abort, a write or command taken just
+  before it completes, a register access taken as ``core_rst_n`` falls behaves as Interface, Resets
+  gives (worded anew in release 3.3), and the
+  FIFO's read side takes the write pointer through three stages. Checked by the testbench's reset
+  runs, ``make test-reset-edges``, sign-off's crossings and ``make check-reset-assertion``, each seen
+  to fail on the RTL before the mends or on a raised bar.
+- A lost result whose maximum lies more than h from the centre reports the maximum's slot, and the
+  fit's average assertion no longer fires at h = 4 (``+test=fit``, ``make test-fit-h4``).
+- The clock switch check's limit is half the fast period at both grades.
+- An independent review of the mended reset scheme (review rows 79 to 92), and the Interface's
+  and integration notes' statements on reads, ``pkt_in_ready``, core ready, DUMP, COMMAND, STATUS
+  during a switch, SELECT while stopping, the loop, bad packets, the filled flag and the fit time
+  at each h.
+
+Open in release 3.2:
+
+- The clock switch check on the routed netlist with the hand-off delays misses half the fast
+  period at every corner: the shortest core_clk phase is 5.499 / 6.610 ns at ss, 5.506 / 6.617 ns
+  at tt and 5.518 / 6.629 ns at ff (90 / 75 MHz), in the fast mode before any switch as after the
+  switches. A rising ``fr_fast_clk`` edge reaches core_clk 38 to 57 ps later than a
+  falling one, 37 to 65 ps of it on the wire from the pin as the hand-off SDF gives it under the
+  constraints' driving cell, so the top's clock driver sets most of it. It stands in
+  ``signoff/pending`` under ``test-clock-switch-sdf``. Meeting it needs a clock path whose rise and
+  fall delays match to the picosecond at every corner; none was tried.
+- ``make check-clocks`` fails on sign-off's own extraction, where the core_clk skew is 0.506 ns
+  against the project's 0.50 ns (the flow's extraction gives 0.441 ns, and the specification's
+  0.7 ns holds on both). It stands in ``signoff/pending`` with release 3.1's three attempts
+  (run 47); the balance moves (0.12 to 0.34 ns) are too coarse for the room under the latest sink.
+- ``make check-floorplan`` fails on the cell count: 44,980 function cells against the project's
+  43,700 (about 38,000 plus or minus 15%; release 3.1 had 43,645). The routed ECO's setup repair
+  to +0.9 ns inserted 1,567 buffers and its hold repair 1,290. Every other floorplan item passes.
+  Closed in release 3.3, whose routed setup repair sizes cells alone (run 50).
+- sys_clk must run while either reset pin is low, power-up included, since the sys-side
+  synchronizers take the assertion through their flops (Interface, Resets).
+- ID still reads 0x4C4F5302, so software cannot tell release 3.2 from 3.1 by ID.
+- The extra bench includes ``tests/los_engine_ports.svh``, which sign-off's report does not list
+  among the bench's inputs, so a change to that file alone does not show there.
 
 Release 3.1
 -----------

@@ -587,3 +587,15 @@ holds the same rows.
      - 44,176 placed (43,384 function cells)
      - 521,819
      - ``run51_record33.rst``
+   * - 52
+     - 4ae0999, release 3.3
+     - clean-clone ``make signoff`` with --release, configurations one at a time: both grades
+       SIGNOFF PASS under the release bars (31 and 30 checks, record included), 20 of 22 own steps
+       (the two misses of run 51); every figure equal to run 51's
+     - +0.943 / 0 sign-off at 90 MHz, +3.098 at 75 MHz
+     - +0.158 sign-off
+     - not counted
+     - 0 (KLayout, density rules included)
+     - 44,176 placed (43,384 function cells)
+     - 521,819
+     - ``run52_release33.rst``
