@@ -105,6 +105,10 @@ Open:
 - ID still reads 0x4C4F5302, so software cannot tell releases 3.1 to 3.3 apart by ID.
 - The extra bench includes `tests/los_engine_ports.svh`, which sign-off's report does not list
   among the bench's inputs, so a change to that file alone does not show there.
+- The exception counts in Specification, Timing exceptions, were taken on release 2.0's layout,
+  the reset rows on release 3.2's. Their line numbers and several counts no longer match what
+  `make exception-counts` gives on release 3.3 (4,450 reset pin endpoints in shift against the
+  table's 4,451, 23 chain input endpoints against 12). The table has not been recounted.
 
 ## Building and testing
 
@@ -112,9 +116,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-At 0752804 it passed all 10 steps in 21.1 minutes from a clean clone with an empty HOME, on an
-otherwise idle machine, and at c08fd54, which holds release 3.2's sources, in 21.0 minutes. Both
-are a minute over the 20 minutes that CI aims at; the mutant and coverage checks take 17 of them. It runs the sign-off command's lock, design, bench, coverage and mutant
+At f187578, which holds release 3.3's sources, it passed all 10 steps in 21.1 minutes from a
+clean clone with an empty HOME, on an otherwise idle machine. That is a minute over the 20 minutes
+that CI aims at, and the mutant and coverage checks take 17 of them. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks of the 90 MHz configuration and the lock, design and bench checks of the 75 MHz one, the flow through placement
 at 90 MHz, the equivalence check of the placed netlist against the RTL, the early sign-off run on
 the placed design, the project's floorplan, scan and spare checks, the four-state reset check, the
